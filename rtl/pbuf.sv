@@ -1,0 +1,427 @@
+// Chuzhou-PBUF shared packet buffer slice, core top level
+module pbuf #(
+    parameter int DEFER_DEPTH = 2
+) (
+    input  logic           clk,
+    input  logic           rst_n,
+    input  logic           ring_clk,
+    input  logic           ring_rst_n,
+    input  logic           scan_en,
+    input  logic           test_mode,
+    input  logic [15:0]    scan_in,
+    output logic [15:0]    scan_out,
+
+    input  logic [3:0]     ing_valid,
+    input  logic [3:0]     ing_last,
+    output logic [3:0]     ing_ready,
+    input  logic [511:0]   ing_data,
+
+    output logic [3:0]     egr_valid,
+    output logic [511:0]   egr_data,
+
+    input  logic [15:0]    qm_free_valid,
+    output logic [15:0]    qm_free_ready,
+    input  logic [127:0]   qm_free_row,
+
+    input  logic [3:0]     qm_rd_valid,
+    input  logic [15:0]    qm_rd_bank,
+    input  logic [31:0]    qm_rd_row,
+
+    output logic [3:0]     qm_hdl_valid,
+    output logic [3:0]     qm_hdl_last,
+    output logic [15:0]    qm_hdl_bank,
+    output logic [31:0]    qm_hdl_row,
+    output logic [47:0]    qm_hdl_pkt,
+    output logic [39:0]    qm_hdl_cell,
+    output logic [23:0]    qm_hdl_oport,
+
+    input  logic           ring_in_valid,
+    input  logic [47:0]    ring_in_data,
+    output logic           ring_out_valid,
+    output logic [47:0]    ring_out_data
+);
+
+    localparam int GROUP_WORD = 138;
+    localparam int LANE_WORD = 12;
+
+    // Scan chains are stitched after placement
+    assign scan_out = '0;
+
+    // Core resets
+    logic reset_early;
+    logic reset_late;
+    logic ring_reset_early;
+    logic ring_reset_core;
+
+    pbuf_reset_sync u_core_reset (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
+        .reset_early (reset_early),
+        .reset_late  (reset_late)
+    );
+
+    // The ring reset seen from the core clears packet_open at power-up
+    pbuf_reset_sync u_ring_reset_core (
+        .clk         (clk),
+        .rst_n       (ring_rst_n),
+        .test_mode   (test_mode),
+        .reset_early (ring_reset_early),
+        .reset_late  (ring_reset_core)
+    );
+
+    // Ring node and status
+    logic [15:0] bank_mask_ring;
+    logic [15:0] bank_mask;
+    logic [3:0]  drop_event;
+    logic [3:0]  stall_event;
+    logic        conflict_event;
+    logic        snap_req;
+    logic        snap_clear;
+    logic        snap_ack;
+    logic [31:0] snap_sticky;
+    logic [31:0] snap_drops;
+    logic [31:0] snap_stalls;
+
+
+    pbuf_ring_node u_ring_node (
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .test_mode      (test_mode),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .bank_mask      (bank_mask_ring),
+        .snap_req       (snap_req),
+        .snap_clear     (snap_clear),
+        .snap_ack       (snap_ack),
+        .snap_sticky    (snap_sticky),
+        .snap_drops     (snap_drops),
+        .snap_stalls    (snap_stalls)
+    );
+
+    pbuf_sync #(.WIDTH(16)) u_mask_sync (
+        .clk  (clk),
+        .d    (bank_mask_ring),
+        .q    (bank_mask)
+    );
+
+    pbuf_status u_status (
+        .clk            (clk),
+        .reset          (reset_late),
+        .drop_event     (drop_event),
+        .stall_event    (stall_event),
+        .conflict_event (conflict_event),
+        .snap_req       (snap_req),
+        .snap_clear     (snap_clear),
+        .snap_ack       (snap_ack),
+        .snap_sticky    (snap_sticky),
+        .snap_drops     (snap_drops),
+        .snap_stalls    (snap_stalls)
+    );
+
+    // Ingress
+    logic [3:0]              ready_next;
+    logic [15:0]             owner_next;
+    logic [3:0]              port_take;
+    logic [7:0]              launch_bank;
+    logic [31:0]             launch_row;
+    logic [3:0]              group_valid;
+    logic [4*GROUP_WORD-1:0] group_word;
+    logic [3:0]              header_last;
+    logic [47:0]             header_pkt;
+    logic [39:0]             header_cell;
+    logic [23:0]             header_oport;
+
+    pbuf_ingress u_ingress (
+        .clk          (clk),
+        .reset_early  (reset_early),
+        .reset_late   (reset_late),
+        .ring_reset   (ring_reset_core),
+        .ing_valid    (ing_valid),
+        .ing_last     (ing_last),
+        .ing_data     (ing_data),
+        .ing_ready    (ing_ready),
+        .ready_next   (ready_next),
+        .owner_next   (owner_next),
+        .launch_bank  (launch_bank),
+        .launch_row   (launch_row),
+        .port_take    (port_take),
+        .group_valid  (group_valid),
+        .group_word   (group_word),
+        .header_last  (header_last),
+        .header_pkt   (header_pkt),
+        .header_cell  (header_cell),
+        .header_oport (header_oport),
+        .drop_event   (drop_event),
+        .stall_event  (stall_event)
+    );
+
+    // Allocator
+    logic [3:0]  read_valid;
+    logic [15:0] read_bank;
+    logic [15:0] grant_bank;
+    logic [31:0] grant_row;
+    logic [31:0] model_occupancy;
+
+    pbuf_alloc #(.DEFER_DEPTH(DEFER_DEPTH)) u_alloc (
+        .clk           (clk),
+        .reset_early   (reset_early),
+        .reset_late    (reset_late),
+        .qm_free_valid (qm_free_valid),
+        .qm_free_row   (qm_free_row),
+        .qm_free_ready (qm_free_ready),
+        .bank_mask     (bank_mask),
+        .read_valid    (read_valid),
+        .read_bank     (read_bank),
+        .port_take     (port_take),
+        .ready_next    (ready_next),
+        .owner_next    (owner_next),
+        .launch_bank   (launch_bank),
+        .launch_row    (launch_row),
+        .grant_bank    (grant_bank),
+        .grant_row     (grant_row),
+        .occupancy     (model_occupancy)
+    );
+
+    // Handle unit
+    pbuf_handle u_handle (
+        .clk          (clk),
+        .reset        (reset_late),
+        .port_take    (port_take),
+        .grant_bank   (grant_bank),
+        .grant_row    (grant_row),
+        .header_last  (header_last),
+        .header_pkt   (header_pkt),
+        .header_cell  (header_cell),
+        .header_oport (header_oport),
+        .qm_hdl_valid (qm_hdl_valid),
+        .qm_hdl_last  (qm_hdl_last),
+        .qm_hdl_bank  (qm_hdl_bank),
+        .qm_hdl_row   (qm_hdl_row),
+        .qm_hdl_pkt   (qm_hdl_pkt),
+        .qm_hdl_cell  (qm_hdl_cell),
+        .qm_hdl_oport (qm_hdl_oport)
+    );
+
+    // Read request unit and its station
+    logic [3:0]             request_valid;
+    logic [4*LANE_WORD-1:0] request_word;
+    logic [3:0]             station_request_valid;
+    logic [4*LANE_WORD-1:0] station_request_word;
+
+    pbuf_rdreq u_rdreq (
+        .clk            (clk),
+        .reset          (reset_late),
+        .qm_rd_valid    (qm_rd_valid),
+        .qm_rd_bank     (qm_rd_bank),
+        .qm_rd_row      (qm_rd_row),
+        .read_valid     (read_valid),
+        .read_bank      (read_bank),
+        .request_valid  (request_valid),
+        .request_word   (request_word),
+        .conflict_event (conflict_event)
+    );
+
+    pbuf_stage #(
+        .VALID_WIDTH (4),
+        .DATA_WIDTH  (4 * LANE_WORD),
+        .SOURCES     (1)
+    ) u_request_station (
+        .clk       (clk),
+        .reset     (reset_late),
+        .in_valid  (request_valid),
+        .in_data   (request_word),
+        .out_valid (station_request_valid),
+        .out_data  (station_request_word)
+    );
+
+    // Ingress stations and bank tiles
+    logic [3:0]              station_group_valid;
+    logic [4*GROUP_WORD-1:0] station_group_word;
+    logic [15:0]             tile_lane_valid;
+    logic [2047:0]           tile_lane_data;
+    logic [31:0]             tile_occupancy;
+
+    pbuf_stage #(
+        .VALID_WIDTH (1),
+        .DATA_WIDTH  (GROUP_WORD),
+        .SOURCES     (1)
+    ) u_ingress_station_g0 (
+        .clk       (clk),
+        .reset     (reset_late),
+        .in_valid  (group_valid[0]),
+        .in_data   (group_word[0*GROUP_WORD +: GROUP_WORD]),
+        .out_valid (station_group_valid[0]),
+        .out_data  (station_group_word[0*GROUP_WORD +: GROUP_WORD])
+    );
+
+    pbuf_stage #(
+        .VALID_WIDTH (1),
+        .DATA_WIDTH  (GROUP_WORD),
+        .SOURCES     (1)
+    ) u_ingress_station_g1 (
+        .clk       (clk),
+        .reset     (reset_late),
+        .in_valid  (group_valid[1]),
+        .in_data   (group_word[1*GROUP_WORD +: GROUP_WORD]),
+        .out_valid (station_group_valid[1]),
+        .out_data  (station_group_word[1*GROUP_WORD +: GROUP_WORD])
+    );
+
+    pbuf_stage #(
+        .VALID_WIDTH (1),
+        .DATA_WIDTH  (GROUP_WORD),
+        .SOURCES     (1)
+    ) u_ingress_station_g2 (
+        .clk       (clk),
+        .reset     (reset_late),
+        .in_valid  (group_valid[2]),
+        .in_data   (group_word[2*GROUP_WORD +: GROUP_WORD]),
+        .out_valid (station_group_valid[2]),
+        .out_data  (station_group_word[2*GROUP_WORD +: GROUP_WORD])
+    );
+
+    pbuf_stage #(
+        .VALID_WIDTH (1),
+        .DATA_WIDTH  (GROUP_WORD),
+        .SOURCES     (1)
+    ) u_ingress_station_g3 (
+        .clk       (clk),
+        .reset     (reset_late),
+        .in_valid  (group_valid[3]),
+        .in_data   (group_word[3*GROUP_WORD +: GROUP_WORD]),
+        .out_valid (station_group_valid[3]),
+        .out_data  (station_group_word[3*GROUP_WORD +: GROUP_WORD])
+    );
+
+    pbuf_tile #(.GROUP(0), .DEFER_DEPTH(DEFER_DEPTH)) u_tile_0 (
+        .clk           (clk),
+        .reset         (reset_late),
+        .scan_en       (scan_en),
+        .arrival_valid (station_group_valid[0]),
+        .arrival_word  (station_group_word[0*GROUP_WORD +: GROUP_WORD]),
+        .request_valid (station_request_valid),
+        .request_word  (station_request_word),
+        .lane_valid    (tile_lane_valid[0*4 +: 4]),
+        .lane_data     (tile_lane_data[0*512 +: 512]),
+        .occupancy     (tile_occupancy[0*8 +: 8])
+    );
+
+    pbuf_tile #(.GROUP(1), .DEFER_DEPTH(DEFER_DEPTH)) u_tile_1 (
+        .clk           (clk),
+        .reset         (reset_late),
+        .scan_en       (scan_en),
+        .arrival_valid (station_group_valid[1]),
+        .arrival_word  (station_group_word[1*GROUP_WORD +: GROUP_WORD]),
+        .request_valid (station_request_valid),
+        .request_word  (station_request_word),
+        .lane_valid    (tile_lane_valid[1*4 +: 4]),
+        .lane_data     (tile_lane_data[1*512 +: 512]),
+        .occupancy     (tile_occupancy[1*8 +: 8])
+    );
+
+    pbuf_tile #(.GROUP(2), .DEFER_DEPTH(DEFER_DEPTH)) u_tile_2 (
+        .clk           (clk),
+        .reset         (reset_late),
+        .scan_en       (scan_en),
+        .arrival_valid (station_group_valid[2]),
+        .arrival_word  (station_group_word[2*GROUP_WORD +: GROUP_WORD]),
+        .request_valid (station_request_valid),
+        .request_word  (station_request_word),
+        .lane_valid    (tile_lane_valid[2*4 +: 4]),
+        .lane_data     (tile_lane_data[2*512 +: 512]),
+        .occupancy     (tile_occupancy[2*8 +: 8])
+    );
+
+    pbuf_tile #(.GROUP(3), .DEFER_DEPTH(DEFER_DEPTH)) u_tile_3 (
+        .clk           (clk),
+        .reset         (reset_late),
+        .scan_en       (scan_en),
+        .arrival_valid (station_group_valid[3]),
+        .arrival_word  (station_group_word[3*GROUP_WORD +: GROUP_WORD]),
+        .request_valid (station_request_valid),
+        .request_word  (station_request_word),
+        .lane_valid    (tile_lane_valid[3*4 +: 4]),
+        .lane_data     (tile_lane_data[3*512 +: 512]),
+        .occupancy     (tile_occupancy[3*8 +: 8])
+    );
+
+    // Egress stations
+    logic [3:0]   station_lane_valid;
+    logic [511:0] station_lane_data;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_egress_lane
+        logic [3:0]   source_valid;
+        logic [511:0] source_data;
+
+        for (genvar tile = 0; tile < 4; tile++) begin : g_source
+            assign source_valid[tile] = tile_lane_valid[4*tile + lane];
+            assign source_data[128*tile +: 128] = tile_lane_data[512*tile + 128*lane +: 128];
+        end
+    end
+
+    pbuf_stage #(
+        .VALID_WIDTH (1),
+        .DATA_WIDTH  (128),
+        .SOURCES     (4)
+    ) u_egress_station_l0 (
+        .clk       (clk),
+        .reset     (reset_late),
+        .in_valid  (g_egress_lane[0].source_valid),
+        .in_data   (g_egress_lane[0].source_data),
+        .out_valid (station_lane_valid[0]),
+        .out_data  (station_lane_data[0*128 +: 128])
+    );
+
+    pbuf_stage #(
+        .VALID_WIDTH (1),
+        .DATA_WIDTH  (128),
+        .SOURCES     (4)
+    ) u_egress_station_l1 (
+        .clk       (clk),
+        .reset     (reset_late),
+        .in_valid  (g_egress_lane[1].source_valid),
+        .in_data   (g_egress_lane[1].source_data),
+        .out_valid (station_lane_valid[1]),
+        .out_data  (station_lane_data[1*128 +: 128])
+    );
+
+    pbuf_stage #(
+        .VALID_WIDTH (1),
+        .DATA_WIDTH  (128),
+        .SOURCES     (4)
+    ) u_egress_station_l2 (
+        .clk       (clk),
+        .reset     (reset_late),
+        .in_valid  (g_egress_lane[2].source_valid),
+        .in_data   (g_egress_lane[2].source_data),
+        .out_valid (station_lane_valid[2]),
+        .out_data  (station_lane_data[2*128 +: 128])
+    );
+
+    pbuf_stage #(
+        .VALID_WIDTH (1),
+        .DATA_WIDTH  (128),
+        .SOURCES     (4)
+    ) u_egress_station_l3 (
+        .clk       (clk),
+        .reset     (reset_late),
+        .in_valid  (g_egress_lane[3].source_valid),
+        .in_data   (g_egress_lane[3].source_data),
+        .out_valid (station_lane_valid[3]),
+        .out_data  (station_lane_data[3*128 +: 128])
+    );
+
+    // Egress output registers
+    pbuf_egress u_egress (
+        .clk           (clk),
+        .reset         (reset_late),
+        .station_valid (station_lane_valid),
+        .station_data  (station_lane_data),
+        .egr_valid     (egr_valid),
+        .egr_data      (egr_data)
+    );
+
+endmodule
