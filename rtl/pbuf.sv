@@ -47,28 +47,38 @@ module pbuf #(
     // Scan chains are stitched after placement
     assign scan_out = '0;
 
-    // Core resets
+    // Resets
     logic reset_early;
     logic reset_late;
     logic ring_reset_early;
+    logic ring_reset;
+    logic ring_reset_n_core;
     logic ring_reset_core;
 
     pbuf_reset_sync u_core_reset (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .reset_n     (rst_n),
         .test_mode   (test_mode),
         .reset_early (reset_early),
         .reset_late  (reset_late)
     );
 
-    // The ring reset seen from the core clears packet_open at power-up
-    pbuf_reset_sync u_ring_reset_core (
-        .clk         (clk),
-        .rst_n       (ring_rst_n),
+    pbuf_reset_sync u_ring_reset (
+        .clk         (ring_clk),
+        .reset_n     (ring_rst_n),
         .test_mode   (test_mode),
         .reset_early (ring_reset_early),
-        .reset_late  (ring_reset_core)
+        .reset_late  (ring_reset)
     );
+
+    // The ring reset seen from the core clears packet_open at power-up
+    pbuf_sync #(.WIDTH(1)) u_ring_reset_core (
+        .clk      (clk),
+        .data_in  (ring_rst_n),
+        .data_out (ring_reset_n_core)
+    );
+
+    assign ring_reset_core = !ring_reset_n_core;
 
     // Ring node and status
     logic [15:0] bank_mask_ring;
@@ -76,49 +86,37 @@ module pbuf #(
     logic [3:0]  drop_event;
     logic [3:0]  stall_event;
     logic        conflict_event;
-    logic        snap_req;
-    logic        snap_clear;
-    logic        snap_ack;
-    logic [31:0] snap_sticky;
-    logic [31:0] snap_drops;
-    logic [31:0] snap_stalls;
-
+    logic        snapshot_request;
+    logic        snapshot_clear;
+    logic        snapshot_acknowledge;
+    logic [64:0] snapshot_data;
 
     pbuf_ring_node u_ring_node (
-        .ring_clk       (ring_clk),
-        .ring_rst_n     (ring_rst_n),
-        .test_mode      (test_mode),
-        .ring_in_valid  (ring_in_valid),
-        .ring_in_data   (ring_in_data),
-        .ring_out_valid (ring_out_valid),
-        .ring_out_data  (ring_out_data),
-        .bank_mask      (bank_mask_ring),
-        .snap_req       (snap_req),
-        .snap_clear     (snap_clear),
-        .snap_ack       (snap_ack),
-        .snap_sticky    (snap_sticky),
-        .snap_drops     (snap_drops),
-        .snap_stalls    (snap_stalls)
-    );
-
-    pbuf_sync #(.WIDTH(16)) u_mask_sync (
-        .clk  (clk),
-        .d    (bank_mask_ring),
-        .q    (bank_mask)
+        .ring_clk             (ring_clk),
+        .reset                (ring_reset),
+        .ring_in_valid        (ring_in_valid),
+        .ring_in_data         (ring_in_data),
+        .ring_out_valid       (ring_out_valid),
+        .ring_out_data        (ring_out_data),
+        .bank_mask            (bank_mask_ring),
+        .snapshot_request     (snapshot_request),
+        .snapshot_clear       (snapshot_clear),
+        .snapshot_acknowledge (snapshot_acknowledge),
+        .snapshot_data        (snapshot_data)
     );
 
     pbuf_status u_status (
-        .clk            (clk),
-        .reset          (reset_late),
-        .drop_event     (drop_event),
-        .stall_event    (stall_event),
-        .conflict_event (conflict_event),
-        .snap_req       (snap_req),
-        .snap_clear     (snap_clear),
-        .snap_ack       (snap_ack),
-        .snap_sticky    (snap_sticky),
-        .snap_drops     (snap_drops),
-        .snap_stalls    (snap_stalls)
+        .clk                  (clk),
+        .reset                (reset_late),
+        .lane_conflict        (conflict_event),
+        .drop_event           (drop_event),
+        .stall_event          (stall_event),
+        .bank_mask_ring       (bank_mask_ring),
+        .bank_mask            (bank_mask),
+        .snapshot_request     (snapshot_request),
+        .snapshot_clear       (snapshot_clear),
+        .snapshot_acknowledge (snapshot_acknowledge),
+        .snapshot_data        (snapshot_data)
     );
 
     // Ingress
