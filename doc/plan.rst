@@ -287,19 +287,20 @@ Floorplan
 
 The outline follows from the 46% starting utilization, counted as cell and macro area over core area. The first
 estimate is 8,500 um\ :sup:`2` of cells (50,000 cells at about 0.17 um\ :sup:`2` each) and 22,472 um\ :sup:`2` of
-macros (16 x 16.72 x 84 um). That gives a core of 30,972 / 0.46 = 67,330 um\ :sup:`2`, which at 2:1 is 367.0 x
-183.5 um. The floorplan script derives every position below from the outline, and we redo these figures from the
-first synthesis.
+macros (16 x 16.72 x 84 um), so the core needs 30,972 / 0.46 = 67,330 um\ :sup:`2`. The die is 2:1 and keeps a
+margin m = 2.16 um around the core, so we solve (W - 2m)(W/2 - 2m) = 67,330 for the die width. That gives a die of
+373.4 x 186.7 um around a core of 369.1 x 182.4 um. The floorplan script derives every position below from the
+netlist's own areas in the same way, and we redo these figures from the first synthesis.
 
-The process and voltage monitor's keep-out is a square of a tenth of the outline, 82.1 um a side, centred at x =
-W/3 = 122.3 um and y = H/2. It spans x = 81.3 to 163.3 um and y = 50.7 to 132.8 um, and carries hard placement
-blockage and routing blockage on M1 to M5. M6 and M7 may cross it with no repeater inside. Above and below it are
-north and south strips 50.7 um tall.
+The process and voltage monitor's keep-out is a square of a tenth of the die, 83.5 um a side, centred at x = W/3
+= 124.5 um and y = H/2. It spans x = 82.7 to 166.2 um and y = 51.6 to 135.1 um, and carries hard placement
+blockage and routing blockage on M1 to M5. M6 and M7 may cross it with no repeater inside. Above and below it, the
+north and south strips are 49.4 um tall.
 
-The 16 SRAMs stand in eight columns of two, flush with the north and south edges, which leaves 183.5 - 168 = 15.5
-um between the two macros of a column. A tile is two columns with their pin edges facing a channel of about 22 um
-that holds the tile's logic, the west column mirrored (MY) and the east column unrotated (R0). A tile is therefore
-2 x 16.72 + 22 = 55.4 um wide. From west to east:
+The 16 SRAMs stand in eight columns of two, flush with the north and south core edges, which leaves 182.4 - 168 =
+14.4 um between the two macros of a column. A tile is two columns with their pin edges facing a channel of about
+22 um that holds the tile's logic, the west column mirrored (MY) and the east column unrotated (R0). A tile is
+therefore 2 x 16.72 + 22 = 55.4 um wide. From west to east, in die coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -308,62 +309,70 @@ that holds the tile's logic, the west column mirrored (MY) and the east column u
    * - Strip
      - x from (um)
      - Width (um)
-   * - ingress strip
+   * - core margin
      - 0
+     - 2.2
+   * - ingress strip
+     - 2.2
      - 22.0
    * - tile 0
-     - 22.0
+     - 24.2
      - 55.4
-   * - margin
-     - 77.4
-     - 3.9
+   * - clearance
+     - 79.6
+     - 3.1
    * - keep-out column, with the north and south strips
-     - 81.3
-     - 82.1
+     - 82.7
+     - 83.5
+   * - clearance, the same as on the west side
+     - 166.2
+     - 3.1
    * - tiles 1 to 3
-     - 163.3
+     - 169.4
      - 166.3
    * - egress strip, taking the remaining width
-     - 329.7
-     - 37.3
+     - 335.7
+     - 35.6
 
-The keep-out's west edge at 0.2215 W must clear tile 0 at 77.4 um, so W must be at least 349.6 um. The east side
-needs 0.4451 W + 166.3 + 27 <= W (an egress strip of at least 27 um), or W >= 348.4 um. We round this to W >= 350
-um, and the floorplan script fails if the keep-out touches a tile. The table shows how ``DEFER_DEPTH`` moves it.
+The keep-out's west edge, at W/3 - W/(2 sqrt 20) = 0.2215 W, must clear tile 0, which ends at m + 22 + 55.4 =
+79.6 um. The die must therefore be at least 359.3 um wide, which is a core of 355 um. On the east side, the keep-out's
+east edge at 0.4451 W, three tiles and an egress strip of at least 27 um must fit inside the core, which needs only
+W >= 352.3 um, so tiles 1 to 3 keep the west clearance from the keep-out wherever there is room. The floorplan
+script fails if the keep-out touches a tile. The table shows how ``DEFER_DEPTH`` moves the outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 16 18 18
+   :widths: 16 16 18 16 16 18
 
    * - ``DEFER_DEPTH``
      - cells
-     - W x H (um)
+     - die (um)
      - keep-out side (um)
-     - west margin (um)
+     - clearance (um)
      - macro gap (um)
    * - 1
      - 41,000
-     - 357.8 x 178.9
-     - 80.0
-     - 1.8
-     - 10.9
+     - 364.3 x 182.1
+     - 81.5
+     - 1.1
+     - 9.8
    * - 2
      - 50,000
-     - 367.0 x 183.5
-     - 82.1
-     - 3.9
-     - 15.5
+     - 373.4 x 186.7
+     - 83.5
+     - 3.1
+     - 14.4
    * - 3
      - 59,000
-     - 375.9 x 188.0
-     - 84.1
-     - 5.8
-     - 20.0
+     - 382.4 x 191.2
+     - 85.5
+     - 5.1
+     - 18.9
 
-Every allowed depth fits. Below about 5,700 um\ :sup:`2` of cells the outline would fall under 350 um, and we would
-then narrow the ingress strip rather than change the utilization. Where the gap between the two macros of a column
-is under 14 um (depth 1), they abut and the space goes to the north strip. Rows shorter than 14 um next to a macro,
-such as the west margin, are blocked, because they would get no tap cells.
+Every allowed depth fits. With less than about 6,200 um\ :sup:`2` of cells (about 36,000 cells) the die would fall
+under 359.3 um, and we would then narrow the ingress strip rather than change the utilization. Where the gap
+between the two macros of a column is under 14 um (depth 1), they abut. Rows shorter than 14 um next to a macro,
+such as those in the clearances, are removed, because they would get no tap cells.
 
 Pins go on the edges that their logic faces:
 
@@ -387,7 +396,7 @@ Pins go on the edges that their logic faces:
      - ring, scan, clocks and resets, below the keep-out, with ``clk`` near the middle of the edge
      - 136
 
-Only M6 runs east and west over the keep-out, with about 1,280 tracks. The ingress groups of tiles 1 to 3 (about
+Only M6 runs east and west over the keep-out, with about 1,300 tracks on its 83.5 um. The ingress groups of tiles 1 to 3 (about
 420 wires) cross it on M6, which carries no power straps there. Tile 0's egress lanes (516 wires) would leave too
 few tracks, so they pass through the south strip on M4 and M6. Layers, track counts, station locations and repeater
 budgets for every long bus are set in the bus plan (Chuzhou-PBUF bus plan), and a check script holds the placed
