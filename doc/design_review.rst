@@ -43,8 +43,8 @@ are part of Chuzhou-PBUF plan and Chuzhou-PBUF interface.
    * - R5
      - The width stack closed with under 1 um of slack at depth 2, and at depth 1 the keep-out overlapped tile 0.
      - high
-     - Tile channels of about 22 um and positions derived from the outline, which needs a die at least 359.3 um wide. The script
-       fails on a keep-out overlap, and stacked macros abut when their gap would be under 14 um.
+     - Tile channels of about 22 um and positions derived from the outline, which needs a die at least 359.3 um
+       wide. The script fails on a keep-out overlap, and stacked macros abut when their gap would be under 14 um.
      - The floorplan check (keep-out, macro legality, pin sides) at the chosen depth.
    * - R6
      - Status bits in the ring domain missed one-cycle core events about 82% of the time.

@@ -247,7 +247,8 @@ Stalls and throughput
 A stalled port-cycle is an edge at which ``ing_valid[p]`` is sampled high and ``ing_ready[p]`` low. The stall rate
 is the number of stalled port-cycles per million port-cycles with ``ing_valid`` high, over a measuring window. Under
 uniform random traffic (every port valid at every edge, reads of stored cells on four distinct banks at every
-edge, and free rows offered whenever ready is high), the stall rate is below 1,000 per million at ``DEFER_DEPTH`` 2 or more.
+edge, and free rows offered whenever ready is high), the stall rate is below 1,000 per million at ``DEFER_DEPTH``
+2 or more.
 
 Write throughput is the number of accepted cells times 128 bits over the window's length (cycles times 0.888 ns), and
 read throughput the same with ``egr_valid``. Four cells each way at every edge give 576.6 Gb/s. The sign-off limits

@@ -396,11 +396,11 @@ Pins go on the edges that their logic faces:
      - ring, scan, clocks and resets, below the keep-out, with ``clk`` near the middle of the edge
      - 136
 
-Only M6 runs east and west over the keep-out, with about 1,300 tracks on its 83.5 um. The ingress groups of tiles 1 to 3 (about
-420 wires) cross it on M6, which carries no power straps there. Tile 0's egress lanes (516 wires) would leave too
-few tracks, so they pass through the south strip on M4 and M6. Layers, track counts, station locations and repeater
-budgets for every long bus are set in the bus plan (Chuzhou-PBUF bus plan), and a check script holds the placed
-design to it.
+Only M6 runs east and west over the keep-out, with about 1,300 tracks in its 83.5 um. The ingress groups of tiles
+1 to 3 (about 420 wires) cross it on M6, which carries no power straps there. Tile 0's egress lanes (516 wires)
+would leave too few tracks, so they pass through the south strip on M4 and M6. Layers, track counts, station
+locations and repeater budgets for every long bus are set in the bus plan (Chuzhou-PBUF bus plan), and a check
+script holds the placed design to it.
 
 Power grid
 ~~~~~~~~~~
