@@ -208,9 +208,10 @@ Free-row offers
 
 Bank b has its own offer link. A row is taken at edge e when ``qm_free_valid[b]`` and ``qm_free_ready[b]`` are both
 sampled high, and it enters a FIFO of two rows. ``qm_free_ready[b]`` is a register that counts only what is certain
-two cycles ahead. It is sampled high at edge e exactly when the FIFO count after edge e-2, plus one if a row was
-taken at edge e-1, is at most one. A grant removes the row at the head of the FIFO, so an empty FIFO with no offer
-in flight gives ready at every edge. The queue manager may keep ``qm_free_valid`` high and change the row at any
+two cycles ahead. It is sampled high at edge e exactly when the FIFO count after edge e-2, plus one if ready was
+sampled high at edge e-1, is at most one. Rows that grants will remove are not counted. An empty FIFO therefore
+gives ready at every edge, and a FIFO holding one row, with no offer and no grant, gives it at every other edge. A grant removes
+the row at the head of the FIFO at the edge after the grant cycle. The queue manager may keep ``qm_free_valid`` high and change the row at any
 time, since only the value sampled with ready high counts.
 
 Reading cells
@@ -399,7 +400,7 @@ captures it high again.
      - the rest of the core is reset; ``qm_hdl_valid`` and ``egr_valid`` are given low; reads are ignored from here
        to edge S+2
    * - S+3
-     - the core runs again; a read taken here is served at S+9; ``qm_free_ready`` may be given high
+     - the core runs again; a read taken here is served at S+9; ``qm_free_ready`` is given high on every link
    * - S+4
      - the first row can be taken, as every FIFO is empty
    * - S+6
