@@ -254,8 +254,9 @@ In ``test_mode`` each reset synchronizer takes both of its outputs straight from
 Ring node and status
 --------------------
 
-The ring node has one register stage. A word takes exactly one ring cycle through it, and a command addressed to
-this slice must be answered in the slot it arrived in, since the next slot may already carry another word.
+A word takes exactly one ring cycle from the ring node's input register to its output register, and a command
+addressed to this slice must be answered in the slot it arrived in, since the next slot may already carry another
+word.
 Configuration (BANK_MASK) therefore lives in the ring domain. Status cannot, because a lane conflict lasts one core
 cycle and would fall between ring edges about 82% of the time. So the sticky bit and counters live in the core
 domain.
