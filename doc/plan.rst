@@ -256,10 +256,9 @@ Ring node and status
 
 A word takes exactly one ring cycle from the ring node's input register to its output register, and a command
 addressed to this slice must be answered in the slot it arrived in, since the next slot may already carry another
-word.
-Configuration (BANK_MASK) therefore lives in the ring domain. Status cannot, because a lane conflict lasts one core
-cycle and would fall between ring edges about 82% of the time. So the sticky bit and counters live in the core
-domain.
+word. Configuration (BANK_MASK) therefore lives in the ring domain. Status cannot, because a lane conflict lasts
+one core cycle and would fall between ring edges about 82% of the time. So the sticky bit and counters live in the
+core domain.
 
 A read of a core value cannot be answered within one ring cycle, and a late answer would collide with passing
 words. Instead, SNAPSHOT starts a four-phase handshake. The ring node raises a request with a clear flag. The core,
