@@ -1,0 +1,30 @@
+# pbuf synthesis at the slow corner
+
+set out $env(SYNTH_DIR)
+set_thread_count $env(THREADS)
+
+# Libraries, macro last: the first file sets the time unit
+read_liberty $env(LIBS_SLOW)
+
+# Cell choice
+# The RVT libraries are read only for the cells that the wrappers instantiate and for the ports' driving cell. Every
+# RVT cell is barred, so the logic maps to LVT, and the instantiated ones stay where they are (OUT-012 lists them).
+set_dont_use [concat $env(DONT_USE) {*_ASAP7_75t_R}]
+
+# Registers pair by name with the RTL for the equivalence check
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design
+read_rtl -top $env(TOP) -parameter DEFER_DEPTH=$env(DEFER_DEPTH) {*}$env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
+
+synthesize -effort high -stages $out/stages
+
+# Results
+report_results
+report_results > $out/$env(TOP).results.txt
+report_cell_usage > $out/$env(TOP).cells.txt
+report_checks -path_count 4 > $out/$env(TOP).paths.txt
+write_netlist $out/$env(TOP).v

@@ -1,0 +1,53 @@
+# Synthesis, layout, simulation and equivalence tools, and the rules that run them
+
+SYNTH := gatesyn
+PNR := laypnr -exit -no_splash -threads $(THREADS)
+SIM := poppy
+EQUIV := eqcheck
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version; laypnr --version; $(SIM) --version; $(EQUIV) --version)
+
+# Lint
+# The kit cells and the SRAM are declared by their simulation models, which lint reads without judging.
+CELL_MODELS := $(wildcard tb/models/*.v)
+
+lint-rtl:
+	$(SYNTH) lint --rules chip --top $(TOP) -G DEFER_DEPTH=$(DEFER_DEPTH) \
+	    $(foreach model,$(CELL_MODELS),--ours $(model)) $(RTL_FILES)
+
+# Synthesis
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(SYNTH_DIR)/$(TOP).log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/$(TOP).results.txt
+
+# Simulation, one run for each plusargs entry of design.json
+sim-rtl:
+	mkdir -p $(BUILD)/sim
+	for plusargs in $(BENCH_RUNS); do \
+	    name=$${plusargs//+/}; \
+	    $(SIM) sim --top $(BENCH_TOP) --seed 1 $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $${plusargs//,/ } \
+	        > $(BUILD)/sim/$${name//=/_}.log 2>&1 || { tail -20 $(BUILD)/sim/$${name//=/_}.log; exit 1; }; \
+	    tail -1 $(BUILD)/sim/$${name//=/_}.log; \
+	done
+
+# Equivalence of a netlist with the RTL
+# The checker refuses inputs in its own folder and paths through a link, so it runs in the real folder with its
+# inputs one level below. Scan is compared in functional mode, with scan_en held low and scan_out taken off both
+# sides.
+EQUIV_DIR = $(BUILD)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/pass.inputs
+	rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) -G DEFER_DEPTH=$(DEFER_DEPTH) --remove-port scan_out \
+	    $(foreach lib,$(LIBS_SLOW),--lib $(lib)) --findings $(EQUIV_DIR)/in/ref.findings \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/drop_output.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(LIBS_SLOW))|' \
+	    -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+	    || { tail -30 equiv.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/equiv.log
+	touch $@
