@@ -4,7 +4,7 @@ set out $env(SYNTH_DIR)
 set_thread_count $env(THREADS)
 
 # Libraries, macro last: the first file sets the time unit
-read_liberty $env(LIBS_SLOW)
+read_liberty $env(SYNTH_LIBS)
 
 # Cell choice
 # The RVT libraries are read only for the cells that the wrappers instantiate and for the ports' driving cell. Every

@@ -40,12 +40,12 @@ EQUIV_DIR = $(BUILD)/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/pass.inputs
 	rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(TOP) -G DEFER_DEPTH=$(DEFER_DEPTH) --remove-port scan_out \
-	    $(foreach lib,$(LIBS_SLOW),--lib $(lib)) --findings $(EQUIV_DIR)/in/ref.findings \
+	    $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --findings $(EQUIV_DIR)/in/ref.findings \
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/drop_output.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(LIBS_SLOW))|' \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(LIBS_SLOW)))|' \
 	    -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
 	    || { tail -30 equiv.log; exit 1; }
