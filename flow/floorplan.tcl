@@ -1,0 +1,216 @@
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(TOP)
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value origin step} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
+# Netlist area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "netlist: cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
+
+# Outline
+# The core sits inside the die by core_margin on every side, so we solve (W - 2m)(W/a - 2m) = A for the die
+# width W at aspect ratio a.
+set site_width 0.054
+set row_height 0.27
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set margin $core_margin
+set half_sum [expr {$margin * (1.0 + 1.0 / $die_aspect)}]
+set die_width [expr {$die_aspect * ($half_sum + sqrt($half_sum * $half_sum - (4.0 * $margin * $margin - $core_area) / $die_aspect))}]
+set core_width [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
+set core_height [expr {round(($die_width / $die_aspect - 2.0 * $margin) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Monitor keep-out
+set keepout_side [expr {sqrt($keepout_area_share * $die_width * $die_height)}]
+set keepout_x [expr {$die_width * $keepout_center_share}]
+set keepout_y [expr {$die_height / 2.0}]
+set keepout_x0 [snap_down [expr {$keepout_x - $keepout_side / 2.0}] $core_x0 $site_width]
+set keepout_x1 [snap_up [expr {$keepout_x + $keepout_side / 2.0}] $core_x0 $site_width]
+set keepout_y0 [snap_down [expr {$keepout_y - $keepout_side / 2.0}] $core_y0 $row_height]
+set keepout_y1 [snap_up [expr {$keepout_y + $keepout_side / 2.0}] $core_y0 $row_height]
+puts [format "keep-out: (%.3f %.3f) (%.3f %.3f)" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
+# Bank tiles
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+set tile_width [expr {2.0 * $macro_width + $tile_channel}]
+
+set tile_x(0) [snap_down [expr {$core_x0 + $ingress_strip}] $core_x0 $site_width]
+set west_clearance [expr {$keepout_x0 - ($tile_x(0) + $tile_width)}]
+if {$west_clearance <= 0.0} {
+  error [format "floorplan: the keep-out overlaps tile 0 by %.2f um; the outline is too narrow" [expr {-$west_clearance}]]
+}
+
+# Tiles 1 to 3 keep the same clearance from the keep-out as tile 0, unless that squeezes the egress strip.
+set east_limit [expr {$core_x1 - $egress_strip_min - 3.0 * $tile_width}]
+set tile_x(1) [snap_down [expr {min($keepout_x1 + $west_clearance, $east_limit)}] $core_x0 $site_width]
+if {$tile_x(1) <= $keepout_x1} {
+  error [format "floorplan: the keep-out overlaps tile 1 by %.2f um; the outline is too narrow" \
+    [expr {$keepout_x1 - $tile_x(1)}]]
+}
+for {set tile 2} {$tile < 4} {incr tile} {
+  set tile_x($tile) [expr {$tile_x(1) + ($tile - 1) * $tile_width}]
+}
+set egress_strip [expr {$core_x1 - ($tile_x(3) + $tile_width)}]
+puts [format "stack: ingress %.2f, tile 0 at %.2f, clearance %.2f / %.2f, tile 1 at %.2f, egress %.2f um" \
+  [expr {$tile_x(0) - $core_x0}] $tile_x(0) $west_clearance [expr {$tile_x(1) - $keepout_x1}] \
+  $tile_x(1) $egress_strip]
+
+# The pins of the macro sit 0.06 um above its origin, so a y on the 0.048 um M4 pitch puts them on track.
+set pin_pitch 0.048
+set column_gap [expr {$core_height - 2.0 * $macro_height}]
+set south_y $core_y0
+if {$column_gap < $min_row_length} {
+  set north_y [expr {$south_y + $macro_height}]
+  puts [format "macros: column gap %.2f um is under %.1f, so the stacked macros abut" $column_gap $min_row_length]
+} else {
+  set north_y [snap_down [expr {$core_y1 - $macro_height}] 0.0 $pin_pitch]
+}
+
+# Bank j of a tile: west column for banks 0 and 1, east column for 2 and 3, south before north.
+set placed {}
+foreach inst $macros {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp $bank_name_pattern $name -> tile bank]} {
+    error "floorplan: cannot tell the tile and bank of macro $name"
+  }
+  set bank [expr {$bank % 4}]
+  if {[lsearch $placed "$tile.$bank"] >= 0 || $tile > 3} {
+    error "floorplan: macro $name repeats or lies outside tiles 0 to 3"
+  }
+  lappend placed "$tile.$bank"
+  if {$bank < 2} {
+    set x $tile_x($tile)
+    set orientation MY
+  } else {
+    set x [expr {$tile_x($tile) + $macro_width + $tile_channel}]
+    set orientation R0
+  }
+  set y [expr {$bank % 2 == 0 ? $south_y : $north_y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+if {[llength $placed] != 16} {
+  error "floorplan: [llength $placed] bank macros found, 16 expected"
+}
+
+# Keep-out blockages
+# Placement is barred and M1 to M5 are blocked, so only M6 and M7 cross the monitor.
+create_blockage -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+foreach layer {M1 M2 M3 M4 M5} {
+  create_obstruction -region [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] -layer $layer
+}
+
+# Rows
+# Rows are cut at the macros and at the keep-out, and a row left shorter than min_row_length is removed,
+# because it would get no tap. The cut reaches one row beyond the keep-out's top and bottom, since the rail on
+# its edge lies under the M1 and M2 obstructions and would be trimmed.
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo -row_min_width $min_row_length
+set cut_x0 [expr {round($keepout_x0 * $dbu)}]
+set cut_x1 [expr {round($keepout_x1 * $dbu)}]
+set cut_y0 [expr {round(($keepout_y0 - $row_height) * $dbu)}]
+set cut_y1 [expr {round(($keepout_y1 + $row_height) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $cut_y1 || [$box yMax] <= $cut_y0 || [$box xMin] >= $cut_x1 || [$box xMax] <= $cut_x0} {
+    continue
+  }
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set row_name [$row getName]
+  set orient [$row getOrient]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set min_sites [expr {int(ceil($min_row_length * $dbu / $site_dbu))}]
+  set west_sites [expr {($cut_x0 - $x0) / $site_dbu}]
+  set east_start [expr {$x0 + int(ceil(double($cut_x1 - $x0) / $site_dbu)) * $site_dbu}]
+  set east_sites [expr {($x1 - $east_start) / $site_dbu}]
+  if {$west_sites >= $min_sites} {
+    odb::dbRow_create $block ${row_name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_dbu
+  }
+  if {$east_sites >= $min_sites} {
+    odb::dbRow_create $block ${row_name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_dbu
+  }
+}
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# Pins
+# Every interface takes its own span of its edge. A port or lane owns a quarter of its edge, top down.
+proc edge_span {edge from to} {
+  return "$edge:[format %.3f $from]-[format %.3f $to]"
+}
+
+set lane_height [expr {$die_height / 4.0}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set top [expr {$die_height - $lane * $lane_height}]
+  set bottom [expr {$top - $lane_height}]
+  set ingress_pins [list ing_valid\[$lane\] ing_last\[$lane\] ing_ready\[$lane\]]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend ingress_pins ing_data\[[expr {128 * $lane + $bit}]\]
+  }
+  set_io_pin_constraint -pin_names $ingress_pins -region [edge_span left $bottom $top] -group -order
+  set egress_pins [list egr_valid\[$lane\]]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend egress_pins egr_data\[[expr {128 * $lane + $bit}]\]
+  }
+  set_io_pin_constraint -pin_names $egress_pins -region [edge_span right $bottom $top] -group -order
+}
+
+set north_pins [get_ports {qm_hdl_* qm_free_* qm_rd_*}]
+set_io_pin_constraint -pin_names $north_pins -region [edge_span top $keepout_x0 $keepout_x1]
+# The core clock takes the east end of the south span, the point of it nearest the middle of the edge.
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$keepout_x1 - 1.0}] 0] -force_to_die_boundary
+set south_pins [get_ports {ring_* scan_* test_mode rst_n ring_clk ring_rst_n}]
+set_io_pin_constraint -pin_names $south_pins -region [edge_span bottom $keepout_x0 $keepout_x1]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Checkpoint
+set out $::env(PNR_DIR)
+write_db $out/floorplan.odb
+write_def $out/floorplan.def
+write_verilog $out/floorplan.v

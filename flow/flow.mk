@@ -1,0 +1,37 @@
+# Layout stages, each from the previous stage's database
+
+PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl
+
+# $(call pnr_stage,STAGE,INPUTS) runs flow/STAGE.tcl once its inputs change, into $(PNR_DIR)/STAGE.odb, .def and .v.
+define pnr_stage
+$(eval $(call content_stamp,$(PNR_DIR)/$(1).odb,$(2) $(PNR_STAGE_FILES) flow/$(1).tcl,THREADS=$(THREADS)))
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).odb.inputs
+	mkdir -p $(PNR_DIR)/reports
+	$(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
+
+.PHONY: $(1)
+$(1): $(PNR_DIR)/$(1).odb
+endef
+
+$(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(SDC_FUNC)))
+$(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb))
+$(eval $(call pnr_stage,scan,$(PNR_DIR)/pdn.odb))
+$(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.tcl))
+
+# Layout checks on the placed design
+.PHONY: check-layout
+check-layout: $(PNR_DIR)/place.odb
+	$(PNR) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/check_floorplan.log; exit 1; }
+	tail -3 $(PNR_DIR)/check_floorplan.log
+	$(PNR) scripts/check_bus_plan.tcl > $(PNR_DIR)/check_bus_plan.log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/check_bus_plan.log; exit 1; }
+	tail -3 $(PNR_DIR)/check_bus_plan.log
+
+# Picture of a stage, by the open layout tool's viewer
+PICTURE_STAGE ?= place
+.PHONY: picture
+picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(PNR_DIR)/$(PICTURE_STAGE).png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }

@@ -1,0 +1,157 @@
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $::env(PNR_DIR)/scan.odb
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_thread_count $::env(THREADS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Floorplan from the database
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+    set keepout [$obstruction getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  regexp $bank_name_pattern [string map {\\ {}} [$inst getName]] -> tile bank
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set channel_x0($tile) [$box xMax]
+  } else {
+    set channel_x1($tile) [$box xMin]
+  }
+  set tile_x1($tile) [expr {max([$box xMax], [info exists tile_x1($tile)] ? $tile_x1($tile) : 0)}]
+}
+
+# Station regions
+# Each station's registers are held to a box of station_density around the place that the bus plan gives it.
+# Other cells are kept out of these boxes, so they are no larger than the station needs. The egress stations'
+# merge gates stay free, so the placer can set them between the tiles and fewer wires reach the egress strip.
+proc station_members {pattern} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]
+        && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend members $inst
+    }
+  }
+  if {$members eq {}} {
+    error "place: no cells match $pattern"
+  }
+  return $members
+}
+
+proc station_height {members width} {
+  set area 0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set row [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  return [expr {int(ceil($area / $::station_density / $width / $row)) * $row}]
+}
+
+proc station_region {name x0 y0 x1 y1 members} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0)}] [expr {round($y0)}] [expr {round($x1)}] [expr {round($y1)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "place: %s holds %d cells in (%.2f %.2f) (%.2f %.2f)" $name [llength $members] \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
+set halo [expr {round($macro_row_halo * $dbu)}]
+set middle [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
+foreach tile [lsort -unique [dict values $ingress_station_tile]] {
+  set x0 [expr {$channel_x0($tile) + $halo}]
+  set x1 [expr {$channel_x1($tile) - $halo}]
+  set stack {}
+  set total 0
+  dict for {group station_tile} $ingress_station_tile {
+    if {$station_tile == $tile} {
+      set members [station_members [format $ingress_station_pattern $group]]
+      set height [station_height $members [expr {$x1 - $x0}]]
+      lappend stack $group $members $height
+      incr total $height
+    }
+  }
+  set y1 [expr {$middle + $total / 2}]
+  foreach {group members height} $stack {
+    station_region ingress_station_$group $x0 [expr {$y1 - $height}] $x1 $y1 $members
+    set y1 [expr {$y1 - $height}]
+  }
+}
+
+# The request station takes the east end of the north strip, the point of it nearest the middle of the tiles.
+set members [station_members $request_station_pattern]
+set width [expr {([$keepout xMax] - [$keepout xMin]) / 4}]
+set height [station_height $members $width]
+set north_middle [expr {([$keepout yMax] + [$core yMax]) / 2}]
+station_region request_station [expr {[$keepout xMax] - $width}] [expr {$north_middle - $height / 2}] \
+  [$keepout xMax] [expr {$north_middle - $height / 2 + $height}] $members
+
+set die_y1 [[$block getDieArea] yMax]
+set lane_height [expr {$die_y1 / 4}]
+set x0 [expr {$tile_x1(3) + $halo}]
+set x1 [$core xMax]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set members [station_members [format $egress_station_pattern $lane]]
+  set height [station_height $members [expr {$x1 - $x0}]]
+  set lane_middle [expr {$die_y1 - $lane * $lane_height - $lane_height / 2}]
+  station_region egress_station_$lane $x0 [expr {$lane_middle - $height / 2}] \
+    $x1 [expr {$lane_middle - $height / 2 + $height}] $members
+}
+
+# Global placement
+global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+
+# Scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Reports
+set reports $::env(PNR_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/place_paths.txt
+report_checks -path_delay min -group_path_count 5 > $reports/place_hold.txt
+report_tns > $reports/place_summary.txt
+report_wns >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Checkpoint
+set out $::env(PNR_DIR)
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v
+
+# Congestion
+# A global route of the placed design, for its congestion report and for the bus plan check's layers. The
+# checkpoint above is written first, so the routes do not travel on to the next stage.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+write_guides $reports/place.guide

@@ -1,0 +1,60 @@
+# Floorplan
+set core_utilization 0.46
+set die_aspect 2.0
+set core_margin 2.16
+set keepout_area_share 0.1
+set keepout_center_share [expr {1.0 / 3.0}]
+set ingress_strip 22.0
+set tile_channel 22.0
+set egress_strip_min 27.0
+set min_row_length 14.0
+set macro_row_halo 2.0
+set bank_name_pattern {tile\D*(\d+)\D.*bank\D*(\d+)}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+# The M8 and M9 straps repeat on the chip grid's pitch, from the die origin, so the top's straps continue them.
+set chip_grid_pitch 21.6
+set chip_grid_width 1.6
+set m7_pitch 10.8
+set m7_width 0.544
+set m6_pitch 10.8
+set m6_width 0.288
+set m5_pitch 5.4
+set m5_width 0.12
+
+# Placement
+# Bus stations: ingress group g in the channel of the first tile past the keep-out, the request station in the
+# north strip, and egress lane l in its own quarter of the egress strip.
+set ingress_station_tile {0 0 1 1 2 1 3 1}
+set ingress_station_pattern {u_ingress_station_g%d.*}
+set request_station_pattern {u_request_station.*}
+set egress_station_pattern {u_egress_station_l%d.*}
+set station_density 0.4
+set place_density 0.60
+set place_padding 1
+set dont_use_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]
+
+# Bus plan
+set bus_width {ingress 139 request 52 egress 129}
+set repeater_spacing 150.0
+set repeater_budget {ingress 1530 request 260 egress 3100}
+set track_budget {keepout_m6 700}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# Scan
+# Plain flops become scan flops of the same drive. The reset synchronizers stay plain and off the chains, and a
+# synchronizer's second stage always follows its first stage in a chain.
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded_patterns {u_core_reset.* u_ring_reset.*}
+set sync_first_stage_pattern {*first_stage*}
+set scan_core_chains 15
+set scan_ring_chain 15
+set scan_stripe_width 10.0
