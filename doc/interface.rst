@@ -474,8 +474,8 @@ Requests that meet
      - Answered normally. A BANK_MASK written then applies from the first reservation after the reset.
    * - A snapshot during a core reset
      - It is accepted (response B) and stays busy until the core is out of reset and copies its values, which then
-       count from the reset on. If the core copied its values before the reset began, the snapshot returns either
-       those values or values counted after the reset. The order between the copy and the reset is free.
+       count from the reset on. If the core had already copied its values when the reset began, the snapshot
+       completes with those values.
    * - SNAPSHOT or SNAPSHOT_CLEAR while busy
      - Response E with STATUS as data. The snapshot in progress is not disturbed.
    * - A ring reset during a snapshot

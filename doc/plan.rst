@@ -217,8 +217,8 @@ These are the crossings between the two clocks:
 * the clear flag and the 65 bits of held snapshot data, which are stable whenever the synchronized signal that
   qualifies them is high.
 
-The two clocks are asynchronous groups in the constraints. The clear flag and the held data get a maximum delay of
-one core period, so they settle well before the synchronized control that lets them be used.
+Every path between the two clocks has a maximum delay of one core period in the constraints, and no hold check.
+The clear flag and the held data then settle well before the synchronized control that lets them be used.
 
 Resets
 ------
@@ -243,8 +243,7 @@ packet, and treats all 4,096 rows as free. The SRAMs are not cleared.
 A packet cut by a core reset must not be parsed from its middle, or its next cell would be taken as a header. Each
 port keeps a packet-open bit, updated by every accepted cell and not cleared by a core reset alone. During the
 reset a port whose bit is set is marked to drop the rest of the packet, up to and including its ``ing_last``. A
-reset between packets drops nothing. The packet-open bits, and the core side of the snapshot handshake, are
-cleared only when both resets are asserted. The exact timeline is given in Chuzhou-PBUF interface (Resets).
+reset between packets drops nothing. The packet-open bits are cleared only when both resets are asserted. The exact timeline is given in Chuzhou-PBUF interface (Resets).
 
 A ring reset alone stops the ring node, returns BANK_MASK to 0 and clears the snapshot registers. The core follows
 the mask through its synchronizers while traffic goes on.
@@ -268,9 +267,11 @@ the held values into its snapshot registers and drops the request, and the core 
 covers the request and the synchronized acknowledge, so a new request never meets an old acknowledge. READs are
 answered at once from the snapshot registers.
 
-The held registers load only when the core takes a request, and they carry no reset. A core reset alone must not
-clear the acknowledge either, or the core could take the same request again and change the held data while the
-ring node is copying it. A request that arrives during a core reset waits until the reset ends.
+The held registers load only when the core takes a request, and they carry no reset. During a core reset the
+acknowledge can fall with the request but never rise. If the reset cleared it instead, the core could take the
+same request again and change the held data while the ring node is copying it. So a snapshot that was already
+acknowledged completes with the data it holds, and a request that arrives during a core reset waits until the
+reset ends.
 
 Test
 ----
