@@ -210,9 +210,9 @@ Bank b has its own offer link. A row is taken at edge e when ``qm_free_valid[b]`
 sampled high, and it enters a FIFO of two rows. ``qm_free_ready[b]`` is a register that counts only what is certain
 two cycles ahead. It is sampled high at edge e exactly when the FIFO count after edge e-2, plus one if ready was
 sampled high at edge e-1, is at most one. Rows that grants will remove are not counted. An empty FIFO therefore
-gives ready at every edge, and a FIFO holding one row, with no offer and no grant, gives it at every other edge. A grant removes
-the row at the head of the FIFO at the edge after the grant cycle. The queue manager may keep ``qm_free_valid`` high and change the row at any
-time, since only the value sampled with ready high counts.
+gives ready at every edge, and a FIFO holding one row, with no offer and no grant, gives it at every other edge. A
+grant removes the row at the head of the FIFO at the edge after the grant cycle. The queue manager may keep
+``qm_free_valid`` high and change the row at any time, since only the value sampled with ready high counts.
 
 Reading cells
 -------------

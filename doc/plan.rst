@@ -241,9 +241,10 @@ reset voids every handle and every row. The queue manager sees the same reset, d
 packet, and treats all 4,096 rows as free. The SRAMs are not cleared.
 
 A packet cut by a core reset must not be parsed from its middle, or its next cell would be taken as a header. Each
-port keeps a packet-open bit, updated by every accepted cell and not cleared by a core reset alone. During the
-reset a port whose bit is set is marked to drop the rest of the packet, up to and including its ``ing_last``. A
-reset between packets drops nothing. The packet-open bits are cleared only when both resets are asserted. The exact timeline is given in Chuzhou-PBUF interface (Resets).
+port keeps a packet-open bit, updated by every accepted cell and not cleared by a core reset alone. During the reset
+a port whose bit is set is marked to drop the rest of the packet, up to and including its ``ing_last``. A reset
+between packets drops nothing. The packet-open bits are cleared only when both resets are asserted. The exact
+timeline is given in Chuzhou-PBUF interface (Resets).
 
 A ring reset alone stops the ring node, returns BANK_MASK to 0 and clears the snapshot registers. The core follows
 the mask through its synchronizers while traffic goes on.
