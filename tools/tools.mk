@@ -5,7 +5,10 @@ PNR := laypnr -exit -no_splash -threads $(THREADS)
 SIM := poppy
 EQUIV := eqcheck
 
-TOOL_VERSIONS := $(shell $(SYNTH) --version; laypnr --version; $(SIM) --version; $(EQUIV) --version)
+# Versions, which enter the content stamps of what each tool makes
+SYNTH_VERSION := $(shell $(SYNTH) --version)
+PNR_VERSION := $(shell laypnr --version)
+EQUIV_VERSION := $(shell $(EQUIV) --version)
 
 # Lint
 # The kit cells and the SRAM are declared by their simulation models, which lint reads without judging.
