@@ -1,0 +1,104 @@
+# Chuzhou-PBUF build
+
+TOP := pbuf
+BUILD ?= build
+THREADS ?= 4
+DEFER_DEPTH ?= 2
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Sources, as design.json lists them
+design = $(shell python3 -c "import json; d = json.load(open('design.json')); b = d['bench'] or {}; print($(1))")
+RTL_FILES := $(call design,' '.join(d['files']))
+BENCH_TOP := $(call design,b.get('top', ''))
+BENCH_FILES := $(call design,' '.join(b.get('files', [])))
+BENCH_RUNS := $(call design,' '.join(','.join(run.split()) for run in b.get('plusargs', [])))
+SDC_FUNC := flow/constraints/pbuf_func.sdc
+SDC_SHIFT := flow/constraints/pbuf_shift.sdc
+SIGNOFF_CONFIG := signoff/pbuf.toml
+
+# Kit views by corner and threshold voltage, with the SRAM's only view last
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+kit_libs = $(foreach vt,$(2),\
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+    $(KIT_LIB)/fakeram_256x128.lib
+VT_FLAVOURS := LVT RVT SLVT
+LIBS_SLOW := $(call kit_libs,SS,$(VT_FLAVOURS))
+LIBS_TYPICAL := $(call kit_libs,TT,$(VT_FLAVOURS))
+LIBS_FAST := $(call kit_libs,FF,$(VT_FLAVOURS))
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# The kit's own list, and the flip-flops and latches that have no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# Synthesis maps to LVT. The RVT views serve only the cells that the wrappers instantiate.
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_LIBS := $(call kit_libs,SS,LVT RVT)
+
+# Layout stages, and the one whose netlist CI proves
+PNR_DIR := $(BUILD)/pnr
+PNR_LAST_CI_STAGE ?= place
+EQUIV_NETLIST ?= $(PNR_DIR)/$(PNR_LAST_CI_STAGE).v
+
+export TOP BUILD THREADS DEFER_DEPTH RTL_FILES SDC_FUNC SDC_SHIFT PLATFORM_DIR LIBS_SLOW LIBS_TYPICAL LIBS_FAST
+export TECH_LEF CELL_LEFS MACRO_LEF DONT_USE SYNTH_DIR SYNTH_NETLIST SYNTH_LIBS PNR_DIR PNR_LAST_CI_STAGE
+
+.PHONY: all lint sim synth equiv model ci signoff FORCE
+all: synth
+
+# Content stamps
+# $(call content_stamp,PRODUCT,FILES,SETTINGS) gives PRODUCT.inputs, the sha256 of the files and the settings. Its
+# date moves only when that content changes, so a product that depends on it alone is redone for a change of
+# content and not for a new date. Files that are products themselves are made first.
+define content_stamp
+$(1).inputs: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+$(eval $(call content_stamp,$(SYNTH_NETLIST),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
+    DEFER_DEPTH=$(DEFER_DEPTH) $(SYNTH_LIBS) $(DONT_USE) $(SYNTH_VERSION)))
+$(eval $(call content_stamp,$(EQUIV_DIR)/pass,$(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_NETLIST) \
+    tools/equiv.yaml tools/drop_output.py tools/tools.mk,\
+    DEFER_DEPTH=$(DEFER_DEPTH) $(SYNTH_VERSION) $(EQUIV_VERSION)))
+
+# Each layout stage writes its DEF and netlist beside its database
+$(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
+
+lint: lint-rtl
+	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) -GDEFER_DEPTH=$(DEFER_DEPTH) $(CELL_MODELS) $(RTL_FILES)
+
+sim: sim-rtl
+
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_DIR)/pass
+
+# CI: the bench in sign-off, the flow to global placement, equivalence, early sign-off and the layout checks
+ci:
+	scripts/ci_steps.sh
+
+# Sign-off from the sources to GDS, then the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# CI steps, each run to its end; the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+ci=$build/ci
+config=signoff/pbuf.toml
+rm -rf "$ci"
+mkdir -p "$ci"
+passed=0
+failed=0
+
+record() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $name (${seconds} s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name (${seconds} s), from $ci/$name.log:"
+        tail -25 "$ci/$name.log" | sed 's/^/    /'
+    fi
+}
+
+step() {
+    local name=$1 start=$SECONDS
+    shift
+    "$@" > "$ci/$name.log" 2>&1
+    record "$name" $? $((SECONDS - start))
+}
+
+# The bench in sign-off runs beside the flow
+bench_start=$SECONDS
+signoff run "$config" --only lock,design,bench,mutants -j 4 --out "$ci/signoff_bench" > "$ci/signoff_bench.log" 2>&1 &
+bench=$!
+
+# Flow to global placement, then the checks on it
+step synth make --no-print-directory synth
+step place make --no-print-directory place
+step placed_design scripts/ci_placed.sh
+step equiv make --no-print-directory equiv
+step signoff_early signoff run "$config" --early "$build/pnr/place.def" --out "$ci/signoff_early"
+step layout_checks make --no-print-directory check-layout
+
+wait $bench
+record signoff_bench $? $((SECONDS - bench_start))
+
+echo "$passed passed, $failed failed" | tee "$ci/summary.txt"
+[ "$failed" -eq 0 ]
