@@ -172,6 +172,7 @@ module pbuf_tb;
   int          checks_from;
   bit          ingress_ready_seen [PORTS];
   bit          free_ready_seen [BANKS];
+  logic [27:0] held_outputs;
 
   // ring timeline
   int          ring_posedge_count;
@@ -180,6 +181,7 @@ module pbuf_tb;
   int          ring_reset_edge;
   int          ring_release_edge;
   int          ring_checks_from;
+  logic        ring_held_valid;
 
   // traffic knobs
   int          load_percent;
@@ -349,12 +351,14 @@ module pbuf_tb;
     core_in_reset = 1;
     both_resets = 1;
     checks_from = 4;
+    held_outputs = '0;
     ring_posedge_count = 0;
     ring_cycle = 0;
     core_edges_at_ring_edge = 0;
     ring_reset_edge = 1;
     ring_release_edge = 0;
     ring_checks_from = 4;
+    ring_held_valid = 1'b0;
 
     load_percent = 100;
     ingress_hold = 1;
@@ -475,9 +479,18 @@ module pbuf_tb;
     join_none
   end
 
-  always @(posedge clk) posedge_count = posedge_count + 1;
+  // Outputs come straight from registers, so they hold from the falling edge to the rising one.
+  always @(posedge clk) begin
+    if (bench_running && posedge_count >= checks_from
+        && {ing_ready, qm_free_ready, qm_hdl_valid, egr_valid} !== held_outputs)
+      fail($sformatf("outputs moved between clock edges: ready %b %h, valid %b %b, seen %h half a cycle before",
+                     ing_ready, qm_free_ready, qm_hdl_valid, egr_valid, held_outputs));
+    posedge_count = posedge_count + 1;
+  end
 
   always @(posedge ring_clk) begin
+    if (bench_running && ring_posedge_count >= ring_checks_from && ring_out_valid !== ring_held_valid)
+      ring_fail("ring_out_valid moved between ring clock edges");
     ring_posedge_count = ring_posedge_count + 1;
     core_edges_at_ring_edge = posedge_count;
   end
@@ -1132,6 +1145,7 @@ module pbuf_tb;
       if (window_open)
         window_cycles++;
 
+      held_outputs = {ing_ready, qm_free_ready, qm_hdl_valid, egr_valid};
       for (int p = 0; p < PORTS; p++)
         ingress_ready_seen[p] = ing_ready[p] === 1'b1;
       for (int b = 0; b < BANKS; b++)
@@ -1306,6 +1320,8 @@ module pbuf_tb;
         else if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
           ring_fail("ring_out_valid with unknown data");
       end
+
+      ring_held_valid = ring_out_valid;
 
       // the word taken at the edge before leaves at this one
       if (ring_slot_old.valid) begin
