@@ -29,14 +29,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=block",
-      "+test=reset_packet",
-      "+test=reset_edge",
-      "+test=ring_reset",
-      "+test=core_reset",
-      "+test=ring",
-      "+test=reuse"
+      "+test=workload +seed=1",
+      "+test=block +seed=2",
+      "+test=reset_packet +seed=3",
+      "+test=reset_edge +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring +seed=7",
+      "+test=reuse +seed=8"
     ]
   },
   "spec": "doc/plan.rst",
