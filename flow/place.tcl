@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MY"} {
     set channel_x0($tile) [$box xMax]
+    set tile_x0($tile) [$box xMin]
   } else {
     set channel_x1($tile) [$box xMin]
   }
@@ -98,6 +99,62 @@ foreach tile [lsort -unique [dict values $ingress_station_tile]] {
 }
 
 # The request station takes the east end of the north strip, the point of it nearest the middle of the tiles.
+# Register behind a net, through buffers and inverters
+proc driver_register {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# The launch registers that feed the ingress stations stand in the ingress strip at the keep-out's height, so
+# the groups cross the keep-out straight on M6.
+set launch {}
+foreach group [dict keys $ingress_station_tile] {
+  foreach inst [station_members [format $ingress_station_pattern $group]] {
+    set driver [driver_register [[$inst findITerm D] getNet]]
+    if {$driver ne ""} {
+      lappend launch $driver
+    }
+  }
+}
+set launch [lsort -unique $launch]
+set x0 [$core xMin]
+set x1 [expr {$tile_x0(0) - $halo}]
+set height [station_height $launch [expr {$x1 - $x0}]]
+station_region launch_registers $x0 [expr {$middle - $height / 2}] $x1 [expr {$middle - $height / 2 + $height}] \
+  $launch
+
+# The handle output registers stand in the north strip under their pins.
+set handles {}
+foreach bterm [$block getBTerms] {
+  if {[string match qm_hdl_* [$bterm getName]]} {
+    lappend handles [driver_register [$bterm getNet]]
+  }
+}
+set handles [lsort -unique [lsearch -all -inline -not $handles {}]]
+set height [station_height $handles [expr {[$keepout xMax] - [$keepout xMin]}]]
+station_region handle_registers [$keepout xMin] [expr {[$core yMax] - $height}] [$keepout xMax] [$core yMax] $handles
+
 set members [station_members $request_station_pattern]
 set width [expr {([$keepout xMax] - [$keepout xMin]) / 4}]
 set height [station_height $members $width]
@@ -116,6 +173,42 @@ for {set lane 0} {$lane < 4} {incr lane} {
   station_region egress_station_$lane $x0 [expr {$lane_middle - $height / 2}] \
     $x1 [expr {$lane_middle - $height / 2 + $height}] $members
 }
+
+# Tile 0's lane output registers stand in the south strip, so its lanes leave east along the strip and keep off
+# the M6 over the keep-out. They are the tile's registers in the egress stations' fan-in.
+set lanes {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set pending {}
+  foreach inst [station_members [format $egress_station_pattern $lane]] {
+    lappend pending [[$inst findITerm D] getNet]
+  }
+  set seen [dict create]
+  while {$pending ne {}} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![$iterm isOutputSignal] || [dict exists $seen $driver]} {
+        continue
+      }
+      dict set seen $driver 1
+      if {[string match SDFH* [[$driver getMaster] getName]]} {
+        if {[regexp {tile\D*(\d+)} [string map {\\ {}} [$driver getName]] -> tile] && $tile == 0} {
+          lappend lanes $driver
+        }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+}
+# They take the east half of the strip over its whole height, so the lanes spread over the M6 tracks of the
+# south macros, and the ring node keeps the west half.
+set x0 [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
+station_region tile0_lane_registers $x0 [$core yMin] [$keepout xMax] [$keepout yMin] $lanes
 
 # Global placement
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding

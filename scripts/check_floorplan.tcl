@@ -1,0 +1,500 @@
+# Floorplan and scan targets of a stage's layout
+# CHECK_STAGE names the stage (floorplan or place, default place); its DEF is read from PNR_DIR.
+
+source [file join [file dirname [info script]] .. flow kit.tcl]
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+read_def $::env(PNR_DIR)/$stage.def
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL: $message"
+}
+
+proc pass {message} {
+  puts "ok: $message"
+}
+
+proc um {value} {
+  return [expr {$value / $::dbu}]
+}
+
+proc corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Whether two boxes share area, or with touch set also an edge or corner
+proc meets {a b {touch 0}} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  if {$touch} {
+    return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+  }
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Settings against the specification's targets
+set targets {
+  core_utilization 0.46
+  die_aspect 2.0
+  keepout_area_share 0.1
+  keepout_center_share 0.333333
+  min_row_length 14.0
+  scan_core_chains 15
+  scan_ring_chain 15
+}
+dict for {name target} $targets {
+  if {abs([set $name] - $target) > 1e-5} {
+    fail "setting $name is [set $name], the target is $target"
+  }
+}
+foreach {name layers} [list signal_layers $signal_layers clock_layers $clock_layers] {
+  set top [lindex [split $layers -] end]
+  if {![regexp {^M([1-7])$} $top]} {
+    fail "setting $name reaches $top, above M7"
+  }
+}
+pass "settings hold the targets"
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {abs($die_width / $die_height - 2.0) > 0.005} {
+  fail [format "outline is %.3f x %.3f um, not 2:1" $die_width $die_height]
+} else {
+  pass [format "outline %.3f x %.3f um" $die_width $die_height]
+}
+
+# Utilization
+set cell_area 0.0
+set physical_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getName] eq $tap_master} {
+    set physical_area [expr {$physical_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization_taps [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}]
+if {$stage eq "floorplan" && abs($utilization - 100.0 * $core_utilization) > 0.5} {
+  fail [format "starting utilization is %.2f%%, the target is %.0f%%" $utilization [expr {100 * $core_utilization}]]
+} elseif {$utilization_taps > 70.0} {
+  fail [format "utilization with taps is %.1f%%, above 70%%" $utilization_taps]
+} else {
+  pass [format "utilization %.2f%% (with taps %.2f%%)" $utilization $utilization_taps]
+}
+
+# Keep-out
+set keepout {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend keepout [$blockage getBBox]
+  }
+}
+if {[llength $keepout] != 1} {
+  fail "[llength $keepout] hard placement blockages, one expected"
+  set keepout {0 0 0 0}
+} else {
+  set keepout [corners [lindex $keepout 0]]
+}
+lassign [lmap value $keepout {um $value}] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set side_x [expr {$keepout_x1 - $keepout_x0}]
+set side_y [expr {$keepout_y1 - $keepout_y0}]
+set share [expr {$side_x * $side_y / ($die_width * $die_height)}]
+if {abs($side_x - $side_y) > 0.6 || $share < 0.1 || $share > 0.102} {
+  fail [format "keep-out is %.2f x %.2f um, %.4f of the outline" $side_x $side_y $share]
+}
+if {abs(($keepout_x0 + $keepout_x1) / 2.0 - $die_width / 3.0) > 0.5
+    || abs(($keepout_y0 + $keepout_y1) / 2.0 - $die_height / 2.0) > 0.5} {
+  fail "keep-out is not centred at (W/3, H/2)"
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lassign [corners $box] x0 y0 x1 y1
+  lassign $keepout kx0 ky0 kx1 ky1
+  if {$x0 <= $kx0 && $y0 <= $ky0 && $x1 >= $kx1 && $y1 >= $ky1} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5} {
+  if {$layer ni $blocked} {
+    fail "keep-out has no routing blockage on $layer"
+  }
+}
+foreach layer {M6 M7} {
+  if {$layer in $blocked} {
+    fail "keep-out blocks $layer, which must cross it"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[meets [corners [$inst getBBox]] $keepout]} {
+    fail "[plain [$inst getName]] lies in the keep-out"
+  }
+}
+foreach row [$block getRows] {
+  if {[meets [corners [$row getBBox]] $keepout]} {
+    fail "row [$row getName] enters the keep-out"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq "NULL"} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M1 M2 M3 M4 M5 M6}} {
+        continue
+      }
+      if {[meets [corners $box] $keepout]} {
+        fail "[$net getName] has a $layer strap in the keep-out"
+        break
+      }
+    }
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer in {M1 M2 M3 M4 M5}} {
+        if {[meets [corners [$shape getBox]] $keepout]} {
+          fail "[$net getName] runs on $layer in the keep-out"
+          break
+        }
+      }
+      if {![regexp {^M[1-7]$} $layer]} {
+        fail "[$net getName] is routed on $layer, above M7"
+        break
+      }
+    }
+  }
+}
+pass [format "keep-out (%.3f %.3f) (%.3f %.3f)" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
+# Bank macros
+set columns [dict create]
+foreach inst $macros {
+  set name [plain [$inst getName]]
+  if {[[$inst getMaster] getName] ne "fakeram_256x128" || ![regexp $bank_name_pattern $name -> tile bank]} {
+    fail "macro $name is not a bank SRAM"
+    continue
+  }
+  set bank [expr {$bank % 4}]
+  set box [$inst getBBox]
+  set side [expr {$bank < 2 ? "west" : "east"}]
+  set expected [expr {$side eq "west" ? "MY" : "R0"}]
+  if {[$inst getOrient] ne $expected} {
+    fail "macro $name is [$inst getOrient], its $side column must be $expected to face the channel"
+  }
+  dict lappend columns "$tile $side" [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  if {[meets [corners $box] $keepout 1]} {
+    fail "macro $name touches the keep-out"
+  }
+}
+if {[llength $macros] != 16} {
+  fail "[llength $macros] macros, 16 expected"
+}
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
+for {set tile 0} {$tile < 4} {incr tile} {
+  if {![dict exists $columns "$tile west"] || ![dict exists $columns "$tile east"]} {
+    fail "tile $tile lacks a column"
+    continue
+  }
+  foreach side {west east} {
+    set stack [lsort -real -index 1 [dict get $columns "$tile $side"]]
+    lassign [lindex $stack 0] x0 south_y0 x1 south_y1
+    lassign [lindex $stack 1] north_x0 north_y0 north_x1 north_y1
+    if {abs($x0 - $north_x0) > 0.001} {
+      fail "tile $tile $side column is not one column"
+    }
+    if {abs($south_y0 - $core_y0) > 0.05} {
+      fail "tile $tile $side column is not flush with the south core edge"
+    }
+    set gap [expr {$north_y0 - $south_y1}]
+    if {$gap < $min_row_length ? abs($gap) > 0.001 : abs($north_y1 - $core_y1) > 0.05} {
+      fail [format "tile %d %s column: gap %.2f um breaks the abutment rule or the north edge" $tile $side $gap]
+    }
+    set column_x($tile,$side) [list $x0 $x1]
+  }
+  set channel [expr {[lindex $column_x($tile,east) 0] - [lindex $column_x($tile,west) 1]}]
+  if {abs($channel - $tile_channel) > 0.1} {
+    fail [format "tile %d channel is %.2f um, planned %.1f" $tile $channel $tile_channel]
+  }
+}
+if {[info exists column_x(3,east)]} {
+  set ingress [expr {[lindex $column_x(0,west) 0] - [um [$core xMin]]}]
+  set egress [expr {[um [$core xMax]] - [lindex $column_x(3,east) 1]}]
+  if {abs($ingress - $ingress_strip) > 0.1 || $egress < $egress_strip_min} {
+    fail [format "ingress strip %.2f um, egress strip %.2f um" $ingress $egress]
+  }
+  if {!([lindex $column_x(0,east) 1] < $keepout_x0 && $keepout_x1 < [lindex $column_x(1,west) 0])} {
+    fail "the keep-out column does not lie between tiles 0 and 1"
+  }
+  for {set tile 1} {$tile < 4} {incr tile} {
+    if {[lindex $column_x($tile,west) 0] < [lindex $column_x([expr {$tile - 1}],east) 1] - 0.001} {
+      fail "tile $tile overlaps tile [expr {$tile - 1}]"
+    }
+  }
+  pass [format "macros: ingress strip %.2f um, channels %.1f um, egress strip %.2f um" $ingress $tile_channel $egress]
+}
+
+# Rows
+foreach row [$block getRows] {
+  if {[um [[$row getBBox] dx]] < $min_row_length - 0.001} {
+    fail "row [$row getName] is [um [[$row getBBox] dx]] um long"
+  }
+}
+pass "rows"
+
+# Pins
+set lane_height [expr {$die_height / 4.0}]
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "port $name has no pin"
+    continue
+  }
+  set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {$layer ne "M9"} {
+      fail "supply pin $name is on $layer, not M9"
+    }
+    continue
+  }
+  incr pin_count
+  if {![regexp {^M[1-7]$} $layer]} {
+    fail "port $name is on $layer"
+  }
+  set edge [expr {$x < 0.5 ? "west" : $x > $die_width - 0.5 ? "east" : $y > $die_height - 0.5 ? "north" : $y < 0.5 ? "south" : "inside"}]
+  set lane -1
+  if {[regexp {^(ing_valid|ing_last|ing_ready|egr_valid)\[(\d+)\]$} $name -> base index]} {
+    set lane $index
+  } elseif {[regexp {^(ing|egr)_data\[(\d+)\]$} $name -> base index]} {
+    set lane [expr {$index / 128}]
+  }
+  if {[string match ing_* $name]} {
+    set expected west
+  } elseif {[string match egr_* $name]} {
+    set expected east
+  } elseif {[string match qm_* $name]} {
+    set expected north
+  } else {
+    set expected south
+  }
+  if {$edge ne $expected} {
+    fail "port $name is on the $edge edge, not the $expected"
+  } elseif {$lane >= 0} {
+    set top [expr {$die_height - $lane * $lane_height}]
+    if {$y > $top + 0.001 || $y < $top - $lane_height - 0.001} {
+      fail "port $name lies outside the span of port or lane $lane"
+    }
+  } elseif {$expected in {north south} && ($x < $keepout_x0 - 0.001 || $x > $keepout_x1 + 0.001)} {
+    fail "port $name is not $expected of the keep-out"
+  }
+}
+pass "$pin_count signal pins on their edges"
+
+# Scan chains
+if {$stage ne "floorplan"} {
+  proc repeater {inst} {
+    set master [[$inst getMaster] getName]
+    return [regexp {^(BUF|HB|INV|CKINV)} $master]
+  }
+
+  # Follows a net through repeaters to the scan inputs and ports that it reaches.
+  proc scan_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[repeater $inst]} {
+        foreach iterm_out [$inst getITerms] {
+          if {[$iterm_out isOutputSignal] && [$iterm_out getNet] ne "NULL"} {
+            lappend found {*}[scan_sinks [$iterm_out getNet]]
+          }
+        }
+      } elseif {$pin eq "SI"} {
+        lappend found [list inst $inst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    return $found
+  }
+
+  set ring [dict create]
+  foreach cell [all_registers -clock ring_clk -cells] {
+    dict set ring [plain [get_full_name $cell]] 1
+  }
+  set scan_flops [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set scan_flops [plain [$inst getName]] 0
+    }
+    foreach pattern $scan_excluded_patterns {
+      if {[string match $pattern [plain [$inst getName]]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        fail "reset synchronizer flop [plain [$inst getName]] is a scan flop"
+      }
+    }
+  }
+  for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL"} {
+      fail "no port scan_in\[$chain\]"
+      continue
+    }
+    set net [$scan_in getNet]
+    set members {}
+    set end ""
+    while {1} {
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] != 1} {
+        fail "chain $chain forks or stops after [llength $members] flops ([llength $sinks] scan sinks)"
+        break
+      }
+      lassign [lindex $sinks 0] kind object
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      set name [plain [$object getName]]
+      if {[dict get $scan_flops $name]} {
+        fail "flop $name is on two chains or a loop"
+        break
+      }
+      dict set scan_flops $name 1
+      lappend members $object
+      set net [[$object findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        fail "flop $name has no output"
+        break
+      }
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+      fail "chain $chain ends at '$end', not scan_out\[$chain\]"
+    }
+    set wrong 0
+    foreach inst $members {
+      set in_ring [dict exists $ring [plain [$inst getName]]]
+      if {$in_ring != ($chain == $scan_ring_chain)} {
+        incr wrong
+      }
+    }
+    if {$wrong > 0} {
+      fail "chain $chain holds $wrong flops of the other clock"
+    }
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      set inst [lindex $members $index]
+      if {![string match $sync_first_stage_pattern [plain [$inst getName]]]} {
+        continue
+      }
+      set next [lindex $members [expr {$index + 1}]]
+      set feeds 0
+      if {$next ne ""} {
+        foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+          if {[$iterm getInst] eq $next && [[$iterm getMTerm] getName] eq "D"} {
+            set feeds 1
+          }
+        }
+      }
+      if {!$feeds} {
+        fail "synchronizer first stage [plain [$inst getName]] is not followed by its second stage in chain $chain"
+      }
+    }
+    set counts($chain) [llength $members]
+  }
+  set unchained 0
+  dict for {name seen} $scan_flops {
+    if {!$seen} {
+      incr unchained
+    }
+  }
+  if {$unchained > 0} {
+    fail "$unchained scan flops are on no chain"
+  }
+
+  # Every scan enable comes from the scan_en port, through repeaters at most
+  proc source_port {net} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [repeater [$iterm getInst]]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            return [source_port [$input getNet]]
+          }
+        }
+      }
+    }
+    return ""
+  }
+  set stray 0
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm SE] getNet]
+      if {$net eq "NULL"} {
+        incr stray
+      } elseif {![dict exists $sources $net]} {
+        dict set sources $net [source_port $net]
+      }
+      if {$net ne "NULL" && [dict get $sources $net] ne "scan_en"} {
+        incr stray
+      }
+    }
+  }
+  if {$stray > 0} {
+    fail "$stray scan flops have a scan enable that does not come from scan_en"
+  }
+  pass "chains: [lmap chain [lsort -integer [array names counts]] {set counts($chain)}]"
+}
+
+# Result
+if {[llength $failures] > 0} {
+  puts "check_floorplan $stage: FAIL ([llength $failures])"
+  exit 1
+}
+puts "check_floorplan $stage: PASS"
