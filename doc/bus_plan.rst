@@ -1,0 +1,200 @@
+Chuzhou-PBUF bus plan
+=====================
+
+Four long buses cross the block. The ingress groups carry every written cell from the west strip to its bank
+tile, the egress lanes bring every read cell from the tiles to the east edge, the read requests fan out from the
+north strip to all four tiles, and the handles run from the ingress strip up to the north pins. Each bus has
+exactly one register stage, its station, between its end registers, because the write and read latencies are
+fixed (Chuzhou-PBUF plan, Write pipeline and Read pipeline). This page fixes where the stations stand, which
+layers the buses use and how many repeaters they may need. The placement script holds the stations to these
+places, and scripts/check_bus_plan.tcl measures the placed design against them.
+
+Floorplan figures
+-----------------
+
+The figures below are those of the planned size (50,000 cells, a die of 373.5 x 186.8 um). The floorplan script
+derives every position from the netlist's own area, so the same rules give slightly different numbers for another
+size. All coordinates are die coordinates in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - x
+     - y
+   * - ingress strip
+     - 2.2 to 24.1
+     - whole height
+   * - tile 0, channel
+     - 40.9 to 62.9
+     - whole height
+   * - monitor keep-out
+     - 82.7 to 166.3
+     - 51.6 to 135.3
+   * - south strip, north strip
+     - 82.7 to 166.3
+     - below 51.6, above 135.3
+   * - tile 1, 2 and 3 channels
+     - 186.1 to 208.1, 241.5 to 263.5, 296.9 to 318.9
+     - whole height
+   * - egress strip
+     - 335.7 to 371.3
+     - whole height
+
+The SRAMs have obstructions on M1 to M4, and the keep-out blocks M1 to M5. East-west wires can therefore cross a
+macro column only on M6, and the keep-out also only on M6. M2 and M4 run east and west only through the strips,
+the channels and the 14.5 um gaps between the stacked macros.
+
+.. list-table:: Horizontal tracks at the crossings that matter
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Crossing
+     - Layer
+     - Tracks
+     - Notes
+   * - over the keep-out (83.7 um)
+     - M6
+     - 1,307
+     - no power straps over the keep-out
+   * - over a macro column (182.5 um)
+     - M6
+     - 2,650
+     - after the M6 straps, 2 x 0.288 um every 10.8 um
+   * - south strip (49.4 um)
+     - M4, M6
+     - 1,029 and 720
+     - M6 after its straps
+
+Buses
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 24 26 26
+
+   * - Bus
+     - Wires
+     - From
+     - Station
+     - To
+   * - ingress group g
+     - 4 x 139
+     - group launch register, ingress strip
+     - ``u_ingress_station_g<g>``
+     - arrival register, channel of tile g
+   * - egress lane l
+     - 4 x 129, from each of 4 tiles
+     - lane output registers, tile channels
+     - ``u_egress_station_l<l>``
+     - egress output register, egress strip
+   * - read requests
+     - 4 x 13
+     - read input register, north strip
+     - ``u_request_station``
+     - bank input registers, all four tiles
+   * - handles
+     - 4 x 42
+     - grant stage and packet headers
+     - none
+     - handle output register, north strip
+
+An ingress word is the valid bit, the two-bit bank within the group, the eight-bit row and the 128-bit cell. An
+egress lane is the valid bit and the cell, a request lane is the valid bit, the bank and the row, and a handle is
+the valid and last bits, bank, row, packet ID, cell index and output port.
+
+Ingress groups
+~~~~~~~~~~~~~~
+
+Group 0's station stands in tile 0's channel. The stations of groups 1 to 3 stand together in tile 1's channel,
+the first place past the keep-out where cells can go. The midpoint between the launch registers and tiles 1 to 3
+lies inside the keep-out for every group, so this is the nearest legal place to it. All four stations stand at the
+keep-out's height, groups 1, 2 and 3 stacked from north to south around its middle. The launch registers stand in
+the ingress strip at the same height, so the launch hop of groups 1 to 3 runs straight east for about 185 um. The
+station hop is at most 111 um (to tile 3).
+
+The launch hop runs east on M6 over tile 0's macros and the keep-out, with M5 and M7 for the short vertical legs.
+Over the keep-out the three groups take 417 of its 1,307 M6 tracks (32%), which leaves room for the allocator's and
+ring's nets that cross it too. No repeater can stand inside the keep-out or on a macro, so the longest unbuffered
+run is the 123 um from tile 0's channel to tile 1's.
+
+Egress lanes
+~~~~~~~~~~~~
+
+Each lane's station stands in that lane's quarter of the egress strip, next to its output registers and pins
+(lane 0 in the north quarter). The station merges the four tiles' lane outputs with an OR, since a tile drives
+zero on a lane that it does not serve. Only the station's registers are held to the egress strip. Its merge gates
+are free, so the placer can set them between the tiles and fewer wires reach the strip. If every tile's lane
+reached the station apart, 2,064 wires would cross tile 3's east column on M6, 78% of its tracks.
+
+Tiles 1 to 3 send their lanes east on M6 over the macros. Tile 0's lanes, 516 wires, cannot share the keep-out's
+M6 with the ingress groups (Chuzhou-PBUF design review, R4), so they run through the south strip, under the
+keep-out, on M4 and M6, with M2 where the cells leave it free. Tile 0's lane output registers therefore stand in
+the east half of the south strip, spread over its height so that the lanes leave it on many tracks, and the ring
+node keeps the west half. The lanes take 30% of the strip's horizontal tracks. Tile 0's hop is the longest of the
+block, about 290 um, of which the 100 um from the SRAMs to the lane registers lies inside the read stage.
+
+Read requests
+~~~~~~~~~~~~~
+
+The request station stands at the east end of the north strip, the point of it nearest the middle of the four
+tiles. Its outputs fan out to the bank input registers of every tile, on M6 over the north macros and M5 or M7
+down the channels. Tile 0 is about 140 um away and tile 3 about 150 um.
+
+Handles
+~~~~~~~
+
+The handle output registers stand along the north edge above the keep-out, under their pins. The packet fields
+come from the ingress strip and the bank and row from the grant stage beside the allocator. The handle bus has no
+station, and its longest wire is the packet fields' run of about 140 um from the ingress strip.
+
+Repeaters
+---------
+
+At the slow corner a flop of the smallest drive reaches its 46 fF capacitance limit at about 200 um of M6, and
+the 320 ps slew limit with the estimate's margin comes well before that. Trial placements put a repeater every 70
+to 90 um on the long hops. We allow a wire at most one repeater for every 60 um of its hop's length between the
+registers (2 more on a fan-out tree, for its levels), and plan on one every 100 um for the budget of a bus. A pair
+of inverters counts as two repeaters. A single inverter is left out, because synthesis places one wherever a
+register with an inverting output feeds another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15
+
+   * - Bus
+     - Planned repeaters per wire
+     - Budget
+   * - ingress
+     - launch hop 2 (groups 1 to 3) or 1 (group 0), station hop 1 (groups 2 and 3, 2 to tile 3)
+     - 1,400
+   * - egress
+     - tile 0 3, tile 1 2, tiles 2 and 3 one each
+     - 3,600
+   * - read requests
+     - input hop 1, two for each tile on the station hop, as a tree
+     - 470
+   * - handles
+     - two from the ingress strip
+     - 340
+
+The budget of the requests counts each repeater of the fan-out tree once, and the others count the repeaters on
+every wire's path. Hold buffers after the clock tree are not repeaters and are counted in the run records.
+
+Check
+-----
+
+scripts/check_bus_plan.tcl reads the placed DEF and the global route's guides and fails when any of these does not
+hold:
+
+- each station has the planned number of registers (139 per ingress group, 52 for the requests, 129 per egress
+  lane), all inside the place given above, which the script derives afresh from the macros and the keep-out;
+- the launch registers stand in the ingress strip at the keep-out's height, tile 0's lane output registers in the
+  south strip and the handle output registers in the north strip;
+- no wire holds more repeaters than its hop's length allows, and no bus more than its budget;
+- no guide crosses the keep-out below M6, at most 700 nets cross it on M6, and every east-west guide of tile 0's
+  egress lanes in the keep-out column lies in the south strip.
+
+The layer rules are judged on the global route, so a layer that the detailed router changes later is not seen
+here.

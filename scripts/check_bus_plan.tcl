@@ -1,0 +1,512 @@
+# Placed design against the bus plan: station locations, repeaters on each hop, and the global route's layers
+
+source [file join [file dirname [info script]] .. flow kit.tcl]
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+read_def $::env(PNR_DIR)/place.def
+set guide_file $::env(PNR_DIR)/reports/place.guide
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL: $message"
+}
+
+proc um {value} {
+  return [expr {$value / $::dbu}]
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc register {inst} {
+  return [regexp {^(SDFH|DFFH|DFFL|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+proc repeater {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc inverter {inst} {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# Repeaters on a path: every buffer, and inverters in pairs, since one inverter may be the synthesized
+# polarity of a flop with an inverting output.
+proc repeaters {buffers inverters} {
+  return [expr {$buffers + 2 * ($inverters / 2)}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Driver of a net, through repeaters: {register_or_cell repeaters}
+proc trace_back_net {net} {
+  set buffers 0
+  set inverters 0
+  while {1} {
+    if {$net eq "NULL"} {
+      return [list "" [repeaters $buffers $inverters]]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![repeater $driver]} {
+      return [list $driver [repeaters $buffers $inverters]]
+    }
+    if {[inverter $driver]} {
+      incr inverters
+    } else {
+      incr buffers
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+}
+
+proc trace_back {iterm} {
+  return [trace_back_net [$iterm getNet]]
+}
+
+# Loads of an output pin, through repeaters: a list of {cell repeaters}
+proc trace_forward {net {buffers 0} {inverters 0}} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[repeater $inst]} {
+      set inverting [inverter $inst]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[trace_forward [$output getNet] [expr {$buffers + !$inverting}] \
+            [expr {$inverters + $inverting}]]
+        }
+      }
+    } else {
+      lappend loads [list $inst [repeaters $buffers $inverters]]
+    }
+  }
+  return $loads
+}
+
+# Repeaters of a fan-out tree, each counted once
+proc tree_repeaters {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [repeater $inst]} {
+      incr count
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          incr count [tree_repeaters [$output getNet]]
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Registers that feed a pin through any logic, and the repeaters met on the way
+proc fan_in {iterm} {
+  set registers {}
+  set buffers 0
+  set inverters 0
+  set seen [dict create]
+  set pending [list $iterm]
+  while {$pending ne {}} {
+    set pending [lassign $pending current]
+    set net [$current getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      if {![$candidate isOutputSignal]} {
+        continue
+      }
+      set driver [$candidate getInst]
+      if {[dict exists $seen $driver]} {
+        continue
+      }
+      dict set seen $driver 1
+      if {[register $driver]} {
+        lappend registers $driver
+        continue
+      }
+      if {[repeater $driver]} {
+        if {[inverter $driver]} {
+          incr inverters
+        } else {
+          incr buffers
+        }
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  return [list $registers [repeaters $buffers $inverters]]
+}
+
+# Floorplan from the layout
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_height [um [$die yMax]]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  regexp $bank_name_pattern [plain [$inst getName]] -> tile bank
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set channel_x0($tile) [um [$box xMax]]
+    set tile_x0($tile) [um [$box xMin]]
+  } else {
+    set channel_x1($tile) [um [$box xMin]]
+    set tile_x1($tile) [um [$box xMax]]
+  }
+}
+
+# Stations
+# Planned places, as the bus plan gives them: the channel of the tile named for each ingress group, over the
+# keep-out's height; the north strip over the keep-out; and each lane's quarter of the egress strip.
+proc station_registers {pattern} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [plain [$inst getName]]] && [register $inst]} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
+proc check_station {name members width x0 y0 x1 y1} {
+  if {[llength $members] != $width} {
+    fail "$name has [llength $members] registers, the plan has $width"
+  }
+  set outside 0
+  foreach inst $members {
+    lassign [centre $inst] x y
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      incr outside
+    }
+  }
+  if {$outside > 0} {
+    fail [format "%s: %d registers outside (%.1f %.1f) (%.1f %.1f)" $name $outside $x0 $y0 $x1 $y1]
+  } else {
+    puts [format "ok: %s, %d registers in (%.1f %.1f) (%.1f %.1f)" $name [llength $members] $x0 $y0 $x1 $y1]
+  }
+}
+
+for {set group 0} {$group < 4} {incr group} {
+  set tile [dict get $ingress_station_tile $group]
+  set ingress($group) [station_registers [format $ingress_station_pattern $group]]
+  check_station "ingress station $group" $ingress($group) [dict get $bus_width ingress] \
+    $channel_x0($tile) $keepout_y0 $channel_x1($tile) $keepout_y1
+}
+set request [station_registers $request_station_pattern]
+check_station "request station" $request [dict get $bus_width request] \
+  $keepout_x0 $keepout_y1 $keepout_x1 [um [$core yMax]]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set top [expr {$die_height - $lane * $die_height / 4.0}]
+  set egress($lane) [station_registers [format $egress_station_pattern $lane]]
+  check_station "egress station $lane" $egress($lane) [dict get $bus_width egress] \
+    $tile_x1(3) [expr {$top - $die_height / 4.0}] [um [$core xMax]] $top
+}
+
+# Repeaters
+# A wire may hold one repeater for each repeater_spacing of its hop's length between the registers, and a bus
+# no more than its budget, which counts the repeaters on the paths of all its wires.
+proc allowed {length} {
+  return [expr {int(ceil($length / $::repeater_spacing))}]
+}
+
+proc hop_report {bus hop over total wires} {
+  if {$over > 0} {
+    fail "$bus, $hop: $over wires hold more repeaters than their length allows"
+  } else {
+    puts "ok: $bus, $hop: $total repeaters on the paths of $wires wires"
+  }
+  dict incr ::bus_repeaters $bus $total
+}
+
+set bus_repeaters [dict create]
+
+# Ingress: launch register, station, arrival register
+set launch_outside 0
+for {set group 0} {$group < 4} {incr group} {
+  set over_in 0
+  set over_out 0
+  set total_in 0
+  set total_out 0
+  foreach inst $ingress($group) {
+    lassign [trace_back [$inst findITerm D]] source count
+    if {$source ne "" && [register $source]} {
+      incr total_in $count
+      if {$count > [allowed [distance $source $inst]]} {
+        incr over_in
+      }
+      lassign [centre $source] x y
+      if {$x > $tile_x0(0) || $y < $keepout_y0 || $y > $keepout_y1} {
+        incr launch_outside
+      }
+    }
+    foreach load [trace_forward [[$inst findITerm QN] getNet]] {
+      lassign $load sink count
+      if {[register $sink]} {
+        incr total_out $count
+        if {$count > [allowed [distance $inst $sink]]} {
+          incr over_out
+        }
+      }
+    }
+  }
+  hop_report ingress "group $group, launch to station" $over_in $total_in [llength $ingress($group)]
+  hop_report ingress "group $group, station to arrival" $over_out $total_out [llength $ingress($group)]
+}
+
+if {$launch_outside > 0} {
+  fail "$launch_outside launch registers stand outside the ingress strip at the keep-out's height"
+} else {
+  puts "ok: launch registers in the ingress strip at the keep-out's height"
+}
+
+# Read requests: input register, station, bank input registers in every tile
+set over_in 0
+set over_out 0
+set total_in 0
+set total_out 0
+foreach inst $request {
+  lassign [trace_back [$inst findITerm D]] source count
+  if {$source ne "" && [register $source]} {
+    incr total_in $count
+    if {$count > [allowed [distance $source $inst]]} {
+      incr over_in
+    }
+  }
+  set loads [trace_forward [[$inst findITerm QN] getNet]]
+  foreach load $loads {
+    lassign $load sink count
+    if {$count > [allowed [distance $inst $sink]] + $fanout_levels} {
+      incr over_out
+    }
+  }
+  incr total_out [tree_repeaters [[$inst findITerm QN] getNet]]
+}
+hop_report request "input to station" $over_in $total_in [llength $request]
+hop_report request "station to tiles" $over_out $total_out [llength $request]
+
+# Egress: lane registers of the four tiles, merge, station, output register
+set tile0_lanes [dict create]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set total_in 0
+  set total_out 0
+  set over_out 0
+  foreach inst $egress($lane) {
+    lassign [fan_in [$inst findITerm D]] sources count
+    incr total_in $count
+    set farthest 0
+    foreach source $sources {
+      set farthest [expr {max($farthest, [distance $source $inst])}]
+      if {[regexp {tile\D*(\d+)} [plain [$source getName]] -> tile] && $tile == 0} {
+        dict set tile0_lanes $source 1
+      }
+    }
+    if {$count > 4 * [allowed $farthest]} {
+      fail "egress station $lane: [plain [$inst getName]] has $count repeaters in its fan-in"
+    }
+    foreach load [trace_forward [[$inst findITerm QN] getNet]] {
+      lassign $load sink count
+      incr total_out $count
+      if {$count > [allowed [distance $inst $sink]]} {
+        incr over_out
+      }
+    }
+  }
+  hop_report egress "lane $lane, tiles to station" 0 $total_in [llength $egress($lane)]
+  hop_report egress "lane $lane, station to output" $over_out $total_out [llength $egress($lane)]
+}
+
+set outside 0
+foreach source [dict keys $tile0_lanes] {
+  lassign [centre $source] x y
+  if {$x < $keepout_x0 || $x > $keepout_x1 || $y > $keepout_y0} {
+    incr outside
+  }
+}
+if {$outside > 0} {
+  fail "$outside of tile 0's [dict size $tile0_lanes] lane output registers stand outside the south strip"
+} else {
+  puts "ok: tile 0's [dict size $tile0_lanes] lane output registers in the south strip"
+}
+
+# Nets that carry tile 0's lanes, from its lane registers through any logic to the next registers
+set tile0_lane_nets [dict create]
+set pending {}
+foreach source [dict keys $tile0_lanes] {
+  lappend pending [[$source findITerm QN] getNet]
+}
+while {$pending ne {}} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL" || [dict exists $tile0_lane_nets [$net getName]]} {
+    continue
+  }
+  dict set tile0_lane_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    # A net that also carries a scan link runs wherever the chain goes, so only its lane part is judged, by the
+    # registers' own place above.
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      dict unset tile0_lane_nets [$net getName]
+    }
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![register $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+# Handles: output registers in the north strip, fed from the grant stage and the packet headers
+set outside 0
+set over_in 0
+set over_out 0
+set total_in 0
+set total_out 0
+set handles 0
+foreach bterm [$block getBTerms] {
+  if {![string match qm_hdl_* [$bterm getName]]} {
+    continue
+  }
+  incr handles
+  lassign [trace_back_net [$bterm getNet]] inst count
+  if {$inst eq "" || ![register $inst]} {
+    fail "handle port [$bterm getName] is not driven by a register through repeaters"
+    continue
+  }
+  incr total_out $count
+  lassign [centre $inst] x y
+  if {$x < $keepout_x0 || $x > $keepout_x1 || $y < $keepout_y1} {
+    incr outside
+  }
+  set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+  set pin_distance [expr {abs([um [$box xMin]] - $x) + abs([um [$box yMin]] - $y)}]
+  if {$count > [allowed $pin_distance]} {
+    incr over_out
+  }
+  lassign [trace_back [$inst findITerm D]] source count
+  incr total_in $count
+  if {$source ne "" && $count > [allowed [distance $source $inst]]} {
+    incr over_in
+  }
+}
+if {$outside > 0} {
+  fail "$outside of $handles handle output registers stand outside the north strip"
+} else {
+  puts "ok: $handles handle output registers in the north strip"
+}
+hop_report handles "sources to output registers" $over_in $total_in $handles
+hop_report handles "output registers to pins" $over_out $total_out $handles
+
+dict for {bus total} $bus_repeaters {
+  if {$total > [dict get $repeater_budget $bus]} {
+    fail "$bus bus holds $total repeaters, its budget is [dict get $repeater_budget $bus]"
+  } else {
+    puts "ok: $bus bus holds $total repeaters of a budget of [dict get $repeater_budget $bus]"
+  }
+}
+
+# Layers from the global route
+# Over the keep-out only M6 runs east and west, and tile 0's egress lanes stay in the south strip, on its
+# horizontal layers.
+if {![file readable $guide_file]} {
+  fail "no global route guides in $guide_file"
+} else {
+  set middle [expr {round(($keepout_x0 + $keepout_x1) / 2.0 * $dbu)}]
+  set ky0 [expr {round($keepout_y0 * $dbu)}]
+  set ky1 [expr {round($keepout_y1 * $dbu)}]
+  set crossing [dict create]
+  set stray_layers 0
+  set lane_crossings 0
+  set lane_outside 0
+  set channel [open $guide_file]
+  set net ""
+  while {[gets $channel line] >= 0} {
+    if {$line eq "(" || $line eq ")"} {
+      continue
+    }
+    if {[llength $line] == 1} {
+      set net $line
+      continue
+    }
+    lassign $line x0 y0 x1 y1 layer
+    if {$x0 >= $middle || $x1 <= $middle} {
+      continue
+    }
+    set y [expr {($y0 + $y1) / 2}]
+    if {$y > $ky0 && $y < $ky1} {
+      if {$layer ni {M6 M7}} {
+        incr stray_layers
+      } elseif {$layer eq "M6"} {
+        dict set crossing $net 1
+      }
+    }
+    if {[dict exists $tile0_lane_nets $net] && $x1 - $x0 > 2 * ($y1 - $y0)} {
+      incr lane_crossings
+      if {$y >= $ky0 || $layer ni {M2 M4 M6}} {
+        incr lane_outside
+      }
+    }
+  }
+  close $channel
+  set tracks [expr {int(($keepout_y1 - $keepout_y0) / 0.064)}]
+  if {$stray_layers > 0} {
+    fail "$stray_layers guides cross the keep-out below M6"
+  }
+  if {[dict size $crossing] > [dict get $track_budget keepout_m6]} {
+    fail "[dict size $crossing] nets cross the keep-out on M6, the plan allows [dict get $track_budget keepout_m6] of $tracks tracks"
+  } else {
+    puts "ok: [dict size $crossing] nets cross the keep-out on M6, of $tracks tracks"
+  }
+  if {$lane_outside > 0} {
+    fail "$lane_outside guides of tile 0's egress lanes leave the south strip or its horizontal layers"
+  } else {
+    puts "ok: tile 0's egress lanes pass the keep-out column in the south strip, $lane_crossings guides"
+  }
+}
+
+# Result
+if {[llength $failures] > 0} {
+  puts "check_bus_plan: FAIL ([llength $failures])"
+  exit 1
+}
+puts "check_bus_plan: PASS"
