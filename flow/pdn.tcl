@@ -55,6 +55,34 @@ set strap_guard [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer 
 pdngen
 odb::dbObstruction_destroy $strap_guard
 
+# Supply feed points
+# The chip's bumps of each rail stand every bump_pitch on alternate M9 straps of that rail, VSS half a pitch
+# from VDD. A bump feeds its strap where the pad covers it, so each one gives three points along the strap.
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set sources [open $::env(PNR_DIR)/reports/power_sources.txt w]
+foreach net {VDD VSS} first_row [list [expr {$bump_pitch / 4.0}] [expr {3.0 * $bump_pitch / 4.0}]] {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set index 0
+  foreach x [lsort -real -unique $straps] {
+    if {$index % 2 == ($net eq "VDD" ? 0 : 1)} {
+      for {set y $first_row} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+        foreach offset [list [expr {-0.45 * $bump_size}] 0.0 [expr {0.45 * $bump_size}]] {
+          puts $sources [format "%s M9 %.3f %.3f" $net $x [expr {$y + $offset}]]
+        }
+      }
+    }
+    incr index
+  }
+}
+close $sources
+
 # Checkpoint
 set out $::env(PNR_DIR)
 write_db $out/pdn.odb

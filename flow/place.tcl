@@ -236,6 +236,23 @@ report_worst_slack -max
 report_tns
 report_design_area
 
+# Static IR drop at the slow corner, fed at the bump points that the grid stage wrote
+# M8 and M9 get the extraction rules' resistance, which the platform leaves out.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  set feeds [open $reports/power_sources_$net.txt w]
+  foreach line [split [string trim [read [set source [open $reports/power_sources.txt]]]] "\n"] {
+    lassign $line source_net layer x y
+    if {$source_net eq $net} {
+      puts $feeds "$x, $y, $bump_size, 0.63"
+    }
+  }
+  close $source
+  close $feeds
+  analyze_power_grid -net $net -vsrc $reports/power_sources_$net.txt -voltage_file $reports/place_ir_$net.csv
+}
+
 # Checkpoint
 set out $::env(PNR_DIR)
 write_db $out/place.odb

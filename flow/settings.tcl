@@ -19,11 +19,13 @@ set pin_layer_vertical M5
 # The M8 and M9 straps repeat on the chip grid's pitch, from the die origin, so the top's straps continue them.
 set chip_grid_pitch 21.6
 set chip_grid_width 1.6
+set bump_pitch 43.2
+set bump_size 16.0
 set m7_pitch 10.8
 set m7_width 0.544
 set m6_pitch 10.8
 set m6_width 0.288
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m5_width 0.12
 
 # Placement
