@@ -29,9 +29,10 @@ sim-rtl:
 	mkdir -p $(BUILD)/sim
 	for plusargs in $(BENCH_RUNS); do \
 	    name=$${plusargs//+/}; \
-	    $(SIM) sim --top $(BENCH_TOP) --seed 1 $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $${plusargs//,/ } \
-	        > $(BUILD)/sim/$${name//=/_}.log 2>&1 || { tail -20 $(BUILD)/sim/$${name//=/_}.log; exit 1; }; \
-	    tail -1 $(BUILD)/sim/$${name//=/_}.log; \
+	    log=$(BUILD)/sim/$${name//[=,]/_}.log; \
+	    $(SIM) sim --top $(BENCH_TOP) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $${plusargs//,/ } > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    echo "$$(tail -1 $$log)  $${plusargs//,/ }"; \
 	done
 
 # Equivalence of a netlist with the RTL
