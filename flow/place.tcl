@@ -217,7 +217,9 @@ global_placement -timing_driven -density $place_density -pad_left $place_padding
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Repair and legalize
+# Every switching port gets a buffer of its own, so its load and drive are the buffer's.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 check_placement
