@@ -1371,6 +1371,22 @@ module pbuf_tb;
     repeat (cycles) @(posedge ring_clk);
   endtask
 
+  // Core edges fall on a 4 ps grid and ring edges 1 ps off it. The sequencer wakes 2 ps off it, because the
+  // simulator was seen to drop a clock edge that shared its instant with a sequencer delay.
+  task automatic delay_from_core_edge(input real delay_ns);
+    int delay_ps;
+    delay_ps = int'(delay_ns * 1000.0);
+    delay_ps = delay_ps - delay_ps % 4 + 2;
+    #(delay_ps / 1000.0);
+  endtask
+
+  task automatic delay_from_ring_edge(input real delay_ns);
+    int delay_ps;
+    delay_ps = int'(delay_ns * 1000.0);
+    delay_ps = delay_ps - delay_ps % 4 + 1;
+    #(delay_ps / 1000.0);
+  endtask
+
   task automatic ring_post(input logic [47:0] word, output int id);
     id = ring_next_id;
     ring_next_id = (ring_next_id + 1) % RING_IDS;
@@ -1460,7 +1476,7 @@ module pbuf_tb;
   // Core resets, with rst_n changed `before_ns` ahead of a rising edge
   task automatic core_reset_assert(input real before_ns, input bit with_ring);
     @(posedge clk);
-    #(period_ns - before_ns);
+    delay_from_core_edge(period_ns - before_ns);
     rst_n = 1'b0;
     reset_edge = posedge_count + 1;
     release_edge = 0;
@@ -1476,7 +1492,7 @@ module pbuf_tb;
 
   task automatic core_reset_release(input real before_ns);
     @(posedge clk);
-    #(period_ns - before_ns);
+    delay_from_core_edge(period_ns - before_ns);
     rst_n = 1'b1;
     release_edge = posedge_count + 1;
     core_in_reset = 0;
@@ -1499,11 +1515,13 @@ module pbuf_tb;
 
   task automatic power_up();
     wait_ring(8);
-    #(1.3);
+    delay_from_ring_edge(1.3);
     ring_reset_release();
     wait_core(60 - posedge_count);
     core_reset_release(0.3);
     wait_core(4);
+    while (ring_posedge_count < ring_release_edge + 3)
+      wait_ring(1);
   endtask
 
   task automatic set_traffic(input int load, input int read, input int threshold);
@@ -1829,8 +1847,8 @@ module pbuf_tb;
       // a snapshot in flight when the ring reset comes, then a word in every slot
       if (trial != 1)
         ring_post({trial == 0 ? CMD_SNAPSHOT : CMD_SNAPSHOT_CLEAR, 4'h0, 8'h00, 32'h0}, id);
-      wait_ring(below(test_rng, 3));
-      #(0.2 + 0.1 * below(test_rng, 40));
+      wait_ring(1 + below(test_rng, 3));
+      delay_from_ring_edge(0.2 + 0.1 * below(test_rng, 40));
       ring_reset_assert();
       for (int k = 0; k < 24; k++) begin
         case (k % 4)
@@ -1842,7 +1860,7 @@ module pbuf_tb;
         ring_post(word, id);
       end
       wait_ring(6 + below(test_rng, 3));
-      #(0.2 + 0.1 * below(test_rng, 40));
+      delay_from_ring_edge(0.2 + 0.1 * below(test_rng, 40));
       ring_reset_release();
       wait_ring(24);
       ring_write(REG_BANK_MASK, 32'h0);
@@ -2012,8 +2030,8 @@ module pbuf_tb;
       snapshot(1'b1);
       snapshot(1'b0);
       ring_expect(REG_STICKY, 32'h0, "STICKY with no conflict since the clear");
-      wait_core(below(test_rng, 40));
-      #(0.01 * below(test_rng, 80));
+      wait_core(1 + below(test_rng, 40));
+      delay_from_core_edge(0.01 * below(test_rng, 80));
       conflict_lanes = 2 + below(test_rng, 3);
       wait (conflict_lanes == 0);
       wait_core(8 + below(test_rng, 6));
