@@ -1,0 +1,67 @@
+# Project checks beyond sign-off
+
+OWN_DIR := $(BUILD)/own
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+SCAN_NETLIST ?= $(PNR_DIR)/place.v
+VT_DEF ?= $(PNR_DIR)/final.def
+CLOCK_DEF ?= $(PNR_DIR)/final.def
+CLOCK_SPEF ?= $(wildcard $(CLOCK_DEF:.def=.spef))
+SRAM_MODEL := tb/models/fakeram_256x128.v
+
+.PHONY: own-checks xcheck xcheck-netlist scan-sim check-vt check-clock
+own-checks: xcheck xcheck-netlist scan-sim check-vt check-clock
+
+# Kit cell models for gate-level runs
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells have the same function, so their
+# models are the RVT ones renamed, written at run time outside the repository.
+KIT_CELL_SOURCES := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+    $(wildcard $(PLATFORM_DIR)/verilog/stdcell/empty.v)
+GATE_MODELS := $(OWN_DIR)/cells/kit_cells.v
+
+$(GATE_MODELS): $(KIT_CELL_SOURCES) scripts/own_checks.mk
+	test -n '$(KIT_CELL_SOURCES)' || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	mkdir -p $(@D)
+	for vt in R L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_CELL_SOURCES); done > $@
+
+# Four-state reset check, RTL and synthesized netlist
+xcheck:
+	mkdir -p $(OWN_DIR)/xcheck
+	timeout 600 $(SIM) sim --top xcheck_tb -G DEFER_DEPTH=$(DEFER_DEPTH) $(CELL_MODELS) $(RTL_FILES) \
+	    tb/xcheck_tb.sv +seed=1 > $(OWN_DIR)/xcheck/rtl.log 2>&1 || { tail -30 $(OWN_DIR)/xcheck/rtl.log; exit 1; }
+	grep -q '^XCHECK PASS' $(OWN_DIR)/xcheck/rtl.log || { tail -30 $(OWN_DIR)/xcheck/rtl.log; exit 1; }
+	grep -E '^xcheck:|^XCHECK' $(OWN_DIR)/xcheck/rtl.log
+
+xcheck-netlist: $(XCHECK_NETLIST) $(GATE_MODELS)
+	mkdir -p $(OWN_DIR)/xcheck
+	timeout 1800 $(SIM) sim --top xcheck_tb -nospecify -D GATE_LEVEL $(GATE_MODELS) $(SRAM_MODEL) $(XCHECK_NETLIST) \
+	    tb/xcheck_tb.sv +seed=1 > $(OWN_DIR)/xcheck/netlist.log 2>&1 \
+	    || { tail -30 $(OWN_DIR)/xcheck/netlist.log; exit 1; }
+	grep -q '^XCHECK PASS' $(OWN_DIR)/xcheck/netlist.log || { tail -30 $(OWN_DIR)/xcheck/netlist.log; exit 1; }
+	grep -E '^xcheck:|^XCHECK' $(OWN_DIR)/xcheck/netlist.log
+
+# Scan shift through every chain of the stitched netlist
+scan-sim: $(SCAN_NETLIST) $(GATE_MODELS)
+	mkdir -p $(OWN_DIR)/scan
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LENGTHS=$(OWN_DIR)/scan/lengths.f \
+	    $(PNR) scripts/scan_lengths.tcl > $(OWN_DIR)/scan/lengths.log 2>&1 \
+	    || { tail -20 $(OWN_DIR)/scan/lengths.log; exit 1; }
+	timeout 1800 $(SIM) sim --top scan_tb -nospecify $(GATE_MODELS) $(SRAM_MODEL) $(SCAN_NETLIST) tb/scan_tb.sv \
+	    -f $(OWN_DIR)/scan/lengths.f > $(OWN_DIR)/scan/shift.log 2>&1 || { tail -30 $(OWN_DIR)/scan/shift.log; exit 1; }
+	grep -q '^SCAN PASS' $(OWN_DIR)/scan/shift.log || { tail -30 $(OWN_DIR)/scan/shift.log; exit 1; }
+	grep -E '^scan: chain|^SCAN' $(OWN_DIR)/scan/shift.log
+
+# SLVT share of the standard cells
+check-vt: $(VT_DEF)
+	mkdir -p $(OWN_DIR)
+	CHECK_DEF=$(VT_DEF) $(PNR) scripts/check_vt.tcl > $(OWN_DIR)/check_vt.log 2>&1 \
+	    || { tail -20 $(OWN_DIR)/check_vt.log; exit 1; }
+	grep -q '^check_vt: PASS' $(OWN_DIR)/check_vt.log || { tail -20 $(OWN_DIR)/check_vt.log; exit 1; }
+	sed -n '/^vt /,$$p' $(OWN_DIR)/check_vt.log
+
+# Clock tree: insertion delay, skew, port registers and the SRAM lead
+check-clock: $(CLOCK_DEF)
+	mkdir -p $(OWN_DIR)
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) $(PNR) scripts/check_clock.tcl > $(OWN_DIR)/check_clock.log 2>&1 \
+	    || { tail -30 $(OWN_DIR)/check_clock.log; exit 1; }
+	grep -q '^check_clock: PASS' $(OWN_DIR)/check_clock.log || { tail -30 $(OWN_DIR)/check_clock.log; exit 1; }
+	sed -n '/^Clock arrival/,$$p' $(OWN_DIR)/check_clock.log
