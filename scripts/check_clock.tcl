@@ -1,0 +1,226 @@
+# Clock tree figures at the slow corner
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(MACRO_LEF)
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty $lib
+}
+read_def $::env(CHECK_DEF)
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set clocks {clk ring_clk}
+set sram_master fakeram_256x128
+set sram_lead_ps 40.0
+set sram_lead_tolerance_ps 10.0
+set port_window_ps 30.0
+set largest_leaf 64
+set failures {}
+
+# Tree present
+# A clock whose port drives its flops without buffers, or any net of the network that still carries more clock
+# pins than a leaf of a built tree would, means no tree was built.
+proc clock_network {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "check_clock: no net on port $port"
+  }
+  set buffers 0
+  set widest_net ""
+  set widest 0
+  set pending [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV|HB\d|ICG)} $master -> kind]} {
+        if {$kind ne "ICG"} {
+          incr buffers
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > $widest} {
+      set widest $sinks
+      set widest_net [$net getName]
+    }
+  }
+  return [list $buffers $widest $widest_net]
+}
+
+foreach clock $clocks {
+  lassign [clock_network $clock] buffers widest widest_net
+  if {$buffers == 0 || $widest > $largest_leaf} {
+    puts "check_clock: FAIL, no clock tree on $clock in $::env(CHECK_DEF) ($buffers buffers, net $widest_net drives\
+        $widest clock pins)"
+    exit 1
+  }
+}
+
+# Parasitics
+# A routed stage without its own SPEF is extracted here. A placed one is estimated from its placement.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  set wires "parasitics from $::env(CHECK_SPEF)"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set wires "parasitics extracted from the routing"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set wires "wires estimated from the placement"
+}
+set_propagated_clock [all_clocks]
+
+# Arrival at every register and SRAM clock pin, late and rising, at the slow corner
+proc statistics {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set sorted [lsort -real $values]
+  return [list [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end]]
+}
+
+set master_of [dict create]
+foreach clock $clocks {
+  set arrival($clock) [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    dict set arrival($clock) [get_full_name $cell] [get_property $pin arrival_max_rise]
+    dict set master_of [get_full_name $cell] $master
+  }
+  if {[dict size $arrival($clock)] == 0} {
+    puts "check_clock: FAIL, no register on $clock"
+    exit 1
+  }
+}
+
+# Port registers: those whose D comes from an input port or whose Q drives an output port
+set functional_inputs {}
+set functional_outputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set port_cells [dict create]
+foreach pin [get_fanout -from $functional_inputs -endpoints_only -flat] {
+  dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to $functional_outputs -startpoints_only -flat] {
+  if {![sta::Pin_is_top_level_port $pin]} {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+
+# Insertion delay and skew
+puts "Clock arrival at the slow corner, $wires (ps)"
+puts [format "%-26s %6s %8s %8s %8s %8s %10s" group pins min mean max skew "from mean"]
+proc row {label values mean_all} {
+  lassign [statistics $values] low mean high
+  set apart [expr {max($high - $mean_all, $mean_all - $low)}]
+  puts [format "%-26s %6d %8.1f %8.1f %8.1f %8.1f %10.1f" $label [llength $values] $low $mean $high \
+      [expr {$high - $low}] $apart]
+}
+foreach clock $clocks {
+  set all [dict values $arrival($clock)]
+  set mean_all [lindex [statistics $all] 1]
+  row "$clock, all sinks" $all $mean_all
+  set port_values {}
+  dict for {name value} $arrival($clock) {
+    if {[dict exists $port_cells $name]} {
+      lappend port_values $value
+    }
+  }
+  if {[llength $port_values] == 0} {
+    puts "check_clock: FAIL, no port register found on $clock"
+    exit 1
+  }
+  row "$clock, port registers" $port_values $mean_all
+}
+puts [format "Port registers against the %.0f ps window are held by sign-off at every corner, and shown here only." \
+    $port_window_ps]
+
+# SRAM lead over its tile's registers
+set tile_registers [dict create]
+set srams {}
+dict for {name value} $arrival(clk) {
+  set tile ""
+  regexp {^u_tile_(\d+)[./]} [string map {\\ {}} $name] -> tile
+  if {[dict get $master_of $name] eq $sram_master} {
+    if {$tile eq ""} {
+      puts "check_clock: FAIL, SRAM $name lies in no tile"
+      exit 1
+    }
+    lappend srams [list $tile $name $value]
+  } elseif {$tile ne ""} {
+    dict lappend tile_registers $tile $value
+  }
+}
+if {[llength $srams] != 16} {
+  puts "check_clock: FAIL, [llength $srams] SRAM clock pins on clk, where the design has 16"
+  exit 1
+}
+puts ""
+puts [format "SRAM lead over the mean of its tile's registers, held to %.0f +- %.0f ps" $sram_lead_ps \
+    $sram_lead_tolerance_ps]
+puts [format "%-4s %-40s %8s %9s %8s" tile sram arrival "tile mean" lead]
+foreach sram [lsort -index 1 $srams] {
+  lassign $sram tile name value
+  if {![dict exists $tile_registers $tile]} {
+    puts "check_clock: FAIL, tile $tile has no registers on clk"
+    exit 1
+  }
+  set tile_mean [lindex [statistics [dict get $tile_registers $tile]] 1]
+  set lead [expr {$tile_mean - $value}]
+  set verdict ""
+  if {abs($lead - $sram_lead_ps) > $sram_lead_tolerance_ps} {
+    set verdict "  miss"
+    lappend failures [format "SRAM %s leads its tile by %.1f ps" $name $lead]
+  }
+  puts [format "%-4s %-40s %8.1f %9.1f %8.1f%s" $tile $name $value $tile_mean $lead $verdict]
+}
+
+if {[llength $failures] > 0} {
+  puts "check_clock: FAIL, [llength $failures] misses, first: [lindex $failures 0]"
+  exit 1
+}
+puts "check_clock: PASS"
