@@ -75,6 +75,7 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/own_checks.mk
 -include model/model.mk
 
 $(eval $(call content_stamp,$(SYNTH_NETLIST),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
@@ -99,6 +100,9 @@ equiv: $(EQUIV_DIR)/pass
 ci:
 	scripts/ci_steps.sh
 
-# Sign-off from the sources to GDS, then the project's own checks
+# Sign-off from the sources to GDS, then the project's own checks, each run to its end
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k check-layout own-checks || status=1; \
+	exit $$status
