@@ -1912,6 +1912,8 @@ module pbuf_tb;
     wait_core(12);
     ring_expect(REG_ID, ID_VALUE, "ID during core reset");
     ring_expect(REG_BANK_MASK, {16'h0, mask}, "mask during core reset");
+    mask = mask | random_banks(1);
+    ring_write(REG_BANK_MASK, {16'h0, mask});
     ring_command(CMD_SNAPSHOT, 4'h0, 8'h00, 32'h0, answer);
     if (answer[47:44] != 4'hB)
       ring_fail($sformatf("SNAPSHOT during core reset answered %h", answer));
