@@ -76,7 +76,7 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include scripts/own_checks.mk
--include model/model.mk
+include model/model.mk
 
 $(eval $(call content_stamp,$(SYNTH_NETLIST),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
     DEFER_DEPTH=$(DEFER_DEPTH) $(SYNTH_LIBS) $(DONT_USE) $(SYNTH_VERSION)))
