@@ -120,8 +120,9 @@ module pbuf #(
     );
 
     // Ingress
-    logic [3:0]              ready_next;
-    logic [15:0]             owner_next;
+    logic [15:0]             owner_ahead;
+    logic [3:0]              sure_idle;
+    logic [3:0]              sure_taken;
     logic [3:0]              port_take;
     logic [7:0]              launch_bank;
     logic [31:0]             launch_row;
@@ -141,8 +142,9 @@ module pbuf #(
         .ing_last     (ing_last),
         .ing_data     (ing_data),
         .ing_ready    (ing_ready),
-        .ready_next   (ready_next),
-        .owner_next   (owner_next),
+        .owner_ahead  (owner_ahead),
+        .sure_idle    (sure_idle),
+        .sure_taken   (sure_taken),
         .launch_bank  (launch_bank),
         .launch_row   (launch_row),
         .port_take    (port_take),
@@ -174,8 +176,9 @@ module pbuf #(
         .read_valid    (read_valid),
         .read_bank     (read_bank),
         .port_take     (port_take),
-        .ready_next    (ready_next),
-        .owner_next    (owner_next),
+        .owner_ahead   (owner_ahead),
+        .sure_idle     (sure_idle),
+        .sure_taken    (sure_taken),
         .launch_bank   (launch_bank),
         .launch_row    (launch_row),
         .grant_bank    (grant_bank),
@@ -224,8 +227,7 @@ module pbuf #(
 
     pbuf_stage #(
         .VALID_WIDTH (4),
-        .DATA_WIDTH  (4 * LANE_WORD),
-        .SOURCES     (1)
+        .DATA_WIDTH  (4 * LANE_WORD)
     ) u_request_station (
         .clk       (clk),
         .reset     (reset_late),
@@ -235,17 +237,13 @@ module pbuf #(
         .out_data  (station_request_word)
     );
 
-    // Ingress stations and bank tiles
+    // Ingress stations
     logic [3:0]              station_group_valid;
     logic [4*GROUP_WORD-1:0] station_group_word;
-    logic [15:0]             tile_lane_valid;
-    logic [2047:0]           tile_lane_data;
-    logic [31:0]             tile_occupancy;
 
     pbuf_stage #(
         .VALID_WIDTH (1),
-        .DATA_WIDTH  (GROUP_WORD),
-        .SOURCES     (1)
+        .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g0 (
         .clk       (clk),
         .reset     (reset_late),
@@ -257,8 +255,7 @@ module pbuf #(
 
     pbuf_stage #(
         .VALID_WIDTH (1),
-        .DATA_WIDTH  (GROUP_WORD),
-        .SOURCES     (1)
+        .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g1 (
         .clk       (clk),
         .reset     (reset_late),
@@ -270,8 +267,7 @@ module pbuf #(
 
     pbuf_stage #(
         .VALID_WIDTH (1),
-        .DATA_WIDTH  (GROUP_WORD),
-        .SOURCES     (1)
+        .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g2 (
         .clk       (clk),
         .reset     (reset_late),
@@ -283,8 +279,7 @@ module pbuf #(
 
     pbuf_stage #(
         .VALID_WIDTH (1),
-        .DATA_WIDTH  (GROUP_WORD),
-        .SOURCES     (1)
+        .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g3 (
         .clk       (clk),
         .reset     (reset_late),
@@ -294,7 +289,20 @@ module pbuf #(
         .out_data  (station_group_word[3*GROUP_WORD +: GROUP_WORD])
     );
 
-    pbuf_tile #(.GROUP(0), .DEFER_DEPTH(DEFER_DEPTH)) u_tile_0 (
+    // Bank tiles
+    // Lane outputs run west to east through the tiles, each ORing its own onto those of its neighbour, so the
+    // merge is spread over the tile channels and tile 3 feeds the egress stations.
+    logic [19:0]   tile_lane_valid;
+    logic [2559:0] tile_lane_data;
+    logic [31:0]   tile_occupancy;
+
+    assign tile_lane_valid[3:0] = '0;
+    assign tile_lane_data[511:0] = '0;
+
+    pbuf_tile #(
+        .GROUP       (0),
+        .DEFER_DEPTH (DEFER_DEPTH)
+    ) u_tile_0 (
         .clk           (clk),
         .reset         (reset_late),
         .scan_en       (scan_en),
@@ -302,12 +310,17 @@ module pbuf #(
         .arrival_word  (station_group_word[0*GROUP_WORD +: GROUP_WORD]),
         .request_valid (station_request_valid),
         .request_word  (station_request_word),
-        .lane_valid    (tile_lane_valid[0*4 +: 4]),
-        .lane_data     (tile_lane_data[0*512 +: 512]),
+        .lane_in_valid (tile_lane_valid[0*4 +: 4]),
+        .lane_in_data  (tile_lane_data[0*512 +: 512]),
+        .lane_valid    (tile_lane_valid[1*4 +: 4]),
+        .lane_data     (tile_lane_data[1*512 +: 512]),
         .occupancy     (tile_occupancy[0*8 +: 8])
     );
 
-    pbuf_tile #(.GROUP(1), .DEFER_DEPTH(DEFER_DEPTH)) u_tile_1 (
+    pbuf_tile #(
+        .GROUP       (1),
+        .DEFER_DEPTH (DEFER_DEPTH)
+    ) u_tile_1 (
         .clk           (clk),
         .reset         (reset_late),
         .scan_en       (scan_en),
@@ -315,12 +328,17 @@ module pbuf #(
         .arrival_word  (station_group_word[1*GROUP_WORD +: GROUP_WORD]),
         .request_valid (station_request_valid),
         .request_word  (station_request_word),
-        .lane_valid    (tile_lane_valid[1*4 +: 4]),
-        .lane_data     (tile_lane_data[1*512 +: 512]),
+        .lane_in_valid (tile_lane_valid[1*4 +: 4]),
+        .lane_in_data  (tile_lane_data[1*512 +: 512]),
+        .lane_valid    (tile_lane_valid[2*4 +: 4]),
+        .lane_data     (tile_lane_data[2*512 +: 512]),
         .occupancy     (tile_occupancy[1*8 +: 8])
     );
 
-    pbuf_tile #(.GROUP(2), .DEFER_DEPTH(DEFER_DEPTH)) u_tile_2 (
+    pbuf_tile #(
+        .GROUP       (2),
+        .DEFER_DEPTH (DEFER_DEPTH)
+    ) u_tile_2 (
         .clk           (clk),
         .reset         (reset_late),
         .scan_en       (scan_en),
@@ -328,12 +346,17 @@ module pbuf #(
         .arrival_word  (station_group_word[2*GROUP_WORD +: GROUP_WORD]),
         .request_valid (station_request_valid),
         .request_word  (station_request_word),
-        .lane_valid    (tile_lane_valid[2*4 +: 4]),
-        .lane_data     (tile_lane_data[2*512 +: 512]),
+        .lane_in_valid (tile_lane_valid[2*4 +: 4]),
+        .lane_in_data  (tile_lane_data[2*512 +: 512]),
+        .lane_valid    (tile_lane_valid[3*4 +: 4]),
+        .lane_data     (tile_lane_data[3*512 +: 512]),
         .occupancy     (tile_occupancy[2*8 +: 8])
     );
 
-    pbuf_tile #(.GROUP(3), .DEFER_DEPTH(DEFER_DEPTH)) u_tile_3 (
+    pbuf_tile #(
+        .GROUP       (3),
+        .DEFER_DEPTH (DEFER_DEPTH)
+    ) u_tile_3 (
         .clk           (clk),
         .reset         (reset_late),
         .scan_en       (scan_en),
@@ -341,8 +364,10 @@ module pbuf #(
         .arrival_word  (station_group_word[3*GROUP_WORD +: GROUP_WORD]),
         .request_valid (station_request_valid),
         .request_word  (station_request_word),
-        .lane_valid    (tile_lane_valid[3*4 +: 4]),
-        .lane_data     (tile_lane_data[3*512 +: 512]),
+        .lane_in_valid (tile_lane_valid[3*4 +: 4]),
+        .lane_in_data  (tile_lane_data[3*512 +: 512]),
+        .lane_valid    (tile_lane_valid[4*4 +: 4]),
+        .lane_data     (tile_lane_data[4*512 +: 512]),
         .occupancy     (tile_occupancy[3*8 +: 8])
     );
 
@@ -350,64 +375,50 @@ module pbuf #(
     logic [3:0]   station_lane_valid;
     logic [511:0] station_lane_data;
 
-    for (genvar lane = 0; lane < 4; lane++) begin : g_egress_lane
-        logic [3:0]   source_valid;
-        logic [511:0] source_data;
-
-        for (genvar tile = 0; tile < 4; tile++) begin : g_source
-            assign source_valid[tile] = tile_lane_valid[4*tile + lane];
-            assign source_data[128*tile +: 128] = tile_lane_data[512*tile + 128*lane +: 128];
-        end
-    end
-
     pbuf_stage #(
         .VALID_WIDTH (1),
-        .DATA_WIDTH  (128),
-        .SOURCES     (4)
+        .DATA_WIDTH  (128)
     ) u_egress_station_l0 (
         .clk       (clk),
         .reset     (reset_late),
-        .in_valid  (g_egress_lane[0].source_valid),
-        .in_data   (g_egress_lane[0].source_data),
+        .in_valid  (tile_lane_valid[16 + 0]),
+        .in_data   (tile_lane_data[2048 + 0*128 +: 128]),
         .out_valid (station_lane_valid[0]),
         .out_data  (station_lane_data[0*128 +: 128])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
-        .DATA_WIDTH  (128),
-        .SOURCES     (4)
+        .DATA_WIDTH  (128)
     ) u_egress_station_l1 (
         .clk       (clk),
         .reset     (reset_late),
-        .in_valid  (g_egress_lane[1].source_valid),
-        .in_data   (g_egress_lane[1].source_data),
+        .in_valid  (tile_lane_valid[16 + 1]),
+        .in_data   (tile_lane_data[2048 + 1*128 +: 128]),
         .out_valid (station_lane_valid[1]),
         .out_data  (station_lane_data[1*128 +: 128])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
-        .DATA_WIDTH  (128),
-        .SOURCES     (4)
+        .DATA_WIDTH  (128)
     ) u_egress_station_l2 (
         .clk       (clk),
         .reset     (reset_late),
-        .in_valid  (g_egress_lane[2].source_valid),
-        .in_data   (g_egress_lane[2].source_data),
+        .in_valid  (tile_lane_valid[16 + 2]),
+        .in_data   (tile_lane_data[2048 + 2*128 +: 128]),
         .out_valid (station_lane_valid[2]),
         .out_data  (station_lane_data[2*128 +: 128])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
-        .DATA_WIDTH  (128),
-        .SOURCES     (4)
+        .DATA_WIDTH  (128)
     ) u_egress_station_l3 (
         .clk       (clk),
         .reset     (reset_late),
-        .in_valid  (g_egress_lane[3].source_valid),
-        .in_data   (g_egress_lane[3].source_data),
+        .in_valid  (tile_lane_valid[16 + 3]),
+        .in_data   (tile_lane_data[2048 + 3*128 +: 128]),
         .out_valid (station_lane_valid[3]),
         .out_data  (station_lane_data[3*128 +: 128])
     );
@@ -421,5 +432,16 @@ module pbuf #(
         .egr_valid     (egr_valid),
         .egr_data      (egr_data)
     );
+
+    // Checks
+    // A cell taken at edge a leaves its handle at edge a+2, and every handle has its cell.
+    handle_latency: assert property (@(posedge clk) disable iff (reset_late)
+        qm_hdl_valid == $past(port_take, 2));
+
+    // The model counter holds in cycle c the occupancy that the queue has after edge c+2.
+    for (genvar bank = 0; bank < 16; bank++) begin : g_occupancy_check
+        occupancy_model: assert property (@(posedge clk) disable iff (reset_late)
+            tile_occupancy[2*bank +: 2] == $past(model_occupancy[2*bank +: 2], 2));
+    end
 
 endmodule

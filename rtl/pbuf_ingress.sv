@@ -1,8 +1,9 @@
 // Ingress ports, packet headers and the port-to-group crossbar.
-// Each port register takes the cell at the pin when ing_valid meets the registered ing_ready, which the
-// allocator sets one cycle ahead from a bank it has already reserved, so a taken cell always has a bank. In the
-// next cycle the crossbar moves each port's cell to the launch register of the group it owns, while the
-// allocator supplies bank and row. After a core reset a port drops the rest of a packet cut by the reset.
+// Each port register takes the cell at the pin when ing_valid meets the registered ing_ready, which is loaded
+// one cycle ahead from whether the allocator holds a bank for the group that the port will own, so a taken cell
+// always has a bank. In the next cycle the crossbar moves each port's cell to the launch register of the group
+// it owns, while the allocator supplies bank and row. After a core reset a port drops the rest of a packet cut
+// by the reset.
 module pbuf_ingress (
     input  logic           clk,
     input  logic           reset_early,
@@ -14,8 +15,9 @@ module pbuf_ingress (
     input  logic [511:0]   ing_data,
     output logic [3:0]     ing_ready,
 
-    input  logic [3:0]     ready_next,
-    input  logic [15:0]    owner_next,
+    input  logic [15:0]    owner_ahead,
+    input  logic [3:0]     sure_idle,
+    input  logic [3:0]     sure_taken,
     input  logic [7:0]     launch_bank,
     input  logic [31:0]    launch_row,
 
@@ -31,15 +33,6 @@ module pbuf_ingress (
     output logic [3:0]     drop_event,
     output logic [3:0]     stall_event
 );
-
-    // Ready registers
-    always_ff @(posedge clk) begin
-        if (reset_early || reset_late) begin
-            ing_ready <= '0;
-        end else begin
-            ing_ready <= ready_next;
-        end
-    end
 
     // Port registers
     logic [3:0]   accepted;
@@ -119,14 +112,45 @@ module pbuf_ingress (
         end
     end
 
-    // Crossbar select, one-hot owner port per group
+    // Crossbar select, one-hot owner port per group, this cycle and the next
+    logic [15:0] owner_next;
     logic [15:0] owner;
+    logic [3:0]  group_take;
 
     always_ff @(posedge clk) begin
         if (reset_late) begin
+            owner_next <= 16'h8421;
             owner <= 16'h8421;
         end else begin
+            owner_next <= owner_ahead;
             owner <= owner_next;
+        end
+    end
+
+    for (genvar group = 0; group < 4; group++) begin : g_take
+        assign group_take[group] = |(owner[4*group +: 4] & port_take);
+    end
+
+    // Ready registers
+    // The allocator gives each group's sure bank for both outcomes of this cycle's grant. We pick one with the
+    // take seen here, so that the take crosses no long wire on this path.
+    logic [3:0] group_sure;
+    logic [3:0] ready_next;
+
+    assign group_sure = (group_take & sure_taken) | (~group_take & sure_idle);
+
+    always_comb begin
+        ready_next = '0;
+        for (int group = 0; group < 4; group++) begin
+            ready_next = ready_next | (owner_ahead[4*group +: 4] & {4{group_sure[group]}});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_early || reset_late) begin
+            ing_ready <= '0;
+        end else begin
+            ing_ready <= ready_next;
         end
     end
 
@@ -145,7 +169,7 @@ module pbuf_ingress (
             if (reset_late) begin
                 group_valid[group] <= 1'b0;
             end else begin
-                group_valid[group] <= |(owner[4*group +: 4] & port_take);
+                group_valid[group] <= group_take[group];
             end
         end
 

@@ -1,0 +1,307 @@
+// Bank allocator: group permutation, bank reservations, free rows and the deferral-occupancy model.
+// In cycle c we reserve, for each group, one random bank that is sure to take a write granted in cycle c+2, and
+// the port that owns the group then is told ready at edge c+1. The grant in cycle c+2 uses the reservation and
+// pops the bank's free-row FIFO, or releases it when no cell came. A bank is sure when the ring leaves it
+// enabled, its FIFO keeps a row for it, and the occupancy model, which replays every bank's arbitration from the
+// reads at the read input registers and the writes we granted, bounds its deferral queue below DEFER_DEPTH.
+module pbuf_alloc #(
+    parameter int DEFER_DEPTH = 2
+) (
+    input  logic           clk,
+    input  logic           reset_early,
+    input  logic           reset_late,
+
+    input  logic [15:0]    qm_free_valid,
+    input  logic [127:0]   qm_free_row,
+    output logic [15:0]    qm_free_ready,
+
+    input  logic [15:0]    bank_mask,
+    input  logic [3:0]     read_valid,
+    input  logic [15:0]    read_bank,
+    input  logic [3:0]     port_take,
+
+    output logic [15:0]    owner_ahead,
+    output logic [3:0]     sure_idle,
+    output logic [3:0]     sure_taken,
+
+    output logic [7:0]     launch_bank,
+    output logic [31:0]    launch_row,
+    output logic [15:0]    grant_bank,
+    output logic [31:0]    grant_row,
+
+    output logic [31:0]    occupancy
+);
+
+    // Random source
+    // A 32-bit Galois LFSR stepped 32 times a cycle, so every cycle draws fresh bits.
+    localparam logic [31:0] LFSR_TAPS = 32'h8020_0003;
+    localparam logic [31:0] LFSR_SEED = 32'h1D87_2B41;
+
+    logic [31:0] lfsr;
+    logic [31:0] lfsr_step;
+
+    always_comb begin
+        lfsr_step = lfsr;
+        for (int step = 0; step < 32; step++) begin
+            lfsr_step = {1'b0, lfsr_step[31:1]} ^ (LFSR_TAPS & {32{lfsr_step[0]}});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_late) begin
+            lfsr <= LFSR_SEED;
+        end else begin
+            lfsr <= lfsr_step;
+        end
+    end
+
+    // Group permutation, drawn two cycles ahead
+    // Port 0 takes one of four groups, port 1 one of the three left and port 2 one of the last two. The middle
+    // draw splits eight random bits into thirds, which is uniform to within one part in 85.
+    logic [1:0] first_draw;
+    logic [7:0] second_random;
+    logic [1:0] second_draw;
+    logic       third_draw;
+    logic [7:0] permutation_drawn;
+    logic [7:0] permutation_ahead;
+    logic [7:0] permutation_next;
+    logic [7:0] permutation_now;
+
+    assign first_draw = lfsr[13:12];
+    assign second_random = lfsr[21:14];
+    assign second_draw = second_random >= 8'd171 ? 2'd2 : second_random >= 8'd86 ? 2'd1 : 2'd0;
+    assign third_draw = lfsr[22];
+
+    always_comb begin
+        logic [3:0] taken;
+        logic [1:0] wanted;
+        logic [1:0] seen;
+        logic [1:0] chosen;
+
+        taken = '0;
+        permutation_drawn = '0;
+        for (int port = 0; port < 4; port++) begin
+            case (port)
+                0: wanted = first_draw;
+                1: wanted = second_draw;
+                2: wanted = {1'b0, third_draw};
+                default: wanted = 2'd0;
+            endcase
+            seen = 2'd0;
+            chosen = 2'd0;
+            for (int group = 0; group < 4; group++) begin
+                if (!taken[group]) begin
+                    if (seen == wanted) begin
+                        chosen = 2'(group);
+                    end
+                    seen = seen + 2'd1;
+                end
+            end
+            taken[chosen] = 1'b1;
+            permutation_drawn[2*port +: 2] = chosen;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_late) begin
+            permutation_ahead <= 8'hE4;
+            permutation_next <= 8'hE4;
+            permutation_now <= 8'hE4;
+        end else begin
+            permutation_ahead <= permutation_drawn;
+            permutation_next <= permutation_ahead;
+            permutation_now <= permutation_next;
+        end
+    end
+
+    logic [15:0] owner_now;
+
+    for (genvar group = 0; group < 4; group++) begin : g_owner
+        for (genvar port = 0; port < 4; port++) begin : g_port
+            assign owner_ahead[4*group + port] = permutation_ahead[2*port +: 2] == 2'(group);
+            assign owner_now[4*group + port] = permutation_now[2*port +: 2] == 2'(group);
+        end
+    end
+
+    // Reservations for the next cycle and for this one
+    logic [3:0] reserve_valid;
+    logic [7:0] reserve_bank;
+    logic [3:0] next_valid;
+    logic [7:0] next_bank;
+    logic [3:0] now_valid;
+    logic [7:0] now_bank;
+    logic [3:0] group_take;
+
+    for (genvar group = 0; group < 4; group++) begin : g_take
+        assign group_take[group] = |(owner_now[4*group +: 4] & port_take);
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_late) begin
+            next_valid <= '0;
+            now_valid <= '0;
+        end else begin
+            next_valid <= reserve_valid;
+            now_valid <= next_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        next_bank <= reserve_bank;
+        now_bank <= next_bank;
+    end
+
+    // Free-row FIFOs
+    logic [15:0] grant;
+    logic [7:0]  head_row [16];
+    logic [1:0]  row_count [16];
+
+    for (genvar bank = 0; bank < 16; bank++) begin : g_fifo
+        pbuf_row_fifo u_fifo (
+            .clk         (clk),
+            .reset_early (reset_early),
+            .reset_late  (reset_late),
+            .offer_valid (qm_free_valid[bank]),
+            .offer_row   (qm_free_row[8*bank +: 8]),
+            .offer_ready (qm_free_ready[bank]),
+            .pop         (grant[bank]),
+            .head_row    (head_row[bank]),
+            .count       (row_count[bank])
+        );
+    end
+
+    // Occupancy model and sure banks
+    // level holds each bank's queue occupancy after SRAM edge c+2. We step it over edge c+3 with the read now in
+    // the read input register and the write now in the launch register, both of which reach that SRAM edge.
+    logic [1:0]  level [16];
+    logic [1:0]  level_ahead [16];
+    logic [15:0] launched;
+    logic [15:0] read_hit;
+    logic [15:0] grant_if_taken;
+    logic [15:0] reserved_next;
+    logic [15:0] bank_sure_idle;
+    logic [15:0] bank_sure_taken;
+
+    for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+        localparam int GROUP = bank / 4;
+        localparam logic [1:0] MEMBER = 2'(bank % 4);
+
+        logic [2:0] bound_idle;
+        logic [2:0] bound_taken;
+        logic [2:0] rows_needed_idle;
+        logic [2:0] rows_needed_taken;
+
+        always_comb begin
+            read_hit[bank] = 1'b0;
+            for (int lane = 0; lane < 4; lane++) begin
+                if (read_valid[lane] && read_bank[4*lane +: 4] == 4'(bank)) begin
+                    read_hit[bank] = 1'b1;
+                end
+            end
+        end
+
+        always_comb begin
+            if (read_hit[bank]) begin
+                level_ahead[bank] = level[bank] + {1'b0, launched[bank]};
+            end else if (level[bank] != 2'd0) begin
+                level_ahead[bank] = level[bank] - 2'd1 + {1'b0, launched[bank]};
+            end else begin
+                level_ahead[bank] = 2'd0;
+            end
+        end
+
+        assign grant_if_taken[bank] = now_valid[GROUP] && now_bank[2*GROUP +: 2] == MEMBER;
+        assign reserved_next[bank] = next_valid[GROUP] && next_bank[2*GROUP +: 2] == MEMBER;
+        assign grant[bank] = group_take[GROUP] && grant_if_taken[bank];
+
+        assign bound_idle = {1'b0, level_ahead[bank]} + {2'd0, reserved_next[bank]};
+        assign bound_taken = bound_idle + {2'd0, grant_if_taken[bank]};
+        assign rows_needed_idle = 3'd1 + {2'd0, reserved_next[bank]};
+        assign rows_needed_taken = rows_needed_idle + {2'd0, grant_if_taken[bank]};
+
+        assign bank_sure_idle[bank] = !bank_mask[bank] && bound_idle < 3'(DEFER_DEPTH)
+            && {1'b0, row_count[bank]} >= rows_needed_idle;
+        assign bank_sure_taken[bank] = !bank_mask[bank] && bound_taken < 3'(DEFER_DEPTH)
+            && {1'b0, row_count[bank]} >= rows_needed_taken;
+
+        always_ff @(posedge clk) begin
+            if (reset_late) begin
+                level[bank] <= 2'd0;
+                launched[bank] <= 1'b0;
+            end else begin
+                level[bank] <= level_ahead[bank];
+                launched[bank] <= grant[bank];
+            end
+        end
+
+        assign occupancy[2*bank +: 2] = level[bank];
+    end
+
+    // Random choice among the sure banks of each group
+    // We try both outcomes of this cycle's grant and let the port's take pick one late, because it comes from the
+    // ingress strip. The search starts at a random bank and runs either way round, so each sure bank of a
+    // pair is equally likely.
+    for (genvar group = 0; group < 4; group++) begin : g_choice
+        logic [1:0] start;
+        logic       downward;
+        logic [3:0] candidates_idle;
+        logic [3:0] candidates_taken;
+        logic [1:0] choice_idle;
+        logic [1:0] choice_taken;
+
+        assign start = lfsr[3*group +: 2];
+        assign downward = lfsr[3*group + 2];
+        assign candidates_idle = bank_sure_idle[4*group +: 4];
+        assign candidates_taken = bank_sure_taken[4*group +: 4];
+
+        always_comb begin
+            logic [1:0] member;
+
+            choice_idle = start;
+            choice_taken = start;
+            for (int offset = 3; offset >= 0; offset--) begin
+                member = downward ? start - 2'(offset) : start + 2'(offset);
+                if (candidates_idle[member]) begin
+                    choice_idle = member;
+                end
+                if (candidates_taken[member]) begin
+                    choice_taken = member;
+                end
+            end
+        end
+
+        assign sure_idle[group] = |candidates_idle;
+        assign sure_taken[group] = |candidates_taken;
+        assign reserve_valid[group] = group_take[group] ? sure_taken[group] : sure_idle[group];
+        assign reserve_bank[2*group +: 2] = group_take[group] ? choice_taken : choice_idle;
+    end
+
+    // Bank and row of this cycle's grants
+    for (genvar group = 0; group < 4; group++) begin : g_launch
+        assign launch_bank[2*group +: 2] = now_bank[2*group +: 2];
+        assign launch_row[8*group +: 8] = head_row[4*group + int'(now_bank[2*group +: 2])];
+    end
+
+    for (genvar port = 0; port < 4; port++) begin : g_grant
+        logic [1:0] group;
+
+        assign group = permutation_now[2*port +: 2];
+        assign grant_bank[4*port +: 4] = {group, now_bank[2*group +: 2]};
+        assign grant_row[8*port +: 8] = launch_row[8*group +: 8];
+    end
+
+    // Checks
+    for (genvar port = 0; port < 4; port++) begin : g_check
+        logic [1:0] group;
+        logic [3:0] bank;
+
+        assign group = permutation_now[2*port +: 2];
+        assign bank = {group, now_bank[2*group +: 2]};
+
+        reserved_for_take: assert property (@(posedge clk) disable iff (reset_late)
+            port_take[port] |-> now_valid[group]);
+        row_for_take: assert property (@(posedge clk) disable iff (reset_late)
+            port_take[port] |-> row_count[bank] != 2'd0);
+    end
+
+endmodule
