@@ -43,7 +43,7 @@
   "model": "model/pbuf_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/constraints/pbuf_func.sdc", "flow/constraints/pbuf_shift.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["flow/constraints/pbuf_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": ["Multi-bank based Switch Architecture with Flexible Scheduled Buffering of Packets"]}
 }
