@@ -192,10 +192,13 @@ module pbuf_tb;
   int          long_max;
   int          forced_length [PORTS];
   bit          offer_enable [BANKS];
+  int          offer_budget [BANKS];
   int          pool_limit;
   bit          offer_oldest;
   int          reuse_percent;
   int          early_offer_percent;
+  int          double_offer_percent;
+  int          hammer_percent;
   int          read_mode;
   int          read_threshold;
   logic [BANKS-1:0] hammer_banks;
@@ -239,6 +242,11 @@ module pbuf_tb;
   int           rows_used_count;
   bit           offer_valid [BANKS];
   logic [7:0]   offer_row [BANKS];
+  bit           offer_double [BANKS];
+  bit           double_offered [BANKS][ROWS];
+  int           bank_cells [BANKS];
+  int           watch_bank;
+  int           watch_edges [$];
   bit           qm_drop_packet [PORTS];
   read_request_t read_queue [PORTS][$];
   int           bank_forbid_edge [BANKS];
@@ -370,6 +378,9 @@ module pbuf_tb;
     offer_oldest = 0;
     reuse_percent = 0;
     early_offer_percent = 0;
+    double_offer_percent = 0;
+    hammer_percent = 100;
+    watch_bank = -1;
     read_mode = READ_NONE;
     read_threshold = 64;
     hammer_banks = '0;
@@ -398,6 +409,9 @@ module pbuf_tb;
       offer_enable[b] = 1;
       offer_valid[b] = 0;
       offer_row[b] = '0;
+      offer_double[b] = 0;
+      offer_budget[b] = -1;
+      bank_cells[b] = 0;
       free_ready_seen[b] = 0;
       bank_forbid_edge[b] = NEVER;
       bank_last_used[b] = 0;
@@ -522,6 +536,7 @@ module pbuf_tb;
           free_rows[b].push_back(r[7:0]);
         end
         row_used[b][r] = 0;
+        double_offered[b][r] = 0;
         row_history[b][r].delete();
       end
     end
@@ -651,8 +666,9 @@ module pbuf_tb;
       offers_at_last_edge++;
     if (transfer_blocked(cycle))
       fail($sformatf("free-row link %0d took row %0d while the core was in reset", b, row));
-    if (row_state[b][row] != ROW_OFFERED)
+    if (row_state[b][row] != ROW_OFFERED && !offer_double[b])
       fail($sformatf("bench: row %0d of bank %0d taken but not on offer", row, b));
+    offer_double[b] = 0;
     row_state[b][row] = ROW_GIVEN;
     given_rows[b].push_back(row);
     if (!row_used[b][row]) begin
@@ -674,8 +690,20 @@ module pbuf_tb;
     row_history[bank][row].push_back(record);
     if (row_history[bank][row].size() > HISTORY)
       void'(row_history[bank][row].pop_front());
-    row_state[bank][row] = ROW_STORED;
     bank_last_used[bank] = cycle;
+    bank_cells[bank]++;
+    if (bank == watch_bank)
+      watch_edges.push_back(int'(entry.edge_number));
+
+    // a row offered a second time before this handle: the older cell keeps no claim on it
+    if (double_offered[bank][row]) begin
+      double_offered[bank][row] = 0;
+      stored_rows[bank].push_back({1'b1, row[7:0]});
+      stored_count++;
+      early_offers_total++;
+      return;
+    end
+    row_state[bank][row] = ROW_STORED;
 
     if (entry.first)
       qm_drop_packet[p] = chance(core_rng, drop_percent);
@@ -1018,7 +1046,7 @@ module pbuf_tb;
         end
       end else if (read_mode == READ_HAMMER) begin
         for (int b = 0; b < BANKS; b++)
-          if (!used[b] && hammer_banks[b] && bank_readable(b))
+          if (!used[b] && hammer_banks[b] && bank_readable(b) && chance(core_rng, hammer_percent))
             candidates.push_back(b);
         candidates.shuffle();
         foreach (candidates[k]) begin
@@ -1080,8 +1108,17 @@ module pbuf_tb;
   task automatic drive_offers();
     int index;
     for (int b = 0; b < BANKS; b++) begin
-      if (!offer_valid[b] && offer_enable[b] && free_rows[b].size() > 0
+      if (!offer_valid[b] && offer_enable[b] && given_rows[b].size() > 0 && !double_offered[b][given_rows[b][0]]
+          && chance(core_rng, double_offer_percent)) begin
+        // against the rules: the row at the head of the FIFO is offered again before its handle returns
+        offer_row[b] = given_rows[b][0];
+        double_offered[b][offer_row[b]] = 1;
+        offer_double[b] = 1;
+        offer_valid[b] = 1;
+      end else if (!offer_valid[b] && offer_enable[b] && offer_budget[b] != 0 && free_rows[b].size() > 0
           && given_rows[b].size() + stored_rows[b].size() + pinned_rows[b].size() < pool_limit) begin
+        if (offer_budget[b] > 0)
+          offer_budget[b]--;
         if (offer_oldest)
           index = 0;
         else if (chance(core_rng, reuse_percent))
@@ -1575,7 +1612,7 @@ module pbuf_tb;
   task automatic wait_bank_used(input logic [15:0] banks, input int limit, input string what);
     int since;
     bit all_used;
-    since = posedge_count;
+    since = cycle + 1;
     for (int k = 0; k < limit; k++) begin
       all_used = 1;
       for (int b = 0; b < BANKS; b++)
@@ -2086,12 +2123,6 @@ module pbuf_tb;
 
   // Rows offered again at once, reads right after the handle, two writes to one row
   task automatic test_reuse();
-    int bank;
-    int waited;
-    bit held;
-    logic [7:0] pinned;
-    logic [7:0] kept;
-
     // dropped packets and a few rows per bank, so that rows come back while old cells may still wait in a bank
     length_min = 1;
     length_max = 4;
@@ -2121,26 +2152,35 @@ module pbuf_tb;
 
     // Two deferred writes to one row: the bank is read at every edge, so the first cell waits in its queue
     // when the row comes back and the second cell joins it. Reading the row must give the second.
-    for (int trial = 0; trial < 3; trial++) begin
-      length_min = 1;
-      length_max = 1;
-      read_mode = READ_UNIFORM;
-      read_threshold = 0;
-      fresh_percent = 0;
-      bank = below(test_rng, BANKS);
-      for (int b = 0; b < BANKS; b++)
-        offer_enable[b] = b == bank;
-      read_mode = READ_NONE;
-      waited = 0;
-      while (stored_rows[bank].size() == 0 && waited < 500) begin
-        wait_core(1);
-        waited++;
-      end
-      offer_enable[bank] = 0;
-      if (stored_rows[bank].size() == 0) begin
-        fail("bench: no cell stored in the chosen bank");
-        break;
-      end
+    for (int trial = 0; trial < 3; trial++)
+      two_writes_one_row(below(test_rng, BANKS), 12);
+    $display("INFO second write to one row granted behind a waiting first in %0d of 3 trials", deferred_pairs);
+    drain();
+  endtask
+
+  // Cell X to row r of one bank, dropped at its handle so that r is offered again at once, and cell Y to r
+  // behind it. The bank is read at every edge until `hammer_after` cycles after Y's handle.
+  task automatic two_writes_one_row(input int bank, input int hammer_after);
+    int waited;
+    bit held;
+    logic [7:0] pinned;
+    logic [7:0] kept;
+
+    length_min = 1;
+    length_max = 1;
+    fresh_percent = 0;
+    for (int b = 0; b < BANKS; b++)
+      offer_enable[b] = b == bank;
+    read_mode = READ_NONE;
+    waited = 0;
+    while (stored_rows[bank].size() == 0 && waited < 500) begin
+      wait_core(1);
+      waited++;
+    end
+    offer_enable[bank] = 0;
+    if (stored_rows[bank].size() == 0) begin
+      fail("bench: no cell stored in the chosen bank");
+    end else begin
       pinned = stored_rows[bank][stored_rows[bank].size() - 1][7:0];
       void'(stored_rows[bank].pop_back());
       stored_count--;
@@ -2178,24 +2218,174 @@ module pbuf_tb;
         fail("bench: the first cell never reached the chosen bank");
       else if (row_state[bank][kept] == ROW_STORED)
         deferred_pairs++;
-      wait_core(12);
+      wait_core(hammer_after);
       hammer_banks = '0;
       read_mode = READ_UNIFORM;
+      read_threshold = 0;
       wait_core(20);
-      for (int b = 0; b < BANKS; b++) begin
-        while (parked_rows[b].size() > 0)
-          free_rows[b].push_back(parked_rows[b].pop_front());
-        offer_enable[b] = 1;
-      end
       stored_rows[bank].push_back({1'b0, pinned_rows[bank].pop_front()});
       stored_count++;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      while (parked_rows[b].size() > 0)
+        free_rows[b].push_back(parked_rows[b].pop_front());
+      offer_enable[b] = 1;
+    end
+    hammer_keep = 8;
+    length_min = 1;
+    length_max = 4;
+    read_mode = READ_UNIFORM;
+    read_threshold = 24;
+    wait_core(100);
+  endtask
+
+  // Leave bank `bank` the only one of its group that is offered rows, once the others have used theirs.
+  task automatic isolate_bank(input int bank);
+    int waited;
+    bit held;
+    for (int b = 4 * (bank / 4); b < 4 * (bank / 4) + 4; b++)
+      offer_enable[b] = b == bank;
+    waited = 0;
+    do begin
+      wait_core(1);
+      waited++;
+      held = 0;
+      for (int b = 4 * (bank / 4); b < 4 * (bank / 4) + 4; b++)
+        if (b != bank && (offer_valid[b] || given_rows[b].size() > 0))
+          held = 1;
+    end while (held && waited < 500);
+    if (held)
+      fail("bench: the other banks of the group never used up their rows");
+  endtask
+
+  // The model checker's counterexamples, each replayed on the whole block
+  task automatic test_findings();
+    int bank;
+    int group;
+    int count;
+    int watch_from;
+    int watch_to;
+    logic [7:0] pinned;
+
+    length_min = 1;
+    length_max = 6;
+    set_traffic(100, READ_UNIFORM, 32);
+    fresh_percent = 30;
+    wait_core(200);
+
+    // T1: a bank read at every edge takes no more cells than its deferral queue holds
+    for (int trial = 0; trial < 2; trial++) begin
+      bank = below(test_rng, BANKS);
+      read_mode = READ_NONE;
+      wait_core(30);
+      isolate_bank(bank);
+      if (stored_rows[bank].size() == 0)
+        wait_core(40);
+      if (stored_rows[bank].size() == 0) begin
+        fail("bench: no cell stored in the bank to read");
+        continue;
+      end
+      pinned = stored_rows[bank][0][7:0];
+      stored_rows[bank].delete(0);
+      stored_count--;
+      pinned_rows[bank].push_back(pinned);
+      // The first read of the bank is taken at the next edge, so cells from this edge on meet reads. The
+      // sequencer wakes at the edge itself, where the falling-edge count is one behind and stable.
+      hammer_banks = 16'h1 << bank;
+      hammer_keep = 1000;
+      read_mode = READ_HAMMER;
+      watch_bank = bank;
+      watch_edges.delete();
+      watch_from = cycle + 1;
+      wait_core(60);
+      watch_to = cycle;
+      wait_core(HANDLE_LATENCY + 2);
+      count = 0;
+      foreach (watch_edges[k])
+        if (watch_edges[k] >= watch_from && watch_edges[k] <= watch_to)
+          count++;
+      $display("INFO T1: bank %0d took %0d cells while read at every edge", bank, count);
+      if (count > 3)
+        fail($sformatf("bank %0d took %0d cells while it was read at every edge, its deferral queue holds 3 at most",
+                       bank, count));
+      if (count == 0)
+        fail($sformatf("bank %0d took no cell at all while read at every edge", bank));
+      watch_bank = -1;
+      hammer_banks = '0;
       hammer_keep = 8;
-      length_min = 1;
-      length_max = 4;
-      read_threshold = 24;
+      read_mode = READ_UNIFORM;
+      stored_rows[bank].push_back({1'b0, pinned_rows[bank].pop_front()});
+      stored_count++;
+      for (int b = 0; b < BANKS; b++)
+        offer_enable[b] = 1;
       wait_core(100);
     end
-    $display("INFO second write to one row granted behind a waiting first in %0d of 3 trials", deferred_pairs);
+
+    // T2 and T5: two writes to one row, with the reads of the bank stopping at each point around the second
+    for (int stop = 0; stop < 7; stop++)
+      two_writes_one_row(below(test_rng, BANKS), stop);
+
+    // T3: one row of credit in the only bank of a group that is offered rows
+    bank = below(test_rng, BANKS);
+    isolate_bank(bank);
+    offer_enable[bank] = 0;
+    while (offer_valid[bank] || given_rows[bank].size() > 0)
+      wait_core(1);
+    wait_core(HANDLE_LATENCY + 2);
+    count = bank_cells[bank];
+    offer_budget[bank] = 1;
+    offer_enable[bank] = 1;
+    wait_core(40);
+    if (bank_cells[bank] - count != 1)
+      fail($sformatf("bank %0d held one row and took %0d cells", bank, bank_cells[bank] - count));
+    offer_budget[bank] = -1;
+    for (int b = 0; b < BANKS; b++)
+      offer_enable[b] = 1;
+    wait_core(50);
+
+    // T4: a group with no rows at all, while every port keeps sending
+    group = below(test_rng, 4);
+    for (int b = 4 * group; b < 4 * group + 4; b++)
+      offer_enable[b] = 0;
+    wait_core(150);
+    count = bank_cells[4 * group] + bank_cells[4 * group + 1] + bank_cells[4 * group + 2] + bank_cells[4 * group + 3];
+    wait_core(100);
+    if (bank_cells[4 * group] + bank_cells[4 * group + 1] + bank_cells[4 * group + 2] + bank_cells[4 * group + 3] != count)
+      fail($sformatf("group %0d took cells with no row offered to it", group));
+    for (int b = 0; b < BANKS; b++)
+      offer_enable[b] = 1;
+    wait_core(50);
+
+    // T6 and T7: reads meeting writes at random edges in the only bank of a group, whose FIFO empties and refills
+    bank = below(test_rng, BANKS);
+    isolate_bank(bank);
+    hammer_banks = 16'h1 << bank;
+    hammer_percent = 50;
+    read_mode = READ_HAMMER;
+    count = bank_cells[bank];
+    wait_core(200);
+    if (bank_cells[bank] - count < 10)
+      fail($sformatf("bank %0d, the only one of its group with rows, took %0d cells in 200 cycles",
+                     bank, bank_cells[bank] - count));
+    hammer_percent = 100;
+    hammer_banks = '0;
+    read_mode = READ_UNIFORM;
+    for (int b = 0; b < BANKS; b++)
+      offer_enable[b] = 1;
+    wait_core(50);
+
+    // M4, M6 and M7: rows offered again against the rules, old handles read, packets dropped unread
+    length_max = 4;
+    read_threshold = 64;
+    early_offer_percent = 40;
+    double_offer_percent = 20;
+    drop_percent = 20;
+    wait_core(400);
+    early_offer_percent = 0;
+    double_offer_percent = 0;
+    drop_percent = 0;
+    read_threshold = 24;
+    $display("INFO findings: second write granted behind a waiting first in %0d of 7 trials", deferred_pairs);
     drain();
   endtask
 
@@ -2212,6 +2402,7 @@ module pbuf_tb;
       "core_reset": test_core_reset();
       "ring": test_ring();
       "reuse": test_reuse();
+      "findings": test_findings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
