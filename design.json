@@ -6,6 +6,10 @@
     "rtl/pbuf_reset_sync.sv",
     "rtl/pbuf_sram.sv",
     "rtl/pbuf_stage.sv",
+    "rtl/pbuf_row_fifo.sv",
+    "rtl/pbuf_bank.sv",
+    "rtl/pbuf_tile.sv",
+    "rtl/pbuf_alloc.sv",
     "rtl/pbuf_ring_node.sv",
     "rtl/pbuf_status.sv",
     "rtl/pbuf_ingress.sv",
@@ -36,7 +40,8 @@
       "+test=ring_reset +seed=5",
       "+test=core_reset +seed=6",
       "+test=ring +seed=7",
-      "+test=reuse +seed=8"
+      "+test=reuse +seed=8",
+      "+test=findings +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
