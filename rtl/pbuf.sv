@@ -434,13 +434,14 @@ module pbuf #(
     );
 
     // Checks
+    // Every check waits for a known low reset, because the reset is unknown until its synchronizer has filled.
     // A cell taken at edge a leaves its handle at edge a+2, and every handle has its cell.
-    handle_latency: assert property (@(posedge clk) disable iff (reset_late)
+    handle_latency: assert property (@(posedge clk) disable iff (reset_late !== 1'b0)
         qm_hdl_valid == $past(port_take, 2));
 
     // The model counter holds in cycle c the occupancy that the queue has after edge c+2.
     for (genvar bank = 0; bank < 16; bank++) begin : g_occupancy_check
-        occupancy_model: assert property (@(posedge clk) disable iff (reset_late)
+        occupancy_model: assert property (@(posedge clk) disable iff (reset_late !== 1'b0)
             tile_occupancy[2*bank +: 2] == $past(model_occupancy[2*bank +: 2], 2));
     end
 

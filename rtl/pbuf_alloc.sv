@@ -33,17 +33,17 @@ module pbuf_alloc #(
 );
 
     // Random source
-    // A 32-bit Galois LFSR stepped 32 times a cycle, so every cycle draws fresh bits.
-    localparam logic [31:0] LFSR_TAPS = 32'h8020_0003;
-    localparam logic [31:0] LFSR_SEED = 32'h1D87_2B41;
+    // A 31-bit Fibonacci LFSR on x^31 + x^18 + 1, shifted 24 places a cycle. Bits 30:7 are new every cycle, and
+    // each is the XOR of at most three bits of the last state.
+    localparam logic [30:0] LFSR_SEED = 31'h1D87_2B41;
 
-    logic [31:0] lfsr;
-    logic [31:0] lfsr_step;
+    logic [30:0] lfsr;
+    logic [54:0] lfsr_extended;
 
     always_comb begin
-        lfsr_step = lfsr;
-        for (int step = 0; step < 32; step++) begin
-            lfsr_step = {1'b0, lfsr_step[31:1]} ^ (LFSR_TAPS & {32{lfsr_step[0]}});
+        lfsr_extended = {24'd0, lfsr};
+        for (int bit_index = 31; bit_index < 55; bit_index++) begin
+            lfsr_extended[bit_index] = lfsr_extended[bit_index - 31] ^ lfsr_extended[bit_index - 13];
         end
     end
 
@@ -51,7 +51,7 @@ module pbuf_alloc #(
         if (reset_late) begin
             lfsr <= LFSR_SEED;
         end else begin
-            lfsr <= lfsr_step;
+            lfsr <= lfsr_extended[54:24];
         end
     end
 
@@ -67,10 +67,10 @@ module pbuf_alloc #(
     logic [7:0] permutation_next;
     logic [7:0] permutation_now;
 
-    assign first_draw = lfsr[13:12];
-    assign second_random = lfsr[21:14];
+    assign first_draw = lfsr[20:19];
+    assign second_random = lfsr[28:21];
     assign second_draw = second_random >= 8'd171 ? 2'd2 : second_random >= 8'd86 ? 2'd1 : 2'd0;
-    assign third_draw = lfsr[22];
+    assign third_draw = lfsr[29];
 
     always_comb begin
         logic [3:0] taken;
@@ -186,10 +186,16 @@ module pbuf_alloc #(
         localparam int GROUP = bank / 4;
         localparam logic [1:0] MEMBER = 2'(bank % 4);
 
-        logic [2:0] bound_idle;
-        logic [2:0] bound_taken;
-        logic [2:0] rows_needed_idle;
-        logic [2:0] rows_needed_taken;
+        logic [1:0] level_read;
+        logic [1:0] level_quiet;
+        logic [2:0] bound_read;
+        logic [2:0] bound_quiet;
+        logic       fits_read_idle;
+        logic       fits_read_taken;
+        logic       fits_quiet_idle;
+        logic       fits_quiet_taken;
+        logic       rows_idle;
+        logic       rows_taken;
 
         always_comb begin
             read_hit[bank] = 1'b0;
@@ -200,29 +206,32 @@ module pbuf_alloc #(
             end
         end
 
-        always_comb begin
-            if (read_hit[bank]) begin
-                level_ahead[bank] = level[bank] + {1'b0, launched[bank]};
-            end else if (level[bank] != 2'd0) begin
-                level_ahead[bank] = level[bank] - 2'd1 + {1'b0, launched[bank]};
-            end else begin
-                level_ahead[bank] = 2'd0;
-            end
-        end
+        // Step over edge c+3
+        // Both outcomes of the read are worked out ahead, so the read decode only picks one.
+        assign level_read = level[bank] + {1'b0, launched[bank]};
+        assign level_quiet = level[bank] == 2'd0 ? 2'd0 : level[bank] - 2'd1 + {1'b0, launched[bank]};
+        assign level_ahead[bank] = read_hit[bank] ? level_read : level_quiet;
 
         assign grant_if_taken[bank] = now_valid[GROUP] && now_bank[2*GROUP +: 2] == MEMBER;
         assign reserved_next[bank] = next_valid[GROUP] && next_bank[2*GROUP +: 2] == MEMBER;
         assign grant[bank] = group_take[GROUP] && grant_if_taken[bank];
 
-        assign bound_idle = {1'b0, level_ahead[bank]} + {2'd0, reserved_next[bank]};
-        assign bound_taken = bound_idle + {2'd0, grant_if_taken[bank]};
-        assign rows_needed_idle = 3'd1 + {2'd0, reserved_next[bank]};
-        assign rows_needed_taken = rows_needed_idle + {2'd0, grant_if_taken[bank]};
+        // Queue bound with this cycle's grant and the next cycle's reservation
+        assign bound_read = {1'b0, level_read} + {2'd0, reserved_next[bank]};
+        assign bound_quiet = {1'b0, level_quiet} + {2'd0, reserved_next[bank]};
+        assign fits_read_idle = bound_read < 3'(DEFER_DEPTH);
+        assign fits_read_taken = bound_read + {2'd0, grant_if_taken[bank]} < 3'(DEFER_DEPTH);
+        assign fits_quiet_idle = bound_quiet < 3'(DEFER_DEPTH);
+        assign fits_quiet_taken = bound_quiet + {2'd0, grant_if_taken[bank]} < 3'(DEFER_DEPTH);
 
-        assign bank_sure_idle[bank] = !bank_mask[bank] && bound_idle < 3'(DEFER_DEPTH)
-            && {1'b0, row_count[bank]} >= rows_needed_idle;
-        assign bank_sure_taken[bank] = !bank_mask[bank] && bound_taken < 3'(DEFER_DEPTH)
-            && {1'b0, row_count[bank]} >= rows_needed_taken;
+        // Row credit
+        assign rows_idle = {1'b0, row_count[bank]} >= 3'd1 + {2'd0, reserved_next[bank]};
+        assign rows_taken = {1'b0, row_count[bank]} >= 3'd1 + {2'd0, reserved_next[bank]} + {2'd0, grant_if_taken[bank]};
+
+        assign bank_sure_idle[bank] = !bank_mask[bank] && rows_idle
+            && (read_hit[bank] ? fits_read_idle : fits_quiet_idle);
+        assign bank_sure_taken[bank] = !bank_mask[bank] && rows_taken
+            && (read_hit[bank] ? fits_read_taken : fits_quiet_taken);
 
         always_ff @(posedge clk) begin
             if (reset_late) begin
@@ -239,34 +248,51 @@ module pbuf_alloc #(
 
     // Random choice among the sure banks of each group
     // We try both outcomes of this cycle's grant and let the port's take pick one late, because it comes from the
-    // ingress strip. The search starts at a random bank and runs either way round, so each sure bank of a
-    // pair is equally likely.
+    // ingress strip. The search starts at a random bank and runs either way round, so each sure bank of a pair is
+    // equally likely. The search order comes from registers alone, so we turn it into a precedence matrix first
+    // and the sure banks pass through two gates only.
     for (genvar group = 0; group < 4; group++) begin : g_choice
-        logic [1:0] start;
-        logic       downward;
-        logic [3:0] candidates_idle;
-        logic [3:0] candidates_taken;
-        logic [1:0] choice_idle;
-        logic [1:0] choice_taken;
+        logic [1:0]  start;
+        logic        downward;
+        logic [15:0] precedes;
+        logic [3:0]  candidates_idle;
+        logic [3:0]  candidates_taken;
+        logic [3:0]  chosen_idle;
+        logic [3:0]  chosen_taken;
+        logic [1:0]  choice_idle;
+        logic [1:0]  choice_taken;
 
-        assign start = lfsr[3*group +: 2];
-        assign downward = lfsr[3*group + 2];
+        assign start = lfsr[7 + 3*group +: 2];
+        assign downward = lfsr[7 + 3*group + 2];
         assign candidates_idle = bank_sure_idle[4*group +: 4];
         assign candidates_taken = bank_sure_taken[4*group +: 4];
 
         always_comb begin
-            logic [1:0] member;
+            logic [1:0] rank [4];
 
-            choice_idle = start;
-            choice_taken = start;
-            for (int offset = 3; offset >= 0; offset--) begin
-                member = downward ? start - 2'(offset) : start + 2'(offset);
-                if (candidates_idle[member]) begin
-                    choice_idle = member;
+            for (int member = 0; member < 4; member++) begin
+                rank[member] = downward ? start - 2'(member) : 2'(member) - start;
+            end
+            for (int earlier = 0; earlier < 4; earlier++) begin
+                for (int member = 0; member < 4; member++) begin
+                    precedes[4*member + earlier] = rank[earlier] < rank[member];
                 end
-                if (candidates_taken[member]) begin
-                    choice_taken = member;
-                end
+            end
+        end
+
+        always_comb begin
+            for (int member = 0; member < 4; member++) begin
+                chosen_idle[member] = candidates_idle[member] && !(|(candidates_idle & precedes[4*member +: 4]));
+                chosen_taken[member] = candidates_taken[member] && !(|(candidates_taken & precedes[4*member +: 4]));
+            end
+        end
+
+        always_comb begin
+            choice_idle = '0;
+            choice_taken = '0;
+            for (int member = 0; member < 4; member++) begin
+                choice_idle = choice_idle | (2'(member) & {2{chosen_idle[member]}});
+                choice_taken = choice_taken | (2'(member) & {2{chosen_taken[member]}});
             end
         end
 
@@ -298,9 +324,9 @@ module pbuf_alloc #(
         assign group = permutation_now[2*port +: 2];
         assign bank = {group, now_bank[2*group +: 2]};
 
-        reserved_for_take: assert property (@(posedge clk) disable iff (reset_late)
+        reserved_for_take: assert property (@(posedge clk) disable iff (reset_late !== 1'b0)
             port_take[port] |-> now_valid[group]);
-        row_for_take: assert property (@(posedge clk) disable iff (reset_late)
+        row_for_take: assert property (@(posedge clk) disable iff (reset_late !== 1'b0)
             port_take[port] |-> row_count[bank] != 2'd0);
     end
 

@@ -210,6 +210,6 @@ module pbuf_bank #(
     end
 
     // Checks
-    no_overflow: assert property (@(posedge clk) disable iff (reset) push && !drain |-> !(&entry_valid));
+    no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) push && !drain |-> !(&entry_valid));
 
 endmodule

@@ -65,7 +65,7 @@ module pbuf_row_fifo (
     end
 
     // Checks
-    no_overflow: assert property (@(posedge clk) disable iff (reset_late) push |-> count < 2);
-    no_underflow: assert property (@(posedge clk) disable iff (reset_late) pop |-> count > 0);
+    no_overflow: assert property (@(posedge clk) disable iff (reset_late !== 1'b0) push |-> count < 2);
+    no_underflow: assert property (@(posedge clk) disable iff (reset_late !== 1'b0) pop |-> count > 0);
 
 endmodule
