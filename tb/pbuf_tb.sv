@@ -172,6 +172,8 @@ module pbuf_tb;
   int          checks_from;
   bit          ingress_ready_seen [PORTS];
   bit          free_ready_seen [BANKS];
+  bit          free_ready_before [BANKS];
+  bit          offer_taken_before [BANKS];
   logic [27:0] held_outputs;
 
   // ring timeline
@@ -413,6 +415,8 @@ module pbuf_tb;
       offer_budget[b] = -1;
       bank_cells[b] = 0;
       free_ready_seen[b] = 0;
+      free_ready_before[b] = 0;
+      offer_taken_before[b] = 0;
       bank_forbid_edge[b] = NEVER;
       bank_last_used[b] = 0;
     end
@@ -798,17 +802,19 @@ module pbuf_tb;
       end
     end
 
-    // The FIFO count after the last edge is now known, so the ready given at this edge can be predicted exactly.
+    // The ready given one edge ago counted the FIFO after the edge before it, less the row that a grant then
+    // removed, which shows in this edge's handles, plus one if ready was given at the edge before.
     for (int b = 0; b < BANKS; b++) begin
       if (given_rows[b].size() > 2)
         fail($sformatf("bank %0d holds %0d rows, its free-row FIFO has two entries", b, given_rows[b].size()));
-      if (reset_window(cycle) && cycle >= reset_edge + 2)
+      if (reset_window(cycle - 1) && cycle - 1 >= reset_edge + 2)
         expected_ready = 0;
       else
-        expected_ready = given_rows[b].size() + int'(free_ready_seen[b]) <= 1;
-      if (qm_free_ready[b] !== expected_ready)
-        fail($sformatf("qm_free_ready[%0d] given %b with %0d rows held and ready %b at the edge before, expected %b",
-                       b, qm_free_ready[b], given_rows[b].size(), free_ready_seen[b], expected_ready));
+        expected_ready = given_rows[b].size() - int'(offer_taken_before[b]) + int'(free_ready_before[b]) <= 1;
+      if (cycle - 1 >= checks_from && free_ready_seen[b] !== expected_ready)
+        fail($sformatf("qm_free_ready[%0d] given %b at edge %0d, expected %b from %0d rows held after edge %0d and ready %b given at it",
+                       b, free_ready_seen[b], cycle - 1, expected_ready,
+                       given_rows[b].size() - int'(offer_taken_before[b]), cycle - 2, free_ready_before[b]));
     end
   endtask
 
@@ -1185,8 +1191,11 @@ module pbuf_tb;
       held_outputs = {ing_ready, qm_free_ready, qm_hdl_valid, egr_valid};
       for (int p = 0; p < PORTS; p++)
         ingress_ready_seen[p] = ing_ready[p] === 1'b1;
-      for (int b = 0; b < BANKS; b++)
+      for (int b = 0; b < BANKS; b++) begin
+        free_ready_before[b] = free_ready_seen[b];
+        offer_taken_before[b] = taken[b];
         free_ready_seen[b] = qm_free_ready[b] === 1'b1;
+      end
 
       if (reset_edge > 1 && cycle == reset_edge + 2)
         flush_for_reset();
