@@ -1,0 +1,73 @@
+include = "signoff/pbuf.limits.toml"
+design = "design.json"
+patience = 2
+
+[vars]
+stage = "final"
+
+[files]
+synth = "build/synth/pbuf.v"
+def = "build/pnr/$stage.def"
+gds = "build/pnr/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pbuf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pbuf_shift.sdc"]
+
+# The kit's SRAM, simulated by the project's model, which writes plainly
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Resets
+# In test mode each reset synchronizer is bypassed by its pin, so the reset schemes hold in functional mode only.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and reach the logic only through two-flop synchronizers, the ring reset in both clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes both resets straight from their pins, and the tester holds them steady while it shifts"
+
+# Ring clock to core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.bank_mask*"]
+reason = "the bank mask is quasi-static configuration, one two-flop synchronizer per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.snapshot_request*"]
+reason = "the snapshot request is a level held until the synchronized acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_clear*"]
+reason = "the clear flag changes only as a request starts, and the core reads it only while the synchronized request is high"
+
+# Core clock to ring clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.snapshot_acknowledge*"]
+reason = "the acknowledge is a level held until the synchronized request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot_data*"]
+reason = "the snapshot words are held from before the acknowledge rises until the request falls, and the ring node copies them only while the synchronized acknowledge is high"
+
+# Scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are made after placement, and scan_out is tied low in the RTL"
