@@ -77,16 +77,20 @@ set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 set tile_width [expr {2.0 * $macro_width + $tile_channel}]
 
-set tile_x(0) [snap_down [expr {$core_x0 + $ingress_strip}] $core_x0 $site_width]
+# A small outline narrows the ingress strip, down to the shortest row that gets taps, rather than move the
+# keep-out or the utilization.
+set tile_x(0) [snap_down [expr {min($core_x0 + $ingress_strip, $keepout_x0 - $keepout_clearance - $tile_width)}] \
+  $core_x0 $site_width]
 set west_clearance [expr {$keepout_x0 - ($tile_x(0) + $tile_width)}]
-if {$west_clearance <= 0.0} {
-  error [format "floorplan: the keep-out overlaps tile 0 by %.2f um; the outline is too narrow" [expr {-$west_clearance}]]
+if {$tile_x(0) - $core_x0 < $min_row_length} {
+  error [format "floorplan: the keep-out leaves the ingress strip %.2f um, under %.1f; the outline is too narrow" \
+    [expr {$tile_x(0) - $core_x0}] $min_row_length]
 }
 
 # Tiles 1 to 3 keep the same clearance from the keep-out as tile 0, unless that squeezes the egress strip.
 set east_limit [expr {$core_x1 - $egress_strip_min - 3.0 * $tile_width}]
 set tile_x(1) [snap_down [expr {min($keepout_x1 + $west_clearance, $east_limit)}] $core_x0 $site_width]
-if {$tile_x(1) <= $keepout_x1} {
+if {$tile_x(1) < $keepout_x1 + $keepout_clearance} {
   error [format "floorplan: the keep-out overlaps tile 1 by %.2f um; the outline is too narrow" \
     [expr {$keepout_x1 - $tile_x(1)}]]
 }
@@ -188,7 +192,7 @@ proc edge_span {edge from to} {
 set lane_height [expr {$die_height / 4.0}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set top [expr {$die_height - $lane * $lane_height}]
-  set bottom [expr {$top - $lane_height}]
+  set bottom [expr {max(0.0, $top - $lane_height)}]
   set ingress_pins [list ing_valid\[$lane\] ing_last\[$lane\] ing_ready\[$lane\]]
   for {set bit 0} {$bit < 128} {incr bit} {
     lappend ingress_pins ing_data\[[expr {128 * $lane + $bit}]\]

@@ -8,6 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
 
+# A fanout limit makes repair build trees for the reset and other control nets that reach the whole die. Without
+# it they got chains of small buffers along the placement, 17 levels deep on the core reset.
+set_max_fanout $place_max_fanout [current_design]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -44,9 +44,19 @@ dict for {name kind} $domain {
   }
   set first [$block findInst $name]
   set second {}
-  foreach iterm [[[$first findITerm QN] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend second [[$iterm getInst] getName]
+  set pending [list [[$first findITerm QN] getNet]]
+  while {$pending ne {}} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        lappend second [$inst getName]
+      }
     }
   }
   if {[llength $second] != 1 || ![dict exists $domain [lindex $second 0]]} {

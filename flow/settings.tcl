@@ -5,6 +5,7 @@ set core_margin 2.16
 set keepout_area_share 0.1
 set keepout_center_share [expr {1.0 / 3.0}]
 set ingress_strip 22.0
+set keepout_clearance 1.0
 set tile_channel 22.0
 set egress_strip_min 27.0
 set min_row_length 14.0
@@ -38,6 +39,7 @@ set egress_station_pattern {u_egress_station_l%d.*}
 set station_density 0.4
 set place_density 0.60
 set place_padding 1
+set place_max_fanout 12
 set dont_use_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]
 
 # Bus plan

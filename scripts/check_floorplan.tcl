@@ -253,7 +253,7 @@ for {set tile 0} {$tile < 4} {incr tile} {
 if {[info exists column_x(3,east)]} {
   set ingress [expr {[lindex $column_x(0,west) 0] - [um [$core xMin]]}]
   set egress [expr {[um [$core xMax]] - [lindex $column_x(3,east) 1]}]
-  if {abs($ingress - $ingress_strip) > 0.1 || $egress < $egress_strip_min} {
+  if {$ingress > $ingress_strip + 0.1 || $ingress < $min_row_length || $egress < $egress_strip_min} {
     fail [format "ingress strip %.2f um, egress strip %.2f um" $ingress $egress]
   }
   if {!([lindex $column_x(0,east) 1] < $keepout_x0 && $keepout_x1 < [lindex $column_x(1,west) 0])} {
@@ -430,9 +430,16 @@ if {$stage ne "floorplan"} {
       }
       set next [lindex $members [expr {$index + 1}]]
       set feeds 0
-      if {$next ne ""} {
-        foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-          if {[$iterm getInst] eq $next && [[$iterm getMTerm] getName] eq "D"} {
+      set pending [list [[$inst findITerm QN] getNet]]
+      while {$next ne "" && $pending ne {}} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {[repeater [$iterm getInst]]} {
+            lappend pending [[[$iterm getInst] findITerm Y] getNet]
+          } elseif {[$iterm getInst] eq $next && [[$iterm getMTerm] getName] eq "D"} {
             set feeds 1
           }
         }
