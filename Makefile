@@ -3,7 +3,6 @@
 TOP := pbuf
 BUILD ?= build
 THREADS ?= 4
-DEFER_DEPTH ?= 2
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -13,6 +12,11 @@ SHELL := bash
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Deferral entries per bank: the RTL default, which sign-off's bench and netlist comparisons use too
+RTL_DEFER_DEPTH := $(shell sed -n 's/^ *parameter int DEFER_DEPTH = \([0-9]*\).*/\1/p' rtl/pbuf.sv)
+DEFER_DEPTH ?= $(RTL_DEFER_DEPTH)
+$(if $(DEFER_DEPTH),,$(error rtl/pbuf.sv gives no default for DEFER_DEPTH))
 
 # Sources, as design.json lists them
 design = $(shell python3 -c "import json; d = json.load(open('design.json')); b = d['bench'] or {}; print($(1))")
