@@ -1,6 +1,6 @@
 // Chuzhou-PBUF shared packet buffer slice, core top level
 module pbuf #(
-    parameter int DEFER_DEPTH = 2
+    parameter int DEFER_DEPTH = 3
 ) (
     input  logic           clk,
     input  logic           rst_n,

@@ -90,35 +90,33 @@ module pbuf_status (
   end
 
   for (genvar p = 0; p < 4; p++) begin : port_drops
-    logic [7:0] base;
-
-    assign base = clear_live ? 8'd0 : drops[p];
-
     always_ff @(posedge clk) begin
       if (reset) begin
         drops[p] <= 8'd0;
       end
-      else if (base != 8'hFF) begin
-        drops[p] <= base + {7'd0, drop_seen[p]};
+      else if (clear_live) begin
+        drops[p] <= {7'd0, drop_seen[p]};
       end
-      else begin
-        drops[p] <= base;
+      else if (drops[p] != 8'hFF) begin
+        drops[p] <= drops[p] + {7'd0, drop_seen[p]};
       end
     end
   end
 
-  // Up to four stalled ports a cycle, saturating at the top
+  // Up to four stalled ports a cycle, saturating at the top. The clear selects after the adder, so the
+  // handshake's take, which fans out to every counter bit, stays off the carry chain.
   logic [2:0]  stall_count;
-  logic [31:0] stalls_base;
   logic [32:0] stalls_sum;
 
   assign stall_count = {2'd0, stall_seen[0]} + {2'd0, stall_seen[1]} + {2'd0, stall_seen[2]} + {2'd0, stall_seen[3]};
-  assign stalls_base = clear_live ? 32'd0 : stalls;
-  assign stalls_sum = {1'b0, stalls_base} + {30'd0, stall_count};
+  assign stalls_sum = {1'b0, stalls} + {30'd0, stall_count};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stalls <= 32'd0;
+    end
+    else if (clear_live) begin
+      stalls <= {29'd0, stall_count};
     end
     else if (stalls_sum[32]) begin
       stalls <= 32'hFFFF_FFFF;
