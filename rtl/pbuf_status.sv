@@ -45,6 +45,8 @@ module pbuf_status (
   end
 
   // Snapshot handshake
+  // The take is registered, because it enables every held bit and clears every live one. The acknowledge rises
+  // at the edge that loads the held registers.
   logic request_synced;
   logic take;
   logic clear_live;
@@ -57,7 +59,15 @@ module pbuf_status (
     .data_out (request_synced)
   );
 
-  assign take = request_synced && !snapshot_acknowledge;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take <= 1'b0;
+    end
+    else begin
+      take <= request_synced && !snapshot_acknowledge && !take;
+    end
+  end
+
   assign clear_live = take && snapshot_clear;
 
   // During a core reset the acknowledge may fall but never rise. A request that comes in reset waits until the
@@ -68,7 +78,7 @@ module pbuf_status (
       snapshot_acknowledge <= snapshot_acknowledge && request_synced;
     end
     else begin
-      snapshot_acknowledge <= request_synced;
+      snapshot_acknowledge <= take || (snapshot_acknowledge && request_synced);
     end
   end
 
@@ -103,13 +113,18 @@ module pbuf_status (
     end
   end
 
-  // Up to four stalled ports a cycle, saturating at the top. The clear selects after the adder, so the
-  // handshake's take, which fans out to every counter bit, stays off the carry chain.
+  // Up to four stalled ports a cycle, saturating at the top. The low three bits take the count, and their carry
+  // only selects between the upper bits and their increment, which is built beside the low adder. The clear
+  // selects last, so the handshake's take, which fans out to every bit, stays off the carry.
   logic [2:0]  stall_count;
-  logic [32:0] stalls_sum;
+  logic [3:0]  stalls_low;
+  logic [28:0] stalls_high_next;
+  logic        stalls_high_full;
 
   assign stall_count = {2'd0, stall_seen[0]} + {2'd0, stall_seen[1]} + {2'd0, stall_seen[2]} + {2'd0, stall_seen[3]};
-  assign stalls_sum = {1'b0, stalls} + {30'd0, stall_count};
+  assign stalls_low = {1'b0, stalls[2:0]} + {1'b0, stall_count};
+  assign stalls_high_next = stalls[31:3] + 29'd1;
+  assign stalls_high_full = &stalls[31:3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -118,11 +133,14 @@ module pbuf_status (
     else if (clear_live) begin
       stalls <= {29'd0, stall_count};
     end
-    else if (stalls_sum[32]) begin
+    else if (!stalls_low[3]) begin
+      stalls[2:0] <= stalls_low[2:0];
+    end
+    else if (stalls_high_full) begin
       stalls <= 32'hFFFF_FFFF;
     end
     else begin
-      stalls <= stalls_sum[31:0];
+      stalls <= {stalls_high_next, stalls_low[2:0]};
     end
   end
 
