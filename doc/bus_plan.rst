@@ -85,7 +85,7 @@ Buses
      - ``u_ingress_station_g<g>``
      - arrival register, channel of tile g
    * - egress lane l
-     - 4 x 129, from each of 4 tiles
+     - 4 x 129, merged tile by tile
      - lane output registers, tile channels
      - ``u_egress_station_l<l>``
      - egress output register, egress strip
@@ -123,17 +123,17 @@ Egress lanes
 ~~~~~~~~~~~~
 
 Each lane's station stands in that lane's quarter of the egress strip, next to its output registers and pins
-(lane 0 in the north quarter). The station merges the four tiles' lane outputs with an OR, since a tile drives
-zero on a lane that it does not serve. Only the station's registers are held to the egress strip. Its merge gates
-are free, so the placer can set them between the tiles and fewer wires reach the strip. If every tile's lane
-reached the station apart, 2,064 wires would cross tile 3's east column on M6, 78% of its tracks.
+(lane 0 in the north quarter). A tile drives zero on a lane that it does not serve, and each tile ORs its own
+lanes into those that come from the tile to its west. The merge gates are free to stand where the placer finds
+room, and only tile 3's lanes reach the station. Every tile boundary therefore carries 516 lane wires, where a
+merge at the station would bring 2,064 of them across tile 3's east column, 78% of its M6 tracks.
 
-Tiles 1 to 3 send their lanes east on M6 over the macros. Tile 0's lanes, 516 wires, cannot share the keep-out's
+Tiles 1 to 3 pass their lanes east on M6 over the macros. Tile 0's lanes, 516 wires, cannot share the keep-out's
 M6 with the ingress groups (Chuzhou-PBUF design review, R4), so they run through the south strip, under the
 keep-out, on M4 and M6, with M2 where the cells leave it free. Tile 0's lane output registers therefore stand in
 the east half of the south strip, spread over its height so that the lanes leave it on many tracks, and the ring
-node keeps the west half. The lanes take 30% of the strip's horizontal tracks. Tile 0's hop is the longest of the
-block, about 290 um, of which the 100 um from the SRAMs to the lane registers lies inside the read stage.
+node keeps the west half. The lanes take 30% of the strip's horizontal tracks. The longest hop of the block runs
+from tile 0's lane registers through the merges in tiles 1 to 3 to the station, about 210 um.
 
 Read requests
 ~~~~~~~~~~~~~
@@ -197,4 +197,37 @@ hold:
   egress lanes in the keep-out column lies in the south strip.
 
 The layer rules are judged on the global route, so a layer that the detailed router changes later is not seen
-here.
+here. The check was seen to fail on a copy of the placed DEF with ten registers of the lane 0 station moved into
+tile 0's channel ("egress station 0: 10 registers outside").
+
+Placed results
+--------------
+
+The first placement of the full netlist (36,631 cells at ``DEFER_DEPTH`` 2) holds every station, launch, handle
+and lane register to its place. Its repeaters stay inside every budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Bus
+     - Repeaters
+     - Budget
+   * - ingress
+     - 913
+     - 1,400
+   * - egress
+     - 2,020
+     - 3,600
+   * - read requests
+     - 140
+     - 470
+   * - handles
+     - 168
+     - 340
+
+382 nets cross the keep-out on M6, of its 1,257 tracks at this outline. Two rules are not met yet. One wire of each
+of ingress groups 1 to 3 holds four repeaters on its 180 um launch hop, where three are allowed, because repair
+stacked a second buffer on the first one in tile 0's channel. Of tile 0's lanes, 13 global-route guides leave the
+south strip at the keep-out column: 5 run on M6 over the keep-out's north edge and 8 in the north strip, where
+tile 1's merge gate for the lane stands high in its channel.
