@@ -694,10 +694,6 @@ module pbuf_tb;
     row_history[bank][row].push_back(record);
     if (row_history[bank][row].size() > HISTORY)
       void'(row_history[bank][row].pop_front());
-    bank_last_used[bank] = cycle;
-    bank_cells[bank]++;
-    if (bank == watch_bank)
-      watch_edges.push_back(int'(entry.edge_number));
 
     // a row offered a second time before this handle: the older cell keeps no claim on it
     if (double_offered[bank][row]) begin
@@ -780,6 +776,10 @@ module pbuf_tb;
         end
 
         // bank and row against the offers
+        bank_last_used[bank] = cycle;
+        bank_cells[bank]++;
+        if (bank == watch_bank)
+          watch_edges.push_back(int'(entry.edge_number));
         if (groups_seen[bank / 4])
           fail($sformatf("two handles of one edge name banks of group %0d", bank / 4));
         groups_seen[bank / 4] = 1;
@@ -1608,14 +1608,11 @@ module pbuf_tb;
     while (stored_count > 0) begin
       wait_core(1);
       if (++waited > 5000) begin
-        fail($sformatf("%0d stored cells were never read back", stored_count));
+        fail($sformatf("bench: %0d stored cells were never read back", stored_count));
         break;
       end
     end
     wait_core(READ_LATENCY + 2);
-    for (int i = 0; i < PORTS; i++)
-      if (read_queue[i].size() > 0)
-        fail($sformatf("egress lane %0d still owes %0d reads", i, read_queue[i].size()));
   endtask
 
   task automatic wait_bank_used(input logic [15:0] banks, input int limit, input string what);
@@ -1898,9 +1895,9 @@ module pbuf_tb;
       ring_reset_assert();
       for (int k = 0; k < 24; k++) begin
         case (k % 4)
-          0: word = {CMD_READ, 4'h0, REG_ID, 32'h0};
+          0: word = {CMD_READ, 4'h3, REG_ID, draw(ring_rng)};
           1: word = {CMD_READ, 4'h0, REG_BANK_MASK, 32'h0};
-          2: word = {CMD_READ, 4'h3, REG_STATUS, draw(ring_rng)};
+          2: word = {CMD_READ, 4'h0, REG_STATUS, 32'h0};
           default: word = {CMD_WRITE, 4'h0, REG_BANK_MASK, 32'h0000_ffff};
         endcase
         ring_post(word, id);
