@@ -100,6 +100,11 @@ synth: $(SYNTH_NETLIST)
 
 equiv: $(EQUIV_DIR)/pass
 
+# Constraints, macros and supplies of the placed design
+.PHONY: check-placed
+check-placed: $(PNR_DIR)/$(PNR_LAST_CI_STAGE).def
+	PLACED_DEF=$< scripts/ci_placed.sh
+
 # CI: the bench in sign-off, the flow to global placement, equivalence, early sign-off and the layout checks
 ci:
 	scripts/ci_steps.sh

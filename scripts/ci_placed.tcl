@@ -21,12 +21,33 @@ proc fail {message} {
 }
 
 # Constraints of one mode
-# The timer stops the clock at a gate whose test enable is held high, so in shift mode the registers behind the
-# clock gates look unclocked. Shift mode is read here for its names only, and sign-off's early run times it.
+# The timer lists an endpoint that only a set_max_delay from an unclocked input reaches, such as a reset
+# synchronizer's first stage, as unconstrained. Such an endpoint is bounded, so only one that no path reaches fails.
+# The timer also stops the clock at a gate whose test enable is held high, so in shift mode the registers behind
+# the clock gates look unclocked. Shift mode is read here for its names only, and sign-off's early run times it.
 read_sdc $env(PLACED_SDC)
 if {$env(PLACED_SDC) eq $env(SDC_FUNC)} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops]} {
-    fail "$env(PLACED_SDC) leaves endpoints or registers unconstrained"
+  with_output_to_variable listing {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops}
+  set unbounded 0
+  foreach line [split $listing "\n"] {
+    if {![regexp {^  (\S+)$} $line -> endpoint]} continue
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $endpoint]
+    }
+    with_output_to_variable paths {report_checks -to $pin -format end}
+    if {[string match "*No paths found*" $paths]} {
+      puts "  $endpoint is unconstrained"
+      incr unbounded
+    }
+  }
+  if {$unbounded} {
+    fail "$env(PLACED_SDC) leaves $unbounded endpoints unconstrained"
+  }
+  foreach line [split $listing "\n"] {
+    if {[regexp {(clock|loop)} $line] && ![regexp {unconstrained endpoints} $line]} {
+      fail "$env(PLACED_SDC): $line"
+    }
   }
 }
 

@@ -38,7 +38,7 @@ bench=$!
 # Flow to global placement, then the checks on it
 step synth make --no-print-directory synth
 step place make --no-print-directory place
-step placed_design scripts/ci_placed.sh
+step placed_design make --no-print-directory check-placed
 step equiv make --no-print-directory equiv
 step signoff_early signoff run "$config" --early "$build/pnr/place.def" --out "$ci/signoff_early"
 step layout_checks make --no-print-directory check-layout
