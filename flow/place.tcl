@@ -8,10 +8,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
 
-# A fanout limit makes repair build trees for the reset and other control nets that reach the whole die. Without
-# it they got chains of small buffers along the placement, 17 levels deep on the core reset.
-set_max_fanout $place_max_fanout [current_design]
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -225,6 +221,13 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+detailed_placement
+
+# Setup repair
+# The lane and forward selects of each bank fan out to 128 bits of a lane, and repair_design alone leaves them
+# chains of small buffers that miss by up to 100 ps. Logic and pins stay as synthesized, for the equivalence check.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 

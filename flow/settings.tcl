@@ -39,7 +39,6 @@ set egress_station_pattern {u_egress_station_l%d.*}
 set station_density 0.4
 set place_density 0.60
 set place_padding 1
-set place_max_fanout 12
 set dont_use_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]
 
 # Bus plan
