@@ -203,8 +203,8 @@ tile 0's channel ("egress station 0: 10 registers outside").
 Placed results
 --------------
 
-The first placement of the full netlist (36,631 cells at ``DEFER_DEPTH`` 2) holds every station, launch, handle
-and lane register to its place. Its repeaters stay inside every budget:
+The placement of the full netlist (41,649 cells at ``DEFER_DEPTH`` 3, a die of 364.8 x 182.5 um) holds every
+station, launch, handle and lane register to its place, and every bus inside its repeater budget:
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +214,21 @@ and lane register to its place. Its repeaters stay inside every budget:
      - Repeaters
      - Budget
    * - ingress
-     - 913
+     - 1,137
      - 1,400
    * - egress
-     - 2,020
+     - 2,236
      - 3,600
    * - read requests
-     - 140
+     - 130
      - 470
    * - handles
      - 168
      - 340
 
-382 nets cross the keep-out on M6, of its 1,257 tracks at this outline. Two rules are not met yet. One wire of each
-of ingress groups 1 to 3 holds four repeaters on its 180 um launch hop, where three are allowed, because repair
-stacked a second buffer on the first one in tile 0's channel. Of tile 0's lanes, 13 global-route guides leave the
-south strip at the keep-out column: 5 run on M6 over the keep-out's north edge and 8 in the north strip, where
-tile 1's merge gate for the lane stands high in its channel.
+416 nets cross the keep-out on M6, of its 1,282 tracks at this outline. Two rules are not met yet. Two wires each
+of ingress groups 1 and 2 hold four repeaters on their 180 um launch hop, where three are allowed, because repair
+stacked a second buffer on the first one in tile 0's channel. Of tile 0's lanes, 22 global-route guides leave the
+south strip at the keep-out column: 4 run on M6 over the keep-out's north edge and 18 in the north strip, where
+tile 1's merge gate for the lane stands high in its channel. Holding those merge gates low in tile 1's channel
+kept the lanes in the strip but cost 120 ps of setup and a fifth of the die in routing overflow, so they stay free.

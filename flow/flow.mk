@@ -21,9 +21,11 @@ $(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.t
 # Layout checks on the placed design
 .PHONY: check-layout
 check-layout: $(PNR_DIR)/place.odb
-	$(PNR) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 \
-	    || { tail -30 $(PNR_DIR)/check_floorplan.log; exit 1; }
-	tail -3 $(PNR_DIR)/check_floorplan.log
+	for stage in floorplan place; do \
+	    CHECK_STAGE=$$stage $(PNR) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_$$stage.log 2>&1 \
+	        || { tail -30 $(PNR_DIR)/check_floorplan_$$stage.log; exit 1; }; \
+	    tail -1 $(PNR_DIR)/check_floorplan_$$stage.log; \
+	done
 	$(PNR) scripts/check_bus_plan.tcl > $(PNR_DIR)/check_bus_plan.log 2>&1 \
 	    || { tail -30 $(PNR_DIR)/check_bus_plan.log; exit 1; }
 	tail -3 $(PNR_DIR)/check_bus_plan.log
