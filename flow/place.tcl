@@ -98,7 +98,6 @@ foreach tile [lsort -unique [dict values $ingress_station_tile]] {
   }
 }
 
-# The request station takes the east end of the north strip, the point of it nearest the middle of the tiles.
 # Register behind a net, through buffers and inverters
 proc driver_register {net} {
   while {$net ne "NULL"} {
@@ -155,6 +154,7 @@ set handles [lsort -unique [lsearch -all -inline -not $handles {}]]
 set height [station_height $handles [expr {[$keepout xMax] - [$keepout xMin]}]]
 station_region handle_registers [$keepout xMin] [expr {[$core yMax] - $height}] [$keepout xMax] [$core yMax] $handles
 
+# The request station takes the east end of the north strip, the point of it nearest the middle of the tiles.
 set members [station_members $request_station_pattern]
 set width [expr {([$keepout xMax] - [$keepout xMin]) / 4}]
 set height [station_height $members $width]
@@ -205,6 +205,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
   }
 }
+
 # They take the east half of the strip over its whole height, so the lanes spread over the M6 tracks of the
 # south macros, and the ring node keeps the west half.
 set x0 [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
