@@ -48,6 +48,8 @@ module pbuf #(
     assign scan_out = '0;
 
     // Resets
+    // Every unit delays reset_early through a late_reset register of its own, so that each late reset tree stays
+    // inside its unit. The synchronizer's own late output is left to the checks.
     logic reset_early;
     logic reset_late;
     logic ring_reset_early;
@@ -107,7 +109,8 @@ module pbuf #(
 
     pbuf_status u_status (
         .clk                  (clk),
-        .reset                (reset_late),
+        .reset_early          (reset_early),
+        .test_mode            (test_mode),
         .lane_conflict        (conflict_event),
         .drop_event           (drop_event),
         .stall_event          (stall_event),
@@ -136,7 +139,7 @@ module pbuf #(
     pbuf_ingress u_ingress (
         .clk          (clk),
         .reset_early  (reset_early),
-        .reset_late   (reset_late),
+        .test_mode    (test_mode),
         .ring_reset   (ring_reset_core),
         .ing_valid    (ing_valid),
         .ing_last     (ing_last),
@@ -168,7 +171,7 @@ module pbuf #(
     pbuf_alloc #(.DEFER_DEPTH(DEFER_DEPTH)) u_alloc (
         .clk           (clk),
         .reset_early   (reset_early),
-        .reset_late    (reset_late),
+        .test_mode     (test_mode),
         .qm_free_valid (qm_free_valid),
         .qm_free_row   (qm_free_row),
         .qm_free_ready (qm_free_ready),
@@ -189,7 +192,8 @@ module pbuf #(
     // Handle unit
     pbuf_handle u_handle (
         .clk          (clk),
-        .reset        (reset_late),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
         .port_take    (port_take),
         .grant_bank   (grant_bank),
         .grant_row    (grant_row),
@@ -214,7 +218,8 @@ module pbuf #(
 
     pbuf_rdreq u_rdreq (
         .clk            (clk),
-        .reset          (reset_late),
+        .reset_early    (reset_early),
+        .test_mode      (test_mode),
         .qm_rd_valid    (qm_rd_valid),
         .qm_rd_bank     (qm_rd_bank),
         .qm_rd_row      (qm_rd_row),
@@ -229,12 +234,13 @@ module pbuf #(
         .VALID_WIDTH (4),
         .DATA_WIDTH  (4 * LANE_WORD)
     ) u_request_station (
-        .clk       (clk),
-        .reset     (reset_late),
-        .in_valid  (request_valid),
-        .in_data   (request_word),
-        .out_valid (station_request_valid),
-        .out_data  (station_request_word)
+        .clk         (clk),
+        .reset_early (reset_early),
+        .test_mode   (test_mode),
+        .in_valid    (request_valid),
+        .in_data     (request_word),
+        .out_valid   (station_request_valid),
+        .out_data    (station_request_word)
     );
 
     // Ingress stations
@@ -245,48 +251,52 @@ module pbuf #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g0 (
-        .clk       (clk),
-        .reset     (reset_late),
-        .in_valid  (group_valid[0]),
-        .in_data   (group_word[0*GROUP_WORD +: GROUP_WORD]),
-        .out_valid (station_group_valid[0]),
-        .out_data  (station_group_word[0*GROUP_WORD +: GROUP_WORD])
+        .clk         (clk),
+        .reset_early (reset_early),
+        .test_mode   (test_mode),
+        .in_valid    (group_valid[0]),
+        .in_data     (group_word[0*GROUP_WORD +: GROUP_WORD]),
+        .out_valid   (station_group_valid[0]),
+        .out_data    (station_group_word[0*GROUP_WORD +: GROUP_WORD])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g1 (
-        .clk       (clk),
-        .reset     (reset_late),
-        .in_valid  (group_valid[1]),
-        .in_data   (group_word[1*GROUP_WORD +: GROUP_WORD]),
-        .out_valid (station_group_valid[1]),
-        .out_data  (station_group_word[1*GROUP_WORD +: GROUP_WORD])
+        .clk         (clk),
+        .reset_early (reset_early),
+        .test_mode   (test_mode),
+        .in_valid    (group_valid[1]),
+        .in_data     (group_word[1*GROUP_WORD +: GROUP_WORD]),
+        .out_valid   (station_group_valid[1]),
+        .out_data    (station_group_word[1*GROUP_WORD +: GROUP_WORD])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g2 (
-        .clk       (clk),
-        .reset     (reset_late),
-        .in_valid  (group_valid[2]),
-        .in_data   (group_word[2*GROUP_WORD +: GROUP_WORD]),
-        .out_valid (station_group_valid[2]),
-        .out_data  (station_group_word[2*GROUP_WORD +: GROUP_WORD])
+        .clk         (clk),
+        .reset_early (reset_early),
+        .test_mode   (test_mode),
+        .in_valid    (group_valid[2]),
+        .in_data     (group_word[2*GROUP_WORD +: GROUP_WORD]),
+        .out_valid   (station_group_valid[2]),
+        .out_data    (station_group_word[2*GROUP_WORD +: GROUP_WORD])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g3 (
-        .clk       (clk),
-        .reset     (reset_late),
-        .in_valid  (group_valid[3]),
-        .in_data   (group_word[3*GROUP_WORD +: GROUP_WORD]),
-        .out_valid (station_group_valid[3]),
-        .out_data  (station_group_word[3*GROUP_WORD +: GROUP_WORD])
+        .clk         (clk),
+        .reset_early (reset_early),
+        .test_mode   (test_mode),
+        .in_valid    (group_valid[3]),
+        .in_data     (group_word[3*GROUP_WORD +: GROUP_WORD]),
+        .out_valid   (station_group_valid[3]),
+        .out_data    (station_group_word[3*GROUP_WORD +: GROUP_WORD])
     );
 
     // Bank tiles
@@ -304,7 +314,8 @@ module pbuf #(
         .DEFER_DEPTH (DEFER_DEPTH)
     ) u_tile_0 (
         .clk           (clk),
-        .reset         (reset_late),
+        .reset_early   (reset_early),
+        .test_mode     (test_mode),
         .scan_en       (scan_en),
         .arrival_valid (station_group_valid[0]),
         .arrival_word  (station_group_word[0*GROUP_WORD +: GROUP_WORD]),
@@ -322,7 +333,8 @@ module pbuf #(
         .DEFER_DEPTH (DEFER_DEPTH)
     ) u_tile_1 (
         .clk           (clk),
-        .reset         (reset_late),
+        .reset_early   (reset_early),
+        .test_mode     (test_mode),
         .scan_en       (scan_en),
         .arrival_valid (station_group_valid[1]),
         .arrival_word  (station_group_word[1*GROUP_WORD +: GROUP_WORD]),
@@ -340,7 +352,8 @@ module pbuf #(
         .DEFER_DEPTH (DEFER_DEPTH)
     ) u_tile_2 (
         .clk           (clk),
-        .reset         (reset_late),
+        .reset_early   (reset_early),
+        .test_mode     (test_mode),
         .scan_en       (scan_en),
         .arrival_valid (station_group_valid[2]),
         .arrival_word  (station_group_word[2*GROUP_WORD +: GROUP_WORD]),
@@ -358,7 +371,8 @@ module pbuf #(
         .DEFER_DEPTH (DEFER_DEPTH)
     ) u_tile_3 (
         .clk           (clk),
-        .reset         (reset_late),
+        .reset_early   (reset_early),
+        .test_mode     (test_mode),
         .scan_en       (scan_en),
         .arrival_valid (station_group_valid[3]),
         .arrival_word  (station_group_word[3*GROUP_WORD +: GROUP_WORD]),
@@ -379,54 +393,59 @@ module pbuf #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (128)
     ) u_egress_station_l0 (
-        .clk       (clk),
-        .reset     (reset_late),
-        .in_valid  (tile_lane_valid[16 + 0]),
-        .in_data   (tile_lane_data[2048 + 0*128 +: 128]),
-        .out_valid (station_lane_valid[0]),
-        .out_data  (station_lane_data[0*128 +: 128])
+        .clk         (clk),
+        .reset_early (reset_early),
+        .test_mode   (test_mode),
+        .in_valid    (tile_lane_valid[16 + 0]),
+        .in_data     (tile_lane_data[2048 + 0*128 +: 128]),
+        .out_valid   (station_lane_valid[0]),
+        .out_data    (station_lane_data[0*128 +: 128])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (128)
     ) u_egress_station_l1 (
-        .clk       (clk),
-        .reset     (reset_late),
-        .in_valid  (tile_lane_valid[16 + 1]),
-        .in_data   (tile_lane_data[2048 + 1*128 +: 128]),
-        .out_valid (station_lane_valid[1]),
-        .out_data  (station_lane_data[1*128 +: 128])
+        .clk         (clk),
+        .reset_early (reset_early),
+        .test_mode   (test_mode),
+        .in_valid    (tile_lane_valid[16 + 1]),
+        .in_data     (tile_lane_data[2048 + 1*128 +: 128]),
+        .out_valid   (station_lane_valid[1]),
+        .out_data    (station_lane_data[1*128 +: 128])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (128)
     ) u_egress_station_l2 (
-        .clk       (clk),
-        .reset     (reset_late),
-        .in_valid  (tile_lane_valid[16 + 2]),
-        .in_data   (tile_lane_data[2048 + 2*128 +: 128]),
-        .out_valid (station_lane_valid[2]),
-        .out_data  (station_lane_data[2*128 +: 128])
+        .clk         (clk),
+        .reset_early (reset_early),
+        .test_mode   (test_mode),
+        .in_valid    (tile_lane_valid[16 + 2]),
+        .in_data     (tile_lane_data[2048 + 2*128 +: 128]),
+        .out_valid   (station_lane_valid[2]),
+        .out_data    (station_lane_data[2*128 +: 128])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (128)
     ) u_egress_station_l3 (
-        .clk       (clk),
-        .reset     (reset_late),
-        .in_valid  (tile_lane_valid[16 + 3]),
-        .in_data   (tile_lane_data[2048 + 3*128 +: 128]),
-        .out_valid (station_lane_valid[3]),
-        .out_data  (station_lane_data[3*128 +: 128])
+        .clk         (clk),
+        .reset_early (reset_early),
+        .test_mode   (test_mode),
+        .in_valid    (tile_lane_valid[16 + 3]),
+        .in_data     (tile_lane_data[2048 + 3*128 +: 128]),
+        .out_valid   (station_lane_valid[3]),
+        .out_data    (station_lane_data[3*128 +: 128])
     );
 
     // Egress output registers
     pbuf_egress u_egress (
         .clk           (clk),
-        .reset         (reset_late),
+        .reset_early   (reset_early),
+        .test_mode     (test_mode),
         .station_valid (station_lane_valid),
         .station_data  (station_lane_data),
         .egr_valid     (egr_valid),

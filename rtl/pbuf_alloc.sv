@@ -9,7 +9,7 @@ module pbuf_alloc #(
 ) (
     input  logic           clk,
     input  logic           reset_early,
-    input  logic           reset_late,
+    input  logic           test_mode,
 
     input  logic [15:0]    qm_free_valid,
     input  logic [127:0]   qm_free_row,
@@ -31,6 +31,16 @@ module pbuf_alloc #(
 
     output logic [31:0]    occupancy
 );
+
+    // Late reset
+    logic late_reset;
+    logic reset_late;
+
+    always_ff @(posedge clk) begin
+        late_reset <= reset_early;
+    end
+
+    assign reset_late = test_mode ? reset_early : late_reset;
 
     // Random source
     // A 31-bit Fibonacci LFSR on x^31 + x^18 + 1, shifted 24 places a cycle. Bits 30:7 are new every cycle, and

@@ -1,7 +1,8 @@
 // Handle assembly and handle output registers
 module pbuf_handle (
     input  logic          clk,
-    input  logic          reset,
+    input  logic          reset_early,
+    input  logic          test_mode,
 
     input  logic [3:0]    port_take,
     input  logic [15:0]   grant_bank,
@@ -20,6 +21,16 @@ module pbuf_handle (
     output logic [39:0]   qm_hdl_cell,
     output logic [23:0]   qm_hdl_oport
 );
+
+    // Late reset
+    logic late_reset;
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        late_reset <= reset_early;
+    end
+
+    assign reset = test_mode ? reset_early : late_reset;
 
     // Grant stage, one cycle after the cell is taken
     logic [3:0]  grant_valid;

@@ -7,7 +7,7 @@
 module pbuf_ingress (
     input  logic           clk,
     input  logic           reset_early,
-    input  logic           reset_late,
+    input  logic           test_mode,
     input  logic           ring_reset,
 
     input  logic [3:0]     ing_valid,
@@ -33,6 +33,16 @@ module pbuf_ingress (
     output logic [3:0]     drop_event,
     output logic [3:0]     stall_event
 );
+
+    // Late reset
+    logic late_reset;
+    logic reset_late;
+
+    always_ff @(posedge clk) begin
+        late_reset <= reset_early;
+    end
+
+    assign reset_late = test_mode ? reset_early : late_reset;
 
     // Port registers
     logic [3:0]   accepted;

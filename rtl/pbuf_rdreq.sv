@@ -4,7 +4,8 @@
 // The allocator reads the input registers directly, three edges before the reads reach their SRAMs.
 module pbuf_rdreq (
     input  logic          clk,
-    input  logic          reset,
+    input  logic          reset_early,
+    input  logic          test_mode,
 
     input  logic [3:0]    qm_rd_valid,
     input  logic [15:0]   qm_rd_bank,
@@ -17,6 +18,16 @@ module pbuf_rdreq (
     output logic [47:0]   request_word,
     output logic          conflict_event
 );
+
+    // Late reset
+    logic late_reset;
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        late_reset <= reset_early;
+    end
+
+    assign reset = test_mode ? reset_early : late_reset;
 
     // Read input registers
     logic [31:0] read_row;

@@ -5,7 +5,8 @@
 // from the ring domain is synchronized here for the core.
 module pbuf_status (
   input  logic        clk,
-  input  logic        reset,
+  input  logic        reset_early,
+  input  logic        test_mode,
   input  logic        lane_conflict,
   input  logic [3:0]  drop_event,
   input  logic [3:0]  stall_event,
@@ -16,6 +17,16 @@ module pbuf_status (
   output logic        snapshot_acknowledge,
   output logic [64:0] snapshot_data
 );
+
+  // Late reset
+  logic late_reset;
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    late_reset <= reset_early;
+  end
+
+  assign reset = test_mode ? reset_early : late_reset;
 
   // Bank mask synchronizers
   pbuf_sync #(

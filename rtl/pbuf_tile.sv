@@ -8,7 +8,8 @@ module pbuf_tile #(
     parameter int DEFER_DEPTH = 2
 ) (
     input  logic           clk,
-    input  logic           reset,
+    input  logic           reset_early,
+    input  logic           test_mode,
     input  logic           scan_en,
 
     input  logic           arrival_valid,
@@ -24,6 +25,16 @@ module pbuf_tile #(
 
     output logic [7:0]     occupancy
 );
+
+    // Late reset
+    logic late_reset;
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        late_reset <= reset_early;
+    end
+
+    assign reset = test_mode ? reset_early : late_reset;
 
     // Arrival register
     logic         arrived;
