@@ -48,29 +48,32 @@ module pbuf #(
     assign scan_out = '0;
 
     // Resets
-    // Every unit delays reset_early through a late_reset register of its own, so that each late reset tree stays
+    // Every unit delays reset_synced through a late_reset register of its own, so that each late reset tree stays
     // inside its unit. The synchronizer's own late output is left to the checks.
+    logic reset_synced;
     logic reset_early;
     logic reset_late;
-    logic ring_reset_early;
+    logic [1:0] ring_reset_unused;
     logic ring_reset;
     logic ring_reset_n_core;
     logic ring_reset_core;
 
     pbuf_reset_sync u_core_reset (
-        .clk         (clk),
-        .reset_n     (rst_n),
-        .test_mode   (test_mode),
-        .reset_early (reset_early),
-        .reset_late  (reset_late)
+        .clk          (clk),
+        .reset_n      (rst_n),
+        .test_mode    (test_mode),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .reset_late   (reset_late)
     );
 
     pbuf_reset_sync u_ring_reset (
-        .clk         (ring_clk),
-        .reset_n     (ring_rst_n),
-        .test_mode   (test_mode),
-        .reset_early (ring_reset_early),
-        .reset_late  (ring_reset)
+        .clk          (ring_clk),
+        .reset_n      (ring_rst_n),
+        .test_mode    (test_mode),
+        .reset_synced (ring_reset_unused[0]),
+        .reset_early  (ring_reset_unused[1]),
+        .reset_late   (ring_reset)
     );
 
     // The ring reset seen from the core clears packet_open at power-up
@@ -109,6 +112,7 @@ module pbuf #(
 
     pbuf_status u_status (
         .clk                  (clk),
+        .reset_synced         (reset_synced),
         .reset_early          (reset_early),
         .test_mode            (test_mode),
         .lane_conflict        (conflict_event),
@@ -138,6 +142,7 @@ module pbuf #(
 
     pbuf_ingress u_ingress (
         .clk          (clk),
+        .reset_synced (reset_synced),
         .reset_early  (reset_early),
         .test_mode    (test_mode),
         .ring_reset   (ring_reset_core),
@@ -170,6 +175,7 @@ module pbuf #(
 
     pbuf_alloc #(.DEFER_DEPTH(DEFER_DEPTH)) u_alloc (
         .clk           (clk),
+        .reset_synced  (reset_synced),
         .reset_early   (reset_early),
         .test_mode     (test_mode),
         .qm_free_valid (qm_free_valid),
@@ -192,6 +198,7 @@ module pbuf #(
     // Handle unit
     pbuf_handle u_handle (
         .clk          (clk),
+        .reset_synced (reset_synced),
         .reset_early  (reset_early),
         .test_mode    (test_mode),
         .port_take    (port_take),
@@ -218,6 +225,7 @@ module pbuf #(
 
     pbuf_rdreq u_rdreq (
         .clk            (clk),
+        .reset_synced   (reset_synced),
         .reset_early    (reset_early),
         .test_mode      (test_mode),
         .qm_rd_valid    (qm_rd_valid),
@@ -234,13 +242,14 @@ module pbuf #(
         .VALID_WIDTH (4),
         .DATA_WIDTH  (4 * LANE_WORD)
     ) u_request_station (
-        .clk         (clk),
-        .reset_early (reset_early),
-        .test_mode   (test_mode),
-        .in_valid    (request_valid),
-        .in_data     (request_word),
-        .out_valid   (station_request_valid),
-        .out_data    (station_request_word)
+        .clk          (clk),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
+        .in_valid     (request_valid),
+        .in_data      (request_word),
+        .out_valid    (station_request_valid),
+        .out_data     (station_request_word)
     );
 
     // Ingress stations
@@ -251,52 +260,56 @@ module pbuf #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g0 (
-        .clk         (clk),
-        .reset_early (reset_early),
-        .test_mode   (test_mode),
-        .in_valid    (group_valid[0]),
-        .in_data     (group_word[0*GROUP_WORD +: GROUP_WORD]),
-        .out_valid   (station_group_valid[0]),
-        .out_data    (station_group_word[0*GROUP_WORD +: GROUP_WORD])
+        .clk          (clk),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
+        .in_valid     (group_valid[0]),
+        .in_data      (group_word[0*GROUP_WORD +: GROUP_WORD]),
+        .out_valid    (station_group_valid[0]),
+        .out_data     (station_group_word[0*GROUP_WORD +: GROUP_WORD])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g1 (
-        .clk         (clk),
-        .reset_early (reset_early),
-        .test_mode   (test_mode),
-        .in_valid    (group_valid[1]),
-        .in_data     (group_word[1*GROUP_WORD +: GROUP_WORD]),
-        .out_valid   (station_group_valid[1]),
-        .out_data    (station_group_word[1*GROUP_WORD +: GROUP_WORD])
+        .clk          (clk),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
+        .in_valid     (group_valid[1]),
+        .in_data      (group_word[1*GROUP_WORD +: GROUP_WORD]),
+        .out_valid    (station_group_valid[1]),
+        .out_data     (station_group_word[1*GROUP_WORD +: GROUP_WORD])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g2 (
-        .clk         (clk),
-        .reset_early (reset_early),
-        .test_mode   (test_mode),
-        .in_valid    (group_valid[2]),
-        .in_data     (group_word[2*GROUP_WORD +: GROUP_WORD]),
-        .out_valid   (station_group_valid[2]),
-        .out_data    (station_group_word[2*GROUP_WORD +: GROUP_WORD])
+        .clk          (clk),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
+        .in_valid     (group_valid[2]),
+        .in_data      (group_word[2*GROUP_WORD +: GROUP_WORD]),
+        .out_valid    (station_group_valid[2]),
+        .out_data     (station_group_word[2*GROUP_WORD +: GROUP_WORD])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (GROUP_WORD)
     ) u_ingress_station_g3 (
-        .clk         (clk),
-        .reset_early (reset_early),
-        .test_mode   (test_mode),
-        .in_valid    (group_valid[3]),
-        .in_data     (group_word[3*GROUP_WORD +: GROUP_WORD]),
-        .out_valid   (station_group_valid[3]),
-        .out_data    (station_group_word[3*GROUP_WORD +: GROUP_WORD])
+        .clk          (clk),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
+        .in_valid     (group_valid[3]),
+        .in_data      (group_word[3*GROUP_WORD +: GROUP_WORD]),
+        .out_valid    (station_group_valid[3]),
+        .out_data     (station_group_word[3*GROUP_WORD +: GROUP_WORD])
     );
 
     // Bank tiles
@@ -314,6 +327,7 @@ module pbuf #(
         .DEFER_DEPTH (DEFER_DEPTH)
     ) u_tile_0 (
         .clk           (clk),
+        .reset_synced  (reset_synced),
         .reset_early   (reset_early),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -333,6 +347,7 @@ module pbuf #(
         .DEFER_DEPTH (DEFER_DEPTH)
     ) u_tile_1 (
         .clk           (clk),
+        .reset_synced  (reset_synced),
         .reset_early   (reset_early),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -352,6 +367,7 @@ module pbuf #(
         .DEFER_DEPTH (DEFER_DEPTH)
     ) u_tile_2 (
         .clk           (clk),
+        .reset_synced  (reset_synced),
         .reset_early   (reset_early),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -371,6 +387,7 @@ module pbuf #(
         .DEFER_DEPTH (DEFER_DEPTH)
     ) u_tile_3 (
         .clk           (clk),
+        .reset_synced  (reset_synced),
         .reset_early   (reset_early),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
@@ -393,57 +410,62 @@ module pbuf #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (128)
     ) u_egress_station_l0 (
-        .clk         (clk),
-        .reset_early (reset_early),
-        .test_mode   (test_mode),
-        .in_valid    (tile_lane_valid[16 + 0]),
-        .in_data     (tile_lane_data[2048 + 0*128 +: 128]),
-        .out_valid   (station_lane_valid[0]),
-        .out_data    (station_lane_data[0*128 +: 128])
+        .clk          (clk),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
+        .in_valid     (tile_lane_valid[16 + 0]),
+        .in_data      (tile_lane_data[2048 + 0*128 +: 128]),
+        .out_valid    (station_lane_valid[0]),
+        .out_data     (station_lane_data[0*128 +: 128])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (128)
     ) u_egress_station_l1 (
-        .clk         (clk),
-        .reset_early (reset_early),
-        .test_mode   (test_mode),
-        .in_valid    (tile_lane_valid[16 + 1]),
-        .in_data     (tile_lane_data[2048 + 1*128 +: 128]),
-        .out_valid   (station_lane_valid[1]),
-        .out_data    (station_lane_data[1*128 +: 128])
+        .clk          (clk),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
+        .in_valid     (tile_lane_valid[16 + 1]),
+        .in_data      (tile_lane_data[2048 + 1*128 +: 128]),
+        .out_valid    (station_lane_valid[1]),
+        .out_data     (station_lane_data[1*128 +: 128])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (128)
     ) u_egress_station_l2 (
-        .clk         (clk),
-        .reset_early (reset_early),
-        .test_mode   (test_mode),
-        .in_valid    (tile_lane_valid[16 + 2]),
-        .in_data     (tile_lane_data[2048 + 2*128 +: 128]),
-        .out_valid   (station_lane_valid[2]),
-        .out_data    (station_lane_data[2*128 +: 128])
+        .clk          (clk),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
+        .in_valid     (tile_lane_valid[16 + 2]),
+        .in_data      (tile_lane_data[2048 + 2*128 +: 128]),
+        .out_valid    (station_lane_valid[2]),
+        .out_data     (station_lane_data[2*128 +: 128])
     );
 
     pbuf_stage #(
         .VALID_WIDTH (1),
         .DATA_WIDTH  (128)
     ) u_egress_station_l3 (
-        .clk         (clk),
-        .reset_early (reset_early),
-        .test_mode   (test_mode),
-        .in_valid    (tile_lane_valid[16 + 3]),
-        .in_data     (tile_lane_data[2048 + 3*128 +: 128]),
-        .out_valid   (station_lane_valid[3]),
-        .out_data    (station_lane_data[3*128 +: 128])
+        .clk          (clk),
+        .reset_synced (reset_synced),
+        .reset_early  (reset_early),
+        .test_mode    (test_mode),
+        .in_valid     (tile_lane_valid[16 + 3]),
+        .in_data      (tile_lane_data[2048 + 3*128 +: 128]),
+        .out_valid    (station_lane_valid[3]),
+        .out_data     (station_lane_data[3*128 +: 128])
     );
 
     // Egress output registers
     pbuf_egress u_egress (
         .clk           (clk),
+        .reset_synced  (reset_synced),
         .reset_early   (reset_early),
         .test_mode     (test_mode),
         .station_valid (station_lane_valid),

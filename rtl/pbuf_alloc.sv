@@ -8,6 +8,7 @@ module pbuf_alloc #(
     parameter int DEFER_DEPTH = 2
 ) (
     input  logic           clk,
+    input  logic           reset_synced,
     input  logic           reset_early,
     input  logic           test_mode,
 
@@ -37,7 +38,7 @@ module pbuf_alloc #(
     logic reset_late;
 
     always_ff @(posedge clk) begin
-        late_reset <= reset_early;
+        late_reset <= reset_synced;
     end
 
     assign reset_late = test_mode ? reset_early : late_reset;

@@ -1,6 +1,7 @@
 // Egress output registers
 module pbuf_egress (
     input  logic          clk,
+    input  logic          reset_synced,
     input  logic          reset_early,
     input  logic          test_mode,
     input  logic [3:0]    station_valid,
@@ -14,7 +15,7 @@ module pbuf_egress (
     logic reset;
 
     always_ff @(posedge clk) begin
-        late_reset <= reset_early;
+        late_reset <= reset_synced;
     end
 
     assign reset = test_mode ? reset_early : late_reset;

@@ -1,6 +1,7 @@
 // Handle assembly and handle output registers
 module pbuf_handle (
     input  logic          clk,
+    input  logic          reset_synced,
     input  logic          reset_early,
     input  logic          test_mode,
 
@@ -27,7 +28,7 @@ module pbuf_handle (
     logic reset;
 
     always_ff @(posedge clk) begin
-        late_reset <= reset_early;
+        late_reset <= reset_synced;
     end
 
     assign reset = test_mode ? reset_early : late_reset;

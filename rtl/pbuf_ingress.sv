@@ -6,6 +6,7 @@
 // by the reset.
 module pbuf_ingress (
     input  logic           clk,
+    input  logic           reset_synced,
     input  logic           reset_early,
     input  logic           test_mode,
     input  logic           ring_reset,
@@ -39,7 +40,7 @@ module pbuf_ingress (
     logic reset_late;
 
     always_ff @(posedge clk) begin
-        late_reset <= reset_early;
+        late_reset <= reset_synced;
     end
 
     assign reset_late = test_mode ? reset_early : late_reset;

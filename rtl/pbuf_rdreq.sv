@@ -4,6 +4,7 @@
 // The allocator reads the input registers directly, three edges before the reads reach their SRAMs.
 module pbuf_rdreq (
     input  logic          clk,
+    input  logic          reset_synced,
     input  logic          reset_early,
     input  logic          test_mode,
 
@@ -24,7 +25,7 @@ module pbuf_rdreq (
     logic reset;
 
     always_ff @(posedge clk) begin
-        late_reset <= reset_early;
+        late_reset <= reset_synced;
     end
 
     assign reset = test_mode ? reset_early : late_reset;

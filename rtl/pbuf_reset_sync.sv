@@ -3,6 +3,7 @@ module pbuf_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
+  output logic reset_synced,
   output logic reset_early,
   output logic reset_late
 );
@@ -27,5 +28,8 @@ module pbuf_reset_sync (
   // Scan shift runs with the reset flops in the chains, so test mode takes both outputs from the pin.
   assign reset_early = test_mode ? !reset_n : !synced_n;
   assign reset_late = test_mode ? !reset_n : !late_n;
+
+  // Late reset stages elsewhere load the synchronized reset itself and take the bypass beside them.
+  assign reset_synced = !synced_n;
 
 endmodule

@@ -4,6 +4,7 @@ module pbuf_stage #(
     parameter int DATA_WIDTH = 128
 ) (
     input  logic                  clk,
+    input  logic                  reset_synced,
     input  logic                  reset_early,
     input  logic                  test_mode,
     input  logic [VALID_WIDTH-1:0] in_valid,
@@ -17,7 +18,7 @@ module pbuf_stage #(
     logic reset;
 
     always_ff @(posedge clk) begin
-        late_reset <= reset_early;
+        late_reset <= reset_synced;
     end
 
     assign reset = test_mode ? reset_early : late_reset;

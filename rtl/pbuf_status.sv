@@ -5,6 +5,7 @@
 // from the ring domain is synchronized here for the core.
 module pbuf_status (
   input  logic        clk,
+  input  logic        reset_synced,
   input  logic        reset_early,
   input  logic        test_mode,
   input  logic        lane_conflict,
@@ -23,7 +24,7 @@ module pbuf_status (
   logic reset;
 
   always_ff @(posedge clk) begin
-    late_reset <= reset_early;
+    late_reset <= reset_synced;
   end
 
   assign reset = test_mode ? reset_early : late_reset;

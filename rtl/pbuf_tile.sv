@@ -8,6 +8,7 @@ module pbuf_tile #(
     parameter int DEFER_DEPTH = 2
 ) (
     input  logic           clk,
+    input  logic           reset_synced,
     input  logic           reset_early,
     input  logic           test_mode,
     input  logic           scan_en,
@@ -31,7 +32,7 @@ module pbuf_tile #(
     logic reset;
 
     always_ff @(posedge clk) begin
-        late_reset <= reset_early;
+        late_reset <= reset_synced;
     end
 
     assign reset = test_mode ? reset_early : late_reset;
