@@ -37,10 +37,10 @@ proc reach {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop $inst $inverted]
-      } elseif {[regexp {^(BUF|HB\d|INV)} $master -> kind]} {
+      } elseif {[regexp {^(BUF|HB\d|INV|CKINV)} $master -> kind]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+            lappend pending [list [$output getNet] [expr {$inverted ^ [string match *INV $kind]}]]
           }
         }
       }
