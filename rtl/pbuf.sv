@@ -167,8 +167,7 @@ module pbuf #(
     );
 
     // Allocator
-    logic [3:0]  read_valid;
-    logic [15:0] read_bank;
+    logic [15:0] bank_read;
     logic [15:0] grant_bank;
     logic [31:0] grant_row;
     logic [31:0] model_occupancy;
@@ -182,8 +181,7 @@ module pbuf #(
         .qm_free_row   (qm_free_row),
         .qm_free_ready (qm_free_ready),
         .bank_mask     (bank_mask),
-        .read_valid    (read_valid),
-        .read_bank     (read_bank),
+        .bank_read     (bank_read),
         .port_take     (port_take),
         .owner_ahead   (owner_ahead),
         .sure_idle     (sure_idle),
@@ -231,8 +229,7 @@ module pbuf #(
         .qm_rd_valid    (qm_rd_valid),
         .qm_rd_bank     (qm_rd_bank),
         .qm_rd_row      (qm_rd_row),
-        .read_valid     (read_valid),
-        .read_bank      (read_bank),
+        .bank_read      (bank_read),
         .request_valid  (request_valid),
         .request_word   (request_word),
         .conflict_event (conflict_event)

@@ -17,8 +17,7 @@ module pbuf_alloc #(
     output logic [15:0]    qm_free_ready,
 
     input  logic [15:0]    bank_mask,
-    input  logic [3:0]     read_valid,
-    input  logic [15:0]    read_bank,
+    input  logic [15:0]    bank_read,
     input  logic [3:0]     port_take,
 
     output logic [15:0]    owner_ahead,
@@ -187,7 +186,6 @@ module pbuf_alloc #(
     logic [1:0]  level [16];
     logic [1:0]  level_ahead [16];
     logic [15:0] launched;
-    logic [15:0] read_hit;
     logic [15:0] grant_if_taken;
     logic [15:0] reserved_next;
     logic [15:0] bank_sure_idle;
@@ -208,20 +206,11 @@ module pbuf_alloc #(
         logic       rows_idle;
         logic       rows_taken;
 
-        always_comb begin
-            read_hit[bank] = 1'b0;
-            for (int lane = 0; lane < 4; lane++) begin
-                if (read_valid[lane] && read_bank[4*lane +: 4] == 4'(bank)) begin
-                    read_hit[bank] = 1'b1;
-                end
-            end
-        end
-
         // Step over edge c+3
-        // Both outcomes of the read are worked out ahead, so the read decode only picks one.
+        // Both outcomes of the read are worked out ahead, so the registered read bit only picks one.
         assign level_read = level[bank] + {1'b0, launched[bank]};
         assign level_quiet = level[bank] == 2'd0 ? 2'd0 : level[bank] - 2'd1 + {1'b0, launched[bank]};
-        assign level_ahead[bank] = read_hit[bank] ? level_read : level_quiet;
+        assign level_ahead[bank] = bank_read[bank] ? level_read : level_quiet;
 
         assign grant_if_taken[bank] = now_valid[GROUP] && now_bank[2*GROUP +: 2] == MEMBER;
         assign reserved_next[bank] = next_valid[GROUP] && next_bank[2*GROUP +: 2] == MEMBER;
@@ -240,9 +229,9 @@ module pbuf_alloc #(
         assign rows_taken = {1'b0, row_count[bank]} >= 3'd1 + {2'd0, reserved_next[bank]} + {2'd0, grant_if_taken[bank]};
 
         assign bank_sure_idle[bank] = !bank_mask[bank] && rows_idle
-            && (read_hit[bank] ? fits_read_idle : fits_quiet_idle);
+            && (bank_read[bank] ? fits_read_idle : fits_quiet_idle);
         assign bank_sure_taken[bank] = !bank_mask[bank] && rows_taken
-            && (read_hit[bank] ? fits_read_taken : fits_quiet_taken);
+            && (bank_read[bank] ? fits_read_taken : fits_quiet_taken);
 
         always_ff @(posedge clk) begin
             if (reset_late) begin

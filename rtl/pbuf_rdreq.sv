@@ -1,7 +1,7 @@
 // Read input registers and lane-conflict check.
 // The queue manager must name distinct banks in one cycle. When two valid lanes name one bank we serve the
 // lowest of them, drop the others before the request station, and report the conflict to the status unit.
-// The allocator reads the input registers directly, three edges before the reads reach their SRAMs.
+// The allocator gets one registered bit per bank read, three edges before the reads reach their SRAMs.
 module pbuf_rdreq (
     input  logic          clk,
     input  logic          reset_synced,
@@ -12,8 +12,7 @@ module pbuf_rdreq (
     input  logic [15:0]   qm_rd_bank,
     input  logic [31:0]   qm_rd_row,
 
-    output logic [3:0]    read_valid,
-    output logic [15:0]   read_bank,
+    output logic [15:0]   bank_read,
 
     output logic [3:0]    request_valid,
     output logic [47:0]   request_word,
@@ -31,6 +30,8 @@ module pbuf_rdreq (
     assign reset = test_mode ? reset_early : late_reset;
 
     // Read input registers
+    logic [3:0]  read_valid;
+    logic [15:0] read_bank;
     logic [31:0] read_row;
 
     always_ff @(posedge clk) begin
@@ -44,6 +45,27 @@ module pbuf_rdreq (
     always_ff @(posedge clk) begin
         read_bank <= qm_rd_bank;
         read_row <= qm_rd_row;
+    end
+
+    // Banks read, for the allocator
+    // We decode the banks at the pins, so that the allocator's one-cycle loop starts at a register.
+    logic [15:0] bank_named;
+
+    always_comb begin
+        bank_named = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (qm_rd_valid[lane]) begin
+                bank_named[qm_rd_bank[4*lane +: 4]] = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            bank_read <= '0;
+        end else begin
+            bank_read <= bank_named;
+        end
     end
 
     // Lane conflicts
