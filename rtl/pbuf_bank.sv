@@ -167,7 +167,7 @@ module pbuf_bank #(
     end
 
     // Read stage
-    logic         forward;
+    logic [3:0]   forward;
     logic         forward_load;
     logic [127:0] forward_data;
     logic         forward_clock;
@@ -184,7 +184,7 @@ module pbuf_bank #(
 
     always_ff @(posedge clk) begin
         out_lane <= read_lane;
-        forward <= forward_load;
+        forward <= {4{forward_load}};
     end
 
     pbuf_icg u_forward_icg (
@@ -199,7 +199,11 @@ module pbuf_bank #(
     end
 
     // The SRAM output is unknown after an edge without a read, so we select it only with registered controls.
-    assign out_data = forward ? forward_data : sram_read_data;
+    // The forward select is kept in four copies, one per 32 bits, because a single flop would drive all 128 lane
+    // mux bits through a long buffer tree.
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+        assign out_data[32*slice +: 32] = forward[slice] ? forward_data[32*slice +: 32] : sram_read_data[32*slice +: 32];
+    end
 
     // Occupancy for the model check
     always_comb begin
