@@ -7,6 +7,7 @@ MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
+MODEL_PYTHON ?= python3
 BROKEN ?= 0
 
 # model:depth runs for make model
@@ -53,7 +54,7 @@ fi; \
 states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $$name.log | tail -1)
 endef
 
-.PHONY: model model-mutants
+.PHONY: model model-mutants model-stall
 
 model:
 	@mkdir -p $(MODEL_BUILD)
@@ -89,3 +90,8 @@ model-mutants:
 	  echo "pbuf_$$model DEFER_DEPTH=$$depth BROKEN=$$fault: $${states:-?} states, $$result ($$name.log)"; \
 	done; \
 	exit $$failed
+
+model-stall:
+	@mkdir -p $(MODEL_BUILD)
+	$(MODEL_PYTHON) $(MODEL_SOURCE)/pbuf_model.py --depths 1 2 3 --cycles 200000 --seed 1 --limit 1000 \
+	    | tee $(MODEL_BUILD)/stall.txt

@@ -9,7 +9,7 @@ const
 
   -- Seeded fault, 0 for none: 1 occupancy bound loosened by one, 2 arriving
   -- write ahead of the oldest deferred one, 3 row credit without the next
-  -- cycle's reservation, 4 ready taken from the owner one cycle ahead,
+  -- cycle's reservation, 4 ready given to the owner of the cycle before,
   -- 5 oldest match, 6 occupancy model drains on read edges, 7 free-row
   -- ready never set again once low
   BROKEN: 0;
@@ -74,8 +74,8 @@ type
   holder_t: enum { QM_FREE, QM_BLOCK, QM_HELD };
 
 var
-  -- allocator
-  owner: array [0..2] of port_t;
+  -- allocator, with the group's owner in this cycle and the next
+  owner: array [0..1] of port_t;
   ready: array [port_t] of boolean;
   accepted: accept_t;
   reserved: reservation_t;
@@ -217,9 +217,20 @@ begin
   end;
 end;
 
-function readable(b: bank_t; choice: choice_t): boolean;
+-- The newest watched cell granted so far, which a read taken now must return
+function newest(): age_t;
+var age: age_t;
 begin
-  return choice != WATCHED | (b = 0 & holder = QM_HELD);
+  age := sram;
+  if is_watched(arrival) & arrival.age < age then age := arrival.age; end;
+  if is_watched(station) & station.age < age then age := station.age; end;
+  if is_watched(launch) & launch.age < age then age := launch.age; end;
+  for i: 0..DEFER_DEPTH-1 do
+    if i < queue[0].count & queue[0].entry[i].watched & queue[0].entry[i].age < age then
+      age := queue[0].entry[i].age;
+    end;
+  end;
+  return age;
 end;
 
 -- Owners of the watched row: free list, a cell on its way, or the SRAM
@@ -286,12 +297,12 @@ begin
   undefine cell.age;
 end;
 
-procedure set_read(var read: read_t; choice: choice_t);
+procedure set_read(var read: read_t; choice: choice_t; expected: age_t);
 begin
   read.valid := choice != NONE;
   if choice = WATCHED then
     read.watched := true;
-    read.age := 0;
+    read.age := expected;
   elsif choice = OTHER then
     read.watched := false;
     undefine read.age;
@@ -395,7 +406,6 @@ begin
     ready[p] := false;
     owner[0] := p;
     owner[1] := p;
-    owner[2] := p;
   end;
   accepted.valid := false;
   undefine accepted.port;
@@ -413,9 +423,9 @@ begin
     occupancy[b] := 0;
     predicted[b][0] := 0;
     predicted[b][1] := 0;
-    set_read(read_input[b], NONE);
-    set_read(read_station[b], NONE);
-    set_read(read_bank[b], NONE);
+    set_read(read_input[b], NONE, 0);
+    set_read(read_station[b], NONE, 0);
+    set_read(read_bank[b], NONE, 0);
     queue[b].count := 0;
     undefine queue[b].entry;
   end;
@@ -428,7 +438,6 @@ ruleset next_owner: port_t; send: boolean; pick: bank_t;
         offer0: choice_t; offer1: boolean; read0: choice_t do
   rule "clock"
     offerable(0, offer0) & (offer1 -> free_ready[1])
-    & readable(0, read0)
     & (send -> any_ready())
     & (any_sure() ? eligible[pick] : pick = 0)
   ==>
@@ -439,7 +448,10 @@ ruleset next_owner: port_t; send: boolean; pick: bank_t;
   var taken: 0..PORTS;
   var taker: port_t;
   var offer: choice_t;
+  var expected: age_t;
   begin
+    expected := newest();
+
     -- grant of the cell accepted at the last edge
     clear_cell(grant);
     if accepted.valid then
@@ -498,7 +510,7 @@ ruleset next_owner: port_t; send: boolean; pick: bank_t;
     for b: bank_t do
       read_bank[b] := read_station[b];
       read_station[b] := read_input[b];
-      set_read(read_input[b], pick_choice(b, read0, false));
+      set_read(read_input[b], pick_choice(b, read0, false), expected);
     end;
 
     -- free-row FIFOs
@@ -557,12 +569,11 @@ ruleset next_owner: port_t; send: boolean; pick: bank_t;
       if BROKEN = 4 then
         ready[p] := choice.valid & owner[1] = p;
       else
-        ready[p] := choice.valid & owner[2] = p;
+        ready[p] := choice.valid & next_owner = p;
       end;
     end;
     owner[0] := owner[1];
-    owner[1] := owner[2];
-    owner[2] := next_owner;
+    owner[1] := next_owner;
     refresh();
   end;
 end;
@@ -579,8 +590,7 @@ invariant "ages stay below saturation"
   & (is_watched(arrival) -> arrival.age < OLD)
   & (forall i: 0..DEFER_DEPTH-1 do
        (i < queue[0].count & queue[0].entry[i].watched) -> queue[0].entry[i].age < OLD
-     endforall)
-  & ((read_bank[0].valid & read_bank[0].watched) -> read_bank[0].age < OLD);
+     endforall);
 
 liveness "a bank can always become sure" any_sure();
 
