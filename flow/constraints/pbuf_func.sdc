@@ -57,21 +57,13 @@ set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 2000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
-# Scan ports, south edge
-# They carry nothing while scan_en is low, but the stitched chains still time through them, so they take the budget
-# of the edge ports of their chain's clock.
-set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
-    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
-    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core -max 355 $scan_core_in
-set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 355 $scan_core_out
-set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$ring -max 2000 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring -max 2000 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
+# Scan ports
+# scan_en holds every scan flop on its data input here, so scan_in reaches no register and scan_out carries no
+# function. We bound both like the resets, to one core cycle, and drop their hold check.
+set_max_delay -ignore_clock_latency 888 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 888 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # Clock domain crossings
 # clk and ring_clk are asynchronous. Every path between them ends in a two-flop synchronizer, or in a held word
