@@ -16,6 +16,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Reset synchronizers are built apart from the logic they feed. Merged into it, their test-mode bypass lost its own
+# gate, and functional case analysis no longer kept the raw reset away from the datapath flops.
+set_keep_hierarchy pbuf_reset_sync
+
 # Design
 read_rtl -top $env(TOP) -parameter DEFER_DEPTH=$env(DEFER_DEPTH) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
@@ -27,4 +31,4 @@ report_results
 report_results > $out/$env(TOP).results.txt
 report_cell_usage > $out/$env(TOP).cells.txt
 report_checks -path_count 4 > $out/$env(TOP).paths.txt
-write_netlist $out/$env(TOP).v
+write_netlist -flat $out/$env(TOP).v
