@@ -17,6 +17,8 @@ $(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(SDC_FUNC)))
 $(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb))
 $(eval $(call pnr_stage,scan,$(PNR_DIR)/pdn.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.tcl))
+$(eval $(call pnr_stage,cts,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl))
+$(eval $(call pnr_stage,route,$(PNR_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl))
 
 # Layout checks on the placed design
 .PHONY: check-layout

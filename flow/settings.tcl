@@ -62,3 +62,15 @@ set sync_first_stage_pattern {*first_stage*}
 set scan_core_chains 15
 set scan_ring_chain 15
 set scan_stripe_width 10.0
+
+# Clock tree
+# Clock wires are estimated on M5, which the tree is routed on, rather than at the platform's default of 51 ohm/um.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_clock_lead 40.0
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_delay 25.0
+set sram_tap_reach 50.0
+set sram_tap_rounds 3
+set hold_margin 5.0

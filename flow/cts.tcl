@@ -1,0 +1,220 @@
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $::env(PNR_DIR)/place.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_thread_count $::env(THREADS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own. They are taken off clk here and hung on
+# their tile's branch once the register tree stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $clock_net} {
+      error "cts: SRAM [$inst getName] is not clocked by clk"
+    }
+    $pin disconnect
+    lappend srams $inst
+  }
+}
+
+# Register trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Arrivals, late and rising, at the slow corner
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc tile_of {name} {
+  if {[regexp {^u_tile_(\d+)[./]} [string map {\\ {}} $name] -> tile]} {
+    return $tile
+  }
+  return ""
+}
+
+proc tile_means {} {
+  set sums [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set tile [tile_of [get_full_name $cell]]
+    if {$tile ne ""} {
+      dict lappend sums $tile [arrival $pin]
+    }
+  }
+  set means [dict create]
+  dict for {tile values} $sums {
+    dict set means $tile [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# Taps on the register tree: every net that a tree buffer drives ahead of the clock gates, with the buffer's place
+proc tree_taps {root} {
+  set taps {}
+  set pending [list $root]
+  while {$pending ne {}} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lappend taps [list [$output getNet] [$inst getName]/Y $x $y]
+      lappend pending [$output getNet]
+    }
+  }
+  return $taps
+}
+
+# SRAM clocks
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net of its tile's branch whose arrival, with
+# that buffer's delay, comes nearest sram_clock_lead ahead of the tile's mean. The delay is guessed first, then
+# measured from the chosen net, and the net chosen again. The round that came nearest is kept.
+set taps [tree_taps $clock_net]
+set reach [expr {round($sram_tap_reach * $dbu)}]
+set sram_buffer [dict create]
+set delay [dict create]
+set best [dict create]
+foreach sram $srams {
+  set index [dict size $sram_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  lassign [[$sram findITerm clk] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set sram_buffer [$sram getName] $buffer
+  dict set delay [$sram getName] $sram_buffer_delay
+}
+
+proc hang {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] eq $net} {
+    return
+  }
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+
+set means [tile_means]
+for {set round 0} {$round <= $sram_tap_rounds} {incr round} {
+  foreach sram $srams {
+    set name [$sram getName]
+    set target [expr {[dict get $means [tile_of $name]] - $sram_clock_lead}]
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+    set choice ""
+    set error 1e9
+    foreach tap $taps {
+      lassign $tap net driver x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        continue
+      }
+      set miss [expr {abs([arrival $driver] + [dict get $delay $name] - $target)}]
+      if {$miss < $error} {
+        set error $miss
+        set choice $tap
+      }
+    }
+    if {$choice eq ""} {
+      error "cts: no tree net within $sram_tap_reach um of SRAM $name"
+    }
+    if {$round == $sram_tap_rounds} {
+      set choice [lindex [dict get $best $name] 1]
+    }
+    hang [dict get $sram_buffer $name] [lindex $choice 0]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set means [tile_means]
+  foreach sram $srams {
+    set name [$sram getName]
+    set buffer [dict get $sram_buffer $name]
+    set tap ""
+    foreach candidate $taps {
+      if {[lindex $candidate 0] eq [[$buffer findITerm A] getNet]} {
+        set tap $candidate
+      }
+    }
+    set lead [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}]
+    dict set delay $name [expr {[arrival $name/clk] - [arrival [lindex $tap 1]]}]
+    if {![dict exists $best $name] || abs($lead - $sram_clock_lead) < [lindex [dict get $best $name] 0]} {
+      dict set best $name [list [expr {abs($lead - $sram_clock_lead)}] $tap]
+    }
+  }
+}
+
+# SRAM lead as built
+foreach sram $srams {
+  set name [$sram getName]
+  set tile [tile_of $name]
+  puts [format "cts: %s tile %s arrival %.1f ps, tile mean %.1f ps, lead %.1f ps" $name $tile \
+    [arrival $name/clk] [dict get $means $tile] [expr {[dict get $means $tile] - [arrival $name/clk]}]]
+}
+set_dont_touch [dict values $sram_buffer]
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Setup and hold repair at both corners and in both modes
+# Logic and pins stay as synthesized, for the equivalence check.
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Reports
+set reports $::env(PNR_DIR)/reports
+estimate_parasitics -placement
+report_cts -out_file $reports/cts_tree.txt
+report_clock_skew > $reports/cts_skew.txt
+foreach scene [get_scenes] {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} > $reports/cts_setup_[$scene name].txt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 > $reports/cts_hold_[$scene name].txt
+}
+report_tns > $reports/cts_summary.txt
+report_wns >> $reports/cts_summary.txt
+report_wns -min >> $reports/cts_summary.txt
+report_design_area >> $reports/cts_summary.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+# Checkpoint
+set out $::env(PNR_DIR)
+write_db $out/cts.odb
+write_def $out/cts.def
+write_verilog $out/cts.v
