@@ -24,13 +24,13 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/$(TOP).log 2>&1 || { tail -20 $(SYNTH_DIR)/$(TOP).log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/$(TOP).results.txt
 
-# Simulation, one run for each plusargs entry of design.json
+# Simulation, one run for each plusargs entry of design.json, with the first clock's period last as sign-off has it
 sim-rtl:
 	mkdir -p $(BUILD)/sim
 	for plusargs in $(BENCH_RUNS); do \
 	    name=$${plusargs//+/}; \
 	    log=$(BUILD)/sim/$${name//[=,]/_}.log; \
-	    $(SIM) sim --top $(BENCH_TOP) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $${plusargs//,/ } > $$log 2>&1 \
+	    $(SIM) sim --top $(BENCH_TOP) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $${plusargs//,/ } +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	    echo "$$(tail -1 $$log)  $${plusargs//,/ }"; \
 	done
