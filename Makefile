@@ -24,6 +24,7 @@ RTL_FILES := $(call design,' '.join(d['files']))
 BENCH_TOP := $(call design,b.get('top', ''))
 BENCH_FILES := $(call design,' '.join(b.get('files', [])))
 BENCH_RUNS := $(call design,' '.join(','.join(run.split()) for run in b.get('plusargs', [])))
+BENCH_PERIOD := $(call design,d['clocks'][0]['period_ns'])
 SDC_FUNC := flow/constraints/pbuf_func.sdc
 SDC_SHIFT := flow/constraints/pbuf_shift.sdc
 SIGNOFF_CONFIG := signoff/pbuf.toml
