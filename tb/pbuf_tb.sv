@@ -201,6 +201,7 @@ module pbuf_tb;
   int          early_offer_percent;
   int          double_offer_percent;
   int          hammer_percent;
+  bit          hammer_pinned;
   int          read_mode;
   int          read_threshold;
   logic [BANKS-1:0] hammer_banks;
@@ -303,26 +304,68 @@ module pbuf_tb;
 
   // Random numbers
 
-  function automatic logic [31:0] draw(inout logic [63:0] state);
+  // Each stream is advanced in place. An inout state argument passed on between functions was seen to be
+  // miscompiled when the simulator splits its generated code.
+  function automatic logic [63:0] advance(input logic [63:0] state);
     state = state ^ (state << 13);
     state = state ^ (state >> 7);
     state = state ^ (state << 17);
-    return state[63:32] ^ state[31:0];
+    return state;
   endfunction
 
-  function automatic int below(inout logic [63:0] state, input int limit);
-    if (limit <= 1)
-      return 0;
-    return int'(draw(state) % limit);
+  function automatic logic [31:0] core_draw();
+    core_rng = advance(core_rng);
+    return core_rng[63:32] ^ core_rng[31:0];
   endfunction
 
-  function automatic bit chance(inout logic [63:0] state, input int percent);
-    return below(state, 100) < percent;
+  function automatic int core_below(input int limit);
+    logic [31:0] value;
+    value = core_draw();
+    return limit <= 1 ? 0 : int'(value % limit);
   endfunction
 
-  function automatic logic [127:0] random_cell(inout logic [63:0] state);
-    return {draw(state), draw(state), draw(state), draw(state)};
+  function automatic bit core_chance(input int percent);
+    return core_below(100) < percent;
   endfunction
+
+  function automatic logic [31:0] test_draw();
+    test_rng = advance(test_rng);
+    return test_rng[63:32] ^ test_rng[31:0];
+  endfunction
+
+  function automatic int test_below(input int limit);
+    logic [31:0] value;
+    value = test_draw();
+    return limit <= 1 ? 0 : int'(value % limit);
+  endfunction
+
+  function automatic logic [31:0] ring_draw();
+    ring_rng = advance(ring_rng);
+    return ring_rng[63:32] ^ ring_rng[31:0];
+  endfunction
+
+  function automatic int ring_below(input int limit);
+    logic [31:0] value;
+    value = ring_draw();
+    return limit <= 1 ? 0 : int'(value % limit);
+  endfunction
+
+  function automatic logic [127:0] random_cell();
+    return {core_draw(), core_draw(), core_draw(), core_draw()};
+  endfunction
+
+  // The built-in shuffle draws from each simulator's own generator, so the bench shuffles on its stream.
+  function automatic void shuffle(ref int items [$]);
+    int pick;
+    int item;
+    for (int k = items.size() - 1; k > 0; k--) begin
+      pick = core_below(k + 1);
+      item = items[k];
+      items[k] = items[pick];
+      items[pick] = item;
+    end
+  endfunction
+
 
   // Failure reporting
 
@@ -382,6 +425,7 @@ module pbuf_tb;
     early_offer_percent = 0;
     double_offer_percent = 0;
     hammer_percent = 100;
+    hammer_pinned = 0;
     watch_bank = -1;
     read_mode = READ_NONE;
     read_threshold = 64;
@@ -586,10 +630,10 @@ module pbuf_tb;
     if (forced_length[p] > 0) begin
       length = forced_length[p];
       forced_length[p] = 0;
-    end else if (long_percent > 0 && chance(core_rng, long_percent)) begin
-      length = length_max + 1 + below(core_rng, long_max - length_max);
+    end else if (long_percent > 0 && core_chance(long_percent)) begin
+      length = length_max + 1 + core_below(long_max - length_max);
     end else begin
-      length = length_min + below(core_rng, length_max - length_min + 1);
+      length = length_min + core_below(length_max - length_min + 1);
     end
     return length;
   endfunction
@@ -597,7 +641,7 @@ module pbuf_tb;
   task automatic sender_present(input int p);
     if (sender_left[p] == 0)
       sender_left[p] = next_length(p);
-    sender_data[p] = random_cell(core_rng);
+    sender_data[p] = random_cell();
     sender_last[p] = sender_left[p] == 1;
     sender_valid[p] = 1;
   endtask
@@ -607,7 +651,7 @@ module pbuf_tb;
       sender_valid[p] = 0;
       sender_left[p]--;
     end
-    if (!sender_valid[p] && !ingress_hold && chance(core_rng, load_percent))
+    if (!sender_valid[p] && !ingress_hold && core_chance(load_percent))
       sender_present(p);
   endtask
 
@@ -706,13 +750,13 @@ module pbuf_tb;
     row_state[bank][row] = ROW_STORED;
 
     if (entry.first)
-      qm_drop_packet[p] = chance(core_rng, drop_percent);
+      qm_drop_packet[p] = core_chance(drop_percent);
     drop = qm_drop_packet[p];
     if (drop_next_bank[bank]) begin
       drop = 1;
       drop_next_bank[bank] = 0;
     end
-    early = !drop && chance(core_rng, early_offer_percent);
+    early = !drop && core_chance(early_offer_percent);
 
     if (drop || early) begin
       // the row is offered again at once
@@ -911,10 +955,10 @@ module pbuf_tb;
   task automatic take_read(input int bank, input bit final_read, output logic [7:0] row);
     int index;
     logic [8:0] stored;
-    if (stored_rows[bank].size() == 0 || (pinned_rows[bank].size() > 0 && chance(core_rng, 50))) begin
-      row = pinned_rows[bank][below(core_rng, pinned_rows[bank].size())];
+    if (stored_rows[bank].size() == 0 || (pinned_rows[bank].size() > 0 && (hammer_pinned || core_chance(50)))) begin
+      row = pinned_rows[bank][core_below(pinned_rows[bank].size())];
     end else begin
-      index = chance(core_rng, 50) ? stored_rows[bank].size() - 1 : below(core_rng, stored_rows[bank].size());
+      index = core_chance(50) ? stored_rows[bank].size() - 1 : core_below(stored_rows[bank].size());
       stored = stored_rows[bank][index];
       row = stored[7:0];
       if (final_read) begin
@@ -964,11 +1008,11 @@ module pbuf_tb;
       // Reads of whatever a row holds: only those taken from S+3 on are served, with undefined data.
       for (int b = 0; b < BANKS; b++)
         candidates.push_back(b);
-      candidates.shuffle();
+      shuffle(candidates);
       for (int i = 0; i < PORTS; i++) begin
         lane_on[i] = 1;
         lane_bank[i] = candidates[i];
-        lane_row[i] = 8'(draw(core_rng));
+        lane_row[i] = 8'(core_draw());
         lane_expect[i] = release_edge > 0 && taken >= release_edge + 3;
         lane_defined[i] = 0;
       end
@@ -980,11 +1024,11 @@ module pbuf_tb;
           if (bank_readable(b))
             candidates.push_back(b);
         if (candidates.size() > 0) begin
-          bank = candidates[below(core_rng, candidates.size())];
+          bank = candidates[core_below(candidates.size())];
           used[bank] = 1;
           for (int i = 0; i < PORTS; i++)
             lanes.push_back(i);
-          lanes.shuffle();
+          shuffle(lanes);
           for (int k = 0; k < conflict_lanes && k < PORTS; k++) begin
             lane = lanes[k];
             take_read(bank, 1'b0, row);
@@ -1016,7 +1060,7 @@ module pbuf_tb;
           continue;
         if (read_mode == READ_HAMMER && !hammer_banks[bank])
           continue;
-        if (!chance(core_rng, fresh_percent))
+        if (!core_chance(fresh_percent))
           continue;
         for (int j = stored_rows[bank].size() - 1; j >= 0; j--) begin
           stored = stored_rows[bank][j];
@@ -1040,7 +1084,7 @@ module pbuf_tb;
         for (int b = 0; b < BANKS; b++)
           if (!used[b] && stored_rows[b].size() > 0)
             candidates.push_back(b);
-        candidates.shuffle();
+        shuffle(candidates);
         foreach (candidates[k]) begin
           if (plan_bank.size() >= lanes_free)
             break;
@@ -1052,9 +1096,9 @@ module pbuf_tb;
         end
       end else if (read_mode == READ_HAMMER) begin
         for (int b = 0; b < BANKS; b++)
-          if (!used[b] && hammer_banks[b] && bank_readable(b) && chance(core_rng, hammer_percent))
+          if (!used[b] && hammer_banks[b] && bank_readable(b) && core_chance(hammer_percent))
             candidates.push_back(b);
-        candidates.shuffle();
+        shuffle(candidates);
         foreach (candidates[k]) begin
           if (plan_bank.size() >= lanes_free)
             break;
@@ -1072,7 +1116,7 @@ module pbuf_tb;
     for (int i = 0; i < PORTS; i++)
       if (!lane_on[i])
         lanes.push_back(i);
-    lanes.shuffle();
+    shuffle(lanes);
     pick = 0;
     foreach (lanes[k]) begin
       if (pick >= plan_bank.size())
@@ -1115,7 +1159,7 @@ module pbuf_tb;
     int index;
     for (int b = 0; b < BANKS; b++) begin
       if (!offer_valid[b] && offer_enable[b] && given_rows[b].size() > 0 && !double_offered[b][given_rows[b][0]]
-          && chance(core_rng, double_offer_percent)) begin
+          && core_chance(double_offer_percent)) begin
         // against the rules: the row at the head of the FIFO is offered again before its handle returns
         offer_row[b] = given_rows[b][0];
         double_offered[b][offer_row[b]] = 1;
@@ -1127,10 +1171,10 @@ module pbuf_tb;
           offer_budget[b]--;
         if (offer_oldest)
           index = 0;
-        else if (chance(core_rng, reuse_percent))
+        else if (core_chance(reuse_percent))
           index = free_rows[b].size() - 1;
         else
-          index = below(core_rng, free_rows[b].size());
+          index = core_below(free_rows[b].size());
         offer_row[b] = free_rows[b][index];
         free_rows[b].delete(index);
         row_state[b][offer_row[b]] = ROW_OFFERED;
@@ -1637,7 +1681,7 @@ module pbuf_tb;
     logic [15:0] banks;
     banks = '0;
     while ($countones(banks) < count)
-      banks[below(test_rng, BANKS)] = 1'b1;
+      banks[test_below(BANKS)] = 1'b1;
     return banks;
   endfunction
 
@@ -1709,22 +1753,22 @@ module pbuf_tb;
     fresh_percent = 30;
     wait_core(300);
 
-    hammered = below(test_rng, 4);
+    hammered = test_below(4);
     hammer_banks = 16'hf << (4 * hammered);
     read_mode = READ_HAMMER;
     wait_core(400);
 
     read_mode = READ_UNIFORM;
-    starved = below(test_rng, 4);
+    starved = test_below(4);
     for (int b = 4 * starved; b < 4 * starved + 4; b++)
       offer_enable[b] = 0;
-    offer_enable[below(test_rng, BANKS)] = 0;
+    offer_enable[test_below(BANKS)] = 0;
     wait_core(300);
     for (int b = 0; b < BANKS; b++)
       offer_enable[b] = 1;
     wait_bank_used(16'hf << (4 * starved), 300, "rows offered again");
 
-    mask = (16'hf << (4 * below(test_rng, 4))) | random_banks(2);
+    mask = (16'hf << (4 * test_below(4))) | random_banks(2);
     set_mask(mask);
     wait_core(300);
     set_mask(16'hffff);
@@ -1735,7 +1779,7 @@ module pbuf_tb;
     // one eligible bank in each group, holding a single row at a time
     kept = '0;
     for (int g = 0; g < 4; g++)
-      kept[4 * g + below(test_rng, 4)] = 1'b1;
+      kept[4 * g + test_below(4)] = 1'b1;
     set_mask(~kept);
     pool_limit = 1;
     fresh_percent = 100;
@@ -1747,10 +1791,10 @@ module pbuf_tb;
     set_mask(16'h0000);
 
     // all three at once
-    hammered = below(test_rng, 4);
+    hammered = test_below(4);
     hammer_banks = 16'hf << (4 * hammered);
     read_mode = READ_HAMMER;
-    starved = below(test_rng, 4);
+    starved = test_below(4);
     for (int b = 4 * starved; b < 4 * starved + 4; b++)
       offer_enable[b] = 0;
     set_mask(random_banks(3));
@@ -1781,7 +1825,7 @@ module pbuf_tb;
       between = trial == 1;
       both = trial == 3;
       if (trial == 2)
-        forced_length[0] = 300;
+        forced_length[0] = 400;
       if (between) begin
         length_min = 1;
         length_max = 1;
@@ -1792,20 +1836,20 @@ module pbuf_tb;
         wait_core(1);
         ready = 1;
         for (int p = 0; p < PORTS; p++)
-          if (!between && (sender_left[p] < 5 || (trial == 2 && sender_left[0] < 280)))
+          if (!between && (sender_left[p] < 9 || (trial == 2 && sender_left[0] < 270)))
             ready = 0;
         waited++;
       end while (!ready && waited < 2000);
       if (!ready)
         fail("bench: no moment with every port in mid-packet");
 
-      core_reset_assert(0.01 + 0.01 * below(test_rng, 80), both);
-      wait_core(both ? 50 : 3 + below(test_rng, 18));
+      core_reset_assert(0.01 + 0.01 * test_below(80), both);
+      wait_core(both ? 50 : 3 + test_below(18));
       if (both) begin
         ring_reset_release();
         wait_core(10);
       end
-      core_reset_release(0.01 + 0.01 * below(test_rng, 80));
+      core_reset_release(0.01 + 0.01 * test_below(80));
       length_min = 6;
       length_max = 30;
       wait_core(2);
@@ -1849,11 +1893,11 @@ module pbuf_tb;
     expect_flow = 1;
     wait_core(100);
     for (int trial = 0; trial < 10; trial++) begin
-      wait_core(30 + below(test_rng, 60));
+      wait_core(30 + test_below(60));
       junk_reads = trial % 3 == 1;
-      core_reset_assert(0.005 + 0.005 * below(test_rng, 10), 1'b0);
-      wait_core(3 + below(test_rng, 8));
-      core_reset_release(trial % 2 == 0 ? 0.005 + 0.005 * below(test_rng, 10) : 0.1 + 0.01 * below(test_rng, 60));
+      core_reset_assert(0.005 + 0.005 * test_below(10), 1'b0);
+      wait_core(3 + test_below(8));
+      core_reset_release(trial % 2 == 0 ? 0.005 + 0.005 * test_below(10) : 0.1 + 0.01 * test_below(60));
       wait_core(6);
       junk_reads = 0;
       wait_core(34);
@@ -1890,20 +1934,20 @@ module pbuf_tb;
       // a snapshot in flight when the ring reset comes, then a word in every slot
       if (trial != 1)
         ring_post({trial == 0 ? CMD_SNAPSHOT : CMD_SNAPSHOT_CLEAR, 4'h0, 8'h00, 32'h0}, id);
-      wait_ring(1 + below(test_rng, 3));
-      delay_from_ring_edge(0.2 + 0.1 * below(test_rng, 40));
+      wait_ring(1 + test_below(3));
+      delay_from_ring_edge(0.2 + 0.1 * test_below(40));
       ring_reset_assert();
       for (int k = 0; k < 24; k++) begin
         case (k % 4)
-          0: word = {CMD_READ, 4'h3, REG_ID, draw(ring_rng)};
+          0: word = {CMD_READ, 4'h3, REG_ID, ring_draw()};
           1: word = {CMD_READ, 4'h0, REG_BANK_MASK, 32'h0};
           2: word = {CMD_READ, 4'h0, REG_STATUS, 32'h0};
           default: word = {CMD_WRITE, 4'h0, REG_BANK_MASK, 32'h0000_ffff};
         endcase
         ring_post(word, id);
       end
-      wait_ring(6 + below(test_rng, 3));
-      delay_from_ring_edge(0.2 + 0.1 * below(test_rng, 40));
+      wait_ring(6 + test_below(3));
+      delay_from_ring_edge(0.2 + 0.1 * test_below(40));
       ring_reset_release();
       wait_ring(24);
       ring_write(REG_BANK_MASK, 32'h0);
@@ -1943,15 +1987,15 @@ module pbuf_tb;
     // a core reset after the core has copied its values: the snapshot completes with them
     ring_command(CMD_SNAPSHOT_CLEAR, 4'h0, 8'h00, 32'h0, answer);
     wait_core(10);
-    core_reset_assert(0.02 + 0.01 * below(test_rng, 60), 1'b0);
-    wait_core(20 + below(test_rng, 20));
-    core_reset_release(0.02 + 0.01 * below(test_rng, 60));
+    core_reset_assert(0.02 + 0.01 * test_below(60), 1'b0);
+    wait_core(20 + test_below(20));
+    core_reset_release(0.02 + 0.01 * test_below(60));
     wait_snapshot();
     ring_expect(REG_STICKY, 32'h1, "STICKY copied before a core reset");
     wait_core(100);
 
     // a snapshot started during a core reset waits for the core
-    core_reset_assert(0.02 + 0.01 * below(test_rng, 60), 1'b0);
+    core_reset_assert(0.02 + 0.01 * test_below(60), 1'b0);
     wait_core(12);
     ring_expect(REG_ID, ID_VALUE, "ID during core reset");
     ring_expect(REG_BANK_MASK, {16'h0, mask}, "mask during core reset");
@@ -1965,7 +2009,7 @@ module pbuf_tb;
       if (!status[0])
         ring_fail("snapshot finished while the core was in reset");
     end
-    core_reset_release(0.02 + 0.01 * below(test_rng, 60));
+    core_reset_release(0.02 + 0.01 * test_below(60));
     wait_snapshot();
     ring_expect(REG_STICKY, 32'h0, "STICKY from a snapshot taken after core reset");
     ring_expect(REG_BANK_MASK, {16'h0, mask}, "mask after core reset");
@@ -2028,12 +2072,12 @@ module pbuf_tb;
 
     // a burst of mixed words in consecutive slots
     for (int k = 0; k < 48; k++) begin
-      case (below(ring_rng, 6))
-        0: word = {CMD_READ, 4'h0, REG_ID, draw(ring_rng)};
+      case (ring_below(6))
+        0: word = {CMD_READ, 4'h0, REG_ID, ring_draw()};
         1: word = {CMD_READ, 4'h0, REG_BANK_MASK, 32'h0};
-        2: word = {4'(below(ring_rng, 16)), 4'(1 + below(ring_rng, 15)), 8'(draw(ring_rng)), draw(ring_rng)};
-        3: word = {4'h8 | 4'(below(ring_rng, 8)), 4'h0, 8'(draw(ring_rng)), draw(ring_rng)};
-        4: word = {CMD_READ, 4'h0, 8'(8'h03 + below(ring_rng, 12)), 32'h0};
+        2: word = {4'(ring_below(16)), 4'(1 + ring_below(15)), 8'(ring_draw()), ring_draw()};
+        3: word = {4'h8 | 4'(ring_below(8)), 4'h0, 8'(ring_draw()), ring_draw()};
+        4: word = {CMD_READ, 4'h0, 8'(8'h03 + ring_below(12)), 32'h0};
         default: word = {CMD_READ, 4'h0, REG_STATUS, 32'h0};
       endcase
       ring_post(word, id);
@@ -2075,11 +2119,11 @@ module pbuf_tb;
       snapshot(1'b1);
       snapshot(1'b0);
       ring_expect(REG_STICKY, 32'h0, "STICKY with no conflict since the clear");
-      wait_core(1 + below(test_rng, 40));
-      delay_from_core_edge(0.01 * below(test_rng, 80));
-      conflict_lanes = 2 + below(test_rng, 3);
+      wait_core(1 + test_below(40));
+      delay_from_core_edge(0.01 * test_below(80));
+      conflict_lanes = 2 + test_below(3);
       wait (conflict_lanes == 0);
-      wait_core(8 + below(test_rng, 6));
+      wait_core(8 + test_below(6));
       snapshot(1'b0);
       ring_expect(REG_STICKY, 32'h1, $sformatf("STICKY after conflict %0d", trial));
     end
@@ -2088,7 +2132,7 @@ module pbuf_tb;
     for (int trial = 0; trial < 8; trial++) begin
       snapshot(1'b1);
       ring_post({CMD_SNAPSHOT_CLEAR, 4'h0, 8'h00, 32'h0}, id);
-      wait_core(below(test_rng, 24));
+      wait_core(test_below(24));
       conflict_lanes = 2;
       ring_collect(id, answer, answered);
       if (answer[47:44] != 4'hC)
@@ -2159,7 +2203,7 @@ module pbuf_tb;
     // Two deferred writes to one row: the bank is read at every edge, so the first cell waits in its queue
     // when the row comes back and the second cell joins it. Reading the row must give the second.
     for (int trial = 0; trial < 3; trial++)
-      two_writes_one_row(below(test_rng, BANKS), 12);
+      two_writes_one_row(test_below(BANKS), 12);
     $display("INFO second write to one row granted behind a waiting first in %0d of 3 trials", deferred_pairs);
     drain();
   endtask
@@ -2279,9 +2323,12 @@ module pbuf_tb;
     fresh_percent = 30;
     wait_core(200);
 
-    // T1: a bank read at every edge takes no more cells than its deferral queue holds
+    // T1: a bank read at every edge takes no more cells than its deferral queue holds. Only a row that is in
+    // the SRAM is read, since a read served from a deferral entry may leave the SRAM edge to a drain.
+    fresh_percent = 0;
+    hammer_pinned = 1;
     for (int trial = 0; trial < 2; trial++) begin
-      bank = below(test_rng, BANKS);
+      bank = test_below(BANKS);
       read_mode = READ_NONE;
       wait_core(30);
       isolate_bank(bank);
@@ -2327,12 +2374,15 @@ module pbuf_tb;
       wait_core(100);
     end
 
+    hammer_pinned = 0;
+    fresh_percent = 30;
+
     // T2 and T5: two writes to one row, with the reads of the bank stopping at each point around the second
     for (int stop = 0; stop < 7; stop++)
-      two_writes_one_row(below(test_rng, BANKS), stop);
+      two_writes_one_row(test_below(BANKS), stop);
 
     // T3: one row of credit in the only bank of a group that is offered rows
-    bank = below(test_rng, BANKS);
+    bank = test_below(BANKS);
     isolate_bank(bank);
     offer_enable[bank] = 0;
     while (offer_valid[bank] || given_rows[bank].size() > 0)
@@ -2350,7 +2400,7 @@ module pbuf_tb;
     wait_core(50);
 
     // T4: a group with no rows at all, while every port keeps sending
-    group = below(test_rng, 4);
+    group = test_below(4);
     for (int b = 4 * group; b < 4 * group + 4; b++)
       offer_enable[b] = 0;
     wait_core(150);
@@ -2363,13 +2413,15 @@ module pbuf_tb;
     wait_core(50);
 
     // T6 and T7: reads meeting writes at random edges in the only bank of a group, whose FIFO empties and refills
-    bank = below(test_rng, BANKS);
+    bank = test_below(BANKS);
     isolate_bank(bank);
     hammer_banks = 16'h1 << bank;
     hammer_percent = 50;
     read_mode = READ_HAMMER;
     count = bank_cells[bank];
     wait_core(200);
+    $display("INFO T6: bank %0d, the only one of its group with rows, took %0d cells in 200 cycles", bank,
+             bank_cells[bank] - count);
     if (bank_cells[bank] - count < 10)
       fail($sformatf("bank %0d, the only one of its group with rows, took %0d cells in 200 cycles",
                      bank, bank_cells[bank] - count));
