@@ -670,7 +670,7 @@ module pbuf_tb;
       window_accepted++;
 
     if (reset_edge > 1 && cycle > reset_edge && cycle <= reset_edge + 2) begin
-      // caught by the reset in the pipeline: no handle, but packet_open follows it
+      // caught in the pipeline by the reset, so no handle, though packet_open follows it
       model_open[p] = !last;
       lost_total++;
       if (cycle == reset_edge + 2)
@@ -739,7 +739,7 @@ module pbuf_tb;
     if (row_history[bank][row].size() > HISTORY)
       void'(row_history[bank][row].pop_front());
 
-    // a row offered a second time before this handle: the older cell keeps no claim on it
+    // the row was offered a second time before this handle, so the older cell keeps no claim on it
     if (double_offered[bank][row]) begin
       double_offered[bank][row] = 0;
       stored_rows[bank].push_back({1'b1, row[7:0]});
@@ -1160,7 +1160,7 @@ module pbuf_tb;
     for (int b = 0; b < BANKS; b++) begin
       if (!offer_valid[b] && offer_enable[b] && given_rows[b].size() > 0 && !double_offered[b][given_rows[b][0]]
           && core_chance(double_offer_percent)) begin
-        // against the rules: the row at the head of the FIFO is offered again before its handle returns
+        // against the rules, the row at the head of the FIFO is offered again before its handle returns
         offer_row[b] = given_rows[b][0];
         double_offered[b][offer_row[b]] = 1;
         offer_double[b] = 1;
@@ -1185,7 +1185,7 @@ module pbuf_tb;
     end
   endtask
 
-  // Core-clock step: every check looks at the outputs given at the last rising edge.
+  // Every check of the core-clock step looks at the outputs given at the last rising edge.
   always @(negedge clk) begin
     bit accepted [PORTS];
     bit taken [BANKS];
@@ -1339,7 +1339,7 @@ module pbuf_tb;
           expected = {CMD_WRITE | 4'h8, 4'h0, address, 16'h0, data[15:0]};
       end
       CMD_SNAPSHOT, CMD_SNAPSHOT_CLEAR: begin
-        // both answers carry STATUS with busy set; bit 1 may already show the snapshot in progress
+        // Both answers carry STATUS with busy set, where bit 1 may already show the snapshot in progress.
         check_data = 0;
         if (got[47:44] == ANSWER_BUSY) begin
           expected = {ANSWER_BUSY, 4'h0, address, 32'h0};
