@@ -18,8 +18,7 @@ module pbuf_bank #(
     input  logic [7:0]   request_row,
     input  logic [1:0]   request_lane,
 
-    output logic         out_valid,
-    output logic [1:0]   out_lane,
+    output logic [15:0]  out_select,
     output logic [127:0] out_data,
 
     output logic [1:0]   occupancy
@@ -175,16 +174,26 @@ module pbuf_bank #(
     assign forward_load = read_valid && matched;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
-            out_valid <= 1'b0;
-        end else begin
-            out_valid <= read_valid;
+        forward <= {4{forward_load}};
+    end
+
+    // Lane selects
+    // The read's lane leaves one-hot, in four copies of one bit per lane, one copy per 32 bits of the lane muxes,
+    // so the tile needs no decode and no select drives more than 32 mux bits.
+    logic [3:0] lane_hit;
+
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_hit[lane] = read_valid && read_lane == 2'(lane);
         end
     end
 
     always_ff @(posedge clk) begin
-        out_lane <= read_lane;
-        forward <= {4{forward_load}};
+        if (reset) begin
+            out_select <= '0;
+        end else begin
+            out_select <= {4{lane_hit}};
+        end
     end
 
     pbuf_icg u_forward_icg (
@@ -199,8 +208,7 @@ module pbuf_bank #(
     end
 
     // The SRAM output is unknown after an edge without a read, so we select it only with registered controls.
-    // The forward select is kept in four copies, one per 32 bits, because a single flop would drive all 128 lane
-    // mux bits through a long buffer tree.
+    // The forward select is kept in four copies like the lane selects.
     for (genvar slice = 0; slice < 4; slice++) begin : g_slice
         assign out_data[32*slice +: 32] = forward[slice] ? forward_data[32*slice +: 32] : sram_read_data[32*slice +: 32];
     end

@@ -56,8 +56,7 @@ module pbuf_tile #(
     end
 
     // Banks
-    logic [3:0]   bank_valid;
-    logic [1:0]   bank_lane [4];
+    logic [15:0]  bank_select [4];
     logic [127:0] bank_data [4];
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -89,8 +88,7 @@ module pbuf_tile #(
             .request_valid (request_here),
             .request_row   (request_row),
             .request_lane  (request_lane),
-            .out_valid     (bank_valid[bank]),
-            .out_lane      (bank_lane[bank]),
+            .out_select    (bank_select[bank]),
             .out_data      (bank_data[bank]),
             .occupancy     (occupancy[2*bank +: 2])
         );
@@ -101,14 +99,17 @@ module pbuf_tile #(
     logic [511:0] own_data;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-        logic [3:0]   select;
+        logic [3:0]   hit;
         logic [127:0] merged;
 
         always_comb begin
             merged = '0;
             for (int bank = 0; bank < 4; bank++) begin
-                select[bank] = bank_valid[bank] && bank_lane[bank] == 2'(lane);
-                merged = merged | (bank_data[bank] & {128{select[bank]}});
+                hit[bank] = bank_select[bank][lane];
+                for (int slice = 0; slice < 4; slice++) begin
+                    merged[32*slice +: 32] = merged[32*slice +: 32]
+                        | (bank_data[bank][32*slice +: 32] & {32{bank_select[bank][4*slice + lane]}});
+                end
             end
         end
 
@@ -116,7 +117,7 @@ module pbuf_tile #(
             if (reset) begin
                 own_valid[lane] <= 1'b0;
             end else begin
-                own_valid[lane] <= |select;
+                own_valid[lane] <= |hit;
             end
         end
 
