@@ -78,7 +78,8 @@ foreach clock $clocks {
 }
 
 # Parasitics
-# A routed stage without its own SPEF is extracted here. A placed one is estimated from its placement.
+# A routed stage without its own SPEF is extracted here. An unrouted one is estimated from a global route, since
+# the kit's average clock wire is about 2.5 times as resistive as M5 and put arrivals some 60 ps later.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -95,8 +96,10 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set wires "parasitics extracted from the routing"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  set wires "wires estimated from the placement"
+  set_routing_layers -signal M2-M7
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set wires "wires estimated from a global route"
 }
 set_propagated_clock [all_clocks]
 
