@@ -107,8 +107,11 @@ set pin_pitch 0.048
 set column_gap [expr {$core_height - 2.0 * $macro_height}]
 set south_y $core_y0
 if {$column_gap < $min_row_length} {
-  set north_y [expr {$south_y + $macro_height}]
-  puts [format "macros: column gap %.2f um is under %.1f, so the stacked macros abut" $column_gap $min_row_length]
+  # The north macro's lowest pin sits 0.048 um above its edge, where an abutting macro's M4 obstruction leaves
+  # the router no legal way into it. The stacked macros stand macro_stack_gap apart instead, with no rows between.
+  set north_y [snap_up [expr {$south_y + $macro_height + $macro_stack_gap}] 0.0 $pin_pitch]
+  puts [format "macros: column gap %.2f um is under %.1f, so the stacked macros stand %.3f um apart" $column_gap \
+    $min_row_length [expr {$north_y - $south_y - $macro_height}]]
 } else {
   set north_y [snap_down [expr {$core_y1 - $macro_height}] 0.0 $pin_pitch]
 }

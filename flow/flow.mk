@@ -20,6 +20,18 @@ $(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.t
 $(eval $(call pnr_stage,cts,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl))
 $(eval $(call pnr_stage,route,$(PNR_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl))
 
+# Fill, final views, parasitics and the GDS, from the routed database
+$(eval $(call content_stamp,$(PNR_DIR)/final.odb,$(PNR_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) $(PNR_STAGE_FILES) \
+    flow/scenes.tcl flow/finish.tcl flow/gds_merge.py,THREADS=$(THREADS)))
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.odb.inputs
+	mkdir -p $(PNR_DIR)/reports
+	$(PNR) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || { tail -20 $(PNR_DIR)/finish.log; exit 1; }
+
+$(PNR_DIR)/final.gds $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
+
+.PHONY: final
+final: $(PNR_DIR)/final.odb
+
 # Layout checks on the placed design
 .PHONY: check-layout
 check-layout: $(PNR_DIR)/place.odb
@@ -34,8 +46,10 @@ check-layout: $(PNR_DIR)/place.odb
 
 # Picture of a stage, by the open layout tool's viewer
 PICTURE_STAGE ?= place
+PICTURE_RESOLUTION ?= 0.25
 .PHONY: picture
 picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
 	PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(PNR_DIR)/$(PICTURE_STAGE).png \
+	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }

@@ -272,6 +272,8 @@ write_verilog $out/place.v
 # Congestion
 # A global route of the placed design, for its congestion report and for the bus plan check's layers. The
 # checkpoint above is written first, so the routes do not travel on to the next stage.
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layers adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 write_guides $reports/place.guide

@@ -10,6 +10,7 @@ set tile_channel 22.0
 set egress_strip_min 27.0
 set min_row_length 14.0
 set macro_row_halo 2.0
+set macro_stack_gap 0.48
 set bank_name_pattern {tile\D*(\d+)\D.*bank\D*(\d+)}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -48,16 +49,11 @@ set fanout_levels 2
 set repeater_budget {ingress 1400 request 470 egress 3600 handles 340}
 set track_budget {keepout_m6 700}
 
-# Routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-set routing_adjustment 0.25
-
 # Scan
-# Plain flops become scan flops of the same drive. The reset synchronizers stay plain and off the chains, and a
-# synchronizer's second stage always follows its first stage in a chain.
+# Plain flops become scan flops of the same drive. The reset synchronizers and the units' late reset registers stay
+# plain and off the chains, and a synchronizer's second stage always follows its first stage in a chain.
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_excluded_patterns {u_core_reset.* u_ring_reset.*}
+set scan_excluded_patterns {u_core_reset.* u_ring_reset.* *late_reset*}
 set sync_first_stage_pattern {*first_stage*}
 set scan_core_chains 15
 set scan_ring_chain 15
@@ -74,3 +70,16 @@ set sram_buffer_delay 25.0
 set sram_tap_reach 50.0
 set sram_tap_rounds 3
 set hold_margin 5.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+# M6 and M7 carry every east-west wire over the macro columns and have no pins, so the global router takes less of
+# their capacity away than of the lower layers'.
+set routing_layer_adjustments {M2-M5 0.25 M6-M7 0.10}
+
+# Finish
+# Fill of every threshold voltage, since the filler takes that of its row's neighbours
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set gds_empty_cells {fakeram_.*}

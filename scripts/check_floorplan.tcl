@@ -240,8 +240,9 @@ for {set tile 0} {$tile < 4} {incr tile} {
       fail "tile $tile $side column is not flush with the south core edge"
     }
     set gap [expr {$north_y0 - $south_y1}]
-    if {$gap < $min_row_length ? abs($gap) > 0.001 : abs($north_y1 - $core_y1) > 0.05} {
-      fail [format "tile %d %s column: gap %.2f um breaks the abutment rule or the north edge" $tile $side $gap]
+    set stacked [expr {$gap < $min_row_length}]
+    if {$stacked ? $gap < $macro_stack_gap - 0.001 || $gap > $macro_stack_gap + 0.05 : abs($north_y1 - $core_y1) > 0.05} {
+      fail [format "tile %d %s column: gap %.2f um breaks the stacking rule or the north edge" $tile $side $gap]
     }
     set column_x($tile,$side) [list $x0 $x1]
   }
