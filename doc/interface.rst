@@ -54,7 +54,7 @@ next to its pin, and every output comes straight from a register, with no gate b
      - in, out
      - 16 each
      - see meaning
-     - chain k; chains 0 to 14 shift on ``clk``, chain 15 on ``ring_clk``; ``scan_out`` is 0 in the RTL
+     - chain k, with chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``. ``scan_out`` is 0 in the RTL.
    * - ``ing_valid``
      - in
      - 4
@@ -69,7 +69,7 @@ next to its pin, and every output comes straight from a register, with no gate b
      - in
      - 4 x 128
      - ``clk``
-     - cell payload; in a packet's first cell, bits 5:0 name the output port
+     - cell payload. Bits 5:0 of a packet's first cell name the output port.
    * - ``ing_ready``
      - out
      - 4
@@ -151,8 +151,13 @@ next to its pin, and every output comes straight from a register, with no gate b
      - ``ring_clk``
      - ring word leaving
 
-Data and handle fields are undefined while their valid bit is low. The parameter ``DEFER_DEPTH`` (deferral entries
-per bank) changes no port.
+Handle fields are undefined while ``qm_hdl_valid`` is low. ``egr_data`` is 0 on a lane while its ``egr_valid`` is
+low, except from edge R+3 to edge R+5 of a core reset (see `Core reset`_), where it may carry the data of a
+cancelled read, and before edge R+6 of the reset at power-up.
+
+The parameter ``DEFER_DEPTH`` sets the deferral entries per bank. It may be 1, 2 or 3 and is 3 by default. It
+changes no port, only how often the ports stall, and depth 1 misses the stall and throughput limits (see
+Chuzhou-PBUF plan, Size and DEFER_DEPTH).
 
 Timing convention
 -----------------
@@ -181,6 +186,11 @@ also random. A bank takes no cell while it is masked, while its free-row FIFO ha
 deferral queue may be full when the cell arrives. A port whose group has no such bank stalls with ``ing_ready``
 low. Each bank uses its rows in the order they were offered.
 
+A cell that meets a read at its bank waits in the bank's deferral queue, which holds ``DEFER_DEPTH`` cells (3 at
+the default depth). Nothing leaves the queue while the bank is read at every SRAM edge, so a bank that is read at
+every edge takes at most 3 cells that meet those reads. It is chosen again once an edge without a read has let
+its queue drain.
+
 .. list-table:: Handle fields on lane p
    :header-rows: 1
    :widths: 22 78
@@ -207,12 +217,17 @@ Free-row offers
 ---------------
 
 Bank b has its own offer link. A row is taken at edge e when ``qm_free_valid[b]`` and ``qm_free_ready[b]`` are both
-sampled high, and it enters a FIFO of two rows. ``qm_free_ready[b]`` is a register that counts only what is certain
-two cycles ahead. It is sampled high at edge e exactly when the FIFO count after edge e-2, plus one if ready was
-sampled high at edge e-1, is at most one. Rows that grants will remove are not counted. An empty FIFO therefore
-gives ready at every edge, and a FIFO holding one row, with no offer and no grant, gives it at every other edge. A
-grant removes the row at the head of the FIFO at the edge after the grant cycle. The queue manager may keep
-``qm_free_valid`` high and change the row at any time, since only the value sampled with ready high counts.
+sampled high, and it enters a FIFO of two rows. A grant in cycle c removes the row at the head of the FIFO at edge
+c+1.
+
+``qm_free_ready[b]`` is a register, so the value sampled at edge e is computed in cycle e-2 from what is known then.
+Take the number of rows in the FIFO after edge e-2, subtract one if the grant of cycle e-2 removes a row at edge
+e-1, and add one if ready was sampled high at edge e-1, whether or not a row was taken there. Ready is sampled high
+at edge e exactly when the result is at most one. A row that a grant removes at edge e itself is not counted. An
+empty FIFO therefore gives ready at every edge, and a FIFO holding one row, with no offer and no grant, gives it at
+every other edge. For example, with one row after edge e-2, ready sampled high at e-1 and a grant in cycle e-2, the
+count is 1 - 1 + 1 = 1 and ready is high at e. The queue manager may keep ``qm_free_valid`` high and change the row
+at any time, since only the value sampled with ready high counts.
 
 Reading cells
 -------------
@@ -234,8 +249,8 @@ The queue manager must keep these rules. The block does not check the first thre
 1. A read names a handle no earlier than the cycle after the handle was given, so for a cell accepted at edge a the
    read is taken at edge a+3 or later.
 2. A row is offered again only after the handle of its previous cell was given (the offer completes at edge a+3 or
-   later) and after every read of that cell was taken (edge t+1 or later). The old handle is then dead and must not
-   be read.
+   later) and once every read of that cell has been taken. The offer may complete at the edge t that takes the
+   last read, or later. The old handle is then dead and must not be read.
 3. A row is never in two places at once. Each row of a bank is either offered and not yet given back in a handle, or
    held by a stored cell, or kept by the queue manager.
 4. The reads taken at one edge name distinct banks. A cycle that breaks this is served as described under
@@ -249,11 +264,11 @@ A stalled port-cycle is an edge at which ``ing_valid[p]`` is sampled high and ``
 is the number of stalled port-cycles per million port-cycles with ``ing_valid`` high, over a measuring window. Under
 uniform random traffic (every port valid at every edge, reads of stored cells on four distinct banks at every
 edge, and free rows offered whenever ready is high), the stall rate is below 1,000 per million at ``DEFER_DEPTH``
-2 or more.
+2 or 3.
 
 Write throughput is the number of accepted cells times 128 bits over the window's length (cycles times 0.888 ns), and
-read throughput the same with ``egr_valid``. Four cells each way at every edge give 576.6 Gb/s. The sign-off limits
-ask at least 575.4 Gb/s each way, and a handle and read latency of exactly 2 and 6 for every cell.
+read throughput the same with ``egr_valid``. Four cells each way at every edge give 576.6 Gb/s. The specification
+requires at least 575.4 Gb/s each way, and a handle and read latency of exactly 2 and 6 for every cell.
 
 Register ring
 -------------
@@ -301,23 +316,23 @@ other word leaves unchanged except that a non-zero hop is one lower. Responses t
    * - 2
      - WRITE
      - A
-     - writes the register; data is its new value
+     - writes the register, and data is its new value
    * - 3
      - SNAPSHOT
      - B
-     - starts a snapshot; data is STATUS with busy set
+     - starts a snapshot, and data is STATUS with busy set
    * - 4
      - SNAPSHOT_CLEAR
      - C
-     - starts a snapshot that also clears the live counters; data as for B
+     - starts a snapshot that also clears the live counters, with data as for B
    * - 3, 4
      - while busy
      - E
-     - refused, nothing starts or clears; data is STATUS
+     - refused, and nothing starts or clears. Data is STATUS.
    * - other
      - unknown command, unknown address, or a write to a read-only register
      - F
-     - nothing changes; data is 0
+     - nothing changes, and data is 0
 
 .. list-table:: Registers
    :header-rows: 1
@@ -337,7 +352,7 @@ other word leaves unchanged except that a non-zero hop is one lower. Responses t
      - BANK_MASK
      - rw
      - 0
-     - bit b = 1 masks bank b; bits 31:16 read as 0 and are ignored on write
+     - bit b = 1 masks bank b. Bits 31:16 read as 0 and are ignored on write.
    * - 0x02
      - STATUS
      - ro
@@ -347,7 +362,7 @@ other word leaves unchanged except that a non-zero hop is one lower. Responses t
      - STICKY
      - ro
      - 0
-     - snapshot of the sticky bits; bit 0 LANE_CONFLICT
+     - snapshot of the sticky bits, with LANE_CONFLICT in bit 0
    * - 0x11
      - DROPS
      - ro
@@ -393,18 +408,18 @@ captures it high again.
    * - Edge
      - Seen at the ports
    * - up to R+2
-     - normal operation; the last cell and the last row can be taken at edge R+2
+     - Normal operation. The last cell and the last row can be taken at edge R+2.
    * - R+2
-     - ``ing_ready`` and ``qm_free_ready`` are given low, and stay low up to and including edge S+2
+     - ``ing_ready`` and ``qm_free_ready`` are given low, and stay low up to and including edge S+2.
    * - R+3
-     - the rest of the core is reset; ``qm_hdl_valid`` and ``egr_valid`` are given low; reads are ignored from here
-       to edge S+2
+     - The rest of the core is reset, and ``qm_hdl_valid`` and ``egr_valid`` are given low. Reads are ignored from
+       here to edge S+2.
    * - S+3
-     - the core runs again; a read taken here is served at S+9; ``qm_free_ready`` is given high on every link
+     - The core runs again, and a read taken here is served at S+9. ``qm_free_ready`` is given high on every link.
    * - S+4
-     - the first row can be taken, as every FIFO is empty
+     - The first row can be taken, as every FIFO is empty.
    * - S+6
-     - the earliest edge at which a cell can be accepted, if rows were offered from S+4
+     - The earliest edge at which a cell can be accepted, if rows were offered from S+4.
 
 A testbench keeps ``ing_valid`` high over the release and must not rely on the exact edge at which ``ing_ready``
 rises. Handles given up to edge R+2 belong to cells accepted up to edge R, and cells accepted at R+1 and R+2 get no
@@ -457,8 +472,9 @@ Requests that meet
      - The cell comes from the queue entry, with the same latency of 6. A later drain of the entry to the SRAM does
        not change the output.
    * - Two deferred writes to one row of one bank
-     - They reach the SRAM in the order accepted, so the newer one remains. A read returns the newest write accepted
-       at t-2 or earlier.
+     - This happens when a row comes back while its previous cell still waits in the deferral queue. The writes
+       reach the SRAM in the order accepted, so the newer one remains. A read returns the newest write accepted at
+       t-2 or earlier.
    * - A row offered again within the rules
      - The new cell reaches the bank after every read of the old one, so old reads return the old cell and reads of
        the new handle return the new cell.
@@ -469,7 +485,8 @@ Requests that meet
      - Cells already accepted, or set aside for a port, are stored and get their handles normally. Later cells
        avoid the bank (see the register table for the delay). Reads of a masked bank are served.
    * - A row offered at the edge where its FIFO gives a row to a grant
-     - Both happen at that edge. Ready never counts on the pop, so the FIFO cannot overflow.
+     - Both happen at that edge. Ready never counts on a pop at the edge it is sampled, so the FIFO cannot
+       overflow.
    * - Ring commands during a core reset
      - Answered normally. A BANK_MASK written then applies from the first reservation after the reset.
    * - A snapshot during a core reset

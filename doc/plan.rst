@@ -7,7 +7,7 @@ ingress ports write one cell each per cycle, the queue manager gets a handle (ba
 four read lanes bring cells back to four egress ports. At 1.125 GHz that is 576 Gb/s each way.
 
 The bank organization and the fields kept with each cell follow the banked shared-memory switch of "Multi-bank
-based Switch Architecture with Flexible Scheduled Buffering of Packets" (Sections 2 and 3): a cell is stored in one
+based Switch Architecture with Flexible Scheduled Buffering of Packets" (Sections 2 and 3). A cell is stored in one
 of many banks, and the packet ID, the cell's index within the packet and the output port travel with it. Unlike
 that design, we do not keep a flow in one bank. Each cell goes to a random bank, which spreads the load without
 any per-flow state. Our banks are single-ported, so reads and writes meet at the banks, and most of this plan is
@@ -33,32 +33,44 @@ along the south edge.
      - Contents
    * - ingress
      - west strip
-     - port registers, ``ing_ready`` registers, packet state and counters, port-to-group crossbar, the four group
-       launch registers
+     - port registers, ``ing_ready`` registers, packet state and counters, its own copy of the group
+       permutation, port-to-group crossbar, the four group launch registers
    * - allocator
      - north strip, above the keep-out
-     - group permutation, bank reservations, the 16 free-row FIFOs of two rows, the occupancy model
+     - random source, group permutation, bank reservations, the 16 free-row FIFOs of two rows, the occupancy
+       counters
    * - handle unit
      - north strip
      - handle assembly and the handle output registers
    * - read request unit
      - north strip
-     - read input registers, lane-conflict check, request station
+     - read input registers, the banks-read register, lane-conflict check
    * - bank tile (x4)
      - one per bank group
      - arrival register, bank input registers, per-bank arbitration, deferral queues, pending-write table, four
-       SRAM wrappers, lane output registers
+       SRAM wrappers, lane output registers and the merge with the lanes of the tile to the west
    * - egress
      - east strip
-     - egress stations and output registers
+     - egress output registers
    * - ring node and status
      - south strip, below the keep-out
      - ring stage, configuration, snapshot registers, core-side counters and the crossings between the clocks
 
+The ingress, read request and egress buses each have one station register between their end registers (four
+ingress stations, the request station and four egress stations). Where they stand, and the layers the buses use,
+are set in Chuzhou-PBUF bus plan.
+
 Group g is banks 4g to 4g+3 and lives in tile g. Every cycle a permutation of the four groups over the four ports
 gives each port a group of its own, so two ports never write one bank in the same cycle. The permutation is drawn
-from an LFSR and kept in a short pipeline of registers. Each cycle's permutation is known two cycles ahead, when
-the reservations for that cycle are made, so the crossbar select is never in the allocator's loop.
+two cycles ahead and kept in a short pipeline of registers, with a copy in the ingress strip. Each cycle's
+permutation is therefore known when the reservations for that cycle are made, and the crossbar select is never in
+the allocator's loop.
+
+The random bits come from a 31-bit Fibonacci LFSR (x\ :sup:`31` + x\ :sup:`18` + 1), advanced 24 places a cycle.
+Each of the 24 new bits is the XOR of at most three bits of the last state. A core reset loads the fixed seed
+0x1D87_2B41 and the identity permutation (port p owns group p). Port 0 draws one of the four groups from 2 bits,
+port 1 one of the three left from 8 bits split 86/85/85, port 2 one of the last two from 1 bit, and port 3 takes
+the group that remains.
 
 Write pipeline
 --------------
@@ -80,14 +92,14 @@ Write pipeline
      - cell accepted into the port register
      - west strip
    * - cycle a
-     - grant: reserved bank, head row of its FIFO; crossbar moves the cell
+     - grant of the reserved bank and the head row of its FIFO, and the crossbar moves the cell
      - north strip and west strip
    * - edge a+1
      - group launch register (valid, bank, row, 128 data bits) and handle fields
      - west strip
    * - edge a+2
-     - ingress station; handle output register
-     - bus stations; north edge
+     - ingress station and handle output register
+     - bus stations and north edge
    * - edge a+3
      - arrival register
      - bank tile
@@ -110,23 +122,34 @@ is accepted at edge a with no bank. With no skid buffer it would be lost.
 
 So in every cycle c the allocator reserves, for each group, one bank for whichever port owns the group in cycle
 c+2. The reservation goes into two pipeline registers. At edge c+1 the port's ``ing_ready`` is loaded from it, and
-in cycle c+2 the grant takes the reserved bank without looking again. If no cell was accepted, or the port is
-dropping (see `Resets`_), the reservation is simply released.
+in cycle c+2 the grant takes the reserved bank and the row at the head of its FIFO without looking again. The
+FIFO pops at edge c+3. If no cell was accepted, or the port is dropping (see `Resets`_), the reservation is
+released. The sure check of the next cycle has already counted it as taken.
 
 In cycle c bank b is sure for grant cycle c+2 when all three hold:
 
 1. the synchronized BANK_MASK does not mask it;
-2. its FIFO has a row to spare: the rows held after edge c, less the row taken by cycle c's grant, less one if the
-   reservation for cycle c+1 is for this bank, leave at least one;
-3. its deferral queue will have room: Q(c+3) + w(c+4) + w(c+5) < ``DEFER_DEPTH``.
+2. its FIFO count after edge c, less g and less r, is at least 1;
+3. Q(c+3) + g + r < ``DEFER_DEPTH``.
 
-In the third rule Q(e) is the queue occupancy right after SRAM edge e. The model computes Q(c+3) exactly in cycle
-c, because every read that reaches an SRAM by edge c+3 is already in a read input register, and every write that
-arrives by edge c+3 was granted in cycle c-1 or earlier. w(c+4) is 1 if cycle c's grant went to bank b, and w(c+5)
-is 1 if the reservation for cycle c+1 is for bank b, which we count as taken. Reads at edges c+4 and c+5 are not
-yet known, so both writes are counted as deferred, and the new write's own slot at edge c+6 is counted as deferred
-too. The queue then never holds more than ``DEFER_DEPTH`` entries. A row offered at edge c+1 is not counted either.
-The check is conservative by at most two cycles' worth of events, and the stall figure includes that cost.
+Here g is 1 if cycle c's grant went to bank b, and r is 1 if the reservation for cycle c+1 is for bank b, which
+we count as taken. Q(e) is the bank's queue occupancy right after SRAM edge e (see the next section). The write
+granted in cycle c reaches the SRAM at edge c+4 and the reserved one at c+5. Reads at those edges are not yet
+known, so both writes are counted as deferred, and the new write's own slot at edge c+6 is counted as deferred
+too. The queue then never holds more than ``DEFER_DEPTH`` entries. A row offered at edge c+1 is not counted
+either. The check is conservative by at most two cycles' worth of events, and the stall figure includes that cost.
+
+Whether cycle c's grant happened is known only late in the cycle, because the take comes from the ingress strip.
+The allocator therefore works out every bank's sureness and its random pick for both outcomes (the owner's cell
+was taken, or not), and the take selects one of them just ahead of the reservation register. The ingress strip
+likewise receives both ready values of each group and selects with its own take, using its copy of the
+permutation for cycle c+2. Each of the two long wires then enters the last mux of its path.
+
+Within a group, the search for a sure bank starts at a random member and runs up or down, both chosen with 3
+random bits, and the first sure bank in that order is reserved. Of two sure banks each is equally likely, and of
+three the one between the other two is chosen with probability 2/8 and the others with 3/8. The search order
+comes from registers alone, so it is turned into a precedence matrix first and the sure bits pass through two
+gates only.
 
 The mask applies only here. A write that is reserved or granted when its bank becomes masked completes normally.
 
@@ -135,25 +158,40 @@ Bank arbitration and the occupancy model
 
 At each SRAM edge a bank does one of three things, in this order of priority: the read scheduled for that edge, the
 oldest deferred write, or the write in the arrival register. An arriving write that does not get the SRAM joins
-the bank's deferral queue. With Q the occupancy and w the arriving write (0 or 1), the next occupancy is Q + w after
-a read, Q - 1 + w after a drain, and 0 when there is neither a read nor a queued write.
+the bank's deferral queue. The tile never writes an arriving cell to the SRAM while its queue holds a cell,
+whatever the rows, so each bank's writes reach its SRAM in the order they were granted. With Q the occupancy and
+w the arriving write (0 or 1), the next occupancy is Q + w after a read, Q - 1 + w after a drain, and 0 when there
+is neither a read nor a queued write. A full queue with no read and an arriving write drains its oldest entry and
+takes the new one at the same edge, so the queue must allow a push and a pop together when full.
 
-The allocator keeps one small counter per bank that replays exactly this rule, from the reads it sees at the read
-input registers and the grants it made itself. The counters sit next to the allocator, so the loop from occupancy
-to the next reservation closes in one cycle with no wires to the tiles. An assertion in the RTL holds every tile's
-real occupancy equal to the model's.
+The queue is a ring of ``DEFER_DEPTH`` entries with head and tail pointers, so entries never move. Each entry
+(row and data, 136 bits) has its own clock gate, enabled only by a push.
 
-Each bank's writes reach its SRAM in the order they were granted, because a queued write always goes before an
-arriving one.
+The allocator keeps one 2-bit counter per bank that replays exactly this rule. In cycle c it holds Q(c+2), and the
+allocator forms Q(c+3) from it with the read at the banks-read register and the write in the launch register,
+both of which reach SRAM edge c+3. The counter loads Q(c+3) at edge c+1. Every read that reaches an SRAM by edge
+c+3 is already registered, and every write that arrives by then was granted in cycle c-1 or earlier, so Q(c+3) is
+exact. The counters sit next to the allocator, so the loop from occupancy to the next reservation closes in one
+cycle with no wires to the tiles. An assertion in the RTL holds each counter's value in cycle c equal to its
+bank's real occupancy after edge c+2.
+
+The read request unit decodes the banks named by the valid lanes at the pins into one bit per bank, registered
+at the same edge as the read input registers. The allocator's loop thus starts at a register, and both outcomes
+of the read step are worked out before the read bit selects one.
 
 Pending-write table
 ~~~~~~~~~~~~~~~~~~~
 
-A read can name a cell that is still queued. The pending-write table is indexed by bank and holds one tag (valid,
-row) for each deferral entry. During the cycle a read spends in the bank input register, its row is compared with
-the bank's tags, and the newest matching entry wins. At the read's SRAM edge the entry's data is copied into a
-forward register, so a later drain does not disturb it, and the lane output register takes either the SRAM output
-or the copy.
+A read can name a cell that is still queued. The pending-write table holds one tag (valid, row) for each
+deferral entry of a bank. During cycle t+2, while the read is in the bank input register, its row is compared
+with the tags of the queue as it stands after edge t+2, and the newest matching entry wins. At the read's SRAM
+edge t+3 that entry's data is copied into a forward register, so a later drain does not disturb it. A write that
+arrives at edge t+3 is queued behind and is not seen. The lane output register takes either the SRAM output or
+the copy. One entry mux serves both the drain and the copy, because a read and a drain never meet at one edge.
+
+A row may be back on the free list, and even granted again, while its previous cell still waits in the queue, so
+the queue can hold two cells of one row. The strict write order and the newest match keep the older cell out of
+every read of the newer one. A handle, not an SRAM row, is therefore what the queue manager owns.
 
 The earliest legal read of a cell accepted at edge a is taken at a+3 and reaches its bank input register at a+5.
 The cell was in the arrival register at a+3, so by edge a+4 it is in the SRAM or in the queue, and the table needs
@@ -171,22 +209,22 @@ Read pipeline
      - Step
      - Where
    * - edge t
-     - read input register; lane-conflict check in cycle t
+     - read input register and banks-read register, then the lane-conflict check in cycle t
      - north strip
    * - edge t+1
      - request station
      - bus stations
    * - edge t+2
-     - bank input register; pending-write lookup in cycle t+2
+     - bank input register, then the pending-write lookup in cycle t+2
      - bank tile
    * - edge t+3
-     - SRAM read, or copy of the matching queue entry
+     - SRAM read or copy of the matching queue entry, with the forward and lane selects registered
      - bank tile
    * - edge t+4
-     - lane output register
+     - lane output register, then the merge through the tiles to the east
      - bank tile
    * - edge t+5
-     - egress station, an OR of the four tiles' lane outputs
+     - egress station
      - bus stations
    * - edge t+6
      - egress output register
@@ -194,7 +232,18 @@ Read pipeline
 
 The latency is six cycles for every read, with no exceptions. A read scheduled for an edge always wins its bank,
 which is why the writes, not the reads, do the waiting. When two lanes name one bank, the lowest lane keeps it and
-the others are cancelled in cycle t, so a tile never sees two reads of one bank.
+the others are cancelled in cycle t, so a tile never sees two reads of one bank. The allocator's counters see the
+banks-read register, in which a bank named by two lanes is still read once.
+
+Each bank registers its forward select and its lane select (one-hot by lane) at edge t+3 in four copies, one for
+each 32 bits of the read word, so no select drives more than 32 mux bits on the way to the lane output registers.
+The SRAM output is used only through these registered selects, so the macro's unknown output after an edge
+without a read never reaches a control signal.
+
+Lane outputs are zero when they are not valid. Each tile ORs its own lane output registers into the lanes that
+come from the tile to its west, tile 0 starting from zeros, and tile 3's lanes feed the egress stations. The
+merge is spread over the tile channels, so only 516 lane wires cross any tile boundary, and the latency is the
+same as with a merge at the stations.
 
 Clocks
 ------
@@ -231,9 +280,12 @@ An asynchronous assertion would reach live handshakes. A sender's path to our po
 (485 ps for the queue-manager links), so a ``rst_n`` edge 200 ps before a clock edge would change ``ing_ready``
 while the sender is sampling it, and the same edge would enter the D logic of every synchronous-reset register at
 an arbitrary time. We therefore synchronize assertion as well as release. The synchronizer output (reset_early)
-clears the ``ing_ready`` and ``qm_free_ready`` registers, and a copy delayed by one cycle (reset_late) resets
-everything else. Ready is then low before any logic behind it is reset, and the last transfer lands in logic that
-is still running and is cleared with it one edge later. There is no gate between any register and its pin.
+clears the ``ing_ready`` and ``qm_free_ready`` registers. Each core unit (the four tiles, ingress, allocator,
+handle, read request, egress and status units) and each of the nine stations delays the synchronized reset
+through a late-reset register of its own, which resets everything else in that unit one cycle later. Ready is
+then low before any logic behind it is reset, and the last transfer lands in logic that is still running and is
+cleared with it one edge later. With a late-reset register in every unit, each reset tree stays inside its unit.
+There is no gate between any register and its pin.
 
 A core reset alone empties the FIFOs, queues and tables, so handles already returned may point at cells that never
 reached their SRAM, and rows that the queue manager gave us are gone. Rather than try to save any of that, a core
@@ -241,15 +293,19 @@ reset voids every handle and every row. The queue manager sees the same reset, d
 packet, and treats all 4,096 rows as free. The SRAMs are not cleared.
 
 A packet cut by a core reset must not be parsed from its middle, or its next cell would be taken as a header. Each
-port keeps a packet-open bit, updated by every accepted cell and not cleared by a core reset alone. During the reset
-a port whose bit is set is marked to drop the rest of the packet, up to and including its ``ing_last``. A reset
-between packets drops nothing. The packet-open bits are cleared only when both resets are asserted. The exact
-timeline is given in Chuzhou-PBUF interface (Resets).
+port keeps a packet-open bit, updated at the acceptance edge by every accepted cell and not cleared by a core reset
+alone. The late reset therefore already sees the cells accepted up to edge R+2. During the reset a port whose bit
+is set is marked to drop the rest of the packet, up to and including its ``ing_last``. A dropped cell is not a
+take, so it releases its reservation, and it is counted in DROPS. A reset between packets drops nothing. The
+packet-open bits are cleared only when the core's late reset and the ring reset, synchronized into ``clk``, are
+both asserted, and no port is marked to drop then. The exact timeline is given in Chuzhou-PBUF interface (Resets).
 
 A ring reset alone stops the ring node, returns BANK_MASK to 0 and clears the snapshot registers. The core follows
 the mask through its synchronizers while traffic goes on.
 
-In ``test_mode`` each reset synchronizer takes both of its outputs straight from its pin.
+In ``test_mode`` each reset synchronizer's early output and every late reset are taken straight from the pin. The
+late-reset registers load the synchronized reset, not the bypassed one, so that in the first cycle after
+``test_mode`` falls they agree with the synchronizer. The copy of the ring reset that reaches the core has no bypass.
 
 Ring node and status
 --------------------
@@ -261,12 +317,13 @@ one core cycle and would fall between ring edges about 82% of the time. So the s
 core domain.
 
 A read of a core value cannot be answered within one ring cycle, and a late answer would collide with passing
-words. Instead, SNAPSHOT starts a four-phase handshake. The ring node raises a request with a clear flag. The core,
-seeing the synchronized request, copies its live values into held registers (and, for SNAPSHOT_CLEAR, clears the
-live ones at the same edge) and raises the acknowledge. The ring node, seeing the synchronized acknowledge, copies
-the held values into its snapshot registers and drops the request, and the core then drops the acknowledge. Busy
-covers the request and the synchronized acknowledge, so a new request never meets an old acknowledge. READs are
-answered at once from the snapshot registers.
+words. Instead, SNAPSHOT starts a four-phase handshake. The ring node raises a request with a clear flag. The core
+registers a take when it sees the synchronized request, and at the next edge copies its live values into held
+registers (and, for SNAPSHOT_CLEAR, clears the live ones at the same edge) and raises the acknowledge. The take is
+registered because it enables every held bit and clears every live one. The ring node, seeing the synchronized
+acknowledge, copies the held values into its snapshot registers and drops the request, and the core then drops the
+acknowledge. Busy covers the request and the synchronized acknowledge, so a new request never meets an old
+acknowledge. READs are answered at once from the snapshot registers.
 
 The held registers load only when the core takes a request, and they carry no reset. During a core reset the
 acknowledge can fall with the request but never rise. If the reset cleared it instead, the core could take the
@@ -274,35 +331,82 @@ same request again and change the held data while the ring node is copying it. S
 acknowledged completes with the data it holds, and a request that arrives during a core reset waits until the
 reset ends.
 
+The events reach the status unit from the far edges of the block, so they are registered there before they reach
+the counters. STALLS adds up to four stalled port-cycles a cycle and saturates at 2\ :sup:`32` - 1. Its low three
+bits take the registered count, and their carry only selects between the upper bits and their increment. The
+upper 29 bits are built as segments of at most eight bits, each with a register that is set while the segment
+holds all ones, so no carry runs further than eight bits.
+
 Test
 ----
 
 The block has two modes, functional and scan shift. It is fully scanned with 16 chains. Chains 0 to 14 hold the
-``clk`` flip-flops and chain 15 the ``ring_clk`` flip-flops, so no chain crosses clocks. With about 12,000 core
-flip-flops (an estimate from the register list) a core chain holds about 800, and one load takes about 8 us at
-100 MHz. The ring node's few hundred flip-flops make chain 15 short. Every clock gate is a wrapped kit gate whose
-scan enable is tied to ``scan_en``, so all registers shift. The chains are stitched by location after the first
-global placement.
+``clk`` flip-flops and chain 15 the ``ring_clk`` flip-flops, so no chain crosses clocks. The reset synchronizers
+stay off the chains. Trial synthesis at the shipped depth has 15,651 registers (run synth_d123), of which the ring
+node holds under 200, so a core chain holds about 1,030 flip-flops and one load takes about 10.3 us at 100 MHz.
+Every clock gate is a wrapped kit gate whose scan enable is tied to ``scan_en``, so all registers shift. The chains
+are stitched by location after the first global placement.
+
+Size and DEFER_DEPTH
+--------------------
+
+``DEFER_DEPTH`` sets the deferral entries per bank. It may be 1 to 3, the range of the allocator's 2-bit
+occupancy counters, and the RTL default is 3. Trial synthesis of the full RTL at each depth, at the slow corner
+with the functional constraints, gave these sizes (run synth_d123):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - ``DEFER_DEPTH``
+     - Cells
+     - Registers
+     - Cell area (um\ :sup:`2`)
+   * - 1
+     - 34,006
+     - 11,235
+     - 5,395
+   * - 2
+     - 36,824
+     - 13,427
+     - 6,228
+   * - 3
+     - 41,800
+     - 15,651
+     - 7,078
+
+The second entry costs about 2,800 cells and the third about 5,000, where the first estimate allowed 9,000 for
+each. The depth was to be set to come nearest the estimated 50,000 cells, and depth 3 does (16% under), so it is
+the shipped depth. About a quarter of the cells are one inverter per flip-flop, because the kit's flip-flops have
+only an inverted output and synthesis keeps each register's polarity for the equivalence check.
+
+Depth 1 is not usable. At full load and depth 1 the cycle model of the whole slice gives 13,605 stalled
+port-cycles per million and 568.7 Gb/s each way, which is 13.6 times the stall limit and below the throughput
+limit of Chuzhou-PBUF interface. At depths 2 and 3 it saw no stall in its window (Chuzhou-PBUF protocol model
+check, Stall rate).
 
 Floorplan
 ---------
 
-The outline follows from the 46% starting utilization, counted as cell and macro area over core area. The first
-estimate is 8,500 um\ :sup:`2` of cells (50,000 cells at about 0.17 um\ :sup:`2` each) and 22,472 um\ :sup:`2` of
-macros (16 x 16.72 x 84 um), so the core needs 30,972 / 0.46 = 67,330 um\ :sup:`2`. The die is 2:1 and keeps a
-margin m = 2.16 um around the core, so we solve (W - 2m)(W/2 - 2m) = 67,330 for the die width. That gives a die of
-373.4 x 186.7 um around a core of 369.1 x 182.4 um. The floorplan script derives every position below from the
-netlist's own areas in the same way, and we redo these figures from the first synthesis.
+The outline follows from the 46% starting utilization, counted as cell and macro area over core area. At the
+shipped depth synthesis gives 7,078 um\ :sup:`2` of cells, and the macros take 22,472 um\ :sup:`2` (16 x 16.72 x
+84 um from the macro's LEF), so the core needs 29,550 / 0.46 = 64,240 um\ :sup:`2`. The die is 2:1 and keeps a
+margin m = 2.16 um around the core, so we solve (W - 2m)(W/2 - 2m) = 64,240 for the die width. That gives a die of
+364.9 x 182.5 um around a core of 360.6 x 178.2 um. The floorplan script derives the outline and every position
+from the netlist's own areas in the same way. For the netlist of run place_d3 it drew a die of 364.8 x 182.5 um,
+and the positions below are those of that outline.
 
-The process and voltage monitor's keep-out is a square of a tenth of the die, 83.5 um a side, centred at x = W/3
-= 124.5 um and y = H/2. It spans x = 82.7 to 166.2 um and y = 51.6 to 135.1 um, and carries hard placement
-blockage and routing blockage on M1 to M5. M6 and M7 may cross it with no repeater inside. Above and below it, the
-north and south strips are 49.4 um tall.
+The process and voltage monitor's keep-out is a square of a tenth of the die, 81.6 um a side, centred at x = W/3 =
+121.6 um and y = H/2. It spans x = 80.8 to 162.4 um and y = 50.2 to 132.3 um, and carries hard placement blockage
+and routing blockage on M1 to M5. M6 and M7 may cross it with no repeater inside. Above and below it, the north and
+south strips are 48.1 um tall.
 
-The 16 SRAMs stand in eight columns of two, flush with the north and south core edges, which leaves 182.4 - 168 =
-14.4 um between the two macros of a column. A tile is two columns with their pin edges facing a channel of about
-22 um that holds the tile's logic, the west column mirrored (MY) and the east column unrotated (R0). A tile is
-therefore 2 x 16.72 + 22 = 55.4 um wide. From west to east, in die coordinates:
+The 16 SRAMs stand in eight columns of two. The core is 178.2 um tall, so two 84 um macros flush with the north
+and south core edges would leave 10.2 um between them. The floorplan script abuts the two macros of a column
+whenever that gap would be under 14 um, so each column stands on the south core edge and the spare height is left
+at the north edge. A tile is two columns with their pin edges facing a channel of 22 um that holds the tile's
+logic, the west column mirrored (MY) and the east column unrotated (R0). A tile is therefore 2 x 16.72 + 22 = 55.4
+um wide. From west to east, in die coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -318,63 +422,62 @@ therefore 2 x 16.72 + 22 = 55.4 um wide. From west to east, in die coordinates:
      - 2.2
      - 22.0
    * - tile 0
-     - 24.2
+     - 24.1
      - 55.4
    * - clearance
      - 79.6
-     - 3.1
+     - 1.2
    * - keep-out column, with the north and south strips
-     - 82.7
-     - 83.5
+     - 80.8
+     - 81.6
    * - clearance, the same as on the west side
-     - 166.2
-     - 3.1
+     - 162.4
+     - 1.2
    * - tiles 1 to 3
-     - 169.4
+     - 163.6
      - 166.3
    * - egress strip, taking the remaining width
-     - 335.7
-     - 35.6
+     - 329.9
+     - 32.7
 
-The keep-out's west edge, at W/3 - W/(2 sqrt 20) = 0.2215 W, must clear tile 0, which ends at m + 22 + 55.4 =
-79.6 um. The die must therefore be at least 359.3 um wide, which is a core of 355 um. On the east side, the keep-out's
-east edge at 0.4451 W, three tiles and an egress strip of at least 27 um must fit inside the core, which needs only
-W >= 352.3 um, so tiles 1 to 3 keep the west clearance from the keep-out wherever there is room. The floorplan
-script fails if the keep-out touches a tile. The table shows how ``DEFER_DEPTH`` moves the outline.
+The keep-out's west edge, at W/3 - W/(2 sqrt 20) = 0.2215 W, must clear tile 0 by at least 1 um. With a full
+ingress strip tile 0 ends at m + 22 + 55.4 = 79.6 um, which needs W >= 363.8 um. On a narrower die the floorplan
+script narrows the ingress strip rather than change the utilization, down to 14 um. On the east side, the
+keep-out's east edge at 0.4451 W, a 1 um clearance, three tiles and an egress strip of at least 27 um must fit
+inside the core, which needs W >= 354.1 um. The script fails if the keep-out comes closer than 1 um to a tile. The
+outlines for the sizes of run synth_d123 show that every allowed depth fits:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 18 16 16 18
+   :widths: 16 18 18 16 16 16
 
    * - ``DEFER_DEPTH``
-     - cells
      - die (um)
      - keep-out side (um)
+     - ingress strip (um)
      - clearance (um)
-     - macro gap (um)
+     - egress strip (um)
    * - 1
-     - 41,000
-     - 364.3 x 182.1
-     - 81.5
-     - 1.1
-     - 9.8
+     - 354.6 x 177.4
+     - 79.3
+     - 19.9
+     - 1.0
+     - 27.2
    * - 2
-     - 50,000
-     - 373.4 x 186.7
-     - 83.5
-     - 3.1
-     - 14.4
+     - 359.7 x 179.8
+     - 80.4
+     - 21.0
+     - 1.0
+     - 30.1
    * - 3
-     - 59,000
-     - 382.4 x 191.2
-     - 85.5
-     - 5.1
-     - 18.9
+     - 364.9 x 182.5
+     - 81.6
+     - 22.0
+     - 1.2
+     - 32.8
 
-Every allowed depth fits. With less than about 6,200 um\ :sup:`2` of cells (about 36,000 cells) the die would fall
-under 359.3 um, and we would then narrow the ingress strip rather than change the utilization. Where the gap
-between the two macros of a column is under 14 um (depth 1), they abut. Rows shorter than 14 um next to a macro,
-such as those in the clearances, are removed, because they would get no tap cells.
+At every depth the two macros of a column abut. Rows shorter than 14 um next to a macro, such as those in the
+clearances, are removed, because they would get no tap cells.
 
 Pins go on the edges that their logic faces:
 
@@ -398,11 +501,11 @@ Pins go on the edges that their logic faces:
      - ring, scan, clocks and resets, below the keep-out, with ``clk`` near the middle of the edge
      - 136
 
-Only M6 runs east and west over the keep-out, with about 1,300 tracks in its 83.5 um. The ingress groups of tiles
+Only M6 runs east and west over the keep-out, with about 1,280 tracks in its 81.6 um. The ingress groups of tiles
 1 to 3 (about 420 wires) cross it on M6, which carries no power straps there. Tile 0's egress lanes (516 wires)
 would leave too few tracks, so they pass through the south strip on M4 and M6. Layers, track counts, station
-locations and repeater budgets for every long bus are set in the bus plan (Chuzhou-PBUF bus plan), and a check
-script holds the placed design to it.
+locations and repeater budgets for every long bus are set in Chuzhou-PBUF bus plan, and a check script holds the
+placed design to it.
 
 Power grid
 ~~~~~~~~~~
@@ -414,7 +517,7 @@ so the top's M8 and M9 continue over the block, and the block's supply pins are 
 Static IR drop is held to 3% of 0.63 V, which is 18.9 mV per rail at the slow corner, measured from the block's M9
 pins. Each SRAM counts as 2 mW at one access per cycle, or 3.2 mA, and the 16 of them draw 51 mA. The logic's
 share comes from the power analysis with the workload's activity. The chip's own grid drop down to our M9 pins
-comes on top of this and is budgeted by the chip team.
+comes on top of this and is budgeted at chip level.
 
 Timing budgets
 --------------
@@ -440,7 +543,7 @@ table that involves the SRAM is an estimate for this reason.
      - 27 uncertainty, 80 clock to output, 15 setup, 5% OCV
      - 726 ps
    * - bank-choice loop (occupancy to reservation)
-     - as above; all within the north strip
+     - as above, all within the north strip
      - 726 ps
    * - grant (allocator to launch register, about 270 um)
      - as above
@@ -468,24 +571,78 @@ table that involves the SRAM is an estimate for this reason.
      - over 2 ns
 
 For the hold side, the SRAM clock running 40 ps early leaves about 15 ps of the derated 55 ps hold for the data
-path, which a register's fast-corner clock to output covers. The remaining hold buffers are counted in the size
-estimate. The long buses need one station each way, whose places and budgets are in the bus plan.
+path, which a register's fast-corner clock to output covers. The long buses need one station each way, whose places
+and budgets are in the bus plan.
 
-Size and DEFER_DEPTH
---------------------
-
-Each deferral entry costs about 9,000 cells (16 banks of 136 bits with their muxes and tag compares). Without the
-entries the block is about 32,000 cells, so the planned ``DEFER_DEPTH`` of 2 gives about 50,000 cells, 1 gives
-41,000 and 3 gives 59,000. The stall figure holds at 2 entries or more. The first synthesis counts the cells, and
-``DEFER_DEPTH`` is then set within 1 to 3 to come nearest 50,000.
-
-The measured figures come from the first synthesis and are added here once it has run.
+After placement at the shipped depth every endpoint meets setup with ideal clocks (run place_d3). The worst paths
+were the stall counter's carry at +38.0 ps and the bank-choice loop from the read registers to the reservation at
++69 ps. The stall counter has since been split into the segments described above.
 
 Verification
 ------------
 
 The protocol between reads, writes, the deferral queues and the pending-write table is the block's main job. It is
-model-checked at the smallest size where requests collide, and what the models found is given in Chuzhou-PBUF
-protocol model check. The self-checking testbench is written from Chuzhou-PBUF interface. Its sustained workload
-measures the stall rate and the throughput each way, checks the handle and read latencies at exactly 2 and 6, and
-gives the activity for power.
+model-checked at the smallest size where requests collide, and the models' sizes, the rules they fixed and the
+cases they gave the testbench are in Chuzhou-PBUF protocol model check. Assertions in the RTL hold the handle
+latency, each occupancy counter against its bank's queue, every taken cell against a reservation and a row, and
+every deferral queue and free-row FIFO against overflow. They are disabled until the reset is a known 0.
+
+The self-checking testbench is written from Chuzhou-PBUF interface. It checks the handle and read latencies at
+exactly 2 and 6 and the data of every read on every cell, ``qm_free_ready`` on every link at every edge, and that
+every handshake, valid and ring output holds between clock edges. Each run is one seed of one test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it drives
+   * - workload
+     - full load both ways, measuring the stall rate and the throughput each way over a window, and giving the
+       activity for power
+   * - block
+     - one group's banks read at every edge, rows withheld from a group, banks masked over the ring, and a
+       single eligible bank per group holding one row at a time
+   * - reset_packet
+     - core resets in mid-packet on every port, between packets, and with both resets, checked against DROPS,
+       then every row used again
+   * - reset_edge
+     - ``rst_n`` asserted just before a clock edge with every valid high, so that the last transfers fall at
+       edge R+2, and reads taken at S+3
+   * - ring_reset
+     - ring resets alone in mid-traffic with banks masked and a snapshot in flight
+   * - core_reset
+     - core resets alone with banks masked, a snapshot that meets a core reset, and ring commands during one
+   * - ring
+     - every command and error case, snapshots while busy, lane conflicts at random phases read back over the
+       ring, and STALLS against the testbench's own count
+   * - reuse
+     - rows offered again at once, dropped packets, reads right after the handle, and two writes to one row
+   * - findings
+     - the model check's cases T1 to T7, M4, M6 and M7 replayed on the whole block
+
+The project's own checks are make targets, and all but the model check also run after sign-off in
+``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - What it holds
+   * - ``make xcheck``
+     - no control output is unknown after both resets, in four-state simulation of the RTL (and of the
+       synthesized netlist with ``make xcheck-netlist``)
+   * - ``make scan-sim``
+     - a pattern shifts through every chain of the stitched netlist at its expected length
+   * - ``make check-vt``
+     - SLVT cells are at most 28% of the standard cells
+   * - ``make check-clock``
+     - clock insertion delay and skew, port registers within 30 ps of their mean arrival, and every SRAM's
+       clock 40 +- 10 ps ahead of its tile's registers
+   * - ``make check-layout``
+     - the floorplan (outline, utilization, keep-out, macro columns, strips) at the floorplan and placement
+       stages, and the placed design against the bus plan
+   * - ``make model``
+     - both protocol models at every depth, with ``make model-mutants`` for the seeded faults and
+       ``make model-stall`` for the stall rate
