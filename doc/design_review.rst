@@ -1,13 +1,19 @@
 Chuzhou-PBUF design review
 ==========================
 
-Each row is a fault shown in the plan by a concrete failing case, with its fix and the test or run that shows the
-fix works. R1 to R10 were found before any design work, and C1 to C5 in the plan as revised for them. The fixes
-are part of Chuzhou-PBUF plan and Chuzhou-PBUF interface.
+Each row is a fault shown by a concrete failing case, with its fix and the tests or runs that show the fix works.
+R1 to R10 were found in the first plan, and C1 to C5 in the plan as revised for them. P1 to P3 are hazards of the
+write, read and deferral protocol for which the protocol model check fixed a rule. The fixes are part of
+Chuzhou-PBUF plan and Chuzhou-PBUF interface.
+
+Bench runs are named as in the testbench (for example ``findings``), and the cases T1 to T7, M4, M6 and M7 that
+the ``findings`` run replays are those of Chuzhou-PBUF protocol model check (Cases for the testbench). Every bench
+run also checks the handle and read latency and the read data of every cell, ``qm_free_ready`` on every link at
+every edge, and that the outputs hold between clock edges. The RTL assertions are active in every run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 32 9 30 23
+   :widths: 6 30 8 28 28
 
    * - Id
      - Failing case
@@ -20,59 +26,68 @@ are part of Chuzhou-PBUF plan and Chuzhou-PBUF interface.
      - high
      - No skid buffer. ``ing_ready`` is registered from a bank already reserved for the port, so every accepted
        cell is granted in its acceptance cycle and its handle leaves at exactly a+2.
-     - Handle latency of exactly 2 checked on every cell of every run, including runs that block a group with
-       reads, empty FIFOs or masked banks.
+     - ``block``, which blocks groups with reads, empty FIFOs and masked banks, and the latency check of every
+       run. RTL assertion handle_latency.
    * - R2
      - A core reset in mid-packet cleared the header state, so the packet's next cell was taken as a header.
      - high
      - After a core reset a port drops the rest of a cut packet, up to its ``ing_last``, and counts the drops.
        Refined by C5.
-     - Core reset in mid-packet on every port, checking DROPS and the first handles after it.
+     - ``reset_packet``, with core resets in mid-packet on every port, checking DROPS and the first handles
+       after each reset.
    * - R3
      - A ring reset alone cleared the bank mask, while the core was said to keep its configuration.
      - high
      - The configuration lives in the ring domain. A ring reset alone enables every bank, and a core reset alone
        leaves the mask as it was.
-     - Ring reset alone with a bank masked, in mid-traffic; core reset alone with a bank masked.
+     - ``ring_reset`` (ring reset alone with banks masked, in mid-traffic) and ``core_reset`` (core reset alone,
+       mask read back and still applied).
    * - R4
      - Ingress groups of tiles 1 to 3 and tile 0's egress lanes would fill 87% of the M6 tracks over the keep-out,
        more than the router can use.
      - high
      - Tile 0's egress lanes run through the south strip on M4 and M6, and the keep-out has no straps below M7.
-     - Global route after the first placement with no overflow over the keep-out; the bus-plan check.
+     - ``make check-layout`` (bus plan). Run place_d3 has 416 nets over the keep-out on M6 of 1,282 tracks, but
+       some global-route guides of tile 0's lanes still leave the south strip at the keep-out column there, so
+       the check does not pass yet.
    * - R5
      - The width stack closed with under 1 um of slack at depth 2, and at depth 1 the keep-out overlapped tile 0.
      - high
-     - Tile channels of about 22 um and positions derived from the outline, which needs a die at least 359.3 um
-       wide. The script fails on a keep-out overlap, and stacked macros abut when their gap would be under 14 um.
-     - The floorplan check (keep-out, macro legality, pin sides) at the chosen depth.
+     - Tile channels of 22 um and positions derived from the outline, with at least 1 um between the keep-out
+       and any tile. A narrow die narrows the ingress strip, and the script fails on a keep-out overlap.
+     - ``make check-layout`` (floorplan at the floorplan and placement stages), on run place_d3 at
+       ``DEFER_DEPTH`` 3.
    * - R6
      - Status bits in the ring domain missed one-cycle core events about 82% of the time.
      - medium
      - Status lives in the core domain and reaches the ring through a handshake with held data. Refined by C4.
-     - Lane conflicts at random phases, each read back over the ring.
+     - ``ring``, with lane conflicts at random phases, each read back over the ring, and a conflict near a clear
+       seen in exactly one of two snapshots.
    * - R7
      - A transfer completed at the edge where a core reset began, and the cell or row was lost.
      - medium
-     - Replaced by C2: ready is cleared by the synchronized reset one cycle before the rest of the core.
-     - Core reset asserted just before an edge with every valid high, checking that no transfer completes after
-       edge R+2.
+     - Replaced by C2. Ready is cleared by the synchronized reset one cycle before the rest of the core.
+     - ``reset_edge``, with ``rst_n`` changed just before an edge while every valid is high. A cell and a row
+       must be taken at edge R+2, and nothing after it.
    * - R8
      - A skid buffer's accept decision reached 400 enable muxes in the same cycle, about 960 ps at the slow
        corner.
      - medium
      - Removed with R1. The launch register loads the port register unconditionally.
-     - Placed timing at the slow corner.
+     - Setup at the slow corner after placement, met at every endpoint in run place_d3. Routed timing has no run
+       record yet.
    * - R9
      - Each SRAM input needs 50 ps of hold, about 11,000 hold buffers not in the size estimate.
      - low
-     - SRAM clock pins about 40 ps ahead of their tile's registers; the remaining buffers are in the estimate.
-     - Hold at the fast corner after the clock tree, with the hold-buffer count.
+     - SRAM clock pins about 40 ps ahead of their tile's registers, and the remaining hold buffers added after the
+       clock tree.
+     - ``make check-clock`` (SRAM lead 40 +- 10 ps). Hold at the fast corner after the clock tree has no run
+       record yet.
    * - R10
      - Rows of cells that are never read (packets dropped by the queue manager) could never be offered again.
      - low
      - A row may be offered again once its handle has been returned and every read of its cell taken.
-     - Queue manager that drops packets and offers their rows again.
+     - ``reuse``, with dropped packets whose rows are offered again at once, and ``findings`` (M7).
    * - C1
      - ``ing_ready`` for edge a was computed in cycle a-1 and ignored the grant of cycle a-1. With one free row in
        the only eligible bank of a group, the port owning the group in cycle a-1 took the row, and the next
@@ -80,32 +95,54 @@ are part of Chuzhou-PBUF plan and Chuzhou-PBUF interface.
      - high
      - ``ing_ready`` for edge a is computed in cycle a-2 from a bank reserved for the owner of cycle a, counting
        the grant of cycle a-2 and the reservation for cycle a-1 as taken.
-     - Runs with a single free row and a single eligible bank per group; handle latency and occupancy assertions
-       on every cycle.
+     - ``findings`` (T3 and T4), ``block`` with a single eligible bank per group holding one row, and the check
+       in every run that the handles of one edge name distinct groups. RTL assertions reserved_for_take and
+       row_for_take. ``make model``.
    * - C2
      - An asynchronous reset edge 200 ps before a clock edge changed ``ing_ready`` while the sender sampled it, and
        entered the D logic of synchronous-reset registers.
      - high
      - Assertion is synchronized as well as release. Ready registers are cleared first, the rest one cycle later,
        and the gates at the pins are removed.
-     - Core reset alone in mid-traffic at random phases, checking the timeline of Chuzhou-PBUF interface and an
-       access in the first cycle after release.
+     - ``reset_edge`` and ``core_reset``, with core resets at random phases checked against the timeline of
+       Chuzhou-PBUF interface and reads taken at S+3. ``make xcheck``.
    * - C3
      - After a core reset alone, handles already returned read wrong data, and rows held in the FIFOs were lost
        for good.
      - high
      - A core reset voids every handle and every row. The queue manager sees the same reset, discards every handle
        and partial packet, and treats all 4,096 rows as free.
-     - Core reset alone in mid-traffic, then a run long enough to use every row again.
+     - ``reset_packet``, which uses every one of the 4,096 rows again after the resets, and ``core_reset``.
    * - C4
      - A status read could not be answered in its ring slot, and a late answer collided with passing words.
      - medium
      - SNAPSHOT fills ring-domain snapshot registers, which READ answers in its own slot. STATUS carries busy, and
        snapshot commands while busy are refused in their answer.
-     - Ring runs with reads at every slot, snapshots while busy, and snapshots during a core reset.
+     - ``ring`` (words in consecutive slots, snapshots while busy), ``core_reset`` (snapshots that meet a core
+       reset) and ``ring_reset`` (a snapshot cut by a ring reset).
    * - C5
      - Every core reset outside a packet discarded the next complete packet on each port.
      - medium
      - A packet-open bit per port, updated by every accepted cell, kept through a core reset alone and cleared
        only when both resets are asserted. Drops happen only where it is set.
-     - Core resets between packets (no drops) and in mid-packet (drops up to ``ing_last``), checked against DROPS.
+     - ``reset_packet``, with resets between packets (no drops), in mid-packet (drops up to ``ing_last``) and
+       with both resets (no drops), each checked against DROPS.
+   * - P1
+     - With the queue bound one looser, a bank read at every edge took one cell more than its deferral queue
+       holds, and the queue overflowed when that cell arrived.
+     - high
+     - An occupancy counter per bank replays the bank's arbitration exactly, and a bank is sure only while
+       Q(c+3) + g + r < ``DEFER_DEPTH``. A full queue drains and takes an arriving write at the same edge.
+     - ``findings`` (T1, at most 3 cells taken, and T6 and T7, where the bank goes on taking cells). RTL
+       assertions occupancy_model and no_overflow. ``make model``.
+   * - P2
+     - A row came back while its cell X still waited in the deferral queue. Cell Y for the same row went straight
+       to the SRAM, and the drain of X overwrote it one edge later.
+     - high
+     - The tile never writes an arriving cell to the SRAM while the bank's queue holds a cell, whatever the rows.
+     - ``findings`` (T2, M4, M6), ``reuse`` (two writes to one row). ``make model``.
+   * - P3
+     - Two entries for one row waited together, and a read of the newer cell was given the older one.
+     - high
+     - The lookup takes the newest matching entry of the queue after edge t+2, and copies it at edge t+3.
+     - ``findings`` (T5). ``make model``.

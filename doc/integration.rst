@@ -2,10 +2,11 @@ Chuzhou-PBUF integration notes
 ==============================
 
 Chuzhou-PBUF (``pbuf``) is a hard block, placed 16 times on the chip, one slice per group of four 100GbE ports. Each
-instance holds 16 SRAM macros (``fakeram_256x128``) and about 50,000 standard cells in a 2:1 outline of about 373 x
-187 um, with the final figure set by the first synthesis. Every port is registered next to its pin, so the block's
+instance holds 16 SRAM macros (``fakeram_256x128``) and 41,800 standard cells at trial synthesis (run synth_d123),
+before the clock trees and the buffers that placement and hold repair add. Its 2:1 outline is derived from that
+area, and run place_d3 had a die of 364.8 x 182.5 um. Every port is registered next to its pin, so the block's
 timing at its pins does not depend on the SRAM's typical-only view. The ports, registers and outcomes are given in
-Chuzhou-PBUF interface.
+Chuzhou-PBUF interface, and the derivation of the outline in Chuzhou-PBUF plan (Floorplan).
 
 Clocks
 ------
@@ -19,10 +20,10 @@ Clocks
      - Notes
    * - ``clk``
      - 1.125 GHz
-     - core clock; enters at the middle of the south edge; in scan shift, 100 MHz
+     - core clock, entering at the middle of the south edge, and 100 MHz in scan shift
    * - ``ring_clk``
      - 200 MHz
-     - asynchronous to ``clk``; in scan shift, 100 MHz
+     - asynchronous to ``clk``, and 100 MHz in scan shift
 
 The block's own trees hold its port registers within 30 ps of their mean arrival, and the timing model gives the
 insertion delay of each clock. The chip must meet these budgets outside the block, at the slow corner:
@@ -87,10 +88,10 @@ Monitor keep-out
 ----------------
 
 The chip places a process and voltage monitor in every slice, in a square keep-out of a tenth of the outline,
-centred a third of the way in from the west edge and halfway up (83.5 um a side, from x = 82.7 to 166.2 um and y =
-51.6 to 135.1 um in the planned outline). The block puts no cells there and routes nothing below M6. Its M6 and M7
-wires cross the keep-out with no repeater inside, and it draws no power straps there below M7. The monitor's own
-connections and supply have to leave through M6 to M9 where the block leaves room, which the LEF abstract shows.
+centred a third of the way in from the west edge and halfway up (81.6 um a side, from x = 80.8 to 162.4 um and y =
+50.2 to 132.3 um in the outline of run place_d3). The block puts no cells there and routes nothing below M6. Its M6
+and M7 wires cross the keep-out with no repeater inside, and it draws no power straps there below M7. The monitor's
+own connections and supply have to leave through M6 to M9 where the block leaves room, which the LEF abstract shows.
 The tracks that the block uses over the keep-out are listed in Chuzhou-PBUF bus plan.
 
 Pins and power
