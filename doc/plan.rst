@@ -341,11 +341,11 @@ Test
 ----
 
 The block has two modes, functional and scan shift. It is fully scanned with 16 chains. Chains 0 to 14 hold the
-``clk`` flip-flops and chain 15 the ``ring_clk`` flip-flops, so no chain crosses clocks. The reset synchronizers
-stay off the chains. Trial synthesis at the shipped depth has 15,651 registers (run synth_d123), of which the ring
-node holds under 200, so a core chain holds about 1,030 flip-flops and one load takes about 10.3 us at 100 MHz.
-Every clock gate is a wrapped kit gate whose scan enable is tied to ``scan_en``, so all registers shift. The chains
-are stitched by location after the first global placement.
+``clk`` flip-flops and chain 15 the ``ring_clk`` flip-flops, so no chain crosses clocks. The reset synchronizers and
+the units' late-reset registers stay off the chains. Trial synthesis at the shipped depth has 15,651 registers (run
+synth_d123), of which the ring node holds under 200, so a core chain holds about 1,030 flip-flops and one load takes
+about 10.3 us at 100 MHz. Every clock gate is a wrapped kit gate whose scan enable is tied to ``scan_en``, so every
+register on a chain shifts. The chains are stitched by location after the first global placement.
 
 Size and DEFER_DEPTH
 --------------------
@@ -401,12 +401,13 @@ The process and voltage monitor's keep-out is a square of a tenth of the die, 81
 and routing blockage on M1 to M5. M6 and M7 may cross it with no repeater inside. Above and below it, the north and
 south strips are 48.1 um tall.
 
-The 16 SRAMs stand in eight columns of two. The core is 178.2 um tall, so two 84 um macros flush with the north
-and south core edges would leave 10.2 um between them. The floorplan script abuts the two macros of a column
-whenever that gap would be under 14 um, so each column stands on the south core edge and the spare height is left
-at the north edge. A tile is two columns with their pin edges facing a channel of 22 um that holds the tile's
-logic, the west column mirrored (MY) and the east column unrotated (R0). A tile is therefore 2 x 16.72 + 22 = 55.4
-um wide. From west to east, in die coordinates:
+The 16 SRAMs stand in eight columns of two. The core is 178.2 um tall, so two 84 um macros flush with the north and
+south core edges would leave 10.2 um between them. Whenever that gap would be under 14 um, the floorplan script
+stacks the two macros of a column from the south core edge, 0.48 um apart with no rows between them, and leaves the
+spare height at the north edge. The north macro's lowest pin sits 0.048 um above its edge, where an abutting macro's
+M4 obstruction would leave the router no legal way in. A tile is two columns with their pin edges facing a channel
+of 22 um that holds the tile's logic, the west column mirrored (MY) and the east column unrotated (R0). A tile is
+therefore 2 x 16.72 + 22 = 55.4 um wide. From west to east, in die coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +477,8 @@ outlines for the sizes of run synth_d123 show that every allowed depth fits:
      - 1.2
      - 32.8
 
-At every depth the two macros of a column abut. Rows shorter than 14 um next to a macro, such as those in the
-clearances, are removed, because they would get no tap cells.
+At every depth the two macros of a column are stacked 0.48 um apart. Rows shorter than 14 um next to a macro, such
+as those in the clearances, are removed, because they would get no tap cells.
 
 Pins go on the edges that their logic faces:
 
