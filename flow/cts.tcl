@@ -92,12 +92,18 @@ proc tree_taps {root} {
 
 # SRAM clocks
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net of its tile's branch whose arrival, with
-# that buffer's delay, comes nearest sram_clock_lead ahead of the tile's mean. The delay is guessed first, then
-# measured from the chosen net, and the net chosen again. The round that came nearest is kept.
+# the buffer and the wire to it, comes nearest sram_clock_lead ahead of the tile's mean. The delay from a net's
+# driver to the SRAM is taken as the buffer's own delay plus a wire term in the square of the distance. Both are
+# guessed first, then fitted to what each round measured, and the net is chosen again. The round that came nearest
+# is kept for each SRAM.
+proc distance {tap x y} {
+  return [expr {(abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 set taps [tree_taps $clock_net]
-set reach [expr {round($sram_tap_reach * $dbu)}]
 set sram_buffer [dict create]
-set delay [dict create]
+set own_delay [dict create]
+set wire_delay $sram_wire_delay
 set best [dict create]
 foreach sram $srams {
   set index [dict size $sram_buffer]
@@ -109,7 +115,7 @@ foreach sram $srams {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict set sram_buffer [$sram getName] $buffer
-  dict set delay [$sram getName] $sram_buffer_delay
+  dict set own_delay [$sram getName] $sram_buffer_delay
 }
 
 proc hang {buffer net} {
@@ -132,11 +138,12 @@ for {set round 0} {$round <= $sram_tap_rounds} {incr round} {
     set choice ""
     set error 1e9
     foreach tap $taps {
-      lassign $tap net driver x y
-      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      set length [distance $tap $pin_x $pin_y]
+      if {$length > $sram_tap_reach} {
         continue
       }
-      set miss [expr {abs([arrival $driver] + [dict get $delay $name] - $target)}]
+      set predicted [expr {[arrival [lindex $tap 1]] + [dict get $own_delay $name] + $wire_delay * $length * $length}]
+      set miss [expr {abs($predicted - $target) + $sram_tap_length_cost * $length}]
       if {$miss < $error} {
         set error $miss
         set choice $tap
@@ -153,22 +160,66 @@ for {set round 0} {$round <= $sram_tap_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   set means [tile_means]
+
+  # Fit of the delay from the tap's driver to the SRAM, over all SRAMs: delay = own + wire * length^2
+  set samples {}
   foreach sram $srams {
     set name [$sram getName]
-    set buffer [dict get $sram_buffer $name]
-    set tap ""
-    foreach candidate $taps {
-      if {[lindex $candidate 0] eq [[$buffer findITerm A] getNet]} {
-        set tap $candidate
-      }
-    }
+    set tap_net [[[dict get $sram_buffer $name] findITerm A] getNet]
+    set tap [lsearch -exact -inline -index 0 $taps $tap_net]
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+    set length [distance $tap $pin_x $pin_y]
+    set measured [expr {[arrival $name/clk] - [arrival [lindex $tap 1]]}]
+    lappend samples [list $name [expr {$length * $length}] $measured]
     set lead [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}]
-    dict set delay $name [expr {[arrival $name/clk] - [arrival [lindex $tap 1]]}]
     if {![dict exists $best $name] || abs($lead - $sram_clock_lead) < [lindex [dict get $best $name] 0]} {
       dict set best $name [list [expr {abs($lead - $sram_clock_lead)}] $tap]
     }
   }
+  set count [llength $samples]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_xx 0.0
+  set sum_xy 0.0
+  foreach sample $samples {
+    lassign $sample name x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set sum_xx [expr {$sum_xx + $x * $x}]
+    set sum_xy [expr {$sum_xy + $x * $y}]
+  }
+  set spread [expr {$count * $sum_xx - $sum_x * $sum_x}]
+  if {$spread > 1e-9} {
+    set wire_delay [expr {max(0.0, ($count * $sum_xy - $sum_x * $sum_y) / $spread)}]
+  }
+  foreach sample $samples {
+    lassign $sample name x y
+    dict set own_delay $name [expr {$y - $wire_delay * $x}]
+  }
+  puts [format "cts: SRAM tap round %d, wire term %.5f ps/um2" $round $wire_delay]
 }
+
+# Size of each SRAM's buffer
+# The nets of the branch lie about 25 ps apart, so the buffer's size then trims each lead to the nearest of what
+# the sizes give.
+set leads [dict create]
+foreach size $sram_clock_buffer_sizes {
+  set master [[ord::get_db] findMaster $size]
+  dict for {name buffer} $sram_buffer {
+    $buffer swapMaster $master
+  }
+  estimate_parasitics -placement
+  set means [tile_means]
+  dict for {name buffer} $sram_buffer {
+    dict lappend leads $name [list [expr {abs([dict get $means [tile_of $name]] - [arrival $name/clk] - $sram_clock_lead)}] $master]
+  }
+}
+dict for {name buffer} $sram_buffer {
+  $buffer swapMaster [lindex [lsort -real -index 0 [dict get $leads $name]] 0 1]
+}
+detailed_placement
+estimate_parasitics -placement
+set means [tile_means]
 
 # SRAM lead as built
 foreach sram $srams {

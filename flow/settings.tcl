@@ -66,9 +66,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_clock_lead 40.0
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set sram_buffer_delay 25.0
-set sram_tap_reach 50.0
-set sram_tap_rounds 3
+set sram_wire_delay 0.003
+set sram_tap_reach 120.0
+set sram_tap_length_cost 0.02
+set sram_tap_rounds 4
 set hold_margin 5.0
 
 # Routing
