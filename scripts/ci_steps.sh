@@ -41,7 +41,7 @@ step() {
 
 # The bench in sign-off runs beside the flow
 bench_start=$SECONDS
-signoff run "$config" --only lock,design,bench -j 4 --out "$ci/signoff_bench" > "$ci/signoff_bench.log" 2>&1 &
+signoff run "$config" --only lock,design,bench,mutants -j 4 --out "$ci/signoff_bench" > "$ci/signoff_bench.log" 2>&1 &
 bench=$!
 
 # Flow to global placement, then the checks on it
