@@ -101,6 +101,10 @@ proc distance {tap x y} {
 }
 
 set taps [tree_taps $clock_net]
+set srams_by_name [dict create]
+foreach sram $srams {
+  dict set srams_by_name [$sram getName] $sram
+}
 set sram_buffer [dict create]
 set own_delay [dict create]
 set wire_delay $sram_wire_delay
@@ -216,6 +220,53 @@ foreach size $sram_clock_buffer_sizes {
 }
 dict for {name buffer} $sram_buffer {
   $buffer swapMaster [lindex [lsort -real -index 0 [dict get $leads $name]] 0 1]
+}
+detailed_placement
+estimate_parasitics -placement
+set means [tile_means]
+
+# Trim by place
+# An SRAM that still leads by more moves its buffer from the pin toward the tap's driver, so that the buffer
+# drives a longer wire into the pin's 25 fF. The place is halved in sram_trim_steps steps, and the best is kept.
+set trim [dict create]
+dict for {name buffer} $sram_buffer {
+  set lead [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}]
+  if {$lead > $sram_clock_lead + 1.0} {
+    lassign [[[dict get $srams_by_name $name] findITerm clk] getAvgXY] found pin_x pin_y
+    set tap [lsearch -exact -inline -index 0 $taps [[$buffer findITerm A] getNet]]
+    dict set trim $name [list 0.0 1.0 $pin_x $pin_y [lindex $tap 2] [lindex $tap 3] [expr {abs($lead - $sram_clock_lead)}] 0.0]
+  }
+}
+for {set step 0} {$step < $sram_trim_steps && [dict size $trim] > 0} {incr step} {
+  dict for {name state} $trim {
+    lassign $state low high pin_x pin_y tap_x tap_y
+    set share [expr {($low + $high) / 2.0}]
+    [dict get $sram_buffer $name] setLocation [expr {round($pin_x + $share * ($tap_x - $pin_x))}] \
+      [expr {round($pin_y + $share * ($tap_y - $pin_y))}]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set means [tile_means]
+  dict for {name state} $trim {
+    lassign $state low high pin_x pin_y tap_x tap_y best_miss best_share
+    set share [expr {($low + $high) / 2.0}]
+    set lead [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}]
+    if {abs($lead - $sram_clock_lead) < $best_miss} {
+      set best_miss [expr {abs($lead - $sram_clock_lead)}]
+      set best_share $share
+    }
+    if {$lead > $sram_clock_lead} {
+      set low $share
+    } else {
+      set high $share
+    }
+    dict set trim $name [list $low $high $pin_x $pin_y $tap_x $tap_y $best_miss $best_share]
+  }
+}
+dict for {name state} $trim {
+  lassign $state low high pin_x pin_y tap_x tap_y best_miss best_share
+  [dict get $sram_buffer $name] setLocation [expr {round($pin_x + $best_share * ($tap_x - $pin_x))}] \
+    [expr {round($pin_y + $best_share * ($tap_y - $pin_y))}]
 }
 detailed_placement
 estimate_parasitics -placement

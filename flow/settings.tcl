@@ -72,6 +72,7 @@ set sram_wire_delay 0.003
 set sram_tap_reach 120.0
 set sram_tap_length_cost 0.02
 set sram_tap_rounds 4
+set sram_trim_steps 4
 set hold_margin 5.0
 
 # Routing
