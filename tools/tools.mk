@@ -7,8 +7,9 @@ EQUIV := eqcheck
 
 # Versions, which enter the content stamps of what each tool makes
 SYNTH_VERSION := $(shell $(SYNTH) --version)
-PNR_VERSION := $(shell laypnr --version)
 EQUIV_VERSION := $(shell $(EQUIV) --version)
+
+.PHONY: lint-rtl sim-rtl
 
 # Lint
 # The kit cells and the SRAM are declared by their simulation models, which lint reads without judging.
