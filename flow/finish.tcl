@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $::env(PNR_DIR)/route.odb
+read_db $::env(PNR_DIR)/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_thread_count $::env(THREADS)

@@ -20,7 +20,8 @@ global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 # The routes of the cells that repair changes are updated at the end of the edit session.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+# Detailed routes come out longer than the global ones, so slew keeps a margin here.
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -73,7 +73,8 @@ set sram_tap_reach 120.0
 set sram_tap_length_cost 0.02
 set sram_tap_rounds 4
 set sram_trim_steps 4
-set hold_margin 5.0
+# Sign-off read hold within 0.2 ps of the flow's routed figure (run pnr_route_01), so the margin is small.
+set hold_margin 2.0
 
 # Routing
 set signal_layers M2-M7
@@ -81,6 +82,13 @@ set clock_layers M4-M7
 # M6 and M7 carry every east-west wire over the macro columns and have no pins, so the global router takes less of
 # their capacity away than of the lower layers'.
 set routing_layer_adjustments {M2-M5 0.25 M6-M7 0.10}
+set route_slew_margin 20
+
+# ECO on the routed design
+set test_control_ports {scan_en test_mode}
+set eco_slew_margin 20
+set eco_rounds 3
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Finish
 # Fill of every threshold voltage, since the filler takes that of its row's neighbours

@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $::env(PNR_DIR)/route.odb
+set ::clock_tree_built 1
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_thread_count $::env(THREADS)
+foreach {layers adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+define_process_corner -ext_model_index 0 X
+set reports $::env(PNR_DIR)/reports
+set block [ord::get_db_block]
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::reports/$name.spef
+  read_spef $::reports/$name.spef
+}
+
+proc route_changes {round} {
+  global_route -end_incremental -congestion_report_file $::reports/eco_congestion_$round.rpt
+  detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1]
+}
+
+proc free_test_controls {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $::test_control_ports]
+  }
+  set_mode func
+}
+
+# Port buffers
+# Setup repair can hang a gate straight on an input port beside the port's buffer. Such loads get a buffer of
+# their own, and so does an output port whose driver is not a buffer.
+proc buffer_ports_again {} {
+  set buffers 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::test_control_ports} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if {$loads eq {}} {
+        continue
+      }
+      insert_buffer -buffer_cell $::port_buffer -load_pins $loads -buffer_name port_buffer_$buffers \
+        -net_name port_net_$buffers
+    } else {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer_$buffers \
+        -net_name port_net_$buffers
+    }
+    puts "eco: buffer on port [$bterm getName]"
+    incr buffers
+  }
+  return $buffers
+}
+
+# Rounds of repair on the routed wires
+# scan_en and test_mode are held by case analysis in both modes, so no repair so far has looked at their nets,
+# and the far SE pins saw edges of up to 470 ps at the slow corner. Their case analysis is lifted while limits are
+# counted and repaired, and the constraints are read again after. New nets have no parasitics until they are
+# routed, so the repair keeps a margin under the slew limit, and each round extracts again and repairs what
+# rerouting broke.
+for {set round 0} {$round <= $eco_rounds} {incr round} {
+  extract eco_round_$round
+  free_test_controls
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$round == 0} {
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_routed.txt
+  }
+  puts "eco: round $round starts with $misses slew and load misses"
+  if {$misses == 0 && $round > 0} {
+    read_constraints
+    break
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
+  if {$round == 0} {
+    puts "eco: [buffer_ports_again] port buffers added"
+  }
+
+  # Hold repair only where the change broke it
+  # A blanket hold repair here pads some 2,000 endpoints that already meet hold, so it runs only on a miss. New
+  # nets have no parasitics yet, which is the pessimistic side for hold.
+  read_constraints
+  if {[sta::worst_slack -min] < 0.0} {
+    repair_timing -hold -hold_margin 0.0
+  }
+  detailed_placement
+  route_changes $round
+}
+check_antennas -report_file $reports/eco_antennas.txt
+
+# Checkpoint
+set out $::env(PNR_DIR)
+write_db $out/eco.odb
+write_def $out/eco.def
+write_verilog $out/eco.v
+
+# Routed timing and limits after the change, with the test controls free
+extract eco
+free_test_controls
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
+puts "eco: done, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
+read_constraints
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
