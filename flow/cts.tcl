@@ -32,37 +32,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Arrivals, late and rising, at the slow corner
-proc arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc tile_of {name} {
-  if {[regexp {^u_tile_(\d+)[./]} [string map {\\ {}} $name] -> tile]} {
-    return $tile
-  }
-  return ""
-}
-
-proc tile_means {} {
-  set sums [dict create]
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    set tile [tile_of [get_full_name $cell]]
-    if {$tile ne ""} {
-      dict lappend sums $tile [arrival $pin]
-    }
-  }
-  set means [dict create]
-  dict for {tile values} $sums {
-    dict set means $tile [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $means
-}
+source [file join [file dirname [info script]] tile_clocks.tcl]
 
 # Taps on the register tree: every net that a tree buffer drives ahead of the clock gates, with the buffer's place
 proc tree_taps {root} {

@@ -76,6 +76,57 @@ proc buffer_ports_again {} {
   return $buffers
 }
 
+# SRAM clocks on the routed wires
+# The SRAM clock buffers were sized and placed on placement estimates, and routing moves each lead by up to
+# 15 ps. On the extracted wires each buffer is sized again for the lead nearest sram_clock_lead. Its wires stay.
+source [file join [file dirname [info script]] tile_clocks.tcl]
+proc size_sram_clocks {} {
+  set buffers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sram_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict set buffers [[$iterm getInst] getName] $inst
+      }
+    }
+  }
+  dict for {name buffer} $buffers {
+    $buffer setDoNotTouch 0
+  }
+  set leads [dict create]
+  foreach size $::sram_clock_buffer_sizes {
+    set master [[ord::get_db] findMaster $size]
+    dict for {name buffer} $buffers {
+      $buffer swapMaster $master
+    }
+    set means [tile_means]
+    dict for {name buffer} $buffers {
+      set lead [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}]
+      dict lappend leads $name [list [expr {abs($lead - $::sram_clock_lead)}] $master $lead]
+    }
+  }
+  # A size that leaves the lead short of the window is taken only when none reaches it, because the lead is
+  # what covers the SRAM's input hold.
+  dict for {name buffer} $buffers {
+    set ranked [lsort -real -index 0 [dict get $leads $name]]
+    set enough {}
+    foreach candidate $ranked {
+      if {[lindex $candidate 2] >= $::sram_clock_lead - $::sram_lead_window} {
+        lappend enough $candidate
+      }
+    }
+    if {$enough ne {}} {
+      set ranked $enough
+    }
+    lassign [lindex $ranked 0] miss master lead
+    $buffer swapMaster $master
+    $buffer setDoNotTouch 1
+    puts [format "eco: %s lead %.1f ps with %s" $name $lead [$master getName]]
+  }
+}
+
 # Rounds of repair on the routed wires
 # scan_en and test_mode are held by case analysis in both modes, so no repair so far has looked at their nets,
 # and the far SE pins saw edges of up to 470 ps at the slow corner. Their case analysis is lifted while limits are
@@ -89,21 +140,29 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   if {$round == 0} {
     report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_routed.txt
   }
-  puts "eco: round $round starts with $misses slew and load misses"
-  if {$misses == 0 && $round > 0} {
-    read_constraints
+  read_constraints
+  set setup [sta::worst_slack -max]
+  puts [format "eco: round %d starts with %d slew and load misses, setup %.2f" $round $misses $setup]
+  if {$misses == 0 && $setup >= 0.0 && $round > 0} {
     break
   }
+  free_test_controls
   global_route -start_incremental
+  if {$round == 0} {
+    size_sram_clocks
+  }
   repair_design -slew_margin $eco_slew_margin
   if {$round == 0} {
     puts "eco: [buffer_ports_again] port buffers added"
   }
 
-  # Hold repair only where the change broke it
-  # A blanket hold repair here pads some 2,000 endpoints that already meet hold, so it runs only on a miss. New
-  # nets have no parasitics yet, which is the pessimistic side for hold.
+  # Setup and hold repair only where they miss
+  # A blanket hold repair here pads some 2,000 endpoints that already meet hold, so each repair runs only on a
+  # miss. New nets have no parasitics yet, which is the optimistic side for setup and the pessimistic one for hold.
   read_constraints
+  if {[sta::worst_slack -max] < 0.0} {
+    repair_timing -setup -skip_pin_swap
+  }
   if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin 0.0
   }

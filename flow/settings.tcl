@@ -64,7 +64,9 @@ set scan_stripe_width 10.0
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_master fakeram_256x128
 set sram_clock_lead 40.0
+set sram_lead_window 10.0
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set sram_buffer_delay 25.0
@@ -87,7 +89,7 @@ set route_slew_margin 20
 # ECO on the routed design
 set test_control_ports {scan_en test_mode}
 set eco_slew_margin 20
-set eco_rounds 3
+set eco_rounds 5
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Finish
