@@ -41,7 +41,9 @@
       "+test=core_reset +seed=6",
       "+test=ring +seed=7",
       "+test=reuse +seed=8",
-      "+test=findings +seed=9"
+      "+test=findings +seed=9",
+      "+test=partial_load +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -169,6 +169,8 @@ module pbuf_tb;
   int          release_edge;
   bit          core_in_reset;
   bit          both_resets;
+  int          ready_reset_lag;
+  int          core_reset_lag;
   int          checks_from;
   bit          ingress_ready_seen [PORTS];
   bit          free_ready_seen [BANKS];
@@ -403,6 +405,8 @@ module pbuf_tb;
     release_edge = 0;
     core_in_reset = 1;
     both_resets = 1;
+    ready_reset_lag = 2;
+    core_reset_lag = 3;
     checks_from = 4;
     held_outputs = '0;
     ring_posedge_count = 0;
@@ -613,14 +617,16 @@ module pbuf_tb;
     stall_counter = 0;
   endtask
 
-  // edges from R to S+2, where the ready outputs and the core are held
+  // Edges from R to S+2, where the ready outputs and the core are held. The synchronizers put the ready
+  // outputs two edges and the rest of the core three edges behind the pin, and test mode takes both from it.
   function automatic bit reset_window(input int edge_number);
-    return edge_number >= reset_edge && (release_edge == 0 || edge_number <= release_edge + 2);
+    return edge_number >= reset_edge && (release_edge == 0 || edge_number < release_edge + core_reset_lag);
   endfunction
 
-  // edges at which no transfer can complete, as ready is given low from R+2 to S+2
+  // edges at which no transfer can complete, as ready is given low from R+2 to S+2 (R to S-1 in test mode)
   function automatic bit transfer_blocked(input int edge_number);
-    return edge_number >= reset_edge + 3 && (release_edge == 0 || edge_number <= release_edge + 3);
+    return edge_number > reset_edge + ready_reset_lag
+           && (release_edge == 0 || edge_number <= release_edge + core_reset_lag);
   endfunction
 
   // Senders
@@ -669,11 +675,12 @@ module pbuf_tb;
     if (window_open)
       window_accepted++;
 
-    if (reset_edge > 1 && cycle > reset_edge && cycle <= reset_edge + 2) begin
+    if (reset_edge > 1 && cycle > reset_edge + core_reset_lag - HANDLE_LATENCY - 1
+        && cycle <= reset_edge + ready_reset_lag) begin
       // caught in the pipeline by the reset, so no handle, though packet_open follows it
       model_open[p] = !last;
       lost_total++;
-      if (cycle == reset_edge + 2)
+      if (cycle == reset_edge + ready_reset_lag)
         transfers_at_last_edge++;
     end else if (transfer_blocked(cycle)) begin
       fail($sformatf("port %0d accepted a cell while the core was in reset", p));
@@ -710,7 +717,7 @@ module pbuf_tb;
   task automatic take_offer(input int b);
     logic [7:0] row;
     row = offer_row[b];
-    if (reset_edge > 1 && cycle == reset_edge + 2)
+    if (reset_edge > 1 && cycle == reset_edge + ready_reset_lag)
       offers_at_last_edge++;
     if (transfer_blocked(cycle))
       fail($sformatf("free-row link %0d took row %0d while the core was in reset", b, row));
@@ -781,6 +788,7 @@ module pbuf_tb;
     int bank;
     int row;
     bit expected_ready;
+    bit ready_known;
 
     groups_seen = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -847,15 +855,17 @@ module pbuf_tb;
     end
 
     // The ready given one edge ago counted the FIFO after the edge before it, less the row that a grant then
-    // removed, which shows in this edge's handles, plus one if ready was given at the edge before.
+    // removed, which shows in this edge's handles, plus one if ready was given at the edge before. In test mode
+    // the handles given from R on are lost, so ready given at R-1 is not checked.
+    ready_known = !(cycle - 1 >= reset_edge + core_reset_lag - 1 && cycle - 1 < reset_edge + ready_reset_lag);
     for (int b = 0; b < BANKS; b++) begin
       if (given_rows[b].size() > 2)
         fail($sformatf("bank %0d holds %0d rows, its free-row FIFO has two entries", b, given_rows[b].size()));
-      if (reset_window(cycle - 1) && cycle - 1 >= reset_edge + 2)
+      if (reset_window(cycle - 1) && cycle - 1 >= reset_edge + ready_reset_lag)
         expected_ready = 0;
       else
         expected_ready = given_rows[b].size() - int'(offer_taken_before[b]) + int'(free_ready_before[b]) <= 1;
-      if (cycle - 1 >= checks_from && free_ready_seen[b] !== expected_ready)
+      if (cycle - 1 >= checks_from && ready_known && free_ready_seen[b] !== expected_ready)
         fail($sformatf("qm_free_ready[%0d] given %b at edge %0d, expected %b from %0d rows held after edge %0d and ready %b given at it",
                        b, free_ready_seen[b], cycle - 1, expected_ready,
                        given_rows[b].size() - int'(offer_taken_before[b]), cycle - 2, free_ready_before[b]));
@@ -932,7 +942,7 @@ module pbuf_tb;
   endtask
 
   task automatic check_reset_outputs();
-    if (reset_window(cycle) && cycle >= reset_edge + 2 && ing_ready !== '0)
+    if (reset_window(cycle) && cycle >= reset_edge + ready_reset_lag && ing_ready !== '0)
       fail($sformatf("ing_ready %b given during the core reset (R = %0d)", ing_ready, reset_edge));
     if (expect_flow && release_edge > 0 && cycle == release_edge + FIRST_READY_BOUND)
       for (int p = 0; p < PORTS; p++)
@@ -1004,8 +1014,9 @@ module pbuf_tb;
       lane_row[i] = '0;
     end
 
-    if (junk_reads && (core_in_reset || (release_edge > 0 && taken <= release_edge + 3))) begin
-      // Reads of whatever a row holds: only those taken from S+3 on are served, with undefined data.
+    if (junk_reads && (core_in_reset || (release_edge > 0 && taken <= release_edge + core_reset_lag))) begin
+      // Reads of whatever a row holds: only those taken from S+3 on (S in test mode) are served, with undefined
+      // data.
       for (int b = 0; b < BANKS; b++)
         candidates.push_back(b);
       shuffle(candidates);
@@ -1013,11 +1024,11 @@ module pbuf_tb;
         lane_on[i] = 1;
         lane_bank[i] = candidates[i];
         lane_row[i] = 8'(core_draw());
-        lane_expect[i] = release_edge > 0 && taken >= release_edge + 3;
+        lane_expect[i] = release_edge > 0 && taken >= release_edge + core_reset_lag;
         lane_defined[i] = 0;
       end
       candidates.delete();
-    end else if (!core_in_reset && taken > release_edge + 3) begin
+    end else if (!core_in_reset && taken > release_edge + core_reset_lag) begin
       // lane conflict on request
       if (conflict_lanes > 1) begin
         for (int b = 0; b < BANKS; b++)
@@ -1241,7 +1252,7 @@ module pbuf_tb;
         free_ready_seen[b] = qm_free_ready[b] === 1'b1;
       end
 
-      if (reset_edge > 1 && cycle == reset_edge + 2)
+      if (reset_edge > 1 && cycle == reset_edge + ready_reset_lag)
         flush_for_reset();
       if (release_edge > 0 && cycle == release_edge) begin
         for (int p = 0; p < PORTS; p++) begin
@@ -1578,6 +1589,19 @@ module pbuf_tb;
       accepted_since_release[p] = 0;
     if (with_ring)
       ring_reset_assert();
+
+    // In test mode the reset reaches the handle and egress registers at R, so cells and reads already taken
+    // lose their outputs too.
+    for (int p = 0; p < PORTS; p++) begin
+      while (handle_queue[p].size() > 0
+             && int'(handle_queue[p][$].edge_number) > reset_edge + core_reset_lag - HANDLE_LATENCY - 1) begin
+        void'(handle_queue[p].pop_back());
+        lost_total++;
+      end
+      while (read_queue[p].size() > 0
+             && int'(read_queue[p][$].edge_number) > reset_edge + core_reset_lag - READ_LATENCY - 1)
+        void'(read_queue[p].pop_back());
+    end
   endtask
 
   task automatic core_reset_release(input real before_ns);
@@ -1612,6 +1636,15 @@ module pbuf_tb;
     wait_core(4);
     while (ring_posedge_count < ring_release_edge + 3)
       wait_ring(1);
+  endtask
+
+  // Test mode with scan_en low runs the block as in functional mode, apart from the reset bypass.
+  task automatic enter_test_mode();
+    @(posedge clk);
+    delay_from_core_edge(0.3 * period_ns);
+    test_mode = 1'b1;
+    ready_reset_lag = 0;
+    core_reset_lag = 0;
   endtask
 
   task automatic set_traffic(input int load, input int read, input int threshold);
@@ -2447,6 +2480,80 @@ module pbuf_tb;
     drain();
   endtask
 
+  // Partial ingress load, so that the port owning a group often takes no cell, with one bank of every group
+  // masked, starved of rows or read at every edge, for each position in the group in turn
+  task automatic test_partial_load();
+    logic [15:0] blocked;
+
+    length_min = 1;
+    length_max = 8;
+    set_traffic(50, READ_UNIFORM, 32);
+    fresh_percent = 30;
+    wait_core(300);
+
+    for (int member = 0; member < 4; member++) begin
+      blocked = 16'h1111 << member;
+      load_percent = 20 + test_below(60);
+      set_mask(blocked);
+      wait_core(250);
+      set_mask(16'h0000);
+
+      load_percent = 20 + test_below(60);
+      for (int b = 0; b < BANKS; b++)
+        offer_enable[b] = !blocked[b];
+      wait_core(250);
+      for (int b = 0; b < BANKS; b++)
+        offer_enable[b] = 1;
+
+      load_percent = 20 + test_below(60);
+      hammer_banks = blocked;
+      read_mode = READ_HAMMER;
+      wait_core(250);
+      hammer_banks = '0;
+      read_mode = READ_UNIFORM;
+    end
+    drain();
+  endtask
+
+  // Core resets in test mode, where both synchronizers are bypassed: the core is reset at the edge that first
+  // samples rst_n low, given low outputs there, and runs again at the edge that first samples it high.
+  task automatic test_in_test_mode();
+    length_min = 1;
+    length_max = 8;
+    set_traffic(100, READ_UNIFORM, 32);
+    wait_core(100);
+    wait_ingress_idle();
+    enter_test_mode();
+    set_traffic(70, READ_UNIFORM, 32);
+    fresh_percent = 30;
+    expect_flow = 1;
+    wait_core(200);
+
+    for (int trial = 0; trial < 10; trial++) begin
+      wait_core(30 + test_below(60));
+      junk_reads = 1;
+      core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
+      wait_core(3 + test_below(8));
+
+      // A read driven in the cycle before S is served, so rst_n rises before that cycle's falling edge, where
+      // the read is planned.
+      core_reset_release(period_ns * (0.55 + 0.01 * test_below(40)));
+      wait_core(4);
+      junk_reads = 0;
+      wait_core(40);
+    end
+    $display("INFO test mode: %0d cells and %0d rows taken at R; %0d reads taken at S served",
+             transfers_at_last_edge, offers_at_last_edge, junk_served);
+    if (transfers_at_last_edge == 0)
+      fail("no cell was accepted at edge R in any reset: ing_ready falls too early in test mode");
+    if (offers_at_last_edge == 0)
+      fail("no row was taken at edge R in any reset: qm_free_ready falls too early in test mode");
+    if (junk_served == 0)
+      fail("bench: no read taken at S");
+    expect_flow = 0;
+    drain();
+  endtask
+
   // Sequencer
   initial begin
     wait (bench_running);
@@ -2461,6 +2568,8 @@ module pbuf_tb;
       "ring": test_ring();
       "reuse": test_reuse();
       "findings": test_findings();
+      "partial_load": test_partial_load();
+      "test_mode": test_in_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
