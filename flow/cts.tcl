@@ -34,32 +34,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] tile_clocks.tcl]
 
-# Taps on the register tree: every net that a tree buffer drives ahead of the clock gates, with the buffer's place
-proc tree_taps {root} {
-  set taps {}
-  set pending [list $root]
-  while {$pending ne {}} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {[$output getNet] eq "NULL"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      lappend taps [list [$output getNet] [$inst getName]/Y $x $y]
-      lappend pending [$output getNet]
-    }
-  }
-  return $taps
-}
-
 # SRAM clocks
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net of its tile's branch whose arrival, with
 # the buffer and the wire to it, comes nearest sram_clock_lead ahead of the tile's mean. The delay from a net's

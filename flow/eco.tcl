@@ -122,9 +122,81 @@ proc size_sram_clocks {} {
     }
     lassign [lindex $ranked 0] miss master lead
     $buffer swapMaster $master
-    $buffer setDoNotTouch 1
     puts [format "eco: %s lead %.1f ps with %s" $name $lead [$master getName]]
   }
+
+  # An SRAM still outside the window takes another net of its branch, chosen by the delay from the present net's
+  # driver to the SRAM, which the extracted wires now give.
+  set taps [tree_taps [[[ord::get_db_block] findBTerm clk] getNet]]
+  set means [tile_means]
+  set reach [expr {$::sram_tap_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  dict for {name buffer} $buffers {
+    set target [expr {[dict get $means [tile_of $name]] - $::sram_clock_lead}]
+    if {abs([arrival $name/clk] - $target) <= $::sram_lead_window} {
+      continue
+    }
+    set present [lsearch -exact -inline -index 0 $taps [[$buffer findITerm A] getNet]]
+    set delay [expr {[arrival $name/clk] - [arrival [lindex $present 1]]}]
+    lassign [$buffer getLocation] x y
+    set choice $present
+    set error [expr {abs([arrival $name/clk] - $target)}]
+    foreach tap $taps {
+      if {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y) > $reach} {
+        continue
+      }
+      set miss [expr {abs([arrival [lindex $tap 1]] + $delay - $target)}]
+      if {$miss < $error} {
+        set error $miss
+        set choice $tap
+      }
+    }
+    if {$choice ne $present} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $choice 0]
+      puts [format "eco: %s hung on %s, lead about %.1f ps" $name [lindex $choice 1] \
+        [expr {[dict get $means [tile_of $name]] - [arrival [lindex $choice 1]] - $delay}]]
+    }
+  }
+  dict for {name buffer} $buffers {
+    $buffer setDoNotTouch 1
+  }
+}
+
+# Slow wires
+# A routed net that detours around the crowded south ends of tiles 2 and 3 can keep a slow edge however large its
+# driver, and repair does not cut a routed net for length. Each input pin still over its slew limit after a round
+# gets a buffer halfway along the straight line from the net's driver.
+set split_buffer BUFx4_ASAP7_75t_L
+proc split_slow_wires {round} {
+  report_check_types -max_slew -violators > $::reports/eco_slew_$round.txt
+  set stream [open $::reports/eco_slew_$round.txt]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set done [dict create]
+  set count 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name] || [dict exists $done $name]} {
+      continue
+    }
+    dict set done $name 1
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::split_buffer -load_pins $pin \
+      -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
+      -buffer_name eco_split_${round}_$count -net_name eco_split_net_${round}_$count
+    incr count
+  }
+  return $count
 }
 
 # Rounds of repair on the routed wires
@@ -150,6 +222,9 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   if {$round == 0} {
     size_sram_clocks
+  }
+  if {$round > 0} {
+    puts "eco: [split_slow_wires $round] slow wires split"
   }
   repair_design -slew_margin $eco_slew_margin
   if {$round == 0} {

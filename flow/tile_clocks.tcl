@@ -29,3 +29,30 @@ proc tile_means {} {
   }
   return $means
 }
+
+# Taps on the register tree: every net that a tree buffer drives ahead of the clock gates, with the buffer's place.
+# The SRAMs' own buffers are left out.
+proc tree_taps {root} {
+  set taps {}
+  set pending [list $root]
+  while {$pending ne {}} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match sram_clock_buffer_* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lappend taps [list [$output getNet] [$inst getName]/Y $x $y]
+      lappend pending [$output getNet]
+    }
+  }
+  return $taps
+}
