@@ -80,6 +80,7 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/own_checks.mk
 include model/model.mk
 
