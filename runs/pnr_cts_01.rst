@@ -88,6 +88,10 @@ Repair adds 8,710 hold buffers at a 2 ps margin (9,065 at 5 ps), 21% of the cell
 Open
 ----
 
+The leads above rest on placement estimates. On the extracted wires of the routed block (commit 842ef08) they span
+31.8 to 56.5 ps, and the SRAM of tile 1, bank 2, misses the window, because the wire that its buffer drives came
+out faster once routed on the upper layers. The routed figures are in the route record.
+
 The hold buffers at the inputs are the cost of the port budgets' reference. Holding the input port registers about
 20 ps ahead of the mean, within the 30 ps that sign-off allows, would save most of them and was not tried. The
 ``scan_en`` tree is the one that placement's repair built (776 buffers, up to 20 levels). Its slew is only judged

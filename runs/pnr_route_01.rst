@@ -104,10 +104,72 @@ The flow read setup about 10 ps worse than sign-off in both runs, and hold withi
 flow saw missing at d53f2ee runs from tile 3's lane register through the merge to egress lane 3's station on
 BUFx2 repeaters. The ECO's setup repair now mends it with one cell, +13.4 ps in the flow.
 
-Not checked
------------
+Later ECO rounds
+----------------
+
+The next build (commit 28487d6) also sized each SRAM clock buffer again on the extracted wires, and five rounds
+ended with two slew misses that sign-off confirmed on detoured lane wires:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst load_slew25994/A 0.3781 ns (at most 0.32), _56009_/D 0.3553 ns
+   figures: period_ns=0.888 setup_slack_ns=0.019372 hold_slack_ns=0.002394
+
+Both nets run from the bottom of tile 2's channel to the bottom of tile 3's, 42 um apart, and the detailed route
+takes 250 um (43 fF) to get past the crowded south ends of the two macro columns. Their drivers are already
+BUFx12f. A buffer halfway along such a wire was tried (commit 126ef30), but the midpoint lies on a macro, the buffer
+was legalized back into a channel, and the lane chain lost 63 ps of setup. Re-hanging the SRAM of tile 1 that
+routing left 56 ps ahead also moved the lane chain's routes. Both steps were taken out again (commit 842ef08).
+
+The ECO rounds swing setup by tens of picoseconds, because every round reroutes nets at the same crowded spot and
+the next round's setup repair mends it. The stage ends on the last round's repair:
+
+.. code-block:: text
+
+   eco: round 1 starts with 25 slew and load misses, setup -32.77
+   eco: round 2 starts with 13 slew and load misses, setup 4.07
+   eco: round 3 starts with 5 slew and load misses, setup -91.38
+   eco: round 4 starts with 2 slew and load misses, setup 7.06
+   eco: done, 2 slew and 0 load misses
+
+.. list-table:: Routed block at commit 842ef08 (flow figures on extracted wires)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, func SS / FF (ps)
+     - +7.1 / +207.1
+   * - setup, shift SS / FF (ps)
+     - +210.3 / +502.1
+   * - hold, func and shift, SS / FF (ps)
+     - +9.6 / +3.9
+   * - TNS (ps)
+     - 0
+   * - global route, over the adjusted capacity
+     - 92 tracks on 85 edges, none short of tracks
+   * - router markers, check_drc
+     - 0, 0
+   * - wire length, vias
+     - 1,221,390 um, 821,827
+   * - standard cells (taps, fill aside), SLVT
+     - 64,948, none (LVT 34%, RVT 66%)
+   * - cell area, utilization
+     - 33,092 um2, 51%
+   * - clk insertion at SS, registers
+     - 280 to 369 ps, mean 334 ps
+   * - port registers from the mean
+     - 32.4 ps at most
+   * - SRAM lead over its tile's registers
+     - 31.8 to 56.5 ps (one over 50)
+
+The picture of this build is runs/pbuf_routed.png.
+
+Failed or not checked
+---------------------
 
 Only slack and electrical were run. Clocks, routing, antenna, DRC, LVS, power and IR drop are still to be run on
-the routed GDS. The project's clock check read one SRAM of tile 1 at 55.1 ps of lead on the extracted wires of
-d53f2ee, outside 40 +- 10 ps, because routing made its long buffered wire faster than placement had estimated.
-The ECO's resizing pulls it back to 27.7 or leaves it at 55.1, with no size in between, so that miss may stay.
+the routed GDS. The project's clock check fails on one SRAM of tile 1, 56.5 ps ahead on extracted wires, because
+routing made its buffered wire faster than placement had estimated. The port registers lie up to 32.4 ps from the
+mean, over the check's 30 ps, which sign-off's clocks check (5% of the period) has not yet judged. The two
+detoured lane wires need room at the south ends of tiles 2 and 3, which only the placement of the lane chain can
+give.
