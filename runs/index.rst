@@ -49,9 +49,50 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - n/a
      - 31,850 placed
      - `place_d3 <place_d3.rst>`_
+   * - pnr_cts_01
+     - 4d548f5
+     - clock tree
+     - +41 (estimate)
+     - 0
+     - 2 ps margin, 8,710 buffers
+     - n/a
+     - n/a
+     - see record
+     - `pnr_cts_01 <pnr_cts_01.rst>`_
+   * - pnr_route_01
+     - 4d548f5
+     - routed, ECO
+     - +4.7 (sign-off)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 33,104 cells, 51%
+     - `pnr_route_01 <pnr_route_01.rst>`_
+   * - signoff_first
+     - ba9cdc1
+     - whole sign-off
+     - +33.9
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 66,795 die
+     - `signoff_first <signoff_first.rst>`_
+   * - signoff_rel1
+     - 4d548f5
+     - whole sign-off, clean checkout of 28487d6
+     - +19.4
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 64,957 cells, 51.4%
+     - `signoff_rel1 <signoff_rel1.rst>`_
 
 Pictures
 --------
 
-``pbuf_placed.png`` is the placed design of run place_d3, drawn by ``flow/picture.tcl`` and scaled to 760 pixels
+``pbuf_rel1.png`` is the routed block of run signoff_rel1, drawn the same way and scaled to 640 pixels
+wide. ``pbuf_placed.png`` is the placed design of run place_d3, drawn by ``flow/picture.tcl`` and scaled to 760 pixels
 wide. The SRAM columns are green, the monitor keep-out is the dark red square, and the pins are on the edges.
