@@ -8,13 +8,13 @@ flat block `pbuf` of about 42,000 cells with `DEFER_DEPTH` = 3. A register ring 
 
 ![Routed block](runs/pbuf_rel1.png)
 
-The routed block of run rel1 (365 x 183 um). Ingress pins are on the west edge, egress on the east, the queue
+The routed block of run signoff_rel1 (365 x 183 um). Ingress pins are on the west edge, egress on the east, the queue
 manager on the north and the ring, clocks and scan on the south. The SRAMs stand in eight columns, and the square
 left of centre is the keep-out of the chip's process and voltage monitor, which only M6 and M7 cross.
 
 ## Targets and results
 
-Sign-off figures come from run rel1, `make signoff` on a clean checkout of commit 28487d6 (RTL 4d548f5). Bench
+Sign-off figures come from run signoff_rel1, `make signoff` on a clean checkout of commit 28487d6 (RTL 4d548f5). Bench
 figures are the workload run's. Figures that rest on the SRAM's typical-only Liberty view are estimates.
 
 | Target | Specification | Result | Run |
