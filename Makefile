@@ -107,7 +107,8 @@ equiv: $(EQUIV_DIR)/pass
 check-placed: $(PNR_DIR)/$(PNR_LAST_CI_STAGE).def
 	PLACED_DEF=$< scripts/ci_placed.sh
 
-# CI: the bench in sign-off, the flow to global placement, equivalence, early sign-off and the layout checks
+# CI: the bench with its coverage and mutants in sign-off, the flow to global placement, equivalence, early sign-off
+# and the layout checks
 ci:
 	scripts/ci_steps.sh
 

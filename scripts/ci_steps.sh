@@ -39,9 +39,9 @@ step() {
     record "$name" $? $((SECONDS - start)) "$target"
 }
 
-# The bench in sign-off runs beside the flow
+# The bench, its coverage and its mutants in sign-off run beside the flow
 bench_start=$SECONDS
-signoff run "$config" --only lock,design,bench,mutants -j 4 --out "$ci/signoff_bench" > "$ci/signoff_bench.log" 2>&1 &
+signoff run "$config" --only lock,design,bench,coverage,mutants -j 4 --out "$ci/signoff_bench" > "$ci/signoff_bench.log" 2>&1 &
 bench=$!
 
 # Flow to global placement, then the checks on it
