@@ -3,6 +3,12 @@
 SYNTH := gatesyn
 PNR := laypnr -exit -no_splash -threads $(THREADS)
 SIM := poppy
+
+# Simulator command lines for the project's own checks: RTL with the shipped depth, and netlists without delays
+SIM_RTL = $(SIM) sim -G DEFER_DEPTH=$(DEFER_DEPTH) --top
+SIM_NETLIST = $(SIM) sim -nospecify --top
+SIM_DEFINE = -D
+SIM_FILE_LIST = -f
 EQUIV := eqcheck
 
 # Versions, which enter the content stamps of what each tool makes
