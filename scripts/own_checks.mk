@@ -26,14 +26,14 @@ $(GATE_MODELS): $(KIT_CELL_SOURCES) scripts/own_checks.mk
 # Four-state reset check, RTL and synthesized netlist
 xcheck:
 	mkdir -p $(OWN_DIR)/xcheck
-	timeout 600 $(SIM) sim --top xcheck_tb -G DEFER_DEPTH=$(DEFER_DEPTH) $(CELL_MODELS) $(RTL_FILES) \
+	timeout 600 $(SIM_RTL) xcheck_tb $(CELL_MODELS) $(RTL_FILES) \
 	    tb/xcheck_tb.sv +seed=1 > $(OWN_DIR)/xcheck/rtl.log 2>&1 || { tail -30 $(OWN_DIR)/xcheck/rtl.log; exit 1; }
 	grep -q '^XCHECK PASS' $(OWN_DIR)/xcheck/rtl.log || { tail -30 $(OWN_DIR)/xcheck/rtl.log; exit 1; }
 	grep -E '^xcheck:|^XCHECK' $(OWN_DIR)/xcheck/rtl.log
 
 xcheck-netlist: $(XCHECK_NETLIST) $(GATE_MODELS)
 	mkdir -p $(OWN_DIR)/xcheck
-	timeout 1800 $(SIM) sim --top xcheck_tb -nospecify -D GATE_LEVEL $(GATE_MODELS) $(SRAM_MODEL) $(XCHECK_NETLIST) \
+	timeout 1800 $(SIM_NETLIST) xcheck_tb $(SIM_DEFINE) GATE_LEVEL $(GATE_MODELS) $(SRAM_MODEL) $(XCHECK_NETLIST) \
 	    tb/xcheck_tb.sv +seed=1 > $(OWN_DIR)/xcheck/netlist.log 2>&1 \
 	    || { tail -30 $(OWN_DIR)/xcheck/netlist.log; exit 1; }
 	grep -q '^XCHECK PASS' $(OWN_DIR)/xcheck/netlist.log || { tail -30 $(OWN_DIR)/xcheck/netlist.log; exit 1; }
@@ -45,8 +45,8 @@ scan-sim: $(SCAN_NETLIST) $(GATE_MODELS)
 	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LENGTHS=$(OWN_DIR)/scan/lengths.f \
 	    $(PNR) scripts/scan_lengths.tcl > $(OWN_DIR)/scan/lengths.log 2>&1 \
 	    || { tail -20 $(OWN_DIR)/scan/lengths.log; exit 1; }
-	timeout 1800 $(SIM) sim --top scan_tb -nospecify $(GATE_MODELS) $(SRAM_MODEL) $(SCAN_NETLIST) tb/scan_tb.sv \
-	    -f $(OWN_DIR)/scan/lengths.f > $(OWN_DIR)/scan/shift.log 2>&1 || { tail -30 $(OWN_DIR)/scan/shift.log; exit 1; }
+	timeout 1800 $(SIM_NETLIST) scan_tb $(GATE_MODELS) $(SRAM_MODEL) $(SCAN_NETLIST) tb/scan_tb.sv \
+	    $(SIM_FILE_LIST) $(OWN_DIR)/scan/lengths.f > $(OWN_DIR)/scan/shift.log 2>&1 || { tail -30 $(OWN_DIR)/scan/shift.log; exit 1; }
 	grep -q '^SCAN PASS' $(OWN_DIR)/scan/shift.log || { tail -30 $(OWN_DIR)/scan/shift.log; exit 1; }
 	grep -E '^scan: chain|^SCAN' $(OWN_DIR)/scan/shift.log
 
