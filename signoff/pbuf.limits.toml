@@ -114,3 +114,8 @@ max = 4
 figure = "handle_latency_spread_cycles"
 value = "bench_handle_latency_max_cycles - bench_handle_latency_min_cycles"
 max = 0
+
+# outline at RTL freeze: 46% starting utilization of the frozen netlist gives 365.0 x 183.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 66800
