@@ -20,6 +20,10 @@ set_design_rules -same_polarity
 # gate, and functional case analysis no longer kept the raw reset away from the datapath flops.
 set_keep_hierarchy pbuf_reset_sync
 
+# Each bank tile is built apart, so its lane merge stays in the tile. Flattened, the four tiles' lane registers met
+# in one four-input gate beside the egress station, and three tiles' lanes crossed tile 3 to reach it.
+set_keep_hierarchy pbuf_tile
+
 # Design
 read_rtl -top $env(TOP) -parameter DEFER_DEPTH=$env(DEFER_DEPTH) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
