@@ -43,7 +43,8 @@
       "+test=reuse +seed=8",
       "+test=findings +seed=9",
       "+test=partial_load +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=short_reset +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

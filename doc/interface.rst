@@ -446,12 +446,45 @@ Let Q be the ring edge at which the ring synchronizer first captures ``ring_rst_
 first captures it high again. Words taken up to ring edge Q+1 are handled normally. Words taken from Q+2 to P+2 are
 dropped, and ``ring_out_valid`` is low from Q+3 to P+3. At Q+3 BANK_MASK returns to 0, which the core follows
 within 8 core cycles while traffic goes on, and the snapshot registers and STATUS are cleared. A word taken at P+3
-is handled normally. STATUS may still show busy for a few ring cycles after a ring reset that cut a snapshot, and
-a snapshot command is refused until it clears. A SNAPSHOT_CLEAR cut by a ring reset may already have cleared the
-live values.
+is handled normally. A snapshot cut by the ring reset is abandoned, and STATUS no longer shows it busy to a word
+taken at P+3 or later. A SNAPSHOT_CLEAR cut by a ring reset may already have cleared the live values.
 
 Both resets asserted together return every register and counter to its reset value and clear the packet-open bits,
 so nothing is dropped after power-up.
+
+Pulse length
+~~~~~~~~~~~~
+
+A synchronizer sees a reset only at the rising edges of its clock where it samples the pin low, so a pulse counts
+in edges. One such edge of ``clk`` leaves the core exactly as a long reset does, with S = R+1, because every unit
+takes its reset from the same synchronizer output. The ring node needs two edges of ``ring_clk``. All its registers
+are reset at the first, but the acknowledge of a snapshot that the reset cut may still be on its way back from the
+core, and the ring node has seen it fall by P+3 only when P is Q+2 or later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Shortest pulse
+     - A shorter pulse
+   * - ``rst_n``
+     - 1 cycle of ``clk``
+     - Missed if no edge samples it low, and otherwise taken in full. No partial reset can occur.
+   * - ``ring_rst_n``
+     - 2 cycles of ``ring_clk``
+     - Seen at one ring edge, it resets the ring node, but STATUS may still read busy at P+3 and a snapshot command
+       taken there is refused. Seen at no ring edge, it is missed by the ring node, while the copy in the core clock
+       domain can still catch it. If that copy meets a core reset, the packet-open bits are cleared although the
+       ring node was not reset, and the rest of each packet cut by the core reset is taken as a new packet.
+
+A pulse one cycle longer than the shortest is sampled low at enough edges whatever its phase, even when one edge
+falls in the setup and hold window of the synchronizer's first flip-flop. The chip must therefore hold ``rst_n`` low
+for at least 2 cycles of ``clk`` (1.78 ns) and ``ring_rst_n`` for at least 3 cycles of ``ring_clk`` (15 ns), and
+must not let ``ring_rst_n`` glitch. ``clk`` must run during a ring reset, because the core has to drop its
+acknowledge within one ring cycle of Q+3, which takes it up to 4 cycles. For both resets to act together, as at
+power-up, they must also be low together for at least 3 cycles of ``clk``, since the packet-open bits are cleared
+only at a core edge where the core's late reset and its copy of the ring reset are both asserted.
 
 Requests that meet
 ------------------

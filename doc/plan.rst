@@ -621,6 +621,13 @@ every handshake, valid and ring output holds between clock edges. Each run is on
      - rows offered again at once, dropped packets, reads right after the handle, and two writes to one row
    * - findings
      - the model check's cases T1 to T7, M4, M6 and M7 replayed on the whole block
+   * - partial_load
+     - some ingress ports idle while the others write, so groups see uneven load
+   * - test_mode
+     - core resets taken straight from the pin with ``test_mode`` high
+   * - short_reset
+     - the shortest pulse of ``rst_n`` and then of ``ring_rst_n``, each alone in mid-traffic at random phases,
+       with a write, a read and a ring word in the first cycle that takes them after the release
 
 The project's own checks are make targets, and all but the model check also run after sign-off in
 ``make signoff``:

@@ -473,14 +473,16 @@ module pbuf #(
 
     // Checks
     // Every check waits for a known low reset, because the reset is unknown until its synchronizer has filled.
-    // A cell taken at edge a leaves its handle at edge a+2, and every handle has its cell.
+    // A cell taken at edge a leaves its handle at edge a+2, and every handle has its cell. Both checks look two
+    // edges back, so those edges must be out of reset too: a reset of one edge voids the cells taken just before it.
     handle_latency: assert property (@(posedge clk) disable iff (reset_late !== 1'b0)
-        qm_hdl_valid == $past(port_take, 2));
+        $past(reset_late, 1) === 1'b0 && $past(reset_late, 2) === 1'b0 |-> qm_hdl_valid == $past(port_take, 2));
 
     // The model counter holds in cycle c the occupancy that the queue has after edge c+2.
     for (genvar bank = 0; bank < 16; bank++) begin : g_occupancy_check
         occupancy_model: assert property (@(posedge clk) disable iff (reset_late !== 1'b0)
-            tile_occupancy[2*bank +: 2] == $past(model_occupancy[2*bank +: 2], 2));
+            $past(reset_late, 1) === 1'b0 && $past(reset_late, 2) === 1'b0
+            |-> tile_occupancy[2*bank +: 2] == $past(model_occupancy[2*bank +: 2], 2));
     end
 
 endmodule

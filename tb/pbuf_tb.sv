@@ -45,6 +45,8 @@ module pbuf_tb;
   // timing rules of the interface
   localparam int MASK_DELAY = 8;
   localparam int SNAPSHOT_BOUND = 10;
+  localparam int SHORT_RESET_CYCLES = 1;
+  localparam int SHORT_RING_RESET_CYCLES = 2;
 
   // Bounds the interface leaves open. They are loose, to catch a port or a snapshot that never comes back.
   localparam int FIRST_READY_BOUND = 16;
@@ -264,6 +266,12 @@ module pbuf_tb;
   int           transfers_at_last_edge;
   int           offers_at_last_edge;
   int           junk_served;
+
+  // accesses at the first edges after a core or ring reset that may take them
+  int           rows_at_first_edge;
+  int           cells_at_first_edge;
+  int           reads_at_first_edge;
+  int           ring_words_at_first_edge;
 
   // measurements
   bit           window_open;
@@ -494,6 +502,10 @@ module pbuf_tb;
     transfers_at_last_edge = 0;
     offers_at_last_edge = 0;
     junk_served = 0;
+    rows_at_first_edge = 0;
+    cells_at_first_edge = 0;
+    reads_at_first_edge = 0;
+    ring_words_at_first_edge = 0;
 
     ring_next_id = 0;
     for (int k = 0; k < RING_IDS; k++) begin
@@ -623,6 +635,12 @@ module pbuf_tb;
     return edge_number >= reset_edge && (release_edge == 0 || edge_number < release_edge + core_reset_lag);
   endfunction
 
+  // Ports are marked to drop from the packet-open bits left by the cells accepted up to R+2, which is after S for
+  // a reset seen at one edge.
+  function automatic int drop_mark_edge();
+    return release_edge > reset_edge + ready_reset_lag ? release_edge : reset_edge + ready_reset_lag;
+  endfunction
+
   // edges at which no transfer can complete, as ready is given low from R+2 to S+2 (R to S-1 in test mode)
   function automatic bit transfer_blocked(input int edge_number);
     return edge_number > reset_edge + ready_reset_lag
@@ -672,6 +690,8 @@ module pbuf_tb;
     last = sender_last[p];
     accepted_total++;
     accepted_since_release[p] = 1;
+    if (release_edge > 0 && cycle == release_edge + core_reset_lag + 3)
+      cells_at_first_edge++;
     if (window_open)
       window_accepted++;
 
@@ -719,6 +739,8 @@ module pbuf_tb;
     row = offer_row[b];
     if (reset_edge > 1 && cycle == reset_edge + ready_reset_lag)
       offers_at_last_edge++;
+    if (release_edge > 0 && cycle == release_edge + core_reset_lag + 1)
+      rows_at_first_edge++;
     if (transfer_blocked(cycle))
       fail($sformatf("free-row link %0d took row %0d while the core was in reset", b, row));
     if (row_state[b][row] != ROW_OFFERED && !offer_double[b])
@@ -897,6 +919,8 @@ module pbuf_tb;
         request = read_queue[i].pop_front();
         latency = cycle - int'(request.edge_number);
         reads_total++;
+        if (release_edge > 0 && int'(request.edge_number) == release_edge + core_reset_lag)
+          reads_at_first_edge++;
         if (window_open)
           window_reads++;
         if (latency < read_latency_min)
@@ -1254,7 +1278,7 @@ module pbuf_tb;
 
       if (reset_edge > 1 && cycle == reset_edge + ready_reset_lag)
         flush_for_reset();
-      if (release_edge > 0 && cycle == release_edge) begin
+      if (release_edge > 0 && cycle == drop_mark_edge()) begin
         for (int p = 0; p < PORTS; p++) begin
           if (both_resets)
             model_open[p] = 0;
@@ -1400,7 +1424,7 @@ module pbuf_tb;
     ring_mask_model = mask;
   endtask
 
-  // What a ring reset clears, as it acts at Q+3
+  // What a ring reset clears, as it acts at Q+3. A snapshot that it cuts no longer shows busy at P+3.
   task automatic apply_ring_reset();
     ring_mask_model = '0;
     for (int b = 0; b < BANKS; b++)
@@ -1408,7 +1432,7 @@ module pbuf_tb;
     snapshot_abandoned = snapshot_pending;
     snapshot_done = 0;
     snapshot_in_core_reset = 0;
-    snapshot_deadline = ring_release_edge > 0 ? ring_release_edge + RELEASE_SNAPSHOT_BOUND : NEVER;
+    snapshot_deadline = ring_release_edge > 0 ? ring_release_edge + 3 : NEVER;
   endtask
 
   always @(negedge ring_clk) begin
@@ -1433,6 +1457,8 @@ module pbuf_tb;
                                 ring_slot_old.word, ring_slot_old.capture_edge));
           else
             check_ring_answer(ring_slot_old, ring_out_data);
+          if (ring_release_edge > 0 && int'(ring_slot_old.capture_edge) == ring_release_edge + 3)
+            ring_words_at_first_edge++;
           ring_answered[ring_slot_old.id] = 1;
           ring_result[ring_slot_old.id] = ring_out_data;
         end else if (ring_handles(int'(ring_slot_old.capture_edge))) begin
@@ -1624,7 +1650,25 @@ module pbuf_tb;
     ring_rst_n = 1'b1;
     ring_release_edge = ring_posedge_count + 1;
     if (snapshot_abandoned || ring_posedge_count < ring_reset_edge + 3)
-      snapshot_deadline = ring_release_edge + RELEASE_SNAPSHOT_BOUND;
+      snapshot_deadline = ring_release_edge + 3;
+  endtask
+
+  // A core reset of `cycles` clock periods at a random phase. rst_n falls `before_ns` ahead of edge R and rises as
+  // far ahead of edge R+cycles, so exactly `cycles` edges sample it low.
+  task automatic core_reset_pulse(input int cycles, input real before_ns);
+    core_reset_assert(before_ns, 1'b0);
+    wait_core(cycles - 1);
+    core_reset_release(before_ns);
+  endtask
+
+  // A ring reset of `cycles` ring clock periods, changed `after_ns` behind a ring edge
+  task automatic ring_reset_pulse(input int cycles, input real after_ns);
+    @(posedge ring_clk);
+    delay_from_ring_edge(after_ns);
+    ring_reset_assert();
+    wait_ring(cycles);
+    delay_from_ring_edge(after_ns);
+    ring_reset_release();
   endtask
 
   task automatic power_up();
@@ -2554,6 +2598,91 @@ module pbuf_tb;
     drain();
   endtask
 
+  // The shortest resets, each alone in mid-traffic. A read is taken at S+3, every bank takes a row at S+4 and every
+  // port a cell at S+6, and ring words go in every slot, so one is taken at P+3.
+  task automatic test_short_reset();
+    logic [15:0] mask;
+    int id;
+    int waited;
+    int rows_before;
+    int cells_before;
+    int reads_before;
+    int ring_words_before;
+
+    length_min = 2;
+    length_max = 12;
+    set_traffic(100, READ_UNIFORM, 32);
+    fresh_percent = 30;
+    expect_flow = 1;
+    wait_core(200);
+
+    for (int trial = 0; trial < 6; trial++) begin
+      wait_core(20 + test_below(60));
+      rows_before = rows_at_first_edge;
+      cells_before = cells_at_first_edge;
+      reads_before = reads_at_first_edge;
+      junk_reads = 1;
+      core_reset_pulse(SHORT_RESET_CYCLES, period_ns * (0.005 + 0.01 * test_below(99)));
+      wait_core(6);
+      junk_reads = 0;
+      wait_core(READ_LATENCY + 2);
+      if (rows_at_first_edge - rows_before != BANKS)
+        fail($sformatf("core reset %0d: %0d banks took a row at S+4, expected all %0d", trial,
+                       rows_at_first_edge - rows_before, BANKS));
+      if (cells_at_first_edge - cells_before != PORTS)
+        fail($sformatf("core reset %0d: %0d ports took a cell at S+6, expected all %0d", trial,
+                       cells_at_first_edge - cells_before, PORTS));
+      if (reads_at_first_edge - reads_before != PORTS)
+        fail($sformatf("core reset %0d: %0d of the %0d reads taken at S+3 were served", trial,
+                       reads_at_first_edge - reads_before, PORTS));
+
+      waited = 0;
+      while ((model_drop[0] || model_drop[1] || model_drop[2] || model_drop[3]) && waited < 1000) begin
+        wait_core(1);
+        waited++;
+      end
+      snapshot(1'b0);
+      expect_drops($sformatf("DROPS after short core reset %0d", trial));
+      $display("INFO short core reset %0d at edge %0d: drops %0d %0d %0d %0d", trial, reset_edge,
+               model_drops[0], model_drops[1], model_drops[2], model_drops[3]);
+    end
+
+    // A SNAPSHOT_CLEAR cut by a ring reset may or may not have emptied the live values, so they start empty.
+    snapshot(1'b1);
+    for (int p = 0; p < PORTS; p++)
+      model_drops[p] = 0;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      mask = random_banks(3);
+      set_mask(mask);
+      ring_words_before = ring_words_at_first_edge;
+
+      // a snapshot in flight when the ring reset comes, then STATUS read in every slot past P+3
+      ring_post({trial % 2 == 0 ? CMD_SNAPSHOT : CMD_SNAPSHOT_CLEAR, 4'h0, 8'h00, 32'h0}, id);
+      for (int k = 0; k < 16; k++)
+        ring_post({CMD_READ, 4'h0, REG_STATUS, 32'h0}, id);
+      wait_ring(test_below(3));
+      ring_reset_pulse(SHORT_RING_RESET_CYCLES, 0.2 + 0.1 * test_below(45));
+      while (ring_tx_word.size() > 0)
+        wait_ring(1);
+      wait_ring(2);
+      if (ring_words_at_first_edge - ring_words_before != 1)
+        ring_fail($sformatf("ring reset %0d: no word taken at P+3 was answered", trial));
+      wait_snapshot();
+      ring_expect(REG_BANK_MASK, 32'h0, "BANK_MASK after short ring reset");
+      ring_expect(REG_STATUS, 32'h0, "STATUS after short ring reset");
+      ring_expect(REG_DROPS, 32'h0, "DROPS after short ring reset");
+      wait_bank_used(mask, 400, "after short ring reset");
+      snapshot(1'b0);
+      expect_drops("DROPS after short ring reset");
+    end
+    $display("INFO short resets of %0d core and %0d ring cycles: %0d rows at S+4, %0d cells at S+6, %0d reads from S+3, %0d ring words at P+3",
+             SHORT_RESET_CYCLES, SHORT_RING_RESET_CYCLES, rows_at_first_edge, cells_at_first_edge,
+             reads_at_first_edge, ring_words_at_first_edge);
+    expect_flow = 0;
+    drain();
+  endtask
+
   // Sequencer
   initial begin
     wait (bench_running);
@@ -2570,6 +2699,7 @@ module pbuf_tb;
       "findings": test_findings();
       "partial_load": test_partial_load();
       "test_mode": test_in_test_mode();
+      "short_reset": test_short_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
