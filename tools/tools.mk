@@ -2,6 +2,8 @@
 
 SYNTH := gatesyn
 PNR := laypnr -exit -no_splash -threads $(THREADS)
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
 SIM := poppy
 
 # Simulator command lines for the project's own checks: RTL with the shipped depth, and netlists without delays
