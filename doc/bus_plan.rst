@@ -124,16 +124,27 @@ Egress lanes
 
 Each lane's station stands in that lane's quarter of the egress strip, next to its output registers and pins
 (lane 0 in the north quarter). A tile drives zero on a lane that it does not serve, and each tile ORs its own
-lanes into those that come from the tile to its west. The merge gates are free to stand where the placer finds
-room, and only tile 3's lanes reach the station. Every tile boundary therefore carries 516 lane wires, where a
-merge at the station would bring 2,064 of them across tile 3's east column, 78% of its M6 tracks.
+lanes into those that come from the tile to its west. Only tile 3's lanes reach the station, so every tile boundary
+carries 516 lane wires, where a merge at the station would bring 2,064 of them across tile 3's east column, 78% of
+its M6 tracks. Synthesis keeps each tile's merge inside the tile. Flattened, it joined the four tiles' lane
+registers in one four-input gate beside the station, and the tile boundaries carried up to 1,548 lane wires.
 
-Tiles 1 to 3 pass their lanes east on M6 over the macros. Tile 0's lanes, 516 wires, cannot share the keep-out's
-M6 with the ingress groups (Chuzhou-PBUF design review, R4), so they run through the south strip, under the
-keep-out, on M4 and M6, with M2 where the cells leave it free. Tile 0's lane output registers therefore stand in
-the east half of the south strip, spread over its height so that the lanes leave it on many tracks, and the ring
-node keeps the west half. The lanes take 30% of the strip's horizontal tracks. The longest hop of the block runs
-from tile 0's lane registers through the merges in tiles 1 to 3 to the station, about 210 um.
+A lane crosses every macro column in its own quarter of the die's height, about 45.7 um and 700 M6 tracks, of
+which its 129 wires take a fifth. In each of tiles 1 to 3, the lane's output registers and merge gates stand in a
+box in that quarter of the tile's channel, as tall as they need at the stations' density. The boxes of lanes 0
+and 3 stand at the middle of their quarters. Those of lanes 1 and 2 stand at the heights of the keep-out's north
+and south edges, where tile 0's lanes arrive along the strips. In a first placement with every box at its
+quarter's middle, a few of tile 0's lane 2 wires climbed over the keep-out on M6 to reach tile 1's box. The lane
+then hops east on M6 over two macro columns (33.4 um) from one tile's box to the next one's, and from tile 3's box
+to its station. No lane climbs over the macros, and the hops are short enough to need no repeater.
+
+Tile 0's lanes, 516 wires, cannot share the keep-out's M6 with the ingress groups (Chuzhou-PBUF design review,
+R4), so they pass the keep-out column in the strips above and below it, on M4 and M6, with M2 where the cells leave
+it free. The lane output registers of lanes 0 and 1 stand in the east half of the north strip, between the
+handle registers and the request station's column, and those of lanes 2 and 3 in the east half of the south strip,
+where the ring node keeps the west half. Each pair thus starts on the side of its quarters and takes about 35% of
+its strip's horizontal tracks. The longest hop of the bus runs from tile 0's lane registers to tile 1's merge,
+about 60 um.
 
 Read requests
 ~~~~~~~~~~~~~
@@ -170,7 +181,7 @@ register with an inverting output feeds another.
      - launch hop 2 (groups 1 to 3) or 1 (group 0), station hop 1 (groups 2 and 3, 2 to tile 3)
      - 1,400
    * - egress
-     - tile 0 3, tile 1 2, tiles 2 and 3 one each
+     - one for each 60 um from a tile's lane register to the station, about 4 from tile 0
      - 3,600
    * - read requests
      - input hop 1, two for each tile on the station hop, as a tree
@@ -189,12 +200,15 @@ scripts/check_bus_plan.tcl reads the placed DEF and the global route's guides an
 hold:
 
 - each station has the planned number of registers (139 per ingress group, 52 for the requests, 129 per egress
-  lane), all inside the place given above, which the script derives afresh from the macros and the keep-out;
-- the launch registers stand in the ingress strip at the keep-out's height, tile 0's lane output registers in the
-  south strip and the handle output registers in the north strip;
+  lane), all inside the place given above with its unit's late reset register, which the script derives afresh
+  from the macros and the keep-out;
+- the launch registers stand in the ingress strip at the keep-out's height, the handle output registers in the
+  north strip, tile 0's lane output registers in the north strip for lanes 0 and 1 and in the south strip for
+  lanes 2 and 3, and every other tile's lane output registers and merge gates in the tile's channel within the
+  lane's quarter;
 - no wire holds more repeaters than its hop's length allows, and no bus more than its budget;
 - no guide crosses the keep-out below M6, at most 700 nets cross it on M6, and every east-west guide of tile 0's
-  egress lanes in the keep-out column lies in the south strip.
+  egress lanes in the keep-out column lies in the north or the south strip.
 
 The layer rules are judged on the global route, so a layer that the detailed router changes later is not seen
 here. The check was seen to fail on a copy of the placed DEF with ten registers of the lane 0 station moved into

@@ -243,7 +243,12 @@ without a read never reaches a control signal.
 Lane outputs are zero when they are not valid. Each tile ORs its own lane output registers into the lanes that
 come from the tile to its west, tile 0 starting from zeros, and tile 3's lanes feed the egress stations. The
 merge is spread over the tile channels, so only 516 lane wires cross any tile boundary, and the latency is the
-same as with a merge at the stations.
+same as with a merge at the stations. Synthesis builds each tile apart to keep it so. Built flat, the four tiles'
+lane registers met in one gate beside the station, and tile 3's east column carried three tiles' lanes.
+
+Each lane crosses the macro columns in its own quarter of the die's height, the quarter of its station and pins
+(lane 0 in the north quarter). The lane output registers and merge gates of a tile stand in the tile's channel in
+that quarter, so a lane runs straight east from channel to channel on M6.
 
 Clocks
 ------
@@ -504,7 +509,8 @@ Pins go on the edges that their logic faces:
 
 Only M6 runs east and west over the keep-out, with about 1,280 tracks in its 81.6 um. The ingress groups of tiles
 1 to 3 (about 420 wires) cross it on M6, which carries no power straps there. Tile 0's egress lanes (516 wires)
-would leave too few tracks, so they pass through the south strip on M4 and M6. Layers, track counts, station
+would leave too few tracks, so lanes 0 and 1 pass through the north strip and lanes 2 and 3 through the south
+strip, on M4 and M6, each pair on the side of its quarter. Layers, track counts, station
 locations and repeater budgets for every long bus are set in Chuzhou-PBUF bus plan, and a check script holds the
 placed design to it.
 

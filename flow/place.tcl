@@ -52,6 +52,18 @@ proc station_members {pattern} {
   return $members
 }
 
+# A station's late reset register stands with the registers that it resets.
+proc late_reset {pattern} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $pattern $name] && [string match *late_reset* $name]} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
 proc station_height {members width} {
   set area 0
   foreach inst $members {
@@ -77,6 +89,15 @@ proc station_region {name x0 y0 x1 y1 members} {
 }
 
 set halo [expr {round($macro_row_halo * $dbu)}]
+
+# The ingress stations and their launch registers drive hops of 110 to 185 um, so they take the strongest scan flop.
+# From the smallest one, repair stacked two buffers at the flop on some wires, over the hop's repeater allowance.
+set strong_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
+foreach group [dict keys $ingress_station_tile] {
+  foreach inst [station_members [format $ingress_station_pattern $group]] {
+    $inst swapMaster $strong_flop
+  }
+}
 set middle [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
 foreach tile [lsort -unique [dict values $ingress_station_tile]] {
   set x0 [expr {$channel_x0($tile) + $halo}]
@@ -85,7 +106,8 @@ foreach tile [lsort -unique [dict values $ingress_station_tile]] {
   set total 0
   dict for {group station_tile} $ingress_station_tile {
     if {$station_tile == $tile} {
-      set members [station_members [format $ingress_station_pattern $group]]
+      set pattern [format $ingress_station_pattern $group]
+      set members [concat [station_members $pattern] [late_reset $pattern]]
       set height [station_height $members [expr {$x1 - $x0}]]
       lappend stack $group $members $height
       incr total $height
@@ -137,6 +159,9 @@ foreach group [dict keys $ingress_station_tile] {
   }
 }
 set launch [lsort -unique $launch]
+foreach inst $launch {
+  $inst swapMaster $strong_flop
+}
 set x0 [$core xMin]
 set x1 [expr {$tile_x0(0) - $halo}]
 set height [station_height $launch [expr {$x1 - $x0}]]
@@ -155,7 +180,7 @@ set height [station_height $handles [expr {[$keepout xMax] - [$keepout xMin]}]]
 station_region handle_registers [$keepout xMin] [expr {[$core yMax] - $height}] [$keepout xMax] [$core yMax] $handles
 
 # The request station takes the east end of the north strip, the point of it nearest the middle of the tiles.
-set members [station_members $request_station_pattern]
+set members [concat [station_members $request_station_pattern] [late_reset $request_station_pattern]]
 set width [expr {([$keepout xMax] - [$keepout xMin]) / 4}]
 set height [station_height $members $width]
 set north_middle [expr {([$keepout yMax] + [$core yMax]) / 2}]
@@ -167,19 +192,23 @@ set lane_height [expr {$die_y1 / 4}]
 set x0 [expr {$tile_x1(3) + $halo}]
 set x1 [$core xMax]
 for {set lane 0} {$lane < 4} {incr lane} {
-  set members [station_members [format $egress_station_pattern $lane]]
+  set pattern [format $egress_station_pattern $lane]
+  set members [concat [station_members $pattern] [late_reset $pattern]]
   set height [station_height $members [expr {$x1 - $x0}]]
   set lane_middle [expr {$die_y1 - $lane * $lane_height - $lane_height / 2}]
   station_region egress_station_$lane $x0 [expr {$lane_middle - $height / 2}] \
     $x1 [expr {$lane_middle - $height / 2 + $height}] $members
 }
 
-# Tile 0's lane output registers stand in the south strip, so its lanes leave east along the strip and keep off
-# the M6 over the keep-out. They are the tile's registers in the egress stations' fan-in.
-set lanes {}
-for {set lane 0} {$lane < 4} {incr lane} {
+# Egress lane chain
+# Each lane crosses every macro column in its own quarter of the die's height, the quarter of its station and
+# pins. The lane registers and merge gates of each tile are the tile's cells in the station's fan-in; they stand in
+# a box in that quarter of the tile's channel, so a lane hops straight east from channel to channel on M6 and never
+# climbs over the macros.
+proc lane_cells {lane} {
+  set cells [dict create]
   set pending {}
-  foreach inst [station_members [format $egress_station_pattern $lane]] {
+  foreach inst [station_members [format $::egress_station_pattern $lane]] {
     lappend pending [[$inst findITerm D] getNet]
   }
   set seen [dict create]
@@ -191,10 +220,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
         continue
       }
       dict set seen $driver 1
-      if {[string match SDFH* [[$driver getMaster] getName]]} {
-        if {[regexp {tile\D*(\d+)} [string map {\\ {}} [$driver getName]] -> tile] && $tile == 0} {
-          lappend lanes $driver
-        }
+      set register [string match SDFH* [[$driver getMaster] getName]]
+      if {[regexp {^u_tile_(\d+)\.} [string map {\\ {}} [$driver getName]] -> tile]} {
+        dict lappend cells $tile $driver
+      }
+      if {$register} {
         continue
       }
       foreach input [$driver getITerms] {
@@ -204,12 +234,36 @@ for {set lane 0} {$lane < 4} {incr lane} {
       }
     }
   }
+  return $cells
 }
 
-# They take the east half of the strip over its whole height, so the lanes spread over the M6 tracks of the
-# south macros, and the ring node keeps the west half.
+# Lanes 1 and 2 come from tile 0 along the inner edges of the north and south strips, so their boxes stand at those
+# heights. Higher, tile 0's lanes climbed over the keep-out on M6 to reach them.
+set lane_box_middle [list \
+  [expr {$die_y1 - $lane_height / 2}] [$keepout yMax] [$keepout yMin] [expr {$lane_height / 2}]]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set cells [lane_cells $lane]
+  for {set tile 1} {$tile < 4} {incr tile} {
+    set members [dict get $cells $tile]
+    set x0 [expr {$channel_x0($tile) + $halo}]
+    set x1 [expr {$channel_x1($tile) - $halo}]
+    set height [station_height $members [expr {$x1 - $x0}]]
+    set middle [lindex $lane_box_middle $lane]
+    set y0 [expr {max([$core yMin], min([$core yMax] - $height, $middle - $height / 2))}]
+    station_region lane_${lane}_tile_$tile $x0 $y0 $x1 [expr {$y0 + $height}] $members
+  }
+  lappend tile0_lanes([expr {$lane < 2}]) {*}[dict get $cells 0]
+}
+
+# Tile 0's lanes cannot cross the keep-out, so its lane registers stand in the strip on their lanes' side of it:
+# lanes 0 and 1 in the north strip, lanes 2 and 3 in the south strip. They take the east half of each strip over
+# its height, so the lanes leave on many tracks, and the ring node keeps the west half of the south strip. In the
+# north strip they stop short of the request station and under the handle registers.
 set x0 [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
-station_region tile0_lane_registers $x0 [$core yMin] [$keepout xMax] [$keepout yMin] $lanes
+station_region tile0_lane_registers_south $x0 [$core yMin] [$keepout xMax] [$keepout yMin] $tile0_lanes(0)
+set request_x0 [expr {[$keepout xMax] - ([$keepout xMax] - [$keepout xMin]) / 4}]
+set handle_y0 [expr {[$core yMax] - [station_height $handles [expr {[$keepout xMax] - [$keepout xMin]}]]}]
+station_region tile0_lane_registers_north $x0 [$keepout yMax] $request_x0 $handle_y0 $tile0_lanes(1)
 
 # Global placement
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding

@@ -200,19 +200,37 @@ foreach inst [$block getInsts] {
 proc station_registers {pattern} {
   set members {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [plain [$inst getName]]] && [register $inst]} {
+    set name [plain [$inst getName]]
+    if {[string match $pattern $name] && [register $inst] && ![string match *late_reset* $name]} {
       lappend members $inst
     }
   }
   return $members
 }
 
-proc check_station {name members width x0 y0 x1 y1} {
+# A station also holds the late reset register of its unit, which is no part of the bus.
+proc station_reset {pattern} {
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain [$inst getName]]
+    if {[string match $pattern $name] && [string match *late_reset* $name]} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
+proc check_station {name pattern width x0 y0 x1 y1} {
+  set members [station_registers $pattern]
   if {[llength $members] != $width} {
     fail "$name has [llength $members] registers, the plan has $width"
   }
+  set resets [station_reset $pattern]
+  if {[llength $resets] != 1} {
+    fail "$name has [llength $resets] late reset registers, the plan has 1"
+  }
   set outside 0
-  foreach inst $members {
+  foreach inst [concat $members $resets] {
     lassign [centre $inst] x y
     if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
       incr outside
@@ -221,24 +239,25 @@ proc check_station {name members width x0 y0 x1 y1} {
   if {$outside > 0} {
     fail [format "%s: %d registers outside (%.1f %.1f) (%.1f %.1f)" $name $outside $x0 $y0 $x1 $y1]
   } else {
-    puts [format "ok: %s, %d registers in (%.1f %.1f) (%.1f %.1f)" $name [llength $members] $x0 $y0 $x1 $y1]
+    puts [format "ok: %s, %d registers and its late reset in (%.1f %.1f) (%.1f %.1f)" $name [llength $members] \
+      $x0 $y0 $x1 $y1]
   }
+  return $members
 }
 
 for {set group 0} {$group < 4} {incr group} {
   set tile [dict get $ingress_station_tile $group]
-  set ingress($group) [station_registers [format $ingress_station_pattern $group]]
-  check_station "ingress station $group" $ingress($group) [dict get $bus_width ingress] \
-    $channel_x0($tile) $keepout_y0 $channel_x1($tile) $keepout_y1
+  set ingress($group) [check_station "ingress station $group" [format $ingress_station_pattern $group] \
+    [dict get $bus_width ingress] \
+    $channel_x0($tile) $keepout_y0 $channel_x1($tile) $keepout_y1]
 }
-set request [station_registers $request_station_pattern]
-check_station "request station" $request [dict get $bus_width request] \
-  $keepout_x0 $keepout_y1 $keepout_x1 [um [$core yMax]]
+set request [check_station "request station" $request_station_pattern [dict get $bus_width request] \
+  $keepout_x0 $keepout_y1 $keepout_x1 [um [$core yMax]]]
 for {set lane 0} {$lane < 4} {incr lane} {
   set top [expr {$die_height - $lane * $die_height / 4.0}]
-  set egress($lane) [station_registers [format $egress_station_pattern $lane]]
-  check_station "egress station $lane" $egress($lane) [dict get $bus_width egress] \
-    $tile_x1(3) [expr {$top - $die_height / 4.0}] [um [$core xMax]] $top
+  set egress($lane) [check_station "egress station $lane" [format $egress_station_pattern $lane] \
+    [dict get $bus_width egress] \
+    $tile_x1(3) [expr {$top - $die_height / 4.0}] [um [$core xMax]] $top]
 }
 
 # Repeaters
@@ -323,24 +342,101 @@ foreach inst $request {
 hop_report request "input to station" $over_in $total_in [llength $request]
 hop_report request "station to tiles" $over_out $total_out [llength $request]
 
-# Egress: lane registers of the four tiles, merge, station, output register
-set tile0_lanes [dict create]
-for {set lane 0} {$lane < 4} {incr lane} {
-  set total_in 0
-  set total_out 0
-  set over_out 0
-  foreach inst $egress($lane) {
-    lassign [fan_in [$inst findITerm D]] sources count
-    incr total_in $count
-    set farthest 0
-    foreach source $sources {
-      set farthest [expr {max($farthest, [distance $source $inst])}]
-      if {[regexp {tile\D*(\d+)} [plain [$source getName]] -> tile] && $tile == 0} {
-        dict set tile0_lanes $source 1
+# Egress: lane registers of the four tiles, merge gates in tiles 1 to 3, station, output register
+# Each tile's lane registers and merge gates for a lane stand in the tile's channel within the lane's quarter of the
+# die's height. Tile 0's lane registers stand in the north strip for lanes 0 and 1 and in the south strip for lanes
+# 2 and 3. Each path from a lane register to its station may hold one repeater for each repeater_spacing of its
+# length.
+proc lane_paths {net target buffers inverters cells} {
+  set paths {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[register $inst]} {
+      if {$inst eq $target} {
+        lappend paths [list [repeaters $buffers $inverters] $cells]
+      }
+      continue
+    }
+    set path_buffers $buffers
+    set path_inverters $inverters
+    set path_cells $cells
+    if {[inverter $inst]} {
+      incr path_inverters
+    } elseif {[repeater $inst]} {
+      incr path_buffers
+    } else {
+      lappend path_cells $inst
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend paths {*}[lane_paths [$output getNet] $target $path_buffers $path_inverters $path_cells]
       }
     }
-    if {$count > 4 * [allowed $farthest]} {
-      fail "egress station $lane: [plain [$inst getName]] has $count repeaters in its fan-in"
+  }
+  return $paths
+}
+
+proc in_box {inst x0 y0 x1 y1} {
+  lassign [centre $inst] x y
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+set tile0_lanes [dict create]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set quarter_y0 [expr {$die_height * (3 - $lane) / 4.0}]
+  set quarter_y1 [expr {$die_height * (4 - $lane) / 4.0}]
+  if {$lane < 2} {
+    set strip [list $keepout_x0 $keepout_y1 $keepout_x1 [um [$core yMax]]]
+  } else {
+    set strip [list $keepout_x0 [um [$core yMin]] $keepout_x1 $keepout_y0]
+  }
+  set total_in 0
+  set total_out 0
+  set over_in 0
+  set over_out 0
+  set misplaced 0
+  set sources 0
+  foreach inst $egress($lane) {
+    lassign [fan_in [$inst findITerm D]] registers count
+    foreach source $registers {
+      if {![regexp {^u_tile_(\d+)\.} [plain [$source getName]] -> tile]} {
+        continue
+      }
+      incr sources
+      if {$tile == 0} {
+        dict set tile0_lanes $source 1
+        set box $strip
+      } else {
+        set box [list $channel_x0($tile) $quarter_y0 $channel_x1($tile) $quarter_y1]
+      }
+      if {![in_box $source {*}$box]} {
+        incr misplaced
+      }
+      set paths {}
+      foreach output [$source getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend paths {*}[lane_paths [$output getNet] $inst 0 0 {}]
+        }
+      }
+      if {$paths eq {}} {
+        fail "egress lane $lane: no path from [plain [$source getName]] to [plain [$inst getName]]"
+      }
+      foreach path $paths {
+        lassign $path count cells
+        incr total_in $count
+        if {$count > [allowed [distance $source $inst]]} {
+          incr over_in
+        }
+        foreach cell $cells {
+          if {[regexp {^u_tile_(\d+)\.} [plain [$cell getName]] -> merge_tile]
+              && ![in_box $cell $channel_x0($merge_tile) $quarter_y0 $channel_x1($merge_tile) $quarter_y1]} {
+            incr misplaced
+          }
+        }
+      }
     }
     foreach load [trace_forward [[$inst findITerm QN] getNet]] {
       lassign $load sink count
@@ -350,21 +446,13 @@ for {set lane 0} {$lane < 4} {incr lane} {
       }
     }
   }
-  hop_report egress "lane $lane, tiles to station" 0 $total_in [llength $egress($lane)]
-  hop_report egress "lane $lane, station to output" $over_out $total_out [llength $egress($lane)]
-}
-
-set outside 0
-foreach source [dict keys $tile0_lanes] {
-  lassign [centre $source] x y
-  if {$x < $keepout_x0 || $x > $keepout_x1 || $y > $keepout_y0} {
-    incr outside
+  if {$misplaced > 0} {
+    fail "egress lane $lane: $misplaced lane registers or merge gates stand outside their tile's channel in the lane's quarter, or outside tile 0's strip"
+  } else {
+    puts "ok: egress lane $lane: $sources lane registers and their merge gates in place"
   }
-}
-if {$outside > 0} {
-  fail "$outside of tile 0's [dict size $tile0_lanes] lane output registers stand outside the south strip"
-} else {
-  puts "ok: tile 0's [dict size $tile0_lanes] lane output registers in the south strip"
+  hop_report egress "lane $lane, tiles to station" $over_in $total_in [llength $egress($lane)]
+  hop_report egress "lane $lane, station to output" $over_out $total_out [llength $egress($lane)]
 }
 
 # Nets that carry tile 0's lanes, from its lane registers through any logic to the next registers
@@ -446,8 +534,8 @@ dict for {bus total} $bus_repeaters {
 }
 
 # Layers from the global route
-# Over the keep-out only M6 runs east and west, and tile 0's egress lanes stay in the south strip, on its
-# horizontal layers.
+# Over the keep-out only M6 runs east and west, and tile 0's egress lanes stay in the north and south strips, on
+# their horizontal layers.
 if {![file readable $guide_file]} {
   fail "no global route guides in $guide_file"
 } else {
@@ -482,8 +570,11 @@ if {![file readable $guide_file]} {
     }
     if {[dict exists $tile0_lane_nets $net] && $x1 - $x0 > 2 * ($y1 - $y0)} {
       incr lane_crossings
-      if {$y >= $ky0 || $layer ni {M2 M4 M6}} {
+      if {($y > $ky0 && $y < $ky1) || $layer ni {M2 M4 M6}} {
         incr lane_outside
+        if {$lane_outside <= 5} {
+          puts [format "lane guide: %s on %s at y %.1f, x %.1f to %.1f" $net $layer [um $y] [um $x0] [um $x1]]
+        }
       }
     }
   }
@@ -498,9 +589,9 @@ if {![file readable $guide_file]} {
     puts "ok: [dict size $crossing] nets cross the keep-out on M6, of $tracks tracks"
   }
   if {$lane_outside > 0} {
-    fail "$lane_outside guides of tile 0's egress lanes leave the south strip or its horizontal layers"
+    fail "$lane_outside guides of tile 0's egress lanes cross the keep-out or leave the strips' horizontal layers"
   } else {
-    puts "ok: tile 0's egress lanes pass the keep-out column in the south strip, $lane_crossings guides"
+    puts "ok: tile 0's egress lanes pass the keep-out column in the north and south strips, $lane_crossings guides"
   }
 }
 
