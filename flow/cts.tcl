@@ -59,6 +59,7 @@ foreach sram $srams {
   set net [odb::dbNet_create $block sram_clock_$index]
   [$buffer findITerm Y] connect $net
   [$sram findITerm clk] connect $net
+  hold_net_layers sram_clock_$index $sram_clock_layers
   lassign [[$sram findITerm clk] getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -224,6 +225,10 @@ foreach sram $srams {
     [arrival $name/clk] [dict get $means $tile] [expr {[dict get $means $tile] - [arrival $name/clk]}]]
 }
 set_dont_touch [dict values $sram_buffer]
+
+# Scan chains by clock branch
+set scan_order clock_branch
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Constraints on the built tree
 set ::clock_tree_built 1

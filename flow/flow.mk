@@ -1,6 +1,6 @@
 # Layout stages, each from the previous stage's database
 
-PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl
+PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl $(PNR_HOOKS)
 
 # $(call pnr_stage,STAGE,INPUTS) runs flow/STAGE.tcl once its inputs change, into $(PNR_DIR)/STAGE.odb, .def and .v.
 define pnr_stage
@@ -17,7 +17,8 @@ $(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(SDC_FUNC)))
 $(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb))
 $(eval $(call pnr_stage,scan,$(PNR_DIR)/pdn.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.tcl))
-$(eval $(call pnr_stage,cts,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/tile_clocks.tcl))
+$(eval $(call pnr_stage,cts,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/tile_clocks.tcl \
+    flow/scan_stitch.tcl))
 $(eval $(call pnr_stage,route,$(PNR_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl))
 $(eval $(call pnr_stage,eco,$(PNR_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl))
 

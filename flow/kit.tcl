@@ -9,3 +9,6 @@ read_lef $::env(MACRO_LEF)
 foreach lib $::env(LIBS_SLOW) {
   read_liberty $lib
 }
+
+# Router commands beyond OpenROAD's
+source $::env(PNR_HOOKS)

@@ -6,6 +6,9 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_lef $::env(MACRO_LEF)
 
+# Router commands beyond OpenROAD's
+source $::env(PNR_HOOKS)
+
 # The SRAM has one view, which ends both lists, so it is read once. The slow views come first and link the design.
 foreach lib $::env(LIBS_SLOW) {
   read_liberty $lib

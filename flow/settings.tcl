@@ -58,6 +58,9 @@ set sync_first_stage_pattern {*first_stage*}
 set scan_core_chains 15
 set scan_ring_chain 15
 set scan_stripe_width 10.0
+set scan_enable_leaf_pins 32
+set scan_enable_leaf_levels 3
+set scan_enable_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Clock tree
 # Clock wires are estimated on M5, which the tree is routed on, rather than at the platform's default of 51 ohm/um.
@@ -75,6 +78,9 @@ set sram_tap_reach 120.0
 set sram_tap_length_cost 0.02
 set sram_tap_rounds 4
 set sram_trim_steps 4
+# The wire from each SRAM's own buffer to its pin stays on the layers that the estimate above prices. Routed on
+# M6 and M7 it came out faster, and one SRAM led by 56 ps on extracted wires.
+set sram_clock_layers M4-M5
 # Sign-off read hold within 0.2 ps of the flow's routed figure (run pnr_route_01), so the margin is small.
 set hold_margin 2.0
 
