@@ -12,9 +12,9 @@ places, and scripts/check_bus_plan.tcl measures the placed design against them.
 Floorplan figures
 -----------------
 
-The figures below are those of the planned size (50,000 cells, a die of 373.5 x 186.8 um). The floorplan script
-derives every position from the netlist's own area, so the same rules give slightly different numbers for another
-size. All coordinates are die coordinates in um.
+The figures below are those of the shipped netlist (``DEFER_DEPTH`` 3, a die of 366.3 x 183.1 um). The floorplan
+script derives every position from the netlist's own area, so another depth gives slightly different numbers. All
+coordinates are die coordinates in um.
 
 .. list-table::
    :header-rows: 1
@@ -30,21 +30,24 @@ size. All coordinates are die coordinates in um.
      - 40.9 to 62.9
      - whole height
    * - monitor keep-out
-     - 82.7 to 166.3
-     - 51.6 to 135.3
+     - 81.2 to 163.1
+     - 50.5 to 132.6
    * - south strip, north strip
-     - 82.7 to 166.3
-     - below 51.6, above 135.3
+     - 81.2 to 163.1
+     - below 50.5, above 132.6
    * - tile 1, 2 and 3 channels
-     - 186.1 to 208.1, 241.5 to 263.5, 296.9 to 318.9
+     - 181.4 to 203.4, 236.8 to 258.8, 292.3 to 314.3
      - whole height
    * - egress strip
-     - 335.7 to 371.3
+     - 331.0 to 364.2
      - whole height
+   * - top strip, above the north macros
+     - every tile
+     - 170.6 to 180.9
 
 The SRAMs have obstructions on M1 to M4, and the keep-out blocks M1 to M5. East-west wires can therefore cross a
 macro column only on M6, and the keep-out also only on M6. M2 and M4 run east and west only through the strips,
-the channels and the 14.5 um gaps between the stacked macros.
+the channels and the top strip, since the stacked macros stand 0.48 um apart with no rows between them.
 
 .. list-table:: Horizontal tracks at the crossings that matter
    :header-rows: 1
@@ -54,18 +57,30 @@ the channels and the 14.5 um gaps between the stacked macros.
      - Layer
      - Tracks
      - Notes
-   * - over the keep-out (83.7 um)
+   * - over the keep-out (82.1 um)
      - M6
-     - 1,307
+     - 1,282
      - no power straps over the keep-out
-   * - over a macro column (182.5 um)
+   * - over a macro column (178.7 um)
      - M6
-     - 2,650
+     - about 2,570
      - after the M6 straps, 2 x 0.288 um every 10.8 um
-   * - south strip (49.4 um)
+   * - a quarter of the height, over a macro column (45.8 um)
+     - M6
+     - about 660
+     - one egress lane's band
+   * - south strip, north strip (48.3 um each)
      - M4, M6
-     - 1,029 and 720
+     - 1,007 and about 700
      - M6 after its straps
+   * - a macro column of tile 0 beside either strip (48.3 um)
+     - M6
+     - about 700
+     - tile 0's two lanes of that side, its read words, handles and request links
+
+A tile channel is 22 um wide, with about 611 M3, 458 M5 and 343 M7 vertical tracks before the straps. At any height
+it carries the read words of the two banks on the far side of that height to the lane boxes, up to 512 wires, with
+the arrival word and the request links.
 
 Buses
 -----
@@ -125,26 +140,38 @@ Egress lanes
 Each lane's station stands in that lane's quarter of the egress strip, next to its output registers and pins
 (lane 0 in the north quarter). A tile drives zero on a lane that it does not serve, and each tile ORs its own
 lanes into those that come from the tile to its west. Only tile 3's lanes reach the station, so every tile boundary
-carries 516 lane wires, where a merge at the station would bring 2,064 of them across tile 3's east column, 78% of
-its M6 tracks. Synthesis keeps each tile's merge inside the tile. Flattened, it joined the four tiles' lane
-registers in one four-input gate beside the station, and the tile boundaries carried up to 1,548 lane wires.
+carries 516 lane wires, where a merge at the station would bring all 2,064 of them across tile 3's east column, 80%
+of its M6 tracks. Synthesis keeps each tile's merge inside the tile. Flattened, it joined the four tiles' lane
+registers in one four-input gate beside the station, and the boundary between tiles 2 and 3 carried 1,548 lane
+wires.
 
-A lane crosses every macro column in its own quarter of the die's height, about 45.7 um and 700 M6 tracks, of
-which its 129 wires take a fifth. In each of tiles 1 to 3, the lane's output registers and merge gates stand in a
-box in that quarter of the tile's channel, as tall as they need at the stations' density. The boxes of lanes 0
-and 3 stand at the middle of their quarters. Those of lanes 1 and 2 stand at the heights of the keep-out's north
-and south edges, where tile 0's lanes arrive along the strips. In a first placement with every box at its
-quarter's middle, a few of tile 0's lane 2 wires climbed over the keep-out on M6 to reach tile 1's box. The lane
-then hops east on M6 over two macro columns (33.4 um) from one tile's box to the next one's, and from tile 3's box
-to its station. No lane climbs over the macros, and the hops are short enough to need no repeater.
+From tile 1 on, a lane crosses every macro column in its own quarter of the die's height, about 45.8 um and 660
+M6 tracks, of which its 129 wires take a fifth. In each of tiles 1 to 3, the lane's output registers and merge
+gates stand in a box in that quarter of the tile's channel. The box spans the channel less the macros' 2 um halo
+(18 um) and is as tall as its cells need at the stations' density of 0.4, about 8.9 um. The boxes of lanes 0 and
+3 stand at the middle of their quarters. Those of lanes 1 and 2 are centred on the heights of the keep-out's north
+and south edges, where tile 0's lanes arrive along the strips, and still lie inside their quarters (lane 1 from
+128.1 to 137.0 um, lane 2 from 46.0 to 55.0 um). In a first placement with every box at its quarter's middle, a
+few of tile 0's lane 2 wires climbed over the keep-out on M6 to reach tile 1's box. The lane then hops east on M6
+over two macro columns (33.4 um) from one tile's box to the next one's, and from tile 3's box to its station. No
+lane climbs over the macros after tile 1.
+
+On the first hop, from tile 0's strips into tile 1's channel, lanes 1 and 2 cross tile 1's west column in a band
+about 9 um tall at the keep-out's edge. Lane 1's band (132.6 to about 141 um) reaches into lane 0's quarter, and
+lane 2's (about 41 to 50.5 um) into lane 3's. Each band has about 140 M6 tracks for its 129 wires, and the tile 0
+wires of lanes 0 and 3 cross in the 40 um beyond it, so the crossing holds. The bus-plan check holds the boxes and
+the registers, and tile 0's guides to the strips, but it does not judge the band in which a wire crosses a column.
 
 Tile 0's lanes, 516 wires, cannot share the keep-out's M6 with the ingress groups (Chuzhou-PBUF design review,
 R4), so they pass the keep-out column in the strips above and below it, on M4 and M6, with M2 where the cells leave
 it free. The lane output registers of lanes 0 and 1 stand in the east half of the north strip, between the
 handle registers and the request station's column, and those of lanes 2 and 3 in the east half of the south strip,
-where the ring node keeps the west half. Each pair thus starts on the side of its quarters and takes about 35% of
-its strip's horizontal tracks. The longest hop of the bus runs from tile 0's lane registers to tile 1's merge,
-about 60 um.
+where the ring node keeps the west half. Each pair thus starts on the side of its quarters and takes about 15% of
+its strip's 1,700 horizontal tracks. These registers still belong to tile 0 for its clock, and their read words
+cross tile 0's east column in the band of their strip, with the tile's handle and request wires, about 470 wires
+on its 700 M6 tracks. The longest hop of the bus runs from tile 0's lane registers to tile 1's merge, about 60 um.
+Tile 0's own merge has nothing to join, so its lane registers drive the lanes through inverters only, and no gate
+with a constant input is left in it.
 
 Read requests
 ~~~~~~~~~~~~~
@@ -166,9 +193,13 @@ Repeaters
 At the slow corner a flop of the smallest drive reaches its 46 fF capacitance limit at about 200 um of M6, and
 the 320 ps slew limit with the estimate's margin comes well before that. Trial placements put a repeater every 70
 to 90 um on the long hops. We allow a wire at most one repeater for every 60 um of its hop's length between the
-registers (2 more on a fan-out tree, for its levels), and plan on one every 100 um for the budget of a bus. A pair
-of inverters counts as two repeaters. A single inverter is left out, because synthesis places one wherever a
-register with an inverting output feeds another.
+registers, rounded up (2 more on a fan-out tree, for its levels), and plan on one every 100 um for the budget of a
+bus. The length is the distance between the two registers along x and y. A pair of inverters counts as two
+repeaters. A single inverter is left out, because synthesis places one wherever a register with an inverting
+output feeds another. A merge gate or other logic on the way is not a repeater. On the egress lanes a repeater
+counts once on each path from a tile's lane register that runs through it. The ingress launch registers and the
+ingress stations are the strongest scan flop (SDFHx4), because from the smallest one repair stacked two buffers at
+the flop on a few wires.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +212,8 @@ register with an inverting output feeds another.
      - launch hop 2 (groups 1 to 3) or 1 (group 0), station hop 1 (groups 2 and 3, 2 to tile 3)
      - 1,400
    * - egress
-     - one for each 60 um from a tile's lane register to the station, about 4 from tile 0
+     - one for each 60 um from a tile's lane register to the station (4 from tile 0, about 230 um), but the merge
+       gate in every channel leaves nearly every path without one
      - 3,600
    * - read requests
      - input hop 1, two for each tile on the station hop, as a tree
@@ -200,8 +232,8 @@ scripts/check_bus_plan.tcl reads the placed DEF and the global route's guides an
 hold:
 
 - each station has the planned number of registers (139 per ingress group, 52 for the requests, 129 per egress
-  lane), all inside the place given above with its unit's late reset register, which the script derives afresh
-  from the macros and the keep-out;
+  lane, not counting the station's own late reset register), all inside the place given above together with that
+  late reset register, which the script derives afresh from the macros and the keep-out;
 - the launch registers stand in the ingress strip at the keep-out's height, the handle output registers in the
   north strip, tile 0's lane output registers in the north strip for lanes 0 and 1 and in the south strip for
   lanes 2 and 3, and every other tile's lane output registers and merge gates in the tile's channel within the
@@ -212,37 +244,44 @@ hold:
 
 The layer rules are judged on the global route, so a layer that the detailed router changes later is not seen
 here. The check was seen to fail on a copy of the placed DEF with ten registers of the lane 0 station moved into
-tile 0's channel ("egress station 0: 10 registers outside").
+tile 0's channel ("egress station 0: 10 registers outside"). Its lane rules were seen to fail on the placement of
+commit e8f38a8, made before the lane boxes ("egress lane 1: 499 lane registers or merge gates stand outside their
+tile's channel in the lane's quarter", and 47 paths over their repeater allowance).
 
 Placed results
 --------------
 
-The placement of the full netlist (41,649 cells at ``DEFER_DEPTH`` 3, a die of 364.8 x 182.5 um) holds every
-station, launch, handle and lane register to its place, and every bus inside its repeater budget:
+The placement of the full netlist (44,462 cells at synthesis, ``DEFER_DEPTH`` 3, a die of 366.3 x 183.1 um, run
+closure_c1 with 8 threads) passes every rule above:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20
+   :widths: 30 20 20 30
 
    * - Bus
      - Repeaters
      - Budget
+     - Worst hop against its allowance
    * - ingress
-     - 1,137
+     - 778
      - 1,400
+     - within
    * - egress
-     - 2,236
+     - 6
      - 3,600
+     - within
    * - read requests
-     - 130
+     - 196
      - 470
+     - within
    * - handles
      - 168
      - 340
+     - within
 
-416 nets cross the keep-out on M6, of its 1,282 tracks at this outline. Two rules are not met yet. Two wires each
-of ingress groups 1 and 2 hold four repeaters on their 180 um launch hop, where three are allowed, because repair
-stacked a second buffer on the first one in tile 0's channel. Of tile 0's lanes, 22 global-route guides leave the
-south strip at the keep-out column: 4 run on M6 over the keep-out's north edge and 18 in the north strip, where
-tile 1's merge gate for the lane stands high in its channel. Holding those merge gates low in tile 1's channel
-kept the lanes in the strip but cost 120 ps of setup and a fifth of the die in routing overflow, so they stay free.
+506 nets cross the keep-out on M6, of its 1,282 tracks, and the two east-west guides of tile 0's lanes in the
+keep-out column lie in the strips. Before the lane boxes, the merge gates were left free because holding them low in
+tile 1's channel had cost 120 ps of setup and a fifth of the die in routing overflow. That trial held the merges of
+all four lanes to one place. Spread over four quarters, with each tile's merge kept whole by synthesis, the lanes
+took their overflow out of the global route (from 92 to 20 gcell edges after the clock tree) and left sign-off
+setup positive (runs lane_b1, lane_b3 and closure_c1).

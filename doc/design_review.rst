@@ -2,7 +2,8 @@ Chuzhou-PBUF design review
 ==========================
 
 Each row is a fault shown by a concrete failing case, with its fix and the tests or runs that show the fix works.
-R1 to R10 were found in the first plan, and C1 to C5 in the plan as revised for them. P1 to P3 are hazards of the
+R1 to R10 were found in the first plan, C1 to C5 in the plan as revised for them, and L1 to L14 in the plan as
+changed for layout closure (lane boxes, tile 0's lanes in both strips, the SRAM clock wires, the scan re-stitch). P1 to P3 are hazards of the
 write, read and deferral protocol for which the protocol model check fixed a rule. The fixes are part of
 Chuzhou-PBUF plan and Chuzhou-PBUF interface.
 
@@ -146,3 +147,92 @@ every edge, and that the outputs hold between clock edges. The RTL assertions ar
      - high
      - The lookup takes the newest matching entry of the queue after edge t+2, and copies it at edge t+3.
      - ``findings`` (T5). ``make model``.
+   * - L1
+     - Lanes 1 and 2 leave tile 0's strips at the keep-out's edges, 4.6 um from their quarters' edges, so 129 wires
+       cannot cross tile 1's west column inside their own quarter.
+     - medium
+     - The bus plan states the first hop's bands (about 9 um at the keep-out's edges, reaching into the next
+       quarter) and their track counts. From tile 1 on each lane crosses in its quarter. The boxes of lanes 1 and 2
+       are centred on the keep-out's edges, where an earlier placement had tile 0's lane 2 climb over the keep-out.
+     - ``make check-layout`` (tile 0's guides stay in the strips), global route of run closure_c1 with no overflow
+       there. The check does not judge the crossing band itself.
+   * - L2
+     - The bus plan's placed results still described the flat merge and its 2,236 egress repeaters.
+     - low
+     - Placed results rewritten from run closure_c1, with the reason the boxes avoid the cost of the old trial.
+     - run closure_c1, ``make check-layout``
+   * - L3
+     - Every bank's read word must reach four lane boxes, up to 512 vertical wires at one height of a channel with
+       about 1,400 vertical tracks, and tile 0's read words run 190 to 250 um to the strips with no rule.
+     - medium
+     - The bus plan gives the channel's vertical tracks and what crosses them. The read words are no bus: their
+       timing is held by sign-off's slack check, and their routing by the router's overflow and markers.
+     - sign-off slack and routing of run closure_c1
+   * - L4
+     - The repeater rule did not say how to round, whether merge gates count, or how a repeater shared by paths
+       counts, and the text said the lanes need no repeater while the table planned four.
+     - low
+     - Rounded up, merge gates are no repeaters, a repeater counts once on each path through it. The table gives
+       4 for tile 0's 230 um and says the merges leave nearly every path without one.
+     - ``make check-layout`` (egress 6 repeaters, every path within its allowance)
+   * - L5
+     - The strip load was given as 35% of tracks where 258 wires take 15% of 1,700, and the north strip and tile
+       0's east column beside it had no row in the track table (about 470 wires on 700 M6 tracks there).
+     - low
+     - Figures corrected, rows added.
+     - global route of run closure_c1, no overflow at tile 0's east column
+   * - L6
+     - The lane boxes had no stated size, so a check could not derive them.
+     - low
+     - Density 0.4, the channel less its halo (18 um), about 8.9 um tall, with the heights of lanes 1 and 2.
+     - ``make check-layout``
+   * - L7
+     - "Its unit's late reset register" could put one register in four places, and the counts did not say whether
+       they include it.
+     - low
+     - Each station has its own late reset register, inside its place, and the counts leave it out.
+     - ``make check-layout``
+   * - L8
+     - The SRAM lead's hold arithmetic left out the 8 ps hold uncertainty and the lead's tolerance, and gave no
+       corner and no buffer-to-pin distance.
+     - medium
+     - The plan gives the lead at the slow corner on extracted wires, the buffer within about 30 um of the pin on
+       M4 and M5, and the hold that is left (28 ps at a 30 ps lead), which hold repair pads and sign-off judges at
+       every corner.
+     - ``make check-clock``, sign-off hold at FF
+   * - L9
+     - After the re-stitch the chains' lengths and the shift-mode hold of their hops were unstated, and CI, which
+       ends at placement, never sees the final chains.
+     - medium
+     - Chains 0 to 14 hold 1,049 or 1,050 flops, and the scan check shifts each at its own length through the final
+       netlist. Shift-mode hold is a sign-off item at every corner. CI does not cover it, which the README lists.
+     - ``make scan-sim`` on the final netlist, sign-off slack (hold/shift)
+   * - L10
+     - The short_reset run gave no pulse length, and the test_mode run no expected outcome.
+     - low
+     - Both stated in the run table (one ``clk`` edge, two ``ring_clk`` edges, and the outcome at R and S).
+     - ``short_reset``, ``test_mode``
+   * - L11
+     - The flat merge's load was put on tile 3's east column as three tiles' lanes.
+     - low
+     - Three tiles' lanes (1,548 wires) crossed between tiles 2 and 3, and all four (2,064) would cross tile 3's
+       east column.
+     - none needed
+   * - L12
+     - The bus plan's floorplan figures were those of a 373.5 x 186.8 um die and 14.5 um gaps between stacked
+       macros that no shipped depth has.
+     - low
+     - Figures of the shipped netlist (366.3 x 183.1 um), macros 0.48 um apart, the top strip added.
+     - ``make check-layout`` (check_floorplan)
+   * - L13
+     - ``clk`` was both near the middle of the south edge and below the keep-out, which ends 20 um short of it.
+     - low
+     - ``clk`` stands at the east end of the span below the keep-out, the point of it nearest the middle.
+     - pin order of the hand-off views
+   * - L14
+     - Whether tile 0's lane registers in the strips count as the tile's for the SRAM lead was unstated, and a
+       tile kept whole might keep OR gates with a constant input in tile 0.
+     - low
+     - They are tile 0's registers and are clocked with it. Tile 0's lanes leave its registers through inverters
+       only, so no gate with a constant input is left.
+     - ``make check-clock``, the lane-chain record (tile 0's loads are inverters)

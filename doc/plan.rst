@@ -48,7 +48,8 @@ along the south edge.
    * - bank tile (x4)
      - one per bank group
      - arrival register, bank input registers, per-bank arbitration, deferral queues, pending-write table, four
-       SRAM wrappers, lane output registers and the merge with the lanes of the tile to the west
+       SRAM wrappers, lane output registers and the merge with the lanes of the tile to the west (tile 0's lane
+       output registers stand in the north and south strips and are clocked as the rest of the tile)
    * - egress
      - east strip
      - egress output registers
@@ -244,7 +245,8 @@ Lane outputs are zero when they are not valid. Each tile ORs its own lane output
 come from the tile to its west, tile 0 starting from zeros, and tile 3's lanes feed the egress stations. The
 merge is spread over the tile channels, so only 516 lane wires cross any tile boundary, and the latency is the
 same as with a merge at the stations. Synthesis builds each tile apart to keep it so. Built flat, the four tiles'
-lane registers met in one gate beside the station, and tile 3's east column carried three tiles' lanes.
+lane registers met in one gate beside the station, and the boundary between tiles 2 and 3 carried three tiles'
+lanes.
 
 Each lane crosses the macro columns in its own quarter of the die's height, the quarter of its station and pins
 (lane 0 in the north quarter). The lane output registers and merge gates of a tile stand in the tile's channel in
@@ -257,9 +259,15 @@ Clocks
 100 MHz.
 
 The core clock enters at the middle of the south edge and drives one tree for registers and SRAMs. Each SRAM clock
-pin hangs on its tile's branch about 40 ps ahead of the tile's registers. This takes 40 ps from the SRAM input
-stage and gives 40 ps to the read stage, both of which can afford it, and it removes most of the 50 ps hold that
-every SRAM input needs. Port registers on all four edges are held within 30 ps of the mean clock arrival. The ring
+pin hangs on its tile's branch about 40 ps ahead of the tile's registers, through a buffer of its own whose wire to
+the pin is routed on M4 and M5, the layers on which its delay is estimated. The buffer starts at the SRAM's clock
+pin and may move up to about 30 um away along the branch to trim the lead, which is held to 40 +- 10 ps at the slow
+corner on extracted wires. This takes 40 ps from the SRAM input
+stage and gives 40 ps to the read stage, both of which can afford it. It also covers most of the hold that every
+SRAM input needs, 50 ps in the macro's view plus the 8 ps hold uncertainty: with the lead at its lowest, 30 ps, an
+input path needs 28 ps of its own delay, which the logic between a tile's registers and its SRAMs nearly always has,
+and hold repair pads the rest. The lead shrinks with the clock tree's delay at the fast corner, and sign-off's hold
+check at every corner judges what is left. Port registers on all four edges are held within 30 ps of the mean clock arrival. The ring
 clock has its own small tree in the south strip.
 
 These are the crossings between the two clocks:
@@ -347,10 +355,14 @@ Test
 
 The block has two modes, functional and scan shift. It is fully scanned with 16 chains. Chains 0 to 14 hold the
 ``clk`` flip-flops and chain 15 the ``ring_clk`` flip-flops, so no chain crosses clocks. The reset synchronizers and
-the units' late-reset registers stay off the chains. Trial synthesis at the shipped depth has 15,651 registers (run
-synth_d123), of which the ring node holds under 200, so a core chain holds about 1,030 flip-flops and one load takes
-about 10.3 us at 100 MHz. Every clock gate is a wrapped kit gate whose scan enable is tied to ``scan_en``, so every
-register on a chain shifts. The chains are stitched by location after the first global placement.
+the units' late-reset registers stay off the chains. The shipped netlist has 15,945 registers, of which the ring
+node holds 184 and the synchronizers and late-reset registers a few dozen, so a core chain holds 1,049 or 1,050
+flip-flops and one load takes about 10.5 us at 100 MHz. The chains differ in length by one flop at most, and the
+scan check shifts each through its own length. Every clock gate is a wrapped kit gate whose scan enable is tied to ``scan_en``, so every
+register on a chain shifts. The chains are stitched by location after the first global placement, and again by
+clock branch once the clock tree stands, so that nearly every hop from one flop to the next shares its leaf buffer
+and needs no hold buffer. ``scan_en`` reaches the scan enable pins through a buffer tree that the flow builds at
+placement, with up to 32 pins on a leaf buffer and about eight levels in all.
 
 Size and DEFER_DEPTH
 --------------------
@@ -504,7 +516,8 @@ Pins go on the edges that their logic faces:
      - queue-manager links, above the keep-out
      - 380
    * - south
-     - ring, scan, clocks and resets, below the keep-out, with ``clk`` near the middle of the edge
+     - ring, scan, clocks and resets, below the keep-out, with ``clk`` at the east end of that span, the point of
+       it nearest the middle of the edge
      - 136
 
 Only M6 runs east and west over the keep-out, with about 1,280 tracks in its 81.6 um. The ingress groups of tiles
@@ -630,10 +643,13 @@ every handshake, valid and ring output holds between clock edges. Each run is on
    * - partial_load
      - some ingress ports idle while the others write, so groups see uneven load
    * - test_mode
-     - core resets taken straight from the pin with ``test_mode`` high
+     - core resets taken straight from the pin with ``test_mode`` high: the core is reset and its outputs low at
+       the edge that first samples ``rst_n`` low, cells and rows offered at that edge are still taken, and reads
+       taken at the first edge after the release are served
    * - short_reset
-     - the shortest pulse of ``rst_n`` and then of ``ring_rst_n``, each alone in mid-traffic at random phases,
-       with a write, a read and a ring word in the first cycle that takes them after the release
+     - the shortest pulse of ``rst_n`` (one sampled ``clk`` edge) and then of ``ring_rst_n`` (two sampled
+       ``ring_clk`` edges), each alone in mid-traffic at random phases, with a write, a read and a ring word in the
+       first cycle that takes them after the release
 
 The project's own checks are make targets, and all but the model check also run after sign-off in
 ``make signoff``:
