@@ -55,3 +55,18 @@ picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
 	    PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+# Floorplan picture with the bus stations, for the README, and the routed block at full detail for the run records
+PLAN_PICTURE_STAGE ?= place
+.PHONY: pictures
+pictures: $(PNR_DIR)/plan.png $(PNR_DIR)/final_routed.png
+
+$(PNR_DIR)/plan.png $(PNR_DIR)/plan_760.png &: $(PNR_DIR)/$(PLAN_PICTURE_STAGE).def flow/picture_plan.py
+	klayout -zz -rd def=$< -rd lefs="$(CELL_LEFS) $(MACRO_LEF)" \
+	    -rd pictures="$(PNR_DIR)/plan.png:1400 $(PNR_DIR)/plan_760.png:760" -r flow/picture_plan.py \
+	    > $(PNR_DIR)/picture_plan.log 2>&1 || { tail -20 $(PNR_DIR)/picture_plan.log; exit 1; }
+
+$(PNR_DIR)/final_routed.png: $(PNR_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.125 PICTURE_SUPPLIES=1 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }
