@@ -113,7 +113,7 @@ ci:
 	scripts/ci_steps.sh
 
 # Sign-off from the sources to GDS, then the project's own checks, each run to its end
-signoff: final
+signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k check-layout own-checks || status=1; \

@@ -1,158 +1,395 @@
 Chuzhou-PBUF integration notes
 ==============================
 
-Chuzhou-PBUF (``pbuf``) is a hard block, placed 16 times on the chip, one slice per group of four 100GbE ports. Each
-instance holds 16 SRAM macros (``fakeram_256x128``) and 41,800 standard cells at trial synthesis (run synth_d123),
-before the clock trees and the buffers that placement and hold repair add. Its 2:1 outline is derived from that
-area, and run place_d3 had a die of 364.8 x 182.5 um. Every port is registered next to its pin, so the block's
-timing at its pins does not depend on the SRAM's typical-only view. The ports, registers and outcomes are given in
-Chuzhou-PBUF interface, and the derivation of the outline in Chuzhou-PBUF plan (Floorplan).
+Chuzhou-PBUF (``pbuf``) is a hard block that the chip places 16 times, one slice for each group of four 100GbE
+ports. It is one flat level of 365.418 x 182.790 um with 16 SRAM macros (``fakeram_256x128``) and 64,957 placed
+cells in run signoff_rel1, and it runs on two clocks, ``clk`` at 1.125 GHz and ``ring_clk`` at 200 MHz. Every port is
+registered next to its pin. The block's ports and behaviour are given in Chuzhou-PBUF interface, and the derivation
+of its outline in Chuzhou-PBUF plan (Floorplan).
 
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 68
-
-   * - Clock
-     - Frequency
-     - Notes
-   * - ``clk``
-     - 1.125 GHz
-     - core clock, entering at the middle of the south edge, and 100 MHz in scan shift
-   * - ``ring_clk``
-     - 200 MHz
-     - asynchronous to ``clk``, and 100 MHz in scan shift
-
-The block's own trees hold its port registers within 30 ps of their mean arrival, and the timing model gives the
-insertion delay of each clock. The chip must meet these budgets outside the block, at the slow corner:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Interface
-     - Input delay
-     - Output delay
-   * - ingress (``ing_*``)
-     - 355 ps
-     - 355 ps
-   * - egress (``egr_*``)
-     -
-     - 355 ps
-   * - queue manager (``qm_*``)
-     - 485 ps
-     - 485 ps
-   * - ring (``ring_*``)
-     - 2 ns
-     - 2 ns
-
-Resets
-------
-
-``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted and released at any time, with no
-relation to either clock. The block synchronizes both assertion and release. A reset must stay low for at least
-three cycles of its own clock to be seen. At power-up both must be asserted together, with both clocks running,
-for at least three ``ring_clk`` cycles, because the block clears its packet-open bits only while it sees both.
-
-Either reset can be used alone. A core reset alone voids all buffer state and leaves the ring node and its
-configuration running. A ring reset alone returns the configuration to every bank enabled while traffic goes on.
-In ``test_mode`` both synchronizers are bypassed, and the reset pins act directly on the registers.
-
-Queue manager
--------------
-
-The queue manager sits across the chip's centre and drives the block's north edge. It must:
-
-* offer free rows on the 16 links, and keep each row in exactly one place (offered, held by a stored cell, or
-  kept by itself);
-* read a handle no earlier than the cycle after it was returned, with the reads of one cycle on distinct banks;
-* offer a row again only after its handle has been returned and every read of its cell taken;
-* see the same core reset as the block. After it, the queue manager discards every handle and every partial packet,
-  treats all 4,096 rows as free and offers them again, and reads nothing written before the reset. A core reset
-  voids every handle and row, because the block's queues and free-row FIFOs are cleared with it.
-
-The exact rules and edges are in Chuzhou-PBUF interface (Queue manager's rules, and Resets). The block checks only
-the distinct-bank rule, and reports a break of it as LANE_CONFLICT.
-
-Register ring
--------------
-
-The ring enters and leaves on the south edge as one 48-bit word with a valid bit, on ``ring_clk``. Each slice adds
-one ring cycle. A command reaches the slice where its hop count is zero and is answered in the same slot, so the ring
-master can address the 16 slices by hop count alone and never has to leave a slot free for an answer. Core status
-is read by a SNAPSHOT command followed by READs, as described in Chuzhou-PBUF interface (Register ring).
-
-Monitor keep-out
-----------------
-
-The chip places a process and voltage monitor in every slice, in a square keep-out of a tenth of the outline,
-centred a third of the way in from the west edge and halfway up (81.6 um a side, from x = 80.8 to 162.4 um and y =
-50.2 to 132.3 um in the outline of run place_d3). The block puts no cells there and routes nothing below M6. Its M6
-and M7 wires cross the keep-out with no repeater inside, and it draws no power straps there below M7. The monitor's
-own connections and supply have to leave through M6 to M9 where the block leaves room, which the LEF abstract shows.
-The tracks that the block uses over the keep-out are listed in Chuzhou-PBUF bus plan.
-
-Pins and power
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 60 26
-
-   * - Edge
-     - Pins
-     - Layers
-   * - west
-     - ingress, port by port
-     - horizontal (M4)
-   * - east
-     - egress, lane by lane
-     - horizontal (M4)
-   * - north
-     - queue-manager links, above the keep-out
-     - vertical (M5)
-   * - south
-     - ring, scan, clocks and resets, below the keep-out
-     - vertical (M5)
-
-Signals use M1 to M7. The supply pins are the block's M9 straps, drawn with the M8 straps on the chip grid's pitch
-from the block's origin, so the chip's M8 and M9 grid continues over the block. The block holds its static IR drop
-to 3% of 0.63 V per rail from its M9 pins, with each SRAM counted as 2 mW. The chip's grid drop down to those pins
-adds to that, so the chip-level limit has to be shared between the two levels.
-
-Test
-----
-
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14 shift on ``clk`` and
-chain 15 on ``ring_clk``. In shift, ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 100 MHz.
+This page tells the chip team what the block needs from the chip and what the chip may assume of it. Layout
+figures come from the layout of commit e8f38a8, as measured in run handoff_checks (``runs/handoff_checks.rst``),
+and sign-off figures from run signoff_rel1. The tables are meant to be refreshed from the final run.
 
 Hand-off views
 --------------
 
-All views are built by make from the signed-off database and must match it.
+``make handoff`` builds every view from the signed-off database into ``build/handoff``. The LEF, the pin order
+and the six timing models are also committed in ``views/``, and sign-off's rebuilt check holds them equal to the
+ones built from the layout that it signs off. ``make handoff-views`` copies newly built ones there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 24 26 50
 
    * - View
+     - File
      - Content
    * - GDS
-     - the full layout, with the kit's cells and the SRAM macros merged in
+     - ``pbuf.gds``
+     - the final layout merged with the kit's cell layouts, with the SRAMs as empty cells, since the kit has
+       no layout for them
    * - LEF abstract
-     - outline, pins and obstructions per layer, with the keep-out open below M6
-   * - Liberty timing model
-     - one per corner (slow and fast), for both clocks, from the routed block
+     - ``pbuf.lef``
+     - outline, signal pins as placed, supply pins on M8 and M9, obstructions (see `Monitor keep-out`_)
+   * - timing models
+     - ``pbuf_MODE_CORNER.lib``
+     - one cell ``pbuf`` for each mode (``func``, ``shift``) and corner (SS, TT, FF)
    * - netlist
-     - the routed netlist, with scan chains stitched
-   * - SPEF
-     - parasitics of the routed block, per corner
-   * - SDC
-     - the block's constraints by mode (functional and shift), which the chip's constraints must agree with
+     - ``pbuf.v``
+     - the final netlist with the scan chains stitched, without fill cells
+   * - parasitics
+     - ``pbuf.spef``
+     - one SPEF for all three corners, because the kit's extraction rules hold a single RC model
+   * - constraints
+     - ``pbuf_func.sdc``, ``pbuf_shift.sdc``
+     - the block's constraints by mode, as signed off
    * - pin order
-     - every pin with its edge, layer and position
+     - ``pbuf_pins.txt``
+     - every signal pin with its edge, order along the edge, layer and centre
    * - bus plan
-     - Chuzhou-PBUF bus plan, with the layers and stations of the long buses, for planning the chip's routing
-       over and around the block
+     - ``bus_plan.rst``, ``bus_plan_placed.txt``
+     - Chuzhou-PBUF bus plan, and a table of the placed stations, repeaters and layers beside the planned ones
+
+Clocks
+------
+
+Both clocks enter on the south edge. The block builds its own trees, so the chip delivers each clock to its pin
+only. The insertion delay below is the mean arrival at the block's registers after an ideal edge at the pin, with
+the range over the registers in brackets. Each register counts midway between its early and late arrival under
+the 5% derates of the constraints. Figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 12 12 12 14
+
+   * - Clock
+     - Pin
+     - Function
+     - Shift
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - south, x = 161.724 um
+     - 1.125 GHz
+     - 100 MHz
+     - 292.6 (245.9 to 325.5)
+     - 220.2 (184.5 to 244.1)
+     - 179.6 (149.2 to 200.0)
+   * - ``ring_clk``
+     - south, x = 127.596 um
+     - 200 MHz
+     - 100 MHz
+     - 57.7 (56.9 to 58.5)
+     - 44.1 (43.3 to 44.9)
+     - 36.7 (35.7 to 37.7)
+
+The port budgets count from the mean of these arrivals, so the chip balances the registers that talk to the block
+to the block's pin arrival plus the mean above. The block's own port registers, which launch and capture at the
+pins, lie in this window around that mean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Port registers
+     - SS
+     - TT
+     - FF
+   * - ``clk`` (1,612 registers)
+     - 264.1 to 299.0 ps
+     - 199.3 to 224.7 ps
+     - 162.9 to 184.3 ps
+   * - ``ring_clk`` (98 registers)
+     - 56.9 to 58.5 ps
+     - 43.4 to 44.9 ps
+     - 35.8 to 37.5 ps
+
+The two clocks are asynchronous. Every path between them ends in a two-flop synchronizer or in a held word that a
+synchronized handshake qualifies, so the chip needs no relation between them.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) enter on the south edge, are active low, and may be asserted and
+released at any time. The block synchronizes both assertion and release, so they need no timing relation to
+either clock, and the constraints bound each to one core cycle of 888 ps with no hold check. A reset must stay low
+for at least three cycles of its own clock to be seen. At power-up both are asserted together, with both clocks
+running, for at least three ``ring_clk`` cycles, because the block clears its packet-open bits only while it sees
+both.
+
+Either reset can be used alone. A core reset alone voids all buffer state and leaves the ring node and its
+configuration running. A ring reset alone returns the configuration to every bank enabled while traffic goes on.
+In ``test_mode`` both synchronizers are bypassed, and the reset pins act directly on the registers. The exact
+edges are in Chuzhou-PBUF interface (Resets).
+
+Port budgets
+------------
+
+Budgets count from the clock edge as it reaches the block's registers on average (the mean in `Clocks`_), at the
+slow corner. An input budget is the latest arrival at the pin that the chip may give after that edge. An output
+budget is the time that the chip may take from the pin to its own register, before the next such edge. The block
+met these in sign-off with a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output, so the chip's
+drivers should be no weaker and its loads no larger. The minimum external delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Interface
+     - Edge
+     - Input
+     - Output
+     - Clock
+   * - ingress (``ing_*``)
+     - west
+     - 355 ps
+     - 355 ps
+     - ``clk``
+   * - egress (``egr_*``)
+     - east
+     -
+     - 355 ps
+     - ``clk``
+   * - queue manager (``qm_*``)
+     - north
+     - 485 ps
+     - 485 ps
+     - ``clk``
+   * - register ring (``ring_*``)
+     - south
+     - 2 ns
+     - 2 ns
+     - ``ring_clk``
+   * - every port, scan shift
+     -
+     - 3 ns
+     - 3 ns
+     - the port's clock at 100 MHz
+
+In the functional mode, ``scan_in`` and ``scan_out`` carry no function and are bounded to one core cycle, like the
+resets. In the SDC the budgets are written against a reference register that sign-off's helper
+(``/opt/signoff/sdc.tcl``) picks at the mean arrival, so a chip flow without that helper takes the mean from the
+table above.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape on the die edge, on M4 on the west and east edges and on M5 on the
+north and south edges. ``pbuf_pins.txt`` lists each one with its order along its edge, counted from the south end
+of the west and east edges and from the west end of the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 24 44
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span along the edge
+     - Pins
+   * - west
+     - 524
+     - M4
+     - y = 33.1 to 149.6 um
+     - ingress, port by port
+   * - north
+     - 380
+     - M5
+     - x = 84.6 to 161.1 um
+     - queue-manager links, above the keep-out
+   * - east
+     - 516
+     - M4
+     - y = 33.3 to 149.4 um
+     - egress, lane by lane
+   * - south
+     - 136
+     - M5
+     - x = 80.9 to 162.6 um
+     - ring, scan, clocks, resets, ``scan_en`` and ``test_mode``, below the keep-out
+
+The abstract blocks M1 to M7 over the whole block outside the keep-out, pins included, as the layout tool's own
+abstracts do. The chip's router reaches each pin from outside the die edge.
+
+Monitor keep-out
+----------------
+
+The chip places its process and voltage monitor in a square keep-out from x = 80.892 to 162.702 um and y = 50.490
+to 132.300 um. The block puts no cells there and routes nothing below M6, so M1 to M5 are free for the monitor and
+are left open in the abstract. The block's own M6 and M7 wires cross the keep-out (412 nets on M6 at placement,
+run handoff_checks), and its M7 straps run over it. The abstract blocks each of these shapes, widened by one track
+on each side, so a chip wire next to them stays at least one free track away and the coupling that the block was
+signed off with does not grow. Of the 1,278 M6 tracks over the keep-out, 54 are free across its whole width and
+most others free in part, and of the M7 tracks 19. The monitor's own connections and supply leave through those
+gaps up to the M8 and M9 straps.
+
+Power grid
+----------
+
+The block's supply pins are its M8 and M9 straps, which run across the whole block so that the chip's M8 and M9
+grid continues over it. The chip's straps must fall on the block's, so the chip places the block's origin
+7.56 um short of one of its VSS straps in both x and y, and its VDD straps then lie 3.2 um further on. The block already joins its M8
+and M9 straps by vias at every crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 30 24
+
+   * - Net
+     - Layer
+     - Straps
+     - Centres from the block's origin
+     - Width, pitch
+   * - ``VSS``
+     - M9 (vertical)
+     - 17
+     - x = 7.56 + 21.6 n um
+     - 1.6 um, 21.6 um
+   * - ``VDD``
+     - M9 (vertical)
+     - 17
+     - x = 10.76 + 21.6 n um
+     - 1.6 um, 21.6 um
+   * - ``VSS``
+     - M8 (horizontal)
+     - 9
+     - y = 7.56 + 21.6 n um
+     - 1.6 um, 21.6 um
+   * - ``VDD``
+     - M8 (horizontal)
+     - 8
+     - y = 10.76 + 21.6 n um
+     - 1.6 um, 21.6 um
+
+The LEF gives each strap whole as a pin shape. The block's signals use M1 to M7, so the chip may route over the
+block on M8 and M9 between the straps.
+
+IR drop and power
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - static IR drop per rail, from the M9 pins, at SS
+     - 1.19% of 0.63 V (7.5 mV)
+     - signoff_rel1
+   * - its share of the 3% limit (18.9 mV)
+     - 40%
+     - signoff_rel1
+   * - power at the workload, SS
+     - 123.6 mW
+     - signoff_rel1
+
+Drops add down a hierarchy. If the chip holds 3% at the cells, its own grid down to the block's M9 pins may drop
+at most 11.4 mV (1.81%). Both figures count each SRAM at the specified 2 mW, because the macro's Liberty has a
+typical view only, so they are estimates.
+
+Timing models
+-------------
+
+Each model is written from the final netlist and its parasitics in a session of its own for one corner and one
+mode, from the mode's SDC without its driving cell, which the writer would otherwise count into every arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 888 ps, ``ring_clk`` 5 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - both 10 ns
+
+Corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with the kit's libraries of each. The chip must read the models as
+follows:
+
+- The setup and hold tables already hold the block's 5% derates. The clock-to-output arcs hold none, and take the
+  chip's own cell derate like any other cell's delay. The chip therefore derates the ``pbuf`` cell as it derates
+  its other cells (``-cell_delay``, early 0.95, late 1.05), and sets no ``-cell_check`` derate on it.
+- Clock uncertainty is the chip's to apply. It enters only the model's minimum period (880.9 ps for ``clk`` at SS).
+- The models leave out the SDC's maximum delays and its exceptions to ports. The chip has to bound the resets,
+  ``scan_in`` and ``scan_out`` in the functional mode itself, as the block's SDC does. The models keep the hold
+  exceptions from ports, so the resets and ``scan_in`` have no hold arc, while ``scan_out`` has an early arc.
+- Each output pin's capacitance stands for the block's wire to the port, and the timer adds it to the load.
+- The clock pins carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+  (``clk`` 243.3 and 333.5 ps at SS).
+
+``make check-timing-model`` compares the committed models with flat timing of the final netlist and SPEF at every
+corner and in both modes. Setup and hold at every input and early and late clock-to-output at every output agreed
+within 0.97 ps, against a tolerance of 2 ps, over 37,140 figures (run handoff_checks).
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, on the south edge. In shift,
+``scan_en`` and ``test_mode`` are both 1, both clocks run at 100 MHz, and ``test_mode`` also bypasses the reset
+synchronizers and opens every clock gate. No chain crosses clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Output
+   * - 0 and 7
+     - ``clk``
+     - 1,050 each
+     - as shifted in
+   * - 1 to 6, 8 to 14
+     - ``clk``
+     - 1,049 each
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 184
+     - as shifted in
+
+One load takes 10.5 us at 100 MHz. The reset synchronizers and the units' late-reset registers are off the chains.
+
+Register ring
+-------------
+
+The ring enters and leaves on the south edge as one 48-bit word with a valid bit (``ring_in_*``, ``ring_out_*``) on
+``ring_clk``. Each slice adds one ring cycle. A command reaches the slice where its hop count is zero and is
+answered in the same slot, so the ring master addresses the 16 slices by hop count alone and never leaves a slot
+free for an answer. Core status is read by a SNAPSHOT command followed by READs, as Chuzhou-PBUF interface
+(Register ring) describes. The chip chains the ring ports from the ring master through the 16 slices and back.
+
+Queue manager
+-------------
+
+The queue manager sits across the chip's centre and drives the block's north edge. It has to keep the rules of
+Chuzhou-PBUF interface (Queue manager's rules): a row is offered, held by a stored cell or kept by itself, and in
+exactly one place; a handle is read no earlier than the cycle after it was returned, and the reads of one cycle go
+to distinct banks; a row is offered again only after its handle has come back and every read of its cell has been
+taken. It must see the same core reset as the block, after which it treats all 4,096 rows as free and reads
+nothing written before the reset. The block checks only the distinct-bank rule, and reports a break of it as
+LANE_CONFLICT.
+
+What was not checked
+--------------------
+
+- No chip-level route has been tried on the abstract, so pin access under the obstructions and the monitor's
+  escape through the keep-out's free M6 and M7 tracks are unproven.
+- ``make check-lef`` compares the abstract's size, pins, supply straps and pin order with the final DEF, and that
+  its obstructions cover the block outside the keep-out and leave M1 to M5 open inside it. It does not compare the
+  obstructions over the keep-out with the block's M6 and M7 wires.
+- The timing models are compared with flat timing at one operating point, ideal edges at the inputs and 10 fF at
+  the outputs. Other slews and loads are read from the writer's tables unchecked, and so are the pin capacitances,
+  transition limits and clock-pin arcs. The comparison uses the layout tool's timer. On the SS corner of the
+  functional mode the sign-off timer gave the same figures within 1 ps for all but 17 of 9,244, which were hold
+  at ``qm_free_valid`` inputs where the model asks up to 16 ps more (run handoff_checks).
+- Power and IR drop rest on the SRAM's typical-only view and its specified 2 mW.
+- The bus plan table comes from the placed design, which is what the bus plan check reads.

@@ -2,14 +2,14 @@
 
 OWN_DIR := $(BUILD)/own
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-SCAN_NETLIST ?= $(PNR_DIR)/place.v
+SCAN_NETLIST ?= $(PNR_DIR)/final.v
 VT_DEF ?= $(PNR_DIR)/final.def
 CLOCK_DEF ?= $(PNR_DIR)/final.def
 CLOCK_SPEF ?= $(wildcard $(CLOCK_DEF:.def=.spef))
 SRAM_MODEL := tb/models/fakeram_256x128.v
 
-.PHONY: own-checks xcheck xcheck-netlist scan-sim check-vt check-clock
-own-checks: xcheck xcheck-netlist scan-sim check-vt check-clock
+.PHONY: own-checks xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model
+own-checks: xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model
 
 # Kit cell models for gate-level runs
 # The kit has Verilog models of its RVT cells only. The LVT and SLVT cells have the same function, so their
@@ -65,3 +65,51 @@ check-clock: $(CLOCK_DEF)
 	    || { tail -30 $(OWN_DIR)/check_clock.log; exit 1; }
 	grep -q '^check_clock: PASS' $(OWN_DIR)/check_clock.log || { tail -30 $(OWN_DIR)/check_clock.log; exit 1; }
 	sed -n '/^Clock arrival/,$$p' $(OWN_DIR)/check_clock.log
+
+# Hand-off views against the final layout
+# The committed views are checked by default. Point CHECK_VIEWS at another folder to check a copy.
+CHECK_VIEWS ?= views
+LEF_DEF ?= $(PNR_DIR)/final.def
+
+check-lef: $(LEF_DEF)
+	python3 scripts/check_lef.py --def $(LEF_DEF) --lef $(CHECK_VIEWS)/$(TOP).lef --pins $(CHECK_VIEWS)/$(TOP)_pins.txt
+
+# Timing models against flat timing of the final netlist and parasitics, one session a mode and corner
+# The flat run drops the driving cell, uncertainty and port delays of the mode's SDC and times every port at zero
+# delay against each clock, so that its figures are the model's own. The model keeps the SDC's hold false paths
+# from ports, but not its maximum delays or its exceptions to ports (the writer warns of the latter), so the flat
+# run drops those too.
+MODEL_CHECK_DIR := $(OWN_DIR)/timing_model
+# The SDCs' output load
+MODEL_CHECK_LOAD_FF := 10
+# Model and flat timing of the final layout differ by at most 0.97 ps, from the model's table lookup and rounding.
+# 2 ps is a quarter of the hold uncertainty, while an arc off by 10% is 10 ps or more at every output.
+MODEL_TOLERANCE_PS := 2
+MODEL_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(MODEL_CHECK_DIR)/flat_$(mode)_$(corner).txt))
+
+$(MODEL_CHECK_DIR)/$(TOP)_%_check.sdc: flow/constraints/$(TOP)_%.sdc scripts/own_checks.mk
+	mkdir -p $(@D)
+	sed -e '/^ *set_driving_cell /d' -e '/^ *set_clock_uncertainty /d' -e '/^ *set_input_delay /d' \
+	    -e '/^ *set_output_delay /d' -e '/^ *set_max_delay /d' -e '/^ *set_false_path .*-to /d' $< > $@
+	! grep -q 'set_driving_cell\|set_clock_uncertainty\|set_input_delay\|set_output_delay\|set_max_delay' $@
+	! grep -q 'set_false_path .*-to ' $@
+
+define model_flat
+CHECK_MODE=$(1) CHECK_CORNER=$* CHECK_SDC=$(MODEL_CHECK_DIR)/$(TOP)_$(1)_check.sdc CHECK_OUT=$@.new \
+    CHECK_LOAD_FF=$(MODEL_CHECK_LOAD_FF) $(PNR) scripts/check_timing_model.tcl > $(MODEL_CHECK_DIR)/flat_$(1)_$*.log 2>&1 \
+    || { tail -20 $(MODEL_CHECK_DIR)/flat_$(1)_$*.log; exit 1; }
+mv $@.new $@
+endef
+
+$(MODEL_CHECK_DIR)/flat_func_%.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(MODEL_CHECK_DIR)/$(TOP)_func_check.sdc \
+    scripts/check_timing_model.tcl
+	$(call model_flat,func)
+
+$(MODEL_CHECK_DIR)/flat_shift_%.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(MODEL_CHECK_DIR)/$(TOP)_shift_check.sdc \
+    scripts/check_timing_model.tcl
+	$(call model_flat,shift)
+
+check-timing-model: $(MODEL_FLAT)
+	python3 scripts/check_timing_model.py --tolerance-ps $(MODEL_TOLERANCE_PS) \
+	    $(foreach flat,$(MODEL_FLAT),$(CHECK_VIEWS)/$(patsubst flat_%.txt,$(TOP)_%.lib,$(notdir $(flat))):$(flat))

@@ -71,3 +71,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are made after placement, and scan_out is tied low in the RTL"
+
+# Hand-off views, committed as text and built again from the final layout by make handoff
+[[rebuilt]]
+committed = "views/pbuf.lef"
+built = "build/handoff/pbuf.lef"
+
+[[rebuilt]]
+committed = "views/pbuf_pins.txt"
+built = "build/handoff/pbuf_pins.txt"
+
+[[rebuilt]]
+committed = "views/pbuf_*.lib"
+built = "build/handoff/pbuf_*.lib"
