@@ -12,9 +12,9 @@ places, and scripts/check_bus_plan.tcl measures the placed design against them.
 Floorplan figures
 -----------------
 
-The figures below are those of the shipped netlist (``DEFER_DEPTH`` 3, a die of 366.3 x 183.1 um). The floorplan
-script derives every position from the netlist's own area, so another depth gives slightly different numbers. All
-coordinates are die coordinates in um.
+The figures below are those of the shipped outline (``DEFER_DEPTH`` 3, a die of 365.0 x 182.8 um, fixed at RTL
+freeze). The floorplan script derives every position from the outline and the macros. All coordinates are die
+coordinates in um.
 
 .. list-table::
    :header-rows: 1
@@ -30,20 +30,20 @@ coordinates are die coordinates in um.
      - 40.9 to 62.9
      - whole height
    * - monitor keep-out
-     - 81.2 to 163.1
-     - 50.5 to 132.6
+     - 80.8 to 162.5
+     - 50.5 to 132.3
    * - south strip, north strip
-     - 81.2 to 163.1
-     - below 50.5, above 132.6
+     - 80.8 to 162.5
+     - below 50.5, above 132.3
    * - tile 1, 2 and 3 channels
-     - 181.4 to 203.4, 236.8 to 258.8, 292.3 to 314.3
+     - 180.5 to 202.5, 235.9 to 257.9, 291.3 to 313.3
      - whole height
    * - egress strip
-     - 331.0 to 364.2
+     - 330.1 to 362.8
      - whole height
    * - top strip, above the north macros
      - every tile
-     - 170.6 to 180.9
+     - 170.6 to 180.6
 
 The SRAMs have obstructions on M1 to M4, and the keep-out blocks M1 to M5. East-west wires can therefore cross a
 macro column only on M6, and the keep-out also only on M6. M2 and M4 run east and west only through the strips,
@@ -57,11 +57,11 @@ the channels and the top strip, since the stacked macros stand 0.48 um apart wit
      - Layer
      - Tracks
      - Notes
-   * - over the keep-out (82.1 um)
+   * - over the keep-out (81.8 um)
      - M6
-     - 1,282
+     - 1,278
      - no power straps over the keep-out
-   * - over a macro column (178.7 um)
+   * - over a macro column (178.5 um)
      - M6
      - about 2,570
      - after the M6 straps, 2 x 0.288 um every 10.8 um
@@ -69,7 +69,7 @@ the channels and the top strip, since the stacked macros stand 0.48 um apart wit
      - M6
      - about 660
      - one egress lane's band
-   * - south strip, north strip (48.3 um each)
+   * - south strip, north strip (48.3 um and 48.2 um)
      - M4, M6
      - 1,007 and about 700
      - M6 after its straps
@@ -151,13 +151,13 @@ gates stand in a box in that quarter of the tile's channel. The box spans the ch
 (18 um) and is as tall as its cells need at the stations' density of 0.4, about 8.9 um. The boxes of lanes 0 and
 3 stand at the middle of their quarters. Those of lanes 1 and 2 are centred on the heights of the keep-out's north
 and south edges, where tile 0's lanes arrive along the strips, and still lie inside their quarters (lane 1 from
-128.1 to 137.0 um, lane 2 from 46.0 to 55.0 um). In a first placement with every box at its quarter's middle, a
+127.8 to 136.8 um, lane 2 from 46.0 to 55.0 um). In a first placement with every box at its quarter's middle, a
 few of tile 0's lane 2 wires climbed over the keep-out on M6 to reach tile 1's box. The lane then hops east on M6
 over two macro columns (33.4 um) from one tile's box to the next one's, and from tile 3's box to its station. No
 lane climbs over the macros after tile 1.
 
 On the first hop, from tile 0's strips into tile 1's channel, lanes 1 and 2 cross tile 1's west column in a band
-about 9 um tall at the keep-out's edge. Lane 1's band (132.6 to about 141 um) reaches into lane 0's quarter, and
+about 9 um tall at the keep-out's edge. Lane 1's band (132.3 to about 141 um) reaches into lane 0's quarter, and
 lane 2's (about 41 to 50.5 um) into lane 3's. Each band has about 140 M6 tracks for its 129 wires, and the tile 0
 wires of lanes 0 and 3 cross in the 40 um beyond it, so the crossing holds. The bus-plan check holds the boxes and
 the registers, and tile 0's guides to the strips, but it does not judge the band in which a wire crosses a column.
@@ -251,8 +251,8 @@ tile's channel in the lane's quarter", and 47 paths over their repeater allowanc
 Placed results
 --------------
 
-The placement of the full netlist (44,462 cells at synthesis, ``DEFER_DEPTH`` 3, a die of 366.3 x 183.1 um, run
-closure_c1 with 8 threads) passes every rule above:
+The placement of the full netlist (44,462 cells at synthesis, ``DEFER_DEPTH`` 3, a die of 365.0 x 182.8 um, run
+closure_c2 with 8 threads) passes every rule above:
 
 .. list-table::
    :header-rows: 1
@@ -263,15 +263,15 @@ closure_c1 with 8 threads) passes every rule above:
      - Budget
      - Worst hop against its allowance
    * - ingress
-     - 778
+     - 692
      - 1,400
      - within
    * - egress
-     - 6
+     - 8
      - 3,600
      - within
    * - read requests
-     - 196
+     - 192
      - 470
      - within
    * - handles
@@ -279,9 +279,9 @@ closure_c1 with 8 threads) passes every rule above:
      - 340
      - within
 
-506 nets cross the keep-out on M6, of its 1,282 tracks, and the two east-west guides of tile 0's lanes in the
+490 nets cross the keep-out on M6, of its 1,278 tracks, and the two east-west guides of tile 0's lanes in the
 keep-out column lie in the strips. Before the lane boxes, the merge gates were left free because holding them low in
 tile 1's channel had cost 120 ps of setup and a fifth of the die in routing overflow. That trial held the merges of
 all four lanes to one place. Spread over four quarters, with each tile's merge kept whole by synthesis, the lanes
-took their overflow out of the global route (from 92 to 20 gcell edges after the clock tree) and left sign-off
-setup positive (runs lane_b1, lane_b3 and closure_c1).
+took their overflow out of the global route (from 92 to 22 gcell edges after the clock tree) and left sign-off
+setup positive (runs lane_b1, lane_b3, closure_c1 and closure_c2).

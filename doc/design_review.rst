@@ -159,8 +159,8 @@ every edge, and that the outputs hold between clock edges. The RTL assertions ar
    * - L2
      - The bus plan's placed results still described the flat merge and its 2,236 egress repeaters.
      - low
-     - Placed results rewritten from run closure_c1, with the reason the boxes avoid the cost of the old trial.
-     - run closure_c1, ``make check-layout``
+     - Placed results rewritten from run closure_c2, with the reason the boxes avoid the cost of the old trial.
+     - run closure_c2, ``make check-layout``
    * - L3
      - Every bank's read word must reach four lane boxes, up to 512 vertical wires at one height of a channel with
        about 1,400 vertical tracks, and tile 0's read words run 190 to 250 um to the strips with no rule.

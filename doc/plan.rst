@@ -409,14 +409,16 @@ The outline follows from the 46% starting utilization, counted as cell and macro
 shipped depth synthesis gives 7,078 um\ :sup:`2` of cells, and the macros take 22,472 um\ :sup:`2` (16 x 16.72 x
 84 um from the macro's LEF), so the core needs 29,550 / 0.46 = 64,240 um\ :sup:`2`. The die is 2:1 and keeps a
 margin m = 2.16 um around the core, so we solve (W - 2m)(W/2 - 2m) = 64,240 for the die width. That gives a die of
-364.9 x 182.5 um around a core of 360.6 x 178.2 um. The floorplan script derives the outline and every position
-from the netlist's own areas in the same way. For the netlist of run place_d3 it drew a die of 364.8 x 182.5 um,
-and the positions below are those of that outline.
+364.9 x 182.5 um around a core of 360.6 x 178.2 um. For the netlist of run place_d3 the same rule gave a die of
+364.8 x 182.5 um, and the outline was fixed at RTL freeze at 365.0 x 183.0 um at most. Synthesis now keeps the bank
+tiles whole (see Read pipeline), which brings the cells to 7,311 um\ :sup:`2`, so the floorplan script takes the
+fixed outline and puts the core on the site and row grid inside it: a die of 365.0 x 182.8 um around a core of
+360.7 x 178.5 um, which starts at 46.3%. Every position below derives from that outline and the keep-out.
 
-The process and voltage monitor's keep-out is a square of a tenth of the die, 81.6 um a side, centred at x = W/3 =
-121.6 um and y = H/2. It spans x = 80.8 to 162.4 um and y = 50.2 to 132.3 um, and carries hard placement blockage
+The process and voltage monitor's keep-out is a square of a tenth of the die, 81.8 um a side, centred at x = W/3 =
+121.7 um and y = H/2. It spans x = 80.8 to 162.5 um and y = 50.5 to 132.3 um, and carries hard placement blockage
 and routing blockage on M1 to M5. M6 and M7 may cross it with no repeater inside. Above and below it, the north and
-south strips are 48.1 um tall.
+south strips are 48.3 um tall.
 
 The 16 SRAMs stand in eight columns of two. The core is 178.2 um tall, so two 84 um macros flush with the north and
 south core edges would leave 10.2 um between them. Whenever that gap would be under 14 um, the floorplan script

@@ -37,16 +37,15 @@ foreach inst [$block getInsts] {
 puts [format "netlist: cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
 
 # Outline
-# The core sits inside the die by core_margin on every side, so we solve (W - 2m)(W/a - 2m) = A for the die
-# width W at aspect ratio a.
+# The outline was fixed at RTL freeze, at the starting utilization of the netlist of that time. Synthesis now keeps
+# the bank tiles whole, which adds about 2% of cell area, so the same outline starts slightly fuller. The core sits
+# inside it by core_margin on every side, on the grid of sites and rows.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set margin $core_margin
-set half_sum [expr {$margin * (1.0 + 1.0 / $die_aspect)}]
-set die_width [expr {$die_aspect * ($half_sum + sqrt($half_sum * $half_sum - (4.0 * $margin * $margin - $core_area) / $die_aspect))}]
-set core_width [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_width / $die_aspect - 2.0 * $margin) / $row_height) * $row_height}]
+lassign $die_outline outline_width outline_height
+set core_width [expr {floor(($outline_width - 2.0 * $margin) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($outline_height - 2.0 * $margin) / $row_height + 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_x0 $margin

@@ -1,6 +1,8 @@
 # Floorplan
+# The outline fixed at RTL freeze gave the netlist of that time 46% starting utilization at an aspect of 2.
 set core_utilization 0.46
 set die_aspect 2.0
+set die_outline {365.0 183.0}
 set core_margin 2.16
 set keepout_area_share 0.1
 set keepout_center_share [expr {1.0 / 3.0}]
