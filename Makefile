@@ -113,8 +113,10 @@ ci:
 	scripts/ci_steps.sh
 
 # Sign-off from the sources to GDS, then the project's own checks, each run to its end
+# A release run adds SIGNOFF_FLAGS="--release --record", which writes its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-layout own-checks || status=1; \
 	exit $$status
