@@ -113,7 +113,7 @@ ci:
 	scripts/ci_steps.sh
 
 # Sign-off from the sources to GDS, then the project's own checks, each run to its end
-# A release run adds SIGNOFF_FLAGS="--release --record", which writes its figures to runs/signoff.csv.
+# A release run adds SIGNOFF_FLAGS=--record, which writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final handoff
 	status=0; \

@@ -423,4 +423,5 @@ if {$scan_order eq "location"} {
   }
   puts "scan: scan_en drives [llength $enable_pins] pins through $enable_buffer_count buffers in\
     [expr {$leaves - $scan_enable_leaf_levels + 2}] levels"
+  global_connect
 }

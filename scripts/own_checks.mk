@@ -82,7 +82,7 @@ check-lef: $(LEF_DEF)
 MODEL_CHECK_DIR := $(OWN_DIR)/timing_model
 # The SDCs' output load
 MODEL_CHECK_LOAD_FF := 10
-# Model and flat timing of the final layout differ by at most 0.97 ps, from the model's table lookup and rounding.
+# Model and flat timing of the final layout differ by about 1 ps, from the model's table lookup and rounding.
 # 2 ps is a quarter of the hold uncertainty, while an arc off by 10% is 10 ps or more at every output.
 MODEL_TOLERANCE_PS := 2
 MODEL_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
