@@ -89,10 +89,124 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 64,957 cells, 51.4%
      - `signoff_rel1 <signoff_rel1.rst>`_
+   * - lane_b1
+     - 4d548f5
+     - routed, slack and electrical sign-off
+     - +2.3
+     - 0
+     - +1.0 (FF)
+     - 46
+     - 0
+     - 51% (6 threads)
+     - `lane_chain <lane_chain.rst>`_
+   * - lane_b3
+     - 4d548f5
+     - routed, slack and electrical sign-off
+     - +6.8
+     - 0
+     - +2.5 (FF)
+     - 27
+     - 0
+     - 51% (4 threads)
+     - `lane_chain <lane_chain.rst>`_
+   * - cts_hold_1
+     - 4d548f5
+     - clock tree, trees compared before repair
+     - n/a
+     - n/a
+     - 814 to 856 input misses
+     - n/a
+     - n/a
+     - n/a
+     - `cts_hold_1 <cts_hold_1.rst>`_
+   * - cts_hold_2
+     - 4d548f5
+     - clock tree, stopped before repair
+     - n/a
+     - n/a
+     - 821 input misses
+     - n/a
+     - n/a
+     - n/a
+     - `cts_hold_2 <cts_hold_2.rst>`_
+   * - cts_hold_3
+     - 4d548f5
+     - global route
+     - -13.0 (flow)
+     - -13.0
+     - +3.8 (FF, flow), 3,216 buffers
+     - n/a
+     - n/a
+     - 32,294 after the tree
+     - `cts_hold_3 <cts_hold_3.rst>`_
+   * - cts_hold_4
+     - 4d548f5
+     - routed
+     - +39.2 (flow)
+     - 0
+     - +3.9 (FF, flow)
+     - 0
+     - 0
+     - see record
+     - `cts_hold_4 <cts_hold_4.rst>`_
+   * - closure_c1
+     - 4e9d9f4
+     - routed, slack and electrical sign-off
+     - +13.2
+     - 0
+     - +6.1 (FF), 4,409 buffers
+     - 20
+     - 0
+     - 32,565, 50%
+     - `closure <closure.rst>`_
+   * - closure_c2
+     - 4e9d9f4
+     - routed, slack and electrical sign-off
+     - +29.8
+     - 0
+     - +2.5 (FF), 3,210 buffers
+     - 22
+     - 0
+     - 32,488, 50%
+     - `closure <closure.rst>`_
+   * - handoff_checks
+     - 4d548f5
+     - hand-off views of the e8f38a8 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `handoff_checks <handoff_checks.rst>`_
+   * - bench_short_reset
+     - 4e9d9f4
+     - bench, 12 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench_short_reset <bench_short_reset.rst>`_
+   * - signoff_rel3
+     - 4e9d9f4
+     - whole sign-off, clean checkout of b136068, SIGNOFF PASS
+     - +29.8
+     - 0
+     - +2.5 (FF), 3,210 buffers
+     - 22
+     - 0
+     - 55,422 cells, 50.5%
+     - `signoff_rel3 <signoff_rel3.rst>`_
 
 Pictures
 --------
 
-``pbuf_rel1.png`` is the routed block of run signoff_rel1, drawn the same way and scaled to 640 pixels
-wide. ``pbuf_placed.png`` is the placed design of run place_d3, drawn by ``flow/picture.tcl`` and scaled to 760 pixels
-wide. The SRAM columns are green, the monitor keep-out is the dark red square, and the pins are on the edges.
+``pbuf_plan.png`` is the placed floorplan of run signoff_rel3, drawn by ``flow/picture_plan.py`` at 760 pixels
+wide for the README: SRAM macros grey, the monitor keep-out hatched, strips and channels sand, and each bus station
+and lane box with its registers in a colour of its own. ``pbuf_routed_rel3.png`` is the routed block of the same
+run, every signal layer at 0.2 um a pixel, drawn by ``flow/picture.tcl``. ``pbuf_rel1.png`` is the routed block of
+run signoff_rel1, scaled to 640 pixels wide, and ``pbuf_placed.png`` the placed design of run place_d3 at 760
+pixels, both drawn by ``flow/picture.tcl``, with the SRAM columns green and the monitor keep-out as the dark red
+square.
