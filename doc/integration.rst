@@ -2,14 +2,16 @@ Chuzhou-PBUF integration notes
 ==============================
 
 Chuzhou-PBUF (``pbuf``) is a hard block that the chip places 16 times, one slice for each group of four 100GbE
-ports. It is one flat level of 365.418 x 182.790 um with 16 SRAM macros (``fakeram_256x128``) and 64,957 placed
-cells in run signoff_rel1, and it runs on two clocks, ``clk`` at 1.125 GHz and ``ring_clk`` at 200 MHz. Every port is
-registered next to its pin. The block's ports and behaviour are given in Chuzhou-PBUF interface, and the derivation
-of its outline in Chuzhou-PBUF plan (Floorplan).
+ports. It is one flat level of 364.986 x 182.790 um with 16 SRAM macros (``fakeram_256x128``), and it runs on two
+clocks, ``clk`` at 1.125 GHz and ``ring_clk`` at 200 MHz. Synthesis gives 44,462 cells, and run closure_c2 places
+55,422 standard cells without taps and fill, 3,210 of them hold buffers. Every port is registered next to its pin.
+The block's ports and behaviour are given in Chuzhou-PBUF interface, and the derivation of its outline in
+Chuzhou-PBUF plan (Floorplan).
 
-This page tells the chip team what the block needs from the chip and what the chip may assume of it. Layout
-figures come from the layout of commit e8f38a8, as measured in run handoff_checks (``runs/handoff_checks.rst``),
-and sign-off figures from run signoff_rel1. The tables are meant to be refreshed from the final run.
+This page tells the chip team what the block needs from the chip and what the chip may assume of it. Its figures
+come from release 1.0, the layout that run signoff_rel3 signed off (commit b136068). That layout is the same, DEF
+for DEF from the clock tree on, as the one of run closure_c2 (commit 8885e1a), on which the clock and keep-out
+figures below were measured.
 
 Hand-off views
 --------------
@@ -57,7 +59,9 @@ Clocks
 Both clocks enter on the south edge. The block builds its own trees, so the chip delivers each clock to its pin
 only. The insertion delay below is the mean arrival at the block's registers after an ideal edge at the pin, with
 the range over the registers in brackets. Each register counts midway between its early and late arrival under
-the 5% derates of the constraints. Figures are in ps.
+the 5% derates of the constraints. Figures are in ps, measured on the final DEF and SPEF of run closure_c2 with the
+kit's libraries of each corner. The 16 SRAM clock pins are left out, since their branches are built to run about
+40 ps ahead of their tile's registers (259.1 to 281.5 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -71,40 +75,49 @@ the 5% derates of the constraints. Figures are in ps.
      - TT
      - FF
    * - ``clk``
-     - south, x = 161.724 um
+     - south, x = 161.532 um
      - 1.125 GHz
      - 100 MHz
-     - 292.6 (245.9 to 325.5)
-     - 220.2 (184.5 to 244.1)
-     - 179.6 (149.2 to 200.0)
+     - 301.7 (281.2 to 336.8)
+     - 225.6 (211.6 to 251.0)
+     - 183.1 (171.3 to 205.4)
    * - ``ring_clk``
-     - south, x = 127.596 um
+     - south, x = 128.076 um
      - 200 MHz
      - 100 MHz
-     - 57.7 (56.9 to 58.5)
-     - 44.1 (43.3 to 44.9)
-     - 36.7 (35.7 to 37.7)
+     - 53.3 (52.6 to 53.9)
+     - 40.8 (40.2 to 41.3)
+     - 33.9 (33.3 to 34.5)
 
 The port budgets count from the mean of these arrivals, so the chip balances the registers that talk to the block
 to the block's pin arrival plus the mean above. The block's own port registers, which launch and capture at the
-pins, lie in this window around that mean:
+pins, lie in this window around that mean. The window's width and the largest distance of any port register from
+the mean are given below it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 34 22 22 22
 
    * - Port registers
      - SS
      - TT
      - FF
    * - ``clk`` (1,612 registers)
-     - 264.1 to 299.0 ps
-     - 199.3 to 224.7 ps
-     - 162.9 to 184.3 ps
+     - 282.8 to 312.8 ps
+     - 213.2 to 237.4 ps
+     - 173.8 to 195.6 ps
+   * - width, distance from the mean
+     - 30.1 ps, 18.9 ps
+     - 24.2 ps, 12.5 ps
+     - 21.7 ps, 12.5 ps
    * - ``ring_clk`` (98 registers)
-     - 56.9 to 58.5 ps
-     - 43.4 to 44.9 ps
-     - 35.8 to 37.5 ps
+     - 53.0 to 53.9 ps
+     - 40.4 to 41.3 ps
+     - 33.4 to 34.3 ps
+   * - width, distance from the mean
+     - 0.9 ps, 0.6 ps
+     - 0.9 ps, 0.5 ps
+     - 0.9 ps, 0.5 ps
 
 The two clocks are asynchronous. Every path between them ends in a two-flop synchronizer or in a held word that a
 synchronized handshake qualifies, so the chip needs no relation between them.
@@ -197,7 +210,7 @@ of the west and east edges and from the west end of the north and south edges.
    * - north
      - 380
      - M5
-     - x = 84.6 to 161.1 um
+     - x = 92.1 to 159.4 um
      - queue-manager links, above the keep-out
    * - east
      - 516
@@ -207,7 +220,7 @@ of the west and east edges and from the west end of the north and south edges.
    * - south
      - 136
      - M5
-     - x = 80.9 to 162.6 um
+     - x = 80.9 to 162.4 um
      - ring, scan, clocks, resets, ``scan_en`` and ``test_mode``, below the keep-out
 
 The abstract blocks M1 to M7 over the whole block outside the keep-out, pins included, as the layout tool's own
@@ -216,14 +229,14 @@ abstracts do. The chip's router reaches each pin from outside the die edge.
 Monitor keep-out
 ----------------
 
-The chip places its process and voltage monitor in a square keep-out from x = 80.892 to 162.702 um and y = 50.490
-to 132.300 um. The block puts no cells there and routes nothing below M6, so M1 to M5 are free for the monitor and
-are left open in the abstract. The block's own M6 and M7 wires cross the keep-out (412 nets on M6 at placement,
-run handoff_checks), and its M7 straps run over it. The abstract blocks each of these shapes, widened by one track
-on each side, so a chip wire next to them stays at least one free track away and the coupling that the block was
-signed off with does not grow. Of the 1,278 M6 tracks over the keep-out, 54 are free across its whole width and
-most others free in part, and of the M7 tracks 19. The monitor's own connections and supply leave through those
-gaps up to the M8 and M9 straps.
+The chip places its process and voltage monitor in a keep-out from x = 80.784 to 162.540 um and y = 50.490 to
+132.300 um. The block puts no cells there and routes nothing below M6, so M1 to M5 are free for the monitor and
+are left open in the abstract. The block's own M6 and M7 wires cross the keep-out (490 nets on M6 at placement,
+run closure_c2), and its M7 straps run over it. The abstract blocks each of these shapes, widened by one track on
+each side, so a chip wire next to them stays at least one free track away and the coupling that the block was
+signed off with does not grow. None of the 1,278 M6 tracks over the keep-out is free across its whole width, but
+1,067 are free in part. Of the 1,277 M7 tracks over it, 4 are free across its whole height and 547 in part. The
+monitor's own connections and supply leave through those gaps up to the M8 and M9 straps.
 
 Power grid
 ----------
@@ -269,6 +282,8 @@ block on M8 and M9 between the straps.
 IR drop and power
 -----------------
 
+These figures are those of the release sign-off, run signoff_rel3.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -277,18 +292,18 @@ IR drop and power
      - Value
      - Run
    * - static IR drop per rail, from the M9 pins, at SS
-     - 1.19% of 0.63 V (7.5 mV)
-     - signoff_rel1
+     - 1.49% of 0.63 V (9.4 mV) on VDD, 1.47% on VSS
+     - signoff_rel3
    * - its share of the 3% limit (18.9 mV)
-     - 40%
-     - signoff_rel1
+     - 50%
+     - signoff_rel3
    * - power at the workload, SS
-     - 123.6 mW
-     - signoff_rel1
+     - 125.1 mW, of which the SRAMs 83.5 mW
+     - signoff_rel3
 
 Drops add down a hierarchy. If the chip holds 3% at the cells, its own grid down to the block's M9 pins may drop
-at most 11.4 mV (1.81%). Both figures count each SRAM at the specified 2 mW, because the macro's Liberty has a
-typical view only, so they are estimates.
+at most 9.5 mV (1.51%, from the block's drop in run signoff_rel3). Both figures count each SRAM at the specified
+2 mW, because the macro's Liberty has a typical view only, so they are estimates.
 
 Timing models
 -------------
@@ -316,17 +331,18 @@ follows:
 - The setup and hold tables already hold the block's 5% derates. The clock-to-output arcs hold none, and take the
   chip's own cell derate like any other cell's delay. The chip therefore derates the ``pbuf`` cell as it derates
   its other cells (``-cell_delay``, early 0.95, late 1.05), and sets no ``-cell_check`` derate on it.
-- Clock uncertainty is the chip's to apply. It enters only the model's minimum period (880.9 ps for ``clk`` at SS).
+- Clock uncertainty is the chip's to apply. It enters only the model's minimum period (843.1 ps for ``clk`` at SS).
 - The models leave out the SDC's maximum delays and its exceptions to ports. The chip has to bound the resets,
   ``scan_in`` and ``scan_out`` in the functional mode itself, as the block's SDC does. The models keep the hold
   exceptions from ports, so the resets and ``scan_in`` have no hold arc, while ``scan_out`` has an early arc.
 - Each output pin's capacitance stands for the block's wire to the port, and the timer adds it to the load.
-- The clock pins carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-  (``clk`` 243.3 and 333.5 ps at SS).
+- The clock pins carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which
+  are the earliest and the latest arrival at any clock pin, SRAMs included, without derates (``clk`` 254.1 and
+  345.7 ps at SS).
 
 ``make check-timing-model`` compares the committed models with flat timing of the final netlist and SPEF at every
 corner and in both modes. Setup and hold at every input and early and late clock-to-output at every output agreed
-within 0.97 ps, against a tolerance of 2 ps, over 37,140 figures (run handoff_checks).
+within 1.08 ps, against a tolerance of 2 ps, over 37,140 figures (runs closure_c2 and signoff_rel3).
 
 Scan
 ----
@@ -347,7 +363,11 @@ synchronizers and opens every clock gate. No chain crosses clocks.
      - ``clk``
      - 1,050 each
      - as shifted in
-   * - 1 to 6, 8 to 14
+   * - 10
+     - ``clk``
+     - 1,049
+     - as shifted in
+   * - 1 to 6, 8, 9, 11 to 14
      - ``clk``
      - 1,049 each
      - inverted
@@ -389,7 +409,8 @@ What was not checked
 - The timing models are compared with flat timing at one operating point, ideal edges at the inputs and 10 fF at
   the outputs. Other slews and loads are read from the writer's tables unchecked, and so are the pin capacitances,
   transition limits and clock-pin arcs. The comparison uses the layout tool's timer. On the SS corner of the
-  functional mode the sign-off timer gave the same figures within 1 ps for all but 17 of 9,244, which were hold
-  at ``qm_free_valid`` inputs where the model asks up to 16 ps more (run handoff_checks).
+  functional mode the sign-off timer gave the same figures within 1 ps for all but 57 of 6,174, which were setup
+  and hold at ``qm_free_valid`` and ``qm_free_row`` inputs where the model asks up to 14.4 ps more (run
+  closure_c2). The other corners and the shift mode were not timed in it.
 - Power and IR drop rest on the SRAM's typical-only view and its specified 2 mW.
 - The bus plan table comes from the placed design, which is what the bus plan check reads.

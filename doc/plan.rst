@@ -394,7 +394,8 @@ with the functional constraints, gave these sizes (run synth_d123):
 
 The second entry costs about 2,800 cells and the third about 5,000, where the first estimate allowed 9,000 for
 each. The depth was to be set to come nearest the estimated 50,000 cells, and depth 3 does (16% under), so it is
-the shipped depth. About a quarter of the cells are one inverter per flip-flop, because the kit's flip-flops have
+the shipped depth. These are flat trial syntheses (run synth_d123). The shipped flow keeps the bank tiles whole,
+which gives 44,462 cells and 7,311 um\ :sup:`2` at depth 3 (11% under the estimate). About a quarter of the cells are one inverter per flip-flop, because the kit's flip-flops have
 only an inverted output and synthesis keeps each register's polarity for the equivalence check.
 
 Depth 1 is not usable. At full load and depth 1 the cycle model of the whole slice gives 13,605 stalled
