@@ -22,7 +22,7 @@ priced it as M5, which has half again the resistance:
 Fix
 ---
 
-The clock tree stage now gives every SRAM clock net the layers M4 and M5 (``set_net_routing``, with
+The clock tree stage now gives every SRAM clock net the layers M4 and M5 (the router hook ``hold_net_layers``, with
 ``sram_clock_layers`` in settings.tcl), the layers the estimate prices. The rule is kept in the database, so the
 router of the route stage keeps to it, and the egress lane wires are routed as before. In the routed block below,
 the 16 SRAM clock nets use M4 and M5 with their pin access on M1 to M3, and nothing above.
