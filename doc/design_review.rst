@@ -222,7 +222,7 @@ every edge, and that the outputs hold between clock edges. The RTL assertions ar
      - The bus plan's floorplan figures were those of a 373.5 x 186.8 um die and 14.5 um gaps between stacked
        macros that no shipped depth has.
      - low
-     - Figures of the shipped netlist (366.3 x 183.1 um), macros 0.48 um apart, the top strip added.
+     - Figures of the shipped outline (365.0 x 182.8 um), macros 0.48 um apart, the top strip added.
      - ``make check-layout`` (check_floorplan)
    * - L13
      - ``clk`` was both near the middle of the south edge and below the keep-out, which ends 20 um short of it.

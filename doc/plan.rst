@@ -421,8 +421,8 @@ The process and voltage monitor's keep-out is a square of a tenth of the die, 81
 and routing blockage on M1 to M5. M6 and M7 may cross it with no repeater inside. Above and below it, the north and
 south strips are 48.3 um tall.
 
-The 16 SRAMs stand in eight columns of two. The core is 178.2 um tall, so two 84 um macros flush with the north and
-south core edges would leave 10.2 um between them. Whenever that gap would be under 14 um, the floorplan script
+The 16 SRAMs stand in eight columns of two. The core is 178.5 um tall, so two 84 um macros flush with the north and
+south core edges would leave 10.5 um between them. Whenever that gap would be under 14 um, the floorplan script
 stacks the two macros of a column from the south core edge, 0.48 um apart with no rows between them, and leaves the
 spare height at the north edge. The north macro's lowest pin sits 0.048 um above its edge, where an abutting macro's
 M4 obstruction would leave the router no legal way in. A tile is two columns with their pin edges facing a channel
@@ -450,16 +450,16 @@ therefore 2 x 16.72 + 22 = 55.4 um wide. From west to east, in die coordinates:
      - 1.2
    * - keep-out column, with the north and south strips
      - 80.8
-     - 81.6
+     - 81.8
    * - clearance, the same as on the west side
-     - 162.4
+     - 162.5
      - 1.2
    * - tiles 1 to 3
-     - 163.6
+     - 163.7
      - 166.3
    * - egress strip, taking the remaining width
-     - 329.9
-     - 32.7
+     - 330.1
+     - 32.8
 
 The keep-out's west edge, at W/3 - W/(2 sqrt 20) = 0.2215 W, must clear tile 0 by at least 1 um. With a full
 ingress strip tile 0 ends at m + 22 + 55.4 = 79.6 um, which needs W >= 363.8 um. On a narrower die the floorplan
