@@ -82,6 +82,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/own_checks.mk
+include eco/eco1.mk
 include model/model.mk
 
 $(eval $(call content_stamp,$(SYNTH_NETLIST),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\

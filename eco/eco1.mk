@@ -1,0 +1,58 @@
+# ECO 1 on release 1.0's final layout: the core's copy of the ring reset from the ring node's own synchronizer
+
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1_DIR)/src
+ECO1_PATCH := eco/pbuf_eco1.patch
+ECO1_DESIGN := eco/pbuf_eco1.json
+ECO1_CONFIG := signoff/pbuf_eco1.toml
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_PNR_DIR := $(ECO1_DIR)/pnr
+ECO1_RTL_FILES := $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+ECO1_BENCH_FILES := $(addprefix $(ECO1_SOURCE)/,$(BENCH_FILES))
+ECO1_BENCH_RUNS := $(shell python3 -c "import json; b = json.load(open('$(ECO1_DESIGN)'))['bench']; \
+    print(' '.join(','.join(run.split()) for run in b['plusargs']))")
+
+.PHONY: eco1 eco1-source eco1-synth eco1-sim eco1-handoff eco1-own-checks
+
+# Patched copy of the RTL and the bench
+# The copy is made again whenever the patch or a file it starts from changes.
+$(eval $(call content_stamp,$(ECO1_SOURCE)/applied,$(ECO1_PATCH) $(RTL_FILES) $(BENCH_FILES),))
+$(ECO1_SOURCE)/applied: $(ECO1_SOURCE)/applied.inputs
+	rm -rf $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb
+	mkdir -p $(ECO1_SOURCE)/tb
+	cp -r rtl $(ECO1_SOURCE)/rtl
+	cp $(BENCH_FILES) $(ECO1_SOURCE)/tb/
+	patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
+	touch $@
+
+$(ECO1_RTL_FILES) $(ECO1_BENCH_FILES): $(ECO1_SOURCE)/applied ;
+
+eco1-source: $(ECO1_SOURCE)/applied
+
+# The patched RTL synthesized again, which equivalence compares with the changed layout
+eco1-synth: $(ECO1_SOURCE)/applied
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+
+# The change on the final database of release 1.0
+$(eval $(call content_stamp,$(ECO1_PNR_DIR)/final.odb,$(PNR_DIR)/final.odb eco/eco1.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+    $(PNR_STAGE_FILES) flow/scenes.tcl flow/gds_merge.py,THREADS=$(THREADS)))
+$(ECO1_PNR_DIR)/final.odb: $(ECO1_PNR_DIR)/final.odb.inputs
+	mkdir -p $(ECO1_PNR_DIR)/reports
+	ECO_START=$(PNR_DIR)/final.odb ECO_DIR=$(ECO1_PNR_DIR) $(PNR) eco/eco1.tcl > $(ECO1_PNR_DIR)/eco1.log 2>&1 \
+	    || { tail -20 $(ECO1_PNR_DIR)/eco1.log; exit 1; }
+	grep '^eco1:' $(ECO1_PNR_DIR)/eco1.log
+
+$(addprefix $(ECO1_PNR_DIR)/final.,def v spef gds): $(ECO1_PNR_DIR)/final.odb ;
+
+eco1: $(ECO1_PNR_DIR)/final.odb eco1-synth
+
+# Every run of the patched bench in the simulator, the packed ones too
+eco1-sim: $(ECO1_SOURCE)/applied
+	mkdir -p $(ECO1_DIR)/sim
+	for plusargs in $(ECO1_BENCH_RUNS); do \
+	    name=$${plusargs//+/}; \
+	    log=$(ECO1_DIR)/sim/$${name//[=,]/_}.log; \
+	    $(SIM) sim --top $(BENCH_TOP) $(CELL_MODELS) $(ECO1_RTL_FILES) $(ECO1_BENCH_FILES) $${plusargs//,/ } \
+	        +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    echo "$$(tail -1 $$log)  $${plusargs//,/ }"; \
+	done
