@@ -58,11 +58,13 @@ SYNTH_LIBS := $(call kit_libs,SS,LVT RVT)
 
 # Layout stages, and the one whose netlist CI proves
 PNR_DIR := $(BUILD)/pnr
+# The final layout that the hand-off views and the project's checks read: release 1.0's, or an ECO's
+FINAL_DIR ?= $(PNR_DIR)
 PNR_LAST_CI_STAGE ?= place
 EQUIV_NETLIST ?= $(PNR_DIR)/$(PNR_LAST_CI_STAGE).v
 
 export TOP BUILD THREADS DEFER_DEPTH RTL_FILES SDC_FUNC SDC_SHIFT PLATFORM_DIR LIBS_SLOW LIBS_TYPICAL LIBS_FAST
-export TECH_LEF CELL_LEFS MACRO_LEF DONT_USE SYNTH_DIR SYNTH_NETLIST SYNTH_LIBS PNR_DIR PNR_LAST_CI_STAGE
+export TECH_LEF CELL_LEFS MACRO_LEF DONT_USE SYNTH_DIR SYNTH_NETLIST SYNTH_LIBS PNR_DIR PNR_LAST_CI_STAGE FINAL_DIR
 
 .PHONY: all lint sim synth equiv model ci signoff FORCE
 all: synth
@@ -113,11 +115,14 @@ check-placed: $(PNR_DIR)/$(PNR_LAST_CI_STAGE).def
 ci:
 	scripts/ci_steps.sh
 
-# Sign-off from the sources to GDS, then the project's own checks, each run to its end
-# A release run adds SIGNOFF_FLAGS=--record, which writes its figures to runs/signoff.csv.
+# Sign-off of release 1.0 and of ECO 1, from the sources to GDS, then the project's own checks on both layouts,
+# each run to its end
+# A release run adds SIGNOFF_FLAGS=--record, which writes each configuration's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final handoff
+signoff: final handoff eco1 eco1-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-layout own-checks || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-layout check-layout-final own-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco1-check-layout eco1-own-checks || status=1; \
 	exit $$status

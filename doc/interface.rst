@@ -450,7 +450,10 @@ is handled normally. A snapshot cut by the ring reset is abandoned, and STATUS n
 taken at P+3 or later. A SNAPSHOT_CLEAR cut by a ring reset may already have cleared the live values.
 
 Both resets asserted together return every register and counter to its reset value and clear the packet-open bits,
-so nothing is dropped after power-up.
+so nothing is dropped after power-up. The core takes its copy of the ring reset from the ring node's own
+synchronized reset, which is asserted from just after ring edge Q+2 to just after P+2, through a two-flop
+synchronizer in ``clk``. The core therefore sees a ring reset exactly when the ring node does, 2 to 3 cycles of
+``ring_clk`` after the pin. Release 1.0 took this copy from the ``ring_rst_n`` pin (see Pulse length).
 
 Pulse length
 ~~~~~~~~~~~~
@@ -474,17 +477,27 @@ core, and the ring node has seen it fall by P+3 only when P is Q+2 or later.
    * - ``ring_rst_n``
      - 2 cycles of ``ring_clk``
      - Seen at one ring edge, it resets the ring node, but STATUS may still read busy at P+3 and a snapshot command
-       taken there is refused. Seen at no ring edge, it is missed by the ring node, while the copy in the core clock
-       domain can still catch it. If that copy meets a core reset, the packet-open bits are cleared although the
-       ring node was not reset, and the rest of each packet cut by the core reset is taken as a new packet.
+       taken there is refused. Seen at no ring edge, it is missed by the whole block.
 
 A pulse one cycle longer than the shortest is sampled low at enough edges whatever its phase, even when one edge
 falls in the setup and hold window of the synchronizer's first flip-flop. The chip must therefore hold ``rst_n`` low
-for at least 2 cycles of ``clk`` (1.78 ns) and ``ring_rst_n`` for at least 3 cycles of ``ring_clk`` (15 ns), and
-must not let ``ring_rst_n`` glitch. ``clk`` must run during a ring reset, because the core has to drop its
-acknowledge within one ring cycle of Q+3, which takes it up to 4 cycles. For both resets to act together, as at
-power-up, they must also be low together for at least 3 cycles of ``clk``, since the packet-open bits are cleared
-only at a core edge where the core's late reset and its copy of the ring reset are both asserted.
+for at least 2 cycles of ``clk`` (1.78 ns) and ``ring_rst_n`` for at least 3 cycles of ``ring_clk`` (15 ns). A
+shorter ``ring_rst_n`` pulse or a glitch does no harm beyond what the table gives. ``clk`` must run during a ring
+reset, because the core has to drop its acknowledge within one ring cycle of Q+3, which takes it up to 4 cycles.
+
+For both resets to act together, as at power-up, the packet-open bits must see a core edge at which the core's late
+reset and its copy of the ring reset are both asserted. That copy is ``ring_rst_n`` delayed by the ring
+synchronizer, by 2 to 3 cycles of ``ring_clk`` at each edge, and then taken like ``rst_n`` through two flip-flops
+in ``clk``. So ``rst_n`` must be low for at least 3 cycles of ``clk`` within the time that starts 3 cycles of
+``ring_clk`` after ``ring_rst_n`` falls and ends 2 cycles of ``ring_clk`` after it rises. For example, when both
+resets are asserted at once and released at once, they must be held low for at least 17.7 ns (15 ns and 3 cycles
+of ``clk``).
+
+In release 1.0 the core's copy was taken from the ``ring_rst_n`` pin, so it could see a pulse that the ring node
+missed. If that copy met a core reset, the packet-open bits were cleared although the ring node was not reset,
+and the rest of each packet cut by the core reset was taken as a new packet. The chip therefore had to keep
+``ring_rst_n`` free of glitches, and the two resets had to be low together at the pins for at least 3 cycles of
+``clk``.
 
 Requests that meet
 ------------------

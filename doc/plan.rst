@@ -272,8 +272,8 @@ clock has its own small tree in the south strip.
 
 These are the crossings between the two clocks:
 
-* ``rst_n`` and ``ring_rst_n``, each through a two-flop synchronizer in its own domain, and ``ring_rst_n`` also
-  into ``clk`` for the packet-open bits;
+* ``rst_n`` and ``ring_rst_n``, each through a two-flop synchronizer in its own domain, and the ring node's
+  synchronized reset also into ``clk`` for the packet-open bits;
 * BANK_MASK, through a two-flop synchronizer per bit, as a quasi-static value;
 * the snapshot request into ``clk`` and the acknowledge into ``ring_clk``, each through a two-flop synchronizer;
 * the clear flag and the 65 bits of held snapshot data, which are stable whenever the synchronized signal that
@@ -313,12 +313,20 @@ take, so it releases its reservation, and it is counted in DROPS. A reset betwee
 packet-open bits are cleared only when the core's late reset and the ring reset, synchronized into ``clk``, are
 both asserted, and no port is marked to drop then. The exact timeline is given in Chuzhou-PBUF interface (Resets).
 
+The ring reset that the core sees is the ring node's own synchronized reset, taken into ``clk`` through a second
+two-flop synchronizer. The core thus sees a ring reset exactly when the ring node does, 2 to 3 ring cycles after the
+pin, and a ``ring_rst_n`` pulse that no ring edge samples changes nothing. Release 1.0 synchronized the pin itself
+into ``clk``. There, a glitch that the ring node missed could still reach the core, and if it met a core reset the
+packet-open bits were cleared, so the rest of every packet cut by the core reset was taken as a new packet. Release
+1.1 changes this one connection as an ECO on the 1.0 layout (see Releases).
+
 A ring reset alone stops the ring node, returns BANK_MASK to 0 and clears the snapshot registers. The core follows
 the mask through its synchronizers while traffic goes on.
 
 In ``test_mode`` each reset synchronizer's early output and every late reset are taken straight from the pin. The
 late-reset registers load the synchronized reset, not the bypassed one, so that in the first cycle after
-``test_mode`` falls they agree with the synchronizer. The copy of the ring reset that reaches the core has no bypass.
+``test_mode`` falls they agree with the synchronizer. The copy of the ring reset that reaches the core has no bypass
+of its own. It takes the ring synchronizer's late output, which in ``test_mode`` is the pin, as the 1.0 copy was.
 
 Ring node and status
 --------------------
@@ -679,3 +687,19 @@ The project's own checks are make targets, and all but the model check also run 
    * - ``make model``
      - both protocol models at every depth, with ``make model-mutants`` for the seeded faults and
        ``make model-stall`` for the stall rate
+
+Releases
+--------
+
+Release 1.0 is the design as built from this repository's RTL, bench and flow. Release 1.1 is ECO 1 on the 1.0
+layout, and changes one connection: the first stage of the core's copy of the ring reset (``u_ring_reset_core``)
+takes the ring node's synchronized reset instead of the ``ring_rst_n`` pin. Its RTL and bench changes are a patch
+in ``eco/``, which make applies to a copy, so the 1.0 sources and flow still rebuild the 1.0 database exactly.
+
+The ECO is a metal-only change. The QN-only flip-flops leave many signals in both polarities, and the 1.0 netlist
+already has an inverter on the ring node's reset, whose output is the synchronizer input in the polarity it needs.
+The ECO moves the first stage's D pin from the input buffer of ``ring_rst_n`` to that inverter's output, and
+reroutes the two nets whose pins changed. No cell is added, moved or removed, and pins, pin order, outline and
+clock tree stay as they are. The 1.0 route of the pin net reaches the synchronizer on M4 and M5, so both nets are
+kept to M2 to M5, and M1 and M6 to M9 with their vias stay unchanged. The ECO has its own sign-off configuration
+(pbuf_eco1) with the block's limits and a frozen table on the 1.0 final layout.

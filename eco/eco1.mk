@@ -12,7 +12,7 @@ ECO1_BENCH_FILES := $(addprefix $(ECO1_SOURCE)/,$(BENCH_FILES))
 ECO1_BENCH_RUNS := $(shell python3 -c "import json; b = json.load(open('$(ECO1_DESIGN)'))['bench']; \
     print(' '.join(','.join(run.split()) for run in b['plusargs']))")
 
-.PHONY: eco1 eco1-source eco1-synth eco1-sim eco1-handoff eco1-own-checks
+.PHONY: eco1 eco1-source eco1-synth eco1-sim eco1-handoff eco1-handoff-views eco1-own-checks eco1-check-layout
 
 # Patched copy of the RTL and the bench
 # The copy is made again whenever the patch or a file it starts from changes.
@@ -56,3 +56,23 @@ eco1-sim: $(ECO1_SOURCE)/applied
 	        +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    echo "$$(tail -1 $$log)  $${plusargs//,/ }"; \
 	done
+
+# Hand-off views and the project's checks on the ECO's final layout
+# The same rules as release 1.0's, pointed at the ECO's layout, views and output folders. The bus plan table
+# comes from the placed design, which the ECO keeps.
+ECO1_VIEWS := views/eco1
+ECO1_CHECKS := FINAL_DIR=$(ECO1_PNR_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff VIEWS_DIR=$(ECO1_VIEWS) \
+    CHECK_VIEWS=$(ECO1_VIEWS) OWN_DIR=$(ECO1_DIR)/own XCHECK_NETLIST=$(ECO1_PNR_DIR)/final.v XCHECK_NETLIST_PLUSARGS=+chains_stitched \
+    XCHECK_RTL_FILES="$(ECO1_RTL_FILES)"
+
+eco1-handoff: eco1
+	$(MAKE) --no-print-directory handoff $(ECO1_CHECKS)
+
+eco1-handoff-views: eco1
+	$(MAKE) --no-print-directory handoff-views $(ECO1_CHECKS)
+
+eco1-own-checks: eco1
+	$(MAKE) --no-print-directory -k own-checks $(ECO1_CHECKS)
+
+eco1-check-layout: eco1
+	$(MAKE) --no-print-directory check-layout-final $(ECO1_CHECKS)

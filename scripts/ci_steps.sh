@@ -55,5 +55,9 @@ step layout_checks check-layout make --no-print-directory check-layout
 wait $bench
 record signoff_bench $? $((SECONDS - bench_start))
 
+# ECO 1: its patched sources, and its bench in sign-off
+step eco1_source "" make --no-print-directory eco1-source
+step eco1_signoff_bench "" signoff run signoff/pbuf_eco1.toml --only lock,design,bench --out "$ci/signoff_eco1_bench"
+
 echo "$passed passed, $failed failed" | tee "$ci/summary.txt"
 [ "$failed" -eq 0 ]

@@ -1,10 +1,12 @@
 # Project checks beyond sign-off
 
-OWN_DIR := $(BUILD)/own
+OWN_DIR ?= $(BUILD)/own
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-SCAN_NETLIST ?= $(PNR_DIR)/final.v
-VT_DEF ?= $(PNR_DIR)/final.def
-CLOCK_DEF ?= $(PNR_DIR)/final.def
+XCHECK_RTL_FILES ?= $(RTL_FILES)
+XCHECK_NETLIST_PLUSARGS ?=
+SCAN_NETLIST ?= $(FINAL_DIR)/final.v
+VT_DEF ?= $(FINAL_DIR)/final.def
+CLOCK_DEF ?= $(FINAL_DIR)/final.def
 CLOCK_SPEF ?= $(wildcard $(CLOCK_DEF:.def=.spef))
 SRAM_MODEL := tb/models/fakeram_256x128.v
 
@@ -26,7 +28,7 @@ $(GATE_MODELS): $(KIT_CELL_SOURCES) scripts/own_checks.mk
 # Four-state reset check, RTL and synthesized netlist
 xcheck:
 	mkdir -p $(OWN_DIR)/xcheck
-	timeout 600 $(SIM_RTL) xcheck_tb $(CELL_MODELS) $(RTL_FILES) \
+	timeout 600 $(SIM_RTL) xcheck_tb $(CELL_MODELS) $(XCHECK_RTL_FILES) \
 	    tb/xcheck_tb.sv +seed=1 > $(OWN_DIR)/xcheck/rtl.log 2>&1 || { tail -30 $(OWN_DIR)/xcheck/rtl.log; exit 1; }
 	grep -q '^XCHECK PASS' $(OWN_DIR)/xcheck/rtl.log || { tail -30 $(OWN_DIR)/xcheck/rtl.log; exit 1; }
 	grep -E '^xcheck:|^XCHECK' $(OWN_DIR)/xcheck/rtl.log
@@ -34,7 +36,7 @@ xcheck:
 xcheck-netlist: $(XCHECK_NETLIST) $(GATE_MODELS)
 	mkdir -p $(OWN_DIR)/xcheck
 	timeout 1800 $(SIM_NETLIST) xcheck_tb $(SIM_DEFINE) GATE_LEVEL $(GATE_MODELS) $(SRAM_MODEL) $(XCHECK_NETLIST) \
-	    tb/xcheck_tb.sv +seed=1 > $(OWN_DIR)/xcheck/netlist.log 2>&1 \
+	    tb/xcheck_tb.sv +seed=1 $(XCHECK_NETLIST_PLUSARGS) > $(OWN_DIR)/xcheck/netlist.log 2>&1 \
 	    || { tail -30 $(OWN_DIR)/xcheck/netlist.log; exit 1; }
 	grep -q '^XCHECK PASS' $(OWN_DIR)/xcheck/netlist.log || { tail -30 $(OWN_DIR)/xcheck/netlist.log; exit 1; }
 	grep -E '^xcheck:|^XCHECK' $(OWN_DIR)/xcheck/netlist.log
@@ -69,7 +71,7 @@ check-clock: $(CLOCK_DEF)
 # Hand-off views against the final layout
 # The committed views are checked by default. Point CHECK_VIEWS at another folder to check a copy.
 CHECK_VIEWS ?= views
-LEF_DEF ?= $(PNR_DIR)/final.def
+LEF_DEF ?= $(FINAL_DIR)/final.def
 
 check-lef: $(LEF_DEF)
 	python3 scripts/check_lef.py --def $(LEF_DEF) --lef $(CHECK_VIEWS)/$(TOP).lef --pins $(CHECK_VIEWS)/$(TOP)_pins.txt
@@ -97,16 +99,16 @@ $(MODEL_CHECK_DIR)/$(TOP)_%_check.sdc: flow/constraints/$(TOP)_%.sdc scripts/own
 
 define model_flat
 CHECK_MODE=$(1) CHECK_CORNER=$* CHECK_SDC=$(MODEL_CHECK_DIR)/$(TOP)_$(1)_check.sdc CHECK_OUT=$@.new \
-    CHECK_LOAD_FF=$(MODEL_CHECK_LOAD_FF) $(PNR) scripts/check_timing_model.tcl > $(MODEL_CHECK_DIR)/flat_$(1)_$*.log 2>&1 \
+    CHECK_LOAD_FF=$(MODEL_CHECK_LOAD_FF) PNR_DIR=$(FINAL_DIR) $(PNR) scripts/check_timing_model.tcl > $(MODEL_CHECK_DIR)/flat_$(1)_$*.log 2>&1 \
     || { tail -20 $(MODEL_CHECK_DIR)/flat_$(1)_$*.log; exit 1; }
 mv $@.new $@
 endef
 
-$(MODEL_CHECK_DIR)/flat_func_%.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(MODEL_CHECK_DIR)/$(TOP)_func_check.sdc \
+$(MODEL_CHECK_DIR)/flat_func_%.txt: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef $(MODEL_CHECK_DIR)/$(TOP)_func_check.sdc \
     scripts/check_timing_model.tcl
 	$(call model_flat,func)
 
-$(MODEL_CHECK_DIR)/flat_shift_%.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(MODEL_CHECK_DIR)/$(TOP)_shift_check.sdc \
+$(MODEL_CHECK_DIR)/flat_shift_%.txt: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef $(MODEL_CHECK_DIR)/$(TOP)_shift_check.sdc \
     scripts/check_timing_model.tcl
 	$(call model_flat,shift)
 

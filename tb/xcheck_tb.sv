@@ -117,7 +117,10 @@ module xcheck_tb;
   end
 
   // Unknown control outputs
+  // In a netlist with its scan chains stitched, scan_out is the last flop of each chain, which may be a datapath
+  // register without reset, so +chains_stitched leaves it out.
   bit checking;
+  bit chains_stitched = $test$plusargs("chains_stitched");
   int unknown_count;
 
   task automatic report_unknown(string name, string value);
@@ -134,7 +137,7 @@ module xcheck_tb;
       if ($isunknown(qm_hdl_valid)) report_unknown("qm_hdl_valid", $sformatf("%b", qm_hdl_valid));
       if ($isunknown(qm_hdl_last)) report_unknown("qm_hdl_last", $sformatf("%b", qm_hdl_last));
       if ($isunknown(egr_valid)) report_unknown("egr_valid", $sformatf("%b", egr_valid));
-      if ($isunknown(scan_out)) report_unknown("scan_out", $sformatf("%b", scan_out));
+      if (!chains_stitched && $isunknown(scan_out)) report_unknown("scan_out", $sformatf("%b", scan_out));
     end
   end
 
