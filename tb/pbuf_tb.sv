@@ -2528,7 +2528,13 @@ module pbuf_tb;
   // masked, starved of rows or read at every edge, for each position in the group in turn
   task automatic test_partial_load();
     logic [15:0] blocked;
+    int cells_before [BANKS];
+    int group_cells;
+    int busiest;
+    int busiest_cells;
 
+    for (int b = 0; b < BANKS; b++)
+      cells_before[b] = bank_cells[b];
     length_min = 1;
     length_max = 8;
     set_traffic(50, READ_UNIFORM, 32);
@@ -2557,6 +2563,26 @@ module pbuf_tb;
       read_mode = READ_UNIFORM;
     end
     drain();
+
+    // Spread of the bank choice
+    // A choice that favours one sure bank leaves every write legal, so only the banks' shares show it. Every
+    // position is blocked equally long, so each bank should take near a quarter of its group's cells. We fail a
+    // share above 3/8, the largest chance that the search gives any bank when three are sure.
+    for (int group = 0; group < 4; group++) begin
+      group_cells = 0;
+      busiest = 4 * group;
+      for (int b = 4 * group; b < 4 * group + 4; b++) begin
+        group_cells += bank_cells[b] - cells_before[b];
+        if (bank_cells[b] - cells_before[b] > bank_cells[busiest] - cells_before[busiest])
+          busiest = b;
+      end
+      busiest_cells = bank_cells[busiest] - cells_before[busiest];
+      $display("INFO partial_load: group %0d took %0d cells, %0d of them in bank %0d", group, group_cells,
+               busiest_cells, busiest);
+      if (8 * busiest_cells > 3 * group_cells)
+        fail($sformatf("bank %0d took %0d of the %0d cells of group %0d, over 3/8", busiest, busiest_cells,
+                       group_cells, group));
+    end
   endtask
 
   // Core resets in test mode, where both synchronizers are bypassed: the core is reset at the edge that first
