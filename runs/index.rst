@@ -199,6 +199,16 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 55,422 cells, 50.5%
      - `signoff_rel3 <signoff_rel3.rst>`_
+   * - mutant_alloc_285
+     - 421a5dd
+     - bench and mutants, 12 runs, mutants 100% / 100%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `mutant_alloc_285 <mutant_alloc_285.rst>`_
 
 Pictures
 --------
