@@ -17,7 +17,7 @@ EQUIV := eqcheck
 SYNTH_VERSION := $(shell $(SYNTH) --version)
 EQUIV_VERSION := $(shell $(EQUIV) --version)
 
-.PHONY: lint-rtl sim-rtl
+.PHONY: lint-rtl sim-rtl sim-must-fail
 
 # Lint
 # The kit cells and the SRAM are declared by their simulation models, which lint reads without judging.
@@ -34,15 +34,29 @@ $(SYNTH_NETLIST): $(SYNTH_NETLIST).inputs
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/$(TOP).results.txt
 
 # Simulation, one run for each plusargs entry of design.json, with the first clock's period last as sign-off has it
+SIM_DIR ?= $(BUILD)/sim
 sim-rtl:
-	mkdir -p $(BUILD)/sim
+	mkdir -p $(SIM_DIR)
 	for plusargs in $(BENCH_RUNS); do \
 	    name=$${plusargs//+/}; \
-	    log=$(BUILD)/sim/$${name//[=,]/_}.log; \
+	    log=$(SIM_DIR)/$${name//[=,]/_}.log; \
 	    $(SIM) sim --top $(BENCH_TOP) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $${plusargs//,/ } +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	    echo "$$(tail -1 $$log)  $${plusargs//,/ }"; \
 	done
+
+# One bench run that must fail with the bench's own verdict, not a crash or a time-out
+SIM_MUST_FAIL_LOG ?= $(SIM_DIR)/must_fail.log
+sim-must-fail:
+	mkdir -p $(dir $(SIM_MUST_FAIL_LOG))
+	if $(SIM) sim --top $(BENCH_TOP) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $(SIM_MUST_FAIL_RUN) \
+	    +period_ns=$(BENCH_PERIOD) > $(SIM_MUST_FAIL_LOG) 2>&1; then \
+	    echo "sim-must-fail: $(SIM_MUST_FAIL_RUN) passed, a failure was expected"; exit 1; fi
+	tail -1 $(SIM_MUST_FAIL_LOG) | grep -q '^BENCH FAIL' || { tail -20 $(SIM_MUST_FAIL_LOG); exit 1; }
+	grep -q 'watchdog' $(SIM_MUST_FAIL_LOG) && { echo "sim-must-fail: the run timed out"; exit 1; } || true
+	grep -q '$(SIM_MUST_FAIL_SAYS)' $(SIM_MUST_FAIL_LOG) || { echo "sim-must-fail: no '$(SIM_MUST_FAIL_SAYS)' in the log"; exit 1; }
+	grep '$(SIM_MUST_FAIL_SAYS)' $(SIM_MUST_FAIL_LOG) | head -5
+	echo "sim-must-fail: $(SIM_MUST_FAIL_RUN) failed as expected"
 
 # Equivalence of a netlist with the RTL
 # The checker refuses inputs in its own folder and paths through a link, so it runs in the real folder with its
