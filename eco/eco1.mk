@@ -12,7 +12,7 @@ ECO1_BENCH_FILES := $(addprefix $(ECO1_SOURCE)/,$(BENCH_FILES))
 ECO1_BENCH_RUNS := $(shell python3 -c "import json; b = json.load(open('$(ECO1_DESIGN)'))['bench']; \
     print(' '.join(','.join(run.split()) for run in b['plusargs']))")
 
-.PHONY: eco1 eco1-source eco1-synth eco1-sim eco1-handoff eco1-handoff-views eco1-own-checks eco1-check-layout
+.PHONY: eco1 eco1-source eco1-synth eco1-sim eco1-reason eco1-handoff eco1-handoff-views eco1-own-checks eco1-check-layout
 
 # Patched copy of the RTL and the bench
 # The copy is made again whenever the patch or a file it starts from changes.
@@ -48,14 +48,16 @@ eco1: $(ECO1_PNR_DIR)/final.odb eco1-synth
 
 # Every run of the patched bench in the simulator, the packed ones too
 eco1-sim: $(ECO1_SOURCE)/applied
-	mkdir -p $(ECO1_DIR)/sim
-	for plusargs in $(ECO1_BENCH_RUNS); do \
-	    name=$${plusargs//+/}; \
-	    log=$(ECO1_DIR)/sim/$${name//[=,]/_}.log; \
-	    $(SIM) sim --top $(BENCH_TOP) $(CELL_MODELS) $(ECO1_RTL_FILES) $(ECO1_BENCH_FILES) $${plusargs//,/ } \
-	        +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	    echo "$$(tail -1 $$log)  $${plusargs//,/ }"; \
-	done
+	$(MAKE) --no-print-directory sim-rtl SIM_DIR=$(ECO1_DIR)/sim RTL_FILES="$(ECO1_RTL_FILES)" \
+	    BENCH_FILES="$(ECO1_BENCH_FILES)" BENCH_RUNS="$(ECO1_BENCH_RUNS)"
+
+# The reason for the ECO: the patched bench's ring glitch run fails on release 1.0's RTL
+ECO1_REASON_RUN := +test=ring_glitch +seed=13
+ECO1_REASON_SAYS := DROPS
+eco1-reason: $(ECO1_SOURCE)/applied
+	$(MAKE) --no-print-directory sim-must-fail SIM_DIR=$(ECO1_DIR)/sim BENCH_FILES="$(ECO1_BENCH_FILES)" \
+	    SIM_MUST_FAIL_RUN="$(ECO1_REASON_RUN)" SIM_MUST_FAIL_SAYS="$(ECO1_REASON_SAYS)" \
+	    SIM_MUST_FAIL_LOG=$(ECO1_DIR)/sim/reason_on_release_1_0.log
 
 # Hand-off views and the project's checks on the ECO's final layout
 # The same rules as release 1.0's, pointed at the ECO's layout, views and output folders. The bus plan table
