@@ -128,9 +128,11 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (ring) enter on the south edge, are active low, and may be asserted and
 released at any time. The block synchronizes both assertion and release, so they need no timing relation to
 either clock, and the constraints bound each to one core cycle of 888 ps with no hold check. A reset must stay low
-for at least three cycles of its own clock to be seen. At power-up both are asserted together, with both clocks
-running, for at least three ``ring_clk`` cycles, because the block clears its packet-open bits only while it sees
-both.
+for at least three cycles of its own clock to be seen, and ``ring_rst_n`` must be free of glitches. At power-up both
+are asserted with both clocks running, and ``rst_n`` stays low until at least 25 ns after ``ring_rst_n`` falls,
+because the block clears its packet-open bits only while it sees both and its copy of the ring reset lags the pin
+by up to 15 ns. A core reset meant to act alone begins at least 20 ns after a ring reset ends. Release 1.0 needed
+only three ``clk`` cycles of overlap at the pins (Chuzhou-PBUF interface, Both resets together).
 
 Either reset can be used alone. A core reset alone voids all buffer state and leaves the ring node and its
 configuration running. A ring reset alone returns the configuration to every bank enabled while traffic goes on.

@@ -452,8 +452,8 @@ taken at P+3 or later. A SNAPSHOT_CLEAR cut by a ring reset may already have cle
 Both resets asserted together return every register and counter to its reset value and clear the packet-open bits,
 so nothing is dropped after power-up. The core takes its copy of the ring reset from the ring node's own
 synchronized reset, which is asserted from just after ring edge Q+2 to just after P+2, through a two-flop
-synchronizer in ``clk``. The core therefore sees a ring reset exactly when the ring node does, 2 to 3 cycles of
-``ring_clk`` after the pin. Release 1.0 took this copy from the ``ring_rst_n`` pin (see Pulse length).
+synchronizer in ``clk``. The core therefore sees a ring reset whenever the ring node does and only then, 1 to 3
+core cycles after it. Release 1.0 took this copy from the ``ring_rst_n`` pin (see Pulse length).
 
 Pulse length
 ~~~~~~~~~~~~
@@ -476,28 +476,61 @@ core, and the ring node has seen it fall by P+3 only when P is Q+2 or later.
      - Missed if no edge samples it low, and otherwise taken in full. No partial reset can occur.
    * - ``ring_rst_n``
      - 2 cycles of ``ring_clk``
-     - Seen at one ring edge, it resets the ring node, but STATUS may still read busy at P+3 and a snapshot command
-       taken there is refused. Seen at no ring edge, it is missed by the whole block.
+     - Seen at one ring edge, it is a ring reset for the whole block: BANK_MASK returns to 0, a snapshot in flight
+       is abandoned, and the packet-open bits are cleared if it meets a core reset. STATUS may still read busy at
+       P+3, and a snapshot command taken there is refused. Seen at no ring edge, it is missed by the whole block.
 
 A pulse one cycle longer than the shortest is sampled low at enough edges whatever its phase, even when one edge
 falls in the setup and hold window of the synchronizer's first flip-flop. The chip must therefore hold ``rst_n`` low
-for at least 2 cycles of ``clk`` (1.78 ns) and ``ring_rst_n`` for at least 3 cycles of ``ring_clk`` (15 ns). A
-shorter ``ring_rst_n`` pulse or a glitch does no harm beyond what the table gives. ``clk`` must run during a ring
-reset, because the core has to drop its acknowledge within one ring cycle of Q+3, which takes it up to 4 cycles.
+for at least 2 cycles of ``clk`` (1.78 ns) and ``ring_rst_n`` for at least 3 cycles of ``ring_clk`` (15 ns), and
+must keep ``ring_rst_n`` free of glitches, since a glitch that one ring edge samples is a ring reset. ``clk`` must
+run during a ring reset, because the core has to drop its acknowledge within one ring cycle of Q+3, which takes it
+up to 4 cycles. This section holds in the functional mode. Test mode follows below.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
 
 For both resets to act together, as at power-up, the packet-open bits must see a core edge at which the core's late
 reset and its copy of the ring reset are both asserted. That copy is ``ring_rst_n`` delayed by the ring
 synchronizer, by 2 to 3 cycles of ``ring_clk`` at each edge, and then taken like ``rst_n`` through two flip-flops
-in ``clk``. So ``rst_n`` must be low for at least 3 cycles of ``clk`` within the time that starts 3 cycles of
-``ring_clk`` after ``ring_rst_n`` falls and ends 2 cycles of ``ring_clk`` after it rises. For example, when both
-resets are asserted at once and released at once, they must be held low for at least 17.7 ns (15 ns and 3 cycles
-of ``clk``).
+in ``clk``, so ``ring_clk`` must run while the two resets meet. The outcome at the pins is:
 
-In release 1.0 the core's copy was taken from the ``ring_rst_n`` pin, so it could see a pulse that the ring node
-missed. If that copy met a core reset, the packet-open bits were cleared although the ring node was not reset,
-and the rest of each packet cut by the core reset was taken as a new packet. The chip therefore had to keep
-``ring_rst_n`` free of glitches, and the two resets had to be low together at the pins for at least 3 cycles of
-``clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ``rst_n`` and ``ring_rst_n``
+     - Packet-open bits
+   * - ``rst_n`` is low for at least 3 cycles of ``clk`` within the time that starts 3 cycles of ``ring_clk``
+       after ``ring_rst_n`` falls and ends 2 cycles of ``ring_clk`` after it rises
+     - cleared
+   * - ``rst_n`` rises no later than 5 ns after ``ring_rst_n`` falls, or falls at least 20 ns after it rises
+     - kept, so the core reset acts alone
+   * - anything between
+     - cleared or kept, depending on the phases of the two clocks
+
+The first row is a sufficient condition with about a cycle of ``clk`` to spare. For example, when both resets are
+asserted at once and released at once, they must be held low for at least 17.7 ns (15 ns and 3 cycles of ``clk``).
+A core reset meant to act alone must therefore begin at least 20 ns after a ring reset ends. At power-up, ``rst_n``
+must also stay low until at least 25 ns after ``ring_rst_n`` falls. BANK_MASK returns to 0 at Q+3, up to 20 ns
+after the fall, and the core's copy of it has no reset, so a cell accepted at S+6 would otherwise meet the copy's
+power-up value.
+
+Release 1.0 took the core's copy from the ``ring_rst_n`` pin, so it could see a pulse that the ring node missed. If
+that copy met a core reset, the packet-open bits were cleared although the ring node was not reset, and the rest of
+each packet cut by the core reset was taken as a new packet. In 1.0 the two resets had to be low together at the
+pins for at least 3 cycles of ``clk``, and ``ring_clk`` was not needed for it. Some sequences that met that rule
+keep the bits in release 1.1, for example both resets asserted at once with ``rst_n`` released at 8 ns and
+``ring_rst_n`` at 15 ns. The chip's reset sequence must follow the table above.
+
+Test mode
+~~~~~~~~~
+
+In ``test_mode`` both synchronizers are bypassed, so every late reset is the ``rst_n`` pin and the ring node's
+reset is the ``ring_rst_n`` pin. The core's copy of the ring reset is then the ``ring_rst_n`` pin taken through the
+two flip-flops in ``clk``, as in release 1.0. The packet-open bits are cleared at a core edge where ``rst_n`` is
+sampled low and ``ring_rst_n`` was sampled low two edges before, and the tester must keep both pins free of
+glitches. Scan shift holds both resets steady.
 
 Requests that meet
 ------------------

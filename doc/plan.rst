@@ -703,3 +703,11 @@ reroutes the two nets whose pins changed. No cell is added, moved or removed, an
 clock tree stay as they are. The 1.0 route of the pin net reaches the synchronizer on M4 and M5, so both nets are
 kept to M2 to M5, and M1 and M6 to M9 with their vias stay unchanged. The ECO has its own sign-off configuration
 (pbuf_eco1) with the block's limits and a frozen table on the 1.0 final layout.
+
+The change moves the chip's reset contract. The core's copy of the ring reset now lags the pin by 2 to 3 ring
+cycles, so the two resets clear the packet-open bits only if ``rst_n`` is low for 3 core cycles within the time from
+15 ns after ``ring_rst_n`` falls to 10 ns after it rises, and ``ring_clk`` must run meanwhile. A simultaneous
+release needs both held for at least 17.7 ns, and a core reset meant to act alone must begin at least 20 ns after a
+ring reset ends (Chuzhou-PBUF interface, Both resets together). ``ring_rst_n`` must still be free of glitches,
+because a glitch that one ring edge samples is a ring reset. What 1.1 removes is only the case in which the core
+and the ring node disagree.
