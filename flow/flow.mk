@@ -46,6 +46,14 @@ check-layout: $(PNR_DIR)/place.odb
 	    || { tail -30 $(PNR_DIR)/check_bus_plan.log; exit 1; }
 	tail -3 $(PNR_DIR)/check_bus_plan.log
 
+# Floorplan checks on a routed database, the flow's own final stage or an ECO's
+FINAL_DIR ?= $(PNR_DIR)
+.PHONY: check-layout-final
+check-layout-final: $(FINAL_DIR)/final.def
+	CHECK_STAGE=final PNR_DIR=$(FINAL_DIR) $(PNR) scripts/check_floorplan.tcl \
+	    > $(FINAL_DIR)/check_floorplan_final.log 2>&1 || { tail -30 $(FINAL_DIR)/check_floorplan_final.log; exit 1; }
+	tail -1 $(FINAL_DIR)/check_floorplan_final.log
+
 # Picture of a stage, by the open layout tool's viewer
 PICTURE_STAGE ?= place
 PICTURE_RESOLUTION ?= 0.25

@@ -1,5 +1,5 @@
 # Floorplan and scan targets of a stage's layout
-# CHECK_STAGE names the stage (floorplan or place, default place); its DEF is read from PNR_DIR.
+# CHECK_STAGE names the stage (floorplan, place or final, default place); its DEF is read from PNR_DIR.
 
 source [file join [file dirname [info script]] .. flow kit.tcl]
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -11,6 +11,16 @@ read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures {}
+
+# Parts by stage
+# The floorplan is held to the starting utilization and has no chains yet. Fill is counted apart from the cells at
+# every stage, and signal wires are tested wherever the database has them, which the final one must.
+switch -- $stage {
+  floorplan {set parts "starting utilization, no scan chains yet"}
+  final {set parts "utilization with fill apart, scan chains, routed signal wires required"}
+  default {set parts "utilization, scan chains, signal wires where routed"}
+}
+puts "stage $stage: $parts"
 
 proc fail {message} {
   lappend ::failures $message
@@ -79,9 +89,15 @@ if {abs($die_width / $die_height - 2.0) > 0.005} {
 }
 
 # Utilization
+set fill_masters [dict create]
+foreach name $fill_cells {
+  dict set fill_masters $name 1
+}
 set cell_area 0.0
 set physical_area 0.0
 set macro_area 0.0
+set fill_area 0.0
+set fill_count 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -91,18 +107,25 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$master getName] eq $tap_master} {
     set physical_area [expr {$physical_area + $area}]
+  } elseif {[dict exists $fill_masters [$master getName]]} {
+    set fill_area [expr {$fill_area + $area}]
+    incr fill_count
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilization_taps [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}]
+set fill_note ""
+if {$fill_count > 0} {
+  set fill_note [format ", fill apart %.2f%% in %d cells" [expr {100.0 * $fill_area / $core_area}] $fill_count]
+}
 if {$stage eq "floorplan" && abs($utilization - 100.0 * $core_utilization) > 0.5} {
   fail [format "starting utilization is %.2f%%, the target is %.0f%%" $utilization [expr {100 * $core_utilization}]]
 } elseif {$utilization_taps > 70.0} {
-  fail [format "utilization with taps is %.1f%%, above 70%%" $utilization_taps]
+  fail [format "utilization with taps is %.1f%%, above 70%%%s" $utilization_taps $fill_note]
 } else {
-  pass [format "utilization %.2f%% (with taps %.2f%%)" $utilization $utilization_taps]
+  pass [format "utilization %.2f%% (with taps %.2f%%)%s" $utilization $utilization_taps $fill_note]
 }
 
 # Keep-out
@@ -158,6 +181,141 @@ foreach row [$block getRows] {
     fail "row [$row getName] enters the keep-out"
   }
 }
+
+# Routed signal wires
+# The decoder gives each path's layer, then its points, vias and patches. A segment runs between successive points
+# on one layer, out to half the width past each end unless the point gives its own extension, and a via sits at the
+# point before it and moves the path to the via's other layer.
+set tech [[ord::get_db] getTech]
+foreach layer [$tech getLayers] {
+  set layer_name($layer) [$layer getName]
+  set half_width($layer) [expr {[$layer getWidth] / 2.0}]
+}
+set decoder [odb::dbWireDecoder]
+set wire_counts {segments 0 vias 0 patches 0}
+
+proc via_shapes {via} {
+  if {![info exists ::via_cache($via)]} {
+    set low {}
+    foreach box [$via getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {M1 M2 M3 M4 M5}} {
+        lappend low [list $layer {*}[corners $box]]
+      }
+    }
+    set ::via_cache($via) [list [[$via getTopLayer] getName] $low]
+  }
+  return $::via_cache($via)
+}
+
+proc wire_fault {wire} {
+  global decoder layer_name half_width
+  lassign $::keepout kx0 ky0 kx1 ky1
+  set segments 0
+  set vias 0
+  set patches 0
+  set started 0
+  set layer ""
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$opcode == $::odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        set extension $half
+      } else {
+        lassign [$decoder getPoint_ext] x y extension
+      }
+      if {$started && ($x != $previous_x || $y != $previous_y)} {
+        incr segments
+        if {!$allowed} {
+          return "is routed on $name, above M7"
+        }
+        if {$low} {
+          if {$y == $previous_y} {
+            set x0 [expr {min($previous_x - $previous_extension, $x - $extension)}]
+            set x1 [expr {max($previous_x + $previous_extension, $x + $extension)}]
+            set y0 [expr {$y - $half}]
+            set y1 [expr {$y + $half}]
+          } elseif {$x == $previous_x} {
+            set x0 [expr {$x - $half}]
+            set x1 [expr {$x + $half}]
+            set y0 [expr {min($previous_y - $previous_extension, $y - $extension)}]
+            set y1 [expr {max($previous_y + $previous_extension, $y + $extension)}]
+          } else {
+            set margin [expr {max($half, $extension, $previous_extension)}]
+            set x0 [expr {min($previous_x, $x) - $margin}]
+            set x1 [expr {max($previous_x, $x) + $margin}]
+            set y0 [expr {min($previous_y, $y) - $margin}]
+            set y1 [expr {max($previous_y, $y) + $margin}]
+          }
+          if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
+            return "runs on $name in the keep-out"
+          }
+        }
+      }
+      set previous_x $x
+      set previous_y $y
+      set previous_extension $extension
+      set started 1
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      incr vias
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lassign [via_shapes $via] top shapes
+      if {![regexp {^M[1-7]$} $top]} {
+        return "has a via up to $top, above M7"
+      }
+      foreach shape $shapes {
+        lassign $shape via_layer x0 y0 x1 y1
+        if {$previous_x + $x0 < $kx1 && $kx0 < $previous_x + $x1
+            && $previous_y + $y0 < $ky1 && $ky0 < $previous_y + $y1} {
+          return "has a via on $via_layer in the keep-out"
+        }
+      }
+      set layer [$decoder getLayer]
+      set name $layer_name($layer)
+      set half $half_width($layer)
+      set allowed [regexp {^M[1-7]$} $name]
+      set low [expr {$name in {M1 M2 M3 M4 M5}}]
+      set previous_extension $half
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      incr patches
+      if {!$allowed} {
+        return "is routed on $name, above M7"
+      }
+      lassign [$decoder getRect] x0 y0 x1 y1
+      if {$low && $previous_x + $x0 < $kx1 && $kx0 < $previous_x + $x1
+          && $previous_y + $y0 < $ky1 && $ky0 < $previous_y + $y1} {
+        return "runs on $name in the keep-out"
+      }
+    } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+      set rule [$decoder getRule]
+      if {[$rule getLayer] eq $layer} {
+        set half [expr {[$rule getWidth] / 2.0}]
+      }
+    } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                  $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set name $layer_name($layer)
+      set half $half_width($layer)
+      set allowed [regexp {^M[1-7]$} $name]
+      set low [expr {$name in {M1 M2 M3 M4 M5}}]
+      set started 0
+      # A branch starts at its junction point, except over a virtual wire, which has no metal.
+      if {$opcode == $::odb::dbWireDecoder_JUNCTION || $opcode == $::odb::dbWireDecoder_SHORT} {
+        lassign [$wire getCoord [$decoder getJunctionValue]] previous_x previous_y
+        set previous_extension $half
+        set started 1
+      }
+    }
+  }
+  dict incr ::wire_counts segments $segments
+  dict incr ::wire_counts vias $vias
+  dict incr ::wire_counts patches $patches
+  return ""
+}
+
+set routed_nets 0
+set faulty_nets 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -179,25 +337,22 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [[$shape getTechLayer] getName]
-      if {$layer in {M1 M2 M3 M4 M5}} {
-        if {[meets [corners [$shape getBox]] $keepout]} {
-          fail "[$net getName] runs on $layer in the keep-out"
-          break
-        }
-      }
-      if {![regexp {^M[1-7]$} $layer]} {
-        fail "[$net getName] is routed on $layer, above M7"
-        break
-      }
+    incr routed_nets
+    set fault [wire_fault $wire]
+    if {$fault ne ""} {
+      fail "[$net getName] $fault"
+      incr faulty_nets
     }
   }
 }
+if {$stage eq "final" && $routed_nets == 0} {
+  fail "no signal net is routed in the final database"
+}
 pass [format "keep-out (%.3f %.3f) (%.3f %.3f)" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+if {$routed_nets > 0 && $faulty_nets == 0} {
+  pass [format "routed wires of %d nets (%d segments, %d vias, %d patches) up to M7 and above M5 in the keep-out" \
+    $routed_nets {*}[dict values $wire_counts]]
+}
 
 # Bank macros
 set columns [dict create]

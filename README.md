@@ -151,6 +151,7 @@ Own checks, beyond what sign-off judges:
 | `make check-vt` | SLVT cells at most 28% of the standard cells |
 | `make check-clock` | each SRAM's clock leads its tile's registers by 40 +- 10 ps on extracted wires |
 | `make check-layout` | floorplan targets (utilization, keep-out, pin sides, macro orientation, chains, layers) and the bus plan |
+| `make check-layout-final` | the floorplan targets on the routed final DEF, or on an ECO's with `FINAL_DIR`, with fill counted apart and every signal wire segment and via checked against the keep-out and M7 |
 | `make check-lef`, `make check-timing-model` | the abstract and pin order against the final DEF, and the timing models against flat timing of the final netlist |
 
 ## Documents
