@@ -47,7 +47,6 @@ check-layout: $(PNR_DIR)/place.odb
 	tail -3 $(PNR_DIR)/check_bus_plan.log
 
 # Floorplan checks on a routed database, the flow's own final stage or an ECO's
-FINAL_DIR ?= $(PNR_DIR)
 .PHONY: check-layout-final
 check-layout-final: $(FINAL_DIR)/final.def
 	CHECK_STAGE=final PNR_DIR=$(FINAL_DIR) $(PNR) scripts/check_floorplan.tcl \
