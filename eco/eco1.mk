@@ -46,14 +46,16 @@ $(addprefix $(ECO1_PNR_DIR)/final.,def v spef gds): $(ECO1_PNR_DIR)/final.odb ;
 
 eco1: $(ECO1_PNR_DIR)/final.odb eco1-synth
 
-# Every run of the patched bench in the simulator, the packed ones too
+# Every run of the patched bench in the simulator, the packed ones too, and then release 1.0's runs one by one
 eco1-sim: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory sim-rtl SIM_DIR=$(ECO1_DIR)/sim RTL_FILES="$(ECO1_RTL_FILES)" \
 	    BENCH_FILES="$(ECO1_BENCH_FILES)" BENCH_RUNS="$(ECO1_BENCH_RUNS)"
+	$(MAKE) --no-print-directory sim-rtl SIM_DIR=$(ECO1_DIR)/sim_release_1_0_runs RTL_FILES="$(ECO1_RTL_FILES)" \
+	    BENCH_FILES="$(ECO1_BENCH_FILES)"
 
 # The reason for the ECO: the patched bench's ring glitch run fails on release 1.0's RTL
 ECO1_REASON_RUN := +test=ring_glitch +seed=13
-ECO1_REASON_SAYS := DROPS
+ECO1_REASON_SAYS := DROPS after glitch
 eco1-reason: $(ECO1_SOURCE)/applied
 	$(MAKE) --no-print-directory sim-must-fail SIM_DIR=$(ECO1_DIR)/sim BENCH_FILES="$(ECO1_BENCH_FILES)" \
 	    SIM_MUST_FAIL_RUN="$(ECO1_REASON_RUN)" SIM_MUST_FAIL_SAYS="$(ECO1_REASON_SAYS)" \

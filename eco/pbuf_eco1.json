@@ -36,15 +36,15 @@
       "+test=workload +seed=1",
       "+test=block +seed=2",
       "+test=reset_packet +seed=3",
-      "+test=reset_edge +seed=4",
+      "+test=reset_edge+core_reset +seed=4+6",
       "+test=ring_reset +seed=5",
-      "+test=core_reset +seed=6",
       "+test=ring +seed=7",
-      "+test=reuse +seed=8",
+      "+test=test_mode+reuse +seed=11+8",
       "+test=findings +seed=9",
       "+test=partial_load +seed=10",
-      "+test=test_mode +seed=11",
-      "+test=short_reset +seed=12"
+      "+test=short_reset +seed=12",
+      "+test=ring_glitch +seed=13",
+      "+test=ring_core_overlap +seed=14"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,3 +14,515 @@ index 0af516e..7a21447 100644
          .data_out (ring_reset_n_core)
      );
  
+diff --git a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
+index 9153492..eece605 100644
+--- a/tb/pbuf_tb.sv
++++ b/tb/pbuf_tb.sv
+@@ -48,6 +48,10 @@ module pbuf_tb;
+   localparam int SHORT_RESET_CYCLES = 1;
+   localparam int SHORT_RING_RESET_CYCLES = 2;
+ 
++  // both resets low together, so that the packet-open bits clear
++  localparam int OVERLAP_RING_CYCLES = 3;
++  localparam int OVERLAP_CORE_CYCLES = 1;
++
+   // Bounds the interface leaves open. They are loose, to catch a port or a snapshot that never comes back.
+   localparam int FIRST_READY_BOUND = 16;
+   localparam int RELEASE_SNAPSHOT_BOUND = 14;
+@@ -158,6 +162,10 @@ module pbuf_tb;
+   int          watchdog_cycles;
+   int          error_count;
+   bit          bench_running;
++  int          run_index;
++  bit          clocks_stopping;
++  bit          core_clock_running;
++  bit          ring_clock_running;
+ 
+   // random streams, one for each process so that the simulators agree
+   logic [63:0] core_rng;
+@@ -377,6 +385,19 @@ module pbuf_tb;
+   endfunction
+ 
+ 
++  // Parts of a list such as NAME+NAME
++  function automatic void split_list(input string text, ref string parts [$]);
++    int start;
++    parts.delete();
++    start = 0;
++    for (int k = 0; k <= text.len(); k++)
++      if (k == text.len() || text[k] == "+") begin
++        parts.push_back(text.substr(start, k - 1));
++        start = k + 1;
++      end
++  endfunction
++
++
+   // Failure reporting
+ 
+   task automatic fail(input string message);
+@@ -391,13 +412,8 @@ module pbuf_tb;
+ 
+   // Set-up and clocks
+ 
+-  initial begin
+-    test_name = "workload";
+-    seed = 1;
+-    period_ns = SPEC_PERIOD_NS;
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    void'($value$plusargs("period_ns=%f", period_ns));
++  // Every bench variable and input of the block, for the test and seed of this power-up
++  task automatic set_up();
+     core_rng = {seed, 32'h9e37_79b9} ^ 64'h2545_f491_4f6c_dd1d;
+     ring_rng = {32'h7f4a_7c15, seed} ^ 64'h1b87_3593_cc9e_2d51;
+     test_rng = {seed ^ 32'h85eb_ca6b, seed} ^ 64'h6a09_e667_f3bc_c909;
+@@ -439,6 +455,7 @@ module pbuf_tb;
+     hammer_percent = 100;
+     hammer_pinned = 0;
+     watch_bank = -1;
++    watch_edges.delete();
+     read_mode = READ_NONE;
+     read_threshold = 64;
+     hammer_banks = '0;
+@@ -522,6 +539,8 @@ module pbuf_tb;
+     snapshot_deadline = NEVER;
+     snapshot_in_core_reset = 0;
+     ring_words_total = 0;
++    ring_tx_word.delete();
++    ring_tx_id.delete();
+ 
+     // both resets from time zero, inputs idle
+     rst_n = 1'b0;
+@@ -544,18 +563,53 @@ module pbuf_tb;
+       "workload": watchdog_cycles = 30000;
+       default: watchdog_cycles = 16000;
+     endcase
++  endtask
+ 
++  task automatic drive_core_clock();
++    forever begin
++      #(period_ns / 2.0);
++      if (clocks_stopping && !clk)
++        break;
++      clk = ~clk;
++    end
++    core_clock_running = 0;
++  endtask
++
++  task automatic drive_ring_clock();
++    #(ring_offset_ns);
++    forever begin
++      #(RING_PERIOD_NS / 2.0);
++      if (clocks_stopping && !ring_clk)
++        break;
++      ring_clk = ~ring_clk;
++    end
++    ring_clock_running = 0;
++  endtask
++
++  task automatic start_clocks();
+     clk = 1'b0;
+     ring_clk = 1'b0;
+     bench_running = 1;
++    core_clock_running = 1;
++    ring_clock_running = 1;
+     fork
+-      forever #(period_ns / 2.0) clk = ~clk;
+-      begin
+-        #(ring_offset_ns);
+-        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+-      end
++      drive_core_clock();
++      drive_ring_clock();
++      watchdog(run_index);
+     join_none
+-  end
++  endtask
++
++  // Both clocks stop low, and the next power-up starts them on a whole 4 ns, which keeps the core edges on the
++  // 4 ps grid and the ring edges 1 ps off it.
++  task automatic stop_clocks();
++    longint now_ps;
++    bench_running = 0;
++    clocks_stopping = 1;
++    wait (!core_clock_running && !ring_clock_running);
++    clocks_stopping = 0;
++    now_ps = longint'($realtime * 1000.0 + 0.5);
++    #(real'(((now_ps + 20000) / 4000 + 1) * 4000 - now_ps) / 1000.0);
++  endtask
+ 
+   // Outputs come straight from registers, so they hold from the falling edge to the rising one.
+   always @(posedge clk) begin
+@@ -573,15 +627,16 @@ module pbuf_tb;
+     core_edges_at_ring_edge = posedge_count;
+   end
+ 
+-  // Watchdog
+-  initial begin
+-    wait (bench_running);
++  // Watchdog, one for each power-up
++  task automatic watchdog(input int run);
+     #1;
+     #(period_ns * watchdog_cycles);
+-    fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
+-    $display("BENCH FAIL");
+-    $finish;
+-  end
++    if (run == run_index) begin
++      fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
++      $display("BENCH FAIL");
++      $finish;
++    end
++  endtask
+ 
+   // Queue manager and block model state
+ 
+@@ -1772,7 +1827,6 @@ module pbuf_tb;
+       $display("BENCH PASS");
+     else
+       $display("BENCH FAIL (%0d errors)", error_count);
+-    $finish;
+   endtask
+ 
+   // Workload: full load both ways, figures over a window after warm-up
+@@ -2709,26 +2763,322 @@ module pbuf_tb;
+     drain();
+   endtask
+ 
++  // rst_n released at once, for a release timed from something other than a core edge
++  task automatic core_reset_release_now();
++    rst_n = 1'b1;
++    release_edge = posedge_count + 1;
++    core_in_reset = 0;
++    if (snapshot_pending)
++      snapshot_deadline = ring_posedge_count + RELEASE_SNAPSHOT_BOUND;
++  endtask
++
++  // Single cells on every port, then a packet of at least `min_left` more cells open on each port of `ports`
++  task automatic open_packets(input logic [3:0] ports, input int min_left);
++    int waited;
++    bit ready;
++    length_min = 1;
++    length_max = 1;
++    waited = 0;
++    do begin
++      wait_core(1);
++      ready = 1;
++      for (int p = 0; p < PORTS; p++)
++        if (model_open[p] || sender_left[p] > 1)
++          ready = 0;
++      waited++;
++    end while (!ready && waited < 500);
++    if (!ready)
++      fail("bench: the ports never came to the end of a packet together");
++
++    for (int p = 0; p < PORTS; p++)
++      if (ports[p])
++        forced_length[p] = min_left + 8 + test_below(16);
++    waited = 0;
++    do begin
++      wait_core(1);
++      ready = 1;
++      for (int p = 0; p < PORTS; p++)
++        if (ports[p] && !(model_open[p] && sender_left[p] >= min_left))
++          ready = 0;
++      waited++;
++    end while (!ready && waited < 500);
++    if (!ready)
++      fail($sformatf("bench: ports %b never had their packets open together", ports));
++  endtask
++
++  function automatic string port_list(input logic [3:0] ports);
++    string text;
++    text = "";
++    for (int p = 0; p < PORTS; p++)
++      if (ports[p])
++        text = {text, text == "" ? "" : " ", $sformatf("%0d", p)};
++    return text;
++  endfunction
++
++  function automatic logic [3:0] random_ports();
++    logic [3:0] ports;
++    int count;
++    ports = '0;
++    count = 2 + test_below(PORTS - 1);
++    while ($countones(ports) < count)
++      ports[test_below(PORTS)] = 1'b1;
++    return ports;
++  endfunction
++
++  // Glitches of ring_rst_n between two ring edges, each inside a core reset that cuts packets on some ports.
++  // The ring node misses the glitch, so each cut packet is dropped up to its last cell and BANK_MASK stays.
++  task automatic test_ring_glitch();
++    localparam int RING_MARGIN_PS = 600;
++    logic [15:0] mask;
++    logic [3:0] cut;
++    int id;
++    int glitch_ps;
++    int offset_ps;
++    int core_edges;
++    int ring_edges;
++    int waited;
++
++    length_min = 1;
++    length_max = 8;
++    set_traffic(100, READ_UNIFORM, 48);
++    expect_flow = 1;
++    fresh_percent = 20;
++    wait_core(200);
++
++    for (int trial = 0; trial < 5; trial++) begin
++      mask = random_banks(2 + test_below(2));
++      set_mask(mask);
++      cut = random_ports();
++      open_packets(cut, 8);
++
++      // BANK_MASK read in every ring slot across the reset
++      for (int k = 0; k < 10; k++)
++        ring_post({CMD_READ, 4'h0, REG_BANK_MASK, 32'h0}, id);
++      core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
++      wait_core(2 + test_below(4));
++
++      // The glitch lasts 2.2 to 3 ns, so at least two core edges sample it low with 0.2 ns to spare.
++      glitch_ps = 4 * (550 + test_below(201));
++      offset_ps = RING_MARGIN_PS
++                + 4 * test_below((int'(RING_PERIOD_NS * 1000.0) - 2 * RING_MARGIN_PS - glitch_ps) / 4 + 1);
++      @(posedge ring_clk);
++      delay_from_ring_edge(offset_ps / 1000.0);
++      core_edges = posedge_count;
++      ring_edges = ring_posedge_count;
++      ring_rst_n = 1'b0;
++      #(glitch_ps / 1000.0);
++      ring_rst_n = 1'b1;
++      core_edges = posedge_count - core_edges;
++      if (ring_posedge_count != ring_edges || core_edges < 2)
++        fail($sformatf("bench: the glitch met %0d ring edges and %0d core edges", ring_posedge_count - ring_edges,
++                       core_edges));
++      $display("INFO glitch %0d of %0d ps, %0d ps after ring edge %0d, low at %0d core edges up to edge %0d, in the core reset at edge %0d",
++               trial, glitch_ps, offset_ps, ring_edges, core_edges, posedge_count, reset_edge);
++      wait_core(2 + test_below(8));
++      core_reset_release(0.01 + 0.01 * test_below(80));
++      length_min = 1;
++      length_max = 8;
++      wait_core(2);
++
++      waited = 0;
++      while ((model_drop[0] || model_drop[1] || model_drop[2] || model_drop[3]) && waited < 1000) begin
++        wait_core(1);
++        waited++;
++      end
++      wait_core(20);
++      $display("INFO glitch %0d: ports %s cut, drops %0d %0d %0d %0d", trial, port_list(cut), model_drops[0],
++               model_drops[1], model_drops[2], model_drops[3]);
++      for (int p = 0; p < PORTS; p++) begin
++        if (cut[p] != (model_drops[p] > 0))
++          fail($sformatf("bench: port %0d %s, and %0d of its cells were dropped", p,
++                         cut[p] ? "was cut" : "was not cut", model_drops[p]));
++        if (first_after_reset[p])
++          fail($sformatf("port %0d gave no handle after the core reset", p));
++      end
++
++      snapshot(1'b0);
++      expect_drops($sformatf("DROPS after glitch %0d", trial));
++      ring_expect(REG_BANK_MASK, {16'h0, mask}, $sformatf("BANK_MASK after glitch %0d", trial));
++      wait_core(50);
++    end
++    set_mask(16'h0);
++    expect_flow = 0;
++    drain();
++  endtask
++
++  // Proper ring resets that meet a core reset in mid-packet, with both pins low together for the shortest
++  // overlap (rst_n first or ring_rst_n first). The packet-open bits clear, so the rest of each cut packet is
++  // taken as a new packet and nothing is dropped.
++  task automatic test_ring_core_overlap();
++    logic [15:0] mask;
++    logic [3:0] cut;
++    int shortest_ps;
++    int overlap_ps;
++    int after_ps;
++    int phase_ps;
++    int order;
++    int id;
++    int reset_at;
++    int ring_at;
++    string order_text [3];
++
++    order_text = '{"rst_n low first and high first", "rst_n low first, ring_rst_n high first",
++                   "ring_rst_n low first and high first"};
++    shortest_ps = int'($ceil(1000.0 * (OVERLAP_RING_CYCLES * RING_PERIOD_NS + OVERLAP_CORE_CYCLES * period_ns)));
++    shortest_ps = shortest_ps + (4 - shortest_ps % 4) % 4;
++
++    length_min = 1;
++    length_max = 8;
++    set_traffic(100, READ_UNIFORM, 48);
++    expect_flow = 1;
++    fresh_percent = 20;
++    wait_core(200);
++
++    for (int trial = 0; trial < 6; trial++) begin
++      order = trial % 3;
++      overlap_ps = shortest_ps + (trial < 3 ? 0 : 4 * test_below(250));
++      after_ps = 4 * (25 + test_below(2476));
++
++      // ring_rst_n falls just after a ring edge in the first two trials, where its synchronizer takes longest
++      phase_ps = trial < 2 ? 4 * (1 + test_below(25)) : 4 * (1 + test_below(1249));
++
++      // a lane conflict in the snapshot registers, for the ring reset to clear
++      mask = random_banks(2 + test_below(2));
++      set_mask(mask);
++      conflict_lanes = 2;
++      wait (conflict_lanes == 0);
++      wait_core(10);
++      snapshot(1'b0);
++      ring_expect(REG_STICKY, 32'h1, "STICKY before the ring reset");
++      cut = random_ports();
++      open_packets(cut, 24);
++
++      // words in every ring slot across both resets
++      for (int k = 0; k < 16; k++)
++        ring_post({CMD_READ, 4'h0, k % 2 == 0 ? REG_BANK_MASK : REG_STATUS, 32'h0}, id);
++
++      // rst_n first, released after the overlap or after ring_rst_n
++      if (order != 2) begin
++        core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
++        both_resets = 1;
++        wait_core(1 + test_below(4));
++        @(posedge ring_clk);
++        delay_from_ring_edge(phase_ps / 1000.0);
++        ring_reset_assert();
++        #(overlap_ps / 1000.0);
++        expect_open(cut);
++        if (order == 0) begin
++          core_reset_release_now();
++          #(after_ps / 1000.0);
++          ring_reset_release();
++        end else begin
++          ring_reset_release();
++          #(after_ps / 1000.0);
++          core_reset_release_now();
++        end
++
++      // ring_rst_n first, released after the overlap
++      end else begin
++        @(posedge ring_clk);
++        delay_from_ring_edge(phase_ps / 1000.0);
++        ring_reset_assert();
++        wait_core(test_below(4));
++        core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
++        both_resets = 1;
++        #(overlap_ps / 1000.0);
++        ring_reset_release();
++        #(after_ps / 1000.0);
++        expect_open(cut);
++        core_reset_release_now();
++      end
++      reset_at = reset_edge;
++      ring_at = ring_reset_edge;
++      length_min = 1;
++      length_max = 8;
++
++      while (ring_tx_word.size() > 0 || ring_posedge_count < ring_release_edge + 3)
++        wait_ring(1);
++      wait_ring(2);
++      ring_expect(REG_BANK_MASK, 32'h0, "BANK_MASK after the ring reset");
++      ring_expect(REG_STATUS, 32'h0, "STATUS after the ring reset");
++      ring_expect(REG_STICKY, 32'h0, "STICKY after the ring reset");
++      ring_expect(REG_DROPS, 32'h0, "DROPS after the ring reset");
++      ring_expect(REG_STALLS, 32'h0, "STALLS after the ring reset");
++      wait_bank_used(mask, 400, "after the ring reset");
++      for (int p = 0; p < PORTS; p++)
++        if (first_after_reset[p])
++          fail($sformatf("port %0d gave no handle after the resets", p));
++
++      snapshot(1'b0);
++      ring_expect(REG_DROPS, 32'h0, $sformatf("DROPS after overlap %0d", trial));
++      ring_expect(REG_STICKY, 32'h0, "STICKY after the core reset");
++      $display("INFO overlap %0d of %0d ps, %s, ring_rst_n low %0d ps after a ring edge: core reset at edge %0d, ring reset at ring edge %0d, ports %s cut, drops %0d %0d %0d %0d",
++               trial, overlap_ps, order_text[order], phase_ps + 1, reset_at, ring_at, port_list(cut),
++               model_drops[0], model_drops[1], model_drops[2], model_drops[3]);
++      wait_core(50);
++    end
++    expect_flow = 0;
++    drain();
++  endtask
++
++  // The ports of `ports` still hold the packets that the core reset cut.
++  task automatic expect_open(input logic [3:0] ports);
++    for (int p = 0; p < PORTS; p++)
++      if (ports[p] && !model_open[p])
++        fail($sformatf("bench: port %0d had no open packet when the core reset cut", p));
++  endtask
++
+   // Sequencer
++  // A run may pack tests as +test=NAME+NAME with +seed=SEED+SEED, or one seed for all. Each test has a power-up
++  // of its own and runs as it would alone.
+   initial begin
+-    wait (bench_running);
+-    power_up();
+-    case (test_name)
+-      "workload": test_workload();
+-      "block": test_block();
+-      "reset_packet": test_reset_packet();
+-      "reset_edge": test_reset_edge();
+-      "ring_reset": test_ring_reset();
+-      "core_reset": test_core_reset();
+-      "ring": test_ring();
+-      "reuse": test_reuse();
+-      "findings": test_findings();
+-      "partial_load": test_partial_load();
+-      "test_mode": test_in_test_mode();
+-      "short_reset": test_short_reset();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
+-    finish_run();
++    string tests;
++    string seeds;
++    string names [$];
++    string seed_texts [$];
++
++    tests = "workload";
++    seeds = "1";
++    period_ns = SPEC_PERIOD_NS;
++    void'($value$plusargs("test=%s", tests));
++    void'($value$plusargs("seed=%s", seeds));
++    void'($value$plusargs("period_ns=%f", period_ns));
++    split_list(tests, names);
++    split_list(seeds, seed_texts);
++    if (seed_texts.size() != 1 && seed_texts.size() != names.size()) begin
++      $error("%0d tests with %0d seeds", names.size(), seed_texts.size());
++      $display("BENCH FAIL");
++      $finish;
++    end
++
++    for (run_index = 0; run_index < names.size(); run_index++) begin
++      if (run_index > 0)
++        stop_clocks();
++      test_name = names[run_index];
++      seed = seed_texts[seed_texts.size() == 1 ? 0 : run_index].atoi();
++      set_up();
++      start_clocks();
++      power_up();
++      case (test_name)
++        "workload": test_workload();
++        "block": test_block();
++        "reset_packet": test_reset_packet();
++        "reset_edge": test_reset_edge();
++        "ring_reset": test_ring_reset();
++        "core_reset": test_core_reset();
++        "ring": test_ring();
++        "reuse": test_reuse();
++        "findings": test_findings();
++        "partial_load": test_partial_load();
++        "test_mode": test_in_test_mode();
++        "short_reset": test_short_reset();
++        "ring_glitch": test_ring_glitch();
++        "ring_core_overlap": test_ring_core_overlap();
++        default: fail($sformatf("unknown test %s", test_name));
++      endcase
++      finish_run();
++    end
++    $finish;
+   end
+ 
+ endmodule
