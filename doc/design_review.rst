@@ -3,7 +3,8 @@ Chuzhou-PBUF design review
 
 Each row is a fault shown by a concrete failing case, with its fix and the tests or runs that show the fix works.
 R1 to R10 were found in the first plan, C1 to C5 in the plan as revised for them, and L1 to L14 in the plan as
-changed for layout closure (lane boxes, tile 0's lanes in both strips, the SRAM clock wires, the scan re-stitch). P1 to P3 are hazards of the
+changed for layout closure (lane boxes, tile 0's lanes in both strips, the SRAM clock wires, the scan re-stitch),
+and E1 to E6 in the reset structure of release 1.1 (ECO 1). P1 to P3 are hazards of the
 write, read and deferral protocol for which the protocol model check fixed a rule. The fixes are part of
 Chuzhou-PBUF plan and Chuzhou-PBUF interface.
 
@@ -236,3 +237,49 @@ every edge, and that the outputs hold between clock edges. The RTL assertions ar
      - They are tile 0's registers and are clocked with it. Tile 0's lanes leave its registers through inverters
        only, so no gate with a constant input is left.
      - ``make check-clock``, the lane-chain record (tile 0's loads are inverters)
+   * - E1
+     - A 1 ns ``ring_rst_n`` glitch that one ring edge samples, during a core reset in mid-packet, is a ring
+       reset: BANK_MASK returns to 0 and the packet-open bits clear, so the rest of each cut packet is taken as a
+       new packet. The 1.1 text had dropped the rule that ``ring_rst_n`` be free of glitches.
+     - high
+     - The glitch rule stays, because a glitch that one ring edge samples is a ring reset. The pulse table gives
+       that outcome in full. Release 1.1 only removes the case where the core and the ring node disagree.
+     - ``ring_core_overlap`` (a pulse sampled by one ring edge during a core reset)
+   * - E2
+     - A 15 ns ring reset followed 5 ns later by a core reset clears the packet-open bits in 1.1 although the pins
+       never overlap, while pins low together for 8 ns never clear them. The text gave only a sufficient rule and
+       said the core saw the ring reset "exactly when" the ring node did.
+     - medium
+     - The interface gives both bounds (cleared, kept, either) and says that a core reset meant to act alone
+       begins at least 20 ns after a ring reset ends. The core sees the ring reset 1 to 3 core cycles after the
+       ring node.
+     - ``ring_core_overlap`` (both kept bounds, with drops counted)
+   * - E3
+     - Both resets asserted at 0 with ``rst_n`` released at 8 ns and ``ring_rst_n`` at 15 ns met every 1.0 rule,
+       but in 1.1 no core edge sees both, so the packet-open bits keep their power-up values.
+     - medium
+     - The plan's Releases section, the interface and the integration notes state the changed reset contract,
+       with ``ring_clk`` running while the resets meet.
+     - none: the old sequence leaves the bits unknown, which the bench cannot drive usefully. Stated in the
+       integration notes.
+   * - E4
+     - At a 17.7 ns power-up the core can accept its first cell at S+6 before its copy of BANK_MASK, which has no
+       reset, holds the ring node's reset value.
+     - low
+     - At power-up ``rst_n`` stays low until at least 25 ns after ``ring_rst_n`` falls. The same gap was open in
+       release 1.0.
+     - every bench run's power-up
+   * - E5
+     - The overlap rule is not a necessary condition: a simultaneous release at 16.5 ns clears the bits at every
+       phase, although the text said 17.7 ns must be held.
+     - low
+     - The rule is stated as sufficient, with about a cycle of ``clk`` to spare, and the table gives the kept
+       bounds.
+     - ``ring_core_overlap`` (at the stated minimum)
+   * - E6
+     - In ``test_mode`` the core's copy is the ``ring_rst_n`` pin through two ``clk`` flip-flops, so a ring pulse
+       between ring edges still clears the bits and the functional overlap rule does not hold.
+     - low
+     - The pulse table and the overlap rule hold in the functional mode. The interface states the test-mode
+       behaviour and asks the tester to keep both pins free of glitches.
+     - none: scan shift holds both resets steady

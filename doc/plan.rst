@@ -620,7 +620,11 @@ every deferral queue and free-row FIFO against overflow. They are disabled until
 
 The self-checking testbench is written from Chuzhou-PBUF interface. It checks the handle and read latencies at
 exactly 2 and 6 and the data of every read on every cell, ``qm_free_ready`` on every link at every edge, and that
-every handshake, valid and ring output holds between clock edges. Each run is one seed of one test:
+every handshake, valid and ring output holds between clock edges. In release 1.0 each run is one seed of one
+test. Release 1.1's bench adds ring_glitch and ring_core_overlap, and since sign-off takes at most twelve runs, it
+packs reset_edge with core_reset and test_mode with reuse, each pair in one run in which every test starts from its
+own power-up with its own seed (for example ``+test=reset_edge+core_reset +seed=4+6``). ``make eco1-sim`` also runs
+the 1.0 list one test at a time on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -661,6 +665,14 @@ every handshake, valid and ring output holds between clock edges. Each run is on
      - the shortest pulse of ``rst_n`` (one sampled ``clk`` edge) and then of ``ring_rst_n`` (two sampled
        ``ring_clk`` edges), each alone in mid-traffic at random phases, with a write, a read and a ring word in the
        first cycle that takes them after the release
+   * - ring_glitch (1.1)
+     - a ``ring_rst_n`` pulse between two ring edges, long enough for two core edges, during a core reset that cuts
+       packets on several ports: each cut packet is still dropped to its last cell, the next packet gets the next
+       ID and BANK_MASK keeps its value. It fails on release 1.0.
+   * - ring_core_overlap (1.1)
+     - ring resets that the ring node sees meeting a core reset in mid-packet at the interface's overlap rule and
+       both kept bounds, and a pulse that one ring edge samples: the packet-open bits clear or are kept as the
+       interface says
 
 The project's own checks are make targets, and all but the model check also run after sign-off in
 ``make signoff``:
