@@ -15,21 +15,26 @@ index 0af516e..7a21447 100644
      );
  
 diff --git a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
-index 9153492..eece605 100644
+index 9153492..e586310 100644
 --- a/tb/pbuf_tb.sv
 +++ b/tb/pbuf_tb.sv
-@@ -48,6 +48,10 @@ module pbuf_tb;
+@@ -48,6 +48,15 @@ module pbuf_tb;
    localparam int SHORT_RESET_CYCLES = 1;
    localparam int SHORT_RING_RESET_CYCLES = 2;
  
-+  // both resets low together, so that the packet-open bits clear
++  // Both resets together. The packet-open bits clear when rst_n is low for 3 core cycles inside the window from 3
++  // ring cycles after ring_rst_n falls to 2 ring cycles after it rises. They are kept when rst_n rises within 5 ns
++  // of the fall or falls 20 ns or more after the rise.
 +  localparam int OVERLAP_RING_CYCLES = 3;
-+  localparam int OVERLAP_CORE_CYCLES = 1;
++  localparam int OVERLAP_END_RING_CYCLES = 2;
++  localparam int OVERLAP_CORE_CYCLES = 3;
++  localparam int ALONE_BEFORE_PS = 5000;
++  localparam int ALONE_AFTER_PS = 20000;
 +
    // Bounds the interface leaves open. They are loose, to catch a port or a snapshot that never comes back.
    localparam int FIRST_READY_BOUND = 16;
    localparam int RELEASE_SNAPSHOT_BOUND = 14;
-@@ -158,6 +162,10 @@ module pbuf_tb;
+@@ -158,6 +167,10 @@ module pbuf_tb;
    int          watchdog_cycles;
    int          error_count;
    bit          bench_running;
@@ -40,7 +45,15 @@ index 9153492..eece605 100644
  
    // random streams, one for each process so that the simulators agree
    logic [63:0] core_rng;
-@@ -377,6 +385,19 @@ module pbuf_tb;
+@@ -185,6 +198,7 @@ module pbuf_tb;
+   int          ring_cycle;
+   int          core_edges_at_ring_edge;
+   int          ring_reset_edge;
++  longint      ring_edge_ps;
+   int          ring_release_edge;
+   int          ring_checks_from;
+   logic        ring_held_valid;
+@@ -377,6 +391,19 @@ module pbuf_tb;
    endfunction
  
  
@@ -60,7 +73,7 @@ index 9153492..eece605 100644
    // Failure reporting
  
    task automatic fail(input string message);
-@@ -391,13 +412,8 @@ module pbuf_tb;
+@@ -391,13 +418,8 @@ module pbuf_tb;
  
    // Set-up and clocks
  
@@ -76,7 +89,7 @@ index 9153492..eece605 100644
      core_rng = {seed, 32'h9e37_79b9} ^ 64'h2545_f491_4f6c_dd1d;
      ring_rng = {32'h7f4a_7c15, seed} ^ 64'h1b87_3593_cc9e_2d51;
      test_rng = {seed ^ 32'h85eb_ca6b, seed} ^ 64'h6a09_e667_f3bc_c909;
-@@ -439,6 +455,7 @@ module pbuf_tb;
+@@ -439,6 +461,7 @@ module pbuf_tb;
      hammer_percent = 100;
      hammer_pinned = 0;
      watch_bank = -1;
@@ -84,7 +97,7 @@ index 9153492..eece605 100644
      read_mode = READ_NONE;
      read_threshold = 64;
      hammer_banks = '0;
-@@ -522,6 +539,8 @@ module pbuf_tb;
+@@ -522,6 +545,8 @@ module pbuf_tb;
      snapshot_deadline = NEVER;
      snapshot_in_core_reset = 0;
      ring_words_total = 0;
@@ -93,12 +106,20 @@ index 9153492..eece605 100644
  
      // both resets from time zero, inputs idle
      rst_n = 1'b0;
-@@ -544,18 +563,53 @@ module pbuf_tb;
+@@ -544,18 +569,61 @@ module pbuf_tb;
        "workload": watchdog_cycles = 30000;
        default: watchdog_cycles = 16000;
      endcase
 +  endtask
- 
++
++  // $realtime goes through a real variable, because the sign-off simulator was seen to take it as whole ns inside a
++  // cast.
++  function automatic longint time_ps();
++    real now_ns;
++    now_ns = $realtime;
++    return longint'(now_ns * 1000.0 + 0.5);
++  endfunction
++
 +  task automatic drive_core_clock();
 +    forever begin
 +      #(period_ns / 2.0);
@@ -119,7 +140,7 @@ index 9153492..eece605 100644
 +    end
 +    ring_clock_running = 0;
 +  endtask
-+
+ 
 +  task automatic start_clocks();
      clk = 1'b0;
      ring_clk = 1'b0;
@@ -147,14 +168,17 @@ index 9153492..eece605 100644
 +    clocks_stopping = 1;
 +    wait (!core_clock_running && !ring_clock_running);
 +    clocks_stopping = 0;
-+    now_ps = longint'($realtime * 1000.0 + 0.5);
++    now_ps = time_ps();
 +    #(real'(((now_ps + 20000) / 4000 + 1) * 4000 - now_ps) / 1000.0);
 +  endtask
  
    // Outputs come straight from registers, so they hold from the falling edge to the rising one.
    always @(posedge clk) begin
-@@ -573,15 +627,16 @@ module pbuf_tb;
+@@ -571,17 +639,19 @@ module pbuf_tb;
+       ring_fail("ring_out_valid moved between ring clock edges");
+     ring_posedge_count = ring_posedge_count + 1;
      core_edges_at_ring_edge = posedge_count;
++    ring_edge_ps = time_ps();
    end
  
 -  // Watchdog
@@ -177,7 +201,19 @@ index 9153492..eece605 100644
  
    // Queue manager and block model state
  
-@@ -1772,7 +1827,6 @@ module pbuf_tb;
+@@ -1604,6 +1674,11 @@ module pbuf_tb;
+   task automatic core_reset_assert(input real before_ns, input bit with_ring);
+     @(posedge clk);
+     delay_from_core_edge(period_ns - before_ns);
++    core_reset_assert_now(with_ring);
++  endtask
++
++  // rst_n asserted at once, for an assertion timed from something other than a core edge
++  task automatic core_reset_assert_now(input bit with_ring);
+     rst_n = 1'b0;
+     reset_edge = posedge_count + 1;
+     release_edge = 0;
+@@ -1772,7 +1847,6 @@ module pbuf_tb;
        $display("BENCH PASS");
      else
        $display("BENCH FAIL (%0d errors)", error_count);
@@ -185,7 +221,7 @@ index 9153492..eece605 100644
    endtask
  
    // Workload: full load both ways, figures over a window after warm-up
-@@ -2709,26 +2763,322 @@ module pbuf_tb;
+@@ -2709,26 +2783,501 @@ module pbuf_tb;
      drain();
    endtask
  
@@ -253,6 +289,7 @@ index 9153492..eece605 100644
 +
 +  // Glitches of ring_rst_n between two ring edges, each inside a core reset that cuts packets on some ports.
 +  // The ring node misses the glitch, so each cut packet is dropped up to its last cell and BANK_MASK stays.
++  // Then pulses that one ring edge samples, which act as a ring reset.
 +  task automatic test_ring_glitch();
 +    localparam int RING_MARGIN_PS = 600;
 +    logic [15:0] mask;
@@ -260,6 +297,9 @@ index 9153492..eece605 100644
 +    int id;
 +    int glitch_ps;
 +    int offset_ps;
++    int fall_ps;
++    int rise_ps;
++    int gap_ps;
 +    int core_edges;
 +    int ring_edges;
 +    int waited;
@@ -327,31 +367,115 @@ index 9153492..eece605 100644
 +      ring_expect(REG_BANK_MASK, {16'h0, mask}, $sformatf("BANK_MASK after glitch %0d", trial));
 +      wait_core(50);
 +    end
++
++    // Pulses that exactly one ring edge samples, each inside a core reset that cuts packets on some ports. The
++    // ring node takes them as a ring reset, so BANK_MASK returns to 0, the packet-open bits clear and the rest of
++    // each cut packet is taken as a new packet. The first two fall between two core edges.
++    for (int trial = 0; trial < 4; trial++) begin
++      mask = random_banks(2 + test_below(2));
++      set_mask(mask);
++      cut = random_ports();
++      open_packets(cut, 24);
++      for (int k = 0; k < 12; k++)
++        ring_post({CMD_READ, 4'h0, REG_BANK_MASK, 32'h0}, id);
++      core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
++      wait_core(2 + test_below(4));
++
++      if (trial < 2) begin
++        // low from 0.1 ns after a core edge to 0.2 ns before the next, around a ring edge with 0.15 ns to spare
++        fall_ps = 100;
++        rise_ps = int'(period_ns * 1000.0) - 200;
++        rise_ps = rise_ps - rise_ps % 4;
++        waited = 0;
++        do begin
++          @(posedge clk);
++          gap_ps = int'(ring_edge_ps + longint'(RING_PERIOD_NS * 1000.0) - time_ps());
++          waited++;
++        end while ((gap_ps < fall_ps + 150 || gap_ps > rise_ps - 150) && waited < 200);
++        if (waited >= 200)
++          fail("bench: no core cycle held a ring edge where the narrow pulse needs it");
++        delay_from_core_edge(fall_ps / 1000.0);
++        glitch_ps = rise_ps - fall_ps;
++      end else begin
++        // 0.4 to 1.5 ns either side of a ring edge
++        offset_ps = 4 * (100 + test_below(276));
++        glitch_ps = offset_ps + 4 * (100 + test_below(276));
++        @(posedge ring_clk);
++        delay_from_ring_edge(RING_PERIOD_NS - offset_ps / 1000.0);
++      end
++      core_edges = posedge_count;
++      ring_edges = ring_posedge_count;
++      ring_reset_assert();
++      #(glitch_ps / 1000.0);
++      ring_reset_release();
++      core_edges = posedge_count - core_edges;
++      if (ring_posedge_count - ring_edges != 1 || (trial < 2 && core_edges != 0) || (trial >= 2 && core_edges == 0))
++        fail($sformatf("bench: the pulse met %0d ring edges and %0d core edges", ring_posedge_count - ring_edges,
++                       core_edges));
++      both_resets = 1;
++      $display("INFO one-edge pulse %0d of %0d ps, low at ring edge %0d and at %0d core edges, in the core reset at edge %0d",
++               trial, glitch_ps, ring_reset_edge, core_edges, reset_edge);
++
++      // rst_n stays low over the ring node's reset, which lasts from just after Q+2 to just after P+2 = Q+3
++      while (ring_posedge_count < ring_reset_edge + 3)
++        wait_ring(1);
++      wait_core(test_below(8));
++      core_reset_release(0.01 + 0.01 * test_below(80));
++      length_min = 1;
++      length_max = 8;
++
++      while (ring_tx_word.size() > 0 || ring_posedge_count < ring_release_edge + 3)
++        wait_ring(1);
++      wait_ring(2);
++      ring_expect(REG_BANK_MASK, 32'h0, $sformatf("BANK_MASK after one-edge pulse %0d", trial));
++      ring_expect(REG_STATUS, 32'h0, $sformatf("STATUS after one-edge pulse %0d", trial));
++      wait_bank_used(mask, 400, $sformatf("after one-edge pulse %0d", trial));
++      for (int p = 0; p < PORTS; p++) begin
++        if (model_drops[p] != 0)
++          fail($sformatf("bench: port %0d dropped %0d cells after one-edge pulse %0d", p, model_drops[p], trial));
++        if (first_after_reset[p])
++          fail($sformatf("port %0d gave no handle after one-edge pulse %0d", p, trial));
++      end
++      snapshot(1'b0);
++      ring_expect(REG_DROPS, 32'h0, $sformatf("DROPS after one-edge pulse %0d", trial));
++      $display("INFO one-edge pulse %0d: ports %s cut, none dropped", trial, port_list(cut));
++      wait_core(50);
++    end
 +    set_mask(16'h0);
 +    expect_flow = 0;
 +    drain();
 +  endtask
 +
-+  // Proper ring resets that meet a core reset in mid-packet, with both pins low together for the shortest
-+  // overlap (rst_n first or ring_rst_n first). The packet-open bits clear, so the rest of each cut packet is
-+  // taken as a new packet and nothing is dropped.
++  // Proper ring resets that meet a core reset in mid-packet. Trials 0 to 7 keep rst_n low for exactly the 3 core
++  // cycles of the interface's window in four orders, then for up to 1 ns more. The packet-open bits clear, so the
++  // rest of each cut packet is taken as a new packet and nothing is dropped. Trials 8 to 11 time rst_n at the
++  // bounds for a core reset alone, so each cut packet is dropped up to its last cell. Every ring reset clears the
++  // ring registers.
 +  task automatic test_ring_core_overlap();
 +    logic [15:0] mask;
 +    logic [3:0] cut;
-+    int shortest_ps;
-+    int overlap_ps;
++    int window_start_ps;
++    int window_end_ps;
++    int inside_ps;
++    int extra_ps;
 +    int after_ps;
 +    int phase_ps;
 +    int order;
 +    int id;
-+    int reset_at;
-+    int ring_at;
-+    string order_text [3];
++    int waited;
++    bit exact;
++    bit kept;
++    longint fall_at;
++    longint rise_at;
++    string order_text [6];
 +
 +    order_text = '{"rst_n low first and high first", "rst_n low first, ring_rst_n high first",
-+                   "ring_rst_n low first and high first"};
-+    shortest_ps = int'($ceil(1000.0 * (OVERLAP_RING_CYCLES * RING_PERIOD_NS + OVERLAP_CORE_CYCLES * period_ns)));
-+    shortest_ps = shortest_ps + (4 - shortest_ps % 4) % 4;
++                   "ring_rst_n low first and high first", "rst_n low after ring_rst_n rises",
++                   "rst_n high within 5 ns of ring_rst_n falling", "rst_n low 20 ns after ring_rst_n rises"};
++    window_start_ps = OVERLAP_RING_CYCLES * int'(RING_PERIOD_NS * 1000.0);
++    window_end_ps = OVERLAP_END_RING_CYCLES * int'(RING_PERIOD_NS * 1000.0);
++    inside_ps = int'($ceil(1000.0 * OVERLAP_CORE_CYCLES * period_ns));
++    inside_ps = inside_ps + (4 - inside_ps % 4) % 4;
 +
 +    length_min = 1;
 +    length_max = 8;
@@ -360,13 +484,17 @@ index 9153492..eece605 100644
 +    fresh_percent = 20;
 +    wait_core(200);
 +
-+    for (int trial = 0; trial < 6; trial++) begin
-+      order = trial % 3;
-+      overlap_ps = shortest_ps + (trial < 3 ? 0 : 4 * test_below(250));
++    for (int trial = 0; trial < 12; trial++) begin
++      order = trial < 8 ? trial % 4 : 4 + trial % 2;
++      exact = trial < 4 || trial == 8 || trial == 9;
++      kept = order >= 4;
++      extra_ps = exact ? 0 : 4 * test_below(250);
 +      after_ps = 4 * (25 + test_below(2476));
 +
-+      // ring_rst_n falls just after a ring edge in the first two trials, where its synchronizer takes longest
-+      phase_ps = trial < 2 ? 4 * (1 + test_below(25)) : 4 * (1 + test_below(1249));
++      // Ring edges that make the resets meet least: ring_rst_n falls just after one (just before one for the
++      // early release) and, where the window's end counts, rises just before one (just after one for the late
++      // assertion).
++      phase_ps = exact ? 4 * (1 + test_below(25)) : 4 * (1 + test_below(1249));
 +
 +      // a lane conflict in the snapshot registers, for the ring reset to clear
 +      mask = random_banks(2 + test_below(2));
@@ -377,74 +505,161 @@ index 9153492..eece605 100644
 +      snapshot(1'b0);
 +      ring_expect(REG_STICKY, 32'h1, "STICKY before the ring reset");
 +      cut = random_ports();
-+      open_packets(cut, 24);
++      open_packets(cut, order == 3 || order == 5 ? 100 : 24);
 +
 +      // words in every ring slot across both resets
 +      for (int k = 0; k < 16; k++)
 +        ring_post({CMD_READ, 4'h0, k % 2 == 0 ? REG_BANK_MASK : REG_STATUS, 32'h0}, id);
 +
-+      // rst_n first, released after the overlap or after ring_rst_n
-+      if (order != 2) begin
-+        core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
-+        both_resets = 1;
-+        wait_core(1 + test_below(4));
-+        @(posedge ring_clk);
-+        delay_from_ring_edge(phase_ps / 1000.0);
-+        ring_reset_assert();
-+        #(overlap_ps / 1000.0);
-+        expect_open(cut);
-+        if (order == 0) begin
++      case (order)
++        // rst_n first, released 3 core cycles into the window, ring_rst_n after it
++        0: begin
++          core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
++          both_resets = !kept;
++          wait_core(1 + test_below(4));
++          @(posedge ring_clk);
++          delay_from_ring_edge(phase_ps / 1000.0);
++          ring_reset_assert();
++          fall_at = time_ps();
++          delay_until(fall_at + window_start_ps + inside_ps + extra_ps);
++          expect_open(cut);
 +          core_reset_release_now();
 +          #(after_ps / 1000.0);
 +          ring_reset_release();
-+        end else begin
++        end
++
++        // rst_n first, ring_rst_n released after 3 ring cycles and before rst_n
++        1: begin
++          core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
++          both_resets = !kept;
++          wait_core(1 + test_below(4));
++          @(posedge ring_clk);
++          delay_from_ring_edge(phase_ps / 1000.0);
++          ring_reset_assert();
++          fall_at = time_ps();
++          delay_until(fall_at + window_start_ps + 4 * test_below((inside_ps + extra_ps) / 4));
 +          ring_reset_release();
-+          #(after_ps / 1000.0);
++          delay_until(fall_at + window_start_ps + inside_ps + extra_ps);
++          expect_open(cut);
 +          core_reset_release_now();
 +        end
 +
-+      // ring_rst_n first, released after the overlap
-+      end else begin
-+        @(posedge ring_clk);
-+        delay_from_ring_edge(phase_ps / 1000.0);
-+        ring_reset_assert();
-+        wait_core(test_below(4));
-+        core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
-+        both_resets = 1;
-+        #(overlap_ps / 1000.0);
-+        ring_reset_release();
-+        #(after_ps / 1000.0);
-+        expect_open(cut);
-+        core_reset_release_now();
-+      end
-+      reset_at = reset_edge;
-+      ring_at = ring_reset_edge;
++        // ring_rst_n first and released first, as in order 1
++        2: begin
++          @(posedge ring_clk);
++          delay_from_ring_edge(phase_ps / 1000.0);
++          ring_reset_assert();
++          fall_at = time_ps();
++          wait_core(test_below(4));
++          core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
++          both_resets = !kept;
++          delay_until(fall_at + window_start_ps + 4 * test_below((inside_ps + extra_ps) / 4));
++          ring_reset_release();
++          delay_until(fall_at + window_start_ps + inside_ps + extra_ps);
++          expect_open(cut);
++          core_reset_release_now();
++        end
++
++        // a ring reset of 4 ring cycles or more, then rst_n low for the last 3 core cycles of the window
++        3: begin
++          @(posedge ring_clk);
++          delay_from_ring_edge(0.004 * (1 + test_below(1249)));
++          ring_reset_assert();
++          wait_ring(4 + test_below(2));
++          delay_from_ring_edge(RING_PERIOD_NS - phase_ps / 1000.0);
++          ring_reset_release();
++          rise_at = time_ps();
++          delay_until(rise_at + window_end_ps - inside_ps - extra_ps);
++          core_reset_assert_now(1'b0);
++          both_resets = !kept;
++          delay_until(rise_at + window_end_ps + after_ps);
++          expect_open(cut);
++          core_reset_release_now();
++        end
++
++        // rst_n first, released no later than 5 ns after ring_rst_n falls
++        4: begin
++          core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
++          both_resets = !kept;
++          wait_core(1 + test_below(4));
++          @(posedge ring_clk);
++          delay_from_ring_edge(RING_PERIOD_NS - phase_ps / 1000.0);
++          ring_reset_assert();
++          fall_at = time_ps();
++          delay_until(fall_at + ALONE_BEFORE_PS - extra_ps);
++          expect_open(cut);
++          core_reset_release_now();
++          wait_ring(4 + test_below(2));
++          delay_from_ring_edge(0.004 * (1 + test_below(1249)));
++          ring_reset_release();
++        end
++
++        // a ring reset of 4 ring cycles or more, then rst_n low from 20 ns after it ends
++        default: begin
++          @(posedge ring_clk);
++          delay_from_ring_edge(0.004 * (1 + test_below(1249)));
++          ring_reset_assert();
++          wait_ring(4 + test_below(2));
++          delay_from_ring_edge(phase_ps / 1000.0);
++          ring_reset_release();
++          rise_at = time_ps();
++          delay_until(rise_at + ALONE_AFTER_PS + extra_ps);
++          expect_open(cut);
++          core_reset_assert_now(1'b0);
++          both_resets = !kept;
++          wait_core(2 + test_below(8));
++          core_reset_release(0.01 + 0.01 * test_below(80));
++        end
++      endcase
 +      length_min = 1;
 +      length_max = 8;
 +
 +      while (ring_tx_word.size() > 0 || ring_posedge_count < ring_release_edge + 3)
 +        wait_ring(1);
 +      wait_ring(2);
-+      ring_expect(REG_BANK_MASK, 32'h0, "BANK_MASK after the ring reset");
-+      ring_expect(REG_STATUS, 32'h0, "STATUS after the ring reset");
-+      ring_expect(REG_STICKY, 32'h0, "STICKY after the ring reset");
-+      ring_expect(REG_DROPS, 32'h0, "DROPS after the ring reset");
-+      ring_expect(REG_STALLS, 32'h0, "STALLS after the ring reset");
-+      wait_bank_used(mask, 400, "after the ring reset");
-+      for (int p = 0; p < PORTS; p++)
++      ring_expect(REG_BANK_MASK, 32'h0, $sformatf("BANK_MASK after the ring reset of trial %0d", trial));
++      ring_expect(REG_STATUS, 32'h0, $sformatf("STATUS after the ring reset of trial %0d", trial));
++      ring_expect(REG_STICKY, 32'h0, $sformatf("STICKY after the ring reset of trial %0d", trial));
++      ring_expect(REG_DROPS, 32'h0, $sformatf("DROPS after the ring reset of trial %0d", trial));
++      ring_expect(REG_STALLS, 32'h0, $sformatf("STALLS after the ring reset of trial %0d", trial));
++      wait_bank_used(mask, 400, $sformatf("after the ring reset of trial %0d", trial));
++
++      waited = 0;
++      while ((model_drop[0] || model_drop[1] || model_drop[2] || model_drop[3]) && waited < 1000) begin
++        wait_core(1);
++        waited++;
++      end
++      wait_core(20);
++      for (int p = 0; p < PORTS; p++) begin
++        if ((kept && cut[p]) != (model_drops[p] > 0))
++          fail($sformatf("bench: port %0d %s, and %0d of its cells were dropped in trial %0d", p,
++                         cut[p] ? "was cut" : "was not cut", model_drops[p], trial));
 +        if (first_after_reset[p])
-+          fail($sformatf("port %0d gave no handle after the resets", p));
++          fail($sformatf("port %0d gave no handle after the resets of trial %0d", p, trial));
++      end
 +
 +      snapshot(1'b0);
-+      ring_expect(REG_DROPS, 32'h0, $sformatf("DROPS after overlap %0d", trial));
-+      ring_expect(REG_STICKY, 32'h0, "STICKY after the core reset");
-+      $display("INFO overlap %0d of %0d ps, %s, ring_rst_n low %0d ps after a ring edge: core reset at edge %0d, ring reset at ring edge %0d, ports %s cut, drops %0d %0d %0d %0d",
-+               trial, overlap_ps, order_text[order], phase_ps + 1, reset_at, ring_at, port_list(cut),
++      expect_drops($sformatf("DROPS after trial %0d", trial));
++      ring_expect(REG_STICKY, 32'h0, $sformatf("STICKY after the core reset of trial %0d", trial));
++      $display("INFO resets %0d, %s%s: rst_n %0d ps in the window, ring edge %0d ps %s ring_rst_n %s, core reset at edge %0d, ring reset at ring edge %0d, ports %s cut, drops %0d %0d %0d %0d",
++               trial, order_text[order], exact ? " at the bound" : "",
++               kept ? 0 : inside_ps + extra_ps, phase_ps, order == 3 || order == 4 ? "after" : "before",
++               order == 3 || order == 5 ? "rises" : "falls", reset_edge, ring_reset_edge, port_list(cut),
 +               model_drops[0], model_drops[1], model_drops[2], model_drops[3]);
 +      wait_core(50);
 +    end
 +    expect_flow = 0;
 +    drain();
++  endtask
++
++  // Absolute times in ps, for a pin timed from another pin's change
++  task automatic delay_until(input longint at_ps);
++    longint now;
++    now = time_ps();
++    if (at_ps < now)
++      fail($sformatf("bench: a pin change due at %0d ps came at %0d ps", at_ps, now));
++    else
++      #((at_ps - now) / 1000.0);
 +  endtask
 +
 +  // The ports of `ports` still hold the packets that the core reset cut.
