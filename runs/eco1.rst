@@ -1,0 +1,141 @@
+ECO 1: the core's copy of the ring reset from the ring node's synchronizer
+==========================================================================
+
+Release 1.0 synchronized the ``ring_rst_n`` pin twice, once in ``ring_clk`` for the ring node and once in ``clk``
+for the packet-open bits of the ingress ports. A pulse that no ring edge sampled was missed by the ring node, while
+the core's copy could still catch it, and if that copy met a core reset the packet-open bits were cleared and the
+tail of every packet cut by the core reset was taken as a new packet. Release 1.1 takes the core's copy from the
+ring node's own synchronized reset instead.
+
+The reason, on release 1.0's RTL
+--------------------------------
+
+The patched bench's run ring_glitch drives a ``ring_rst_n`` pulse of 2.2 to 3.0 ns between two ring edges (at least
+0.6 ns from each, and sampled by at least two core edges) inside a core reset that cuts packets on two to four
+ports. ``make eco1-reason`` runs it on release 1.0's RTL, where it must fail with the bench's own verdict:
+
+.. code-block:: text
+
+   ERROR: tb/pbuf_tb.sv:405: edge 330: handle on lane 0 (bank 9 row 106) with no accepted cell waiting for it
+   ERROR: tb/pbuf_tb.sv:410: ring edge 77: DROPS after glitch 0: register 11 reads 00000000, expected 0a110c14
+   ERROR: tb/pbuf_tb.sv:410: ring edge 245: DROPS after glitch 4: register 11 reads 00000000, expected 0c130000
+   BENCH FAIL
+   sim-must-fail: +test=ring_glitch +seed=13 failed as expected
+
+The tails of the cut packets got handles as new packets and DROPS stayed 0. On release 1.1 the same run passes:
+every cut packet is dropped to its last cell, the next packet gets packet ID 0 as after a core reset alone, and
+BANK_MASK keeps its value.
+
+The change
+----------
+
+The RTL change is one line of ``rtl/pbuf.sv`` in ``eco/pbuf_eco1.patch``: ``u_ring_reset_core`` takes
+``!ring_reset`` (the ring synchronizer's late output, which ``test_mode`` bypasses to the pin) in place of
+``ring_rst_n``. The same patch adds the bench runs ring_glitch and ring_core_overlap, and packs reset_edge with
+core_reset and test_mode with reuse, so that the run list stays at sign-off's twelve.
+
+On the layout the change is metal-only. ``eco/eco1.tcl`` reads release 1.0's final database, finds the one cell of
+``u_ring_reset`` whose output leaves it (the test-mode bypass, an AO32 driving the ring node's reset) and the
+inverter on that net, and moves the first stage's D pin to the inverter's output:
+
+.. code-block:: text
+
+   eco1: u_ring_reset_core.chain\[0\].first_stage D moves from net8724 to _12746_, the inverse of the ring reset _08986_
+
+``net8724`` is the output of the ``ring_rst_n`` input buffer. The script destroys the wires of the two nets, holds
+them to M2 to M5 (the layers on which the 1.0 route of ``net8724`` reaches the synchronizer), and routes them
+again incrementally. Nothing else is placed or routed, so the detailed router took 4 seconds. The script then
+writes the final database, DEF, netlist, parasitics and GDS.
+
+Frozen figures
+--------------
+
+Sign-off's frozen check compares the ECO's final DEF with release 1.0's, with ports, clock tree, placement, base
+layers, pins, pin order and outline kept, and M1, M6 to M9 and V5 to V8 frozen. The goals in
+``signoff/pbuf_eco1.toml`` are set from what the change needs: no cell added, moved or removed, and two nets
+rerouted.
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2
+
+A cell was not needed, because the QN-only flip-flops and the bypass left the ring node's reset in both
+polarities, and the inverted one is what the synchronizer's first stage needs. The LEF and the pin order built from
+the ECO's layout are byte for byte release 1.0's. The six timing models differ, because the ``ring_rst_n`` pin lost
+one load.
+
+Checks
+------
+
+The working runs eco1_a to eco1_e took the configuration in parts on the ECO's layout of commit 84ec221 and later:
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed
+   PASS  crossings    10 of 10 items passed
+           pass synchroniser/u_ring_reset.late_n*: 1 crossings
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+
+The crossing entry for the ring reset names its new source, the ring synchronizer's late register, and the
+synchroniser scheme holds it (one foreign signal into the first stage, which feeds only the second). Equivalence
+compares the ECO's netlist with the patched RTL synthesized again, and the rtl check with the patched RTL.
+
+The own checks ran on the ECO's layout through ``make eco1-check-layout eco1-own-checks``: the floorplan check at
+the routed stage, the four-state check of the patched RTL and of the ECO's routed netlist (with ``scan_out`` left
+out, since stitched chains end on datapath registers), the scan shift through all 16 chains, the SLVT share, the
+SRAM clock lead, the abstract and the timing models. All passed. The bus-plan check reads the placed design and its
+global-route guides, which exist only at the placement stage. The ECO keeps release 1.0's placement, which the
+frozen check holds, so that check was not run on the ECO's routed layout.
+
+Figures before and after
+------------------------
+
+Release 1.0 is run signoff_rel3, and the ECO's figures come from run eco1_c on the same layout as the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - setup, worst (func SS)
+     - +29.8 ps
+     - +29.8 ps
+   * - hold, worst (FF)
+     - +2.54 ps
+     - +2.49 ps
+   * - slew
+     - no pin over, worst 246 ps
+     - no pin over
+   * - power at the workload, SS
+     - 125.12 mW
+     - 125.12 mW
+   * - IR drop
+     - 1.49%
+     - 1.49%
+   * - wire length
+     - 1,164,742 um
+     - 1,164,741 um
+   * - vias
+     - 729,014
+     - 729,008
+
+The worst hold slack moved by 0.05 ps. Its path was not traced, and the rerouted wires' coupling and the lighter
+``ring_rst_n`` input buffer are the likely causes. No other figure moved by more than its last digit.
+
+What was not checked
+--------------------
+
+- The bus-plan check was not run on the routed layout (see above).
+- The bench cannot drive the 1.0 power-up sequences that no longer clear the packet-open bits (design review E3),
+  since they leave the bits unknown.
