@@ -199,6 +199,26 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 55,422 cells, 50.5%
      - `signoff_rel3 <signoff_rel3.rst>`_
+   * - ir_rel1
+     - 4d548f5
+     - power and IR drop only, 28487d6 layout rebuilt at 4 threads, 1.19% (7.5 mV)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,957 cells
+     - `ir_rel1_rel3 <ir_rel1_rel3.rst>`_
+   * - ir_rel3
+     - 4e9d9f4
+     - power and IR drop only, release layout of b136068, 1.49% (9.4 mV)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55,422 cells
+     - `ir_rel1_rel3 <ir_rel1_rel3.rst>`_
 
 Pictures
 --------
