@@ -30,7 +30,7 @@ ones built from the layout that it signs off. ``make handoff-views`` copies newl
    * - GDS
      - ``pbuf.gds``
      - the final layout merged with the kit's cell layouts, with the SRAMs as empty cells, since the kit has
-       no layout for them
+       no layout for them. Its library and structure dates are zero, so one layout gives one SHA-256.
    * - LEF abstract
      - ``pbuf.lef``
      - outline, signal pins as placed, supply pins on M8 and M9, obstructions (see `Monitor keep-out`_)

@@ -60,5 +60,11 @@ for metal, pair in sorted(targets.items()):
     top_cell.shapes(top.layer(*pair["drawn"])).insert(top_cell.shapes(pin_index))
     pin_layers += 1
 
-top.write(gds)
+# Dates
+# GDS holds a write time in every library and structure header. We write zeros there, so the file's hash follows
+# its content alone and two builds of one layout can be compared byte for byte.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+top.write(gds, save)
 print(f"gds_merge: {top_cell.name}, {top.cells()} cells, pins copied on {pin_layers} layers, wrote {gds}")

@@ -199,6 +199,16 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 55,422 cells, 50.5%
      - `signoff_rel3 <signoff_rel3.rst>`_
+   * - gds_dates
+     - 4e9d9f4
+     - finish stage of release 1.0 again, GDS without dates, one SHA-256 from three builds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `gds_dates <gds_dates.rst>`_
 
 Pictures
 --------

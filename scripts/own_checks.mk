@@ -8,8 +8,8 @@ CLOCK_DEF ?= $(PNR_DIR)/final.def
 CLOCK_SPEF ?= $(wildcard $(CLOCK_DEF:.def=.spef))
 SRAM_MODEL := tb/models/fakeram_256x128.v
 
-.PHONY: own-checks xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model
-own-checks: xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model
+.PHONY: own-checks xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model check-gds-dates
+own-checks: xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model check-gds-dates
 
 # Kit cell models for gate-level runs
 # The kit has Verilog models of its RVT cells only. The LVT and SLVT cells have the same function, so their
@@ -65,6 +65,10 @@ check-clock: $(CLOCK_DEF)
 	    || { tail -30 $(OWN_DIR)/check_clock.log; exit 1; }
 	grep -q '^check_clock: PASS' $(OWN_DIR)/check_clock.log || { tail -30 $(OWN_DIR)/check_clock.log; exit 1; }
 	sed -n '/^Clock arrival/,$$p' $(OWN_DIR)/check_clock.log
+
+# Library and structure dates of the GDS, which are written as zeros so that one layout gives one hash
+check-gds-dates: $(PNR_DIR)/final.gds
+	python3 scripts/check_gds_dates.py $<
 
 # Hand-off views against the final layout
 # The committed views are checked by default. Point CHECK_VIEWS at another folder to check a copy.
