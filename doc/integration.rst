@@ -344,6 +344,13 @@ follows:
 corner and in both modes. Setup and hold at every input and early and late clock-to-output at every output agreed
 within 1.08 ps, against a tolerance of 2 ps, over 37,140 figures (runs closure_c2 and signoff_rel3).
 
+``make check-timing-model-signoff`` times the same figures with sign-off's timer on the parasitics that sign-off
+extracted itself. Its extraction gives the block 4.6% less net capacitance, so the figures move by a few ps either
+way. Over all six models every figure agreed within 16 ps (run models_signoff). On the optimistic side, where a
+model asks less setup or hold, or gives a later early or an earlier late output arrival, the functional ports
+stayed within 7.8 ps. Up to 13.4 ps came at the scan ports (``scan_out[6]`` early arc at SS) and 10.4 ps at
+``rst_n`` setup in shift.
+
 Scan
 ----
 
@@ -408,9 +415,9 @@ What was not checked
   obstructions over the keep-out with the block's M6 and M7 wires.
 - The timing models are compared with flat timing at one operating point, ideal edges at the inputs and 10 fF at
   the outputs. Other slews and loads are read from the writer's tables unchecked, and so are the pin capacitances,
-  transition limits and clock-pin arcs. The comparison uses the layout tool's timer. On the SS corner of the
-  functional mode the sign-off timer gave the same figures within 1 ps for all but 57 of 6,174, which were setup
-  and hold at ``qm_free_valid`` and ``qm_free_row`` inputs where the model asks up to 14.4 ps more (run
-  closure_c2). The other corners and the shift mode were not timed in it.
+  transition limits and clock-pin arcs. All six models were compared with the sign-off timer on sign-off's own
+  parasitics (run models_signoff), but only to 20 ps. They agree with it within 16 ps, and they were not rewritten
+  from those parasitics. The 2 ps check holds them to the layout tool's timer and extraction, from which they were
+  written.
 - Power and IR drop rest on the SRAM's typical-only view and its specified 2 mW.
 - The bus plan table comes from the placed design, which is what the bus plan check reads.

@@ -209,6 +209,16 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - n/a
      - n/a
      - `gds_dates <gds_dates.rst>`_
+   * - models_signoff
+     - 4e9d9f4
+     - release 1.0 timing models against the sign-off timer, 6 views, all within 16 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `timing_models_signoff <timing_models_signoff.rst>`_
 
 Pictures
 --------

@@ -277,6 +277,11 @@ def flat_figures(path):
     return point, figures
 
 
+# A model is pessimistic where it asks more setup or hold than flat timing, or gives a later late arrival or an
+# earlier early one at an output.
+PESSIMISTIC_SIGN = {'setup': 1, 'hold': 1, 'late': 1, 'early': -1}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--tolerance-ps', type=float, required=True)
@@ -295,7 +300,7 @@ def main():
             failed += 1
             continue
         misses = []
-        worst = (0.0, None)
+        worst = {'optimistic': (0.0, None), 'pessimistic': (0.0, None)}
         checked = 0
         for key in sorted(set(flat) | set(model)):
             if key not in model:
@@ -308,24 +313,27 @@ def main():
                 if flat_value is None:
                     continue
                 checked += 1
-                difference = model_value - flat_value
-                if abs(difference) > worst[0]:
-                    worst = (abs(difference), f'{key[0]} {key[2]} {edge} from {key[1]}')
-                if abs(difference) > options.tolerance_ps or math.isnan(difference):
+                excess = (model_value - flat_value) * PESSIMISTIC_SIGN[key[2]]
+                side = 'pessimistic' if excess > 0 else 'optimistic'
+                if abs(excess) > worst[side][0]:
+                    worst[side] = (abs(excess), f'{key[0]} {key[2]} {edge} from {key[1]}')
+                if abs(excess) > options.tolerance_ps or math.isnan(excess):
                     misses.append(f'{key[0]} {key[2]} {edge} from {key[1]}: model {model_value:.2f}, flat '
                                   f'{flat_value:.2f} ps')
         checked_all += checked
         label = f'{model_path} ({cell})'
+        extremes = ', '.join(f'worst {side} {value:.2f} ps ({where})' if where else f'none {side}'
+                             for side, (value, where) in worst.items())
         if misses or not checked:
             failed += 1
-            print(f'FAIL {label}: {len(misses)} of {checked} figures off'
+            print(f'FAIL {label}: {len(misses)} of {checked} figures off, {extremes}'
                   + ('' if checked else ', nothing compared'))
             for miss in misses[:20]:
                 print(f'  {miss}')
             if len(misses) > 20:
                 print(f'  and {len(misses) - 20} more')
         else:
-            print(f'ok {label}: {checked} figures, worst {worst[0]:.2f} ps ({worst[1]})')
+            print(f'ok {label}: {checked} figures, {extremes}')
 
     tolerance = f'{options.tolerance_ps:g} ps'
     if failed:

@@ -1,17 +1,29 @@
 # Flat timing at the ports of the final layout, one corner and mode, for comparison with the timing model
 
 set corner $::env(CHECK_CORNER)
-foreach lib $::env([dict get {SS LIBS_SLOW TT LIBS_TYPICAL FF LIBS_FAST} $corner]) {
+foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
-read_db $::env(PNR_DIR)/final.odb
-read_spef $::env(PNR_DIR)/final.spef
+
+# Layout and parasitics
+# The open timer can't read the layout tool's database, so it takes the final DEF with the kit's LEFs.
+if {[info exists ::env(CHECK_DEF)]} {
+  foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEF)] {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+} else {
+  read_db $::env(PNR_DIR)/final.odb
+}
+read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-# Cell derates, which the chip applies to the model's delay arcs as to any cell
+# Cell derates, which the chip applies to the model's delay arcs as to any cell, and the ports that the mode holds
+# constant, which the model has no arcs for
 set derates [dict create]
+set constant_ports {}
 set sdc [open $::env(CHECK_SDC)]
 foreach line [split [read $sdc] \n] {
   if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-cell_delay\s*$} $line -> side value]} {
@@ -19,6 +31,13 @@ foreach line [split [read $sdc] \n] {
       error "check_timing_model: two global $side cell derates in $::env(CHECK_SDC)"
     }
     dict set derates $side $value
+  }
+  if {[regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+\{?([^\]\}]+)\}?\]\s*$} $line -> ports]} {
+    foreach port [get_ports $ports] {
+      lappend constant_ports [get_full_name $port]
+    }
+  } elseif {[regexp {^\s*set_case_analysis} $line]} {
+    error "check_timing_model: cannot read \"$line\" in $::env(CHECK_SDC)"
   }
 }
 close $sdc
@@ -50,7 +69,7 @@ foreach clock $clocks {
 }
 set inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} {
+  if {[get_full_name $port] ni [concat $clock_ports $constant_ports]} {
     lappend inputs $port
   }
 }

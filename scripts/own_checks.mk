@@ -89,6 +89,7 @@ MODEL_CHECK_LOAD_FF := 10
 # Model and flat timing of the final layout differ by about 1 ps, from the model's table lookup and rounding.
 # 2 ps is a quarter of the hold uncertainty, while an arc off by 10% is 10 ps or more at every output.
 MODEL_TOLERANCE_PS := 2
+corner_libs = $(LIBS_$(patsubst SS,SLOW,$(patsubst TT,TYPICAL,$(patsubst FF,FAST,$(1)))))
 MODEL_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(MODEL_CHECK_DIR)/flat_$(mode)_$(corner).txt))
 
@@ -100,8 +101,9 @@ $(MODEL_CHECK_DIR)/$(TOP)_%_check.sdc: flow/constraints/$(TOP)_%.sdc scripts/own
 	! grep -q 'set_false_path .*-to ' $@
 
 define model_flat
-CHECK_MODE=$(1) CHECK_CORNER=$* CHECK_SDC=$(MODEL_CHECK_DIR)/$(TOP)_$(1)_check.sdc CHECK_OUT=$@.new \
-    CHECK_LOAD_FF=$(MODEL_CHECK_LOAD_FF) $(PNR) scripts/check_timing_model.tcl > $(MODEL_CHECK_DIR)/flat_$(1)_$*.log 2>&1 \
+CHECK_MODE=$(1) CHECK_CORNER=$* CHECK_SDC=$(MODEL_CHECK_DIR)/$(TOP)_$(1)_check.sdc CHECK_LIBS='$(call corner_libs,$*)' \
+    CHECK_SPEF=$(PNR_DIR)/final.spef CHECK_OUT=$@.new CHECK_LOAD_FF=$(MODEL_CHECK_LOAD_FF) \
+    $(PNR) scripts/check_timing_model.tcl > $(MODEL_CHECK_DIR)/flat_$(1)_$*.log 2>&1 \
     || { tail -20 $(MODEL_CHECK_DIR)/flat_$(1)_$*.log; exit 1; }
 mv $@.new $@
 endef
@@ -117,3 +119,50 @@ $(MODEL_CHECK_DIR)/flat_shift_%.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef 
 check-timing-model: $(MODEL_FLAT)
 	python3 scripts/check_timing_model.py --tolerance-ps $(MODEL_TOLERANCE_PS) \
 	    $(foreach flat,$(MODEL_FLAT),$(CHECK_VIEWS)/$(patsubst flat_%.txt,$(TOP)_%.lib,$(notdir $(flat))):$(flat))
+
+# Timing models against the sign-off timer
+# The open timer that sign-off runs times the final DEF on sign-off's own parasitics, with the flat run above, one
+# session a mode and corner. SIGNOFF_OUT is the output folder of a sign-off run of the layout in PNR_DIR, and its
+# export of that layout must equal PNR_DIR's final DEF but for the order within GROUPS, which the export changes.
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_TIMER := openroad -exit -no_splash -no_init -threads 1
+MODEL_SIGNOFF_DIR := $(OWN_DIR)/timing_model_signoff
+# The models come from the layout tool's extraction, which gives the block 4.9% more net capacitance than
+# sign-off's, and its timer asks up to 14 ps more hold at a few queue-manager inputs. Release 1.0 then differed
+# from sign-off by up to 16 ps either way at SS. The bound keeps later layouts to that and catches a gross error,
+# such as an egress arc 10% slow at SS (about 50 ps). The 2 ps check above holds the model to its own timing.
+MODEL_SIGNOFF_TOLERANCE_PS := 20
+# Sign-off reads its own copies of some kit libraries, which it keeps under its folder by their full path. The kit's
+# clock gates carry a condition on their clock arc that stops the clock in this timer once scan_en holds SE high.
+signoff_libs = $(foreach lib,$(call corner_libs,$(1)),\
+    $(if $(wildcard $(SIGNOFF_OUT)/liberty$(lib)),$(SIGNOFF_OUT)/liberty$(lib),$(lib)))
+MODEL_SIGNOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(MODEL_SIGNOFF_DIR)/flat_$(mode)_$(corner).txt))
+
+.PHONY: check-timing-model-signoff
+$(MODEL_SIGNOFF_DIR)/layout.txt: $(PNR_DIR)/final.def FORCE
+	mkdir -p $(@D)
+	test -s $(SIGNOFF_OUT)/layout/final.def || { echo "no layout export in $(SIGNOFF_OUT)"; exit 1; }
+	cmp <(sed '/^GROUPS /,/^END GROUPS/d' $<) <(sed '/^GROUPS /,/^END GROUPS/d' $(SIGNOFF_OUT)/layout/final.def) \
+	    || { echo "$(SIGNOFF_OUT) signed off another layout than $<"; exit 1; }
+	echo "$$(realpath $(SIGNOFF_OUT)) signed off $$(realpath $<)" > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define model_signoff_flat
+$(eval $(call content_stamp,$(MODEL_SIGNOFF_DIR)/flat_$(1)_$(2).txt,$(PNR_DIR)/final.def \
+    $(SIGNOFF_OUT)/parasitics/$(2).spef $(call signoff_libs,$(2)) $(MODEL_CHECK_DIR)/$(TOP)_$(1)_check.sdc \
+    scripts/check_timing_model.tcl,$(MODEL_CHECK_LOAD_FF)))
+$(MODEL_SIGNOFF_DIR)/flat_$(1)_$(2).txt: $(MODEL_SIGNOFF_DIR)/flat_$(1)_$(2).txt.inputs $(MODEL_SIGNOFF_DIR)/layout.txt
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(MODEL_CHECK_DIR)/$(TOP)_$(1)_check.sdc CHECK_DEF=$(PNR_DIR)/final.def \
+	    CHECK_LIBS='$(call signoff_libs,$(2))' CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef CHECK_OUT=$$@.new \
+	    CHECK_LOAD_FF=$(MODEL_CHECK_LOAD_FF) $(SIGNOFF_TIMER) scripts/check_timing_model.tcl \
+	    > $(MODEL_SIGNOFF_DIR)/flat_$(1)_$(2).log 2>&1 || { tail -20 $(MODEL_SIGNOFF_DIR)/flat_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call model_signoff_flat,$(mode),$(corner)))))
+
+check-timing-model-signoff: $(MODEL_SIGNOFF_FLAT)
+	cat $(MODEL_SIGNOFF_DIR)/layout.txt
+	python3 scripts/check_timing_model.py --tolerance-ps $(MODEL_SIGNOFF_TOLERANCE_PS) \
+	    $(foreach flat,$(MODEL_SIGNOFF_FLAT),$(CHECK_VIEWS)/$(patsubst flat_%.txt,$(TOP)_%.lib,$(notdir $(flat))):$(flat))
