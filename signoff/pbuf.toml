@@ -84,3 +84,7 @@ built = "build/handoff/pbuf_pins.txt"
 [[rebuilt]]
 committed = "views/pbuf_*.lib"
 built = "build/handoff/pbuf_*.lib"
+
+[[rebuilt]]
+committed = "views/pbuf_*.sdc"
+built = "build/handoff/pbuf_*.sdc"
