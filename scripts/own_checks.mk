@@ -8,8 +8,8 @@ CLOCK_DEF ?= $(PNR_DIR)/final.def
 CLOCK_SPEF ?= $(wildcard $(CLOCK_DEF:.def=.spef))
 SRAM_MODEL := tb/models/fakeram_256x128.v
 
-.PHONY: own-checks xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model
-own-checks: xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model
+.PHONY: own-checks xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model check-handoff-sdc
+own-checks: xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model check-handoff-sdc
 
 # Kit cell models for gate-level runs
 # The kit has Verilog models of its RVT cells only. The LVT and SLVT cells have the same function, so their
@@ -113,3 +113,51 @@ $(MODEL_CHECK_DIR)/flat_shift_%.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef 
 check-timing-model: $(MODEL_FLAT)
 	python3 scripts/check_timing_model.py --tolerance-ps $(MODEL_TOLERANCE_PS) \
 	    $(foreach flat,$(MODEL_FLAT),$(CHECK_VIEWS)/$(patsubst flat_%.txt,$(TOP)_%.lib,$(notdir $(flat))):$(flat))
+
+# Hand-off SDCs against sign-off, one session a mode and corner on the hand-off netlist, SPEF and Liberty alone
+# The sessions run in OpenSTA, the timer that sign-off runs. The layout tool's own delay calculation differs from it
+# by more than the tolerance on long paths (run handoff_sdc). SDC_CHECK_DIR=flow/constraints checks the source SDCs
+# instead, which must fail.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+SDC_CHECK_DIR ?= $(HANDOFF_DIR)
+SDC_CHECK_WORK = $(HANDOFF_WORK)/sdc_check_$(notdir $(SDC_CHECK_DIR))
+SDC_CHECK_STA := sta -no_init -no_splash -exit -threads 1
+SDC_CHECK_CORNERS := SS FF
+SDC_CHECK_TOLERANCE_PS := 1
+SDC_CHECK_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),$(SDC_CHECK_WORK)/$(mode)_$(corner).log))
+
+# Sequential views for OpenSTA
+# The kit's clock gates make their clock arc conditional on (ENA) + (!ENA * SE). OpenSTA drops the arc wherever SE
+# is held at 1, so in shift mode the registers behind every gate would lose their clock. The sessions read copies
+# of the sequential views without that condition, which is all that differs.
+SDC_CHECK_LIB_DIR := $(OWN_DIR)/liberty
+sdc_check_libs = $(foreach lib,$(if $(filter SS,$(1)),$(LIBS_SLOW),$(if $(filter TT,$(1)),$(LIBS_TYPICAL),$(LIBS_FAST))),\
+    $(if $(findstring _SEQ_,$(notdir $(lib))),$(SDC_CHECK_LIB_DIR)/$(notdir $(lib)),$(lib)))
+SDC_CHECK_SEQ_LIBS := $(filter $(SDC_CHECK_LIB_DIR)/%,$(foreach corner,$(SDC_CHECK_CORNERS),$(call sdc_check_libs,$(corner))))
+
+$(SDC_CHECK_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
+	mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new
+	test $$(($$(wc -l < $<) - $$(wc -l < $@.new))) -gt 0 || { echo "no clock-gate condition in $<"; exit 1; }
+	mv $@.new $@
+
+define sdc_check_session
+CHECK_LIBS="$(call sdc_check_libs,$*)" CHECK_SDC=$(SDC_CHECK_DIR)/$(TOP)_$(1).sdc CHECK_SETUP=$(@:.log=_setup.txt) \
+    $(SDC_CHECK_STA) scripts/check_handoff_sdc.tcl > $@.new 2>&1 || true
+mv $@.new $@
+endef
+
+$(SDC_CHECK_WORK)/func_%.log: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(SDC_CHECK_DIR)/$(TOP)_func.sdc \
+    $(SDC_CHECK_SEQ_LIBS) scripts/check_handoff_sdc.tcl
+	mkdir -p $(@D)
+	$(call sdc_check_session,func)
+
+$(SDC_CHECK_WORK)/shift_%.log: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(SDC_CHECK_DIR)/$(TOP)_shift.sdc \
+    $(SDC_CHECK_SEQ_LIBS) scripts/check_handoff_sdc.tcl
+	mkdir -p $(@D)
+	$(call sdc_check_session,shift)
+
+check-handoff-sdc: $(SDC_CHECK_LOGS)
+	python3 scripts/check_handoff_sdc.py --report $(SIGNOFF_REPORT) --handoff $(HANDOFF_DIR) \
+	    --tolerance-ps $(SDC_CHECK_TOLERANCE_PS) $(foreach mode,$(HANDOFF_MODES),--mode $(mode):$(SDC_CHECK_DIR)/$(TOP)_$(mode).sdc) \
+	    $(foreach log,$(SDC_CHECK_LOGS),--log $(log))
