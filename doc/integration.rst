@@ -16,9 +16,9 @@ figures below were measured.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the signed-off database into ``build/handoff``. The LEF, the pin order
-and the six timing models are also committed in ``views/``, and sign-off's rebuilt check holds them equal to the
-ones built from the layout that it signs off. ``make handoff-views`` copies newly built ones there.
+``make handoff`` builds every view from the signed-off database into ``build/handoff``. The LEF, the pin order,
+the six timing models and the two SDCs are also committed in ``views/``, and sign-off's rebuilt check holds them
+equal to the ones built from the layout that it signs off. ``make handoff-views`` copies newly built ones there.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +42,11 @@ ones built from the layout that it signs off. ``make handoff-views`` copies newl
      - the final netlist with the scan chains stitched, without fill cells
    * - parasitics
      - ``pbuf.spef``
-     - one SPEF for all three corners, because the kit's extraction rules hold a single RC model
+     - one SPEF for all three corners, because the kit's extraction rules hold a single RC model. OpenROAD
+       extracts it from the final DEF with the kit's rules and via resistances, as sign-off does.
    * - constraints
      - ``pbuf_func.sdc``, ``pbuf_shift.sdc``
-     - the block's constraints by mode, as signed off
+     - the block's constraints by mode, as signed off, in plain SDC (see `Port budgets`_)
    * - pin order
      - ``pbuf_pins.txt``
      - every signal pin with its edge, order along the edge, layer and centre
@@ -182,9 +183,18 @@ drivers should be no weaker and its loads no larger. The minimum external delay 
      - the port's clock at 100 MHz
 
 In the functional mode, ``scan_in`` and ``scan_out`` carry no function and are bounded to one core cycle, like the
-resets. In the SDC the budgets are written against a reference register that sign-off's helper
-(``/opt/signoff/sdc.tcl``) picks at the mean arrival, so a chip flow without that helper takes the mean from the
-table above.
+resets.
+
+The block's own constraints in ``flow/constraints`` take the reference of each budget from sign-off's helper while
+they are read, so no chip flow can read them. The hand-off SDCs are written out instead by a timing session of the
+final layout at SS, TT and FF together, and need no other file. Each budget counts from the clock pin of the
+register whose arrival, midway between early and late, lies nearest the mean at all three corners
+(``-reference_pin``). For the release 1.0 layout these are ``u_tile_1.g_bank[0].u_bank.head[1]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_ring_node.snapshot_drops[18]$_SDFFE_PP0P_/CLK`` for ``ring_clk``. The files give their units
+(ps, fF) and ask for on-chip variation, which their derates assume. Sign-off picks the reference register at each
+corner on its own, so a slack that a port sets can differ from sign-off's by up to about 1 ps. ``make
+check-handoff-sdc`` holds each mode's worst setup and hold slack at SS and FF within 1 ps of sign-off's (run
+handoff_sdc).
 
 Pins
 ----
@@ -378,6 +388,11 @@ synchronizers and opens every clock gate. No chain crosses clocks.
 
 One load takes 10.5 us at 100 MHz. The reset synchronizers and the units' late-reset registers are off the chains.
 
+A chip that times the shift mode in OpenSTA with the kit's sequential views loses the clock of every register
+behind the block's 64 clock gates. Those views make the gate's clock arc conditional on ``(ENA) + (!ENA * SE)``,
+and OpenSTA drops the arc where ``SE`` is held at 1, as it is in shift. Sign-off and ``make check-handoff-sdc``
+read the views with that one condition removed.
+
 Register ring
 -------------
 
@@ -412,5 +427,9 @@ What was not checked
   functional mode the sign-off timer gave the same figures within 1 ps for all but 57 of 6,174, which were setup
   and hold at ``qm_free_valid`` and ``qm_free_row`` inputs where the model asks up to 14.4 ps more (run
   closure_c2). The other corners and the shift mode were not timed in it.
+- The hand-off SDCs are compared with sign-off by each mode's worst setup and hold slack at SS and FF, not path
+  by path and not at TT.
+- The timing models are written from the router's own extraction of the final layout, not from the hand-off SPEF,
+  which has some 5% less wire capacitance.
 - Power and IR drop rest on the SRAM's typical-only view and its specified 2 mW.
 - The bus plan table comes from the placed design, which is what the bus plan check reads.

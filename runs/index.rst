@@ -179,6 +179,16 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - n/a
      - n/a
      - `handoff_checks <handoff_checks.rst>`_
+   * - handoff_sdc
+     - 4e9d9f4
+     - hand-off SDCs and SPEF of the signoff_rel3 layout
+     - +30.8 (hand-off set)
+     - 0
+     - +2.5 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - `handoff_sdc <handoff_sdc.rst>`_
    * - bench_short_reset
      - 4e9d9f4
      - bench, 12 runs

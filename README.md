@@ -152,6 +152,7 @@ Own checks, beyond what sign-off judges:
 | `make check-clock` | each SRAM's clock leads its tile's registers by 40 +- 10 ps on extracted wires |
 | `make check-layout` | floorplan targets (utilization, keep-out, pin sides, macro orientation, chains, layers) and the bus plan |
 | `make check-lef`, `make check-timing-model` | the abstract and pin order against the final DEF, and the timing models against flat timing of the final netlist |
+| `make check-handoff-sdc` | the hand-off SDCs hold SDC commands only, read without a warning and leave nothing untimed, and on the hand-off netlist and SPEF alone give sign-off's worst slacks at SS and FF within 1 ps |
 
 ## Documents
 
