@@ -67,7 +67,8 @@ eco1-reason: $(ECO1_SOURCE)/applied
 ECO1_VIEWS := views/eco1
 ECO1_CHECKS := FINAL_DIR=$(ECO1_PNR_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff VIEWS_DIR=$(ECO1_VIEWS) \
     CHECK_VIEWS=$(ECO1_VIEWS) OWN_DIR=$(ECO1_DIR)/own XCHECK_NETLIST=$(ECO1_PNR_DIR)/final.v XCHECK_NETLIST_PLUSARGS=+chains_stitched \
-    XCHECK_RTL_FILES="$(ECO1_RTL_FILES)"
+    XCHECK_RTL_FILES="$(ECO1_RTL_FILES)" SIGNOFF_REPORT=$(BUILD)/signoff/pbuf_eco1/report.json \
+    SIGNOFF_OUT=$(BUILD)/signoff/pbuf_eco1
 
 eco1-handoff: eco1
 	$(MAKE) --no-print-directory handoff $(ECO1_CHECKS)

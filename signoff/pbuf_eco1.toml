@@ -110,3 +110,7 @@ built = "build/eco1/handoff/pbuf_pins.txt"
 [[rebuilt]]
 committed = "views/eco1/pbuf_*.lib"
 built = "build/eco1/handoff/pbuf_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/pbuf_*.sdc"
+built = "build/eco1/handoff/pbuf_*.sdc"
