@@ -117,12 +117,17 @@ ci:
 
 # Sign-off of release 1.0 and of ECO 1, from the sources to GDS, then the project's own checks on both layouts,
 # each run to its end
-# A release run adds SIGNOFF_FLAGS=--record, which writes each configuration's figures to runs/signoff.csv.
+# The two configurations are signed off side by side, each with its own log in build/signoff. A release run adds
+# SIGNOFF_FLAGS=--record, which writes each configuration's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final handoff eco1 eco1-handoff
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP).log 2>&1 & release=$$!; \
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco1.log; \
 	$(MAKE) --no-print-directory -k check-layout check-layout-final own-checks || status=1; \
 	$(MAKE) --no-print-directory -k eco1-check-layout eco1-own-checks || status=1; \
 	exit $$status
