@@ -13,12 +13,20 @@ come from release 1.0, the layout that run signoff_rel3 signed off (commit b1360
 for DEF from the clock tree on, as the one of run closure_c2 (commit 8885e1a), on which the clock and keep-out
 figures below were measured.
 
+Release 1.1 is ECO 1 on that layout. It moves one pin inside the block, so the core's copy of the ring reset comes
+from the ring node's own synchronizer, and reroutes two nets on M2 to M5. Cells, pins, pin order, outline, clock
+tree, LEF and SDCs are those of release 1.0, and the clock, keep-out and port figures below hold for both. What the
+chip must change is its reset sequence (see Resets). The timing models differ slightly, since the ``ring_rst_n`` pin
+lost one load.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from the signed-off database into ``build/handoff``. The LEF, the pin order,
 the six timing models and the two SDCs are also committed in ``views/``, and sign-off's rebuilt check holds them
 equal to the ones built from the layout that it signs off. ``make handoff-views`` copies newly built ones there.
+Release 1.1's views come from ECO 1's database: ``make eco1-handoff`` builds them into ``build/eco1/handoff``, and
+the committed ones are in ``views/eco1/``.
 
 .. list-table::
    :header-rows: 1

@@ -656,7 +656,8 @@ the 1.0 list one test at a time on release 1.1.
    * - findings
      - the model check's cases T1 to T7, M4, M6 and M7 replayed on the whole block
    * - partial_load
-     - some ingress ports idle while the others write, so groups see uneven load
+     - some ingress ports idle while the others write, so groups see uneven load, and no bank takes more than 3/8
+       of its group's cells over the run
    * - test_mode
      - core resets taken straight from the pin with ``test_mode`` high: the core is reset and its outputs low at
        the edge that first samples ``rst_n`` low, cells and rows offered at that edge are still taken, and reads

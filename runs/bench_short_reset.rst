@@ -34,4 +34,6 @@ The run was seen to fail on each of these bad inputs, each in a scratch copy of 
 A glitch of ``ring_rst_n`` that no ring edge samples can still be caught by the copy of the ring reset in the core
 clock domain. Met with a core reset, it clears the packet-open bits while the ring node keeps its state, which a
 scratch run showed (packet_open 1111 to 0000, BANK_MASK 0003 kept). Chuzhou-PBUF interface (Resets, Pulse length)
-therefore asks the chip for no glitch on ``ring_rst_n``. No bench run drives such a glitch.
+therefore asks the chip for no glitch on ``ring_rst_n``. No bench run of release 1.0 drives such a glitch.
+Release 1.1 (ECO 1) takes the core's copy from the ring node's synchronizer, and its bench run ring_glitch drives
+the glitch and fails on release 1.0's RTL (see the record of ECO 1).
