@@ -99,7 +99,8 @@ frozen check holds, so that check was not run on the ECO's routed layout.
 Figures before and after
 ------------------------
 
-Release 1.0 is run signoff_rel3, and the ECO's figures come from run eco1_c on the same layout as the release run.
+Both columns come from run signoff_rel4, which signed off the two releases side by side from one clean checkout
+(commit 4b20b84). Release 1.0's figures there equal those of run signoff_rel3.
 
 .. list-table::
    :header-rows: 1
@@ -107,31 +108,48 @@ Release 1.0 is run signoff_rel3, and the ECO's figures come from run eco1_c on t
 
    * - Figure
      - Release 1.0
-     - ECO 1
-   * - setup, worst (func SS)
-     - +29.8 ps
-     - +29.8 ps
-   * - hold, worst (FF)
-     - +2.54 ps
-     - +2.49 ps
-   * - slew
-     - no pin over, worst 246 ps
-     - no pin over
-   * - power at the workload, SS
+     - Release 1.1 (ECO 1)
+   * - SIGNOFF
+     - PASS, 29 passed
+     - PASS, 30 passed (frozen too)
+   * - setup, worst (func SS / TT / FF, shift SS)
+     - +29.8 / +142.4 / +201.4 / +209.7 ps
+     - +29.8 / +142.4 / +201.4 / +209.7 ps
+   * - hold, worst (FF; SS)
+     - +2.54 ps; +22.72 ps
+     - +2.49 ps; +22.68 ps
+   * - slew, worst (SS)
+     - 0.246 ns, no pin over 0.32 ns
+     - 0.246 ns, no pin over 0.32 ns
+   * - clock skew, port skew
+     - 52.0 ps, 19.4 ps
+     - 52.0 ps, 19.4 ps
+   * - power at the workload, SS (estimate)
      - 125.12 mW
      - 125.12 mW
-   * - IR drop
-     - 1.49%
-     - 1.49%
-   * - wire length
-     - 1,164,742 um
-     - 1,164,741 um
-   * - vias
-     - 729,014
-     - 729,008
+   * - IR drop (estimate)
+     - 1.49% (9.38 mV)
+     - 1.49% (9.38 mV)
+   * - DRC beyond stock, router violations
+     - 0, 0
+     - 0, 0
+   * - placed cells, utilization
+     - 55,422, 50.5%
+     - 55,422, 50.5%
+   * - wire length, vias
+     - 1,164,742 um, 729,014
+     - 1,164,741 um, 729,008
+   * - cells at synthesis (sign-off's count)
+     - 44,446
+     - 44,763, from the patched RTL synthesized again
+   * - mutants, control mutants, lines, branches
+     - 100%, 100%, 99.6%, 99.5%
+     - 100%, 100%, 99.6%, 99.5%
 
-The worst hold slack moved by 0.05 ps. Its path was not traced, and the rerouted wires' coupling and the lighter
-``ring_rst_n`` input buffer are the likely causes. No other figure moved by more than its last digit.
+The worst hold slack moved by 0.05 ps. Its path was not traced. The rerouted wires' coupling and the lighter load
+on the ``ring_rst_n`` input buffer are the likely causes. No other timing figure moved by more than its last digit.
+The synthesized count differs because synthesis of the patched RTL took other choices elsewhere. That netlist only
+serves the equivalence check, which proved the ECO's layout netlist equal to it.
 
 What was not checked
 --------------------

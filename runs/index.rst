@@ -259,6 +259,27 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - n/a
      - n/a
      - `timing_models_signoff <timing_models_signoff.rst>`_
+   * - eco1_a to eco1_e
+     - ECO 1 patch
+     - ECO 1 on the layout of signoff_rel3, sign-off in parts: frozen, crossings, equiv, timing, layout, decks,
+       bench, gatesim, coverage, mutants, all passed
+     - +29.8
+     - 0
+     - +2.49 (FF)
+     - n/a
+     - 0
+     - 0 cells added, moved or removed, 2 nets rerouted
+     - `eco1 <eco1.rst>`_
+   * - signoff_rel4
+     - 4e9d9f4 and ECO 1 patch
+     - whole sign-off of releases 1.0 and 1.1, clean checkout of 4b20b84, SIGNOFF PASS for both
+     - +29.8
+     - 0
+     - +2.54 (1.0), +2.49 (1.1)
+     - 22
+     - 0
+     - 55,422 cells, 50.5%
+     - `signoff_rel4 <signoff_rel4.rst>`_
 
 Pictures
 --------

@@ -22,3 +22,26 @@ pbuf,setup_slack_ns,0.029777
 pbuf,synth_cells,44446
 pbuf,timed_endpoints,69817
 pbuf,wire_length_um,1.16474e+06
+pbuf_eco1,bench_cycles,16000
+pbuf_eco1,bench_handle_latency_max_cycles,2
+pbuf_eco1,bench_handle_latency_min_cycles,2
+pbuf_eco1,bench_read_gbps,576.58
+pbuf_eco1,bench_read_latency_max_cycles,6
+pbuf_eco1,bench_read_latency_min_cycles,6
+pbuf_eco1,bench_stall_ppm,0
+pbuf_eco1,bench_write_gbps,576.58
+pbuf_eco1,cell_area_um2,9744.91
+pbuf_eco1,core_area_um2,64368.1
+pbuf_eco1,die_area_um2,66715.8
+pbuf_eco1,excepted_endpoints,2644
+pbuf_eco1,exceptions,20
+pbuf_eco1,handle_latency_spread_cycles,0
+pbuf_eco1,hold_slack_ns,0.002488
+pbuf_eco1,max_delays_ns,0.888
+pbuf_eco1,period_ns,0.888
+pbuf_eco1,power_mw,125.125
+pbuf_eco1,read_latency_spread_cycles,0
+pbuf_eco1,setup_slack_ns,0.029777
+pbuf_eco1,synth_cells,44763
+pbuf_eco1,timed_endpoints,69817
+pbuf_eco1,wire_length_um,1.16474e+06
