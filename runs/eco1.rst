@@ -47,6 +47,20 @@ them to M2 to M5 (the layers on which the 1.0 route of ``net8724`` reaches the s
 again incrementally. Nothing else is placed or routed, so the detailed router took 4 seconds. The script then
 writes the final database, DEF, netlist, parasitics and GDS.
 
+Both nets lie in the south-west of the block, by the ring pins. In release 1.0, ``net8724`` ran 21.5 um west from
+the input buffer at x = 115.6 um to the core synchronizer at x = 95.6 um, on M4 with M5 jogs. In the ECO's DEF it
+joins only its three remaining pins, on M2 and M3 within 4.5 um, and ``_12746_`` keeps its 1.0 wires and gains a
+branch from its M3 wire at (113.2, 8.3) um west on M4, with two short M5 jogs, to the D pin at (95.6, 7.6) um:
+
+.. code-block:: text
+
+   - _12746_ ( _20072_ Y ) ( rebuffer3862 A ) ( _16377_ A ) ( _16368_ A ) ( u_ring_reset_core.chain\[0\].first_stage D )
+     NEW M4 ( 102396 8268 ) ( 113229 * )
+     NEW M4 ( 97404 7692 ) ( 102396 * )
+     NEW M4 ( 95589 7596 ) ( 97404 * )
+     NEW M3 ( 95589 7596 ) ( * 7677 )
+     NEW M2 ( 95589 7677 ) VIA23
+
 Frozen figures
 --------------
 
