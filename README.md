@@ -12,7 +12,7 @@ nets, signed off on its own as `pbuf_eco1`.
 
 ![Floorplan with the bus stations](runs/pbuf_plan.png)
 
-The placed block of run signoff_rel3 (365.0 x 182.8 um). Ingress pins are on the west edge, egress on the east, the queue
+The placed block of run signoff_rel3, whose placement both releases share (365.0 x 182.8 um). Ingress pins are on the west edge, egress on the east, the queue
 manager on the north and the ring, clocks and scan on the south. The SRAMs stand in eight columns of two, and the
 hatched square is the keep-out of the chip's process and voltage monitor, which only M6 and M7 cross. The coloured
 boxes are the bus stations and the egress lanes' registers, each lane in its own quarter of the height. The routed
@@ -31,7 +31,7 @@ figures are the workload run's. Figures that rest on the SRAM's typical-only Lib
 | Hold | 8 ps uncertainty, at SS, TT and FF | +2.49 ps worst (FF), +22.7 ps at SS (1.0: +2.54 ps) | signoff_rel4 |
 | Scan shift mode | 100 MHz on both clocks | +210 ps at SS, hold +2.49 ps at FF | signoff_rel4 |
 | Port budgets | ingress and egress 355 ps, queue manager 485 ps, ring 2 ns | in the SDC, held by sign-off's sdc and slack checks; port skew 19.4 ps | signoff_rel4 |
-| Slew, capacitance | 320 ps with the SDC's limits | no pin over | signoff_rel4 |
+| Slew, capacitance | 320 ps with the SDC's limits | no pin over, worst slew 246 ps | signoff_rel4 |
 | Static IR drop | 3% per rail, SRAMs at 2 mW | 1.49% (9.4 mV) (estimate) | signoff_rel4, ir_rel1_rel3 |
 | Outline | 2:1, at most 66,800 um2 (fixed at RTL freeze) | 365.0 x 182.8 um, 66,716 um2 | signoff_rel4 |
 | Starting utilization | 46% | 46.3% in the fixed outline | make check-layout |
