@@ -244,7 +244,7 @@ every edge, and that the outputs hold between clock edges. The RTL assertions ar
      - high
      - The glitch rule stays, because a glitch that one ring edge samples is a ring reset. The pulse table gives
        that outcome in full. Release 1.1 only removes the case where the core and the ring node disagree.
-     - ``ring_core_overlap`` (a pulse sampled by one ring edge during a core reset)
+     - ``ring_glitch`` (four pulses that exactly one ring edge samples, each during a core reset in mid-packet)
    * - E2
      - A 15 ns ring reset followed 5 ns later by a core reset clears the packet-open bits in 1.1 although the pins
        never overlap, while pins low together for 8 ns never clear them. The text gave only a sufficient rule and
@@ -253,7 +253,7 @@ every edge, and that the outputs hold between clock edges. The RTL assertions ar
      - The interface gives both bounds (cleared, kept, either) and says that a core reset meant to act alone
        begins at least 20 ns after a ring reset ends. The core sees the ring reset 1 to 3 core cycles after the
        ring node.
-     - ``ring_core_overlap`` (both kept bounds, with drops counted)
+     - ``ring_core_overlap`` (both kept bounds at 5 ns and 20 ns, with drops counted)
    * - E3
      - Both resets asserted at 0 with ``rst_n`` released at 8 ns and ``ring_rst_n`` at 15 ns met every 1.0 rule,
        but in 1.1 no core edge sees both, so the packet-open bits keep their power-up values.

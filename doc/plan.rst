@@ -669,11 +669,11 @@ the 1.0 list one test at a time on release 1.1.
    * - ring_glitch (1.1)
      - a ``ring_rst_n`` pulse between two ring edges, long enough for two core edges, during a core reset that cuts
        packets on several ports: each cut packet is still dropped to its last cell, the next packet gets the next
-       ID and BANK_MASK keeps its value. It fails on release 1.0.
+       ID and BANK_MASK keeps its value. Then pulses that exactly one ring edge samples, which are ring resets for
+       the whole block. It fails on release 1.0.
    * - ring_core_overlap (1.1)
-     - ring resets that the ring node sees meeting a core reset in mid-packet at the interface's overlap rule and
-       both kept bounds, and a pulse that one ring edge samples: the packet-open bits clear or are kept as the
-       interface says
+     - ring resets that the ring node sees meeting a core reset in mid-packet, at the interface's overlap rule and
+       at both kept bounds: the packet-open bits clear or are kept as the interface says
 
 The project's own checks are make targets, and all but the model check also run after sign-off in
 ``make signoff``:
