@@ -16,11 +16,15 @@ ports. ``make eco1-reason`` runs it on release 1.0's RTL, where it must fail wit
 
 .. code-block:: text
 
-   ERROR: tb/pbuf_tb.sv:405: edge 330: handle on lane 0 (bank 9 row 106) with no accepted cell waiting for it
-   ERROR: tb/pbuf_tb.sv:410: ring edge 77: DROPS after glitch 0: register 11 reads 00000000, expected 0a110c14
-   ERROR: tb/pbuf_tb.sv:410: ring edge 245: DROPS after glitch 4: register 11 reads 00000000, expected 0c130000
-   BENCH FAIL
+   ERROR: build/eco1/src/tb/pbuf_tb.sv:411: edge 330: handle on lane 0 (bank 9 row 106) with no accepted cell waiting for it
+   ERROR: build/eco1/src/tb/pbuf_tb.sv:416: ring edge 77: DROPS after glitch 0: register 11 reads 00000000, expected 0a110c14
+   ERROR: build/eco1/src/tb/pbuf_tb.sv:416: ring edge 245: DROPS after glitch 4: register 11 reads 00000000, expected 0c130000
+   BENCH FAIL (39188 errors)
    sim-must-fail: +test=ring_glitch +seed=13 failed as expected
+
+Most of the 39,188 errors follow from the first ones. Run one trial at a time on release 1.0, the five missed
+pulses fail and so do the two one-edge pulses that fall between core edges, since 1.0's copy of the pin sees none
+of them while the ring node takes them. The other two one-edge pulses pass on 1.0.
 
 The tails of the cut packets got handles as new packets and DROPS stayed 0. On release 1.1 the same run passes:
 every cut packet is dropped to its last cell, the next packet gets packet ID 0 as after a core reset alone, and
