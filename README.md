@@ -60,7 +60,7 @@ Both releases are **signed off**. Run signoff_rel4 gave
 and every own check passed on both layouts. Its record is `runs/signoff_rel4.rst`, its figures are in
 `runs/signoff.csv`, and the ECO's record is `runs/eco1.rst`. `signoff/pending` is empty.
 
-CI (`make ci`) passed on a clean clone of commit 4b20b84 in 7 minutes (9 passed, 0 failed), with ECO 1's bench in
+CI (`make ci`) passed on clean clones of commits 4b20b84 and ae4918e in 7 minutes (9 passed, 0 failed), with ECO 1's bench in
 sign-off.
 
 Closed in release 1.1:
