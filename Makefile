@@ -25,8 +25,10 @@ BENCH_TOP := $(call design,b.get('top', ''))
 BENCH_FILES := $(call design,' '.join(b.get('files', [])))
 BENCH_RUNS := $(call design,' '.join(','.join(run.split()) for run in b.get('plusargs', [])))
 BENCH_PERIOD := $(call design,d['clocks'][0]['period_ns'])
-SDC_FUNC := flow/constraints/pbuf_func.sdc
-SDC_SHIFT := flow/constraints/pbuf_shift.sdc
+# Constraints by mode, release 1.0's or a speed grade's
+SDC_DIR ?= flow/constraints
+SDC_FUNC := $(SDC_DIR)/pbuf_func.sdc
+SDC_SHIFT := $(SDC_DIR)/pbuf_shift.sdc
 SIGNOFF_CONFIG := signoff/pbuf.toml
 
 # Kit views by corner and threshold voltage, with the SRAM's only view last
@@ -63,7 +65,10 @@ FINAL_DIR ?= $(PNR_DIR)
 PNR_LAST_CI_STAGE ?= place
 EQUIV_NETLIST ?= $(PNR_DIR)/$(PNR_LAST_CI_STAGE).v
 
-export TOP BUILD THREADS DEFER_DEPTH RTL_FILES SDC_FUNC SDC_SHIFT PLATFORM_DIR LIBS_SLOW LIBS_TYPICAL LIBS_FAST
+# Layout settings that a speed grade reads after the flow's own; empty for releases 1.0 and 1.1
+FLOW_SETTINGS ?=
+
+export TOP BUILD THREADS DEFER_DEPTH RTL_FILES SDC_FUNC SDC_SHIFT FLOW_SETTINGS PLATFORM_DIR LIBS_SLOW LIBS_TYPICAL LIBS_FAST
 export TECH_LEF CELL_LEFS MACRO_LEF DONT_USE SYNTH_DIR SYNTH_NETLIST SYNTH_LIBS PNR_DIR PNR_LAST_CI_STAGE FINAL_DIR
 
 .PHONY: all lint sim synth equiv model ci signoff FORCE
@@ -85,6 +90,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/own_checks.mk
 include eco/eco1.mk
+include grade/1g25.mk
 include model/model.mk
 
 $(eval $(call content_stamp,$(SYNTH_NETLIST),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\

@@ -1,6 +1,6 @@
 # Layout stages, each from the previous stage's database
 
-PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl $(PNR_HOOKS)
+PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
 
 # $(call pnr_stage,STAGE,INPUTS) runs flow/STAGE.tcl once its inputs change, into $(PNR_DIR)/STAGE.odb, .def and .v.
 define pnr_stage

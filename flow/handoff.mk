@@ -60,7 +60,7 @@ $(HANDOFF_DIR)/$(TOP).spef: $(FINAL_DIR)/final.def flow/handoff_spef.tcl
 # Constraints by mode
 # The source SDCs take their port budgets' reference register from sign-off's helper, which only sign-off's
 # installation holds. A timing session of the final layout resolves it and writes each mode out as plain SDC.
-$(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SDCS))): $(HANDOFF_DIR)/$(TOP)_%.sdc: flow/constraints/$(TOP)_%.sdc \
+$(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SDCS))): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(SDC_DIR)/$(TOP)_%.sdc \
     $(FINAL_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).spef flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_MODE=$* HANDOFF_SOURCE_SDC=$< HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP).spef HANDOFF_SDC=$@ \
@@ -82,7 +82,7 @@ $(HANDOFF_DIR)/$(TOP)_pins.txt: $(FINAL_DIR)/final.odb flow/handoff_pins.tcl
 # The driving cell would enter every arc of the model, so the model's SDC goes without it. With several corners
 # loaded, every model would take the slow corner's clock-to-output. The writer's own first line names it, and is
 # replaced by one that names the target, so that the file stays the same for the same layout.
-$(HANDOFF_WORK)/$(TOP)_%_model.sdc: flow/constraints/$(TOP)_%.sdc flow/handoff.mk
+$(HANDOFF_WORK)/$(TOP)_%_model.sdc: $(SDC_DIR)/$(TOP)_%.sdc flow/handoff.mk
 	mkdir -p $(HANDOFF_WORK)
 	sed '/^ *set_driving_cell /d' $< > $@
 	! grep -q set_driving_cell $@

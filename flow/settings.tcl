@@ -105,3 +105,9 @@ set port_buffer BUFx2_ASAP7_75t_L
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set gds_empty_cells {fakeram_.*}
+
+# Speed grade
+# A grade's own settings replace some of the above. Releases 1.0 and 1.1 name none.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

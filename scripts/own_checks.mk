@@ -95,7 +95,7 @@ corner_libs = $(LIBS_$(patsubst SS,SLOW,$(patsubst TT,TYPICAL,$(patsubst FF,FAST
 MODEL_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(MODEL_CHECK_DIR)/flat_$(mode)_$(corner).txt))
 
-$(MODEL_CHECK_DIR)/$(TOP)_%_check.sdc: flow/constraints/$(TOP)_%.sdc scripts/own_checks.mk
+$(MODEL_CHECK_DIR)/$(TOP)_%_check.sdc: $(SDC_DIR)/$(TOP)_%.sdc scripts/own_checks.mk
 	mkdir -p $(@D)
 	sed -e '/^ *set_driving_cell /d' -e '/^ *set_clock_uncertainty /d' -e '/^ *set_input_delay /d' \
 	    -e '/^ *set_output_delay /d' -e '/^ *set_max_delay /d' -e '/^ *set_false_path .*-to /d' $< > $@
