@@ -89,6 +89,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/own_checks.mk
+include scripts/pin_match.mk
 include eco/eco1.mk
 include grade/1g25.mk
 include model/model.mk
