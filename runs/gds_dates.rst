@@ -8,11 +8,11 @@ build could give, even from the same DEF. Its 173 headers all carried the write 
 
 .. code-block:: text
 
-   $ scripts/check_gds_dates.py /var/cache/pbuf-rel3/pnr/final.gds
+   $ scripts/check_gds_dates.py build/pnr/final.gds
      BGNLIB at byte 6: modified 2026-12-20 22:41:36
      BGNSTR at byte 62: modified 2026-12-20 22:41:36
      ...
-   check_gds_dates: FAIL (173 of 173 headers dated in /var/cache/pbuf-rel3/pnr/final.gds)
+   check_gds_dates: FAIL (173 of 173 headers dated in build/pnr/final.gds)
 
 The merge now writes with KLayout's ``gds2_write_timestamps`` option off, which puts zeros in every date field.
 ``make check-gds-dates`` (``scripts/check_gds_dates.py``) walks the records of ``final.gds`` and fails on any date
@@ -22,7 +22,7 @@ that is not zero, and on a file that it cannot read to its ENDLIB record. It is 
 Two builds
 ----------
 
-We built the GDS from the final DEF of run signoff_rel3 (a copy of ``/var/cache/pbuf-rel3/pnr/final.def``) twice,
+We built the GDS from the final DEF of run signoff_rel3 (a copy of ``build/pnr/final.def``) twice,
 into two folders, starting 95 s apart, with the merge command that ``flow/finish.tcl`` runs. A third build came from
 ``make final``, which redid the finish stage because ``flow/gds_merge.py`` is one of its inputs.
 

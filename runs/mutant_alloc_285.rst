@@ -86,7 +86,7 @@ always gave 750 cells in bank 7. The change is local to the task, and no run was
 Result
 ------
 
-``signoff run signoff/pbuf.toml --only bench,mutants -j 3 --out /var/cache/pbuf-mutant/signoff_mutant`` on the
+``signoff run signoff/pbuf.toml --only bench,mutants -j 3 --out build/signoff_mutant`` on the
 fixed bench (RTL of 421a5dd, same draw of mutants):
 
 .. code-block:: text

@@ -10,7 +10,7 @@ and 10 fF at every output. The new target runs them:
 
 .. code-block:: text
 
-   make check-timing-model-signoff SIGNOFF_OUT=/var/cache/pbuf-rel3/signoff/pbuf [PNR_DIR=...] [CHECK_VIEWS=...]
+   make check-timing-model-signoff SIGNOFF_OUT=build/signoff/pbuf [PNR_DIR=...] [CHECK_VIEWS=...]
 
 ``SIGNOFF_OUT`` names the output folder of a sign-off run, ``PNR_DIR`` the layout it signed off and ``CHECK_VIEWS``
 the models, so the same target can be run on a later layout and its own sign-off. The target first checks that
@@ -23,7 +23,7 @@ Results
 
 .. code-block:: text
 
-   /var/cache/pbuf-rel3/signoff/pbuf signed off /var/cache/pbuf-views2/pnr/final.def
+   build/signoff/pbuf signed off build/pnr/final.def
    ok views/pbuf_func_SS.lib (pbuf): 6174 figures, worst optimistic 13.41 ps (scan_out[6] early fall from clk), worst pessimistic 15.92 ps (scan_out[6] late fall from clk)
    ok views/pbuf_func_TT.lib (pbuf): 6174 figures, worst optimistic 11.61 ps (scan_in[6] setup fall from clk), worst pessimistic 10.21 ps (qm_free_row[112] hold fall from clk)
    ok views/pbuf_func_FF.lib (pbuf): 6174 figures, worst optimistic 10.53 ps (scan_in[6] setup fall from clk), worst pessimistic 9.08 ps (scan_out[12] early fall from clk)
