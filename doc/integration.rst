@@ -430,6 +430,22 @@ taken. It must see the same core reset as the block, after which it treats all 4
 nothing written before the reset. The block checks only the distinct-bank rule, and reports a break of it as
 LANE_CONFLICT.
 
+Release 1.2 at 1.25 GHz
+-----------------------
+
+Release 1.2 (``pbuf_1g25``) is the block with ``clk`` at 1.25 GHz, and the chip takes it in release 1.1's place.
+Nothing changes in the chip's floorplan. The outline, the pins and their order, the monitor keep-out and the M8
+and M9 supply straps are those of release 1.1, and the block's signals stay on M1 to M7. Its function, latencies and
+reset contract are release 1.1's too. What the chip changes is this:
+
+* ``clk`` runs at 0.8 ns in the functional mode, while ``ring_clk`` stays at 5 ns and scan shift at 100 MHz;
+* the views come from ``views/1g25/``, whose timing models and SDCs carry the grade's own clock insertion and
+  budget reference registers.
+
+The port budgets keep their values in ps (see `Port budgets`_). The chip's wires to the ports therefore get no more
+time than with release 1.1, and it is the block that gives up the 88 ps of the shorter cycle. The figures on the
+rest of this page are those of releases 1.0 and 1.1.
+
 What was not checked
 --------------------
 

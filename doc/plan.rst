@@ -609,6 +609,148 @@ After placement at the shipped depth every endpoint meets setup with ideal clock
 were the stall counter's carry at +38.0 ps and the bank-choice loop from the read registers to the reservation at
 +69 ps. The stall counter has since been split into the segments described above.
 
+Budgets at 0.8 ns
+~~~~~~~~~~~~~~~~~
+
+Release 1.2, the 1.25 GHz grade (see `Releases`_), works the same budgets from a cycle of 800 ps. The 5% OCV applies to
+the whole data path from the launching clock pin, the flip-flop's 80 ps clock to output included, but not on the port
+delays, the setup, the uncertainty or the SRAM's derated clock to output. A stage between two registers therefore
+leaves (888 - 27 - 15) / 1.05 - 80 = 726 ps in the table above, and (800 - 27 - 15) / 1.05 - 80 = 642 ps here. Figures
+are rounded to the nearest ps, except that the table above gives the SRAM input's 649.5 ps as 649.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - Stage
+     - Worked at 800 ps
+     - Left for logic and wire
+     - At 888 ps
+   * - register to register, in one area
+     - (800 - 27 - 15) / 1.05 - 80
+     - 642 ps
+     - 726 ps
+   * - bank-choice loop (occupancy to reservation)
+     - as above
+     - 642 ps
+     - 726 ps
+   * - grant (allocator to launch register, about 270 um)
+     - as above
+     - 642 ps
+     - 726 ps
+   * - SRAM input (arbitration to SRAM pins)
+     - (800 - 40 - 27 - 55) / 1.05 - 80
+     - 566 ps
+     - 649 ps
+   * - SRAM read (to lane output register)
+     - (800 + 40 - 27 - 15 - 240) / 1.05
+     - 531 ps
+     - 615 ps
+   * - ingress input (pin to port register)
+     - (800 - 355 - 27 - 15) / 1.05
+     - 384 ps
+     - 468 ps
+   * - queue-manager input
+     - (800 - 485 - 27 - 15) / 1.05
+     - 260 ps
+     - 344 ps
+   * - ``ing_ready`` output (register to pin)
+     - (800 - 355 - 27) / 1.05 - 80
+     - 318 ps
+     - 402 ps
+   * - handle and ``qm_free_ready`` output
+     - (800 - 485 - 27) / 1.05 - 80
+     - 194 ps
+     - 278 ps
+   * - ring, in and out
+     - 2 ns each way of a 5 ns cycle
+     - over 2 ns
+     - over 2 ns
+
+Every stage of ``clk`` loses the same 84 ps (88 ps before OCV), the port stages included, because the port delays stay
+the same in ps.
+
+The SRAM clock lead stays at 40 +- 10 ps. The lead only moves time between the SRAM input and read stages, and the
+shorter cycle takes 84 ps from both, so the balance between them does not move. The two would be even at a lead of
+58 ps at either period. We keep 40 because the input stage is the harder one in the layout. Its worst path in run
+lane_b3 started at a deferral entry behind its clock gate, whose clock arrives 120 ps after the SRAM's, while the read
+stage holds only the forward and lane selects and the wire to the lane's quarter of the channel. A larger lead would
+take time from those input paths. A smaller one would give the read stage less room around the SRAM's 240 ps clock to
+output, which is now 30% of the cycle, and would need more hold repair at the SRAM pins. Hold does not depend on the
+period, so the lead still leaves about 15 ps of the derated 55 ps hold for the data path. At the ends of the window
+the read stage keeps 522 ps (lead 30 ps) and the input stage 556 ps (lead 50 ps).
+
+SLVT budget
+~~~~~~~~~~~
+
+Releases 1.0 and 1.1 use no SLVT cells. Release 1.2 may put them on up to 28% of the standard cells, and they are its
+main lever for setup. On release 1.1's layout every setup slack of ``clk`` would fall by 88 ps, so every path that had
+less than that in run signoff_rel4 has to get faster, the worst (+29.8 ps at SS) by about 58 ps. The SLVT cells go on
+the paths of the stages that miss: the bank-choice loop, the SRAM input and read paths, the grant, the bus stations
+and the port outputs. The rest of the block stays on LVT and RVT cells.
+
+Their cost is leakage. In the kit's slow-corner Liberty views (asap7sc7p5t, LVT and SLVT, SS at 0.63 V and 100 C), an
+SLVT cell leaks about 6.4 times as much as its LVT twin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Cell
+     - LVT (nW)
+     - SLVT (nW)
+     - Ratio
+   * - ``INVx2``
+     - 9.66
+     - 61.40
+     - 6.35
+   * - ``NAND2xp5``
+     - 4.13
+     - 26.38
+     - 6.38
+   * - ``AO22x1``
+     - 10.29
+     - 65.64
+     - 6.38
+   * - ``BUFx4``
+     - 22.56
+     - 143.71
+     - 6.37
+   * - ``DFFHQNx1``
+     - 21.52
+     - 137.39
+     - 6.38
+   * - ``SDFHx2``
+     - 30.18
+     - 192.66
+     - 6.38
+
+The views give no ``cell_leakage_power``, so each figure is the cell's leakage averaged over its states (the entry
+without a ``when`` condition). Release 1.0's power at the workload was 125.1 mW at SS, of which 2.7 mW was leakage (run
+signoff_rel3), and release 1.1's is the same (run signoff_rel4). The macro's view gives each SRAM 128.9 uW of leakage,
+2.06 mW for the 16, so the standard cells leak about 0.6 mW. On average over the six cells above, an SLVT cell adds
+88 nW to its LVT twin. On 10% of 60,000 cells that is about 0.5 mW more, and at the cap of 28% (16,800 cells) about
+1.5 mW, or 0.4% and 1.2% of 125.1 mW. A cell moved to SLVT from RVT costs more, since RVT leaks about a seventh of
+LVT.
+
+Input port hold
+~~~~~~~~~~~~~~~
+
+An input's minimum delay of 0 counts from the reference register's early arrival, while the port register that
+captures it is timed late, so about 800 input port registers need hold buffers. Release 1.1 keeps release 1.0's 3,210
+hold buffers (run signoff_rel3) and has +2.49 ps of hold at FF (run signoff_rel4). Release 1.2 clocks the input port
+registers about 20 ps ahead of the mean arrival at SS. Each input's hold gains those 20 ps (about half of them at FF),
+which should save most of their buffers. The input's setup gives them up, which its 384 ps (ingress) or 260 ps (queue
+manager) for a pin-to-register path can afford, and the paths that start at these registers gain them. Sign-off holds
+every port register within 5% of the period or 30 ps of the mean, whichever is less. At 0.8 ns 5% is 40 ps, so the
+30 ps binds, as at 0.888 ns, and the output port registers stay close to the mean.
+
+Run cts_hold_2 hung the port registers on buffers of their own at earlier tree nets, which made their spread wider, and the tree
+builder's ``-latency_as_skew`` alone made the rest of the block later instead. The lead therefore has to come from the
+tree's own levels, either with a tree of the port registers' own under one buffer that hangs a known number of levels
+above the leaves, or with a limit on the tree's latency together with ``-latency_as_skew``. Sign-off's clocks check
+judges the result on the routed block, at every corner.
+
 Verification
 ------------
 
@@ -724,3 +866,34 @@ release needs both held for at least 17.7 ns, and a core reset meant to act alon
 ring reset ends (Chuzhou-PBUF interface, Both resets together). ``ring_rst_n`` must still be free of glitches,
 because a glitch that one ring edge samples is a ring reset. What 1.1 removes is only the case in which the core
 and the ring node disagree.
+
+Release 1.2, the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (level ``pbuf_1g25``) is a speed grade of release 1.1 with ``clk`` at 1.25 GHz (0.8 ns), and a drop-in
+for it. The outline (365.0 x 182.8 um), the pins and their order, the monitor keep-out and the supply straps on M8
+and M9 stay as they are, and signals stay on M1 to M7. The function is that of release 1.1, with the same cycle
+behaviour: a handle latency of 2, a read latency of 6, the bank-choice loop in one cycle and ``DEFER_DEPTH`` 3.
+
+The grade has no RTL or bench of its own. It builds from release 1.1's patched copy of the RTL and bench, and a change
+that a path report calls for would be one more patch applied to a copy, as ECO 1's is. What the grade adds stands
+apart from the base flow:
+
+* its constraints by mode in ``flow/constraints/1g25/`` (``pbuf_func.sdc`` and ``pbuf_shift.sdc``, with 800 ps in
+  place of 888);
+* its layout settings in ``flow/settings_1g25.tcl``, which the flow's settings read after their own when the grade
+  is built;
+* its build folders under ``build/1g25/`` and its views in ``views/1g25/``;
+* its sign-off configuration, ``signoff/pbuf_1g25.toml``, with the grade's locked limits.
+
+Otherwise its flow is release 1.0's. The base settings and every other input of releases 1.0 and 1.1 stay byte for
+byte the same, and both releases still rebuild from this checkout to their GDS hashes (``9e632067...`` and
+``7f7faa33...``), which proves it.
+
+The port budgets keep their values in ps (Chuzhou-PBUF integration notes, Port budgets), because the chip's wires to
+the ports get no faster, so the outputs keep 88 ps less of the cycle. Uncertainty stays at 27 ps for setup and 8 ps
+for hold, ``ring_clk`` at 5 ns and scan shift at 10 ns. SLVT cells may make up to 28% of the cells (see `SLVT
+budget`_), and static IR drop stays within 3%, with each SRAM counted at 2.23 mW for one access per cycle at 1.25 GHz
+(3.5 mA, 57 mA for the 16). The release 1.1 bench runs unchanged. Its throughput in Gb/s counts a 0.888 ns cycle, so
+the grade's figure is the bench's scaled by 0.888/0.8, and the 576.58 Gb/s each way of release 1.1 stands for
+640.0 Gb/s.
