@@ -243,6 +243,9 @@ report_tns
 # Logic and pins stay as synthesized, for the equivalence check.
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists slvt_limit_pct]} {
+  keep_slvt_budget $slvt_limit_pct
+}
 detailed_placement
 check_placement
 

@@ -112,6 +112,9 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin 0.0
   }
+  if {[info exists slvt_limit_pct]} {
+    keep_slvt_budget $slvt_limit_pct
+  }
   detailed_placement
   route_changes $round
 }

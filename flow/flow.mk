@@ -1,6 +1,6 @@
 # Layout stages, each from the previous stage's database
 
-PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
+PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl flow/vt.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
 
 # $(call pnr_stage,STAGE,INPUTS) runs flow/STAGE.tcl once its inputs change, into $(PNR_DIR)/STAGE.odb, .def and .v.
 define pnr_stage
@@ -77,3 +77,12 @@ $(PNR_DIR)/final_routed.png: $(PNR_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.125 PICTURE_SUPPLIES=1 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }
+
+# Worst setup paths of a placed stage by class
+PATHS_STAGE ?= cts
+PATHS_SLACK ?= 0
+.PHONY: paths
+paths: $(PNR_DIR)/$(PATHS_STAGE).odb
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_SLACK=$(PATHS_SLACK) $(PNR) scripts/path_classes.tcl > $(PNR_DIR)/reports/paths_$(PATHS_STAGE).txt.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/reports/paths_$(PATHS_STAGE).txt.log; exit 1; }
+	sed -n '/^paths:/,$$p' $(PNR_DIR)/reports/paths_$(PATHS_STAGE).txt.log | tee $(PNR_DIR)/reports/paths_$(PATHS_STAGE).txt

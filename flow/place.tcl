@@ -283,6 +283,9 @@ detailed_placement
 # chains of small buffers that miss by up to 100 ps. Logic and pins stay as synthesized, for the equivalence check.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+if {[info exists slvt_limit_pct]} {
+  keep_slvt_budget $slvt_limit_pct
+}
 detailed_placement
 check_placement
 

@@ -24,6 +24,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists slvt_limit_pct]} {
+  keep_slvt_budget $slvt_limit_pct
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt

@@ -59,3 +59,11 @@ g25_make = $(MAKE) --no-print-directory $(1) $(G25_VARS)
 
 1g25-picture: 1g25-place
 	$(call g25_make,picture)
+
+# One layout stage of the grade, such as 1g25-stage-cts
+1g25-stage-%: 1g25-synth
+	$(call g25_make,$*)
+
+# Worst setup paths of a placed stage of the grade by class
+1g25-paths:
+	$(call g25_make,paths)
