@@ -81,8 +81,10 @@ $(PNR_DIR)/final_routed.png: $(PNR_DIR)/final.def flow/picture.tcl
 # Worst setup paths of a placed stage by class
 PATHS_STAGE ?= cts
 PATHS_SLACK ?= 0
+# It reads the stage as built and never builds it, so it leaves the stage's content stamp alone.
 .PHONY: paths
-paths: $(PNR_DIR)/$(PATHS_STAGE).odb
+paths:
+	test -s $(PNR_DIR)/$(PATHS_STAGE).odb || { echo "paths: no $(PNR_DIR)/$(PATHS_STAGE).odb"; exit 1; }
 	PATHS_STAGE=$(PATHS_STAGE) PATHS_SLACK=$(PATHS_SLACK) $(PNR) scripts/path_classes.tcl > $(PNR_DIR)/reports/paths_$(PATHS_STAGE).txt.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/reports/paths_$(PATHS_STAGE).txt.log; exit 1; }
 	sed -n '/^paths:/,$$p' $(PNR_DIR)/reports/paths_$(PATHS_STAGE).txt.log | tee $(PNR_DIR)/reports/paths_$(PATHS_STAGE).txt
