@@ -4,9 +4,9 @@ Chuzhou-PBUF design review
 Each row is a fault shown by a concrete failing case, with its fix and the tests or runs that show the fix works.
 R1 to R10 were found in the first plan, C1 to C5 in the plan as revised for them, and L1 to L14 in the plan as
 changed for layout closure (lane boxes, tile 0's lanes in both strips, the SRAM clock wires, the scan re-stitch),
-and E1 to E6 in the reset structure of release 1.1 (ECO 1). P1 to P3 are hazards of the
-write, read and deferral protocol for which the protocol model check fixed a rule. The fixes are part of
-Chuzhou-PBUF plan and Chuzhou-PBUF interface.
+E1 to E6 in the reset structure of release 1.1 (ECO 1), and G1 to G9 in release 1.2, the 1.25 GHz grade (see
+`Release 1.2, the 1.25 GHz grade`_). P1 to P3 are hazards of the write, read and deferral protocol for which the
+protocol model check fixed a rule. The fixes are part of Chuzhou-PBUF plan and Chuzhou-PBUF interface.
 
 Bench runs are named as in the testbench (for example ``findings``), and the cases T1 to T7, M4, M6 and M7 that
 the ``findings`` run replays are those of Chuzhou-PBUF protocol model check (Cases for the testbench). Every bench
@@ -283,3 +283,133 @@ every edge, and that the outputs hold between clock edges. The RTL assertions ar
      - The pulse table and the overlap rule hold in the functional mode. The interface states the test-mode
        behaviour and asks the tester to keep both pins free of glitches.
      - none: scan shift holds both resets steady
+
+Release 1.2, the 1.25 GHz grade
+-------------------------------
+
+G1 to G9 were found in the plan, budgets and interface of release 1.2 before the grade was laid out. Where a
+finding rests on layout, its figures come from two runs of the grade to the clock tree stage, at the slow corner in
+the functional mode on placement parasitics, with failing paths classed by ``make paths``. Run g25_baseline is
+release 1.1's RTL at 0.8 ns with release 1.0's flow and no SLVT cells. In run g25_slvt repair may take SLVT cells.
+Routed and sign-off figures of the grade have no run record yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The ready branch runs from the allocator's sure bits to ``ing_ready``'s register on the west edge in one
+       cycle and had no budget. For port 3 the wire is about 251 um, and with 8 logic levels before it and 4 after,
+       the estimate was 619 of 642 ps, or about 785 ps when scaled on run place_d3. The plan also had the occupancy
+       model take its write from the launch register in the west strip, which would put that wire inside the
+       bank-choice loop.
+     - high
+     - The budgets at 0.8 ns have a row for the branch, 642 ps as for the grant. The launch register point was
+       wrong about the RTL: the allocator keeps its own register of each grant (``launched``), loaded at the same
+       edge as the launch register, so the loop stays in the north strip. The plan now says so. At the clock tree
+       stage the branch fits without SLVT. In run g25_baseline the allocator's paths out of it (class grant, this
+       branch among them) keep at least +54.7 ps, and branch paths that start at the banks-read register fall in
+       class other, whose worst is the core reset fan-out at +10.2 ps. In run g25_slvt no path into the register
+       has less than 60 ps. The allocator gets no placement bound.
+     - ``make paths`` (classes grant and other) in runs g25_baseline and g25_slvt. Routed slack of the branch has
+       no run record yet.
+   * - G2
+     - The lever clocks the ~716 input port registers about 20 ps ahead of the mean. Taken over the ~1,416 port
+       registers, the mean moves by about 10 ps with them, so the inputs end only ~10 ps ahead. At FF that is
+       about one hold buffer in four per input, not "most" of them.
+     - medium
+     - The port budgets count from the register nearest the mean arrival of every register of ``clk`` (about
+       15,800), which the input registers move by about 1 ps, and ``make check-clock`` measures the port
+       registers from the mean of all sinks too. So the halving does not apply. How much of the 30 ps window the
+       inputs can use and how many buffers the lead saves at FF are measured on a trial tree. Until then the
+       plan's "most" is unproven.
+     - the lever's trial in the clock tree (run g25_port_clocks), with the input and output means from ``make
+       check-clock`` and the hold-buffer count. No run record yet.
+   * - G3
+     - The SRAM input row (566 ps) counted the launch from the tile registers' clock. The deferral entries launch
+       later from behind their clock gates, and the row compare of the pending-write lookup reaches ``wd_in``
+       through the entry mux that the drain and the copy share. In run g25_baseline every failing endpoint was an
+       SRAM input: 523 of them, worst -43.2 ps, TNS -7,306.9 ps. The worst path starts at a row tag of deferral
+       entry 2 in tile 1, bank 0, clocked at 371.1 ps against the SRAM's 287.1 ps (early), and has 627 ps of
+       logic with four repeaters. The read row register of tile 2, bank 2, which is not gated and is clocked
+       67 ps after its SRAM, misses by 38.8 ps through the same compare.
+     - medium
+     - The plan's SRAM input row now counts from the launching register's own clock, and the gated entries get
+       less by their lateness. SLVT cells on these paths (run g25_slvt) bring the class to +5.0 ps at the clock
+       tree stage. The shared entry mux stays, and the paths through the match stay timed, although a match only
+       selects while the SRAM reads.
+     - ``make paths`` (class SRAM input) in runs g25_baseline and g25_slvt. Routed slack has no run record yet.
+   * - G4
+     - The plan gave the SRAM hold twice and differently: an input path needs 50 + 8 - 30 = 28 ps in Clocks, and
+       55 - 40 = 15 ps, covered by clock to output, in Timing budgets. With a derated 55 ps hold it is 33 ps at SS,
+       and at FF, where the lead shrinks to about 18 ps, about 45 ps. SLVT shortens both the clock to output and the
+       path.
+     - low
+     - One rule, in Clocks, which the budgets refer to. The timer takes the macro's 50 ps hold as it stands,
+       because the constraints derate delays and not checks (the setup reports show the macro's 50 ps). An SRAM
+       input path, counted from its launching clock pin with the clock to output, must take at least 50 + 8 ps
+       less the SRAM's lead at the corner being checked, and hold repair pads what it lacks. At SS the lead is at
+       least 30 ps. The lead at FF is not stated, since ``make check-clock`` measures at SS only.
+     - hold at FF after the clock tree: +2.49 ps with 2,245 hold buffers in run g25_slvt. Sign-off hold at every
+       corner has no run record yet.
+   * - G5
+     - The power and IR analysis was taken to use the bench's activity at 0.888 ns, which would leave out about
+       12 mW of the grade's logic power (about 19 mA) against an IR limit of 18.9 mV per rail.
+     - none
+     - The premise is wrong. Sign-off runs the bench with the period of the first clock in the grade's design
+       description, 0.8 ns, and so does ``make 1g25-sim``, so the workload's activity, power and IR drop are taken
+       at 0.8 ns. Only the Gb/s that the bench prints use its own 0.888 ns constant, and the grade's locked goals
+       scale them by 0.888/0.8 (write_gbps_1g25 and read_gbps_1g25, at least 639.3 Gb/s). No change.
+     - the grade's sign-off power and IR checks. No run record yet.
+   * - G6
+     - The SLVT cap came with no count of the cells that need SLVT. The SRAM input and read paths and the stations
+       were estimated at 16,000 to 18,000 cells, above the cap if it counted the 44,462 cells of synthesis, and
+       ``make check-vt`` did not say what it counts.
+     - medium
+     - Measured instead. In run g25_slvt repair was allowed SLVT on up to 25% of the logic cells and met every
+       endpoint at the clock tree stage with 3,331 SLVT cells of 55,405 (6.0%), after 2,893 of 52,329 (5.5%) at
+       placement. ``make check-vt`` counts every placed standard cell, the flip-flops, clock gates, clock-tree and
+       hold buffers included, and leaves out the SRAMs, fill and decap (class CORE SPACER), taps (CORE WELLTAP)
+       and antenna cells. It prints the count of each threshold voltage, the total and the cells left out, and
+       repair's own budget counts the same cells. The plan gives the measured share.
+     - run g25_slvt (placement and clock tree). ``make check-vt`` on the routed and final layouts has no run
+       record yet.
+   * - G7
+     - The interface still gave ``clk`` at 1.125 GHz, throughput over cycles of 0.888 ns and at least 575.4 Gb/s,
+       which at 1.25 GHz would allow 89.9% of full throughput. Its reset rules in ns carried no statement for the
+       grade.
+     - low
+     - The interface has a release 1.2 note: ``clk`` at 0.8 ns, throughput counted over cycles of 0.8 ns and at
+       least 639.3 Gb/s each way, as the grade's sign-off scales the bench's figure. That is stricter than the
+       638.7 Gb/s to which 575.4 Gb/s scales. The reset rules in ns still hold, because only their terms counted
+       in ``clk`` cycles get shorter: 2 cycles are 1.6 ns, within 1.78 ns, and 15 + 3 x 0.8 = 17.4 ns is within
+       17.7 ns.
+     - the grade's sign-off goals write_gbps_1g25 and read_gbps_1g25 on the workload run. No run record yet.
+   * - G8
+     - No synchronizer MTBF was given at 0.8 ns. The first stage of each of the ~19 ``clk`` synchronizers of a
+       slice gets about 678 ps to resolve instead of 766 ps, so with tau = 25 ps (a guess) the MTBF falls by
+       e^(88/25) x 1.11, about 37 times.
+     - low
+     - Not computed. The kit's Liberty views carry no metastability data and the project has no other source for
+       tau or T0, so no MTBF is stated and no tau is assumed. The scaling holds as an argument: the MTBF falls by
+       e^(88 ps / tau) x 1.11 from its value at 0.888 ns, whatever that is. Open.
+     - none
+   * - G9
+     - Small figures: 2 mW x 1.25/1.125 is 2.22 mW, not 2.23 mW. The SLVT leakage shares are taken against
+       release 1.1's 125.1 mW. The budgets had no egress output row. The shift SDC was said to take 800 ps in
+       place of 888, though shift runs at 10 ns. The OCV rule named only the data path, so a clock-path derate
+       would take about 15 ps more from paths across the die.
+     - low
+     - The locked limits count each SRAM at 2.23 mW, 2.22 mW rounded up, which is the conservative side for IR
+       drop, so the figure stays. The leakage shares stay against release 1.1's measured power, and the grade's
+       own power comes from its sign-off power check. The budgets at 0.8 ns have an egress output row (318 ps).
+       The 800 in the shift SDC is the one-period bound on the crossings and resets, and the plan says so. The
+       constraints derate clock paths too (0.95 early and 1.05 late on every cell and net delay), and the timer
+       gives back the shared part as clock reconvergence pessimism. The plan says that the unshared part is
+       outside the budgets and inside the layout's slack.
+     - the grade's sign-off IR check at 2.23 mW a macro. No run record yet.
