@@ -169,12 +169,13 @@ The queue is a ring of ``DEFER_DEPTH`` entries with head and tail pointers, so e
 (row and data, 136 bits) has its own clock gate, enabled only by a push.
 
 The allocator keeps one 2-bit counter per bank that replays exactly this rule. In cycle c it holds Q(c+2), and the
-allocator forms Q(c+3) from it with the read at the banks-read register and the write in the launch register,
-both of which reach SRAM edge c+3. The counter loads Q(c+3) at edge c+1. Every read that reaches an SRAM by edge
-c+3 is already registered, and every write that arrives by then was granted in cycle c-1 or earlier, so Q(c+3) is
-exact. The counters sit next to the allocator, so the loop from occupancy to the next reservation closes in one
-cycle with no wires to the tiles. An assertion in the RTL holds each counter's value in cycle c equal to its
-bank's real occupancy after edge c+2.
+allocator forms Q(c+3) from it with the read at the banks-read register and the write that the launch register
+holds, both of which reach SRAM edge c+3. It takes that write from a copy of its own, one bit per bank loaded with
+the grant at the same edge as the launch register, so the loop has no wire to the ingress strip. The counter loads
+Q(c+3) at edge c+1. Every read that reaches an SRAM by edge c+3 is already registered, and every write that arrives
+by then was granted in cycle c-1 or earlier, so Q(c+3) is exact. The counters sit next to the allocator, so the loop
+from occupancy to the next reservation closes in one cycle with no wires to the tiles. An assertion in the RTL holds
+each counter's value in cycle c equal to its bank's real occupancy after edge c+2.
 
 The read request unit decodes the banks named by the valid lanes at the pins into one bit per bank, registered
 at the same edge as the read input registers. The allocator's loop thus starts at a register, and both outcomes
@@ -262,13 +263,15 @@ The core clock enters at the middle of the south edge and drives one tree for re
 pin hangs on its tile's branch about 40 ps ahead of the tile's registers, through a buffer of its own whose wire to
 the pin is routed on M4 and M5, the layers on which its delay is estimated. The buffer starts at the SRAM's clock
 pin and may move up to about 30 um away along the branch to trim the lead, which is held to 40 +- 10 ps at the slow
-corner on extracted wires. This takes 40 ps from the SRAM input
-stage and gives 40 ps to the read stage, both of which can afford it. It also covers most of the hold that every
-SRAM input needs, 50 ps in the macro's view plus the 8 ps hold uncertainty: with the lead at its lowest, 30 ps, an
-input path needs 28 ps of its own delay, which the logic between a tile's registers and its SRAMs nearly always has,
-and hold repair pads the rest. The lead shrinks with the clock tree's delay at the fast corner, and sign-off's hold
-check at every corner judges what is left. Port registers on all four edges are held within 30 ps of the mean clock arrival. The ring
-clock has its own small tree in the south strip.
+corner on extracted wires. This takes 40 ps from the SRAM input stage and gives 40 ps to the read stage, both of
+which can afford it. It also covers most of the hold that every SRAM input needs. The timer takes the macro's 50 ps
+hold as it stands, because the constraints derate delays and not timing checks, and adds the 8 ps hold uncertainty.
+An SRAM input path, counted from its launching register's clock pin with the clock to output, must therefore take
+at least 50 + 8 ps less the SRAM's lead at the corner being checked. With the lead at its lowest at the slow
+corner, 30 ps, that is 28 ps, which the logic between a tile's registers and its SRAMs nearly always has, and hold
+repair pads the rest. The lead shrinks with the clock tree's delay at the fast corner, where no lead is stated, and
+sign-off's hold check at every corner judges what is left. Port registers on all four edges are held within 30 ps
+of the mean clock arrival. The ring clock has its own small tree in the south strip.
 
 These are the crossings between the two clocks:
 
@@ -560,7 +563,8 @@ flip-flops we use the kit's slow-corner figures of about 80 ps clock to output a
 We checked the SRAM figures in the macro's Liberty. It has a single typical corner (0.7 V, 25 C). Clock to
 ``rd_out`` is 218 ps for every input slew and load in its table, output transition runs from 9 to 227 ps with
 load, and ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in`` each need 50 ps of setup and 50 ps of hold. Its minimum
-clock period is 157 ps. Derated, that is 240 ps clock to output and 55 ps of setup and hold. Every figure in the
+clock period is 157 ps. Derated, that is 240 ps clock to output and 55 ps of setup, which the budgets use. The timer
+derates the delays only and takes the 50 ps checks as they stand. Every figure in the
 table that involves the SRAM is an estimate for this reason.
 
 .. list-table::
@@ -601,8 +605,7 @@ table that involves the SRAM is an estimate for this reason.
      - 2 ns each way of a 5 ns cycle
      - over 2 ns
 
-For the hold side, the SRAM clock running 40 ps early leaves about 15 ps of the derated 55 ps hold for the data
-path, which a register's fast-corner clock to output covers. The long buses need one station each way, whose places
+Hold at the SRAM pins follows the rule in `Clocks`_. The long buses need one station each way, whose places
 and budgets are in the bus plan.
 
 After placement at the shipped depth every endpoint meets setup with ideal clocks (run place_d3). The worst paths
@@ -612,11 +615,14 @@ were the stall counter's carry at +38.0 ps and the bank-choice loop from the rea
 Budgets at 0.8 ns
 ~~~~~~~~~~~~~~~~~
 
-Release 1.2, the 1.25 GHz grade (see `Releases`_), works the same budgets from a cycle of 800 ps. The 5% OCV applies to
-the whole data path from the launching clock pin, the flip-flop's 80 ps clock to output included, but not on the port
-delays, the setup, the uncertainty or the SRAM's derated clock to output. A stage between two registers therefore
-leaves (888 - 27 - 15) / 1.05 - 80 = 726 ps in the table above, and (800 - 27 - 15) / 1.05 - 80 = 642 ps here. Figures
-are rounded to the nearest ps, except that the table above gives the SRAM input's 649.5 ps as 649.
+Release 1.2, the 1.25 GHz grade (see `Releases`_), works the same budgets from a cycle of 800 ps. The 5% OCV
+applies to the whole data path from the launching clock pin, the flip-flop's 80 ps clock to output included, but
+not on the port delays, the setup, the uncertainty or the SRAM's derated clock to output. The constraints derate
+the clock paths by the same 5%, and the timer gives back the part that launch and capture share. The rest, up to
+about 15 ps on a path across the die, is not in these budgets and is taken from the layout's slack. A stage
+between two registers therefore leaves (888 - 27 - 15) / 1.05 - 80 = 726 ps in the table above, and
+(800 - 27 - 15) / 1.05 - 80 = 642 ps here. Figures are rounded to the nearest ps, except that the table above
+gives the SRAM input's 649.5 ps as 649.
 
 .. list-table::
    :header-rows: 1
@@ -635,6 +641,10 @@ are rounded to the nearest ps, except that the table above gives the SRAM input'
      - 642 ps
      - 726 ps
    * - grant (allocator to launch register, about 270 um)
+     - as above
+     - 642 ps
+     - 726 ps
+   * - ready branch (allocator to ``ing_ready``'s register, about 250 um)
      - as above
      - 642 ps
      - 726 ps
@@ -658,6 +668,10 @@ are rounded to the nearest ps, except that the table above gives the SRAM input'
      - (800 - 355 - 27) / 1.05 - 80
      - 318 ps
      - 402 ps
+   * - egress output (register to pin)
+     - (800 - 355 - 27) / 1.05 - 80
+     - 318 ps
+     - 402 ps
    * - handle and ``qm_free_ready`` output
      - (800 - 485 - 27) / 1.05 - 80
      - 194 ps
@@ -670,6 +684,18 @@ are rounded to the nearest ps, except that the table above gives the SRAM input'
 Every stage of ``clk`` loses the same 84 ps (88 ps before OCV), the port stages included, because the port delays stay
 the same in ps.
 
+The ready branch carries the allocator's two sure values of each group across the die to the ingress strip, where
+the take and the permutation select one and the reset clears it, all in the cycle before ``ing_ready`` is given.
+In run g25_baseline, with no SLVT cells, the allocator's paths out of it, this branch among them, kept at least
++54.7 ps at the clock tree stage (slow corner, placement parasitics), and in run g25_slvt no path into
+``ing_ready``'s register had less than 60 ps.
+
+The SRAM input row counts from the mean clock of the tile's registers, which the SRAM leads by 40 ps. A path
+launches at its own register's clock, so a register clocked later gets less by the difference. The deferral entries
+sit behind their clock gates and are the latest. In run g25_baseline the worst one launched 84 ps after its SRAM's
+clock (with the derates), and its path through the pending-write compare to ``wd_in`` missed by 43.2 ps at the
+clock tree stage without SLVT cells. With them (run g25_slvt) the SRAM input paths kept +5.0 ps.
+
 The SRAM clock lead stays at 40 +- 10 ps. The lead only moves time between the SRAM input and read stages, and the
 shorter cycle takes 84 ps from both, so the balance between them does not move. The two would be even at a lead of
 58 ps at either period. We keep 40 because the input stage is the harder one in the layout. Its worst path in run
@@ -677,7 +703,7 @@ lane_b3 started at a deferral entry behind its clock gate, whose clock arrives 1
 stage holds only the forward and lane selects and the wire to the lane's quarter of the channel. A larger lead would
 take time from those input paths. A smaller one would give the read stage less room around the SRAM's 240 ps clock to
 output, which is now 30% of the cycle, and would need more hold repair at the SRAM pins. Hold does not depend on the
-period, so the lead still leaves about 15 ps of the derated 55 ps hold for the data path. At the ends of the window
+period, so the rule in `Clocks`_ stands as it is. At the ends of the window
 the read stage keeps 522 ps (lead 30 ps) and the input stage 556 ps (lead 50 ps).
 
 SLVT budget
@@ -688,6 +714,11 @@ main lever for setup. On release 1.1's layout every setup slack of ``clk`` would
 less than that in run signoff_rel4 has to get faster, the worst (+29.8 ps at SS) by about 58 ps. The SLVT cells go on
 the paths of the stages that miss: the bank-choice loop, the SRAM input and read paths, the grant, the bus stations
 and the port outputs. The rest of the block stays on LVT and RVT cells.
+
+The share counts every placed standard cell, with the flip-flops, clock gates and clock-tree and hold buffers, and
+leaves out the SRAMs, taps, fill, decap and antenna cells. ``make check-vt`` prints the count of each threshold
+voltage and the total, and the layout's repair keeps to its own budget over the same cells. In run g25_slvt repair
+was allowed 25%, and every endpoint met at the clock tree stage with 3,331 SLVT cells of 55,405 (6.0%).
 
 Their cost is leakage. In the kit's slow-corner Liberty views (asap7sc7p5t, LVT and SLVT, SS at 0.63 V and 100 C), an
 SLVT cell leaks about 6.4 times as much as its LVT twin:
@@ -879,8 +910,9 @@ The grade has no RTL or bench of its own. It builds from release 1.1's patched c
 that a path report calls for would be one more patch applied to a copy, as ECO 1's is. What the grade adds stands
 apart from the base flow:
 
-* its constraints by mode in ``flow/constraints/1g25/`` (``pbuf_func.sdc`` and ``pbuf_shift.sdc``, with 800 ps in
-  place of 888);
+* its constraints by mode in ``flow/constraints/1g25/``, in which ``pbuf_func.sdc`` clocks ``clk`` at 800 ps and
+  both modes bound the crossings and resets to one core period of 800 ps in place of 888 (scan shift keeps its
+  10 ns clocks);
 * its layout settings in ``flow/settings_1g25.tcl``, which the flow's settings read after their own when the grade
   is built;
 * its build folders under ``build/1g25/`` and its views in ``views/1g25/``;
