@@ -280,6 +280,26 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 55,422 cells, 50.5%
      - `signoff_rel4 <signoff_rel4.rst>`_
+   * - g25_baseline
+     - 4e9d9f4 and ECO 1 patch
+     - clock tree, 0.8 ns with release 1.0's settings, no SLVT
+     - -43.2
+     - -7,306.9
+     - +2.73 (FF), 2,866 buffers
+     - n/a
+     - n/a
+     - 32,403, 50%
+     - `g25_baseline <g25_baseline.rst>`_
+   * - g25_slvt
+     - 4e9d9f4 and ECO 1 patch
+     - clock tree, 0.8 ns with SLVT repair, 6.0% SLVT
+     - +0.11
+     - 0
+     - +2.49 (FF), 2,245 buffers
+     - n/a
+     - n/a
+     - 32,371, 50%
+     - `g25_slvt <g25_slvt.rst>`_
 
 Pictures
 --------
