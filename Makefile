@@ -122,19 +122,25 @@ check-placed: $(PNR_DIR)/$(PNR_LAST_CI_STAGE).def
 ci:
 	scripts/ci_steps.sh
 
-# Sign-off of release 1.0 and of ECO 1, from the sources to GDS, then the project's own checks on both layouts,
-# each run to its end
-# The two configurations are signed off side by side, each with its own log in build/signoff. A release run adds
+# Sign-off of release 1.0, of ECO 1 and of the 1.25 GHz grade, from the sources to GDS, then the project's own
+# checks on the three layouts, each run to its end
+# Two sign-off runs go side by side, each with its own log in build/signoff: release 1.0 and then the grade in one
+# lane, ECO 1 in the other, which keeps the memory of three whole runs off the machine at once. A release run adds
 # SIGNOFF_FLAGS=--record, which writes each configuration's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final handoff eco1 eco1-handoff
+signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP).log 2>&1 & release=$$!; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP).log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$(TOP).status; \
+	    signoff run $(G25_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_1g25.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$(TOP)_1g25.status; } & lane=$$!; \
 	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_eco1.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
+	wait $$lane; \
 	wait $$eco || status=1; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco1.log; \
+	for run in $(TOP) $(TOP)_1g25; do test "$$(cat $(BUILD)/signoff/$$run.status)" = 0 || status=1; done; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco1.log $(BUILD)/signoff/$(TOP)_1g25.log; \
 	$(MAKE) --no-print-directory -k check-layout check-layout-final own-checks || status=1; \
 	$(MAKE) --no-print-directory -k eco1-check-layout eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k 1g25-check-layout 1g25-own-checks 1g25-pin-match || status=1; \
 	exit $$status

@@ -67,3 +67,8 @@ g25_make = $(MAKE) --no-print-directory $(1) $(G25_VARS)
 # Worst setup paths of a placed stage of the grade by class
 1g25-paths:
 	$(call g25_make,paths)
+
+# The grade's pins, pin order and supply straps against release 1.0's, and the check seen to fail on a moved pin
+.PHONY: 1g25-pin-match
+1g25-pin-match:
+	$(MAKE) --no-print-directory check-pin-match check-pin-match-must-fail CHECK_VIEWS=$(G25_VIEWS) OWN_DIR=$(G25_DIR)/own
