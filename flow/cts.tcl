@@ -226,6 +226,13 @@ foreach sram $srams {
 }
 set_dont_touch [dict values $sram_buffer]
 
+# Input port registers ahead of the mean
+# This comes before the chains are stitched by clock branch, so that the moved registers are stitched on their
+# new leaves and no scan hop joins two branches.
+if {[info exists port_register_lead]} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+}
+
 # Scan chains by clock branch
 set scan_order clock_branch
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -18,7 +18,7 @@ $(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb))
 $(eval $(call pnr_stage,scan,$(PNR_DIR)/pdn.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.tcl))
 $(eval $(call pnr_stage,cts,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/tile_clocks.tcl \
-    flow/scan_stitch.tcl))
+    flow/port_clocks.tcl flow/scan_stitch.tcl))
 $(eval $(call pnr_stage,route,$(PNR_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl))
 $(eval $(call pnr_stage,eco,$(PNR_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl))
 

@@ -6,3 +6,21 @@
 set dont_use_cells $::env(DONT_USE)
 set slvt_limit_pct 25.0
 source [file join [file dirname [info script]] vt.tcl]
+
+# Clock tree
+# Input port registers clock 20 ps ahead of the mean at SS, so that an input's hold needs fewer buffers. Sign-off
+# holds every port register within 30 ps of the mean.
+set port_register_lead 20.0
+set port_register_window 30.0
+# Extracted clock wires have put an SRAM up to 6 ps off its placement estimate, so groups stop 5 ps short of the window.
+set port_register_margin 5.0
+# The ingress inputs and the queue manager's free rows and read rows have 35 ps or more of setup at the clock tree
+# stage. The queue manager's valids and read banks have under 10 ps, so their registers stay on the mean.
+set port_register_inputs {ing_data* ing_valid* ing_last* qm_free_row* qm_rd_row*}
+set port_register_depth 4
+set port_register_setup_reserve 10.0
+set port_register_group_size 16
+set port_clock_buffer BUFx4_ASAP7_75t_L
+set port_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set port_tap_levels 2
+set port_tap_rounds 3
