@@ -4,7 +4,7 @@ foreach lib $::env([dict get {SS LIBS_SLOW TT LIBS_TYPICAL FF LIBS_FAST} $corner
   read_liberty $lib
 }
 read_db $::env(PNR_DIR)/final.odb
-read_spef $::env(PNR_DIR)/final.spef
+read_spef $::env(HANDOFF_MODEL_SPEF)
 
 # The port budgets count from the mean clock arrival on the extracted wires, so parasitics come first.
 set ::clock_tree_built 1

@@ -59,5 +59,10 @@ record signoff_bench $? $((SECONDS - bench_start))
 step eco1_source "" make --no-print-directory eco1-source
 step eco1_signoff_bench "" signoff run signoff/pbuf_eco1.toml --only lock,design,bench --out "$ci/signoff_eco1_bench"
 
+# The 1.25 GHz grade: its bench in sign-off, its flow to global placement, and sign-off's early check on it
+step g25_signoff_bench "" signoff run signoff/pbuf_1g25.toml --only lock,design,bench --out "$ci/signoff_1g25_bench"
+step g25_place "" make --no-print-directory 1g25-place
+step g25_signoff_early "" signoff run signoff/pbuf_1g25.toml --early "$build/1g25/pnr/place.def" --out "$ci/signoff_1g25_early"
+
 echo "$passed passed, $failed failed" | tee "$ci/summary.txt"
 [ "$failed" -eq 0 ]

@@ -104,17 +104,17 @@ $(MODEL_CHECK_DIR)/$(TOP)_%_check.sdc: $(SDC_DIR)/$(TOP)_%.sdc scripts/own_check
 
 define model_flat
 CHECK_MODE=$(1) CHECK_CORNER=$* CHECK_SDC=$(MODEL_CHECK_DIR)/$(TOP)_$(1)_check.sdc CHECK_LIBS='$(call corner_libs,$*)' \
-    CHECK_SPEF=$(FINAL_DIR)/final.spef CHECK_OUT=$@.new CHECK_LOAD_FF=$(MODEL_CHECK_LOAD_FF) PNR_DIR=$(FINAL_DIR) \
+    CHECK_SPEF=$(HANDOFF_MODEL_SPEF) CHECK_OUT=$@.new CHECK_LOAD_FF=$(MODEL_CHECK_LOAD_FF) PNR_DIR=$(FINAL_DIR) \
     $(PNR) scripts/check_timing_model.tcl > $(MODEL_CHECK_DIR)/flat_$(1)_$*.log 2>&1 \
     || { tail -20 $(MODEL_CHECK_DIR)/flat_$(1)_$*.log; exit 1; }
 mv $@.new $@
 endef
 
-$(MODEL_CHECK_DIR)/flat_func_%.txt: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef $(MODEL_CHECK_DIR)/$(TOP)_func_check.sdc \
+$(MODEL_CHECK_DIR)/flat_func_%.txt: $(FINAL_DIR)/final.odb $(HANDOFF_MODEL_SPEF) $(MODEL_CHECK_DIR)/$(TOP)_func_check.sdc \
     scripts/check_timing_model.tcl
 	$(call model_flat,func)
 
-$(MODEL_CHECK_DIR)/flat_shift_%.txt: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef $(MODEL_CHECK_DIR)/$(TOP)_shift_check.sdc \
+$(MODEL_CHECK_DIR)/flat_shift_%.txt: $(FINAL_DIR)/final.odb $(HANDOFF_MODEL_SPEF) $(MODEL_CHECK_DIR)/$(TOP)_shift_check.sdc \
     scripts/check_timing_model.tcl
 	$(call model_flat,shift)
 
