@@ -186,34 +186,40 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # Pins
-# Every interface takes its own span of its edge. A port or lane owns a quarter of its edge, top down.
-proc edge_span {edge from to} {
-  return "$edge:[format %.3f $from]-[format %.3f $to]"
-}
-
-set lane_height [expr {$die_height / 4.0}]
-for {set lane 0} {$lane < 4} {incr lane} {
-  set top [expr {$die_height - $lane * $lane_height}]
-  set bottom [expr {max(0.0, $top - $lane_height)}]
-  set ingress_pins [list ing_valid\[$lane\] ing_last\[$lane\] ing_ready\[$lane\]]
-  for {set bit 0} {$bit < 128} {incr bit} {
-    lappend ingress_pins ing_data\[[expr {128 * $lane + $bit}]\]
+# A speed grade takes release 1.0's pins as they are: each signal pin gets the layer and rectangle that the
+# reference abstract gives it, so the chip's floorplan takes the grade unchanged.
+if {[info exists pin_reference_lef]} {
+  source [file join [file dirname [info script]] pins_from_lef.tcl]
+} else {
+  # Every interface takes its own span of its edge. A port or lane owns a quarter of its edge, top down.
+  proc edge_span {edge from to} {
+    return "$edge:[format %.3f $from]-[format %.3f $to]"
   }
-  set_io_pin_constraint -pin_names $ingress_pins -region [edge_span left $bottom $top] -group -order
-  set egress_pins [list egr_valid\[$lane\]]
-  for {set bit 0} {$bit < 128} {incr bit} {
-    lappend egress_pins egr_data\[[expr {128 * $lane + $bit}]\]
-  }
-  set_io_pin_constraint -pin_names $egress_pins -region [edge_span right $bottom $top] -group -order
-}
 
-set north_pins [get_ports {qm_hdl_* qm_free_* qm_rd_*}]
-set_io_pin_constraint -pin_names $north_pins -region [edge_span top $keepout_x0 $keepout_x1]
-# The core clock takes the east end of the south span, the point of it nearest the middle of the edge.
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$keepout_x1 - 1.0}] 0] -force_to_die_boundary
-set south_pins [get_ports {ring_* scan_* test_mode rst_n ring_clk ring_rst_n}]
-set_io_pin_constraint -pin_names $south_pins -region [edge_span bottom $keepout_x0 $keepout_x1]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  set lane_height [expr {$die_height / 4.0}]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set top [expr {$die_height - $lane * $lane_height}]
+    set bottom [expr {max(0.0, $top - $lane_height)}]
+    set ingress_pins [list ing_valid\[$lane\] ing_last\[$lane\] ing_ready\[$lane\]]
+    for {set bit 0} {$bit < 128} {incr bit} {
+      lappend ingress_pins ing_data\[[expr {128 * $lane + $bit}]\]
+    }
+    set_io_pin_constraint -pin_names $ingress_pins -region [edge_span left $bottom $top] -group -order
+    set egress_pins [list egr_valid\[$lane\]]
+    for {set bit 0} {$bit < 128} {incr bit} {
+      lappend egress_pins egr_data\[[expr {128 * $lane + $bit}]\]
+    }
+    set_io_pin_constraint -pin_names $egress_pins -region [edge_span right $bottom $top] -group -order
+  }
+
+  set north_pins [get_ports {qm_hdl_* qm_free_* qm_rd_*}]
+  set_io_pin_constraint -pin_names $north_pins -region [edge_span top $keepout_x0 $keepout_x1]
+  # The core clock takes the east end of the south span, the point of it nearest the middle of the edge.
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$keepout_x1 - 1.0}] 0] -force_to_die_boundary
+  set south_pins [get_ports {ring_* scan_* test_mode rst_n ring_clk ring_rst_n}]
+  set_io_pin_constraint -pin_names $south_pins -region [edge_span bottom $keepout_x0 $keepout_x1]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # Checkpoint
 set out $::env(PNR_DIR)

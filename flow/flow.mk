@@ -13,7 +13,9 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).odb.inputs
 $(1): $(PNR_DIR)/$(1).odb
 endef
 
-$(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(SDC_FUNC)))
+# A speed grade names release 1.0's abstract, whose pins its floorplan takes
+PIN_REFERENCE ?=
+$(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(SDC_FUNC) flow/pins_from_lef.tcl $(PIN_REFERENCE)))
 $(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb))
 $(eval $(call pnr_stage,scan,$(PNR_DIR)/pdn.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.tcl))

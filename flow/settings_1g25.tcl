@@ -24,3 +24,7 @@ set port_clock_buffer BUFx4_ASAP7_75t_L
 set port_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set port_tap_levels 2
 set port_tap_rounds 3
+
+# Floorplan
+# The grade keeps release 1.0's pins, as its committed abstract gives them.
+set pin_reference_lef views/pbuf.lef
