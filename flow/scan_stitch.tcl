@@ -295,6 +295,20 @@ dict for {chain members} $chains {
     $buffer setLocation [$location xMin] [expr {max([$location yMin], [$core_box yMin])}]
     $buffer setPlacementStatus PLACED
   } else {
+    # Repair may have hung functional loads on the buffer's output. They return to its input, the old chain end's
+    # output, which carries the same value, before the buffer moves to the new chain end.
+    set old_end [[$buffer findITerm A] getNet]
+    set returned 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $old_end
+        incr returned
+      }
+    }
+    if {$returned > 0} {
+      puts "scan: chain $chain's output buffer had $returned functional loads, returned to [$old_end getName]"
+    }
     [$buffer findITerm A] disconnect
   }
   [$buffer findITerm A] connect $previous
