@@ -295,12 +295,25 @@ dict for {chain members} $chains {
     $buffer setLocation [$location xMin] [expr {max([$location yMin], [$core_box yMin])}]
     $buffer setPlacementStatus PLACED
   } else {
-    # Repair may have hung functional loads on the buffer's output. They return to its input, the old chain end's
-    # output, which carries the same value, before the buffer moves to the new chain end.
+    # Repair may have hung functional loads on the buffer's output, beside the buffers that it put on the way to
+    # the port. Those loads return to the buffer's input, the old chain end's output, which carries the same value,
+    # before the buffer moves to the new chain end.
+    set to_port {}
+    set net [$scan_out getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [set inst [$driver getInst]] ne $buffer} {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        error "scan: chain $chain reaches its port through [$inst getName], which is no buffer"
+      }
+      lappend to_port $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$driver eq "NULL"} {
+      error "scan: scan_out_buffer_$chain does not drive scan_out\[$chain\]"
+    }
     set old_end [[$buffer findITerm A] getNet]
     set returned 0
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[$iterm getInst] ne $buffer} {
+      if {[$iterm getInst] ne $buffer && [$iterm getInst] ni $to_port} {
         $iterm disconnect
         $iterm connect $old_end
         incr returned
