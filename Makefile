@@ -124,17 +124,17 @@ ci:
 
 # Sign-off of release 1.0, of ECO 1 and of the 1.25 GHz grade, from the sources to GDS, then the project's own
 # checks on the three layouts, each run to its end
-# Two sign-off runs go side by side, each with its own log in build/signoff: release 1.0 and then the grade in one
+# Two sign-off runs go side by side, each with its own log in build/signoff: the grade and then release 1.0 in one
 # lane, ECO 1 in the other, which keeps the memory of three whole runs off the machine at once. A release run adds
 # SIGNOFF_FLAGS=--record, which writes each configuration's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP).log 2>&1; \
-	    echo $$? > $(BUILD)/signoff/$(TOP).status; \
-	    signoff run $(G25_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_1g25.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff/$(TOP)_1g25.status; } & lane=$$!; \
+	{ signoff run $(G25_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_1g25.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$(TOP)_1g25.status; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP).log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$(TOP).status; } & lane=$$!; \
 	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_eco1.log 2>&1 & eco=$$!; \
 	wait $$lane; \
 	wait $$eco || status=1; \
