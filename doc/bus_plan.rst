@@ -285,3 +285,34 @@ tile 1's channel had cost 120 ps of setup and a fifth of the die in routing over
 all four lanes to one place. Spread over four quarters, with each tile's merge kept whole by synthesis, the lanes
 took their overflow out of the global route (from 92 to 22 gcell edges after the clock tree) and left sign-off
 setup positive (runs lane_b1, lane_b3, closure_c1 and closure_c2).
+
+The 1.25 GHz grade keeps this plan: its stations, lane boxes, layers and budgets are release 1.0's, and no
+station or budget moves. Its own placement (run g25_pins, ``make 1g25-check-layout``) passes every rule above, with
+fewer repeaters than release 1.0's on three of the four buses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Bus
+     - Repeaters, 1.25 GHz grade
+     - Release 1.0
+     - Budget
+   * - ingress
+     - 639
+     - 692
+     - 1,400
+   * - egress
+     - 2
+     - 8
+     - 3,600
+   * - read requests
+     - 162
+     - 192
+     - 470
+   * - handles
+     - 168
+     - 168
+     - 340
+
+546 of the grade's nets cross the keep-out on M6, of its 1,278 tracks.

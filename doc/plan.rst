@@ -776,11 +776,15 @@ manager) for a pin-to-register path can afford, and the paths that start at thes
 every port register within 5% of the period or 30 ps of the mean, whichever is less. At 0.8 ns 5% is 40 ps, so the
 30 ps binds, as at 0.888 ns, and the output port registers stay close to the mean.
 
-Run cts_hold_2 hung the port registers on buffers of their own at earlier tree nets, which made their spread wider, and the tree
-builder's ``-latency_as_skew`` alone made the rest of the block later instead. The lead therefore has to come from the
-tree's own levels, either with a tree of the port registers' own under one buffer that hangs a known number of levels
-above the leaves, or with a limit on the tree's latency together with ``-latency_as_skew``. Sign-off's clocks check
-judges the result on the routed block, at every corner.
+Run cts_hold_2 hung the port registers on buffers of their own at earlier tree nets, which made their spread wider,
+and the tree builder's ``-latency_as_skew`` alone made the rest of the block later instead. For the grade the clock
+tree stage (``flow/port_clocks.tcl``) gives groups of at most 16 input port registers a buffer of their own, hung one
+or two levels above their leaf, and keeps each register within 25 ps of the mean. The ingress inputs and the queue
+manager's free rows and read rows take it. The valids and read banks of the queue manager keep their leaves, because
+their paths had under 10 ps of setup at the clock tree stage. The lead came out near 9 ps at SS and 4 ps at FF, not
+20, because one tree level is about 20 ps and the upper nets' long wires shrink less than the cells at FF. Its gain
+came on the global routes, where repair padded a third as many hold endpoints (run g25_port_clocks). Sign-off's
+clocks check judges the result on the routed block, at every corner.
 
 Verification
 ------------

@@ -91,3 +91,64 @@ same database. We have not traced the 12 ps between the two, and either way the 
 routing. Neither
 ``make check-vt`` nor ``make check-clock`` was run on this database, so the SRAM leads and the port registers'
 spread at this stage are not known.
+
+Routed
+------
+
+The same settings were taken through routing, the ECO stage, fill and GDS (``make 1g25``), and sign-off timed the
+final layout (``signoff run signoff/pbuf_1g25.toml --only slack,electrical,clocks``, out folder
+``build/signoff/g25_a1``). A second build of the same settings at 8 threads in every stage
+(``build/1g25_off``) gave a final DEF equal to this one, so the thread count of the clock tree stage above did not
+change the layout.
+
+.. code-block:: text
+
+   vt: 2273 SLVT of 58344 logic cells (3.9%), budget 14586          (ECO stage)
+   eco: done, 0 slew and 0 load misses
+   worst slack max 0.08
+   worst slack min 1.97
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+
+The slack check passed, but with nothing to spare. The worst setup path at SS is an input of the queue manager
+whose register sits behind five hold buffers:
+
+.. code-block:: text
+
+   Startpoint: qm_rd_row[22] (input port clocked by clk)
+   Endpoint: u_rdreq.read_row[22]$_DFF_P_
+        0.4850    0.8394 v input external delay
+        0.0372    0.8786 v input8953/Y (BUFx2_ASAP7_75t_R)
+        0.0343    0.9129 v hold14837/Y (BUFx2_ASAP7_75t_R)
+        0.0391    0.9520 v hold14838/Y (BUFx4_ASAP7_75t_R)
+        0.0408    0.9928 v hold19312/Y (BUFx4_ASAP7_75t_R)
+        0.0411    1.0338 v hold19313/Y (BUFx4_ASAP7_75t_R)
+        0.0306    1.0644 v hold21986/Y (BUFx2_ASAP7_75t_R)
+                  0.0005   slack (MET)
+
+.. list-table:: Sign-off timing of the final layout (build/signoff/g25_a1)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup
+     - Worst hold
+   * - func SS
+     - +0.5 ps
+     - +29.1 ps
+   * - func TT
+     - +93.0 ps
+     - +15.5 ps
+   * - func FF
+     - +139.9 ps
+     - +6.1 ps
+   * - shift SS
+     - +156.6 ps
+     - +15.4 ps
+   * - shift FF
+     - +402.6 ps
+     - +3.5 ps
+
+Repair on the global routes padded hold at 604 endpoints, and the routed netlist holds 5,186 hold buffers against
+2,245 after the clock tree (release 1.1 has 3,210). The input ports' registers take most of them, and on the
+queue manager's inputs the padding uses the setup margin that the shorter cycle left. Run g25_port_clocks takes
+this on at the clock tree.

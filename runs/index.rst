@@ -300,6 +300,26 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - n/a
      - 32,371, 50%
      - `g25_slvt <g25_slvt.rst>`_
+   * - g25_slvt, routed
+     - 4e9d9f4 and ECO 1 patch
+     - final layout, sign-off slack, electrical and clocks (out folder g25_a1)
+     - +0.5
+     - 0
+     - +6.1 (FF), 5,186 buffers
+     - n/a
+     - n/a
+     - 58,344 cells, 3.9% SLVT
+     - `g25_slvt <g25_slvt.rst>`_
+   * - g25_port_clocks
+     - 4e9d9f4 and ECO 1 patch
+     - final layout, input port registers ahead of the mean; router's figures
+     - +17.07 (router)
+     - 0
+     - +6.55 (router), 3,362 buffers
+     - n/a
+     - n/a
+     - n/a
+     - `g25_port_clocks <g25_port_clocks.rst>`_
 
 Pictures
 --------
