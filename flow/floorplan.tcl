@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(TOP)
 read_sdc $::env(SDC_FUNC)
+if {[info exists reset_bypass_instances]} {
+  source [file join [file dirname [info script]] reset_gates.tcl]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -15,7 +15,7 @@ endef
 
 # A speed grade names release 1.0's abstract, whose pins its floorplan takes
 PIN_REFERENCE ?=
-$(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(SDC_FUNC) flow/pins_from_lef.tcl $(PIN_REFERENCE)))
+$(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(SDC_FUNC) flow/pins_from_lef.tcl flow/reset_gates.tcl $(PIN_REFERENCE)))
 $(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb))
 $(eval $(call pnr_stage,scan,$(PNR_DIR)/pdn.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.tcl))

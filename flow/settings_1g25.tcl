@@ -28,3 +28,10 @@ set port_tap_rounds 3
 # Floorplan
 # The grade keeps release 1.0's pins, as its committed abstract gives them.
 set pin_reference_lef views/pbuf.lef
+
+# Netlist
+# The ring reset's test-mode bypass comes from synthesis with a redundant consensus term, which
+# release 1.0's layout repairs rebuilt into an AO32 without it, and the grade's do not.
+set reset_bypass_instances {u_ring_reset.* u_core_reset.* u_ring_reset_core.*}
+set reset_bypass_cell OA22x2_ASAP7_75t_L
+set reset_bypass_expected 1
