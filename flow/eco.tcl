@@ -82,6 +82,11 @@ proc buffer_ports_again {} {
 # counted and repaired, and the constraints are read again after. New nets have no parasitics until they are
 # routed, so the repair keeps a margin under the slew limit, and each round extracts again and repairs what
 # rerouting broke.
+# A speed grade's settings may ask for setup margin here. Releases 1.0 and 1.1 repair to zero.
+if {![info exists eco_setup_target]} {
+  set eco_setup_target 0.0
+  set eco_setup_options {}
+}
 for {set round 0} {$round <= $eco_rounds} {incr round} {
   extract eco_round_$round
   free_test_controls
@@ -92,7 +97,7 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   read_constraints
   set setup [sta::worst_slack -max]
   puts [format "eco: round %d starts with %d slew and load misses, setup %.2f" $round $misses $setup]
-  if {$misses == 0 && $setup >= 0.0 && $round > 0} {
+  if {$misses == 0 && $setup >= $eco_setup_target && $round > 0} {
     break
   }
   free_test_controls
@@ -106,8 +111,8 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   # A blanket hold repair here pads some 2,000 endpoints that already meet hold, so each repair runs only on a
   # miss. New nets have no parasitics yet, which is the optimistic side for setup and the pessimistic one for hold.
   read_constraints
-  if {[sta::worst_slack -max] < 0.0} {
-    repair_timing -setup -skip_pin_swap
+  if {[sta::worst_slack -max] < $eco_setup_target} {
+    repair_timing -setup -skip_pin_swap {*}$eco_setup_options
   }
   if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin 0.0
