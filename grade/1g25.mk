@@ -72,3 +72,8 @@ g25_make = $(MAKE) --no-print-directory $(1) $(G25_VARS)
 .PHONY: 1g25-pin-match
 1g25-pin-match:
 	$(MAKE) --no-print-directory check-pin-match check-pin-match-must-fail CHECK_VIEWS=$(G25_VIEWS) OWN_DIR=$(G25_DIR)/own
+
+# The grade's floorplan picture and its routed block in full
+.PHONY: 1g25-pictures
+1g25-pictures: 1g25
+	$(call g25_make,pictures)
