@@ -287,8 +287,10 @@ took their overflow out of the global route (from 92 to 22 gcell edges after the
 setup positive (runs lane_b1, lane_b3, closure_c1 and closure_c2).
 
 The 1.25 GHz grade keeps this plan: its stations, lane boxes, layers and budgets are release 1.0's, and no
-station or budget moves. Its own placement (run g25_pins, ``make 1g25-check-layout``) passes every rule above, with
-fewer repeaters than release 1.0's on three of the four buses:
+station or budget moves. On the grade's released placement (run signoff_rel5, ``make 1g25-check-layout``) every
+rule holds but one: a single global-route guide of one of tile 0's egress lane nets runs on M6 over the keep-out
+column, about 5 um long, where the plan keeps those lanes in the strips. An earlier placement of the grade (run
+g25_pins) passed every rule. The repeaters stay within the budgets:
 
 .. list-table::
    :header-rows: 1
@@ -299,15 +301,15 @@ fewer repeaters than release 1.0's on three of the four buses:
      - Release 1.0
      - Budget
    * - ingress
-     - 639
+     - 604
      - 692
      - 1,400
    * - egress
-     - 2
+     - 0
      - 8
      - 3,600
    * - read requests
-     - 162
+     - 167
      - 192
      - 470
    * - handles
@@ -315,4 +317,4 @@ fewer repeaters than release 1.0's on three of the four buses:
      - 168
      - 340
 
-546 of the grade's nets cross the keep-out on M6, of its 1,278 tracks.
+531 of the grade's nets cross the keep-out on M6, of its 1,278 tracks.

@@ -76,15 +76,15 @@ every edge, and that the outputs hold between clock edges. The RTL assertions ar
        corner.
      - medium
      - Removed with R1. The launch register loads the port register unconditionally.
-     - Setup at the slow corner after placement, met at every endpoint in run place_d3. Routed timing has no run
-       record yet.
+     - Setup at the slow corner after placement, met at every endpoint in run place_d3. Routed setup passed
+       sign-off in runs signoff_rel3 and signoff_rel4.
    * - R9
      - Each SRAM input needs 50 ps of hold, about 11,000 hold buffers not in the size estimate.
      - low
      - SRAM clock pins about 40 ps ahead of their tile's registers, and the remaining hold buffers added after the
        clock tree.
-     - ``make check-clock`` (SRAM lead 40 +- 10 ps). Hold at the fast corner after the clock tree has no run
-       record yet.
+     - ``make check-clock`` (SRAM lead 40 +- 10 ps). Hold at the fast corner passed sign-off in runs
+       signoff_rel3 and signoff_rel4 (release 1.0 at +2.54 ps in signoff_rel4).
    * - R10
      - Rows of cells that are never read (packets dropped by the queue manager) could never be offered again.
      - low
@@ -291,7 +291,8 @@ G1 to G9 were found in the plan, budgets and interface of release 1.2 before the
 finding rests on layout, its figures come from two runs of the grade to the clock tree stage, at the slow corner in
 the functional mode on placement parasitics, with failing paths classed by ``make paths``. Run g25_baseline is
 release 1.1's RTL at 0.8 ns with release 1.0's flow and no SLVT cells. In run g25_slvt repair may take SLVT cells.
-Routed and sign-off figures of the grade have no run record yet.
+The grade's routed runs and its sign-off are recorded in runs g25_port_clocks, g25_scan_restitch, g25_reset_gate
+and signoff_rel5.
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +317,8 @@ Routed and sign-off figures of the grade have no run record yet.
        branch among them) keep at least +54.7 ps, and branch paths that start at the banks-read register fall in
        class other, whose worst is the core reset fan-out at +10.2 ps. In run g25_slvt no path into the register
        has less than 60 ps. The allocator gets no placement bound.
-     - ``make paths`` (classes grant and other) in runs g25_baseline and g25_slvt. Routed slack of the branch has
-       no run record yet.
+     - ``make paths`` (classes grant and other) in runs g25_baseline and g25_slvt, and sign-off setup at every
+       corner in run signoff_rel5 (worst +12.0 ps at SS, on a queue-manager input).
    * - G2
      - The lever clocks the ~716 input port registers about 20 ps ahead of the mean. Taken over the ~1,416 port
        registers, the mean moves by about 10 ps with them, so the inputs end only ~10 ps ahead. At FF that is
@@ -327,9 +328,10 @@ Routed and sign-off figures of the grade have no run record yet.
        15,800), which the input registers move by about 1 ps, and ``make check-clock`` measures the port
        registers from the mean of all sinks too. So the halving does not apply. How much of the 30 ps window the
        inputs can use and how many buffers the lead saves at FF are measured on a trial tree. Until then the
-       plan's "most" is unproven.
-     - the lever's trial in the clock tree (run g25_port_clocks), with the input and output means from ``make
-       check-clock`` and the hold-buffer count. No run record yet.
+       plan's "most" is unproven. The trial reached about 9 ps of lead at SS and 4 ps at FF, and its saving came on
+       the global routes, where repair padded a third as many endpoints.
+     - the lever's trial in the clock tree (run g25_port_clocks), with the registers' arrivals from the mean and
+       the hold-buffer counts, and sign-off's clocks check (port registers within the window) in run signoff_rel5.
    * - G3
      - The SRAM input row (566 ps) counted the launch from the tile registers' clock. The deferral entries launch
        later from behind their clock gates, and the row compare of the pending-write lookup reaches ``wd_in``
@@ -343,7 +345,8 @@ Routed and sign-off figures of the grade have no run record yet.
        less by their lateness. SLVT cells on these paths (run g25_slvt) bring the class to +5.0 ps at the clock
        tree stage. The shared entry mux stays, and the paths through the match stay timed, although a match only
        selects while the SRAM reads.
-     - ``make paths`` (class SRAM input) in runs g25_baseline and g25_slvt. Routed slack has no run record yet.
+     - ``make paths`` (class SRAM input) in runs g25_baseline and g25_slvt, and sign-off setup in run
+       signoff_rel5.
    * - G4
      - The plan gave the SRAM hold twice and differently: an input path needs 50 + 8 - 30 = 28 ps in Clocks, and
        55 - 40 = 15 ps, covered by clock to output, in Timing budgets. With a derated 55 ps hold it is 33 ps at SS,
@@ -354,9 +357,9 @@ Routed and sign-off figures of the grade have no run record yet.
        because the constraints derate delays and not checks (the setup reports show the macro's 50 ps). An SRAM
        input path, counted from its launching clock pin with the clock to output, must take at least 50 + 8 ps
        less the SRAM's lead at the corner being checked, and hold repair pads what it lacks. At SS the lead is at
-       least 30 ps. The lead at FF is not stated, since ``make check-clock`` measures at SS only.
+       least 30 ps, which release 1.2 misses at one SRAM of tile 1 (25.0 ps, listed as open). The lead at FF is not stated, since ``make check-clock`` measures at SS only.
      - hold at FF after the clock tree: +2.49 ps with 2,245 hold buffers in run g25_slvt. Sign-off hold at every
-       corner has no run record yet.
+       corner passed in run signoff_rel5 (worst +6.1 ps at FF).
    * - G5
      - The power and IR analysis was taken to use the bench's activity at 0.888 ns, which would leave out about
        12 mW of the grade's logic power (about 19 mA) against an IR limit of 18.9 mV per rail.
@@ -365,7 +368,7 @@ Routed and sign-off figures of the grade have no run record yet.
        description, 0.8 ns, and so does ``make 1g25-sim``, so the workload's activity, power and IR drop are taken
        at 0.8 ns. Only the Gb/s that the bench prints use its own 0.888 ns constant, and the grade's locked goals
        scale them by 0.888/0.8 (write_gbps_1g25 and read_gbps_1g25, at least 639.3 Gb/s). No change.
-     - the grade's sign-off power and IR checks. No run record yet.
+     - the grade's sign-off power (139.3 mW) and IR (1.39%) checks in run signoff_rel5.
    * - G6
      - The SLVT cap came with no count of the cells that need SLVT. The SRAM input and read paths and the stations
        were estimated at 16,000 to 18,000 cells, above the cap if it counted the 44,462 cells of synthesis, and
@@ -377,8 +380,8 @@ Routed and sign-off figures of the grade have no run record yet.
        hold buffers included, and leaves out the SRAMs, fill and decap (class CORE SPACER), taps (CORE WELLTAP)
        and antenna cells. It prints the count of each threshold voltage, the total and the cells left out, and
        repair's own budget counts the same cells. The plan gives the measured share.
-     - run g25_slvt (placement and clock tree). ``make check-vt`` on the routed and final layouts has no run
-       record yet.
+     - run g25_slvt (placement and clock tree). ``make check-vt`` on the final layout in run
+       signoff_rel5: 6.9% of the standard cells.
    * - G7
      - The interface still gave ``clk`` at 1.125 GHz, throughput over cycles of 0.888 ns and at least 575.4 Gb/s,
        which at 1.25 GHz would allow 89.9% of full throughput. Its reset rules in ns carried no statement for the
@@ -389,7 +392,8 @@ Routed and sign-off figures of the grade have no run record yet.
        638.7 Gb/s to which 575.4 Gb/s scales. The reset rules in ns still hold, because only their terms counted
        in ``clk`` cycles get shorter: 2 cycles are 1.6 ns, within 1.78 ns, and 15 + 3 x 0.8 = 17.4 ns is within
        17.7 ns.
-     - the grade's sign-off goals write_gbps_1g25 and read_gbps_1g25 on the workload run. No run record yet.
+     - the grade's sign-off goals write_gbps_1g25 and read_gbps_1g25 on the workload run, 640.0 Gb/s each in
+       run signoff_rel5.
    * - G8
      - No synchronizer MTBF was given at 0.8 ns. The first stage of each of the ~19 ``clk`` synchronizers of a
        slice gets about 678 ps to resolve instead of 766 ps, so with tau = 25 ps (a guess) the MTBF falls by
@@ -412,4 +416,4 @@ Routed and sign-off figures of the grade have no run record yet.
        constraints derate clock paths too (0.95 early and 1.05 late on every cell and net delay), and the timer
        gives back the shared part as clock reconvergence pessimism. The plan says that the unshared part is
        outside the budgets and inside the layout's slack.
-     - the grade's sign-off IR check at 2.23 mW a macro. No run record yet.
+     - the grade's sign-off IR check at 2.23 mW a macro, 1.39% in run signoff_rel5.

@@ -718,7 +718,9 @@ and the port outputs. The rest of the block stays on LVT and RVT cells.
 The share counts every placed standard cell, with the flip-flops, clock gates and clock-tree and hold buffers, and
 leaves out the SRAMs, taps, fill, decap and antenna cells. ``make check-vt`` prints the count of each threshold
 voltage and the total, and the layout's repair keeps to its own budget over the same cells. In run g25_slvt repair
-was allowed 25%, and every endpoint met at the clock tree stage with 3,331 SLVT cells of 55,405 (6.0%).
+was allowed 25%, and every endpoint met at the clock tree stage with 3,331 SLVT cells of 55,405 (6.0%). The
+released layout has 6.9% (run signoff_rel5), and its leakage at the workload, SS, is 2.88 mW against release
+1.1's 2.67 mW.
 
 Their cost is leakage. In the kit's slow-corner Liberty views (asap7sc7p5t, LVT and SLVT, SS at 0.63 V and 100 C), an
 SLVT cell leaks about 6.4 times as much as its LVT twin:
@@ -922,9 +924,21 @@ apart from the base flow:
 * its build folders under ``build/1g25/`` and its views in ``views/1g25/``;
 * its sign-off configuration, ``signoff/pbuf_1g25.toml``, with the grade's locked limits.
 
-Otherwise its flow is release 1.0's. The base settings and every other input of releases 1.0 and 1.1 stay byte for
-byte the same, and both releases still rebuild from this checkout to their GDS hashes (``9e632067...`` and
-``7f7faa33...``), which proves it.
+Otherwise its flow is release 1.0's, with steps that only the grade's settings turn on:
+
+* repair may take SLVT cells, within a budget of 25% of the logic cells that ``flow/vt.tcl`` keeps after each
+  repair;
+* the floorplan takes each signal pin from release 1.0's committed abstract (``views/pbuf.lef``), since the pin
+  placer would spread the egress pins by the grade's own netlist, and rebuilds the ring reset's test-mode bypass gate
+  without its redundant consensus term (run g25_reset_gate);
+* the clock tree stage hangs the input port registers on clock buffers of their own ahead of the mean (see `Input
+  port hold`_);
+* the routed ECO stage repairs to 10 ps of setup margin;
+* the timing models are written from the hand-off SPEF.
+
+One fix reached the shared flow: the second stitch of the scan chains returns any functional load that repair hung
+on a chain's output buffer (run g25_scan_restitch). Releases 1.0 and 1.1 have no such load, and both still rebuild
+from this checkout to their GDS hashes (``9e632067...`` and ``7f7faa33...``), which proves that neither changed.
 
 The port budgets keep their values in ps (Chuzhou-PBUF integration notes, Port budgets), because the chip's wires to
 the ports get no faster, so the outputs keep 88 ps less of the cycle. Uncertainty stays at 27 ps for setup and 8 ps

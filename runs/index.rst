@@ -320,6 +320,37 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - n/a
      - n/a
      - `g25_port_clocks <g25_port_clocks.rst>`_
+   * - g25_scan_restitch
+     - 4e9d9f4 and ECO 1 patch
+     - whole sign-off, stopped: equiv and crossings failed on the second stitch
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `g25_scan_restitch <g25_scan_restitch.rst>`_
+   * - g25_reset_gate
+     - 4e9d9f4 and ECO 1 patch
+     - whole sign-off: 28 passed, crossings failed on the bypass gate; fixed and checked in part
+     - +7.2
+     - 0
+     - +3.8 (FF)
+     - n/a
+     - 0
+     - 57,059 cells
+     - `g25_reset_gate <g25_reset_gate.rst>`_
+   * - signoff_rel5
+     - 4e9d9f4 and ECO 1 patch
+     - whole sign-off of the three configurations, clean checkout of 751e712; SIGNOFF PASS for each, the grade's
+       SRAM lead check listed
+     - +12.0 (1.2), +29.8 (1.0, 1.1)
+     - 0
+     - +6.1 (1.2, FF)
+     - n/a
+     - 0
+     - 58,175 cells, 6.9% SLVT (1.2)
+     - `signoff_rel5 <signoff_rel5.rst>`_
 
 Pictures
 --------
