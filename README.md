@@ -81,7 +81,7 @@ command and misses three own checks, which `signoff/pending` lists, so it is not
 Every other own check passed on the grade's layout, the pin match among them. The record is `runs/signoff_rel5.rst`, the figures are in `runs/signoff.csv`, and the grade's attempts
 are in `runs/g25_*.rst`. The make call of the release run ended with status 2 because of these three misses.
 
-CI (`make ci`) passed on a clean clone of commit 751e712 in 14 minutes (12 passed, 0 failed), with the grade's lock,
+CI (`make ci`) passed on clean clones of commits 751e712 and d228bb8 in 14 and 17 minutes (12 passed, 0 failed), with the grade's lock,
 design and bench checks, its flow to placement and sign-off's early check on its placed DEF.
 
 Closed in release 1.2:
