@@ -48,6 +48,33 @@ check-layout: $(PNR_DIR)/place.odb
 	    || { tail -30 $(PNR_DIR)/check_bus_plan.log; exit 1; }
 	tail -3 $(PNR_DIR)/check_bus_plan.log
 
+# The bus plan's check on a copy of the placed design whose global route takes one of tile 0's egress lane nets
+# across the keep-out column on M6, 10 um above the column's south edge. The net is the first two-pin net from a
+# tile 0 gate to a tile 1 lane gate. The check must end on a FAIL that names the net; a crash or an unread input
+# does not count.
+BUS_PLAN_FAULT_DIR = $(PNR_DIR)/bus_plan_fault
+.PHONY: check-bus-plan-must-fail
+check-bus-plan-must-fail: $(PNR_DIR)/place.odb
+	rm -rf $(BUS_PLAN_FAULT_DIR)
+	mkdir -p $(BUS_PLAN_FAULT_DIR)/reports
+	cp $(PNR_DIR)/place.def $(BUS_PLAN_FAULT_DIR)/place.def
+	grep -m1 -E '^ *- _[0-9]+_ \( u_tile_1\._[0-9]+_ [A-D][0-9]? \) \( u_tile_0\._[0-9]+_ Y \) \+ USE SIGNAL ;$$' \
+	    $(PNR_DIR)/place.def | awk '{ print $$2 }' > $(BUS_PLAN_FAULT_DIR)/net.txt
+	grep -m1 -E '^ *- PLACEMENT RECT ' $(PNR_DIR)/place.def | tr -d '()' \
+	    | awk '{ x = int(($$4 + $$6) / 2); y = $$5 + 10000; print x - 2500, y, x + 2500, y + 570, "M6" }' \
+	    > $(BUS_PLAN_FAULT_DIR)/guide.txt
+	test -s $(BUS_PLAN_FAULT_DIR)/net.txt && test -s $(BUS_PLAN_FAULT_DIR)/guide.txt
+	awk -v net=$$(cat $(BUS_PLAN_FAULT_DIR)/net.txt) -v guide="$$(cat $(BUS_PLAN_FAULT_DIR)/guide.txt)" \
+	    '$$0 == net { found = 1 } found == 1 && $$0 == ")" { print guide; found = 2; added = 1 } { print } \
+	    END { if (!added) exit 1 }' $(PNR_DIR)/reports/place.guide > $(BUS_PLAN_FAULT_DIR)/reports/place.guide
+	echo "added to the guides of $$(cat $(BUS_PLAN_FAULT_DIR)/net.txt): $$(cat $(BUS_PLAN_FAULT_DIR)/guide.txt)"
+	status=0; PNR_DIR=$(BUS_PLAN_FAULT_DIR) $(PNR) scripts/check_bus_plan.tcl > $(BUS_PLAN_FAULT_DIR)/check_bus_plan.log 2>&1 \
+	    || status=$$?; test $$status = 1 || { tail -20 $(BUS_PLAN_FAULT_DIR)/check_bus_plan.log; echo "exit status $$status, not 1"; exit 1; }
+	tail -1 $(BUS_PLAN_FAULT_DIR)/check_bus_plan.log | grep -q '^check_bus_plan: FAIL ('
+	grep -q "^lane guide: $$(cat $(BUS_PLAN_FAULT_DIR)/net.txt) on M6 " $(BUS_PLAN_FAULT_DIR)/check_bus_plan.log \
+	    || { tail -20 $(BUS_PLAN_FAULT_DIR)/check_bus_plan.log; echo "no lane guide names the net"; exit 1; }
+	grep -E '^(lane guide|FAIL|check_bus_plan):' $(BUS_PLAN_FAULT_DIR)/check_bus_plan.log
+
 # Floorplan checks on a routed database, the flow's own final stage or an ECO's
 .PHONY: check-layout-final
 check-layout-final: $(FINAL_DIR)/final.def

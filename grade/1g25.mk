@@ -55,7 +55,7 @@ g25_make = $(MAKE) --no-print-directory $(1) $(G25_VARS)
 	$(MAKE) --no-print-directory -k own-checks $(G25_VARS)
 
 1g25-check-layout: 1g25
-	$(MAKE) --no-print-directory -k check-layout check-layout-final $(G25_VARS)
+	$(MAKE) --no-print-directory -k check-layout check-layout-final check-bus-plan-must-fail $(G25_VARS)
 
 1g25-picture: 1g25-place
 	$(call g25_make,picture)

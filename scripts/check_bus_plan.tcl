@@ -455,6 +455,34 @@ for {set lane 0} {$lane < 4} {incr lane} {
   hop_report egress "lane $lane, station to output" $over_out $total_out [llength $egress($lane)]
 }
 
+# Whether a load is a scan input, or a repeater whose output reaches only scan inputs, through more repeaters.
+# Placement's repair can take a scan link's polarity from a lane's inverter and hang the link on its output through
+# an inverter of its own.
+proc scan_load {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![repeater $inst]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load getInst] eq $inst} {
+      continue
+    }
+    if {![scan_load $load]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 # Nets that carry tile 0's lanes, from its lane registers through any logic to the next registers
 set tile0_lane_nets [dict create]
 set pending {}
@@ -470,7 +498,7 @@ while {$pending ne {}} {
   foreach iterm [$net getITerms] {
     # A net that also carries a scan link runs wherever the chain goes, so only its lane part is judged, by the
     # registers' own place above.
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    if {[scan_load $iterm]} {
       dict unset tile0_lane_nets [$net getName]
     }
     set inst [$iterm getInst]
