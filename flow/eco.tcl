@@ -87,6 +87,12 @@ if {![info exists eco_setup_target]} {
   set eco_setup_target 0.0
   set eco_setup_options {}
 }
+# A speed grade's settings may also hold the SRAM clock leads to their window here (flow/sram_leads.tcl).
+# Misses that the last round could not mend stop no round.
+if {[info exists eco_sram_lead_margin]} {
+  source [file join [file dirname [info script]] sram_leads.tcl]
+}
+set lead_moves 1
 for {set round 0} {$round <= $eco_rounds} {incr round} {
   extract eco_round_$round
   free_test_controls
@@ -96,12 +102,21 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   }
   read_constraints
   set setup [sta::worst_slack -max]
+  set lead_misses 0
+  if {[info exists eco_sram_lead_margin]} {
+    set lead_misses [sram_lead_misses $eco_sram_lead_margin]
+    report_sram_leads "round $round"
+  }
   puts [format "eco: round %d starts with %d slew and load misses, setup %.2f" $round $misses $setup]
-  if {$misses == 0 && $setup >= $eco_setup_target && $round > 0} {
+  if {$misses == 0 && $setup >= $eco_setup_target && ($lead_misses == 0 || $lead_moves == 0) && $round > 0} {
     break
   }
   free_test_controls
   global_route -start_incremental
+  if {$lead_misses > 0} {
+    set lead_moves [retap_srams $eco_sram_lead_margin $eco_sram_tap_reach]
+    puts "eco: $lead_moves SRAM clock buffers hung on other tree nets or sized again"
+  }
   repair_design -slew_margin $eco_slew_margin
   if {$round == 0} {
     puts "eco: [buffer_ports_again] port buffers added"
@@ -137,6 +152,9 @@ free_test_controls
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
 puts "eco: done, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
 read_constraints
+if {[info exists eco_sram_lead_margin]} {
+  report_sram_leads final
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -25,6 +25,14 @@ set port_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t
 set port_tap_levels 2
 set port_tap_rounds 3
 
+# SRAM clock leads
+# On the extracted wires of run signoff_rel5, two of tile 1's SRAMs led by 25.0 and 52.1 ps, where the clock tree
+# stage's estimate gave 29.4 and 39.4. The routed ECO measures every lead on its own extraction, and an SRAM whose
+# lead lies more than the window less this margin from sram_clock_lead has its buffer hung on another tree net.
+# Only nets that pass within the reach of the buffer's input count, since a longer new wire's delay is a guess.
+set eco_sram_lead_margin 1.0
+set eco_sram_tap_reach 40.0
+
 # Floorplan
 # The grade keeps release 1.0's pins, as its committed abstract gives them.
 set pin_reference_lef views/pbuf.lef
