@@ -206,6 +206,13 @@ corner on its own, so a slack that a port sets can differ from sign-off's by up 
 check-handoff-sdc`` holds each mode's worst setup and hold slack at SS and FF within 1 ps of sign-off's (run
 handoff_sdc).
 
+On the 1.25 GHz grade's layout no one register came within 1 ps of each corner's own in both its early and its
+late arrival, and the register nearest the mean at all three corners put the functional setup at SS 2.3 ps below
+sign-off's. The grade's SDCs therefore take, for each clock, the register whose arrival gives the worst setup and
+hold at SS, TT and FF nearest those that each corner's own register gives, found by a timing session of the
+hand-off views at each corner (run handoff_reference). A port path whose slack lies within a picosecond or two of
+the worst can still read that much apart from sign-off's.
+
 Pins
 ----
 
