@@ -263,7 +263,9 @@ The core clock enters at the middle of the south edge and drives one tree for re
 pin hangs on its tile's branch about 40 ps ahead of the tile's registers, through a buffer of its own whose wire to
 the pin is routed on M4 and M5, the layers on which its delay is estimated. The buffer starts at the SRAM's clock
 pin and may move up to about 30 um away along the branch to trim the lead, which is held to 40 +- 10 ps at the slow
-corner on extracted wires. This takes 40 ps from the SRAM input stage and gives 40 ps to the read stage, both of
+corner on extracted wires. The tree stage sets the lead on placement parasitics. In the 1.25 GHz grade the routed
+ECO measures every lead again on its own extraction, and gives an SRAM whose lead lies more than 9 ps off another
+buffer size or a nearer tree net within 40 um of its buffer (run g25_sram_leads). This takes 40 ps from the SRAM input stage and gives 40 ps to the read stage, both of
 which can afford it. It also covers most of the hold that every SRAM input needs. The timer takes the macro's 50 ps
 hold as it stands, because the constraints derate delays and not timing checks, and adds the 8 ps hold uncertainty.
 An SRAM input path, counted from its launching register's clock pin with the clock to output, must therefore take
@@ -698,7 +700,7 @@ clock tree stage without SLVT cells. With them (run g25_slvt) the SRAM input pat
 
 The SRAM clock lead stays at 40 +- 10 ps. The lead only moves time between the SRAM input and read stages, and the
 shorter cycle takes 84 ps from both, so the balance between them does not move. The two would be even at a lead of
-58 ps at either period. We keep 40 because the input stage is the harder one in the layout. Its worst path in run
+58 ps at either period. The lead stays at 40 because the input stage is the harder one in the layout. Its worst path in run
 lane_b3 started at a deferral entry behind its clock gate, whose clock arrives 120 ps after the SRAM's, while the read
 stage holds only the forward and lane selects and the wire to the lane's quarter of the channel. A larger lead would
 take time from those input paths. A smaller one would give the read stage less room around the SRAM's 240 ps clock to
