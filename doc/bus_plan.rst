@@ -246,7 +246,11 @@ The layer rules are judged on the global route, so a layer that the detailed rou
 here. The check was seen to fail on a copy of the placed DEF with ten registers of the lane 0 station moved into
 tile 0's channel ("egress station 0: 10 registers outside"). Its lane rules were seen to fail on the placement of
 commit e8f38a8, made before the lane boxes ("egress lane 1: 499 lane registers or merge gates stand outside their
-tile's channel in the lane's quarter", and 47 paths over their repeater allowance).
+tile's channel in the lane's quarter", and 47 paths over their repeater allowance). ``make
+check-bus-plan-must-fail`` adds an M6 guide across the keep-out column to a tile 0 lane net of a copy of the placed
+design, and the check must fail and name the net ("lane guide: _06588_ on M6 at y 60.8", run g25_bus_plan_scan). A
+net that also carries a scan link, with an SI pin on it or behind repeaters whose loads are all SI pins, is judged
+by its lane registers' place alone, since the chain runs where its order takes it.
 
 Placed results
 --------------
@@ -287,10 +291,11 @@ took their overflow out of the global route (from 92 to 22 gcell edges after the
 setup positive (runs lane_b1, lane_b3, closure_c1 and closure_c2).
 
 The 1.25 GHz grade keeps this plan: its stations, lane boxes, layers and budgets are release 1.0's, and no
-station or budget moves. On the grade's released placement (run signoff_rel5, ``make 1g25-check-layout``) every
-rule holds but one: a single global-route guide of one of tile 0's egress lane nets runs on M6 over the keep-out
-column, about 5 um long, where the plan keeps those lanes in the strips. An earlier placement of the grade (run
-g25_pins) passed every rule. The repeaters stay within the budgets:
+station or budget moves. On the grade's released placement (run signoff_rel6, ``make 1g25-check-layout``) every
+rule holds. Release run signoff_rel5, on the same placement, failed it on one guide of the lane net ``_08096_``
+on M6 over the keep-out column. That guide led to a scan hop that placement's repair had hung on the lane's
+inverter through an inverter of its own, and the check then read a scan link only from an SI pin on the net itself
+(run g25_bus_plan_scan). The repeaters stay within the budgets:
 
 .. list-table::
    :header-rows: 1

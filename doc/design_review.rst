@@ -292,7 +292,7 @@ finding rests on layout, its figures come from two runs of the grade to the cloc
 the functional mode on placement parasitics, with failing paths classed by ``make paths``. Run g25_baseline is
 release 1.1's RTL at 0.8 ns with release 1.0's flow and no SLVT cells. In run g25_slvt repair may take SLVT cells.
 The grade's routed runs and its sign-off are recorded in runs g25_port_clocks, g25_scan_restitch, g25_reset_gate
-and signoff_rel5.
+and signoff_rel5, and its release run in signoff_rel6.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +318,7 @@ and signoff_rel5.
        class other, whose worst is the core reset fan-out at +10.2 ps. In run g25_slvt no path into the register
        has less than 60 ps. The allocator gets no placement bound.
      - ``make paths`` (classes grant and other) in runs g25_baseline and g25_slvt, and sign-off setup at every
-       corner in run signoff_rel5 (worst +12.0 ps at SS, on a queue-manager input).
+       corner in run signoff_rel6 (worst +12.0 ps at SS, on a queue-manager input).
    * - G2
      - The lever clocks the ~716 input port registers about 20 ps ahead of the mean. Taken over the ~1,416 port
        registers, the mean moves by about 10 ps with them, so the inputs end only ~10 ps ahead. At FF that is
@@ -331,7 +331,7 @@ and signoff_rel5.
        plan's "most" is unproven. The trial reached about 9 ps of lead at SS and 4 ps at FF, and its saving came on
        the global routes, where repair padded a third as many endpoints.
      - the lever's trial in the clock tree (run g25_port_clocks), with the registers' arrivals from the mean and
-       the hold-buffer counts, and sign-off's clocks check (port registers within the window) in run signoff_rel5.
+       the hold-buffer counts, and sign-off's clocks check (port registers within the window) in run signoff_rel6.
    * - G3
      - The SRAM input row (566 ps) counted the launch from the tile registers' clock. The deferral entries launch
        later from behind their clock gates, and the row compare of the pending-write lookup reaches ``wd_in``
@@ -346,7 +346,7 @@ and signoff_rel5.
        tree stage. The shared entry mux stays, and the paths through the match stay timed, although a match only
        selects while the SRAM reads.
      - ``make paths`` (class SRAM input) in runs g25_baseline and g25_slvt, and sign-off setup in run
-       signoff_rel5.
+       signoff_rel6.
    * - G4
      - The plan gave the SRAM hold twice and differently: an input path needs 50 + 8 - 30 = 28 ps in Clocks, and
        55 - 40 = 15 ps, covered by clock to output, in Timing budgets. With a derated 55 ps hold it is 33 ps at SS,
@@ -357,9 +357,12 @@ and signoff_rel5.
        because the constraints derate delays and not checks (the setup reports show the macro's 50 ps). An SRAM
        input path, counted from its launching clock pin with the clock to output, must take at least 50 + 8 ps
        less the SRAM's lead at the corner being checked, and hold repair pads what it lacks. At SS the lead is at
-       least 30 ps, which release 1.2 misses at one SRAM of tile 1 (25.0 ps, listed as open). The lead at FF is not stated, since ``make check-clock`` measures at SS only.
+       least 30 ps. Release run signoff_rel5 missed it at one SRAM of tile 1 (25.0 ps); the grade's routed ECO now
+       measures and mends the leads, and the lowest is 34.6 ps (run g25_sram_leads). The lead at FF is not stated,
+       since ``make check-clock`` measures at SS only.
      - hold at FF after the clock tree: +2.49 ps with 2,245 hold buffers in run g25_slvt. Sign-off hold at every
-       corner passed in run signoff_rel5 (worst +6.1 ps at FF).
+       corner passed in run signoff_rel6 (worst +3.3 ps at FF, into tile 1 bank 0's SRAM, whose clock
+       buffer the ECO moved; +6.1 ps in run signoff_rel5).
    * - G5
      - The power and IR analysis was taken to use the bench's activity at 0.888 ns, which would leave out about
        12 mW of the grade's logic power (about 19 mA) against an IR limit of 18.9 mV per rail.
@@ -368,7 +371,7 @@ and signoff_rel5.
        description, 0.8 ns, and so does ``make 1g25-sim``, so the workload's activity, power and IR drop are taken
        at 0.8 ns. Only the Gb/s that the bench prints use its own 0.888 ns constant, and the grade's locked goals
        scale them by 0.888/0.8 (write_gbps_1g25 and read_gbps_1g25, at least 639.3 Gb/s). No change.
-     - the grade's sign-off power (139.3 mW) and IR (1.39%) checks in run signoff_rel5.
+     - the grade's sign-off power (139.3 mW) and IR (1.39%) checks in run signoff_rel6.
    * - G6
      - The SLVT cap came with no count of the cells that need SLVT. The SRAM input and read paths and the stations
        were estimated at 16,000 to 18,000 cells, above the cap if it counted the 44,462 cells of synthesis, and
@@ -381,7 +384,7 @@ and signoff_rel5.
        and antenna cells. It prints the count of each threshold voltage, the total and the cells left out, and
        repair's own budget counts the same cells. The plan gives the measured share.
      - run g25_slvt (placement and clock tree). ``make check-vt`` on the final layout in run
-       signoff_rel5: 6.9% of the standard cells.
+       signoff_rel6: 6.9% of the standard cells.
    * - G7
      - The interface still gave ``clk`` at 1.125 GHz, throughput over cycles of 0.888 ns and at least 575.4 Gb/s,
        which at 1.25 GHz would allow 89.9% of full throughput. Its reset rules in ns carried no statement for the
@@ -393,7 +396,7 @@ and signoff_rel5.
        in ``clk`` cycles get shorter: 2 cycles are 1.6 ns, within 1.78 ns, and 15 + 3 x 0.8 = 17.4 ns is within
        17.7 ns.
      - the grade's sign-off goals write_gbps_1g25 and read_gbps_1g25 on the workload run, 640.0 Gb/s each in
-       run signoff_rel5.
+       run signoff_rel6.
    * - G8
      - No synchronizer MTBF was given at 0.8 ns. The first stage of each of the ~19 ``clk`` synchronizers of a
        slice gets about 678 ps to resolve instead of 766 ps, so with tau = 25 ps (a guess) the MTBF falls by
@@ -416,4 +419,4 @@ and signoff_rel5.
        constraints derate clock paths too (0.95 early and 1.05 late on every cell and net delay), and the timer
        gives back the shared part as clock reconvergence pessimism. The plan says that the unshared part is
        outside the budgets and inside the layout's slack.
-     - the grade's sign-off IR check at 2.23 mW a macro, 1.39% in run signoff_rel5.
+     - the grade's sign-off IR check at 2.23 mW a macro, 1.39% in run signoff_rel6.

@@ -265,15 +265,16 @@ the pin is routed on M4 and M5, the layers on which its delay is estimated. The 
 pin and may move up to about 30 um away along the branch to trim the lead, which is held to 40 +- 10 ps at the slow
 corner on extracted wires. The tree stage sets the lead on placement parasitics. In the 1.25 GHz grade the routed
 ECO measures every lead again on its own extraction, and gives an SRAM whose lead lies more than 9 ps off another
-buffer size or a nearer tree net within 40 um of its buffer (run g25_sram_leads). This takes 40 ps from the SRAM input stage and gives 40 ps to the read stage, both of
-which can afford it. It also covers most of the hold that every SRAM input needs. The timer takes the macro's 50 ps
-hold as it stands, because the constraints derate delays and not timing checks, and adds the 8 ps hold uncertainty.
-An SRAM input path, counted from its launching register's clock pin with the clock to output, must therefore take
-at least 50 + 8 ps less the SRAM's lead at the corner being checked. With the lead at its lowest at the slow
-corner, 30 ps, that is 28 ps, which the logic between a tile's registers and its SRAMs nearly always has, and hold
-repair pads the rest. The lead shrinks with the clock tree's delay at the fast corner, where no lead is stated, and
-sign-off's hold check at every corner judges what is left. Port registers on all four edges are held within 30 ps
-of the mean clock arrival. The ring clock has its own small tree in the south strip.
+buffer size or a nearer tree net within 40 um of its buffer (run g25_sram_leads). The lead takes 40 ps from the SRAM
+input stage and gives 40 ps to the read stage, both of which can afford it. It also covers most of the hold that
+every SRAM input needs. The timer takes the macro's 50 ps hold as it stands, because the constraints derate delays
+and not timing checks, and adds the 8 ps hold uncertainty. An SRAM input path, counted from its launching
+register's clock pin with the clock to output, must therefore take at least 50 + 8 ps less the SRAM's lead at the
+corner being checked. With the lead at its lowest at the slow corner, 30 ps, that is 28 ps, which the logic between
+a tile's registers and its SRAMs nearly always has, and hold repair pads the rest. The lead shrinks with the clock
+tree's delay at the fast corner, where no lead is stated, and sign-off's hold check at every corner judges what is
+left. Port registers on all four edges are held within 30 ps of the mean clock arrival. The ring clock has its own
+small tree in the south strip.
 
 These are the crossings between the two clocks:
 
@@ -721,7 +722,7 @@ The share counts every placed standard cell, with the flip-flops, clock gates an
 leaves out the SRAMs, taps, fill, decap and antenna cells. ``make check-vt`` prints the count of each threshold
 voltage and the total, and the layout's repair keeps to its own budget over the same cells. In run g25_slvt repair
 was allowed 25%, and every endpoint met at the clock tree stage with 3,331 SLVT cells of 55,405 (6.0%). The
-released layout has 6.9% (run signoff_rel5), and its leakage at the workload, SS, is 2.88 mW against release
+released layout has 6.9% (run signoff_rel6), and its leakage at the workload, SS, is 2.88 mW against release
 1.1's 2.67 mW.
 
 Their cost is leakage. In the kit's slow-corner Liberty views (asap7sc7p5t, LVT and SLVT, SS at 0.63 V and 100 C), an

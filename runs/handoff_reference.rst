@@ -69,6 +69,38 @@ report, gave:
 
 The differences (0.30, 0.00, 0.11 and 0.57 ps) lie within the check's 1 ps. The bound is unchanged.
 
+On the released layout
+----------------------
+
+Release run signoff_rel6 (commit 5578591) built the grade's layout with the SRAM-lead ECO, and the pick took its
+registers afresh on that layout (``build/1g25/handoff/work/reference_func.log``):
+
+.. code-block:: text
+
+   SS max 12.02 8.83 11.76
+   SS min 21.35 21.35 21.35
+   TT max 94.87 94.47 95.25
+   TT min 14.25 14.25 14.25
+   FF max 138.42 138.07 138.01
+   FF min 3.28 3.28 3.28
+   clk: chosen u_tile_0.arrived_data[47]; ring_clk: chosen u_ring_node.bank_mask[6]
+   chosen registers come within 0.41 ps of each corner's own worst slacks
+
+The writer's own register would have missed sign-off's functional setup at SS by 3.2 ps there. ``make
+1g25-own-checks`` then compared the hand-off SDC with that run's sign-off:
+
+.. code-block:: text
+
+   func SS setup: 11.7585 ps, sign-off 12.0240 ps, difference -0.2655 ps ok
+   func SS hold: 21.3534 ps, sign-off 21.3530 ps, difference +0.0004 ps ok
+   func FF setup: 138.0137 ps, sign-off 138.4190 ps, difference -0.4053 ps ok
+   func FF hold: 3.2774 ps, sign-off 3.2770 ps, difference +0.0004 ps ok
+   shift SS setup: 153.3978 ps, sign-off 153.3980 ps, difference -0.0002 ps ok
+   shift FF setup: 381.7164 ps, sign-off 381.7160 ps, difference +0.0004 ps ok
+   check_handoff_sdc: PASS (2 modes, 4 sessions, worst slacks within 1 ps of sign-off)
+
+The largest difference is 0.41 ps, at FF setup.
+
 What stays open
 ---------------
 

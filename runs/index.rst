@@ -351,6 +351,48 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 58,175 cells, 6.9% SLVT (1.2)
      - `signoff_rel5 <signoff_rel5.rst>`_
+   * - g25_bus_plan_scan
+     - 4e9d9f4 and ECO 1 patch
+     - placement, bus-plan check only; a scan hop through placement's repeaters read as a scan link, the
+       must-fail copy fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58,175 cells
+     - `g25_bus_plan_scan <g25_bus_plan_scan.rst>`_
+   * - g25_sram_leads
+     - 4e9d9f4 and ECO 1 patch
+     - routed ECO, four attempts at the SRAM clock leads; all 16 within 40 +- 10 ps (34.6 to 48.1)
+     - +10.05 (router's extraction)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 58,175 cells
+     - `g25_sram_leads <g25_sram_leads.rst>`_
+   * - handoff_reference
+     - 4e9d9f4 and ECO 1 patch
+     - hand-off views of signoff_rel5's layout; the SDC's reference registers chosen by slack, within 0.57 ps
+     - +11.70 (hand-off SDC)
+     - n/a
+     - +6.68 (FF, hand-off SDC)
+     - n/a
+     - n/a
+     - n/a
+     - `handoff_reference <handoff_reference.rst>`_
+   * - signoff_rel6
+     - 4e9d9f4 and ECO 1 patch
+     - whole sign-off of the three configurations, clean checkout of 5578591; SIGNOFF PASS for each and every
+       own check passed
+     - +12.0 (1.2), +29.8 (1.0, 1.1)
+     - 0
+     - +3.3 (1.2, FF)
+     - n/a
+     - 0
+     - 58,175 cells, 6.9% SLVT (1.2)
+     - `signoff_rel6 <signoff_rel6.rst>`_
 
 Pictures
 --------

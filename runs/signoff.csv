@@ -30,22 +30,22 @@ pbuf_1g25,bench_read_latency_max_cycles,6
 pbuf_1g25,bench_read_latency_min_cycles,6
 pbuf_1g25,bench_stall_ppm,0
 pbuf_1g25,bench_write_gbps,576.58
-pbuf_1g25,cell_area_um2,9863.95
+pbuf_1g25,cell_area_um2,9863.73
 pbuf_1g25,core_area_um2,64368.1
 pbuf_1g25,die_area_um2,66715.8
 pbuf_1g25,excepted_endpoints,2642
 pbuf_1g25,exceptions,20
 pbuf_1g25,handle_latency_spread_cycles,0
-pbuf_1g25,hold_slack_ns,0.00611
+pbuf_1g25,hold_slack_ns,0.003277
 pbuf_1g25,max_delays_ns,0.8
 pbuf_1g25,period_ns,0.8
-pbuf_1g25,power_mw,139.333
+pbuf_1g25,power_mw,139.336
 pbuf_1g25,read_gbps_1g25,640.004
 pbuf_1g25,read_latency_spread_cycles,0
-pbuf_1g25,setup_slack_ns,0.012003
+pbuf_1g25,setup_slack_ns,0.012024
 pbuf_1g25,synth_cells,44811
 pbuf_1g25,timed_endpoints,69816
-pbuf_1g25,wire_length_um,1.14772e+06
+pbuf_1g25,wire_length_um,1.14777e+06
 pbuf_1g25,write_gbps_1g25,640.004
 pbuf_eco1,bench_cycles,16000
 pbuf_eco1,bench_handle_latency_max_cycles,2

@@ -27,80 +27,79 @@ blocks are drawn in full in `runs/pbuf_routed_rel3.png` and `runs/pbuf_routed_1g
 
 ## Targets and results
 
-The figures are from run signoff_rel5: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 751e712, which signed off release 1.0 (`pbuf`), ECO 1 (`pbuf_eco1`) and the 1.25 GHz grade (`pbuf_1g25`).
+The figures are from run signoff_rel6: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 5578591, which signed off release 1.0 (`pbuf`), ECO 1 (`pbuf_eco1`) and the 1.25 GHz grade (`pbuf_1g25`).
 Release 1.0's own figures are release 1.1's but where the column says otherwise. Bench figures are the workload
 run's. Figures that rest on the SRAM's typical-only Liberty view are estimates.
 
 | Target | Specification | Release 1.1 (1.125 GHz) | Release 1.2 (1.25 GHz) | Run |
 |---|---|---|---|---|
-| Clock, functional mode | 0.888 ns, and 0.8 ns for the grade; SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | +29.8 ps at SS (+142 ps at TT, +201 ps at FF) | +12.0 ps at SS (+95.7 ps at TT, +139.8 ps at FF) | signoff_rel5 |
-| Hold | 8 ps uncertainty, at SS, TT and FF | +2.49 ps worst (FF), +22.7 ps at SS (1.0: +2.54 ps) | +6.1 ps worst (FF), +24.3 ps at SS | signoff_rel5 |
-| Hold buffers | (none set) | 3,210 | 4,606 | signoff_rel5, g25_port_clocks |
-| Scan shift mode | 100 MHz on both clocks | +210 ps at SS, hold +2.49 ps at FF | +153.4 ps at SS, hold +6.1 ps at FF | signoff_rel5 |
-| Port budgets | ingress and egress 355 ps, queue manager 485 ps, ring 2 ns, the same in both grades | in the SDC, held by sign-off's sdc and slack checks; port skew 19.4 ps | the same; port skew 31.5 ps | signoff_rel5 |
-| Slew, capacitance | 320 ps with the SDC's limits | no pin over, worst slew 246 ps | no pin over | signoff_rel5 |
-| Static IR drop | 3% per rail; SRAMs at 2 mW, 2.23 mW for the grade | 1.49% (9.4 mV) (estimate) | 1.39% (8.8 mV) (estimate) | signoff_rel5 |
-| Outline | 2:1, at most 66,800 um2, the same for the grade | 365.0 x 182.8 um, 66,716 um2 | the same outline, pins, pin order and M8/M9 straps | signoff_rel5, check-pin-match |
+| Clock, functional mode | 0.888 ns, and 0.8 ns for the grade; SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | +29.8 ps at SS (+142 ps at TT, +201 ps at FF) | +12.0 ps at SS (+94.9 ps at TT, +138.4 ps at FF) | signoff_rel6 |
+| Hold | 8 ps uncertainty, at SS, TT and FF | +2.49 ps worst (FF), +22.7 ps at SS (1.0: +2.54 ps) | +3.3 ps worst (FF), +21.4 ps at SS | signoff_rel6 |
+| Hold buffers | (none set) | 3,210 | 4,606 | signoff_rel6, g25_port_clocks |
+| Scan shift mode | 100 MHz on both clocks | +210 ps at SS, hold +2.49 ps at FF | +153.4 ps at SS, hold +3.3 ps at FF | signoff_rel6 |
+| Port budgets | ingress and egress 355 ps, queue manager 485 ps, ring 2 ns, the same in both grades | in the SDC, held by sign-off's sdc and slack checks; port skew 19.4 ps | the same; port skew 31.9 ps | signoff_rel6 |
+| Slew, capacitance | 320 ps with the SDC's limits | no pin over, worst slew 246 ps | no pin over, worst slew 231 ps | signoff_rel6 |
+| Static IR drop | 3% per rail; SRAMs at 2 mW, 2.23 mW for the grade | 1.49% (9.4 mV) (estimate) | 1.39% (8.8 mV) (estimate) | signoff_rel6 |
+| Outline | 2:1, at most 66,800 um2, the same for the grade | 365.0 x 182.8 um, 66,716 um2 | the same outline, pins, pin order and M8/M9 straps | signoff_rel6, check-pin-match |
 | Starting utilization | 46% | 46.3% in the fixed outline | 46.3% | make check-layout, 1g25-check-layout |
 | SLVT share | at most 28% of cells | 0% | 6.9% | check-vt |
-| Size | about 50,000 cells, `DEFER_DEPTH` 1 to 3 | 44,462 at synthesis, 55,422 placed | 44,811 at synthesis, 58,175 placed | signoff_rel5 |
+| Size | about 50,000 cells, `DEFER_DEPTH` 1 to 3 | 44,462 at synthesis, 55,422 placed | 44,811 at synthesis, 58,175 placed | signoff_rel6 |
 | Stall rate | below 1 in 1,000 cycles | 0 ppm (bench), 0 ppm (cycle model, 200,000 cycles) | 0 ppm | workload, model |
 | Throughput | 576 Gb/s each way (limit 575.4), 640 Gb/s for the grade (limit 639.3) | 576.58 Gb/s write and read | 640.0 Gb/s write and read (the bench's 576.58 at 0.8 ns) | workload |
 | Read latency | fixed, at most 6 cycles | 6 (min and max) | 6 (min and max) | workload |
 | Handle latency | fixed, at most 4 cycles | 2 (min and max) | 2 (min and max) | workload |
-| Bank-choice loop | closes in one cycle | one register to register cycle, met in slack | the same | signoff_rel5 |
+| Bank-choice loop | closes in one cycle | one register to register cycle, met in slack | the same | signoff_rel6 |
 | Keep-out | a tenth of the outline at W/3, no cells, no routing below M6 | 10.03% of the die, clean on the placed and the routed layouts | the same | check-layout, check-layout-final |
-| Bus plan | placed stations and layers match | all rules met | same stations and budgets; one guide of a tile 0 lane over the keep-out on M6 (listed in `signoff/pending`) | check-layout, 1g25-check-layout |
-| SRAM clock lead | 40 +- 10 ps ahead of its tile | 30.3 to 49.0 ps | 25.0 to 52.1 ps, two SRAMs of tile 1 outside (listed in `signoff/pending`) | check-clock |
-| Power | at the workload, SS | 125.1 mW, 83.5 of it the SRAMs (estimate) | 139.3 mW, 92.5 of it the SRAMs (estimate) | signoff_rel5 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 beyond stock, router 0, LVS passed | the same | signoff_rel5 |
-| ECO 1 | metal only, pins, outline and clock tree kept | 0 cells added, resized, moved or removed, 2 nets rerouted on M2 to M5 | (not an ECO) | signoff_rel5 (frozen) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bus plan match the signed-off layout | rebuilt 10 of 10 | rebuilt 10 of 10, models from the hand-off SPEF; the SDC check is 2.3 ps off sign-off against its 1 ps bound (listed) | signoff_rel5 |
+| Bus plan | placed stations and layers match | all rules met | same stations and budgets, all rules met | check-layout, 1g25-check-layout |
+| SRAM clock lead | 40 +- 10 ps ahead of its tile | 30.3 to 49.0 ps | 34.6 to 48.1 ps, mended at the routed ECO | check-clock, g25_sram_leads |
+| Power | at the workload, SS | 125.1 mW, 83.5 of it the SRAMs (estimate) | 139.3 mW, 92.5 of it the SRAMs (estimate) | signoff_rel6 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 beyond stock, router 0, LVS passed | the same | signoff_rel6 |
+| ECO 1 | metal only, pins, outline and clock tree kept | 0 cells added, resized, moved or removed, 2 nets rerouted on M2 to M5 | (not an ECO) | signoff_rel6 (frozen) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bus plan match the signed-off layout | rebuilt 10 of 10 | rebuilt 10 of 10, models from the hand-off SPEF; the SDC gives sign-off's worst slacks within 0.41 ps | signoff_rel6, handoff_reference |
 
 ## Status
 
-The sign-off command passes all three configurations. Run signoff_rel5 gave
+All three configurations are signed off: the sign-off command passes each, and every own check passed on each
+layout. Run signoff_rel6 gave
 
     SIGNOFF PASS pbuf_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pbuf: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pbuf_eco1: 30 passed; not applicable: antenna, levels, faults, record
 
-Releases 1.0 and 1.1 are signed off, and every own check passed on their layouts. Release 1.2 passes the sign-off
-command and misses three own checks, which `signoff/pending` lists, so it is not signed off as a whole:
-- `make check-clock` finds two SRAMs of tile 1 leading their tile by 25.0 and 52.1 ps against the plan's 40 +- 10 ps.
-  Sign-off's timing of the SRAM paths passed at every corner, so the miss is against the plan's hold margin for SRAM
-  inputs, not against a limit.
-- The bus-plan check finds one global-route guide of a tile 0 egress lane, about 5 um long, on M6 over the
-  keep-out column, where the plan keeps those lanes in the strips. M6 may cross the keep-out, and routing, DRC and
-  timing passed.
-- The hand-off SDC check finds the functional setup at SS 2.30 ps below sign-off's (9.71 against 12.00 ps), where
-  it allows 1 ps, because the SDC writer picks another reference register for the port budgets than sign-off at
-  SS. This is the review finding on release 1.1 whose fix, the writer's pick, is still to be made.
+and `make signoff` printed no error. `signoff/pending` is empty: nothing is open. The record is
+`runs/signoff_rel6.rst`, the figures are in `runs/signoff.csv`, and the grade's attempts are in `runs/g25_*.rst`.
+Release run signoff_rel5 (commit 751e712) had passed the sign-off command on the grade too, but missed three own
+checks on it; the fixes below closed them, and the grade's layout changed only at its routed ECO.
 
-Every other own check passed on the grade's layout, the pin match among them. The record is `runs/signoff_rel5.rst`, the figures are in `runs/signoff.csv`, and the grade's attempts
-are in `runs/g25_*.rst`. The make call of the release run ended with status 2 because of these three misses.
-
-CI (`make ci`) passed on clean clones of commits 751e712 and d228bb8 in 14 and 17 minutes (12 passed, 0 failed), with the grade's lock,
-design and bench checks, its flow to placement and sign-off's early check on its placed DEF.
+CI (`make ci`) passed on clean clones of commits 751e712 and d228bb8 in 14 and 17 minutes, and of 92299ba (12
+passed, 0 failed), with the grade's lock, design and bench checks, its flow to placement and sign-off's early check
+on its placed DEF.
 
 Closed in release 1.2:
 
 | Item | Before | After | Record |
 |---|---|---|---|
-| 1.25 GHz grade | none | `pbuf_1g25` passes the sign-off command in release 1.0's outline, pins, pin order and straps; three own checks listed | `runs/signoff_rel5.rst` |
+| 1.25 GHz grade | none | `pbuf_1g25` passes the sign-off command and every own check in release 1.0's outline, pins, pin order and straps | `runs/signoff_rel6.rst` |
 | baseline at 0.8 ns | release 1.0's flow missed by 43.2 ps at the clock tree, all at SRAM inputs | SLVT repair within a 25% budget, 6.9% used | `runs/g25_baseline.rst`, `runs/g25_slvt.rst` |
 | input port hold | about 800 port hold chains, a lever never tried | input port registers on clock buffers of their own, ahead of the mean; a third as many hold endpoints padded on the global routes | `runs/g25_port_clocks.rst` |
 | scan chain end with functional loads | the second stitch could cut them off their signal | they return to the old chain end's output; equivalence of the final netlist passes | `runs/g25_scan_restitch.rst` |
 | ring reset bypass gate | a redundant consensus term opened `ring_rst_n` to the ring node in the grade | the grade's floorplan removes the term, crossings pass | `runs/g25_reset_gate.rst` |
+| SRAM clock leads | two of tile 1's SRAMs at 25.0 and 52.1 ps on the routed wires (signoff_rel5) | the routed ECO measures every lead on its extraction and resizes or moves the buffer of one outside 40 +- 9 ps: 34.6 to 48.1 ps | `runs/g25_sram_leads.rst` |
+| bus plan on the grade's placement | one guide of a tile 0 lane net over the keep-out failed the check (signoff_rel5); it was a scan hop that placement's repair had hung behind an inverter | the check takes a repeater whose loads are all SI pins for a scan link; a must-fail copy with an added M6 guide fails and names the net | `runs/g25_bus_plan_scan.rst` |
+| hand-off SDC's reference registers | the grade's functional setup at SS 2.30 ps off sign-off (signoff_rel5), where the check allows 1 ps | the grade's SDC takes, for each clock, the register whose slacks at SS, TT and FF come nearest each corner's own; within 0.41 ps | `runs/handoff_reference.rst` |
 | ECO 1's frozen goals | no bound on resized cells | `cells_resized` held to 0 | `signoff/pbuf_eco1.toml` |
 | run records' paths | three records named a cache folder | every path is relative to `build/` | `runs/gds_dates.rst` and two more |
 | grade's timing models | (release 1.1: the router's extraction) | written from the hand-off SPEF, the extraction that sign-off times | `runs/signoff_rel5.rst` |
 | plan review of the grade | none | G1 to G9 in `doc/design_review.rst`, each with its fix and covering run | `doc/design_review.rst` |
 
 Known weaknesses, not covered by a failing check:
-- The grade's worst setup at SS is +12.0 ps, on the queue manager's input `qm_free_row[30]`, whose register sits behind hold buffers. Repair at the ECO stage aims at 10 ps by
-  the router's extraction, and sign-off's extraction has come within a few picoseconds of it.
+- The grade's worst setup at SS is +12.0 ps, on the queue manager's input `qm_free_row[4]`, whose register sits
+  behind hold buffers. Repair at the ECO stage aims at 10 ps by the router's extraction (+10.05 ps in run
+  g25_sram_leads), and sign-off's extraction has come within a few picoseconds of it.
+- The grade's worst hold at FF fell from +6.1 ps (signoff_rel5) to +3.3 ps, on an input of tile 1 bank 0's SRAM,
+  whose clock buffer the lead ECO moved. `make check-clock` measures the leads at SS only, so their values at FF are
+  not stated; sign-off's hold at FF holds every SRAM input.
 - The grade needs 4,606 hold buffers against release 1.1's 3,210. The input port registers reached
   about 9 ps of lead at SS and 4 ps at FF instead of 20, because the tree's levels are about 20 ps apart. A
   sub-tree of their own was not tried.
@@ -110,9 +109,11 @@ Known weaknesses, not covered by a failing check:
   A new synthesis that builds the bypass otherwise stops the stage rather than passing unseen.
 - Release 1.1's models are still written from the router's extraction (4.9% more wire capacitance than sign-off's);
   only the grade's come from the hand-off SPEF.
-- The hand-off SDC check matched release 1.1's functional setup at SS with 5 fs to spare under its 1 ps bound,
-  because the SDC writer and sign-off pick different reference registers. On the grade the same gap is 2.30 ps and
-  fails the check (listed above).
+- Releases 1.0 and 1.1 keep the SDC writer's own reference register, so that their committed views stay as
+  released, and their hand-off SDC check passes with 5 fs to spare under its 1 ps bound (functional setup at SS
+  30.77 against sign-off's 29.78 ps, run signoff_rel6). The grade's chosen register serves the worst paths of its
+  layout: a path within about 1.7 ps of the worst could read up to that much off a corner's own register, and the
+  check judges only the worst setup and hold of each mode and corner.
 - The bus-plan check reads the placed design and its global-route guides, so it was not run on ECO 1's routed
   layout. The ECO keeps release 1.0's placement, which the frozen check holds.
 - Release 1.0 power-up sequences that released `rst_n` within 15 ns of the fall of `ring_rst_n` leave the
@@ -132,23 +133,23 @@ Known weaknesses, not covered by a failing check:
 
 | | Release 1.0 (base) | Release 1.1 (ECO 1) | Release 1.2 (1.25 GHz grade) |
 |---|---|---|---|
-| Commit | b136068 first; rebuilt exactly from 751e712 | 4b20b84; rebuilt exactly from 751e712 | 751e712 |
+| Commit | b136068 first; rebuilt exactly from 5578591 | 4b20b84; rebuilt exactly from 5578591 | 5578591 (first signed off in full) |
 | Sign-off configuration | `signoff/pbuf.toml` | `signoff/pbuf_eco1.toml`, frozen on 1.0's final DEF | `signoff/pbuf_1g25.toml` |
 | Built by | `make final handoff` | `make eco1 eco1-handoff`, from 1.0's final database | `make 1g25 1g25-handoff` |
 | RTL and bench | `rtl/`, `tb/` | the same with `eco/pbuf_eco1.patch`, applied to a copy in `build/eco1/src` | release 1.1's copy, with the grade's SDCs (`flow/constraints/1g25/`) and settings (`flow/settings_1g25.tcl`) |
 | Committed views | `views/` | `views/eco1/` | `views/1g25/` |
-| GDS SHA-256 | `9e63206798e6752a093056b7cdaa005e8b0a93687a79e301b19367dbdc68a9b7` | `7f7faa33edc4f89aab3a5ebdb7c889367919ae13bb464724fa2541b914c8b996` | `b51906c8a8cd8ee0793db8919970f395ab2a65b9e2ab105a1d097fc8cee222c7` |
+| GDS SHA-256 | `9e63206798e6752a093056b7cdaa005e8b0a93687a79e301b19367dbdc68a9b7` | `7f7faa33edc4f89aab3a5ebdb7c889367919ae13bb464724fa2541b914c8b996` | `4e8402ce509e00803eaab3f54fb7d5533c2d6db089a8d1a8895306f0d127e9af` |
 
 Release 1.0 was first released as commit b136068, whose GDS, with the write time in its dates, had SHA-256
 `bba17d23b233fc7d3300c63c6716acc4591f50b596de076f3e70fd27406798d3`. That hash belongs to that one build. The GDS is
 now written with zero dates, and the same layout gives `9e632067...` in every build. Releases 1.0 and 1.1 rebuilt
-to their hashes in run signoff_rel5, after every flow change that the grade brought, because each change is either
+to their hashes in run signoff_rel6, after every flow change that the grade brought, because each change is either
 named only by the grade's settings or leaves their layouts' content as it was.
 
 The grade's LEF, pin order and supply straps equal release 1.0's (`make 1g25-pin-match`, which also fails on a
 copy with one pin moved). Its six timing models and its SDCs are its own, at 0.8 ns. What the chip must provide
 and may assume is in `doc/integration.rst`, whose last section gives what it changes for the grade: its clock,
-and nothing in the floorplan. `signoff/pending` lists the grade's three own-check misses.
+and nothing in the floorplan. `signoff/pending` is empty.
 
 ## Using the repository
 
