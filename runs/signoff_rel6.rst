@@ -215,6 +215,17 @@ The SRAM leads are those of run g25_sram_leads, measured on the same layout, all
 hand-off SDC's worst functional setup at SS now lies 0.27 ps from sign-off's, where run signoff_rel5's lay 2.30 ps
 off; releases 1.0 and 1.1 keep the writer's own register and pass with 5 fs to spare, as before.
 
+The grade's models were also checked against the sign-off timer on sign-off's parasitics
+(``make 1g25-stage-check-timing-model-signoff THREADS=8``, run by hand in the same clone after the release run):
+
+.. code-block:: text
+
+   ok views/1g25/pbuf_func_SS.lib (pbuf): 6172 figures, worst optimistic 0.28 ps (scan_out[14] early rise from
+      clk), worst pessimistic 11.15 ps (qm_free_valid[15] hold fall from clk)
+   ok views/1g25/pbuf_shift_SS.lib (pbuf): 6206 figures, worst optimistic 1.12 ps (rst_n setup fall from clk),
+      worst pessimistic 11.14 ps (qm_free_valid[15] hold fall from clk)
+   check_timing_model: PASS (6 views, 37134 figures within 20 ps)
+
 Layouts and GDS
 ---------------
 

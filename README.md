@@ -72,9 +72,9 @@ and `make signoff` printed no error. `signoff/pending` is empty: nothing is open
 Release run signoff_rel5 (commit 751e712) had passed the sign-off command on the grade too, but missed three own
 checks on it; the fixes below closed them, and the grade's layout changed only at its routed ECO.
 
-CI (`make ci`) passed on clean clones of commits 751e712 and d228bb8 in 14 and 17 minutes, and of 92299ba (12
-passed, 0 failed), with the grade's lock, design and bench checks, its flow to placement and sign-off's early check
-on its placed DEF.
+CI (`make ci`) passed on a clean clone of commit 8c39aac, which holds this run's records, in 8 minutes (12 passed,
+0 failed), as it had on 751e712, d228bb8 and 92299ba, with the grade's lock, design and bench checks, its flow to
+placement and sign-off's early check on its placed DEF.
 
 Closed in release 1.2:
 
@@ -90,7 +90,7 @@ Closed in release 1.2:
 | hand-off SDC's reference registers | the grade's functional setup at SS 2.30 ps off sign-off (signoff_rel5), where the check allows 1 ps | the grade's SDC takes, for each clock, the register whose slacks at SS, TT and FF come nearest each corner's own; within 0.41 ps | `runs/handoff_reference.rst` |
 | ECO 1's frozen goals | no bound on resized cells | `cells_resized` held to 0 | `signoff/pbuf_eco1.toml` |
 | run records' paths | three records named a cache folder | every path is relative to `build/` | `runs/gds_dates.rst` and two more |
-| grade's timing models | (release 1.1: the router's extraction) | written from the hand-off SPEF, the extraction that sign-off times | `runs/signoff_rel5.rst` |
+| grade's timing models | (release 1.1: the router's extraction) | written from the hand-off SPEF, the extraction that sign-off times; against the sign-off timer at most 1.12 ps optimistic | `runs/signoff_rel6.rst` |
 | plan review of the grade | none | G1 to G9 in `doc/design_review.rst`, each with its fix and covering run | `doc/design_review.rst` |
 
 Known weaknesses, not covered by a failing check:
