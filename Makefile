@@ -92,6 +92,7 @@ include scripts/own_checks.mk
 include scripts/pin_match.mk
 include eco/eco1.mk
 include grade/1g25.mk
+include grade/1g25_lp.mk
 include model/model.mk
 
 $(eval $(call content_stamp,$(SYNTH_NETLIST),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 read_db $::env(PNR_DIR)/place.odb
 read_constraints
@@ -249,7 +250,7 @@ report_tns
 # Setup and hold repair at both corners and in both modes
 # Logic and pins stay as synthesized, for the equivalence check.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 if {[info exists slvt_limit_pct]} {
   keep_slvt_budget $slvt_limit_pct
 }

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 read_db $::env(PNR_DIR)/route.odb
 set ::clock_tree_built 1
@@ -130,7 +131,7 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
     repair_timing -setup -skip_pin_swap {*}$eco_setup_options
   }
   if {[sta::worst_slack -min] < 0.0} {
-    repair_timing -hold -hold_margin 0.0
+    repair_hold -hold_margin 0.0
   }
   if {[info exists slvt_limit_pct]} {
     keep_slvt_budget $slvt_limit_pct

@@ -19,11 +19,11 @@ $(eval $(call pnr_stage,floorplan,$(SYNTH_NETLIST) $(SDC_FUNC) flow/pins_from_le
 $(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb))
 $(eval $(call pnr_stage,scan,$(PNR_DIR)/pdn.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.tcl))
-$(eval $(call pnr_stage,cts,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/tile_clocks.tcl \
+$(eval $(call pnr_stage,cts,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/hold.tcl flow/tile_clocks.tcl \
     flow/port_clocks.tcl flow/scan_stitch.tcl))
-$(eval $(call pnr_stage,route,$(PNR_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl))
-$(eval $(call pnr_stage,eco,$(PNR_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/sram_leads.tcl \
-    flow/tile_clocks.tcl))
+$(eval $(call pnr_stage,route,$(PNR_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/hold.tcl))
+$(eval $(call pnr_stage,eco,$(PNR_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/hold.tcl \
+    flow/sram_leads.tcl flow/tile_clocks.tcl))
 
 # Fill, final views, parasitics and the GDS, from the routed database after its ECO
 $(eval $(call content_stamp,$(PNR_DIR)/final.odb,$(PNR_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(PNR_STAGE_FILES) \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 read_db $::env(PNR_DIR)/cts.odb
 set ::clock_tree_built 1
@@ -23,7 +24,15 @@ estimate_parasitics -global_routing
 # Detailed routes come out longer than the global ones, so slew keeps a margin here.
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
+
+# Power recovery
+# A level laid out for power gives the setup slack above route_recover_margin back, by smaller and slower cells,
+# while the routes are still global.
+if {[info exists route_recover_power]} {
+  repair_timing -recover_power $route_recover_power -setup_margin $route_recover_margin
+  repair_hold -hold_margin $hold_margin
+}
 if {[info exists slvt_limit_pct]} {
   keep_slvt_budget $slvt_limit_pct
 }

@@ -1,0 +1,97 @@
+# Release 1.3: the 1.25 GHz grade laid out again for power and area, in release 1.2's outline, pins and clocks
+
+LP_DIR ?= $(BUILD)/1g25_lp
+LP_SOURCE := $(LP_DIR)/src
+LP_PATCH := grade/pbuf_1g25_lp.patch
+LP_CONFIG := signoff/pbuf_1g25_lp.toml
+LP_DESIGN := grade/pbuf_1g25_lp.json
+LP_SDC_DIR := flow/constraints/1g25_lp
+LP_SETTINGS ?= flow/settings_1g25_lp.tcl
+LP_VIEWS := views/1g25_lp
+LP_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(LP_DESIGN)'))['clocks'][0]['period_ns'])")
+
+# Release 1.2's sources with the power patch
+# The bench stays release 1.1's. The kit cells that the patch instantiates have their models beside the patch.
+LP_RTL_FILES := $(addprefix $(LP_SOURCE)/,$(RTL_FILES))
+LP_BENCH_FILES := $(G25_BENCH_FILES)
+LP_CELL_MODELS := $(CELL_MODELS) $(wildcard grade/models/*.v)
+
+$(eval $(call content_stamp,$(LP_SOURCE)/applied,$(LP_PATCH) $(G25_RTL_FILES),))
+$(LP_SOURCE)/applied: $(LP_SOURCE)/applied.inputs
+	rm -rf $(LP_SOURCE)/rtl
+	mkdir -p $(LP_SOURCE)
+	cp -r $(ECO1_SOURCE)/rtl $(LP_SOURCE)/rtl
+	patch -d $(LP_SOURCE) -p1 --no-backup-if-mismatch < $(LP_PATCH)
+	touch $@
+
+$(LP_RTL_FILES): $(LP_SOURCE)/applied ;
+
+# The base rules, pointed at the level's constraints, settings, sources and folders
+LP_VARS := SDC_DIR=$(LP_SDC_DIR) FLOW_SETTINGS=$(LP_SETTINGS) PIN_REFERENCE=views/pbuf.lef RTL_FILES="$(LP_RTL_FILES)" \
+    CELL_MODELS="$(LP_CELL_MODELS)" \
+    SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_DIR)/pnr FINAL_DIR=$(LP_DIR)/pnr \
+    EQUIV_NETLIST=$(LP_DIR)/pnr/$(PNR_LAST_CI_STAGE).v EQUIV_DIR=$(LP_DIR)/equiv \
+    HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_REFERENCE_PICK=slack HANDOFF_MODEL_SPEF=$(LP_DIR)/handoff/pbuf.spef \
+    VIEWS_DIR=$(LP_VIEWS) CHECK_VIEWS=$(LP_VIEWS) OWN_DIR=$(LP_DIR)/own \
+    XCHECK_NETLIST=$(LP_DIR)/pnr/final.v XCHECK_NETLIST_PLUSARGS=+chains_stitched XCHECK_RTL_FILES="$(LP_RTL_FILES)" \
+    SIGNOFF_REPORT=$(BUILD)/signoff/pbuf_1g25_lp/report.json SIGNOFF_OUT=$(BUILD)/signoff/pbuf_1g25_lp
+lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
+
+.PHONY: 1g25-lp 1g25-lp-source 1g25-lp-synth 1g25-lp-place 1g25-lp-equiv 1g25-lp-check-placed 1g25-lp-sim \
+    1g25-lp-lint 1g25-lp-handoff 1g25-lp-handoff-views 1g25-lp-own-checks 1g25-lp-check-layout 1g25-lp-picture \
+    1g25-lp-pin-match 1g25-lp-pictures 1g25-lp-paths
+
+1g25-lp-source: $(LP_SOURCE)/applied
+
+1g25-lp-lint: $(LP_SOURCE)/applied
+	$(call lp_make,lint)
+
+1g25-lp-synth: $(LP_SOURCE)/applied
+	$(call lp_make,synth)
+
+1g25-lp-place: 1g25-lp-synth
+	$(call lp_make,place)
+
+1g25-lp-equiv: 1g25-lp-place
+	$(call lp_make,equiv)
+
+1g25-lp-check-placed: 1g25-lp-place
+	$(call lp_make,check-placed)
+
+1g25-lp: 1g25-lp-synth
+	$(call lp_make,final)
+
+# The bench of release 1.1, every run at the grade's period
+1g25-lp-sim: $(LP_SOURCE)/applied
+	$(MAKE) --no-print-directory sim-rtl SIM_DIR=$(LP_DIR)/sim RTL_FILES="$(LP_RTL_FILES)" CELL_MODELS="$(LP_CELL_MODELS)" \
+	    BENCH_FILES="$(LP_BENCH_FILES)" BENCH_RUNS="$(ECO1_BENCH_RUNS)" BENCH_PERIOD=$(LP_PERIOD)
+
+# Hand-off views and the project's checks on the level's layout
+1g25-lp-handoff: 1g25-lp
+	$(call lp_make,handoff)
+
+1g25-lp-handoff-views: 1g25-lp
+	$(call lp_make,handoff-views)
+
+1g25-lp-own-checks: 1g25-lp
+	$(MAKE) --no-print-directory -k own-checks $(LP_VARS)
+
+1g25-lp-check-layout: 1g25-lp
+	$(MAKE) --no-print-directory -k check-layout check-layout-final check-bus-plan-must-fail $(LP_VARS)
+
+1g25-lp-picture: 1g25-lp-place
+	$(call lp_make,picture)
+
+# One layout stage of the level, such as 1g25-lp-stage-cts
+1g25-lp-stage-%: 1g25-lp-synth
+	$(call lp_make,$*)
+
+1g25-lp-paths:
+	$(call lp_make,paths)
+
+# Pins, pin order and supply straps against release 1.0's, and the check seen to fail on a moved pin
+1g25-lp-pin-match:
+	$(MAKE) --no-print-directory check-pin-match check-pin-match-must-fail CHECK_VIEWS=$(LP_VIEWS) OWN_DIR=$(LP_DIR)/own
+
+1g25-lp-pictures: 1g25-lp
+	$(call lp_make,pictures)
