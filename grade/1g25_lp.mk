@@ -37,7 +37,7 @@ LP_VARS := SDC_DIR=$(LP_SDC_DIR) FLOW_SETTINGS=$(LP_SETTINGS) PIN_REFERENCE=view
     SIGNOFF_REPORT=$(BUILD)/signoff/pbuf_1g25_lp/report.json SIGNOFF_OUT=$(BUILD)/signoff/pbuf_1g25_lp
 lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
 
-.PHONY: 1g25-lp 1g25-lp-source 1g25-lp-synth 1g25-lp-place 1g25-lp-equiv 1g25-lp-check-placed 1g25-lp-sim \
+.PHONY: 1g25-lp 1g25-lp-source 1g25-lp-synth 1g25-lp-place 1g25-lp-equiv 1g25-lp-equiv-cts 1g25-lp-check-placed 1g25-lp-sim \
     1g25-lp-lint 1g25-lp-handoff 1g25-lp-handoff-views 1g25-lp-own-checks 1g25-lp-check-layout 1g25-lp-picture \
     1g25-lp-pin-match 1g25-lp-pictures 1g25-lp-paths
 
@@ -54,6 +54,11 @@ lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
 
 1g25-lp-equiv: 1g25-lp-place
 	$(call lp_make,equiv)
+
+# The clock tree stage's netlist, whose scan chains are stitched a second time by clock branch
+1g25-lp-equiv-cts: 1g25-lp-synth
+	$(call lp_make,cts)
+	$(call lp_make,equiv) EQUIV_NETLIST=$(LP_DIR)/pnr/cts.v EQUIV_DIR=$(LP_DIR)/equiv_cts
 
 1g25-lp-check-placed: 1g25-lp-place
 	$(call lp_make,check-placed)
