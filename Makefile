@@ -93,6 +93,8 @@ include scripts/pin_match.mk
 include eco/eco1.mk
 include grade/1g25.mk
 include grade/1g25_lp.mk
+include scripts/power.mk
+include scripts/hold_buffers.mk
 include model/model.mk
 
 $(eval $(call content_stamp,$(SYNTH_NETLIST),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\

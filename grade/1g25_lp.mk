@@ -39,7 +39,7 @@ lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
 
 .PHONY: 1g25-lp 1g25-lp-source 1g25-lp-synth 1g25-lp-place 1g25-lp-equiv 1g25-lp-equiv-cts 1g25-lp-check-placed 1g25-lp-sim \
     1g25-lp-lint 1g25-lp-handoff 1g25-lp-handoff-views 1g25-lp-own-checks 1g25-lp-check-layout 1g25-lp-picture \
-    1g25-lp-pin-match 1g25-lp-pictures 1g25-lp-paths
+    1g25-lp-pin-match 1g25-lp-pictures 1g25-lp-paths 1g25-lp-power
 
 1g25-lp-source: $(LP_SOURCE)/applied
 
@@ -93,6 +93,13 @@ lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
 
 1g25-lp-paths:
 	$(call lp_make,paths)
+
+# Power at the workload by group and unit, of one stage of the level: place, cts, route, eco or final
+LP_POWER_STAGE ?= final
+LP_POWER_VARS = POWER_STAGE=$(LP_POWER_STAGE) POWER_DIR=$(LP_DIR)/power/$(LP_POWER_STAGE) POWER_LIMITS=$(LP_CONFIG:.toml=.limits.toml)
+
+1g25-lp-power: 1g25-lp-synth
+	$(call lp_make,power-estimate) $(LP_POWER_VARS)
 
 # Pins, pin order and supply straps against release 1.0's, and the check seen to fail on a moved pin
 1g25-lp-pin-match:

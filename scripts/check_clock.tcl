@@ -1,4 +1,4 @@
-# Clock tree figures at the slow corner
+# Clock tree figures at the slow corner, and the SRAM leads at the fast corner too
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -131,6 +131,50 @@ foreach clock $clocks {
   }
 }
 
+# Arrivals at the fast corner
+# An SRAM's lead is built from tree buffers and wires, so its window at FF is the slow one scaled by the ratio of
+# the tree's mean insertion delay at the registers, fast to slow, on this layout. Defining a scene on the fast views
+# makes it the scene of the timer, with the same constraints and parasitics. Every slow figure is taken by then,
+# and the messages of the fast views' reading stay above the tables.
+proc register_mean {} {
+  set values {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match ICG* $master] && $master ne $::sram_master} {
+      lappend values [get_property $pin arrival_max_rise]
+    }
+  }
+  return [lindex [statistics $values] 1]
+}
+
+set slow_mean [register_mean]
+foreach lib $::env(LIBS_FAST) {
+  if {$lib ni $::env(LIBS_SLOW)} {
+    read_liberty $lib
+  }
+}
+define_scene fast -liberty $::env(LIBS_FAST)
+set fast_mean [register_mean]
+set scale [expr {$fast_mean / $slow_mean}]
+set fast_lead_ps [expr {$sram_lead_ps * $scale}]
+set fast_tolerance_ps [expr {$sram_lead_tolerance_ps * $scale}]
+
+set fast_tile_registers [dict create]
+set fast_srams [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {![dict exists $master_of $cell]} {
+    continue
+  }
+  set tile ""
+  regexp {^u_tile_(\d+)[./]} [string map {\\ {}} $cell] -> tile
+  if {[dict get $master_of $cell] eq $sram_master} {
+    dict set fast_srams $cell [get_property $pin arrival_max_rise]
+  } elseif {$tile ne ""} {
+    dict lappend fast_tile_registers $tile [get_property $pin arrival_max_rise]
+  }
+}
+
 # Port registers: those whose D comes from an input port or whose Q drives an output port
 set functional_inputs {}
 set functional_outputs {}
@@ -222,8 +266,43 @@ foreach sram [lsort -index 1 $srams] {
   puts [format "%-4s %-40s %8.1f %9.1f %8.1f%s" $tile $name $value $tile_mean $lead $verdict]
 }
 
+# SRAM lead at the fast corner
+# The fast corner's leads are reported and not held. Releases 1.0 to 1.2 each have an SRAM of tile 1 that leads
+# by 15.8 ps at FF, below the derived window, and set to 1 this fails them.
+set fast_lead_held 0
+set fast_failures {}
+puts ""
+puts [format "SRAM lead at the fast corner, from the mean register insertion delay %.1f ps at FF and %.1f ps at SS" \
+    $fast_mean $slow_mean]
+puts [format "Window (%.0f +- %.0f ps) x %.1f / %.1f = %.1f +- %.1f ps, %s" $sram_lead_ps $sram_lead_tolerance_ps \
+    $fast_mean $slow_mean $fast_lead_ps $fast_tolerance_ps [expr {$fast_lead_held ? "held" : "reported only"}]]
+puts [format "%-4s %-40s %8s %9s %8s" tile sram arrival "tile mean" lead]
+foreach sram [lsort -index 1 $srams] {
+  lassign $sram tile name
+  set value [dict get $fast_srams $name]
+  set tile_mean [lindex [statistics [dict get $fast_tile_registers $tile]] 1]
+  set lead [expr {$tile_mean - $value}]
+  set verdict ""
+  if {abs($lead - $fast_lead_ps) > $fast_tolerance_ps} {
+    set verdict "  miss"
+    lappend fast_failures [format "SRAM %s leads its tile by %.1f ps at FF" $name $lead]
+  }
+  puts [format "%-4s %-40s %8.1f %9.1f %8.1f%s" $tile $name $value $tile_mean $lead $verdict]
+}
+if {[llength $fast_failures] == 0} {
+  puts [format "SRAM leads at the fast corner: all %d within %.1f +- %.1f ps" [llength $srams] $fast_lead_ps \
+      $fast_tolerance_ps]
+} elseif {!$fast_lead_held} {
+  puts [format "SRAM leads at the fast corner not held: %d outside %.1f +- %.1f ps, first: %s" \
+      [llength $fast_failures] $fast_lead_ps $fast_tolerance_ps [lindex $fast_failures 0]]
+}
+
 if {[llength $failures] > 0} {
   puts "check_clock: FAIL, [llength $failures] misses, first: [lindex $failures 0]"
+  exit 1
+}
+if {[llength $fast_failures] > 0 && $fast_lead_held} {
+  puts "check_clock: FAIL, [llength $fast_failures] misses at the fast corner, first: [lindex $fast_failures 0]"
   exit 1
 }
 puts "check_clock: PASS"

@@ -1,0 +1,46 @@
+# Hold buffers of the final layout by path class, against a limit
+
+HOLD_LAYOUT ?= $(FINAL_DIR)/final.def
+HOLD_DIR = $(OWN_DIR)/hold_buffers
+
+.PHONY: check-hold-buffers check-hold-buffers-must-fail
+
+# HOLD_BUFFER_LIMIT has no default, and the check fails without one
+check-hold-buffers: $(HOLD_LAYOUT)
+	mkdir -p $(HOLD_DIR)
+	CHECK_LAYOUT=$(HOLD_LAYOUT) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(PNR) scripts/check_hold_buffers.tcl \
+	    > $(HOLD_DIR)/check.log 2>&1 || { tail -20 $(HOLD_DIR)/check.log; exit 1; }
+	tail -1 $(HOLD_DIR)/check.log | grep -q '^check_hold_buffers: PASS$$' || { tail -20 $(HOLD_DIR)/check.log; exit 1; }
+	sed -n '/^Hold buffers in /,$$p' $(HOLD_DIR)/check.log
+
+# The same layout without a limit, which must fail and gives the count, then with a limit one below the count
+check-hold-buffers-must-fail: $(HOLD_LAYOUT)
+	mkdir -p $(HOLD_DIR)
+	if env -u HOLD_BUFFER_LIMIT CHECK_LAYOUT=$(HOLD_LAYOUT) $(PNR) scripts/check_hold_buffers.tcl \
+	    > $(HOLD_DIR)/no_limit.log 2>&1; then echo "check-hold-buffers-must-fail: passed without a limit"; exit 1; fi
+	tail -1 $(HOLD_DIR)/no_limit.log | grep -q '^check_hold_buffers: FAIL, HOLD_BUFFER_LIMIT ' \
+	    || { tail -20 $(HOLD_DIR)/no_limit.log; exit 1; }
+	total=$$(sed -n 's/^hold buffers: \([0-9][0-9]*\), no limit$$/\1/p' $(HOLD_DIR)/no_limit.log); \
+	test -n "$$total" || { echo "check-hold-buffers-must-fail: no count in $(HOLD_DIR)/no_limit.log"; exit 1; }; \
+	test "$$total" -gt 0 || { echo "check-hold-buffers-must-fail: no hold buffers in $(HOLD_LAYOUT)"; exit 1; }; \
+	limit=$$((total - 1)); \
+	if CHECK_LAYOUT=$(HOLD_LAYOUT) HOLD_BUFFER_LIMIT=$$limit $(PNR) scripts/check_hold_buffers.tcl \
+	    > $(HOLD_DIR)/must_fail.log 2>&1; then \
+	    echo "check-hold-buffers-must-fail: passed at a limit of $$limit"; exit 1; fi; \
+	tail -1 $(HOLD_DIR)/must_fail.log \
+	    | grep -q "^check_hold_buffers: FAIL, $$total hold buffers exceed the limit of $$limit$$" \
+	    || { tail -20 $(HOLD_DIR)/must_fail.log; exit 1; }; \
+	echo "check-hold-buffers-must-fail: $$total hold buffers failed at a limit of $$limit, as expected"
+
+# Clock tree of clk on the final layout and its parasitics, at the slow and fast corners
+CLOCK_TREE_DEF ?= $(FINAL_DIR)/final.def
+CLOCK_TREE_SPEF ?= $(CLOCK_TREE_DEF:.def=.spef)
+
+.PHONY: clock-tree-report
+clock-tree-report: $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF)
+	mkdir -p $(OWN_DIR)
+	CHECK_DEF=$(CLOCK_TREE_DEF) CHECK_SPEF=$(CLOCK_TREE_SPEF) $(PNR) scripts/clock_tree_report.tcl \
+	    > $(OWN_DIR)/clock_tree_report.log 2>&1 || { tail -20 $(OWN_DIR)/clock_tree_report.log; exit 1; }
+	tail -1 $(OWN_DIR)/clock_tree_report.log | grep -q '^clock_tree_report: done$$' \
+	    || { tail -20 $(OWN_DIR)/clock_tree_report.log; exit 1; }
+	sed -n '/^Clock tree of /,$$p' $(OWN_DIR)/clock_tree_report.log
