@@ -39,10 +39,28 @@ step() {
     record "$name" $? $((SECONDS - start)) "$target"
 }
 
+# A step in a background lane leaves its exit status and seconds in a file, which collect records after the wait. A
+# step that left no such file did not finish, so it fails.
+lane_step() {
+    local name=$1 start=$SECONDS
+    shift
+    "$@" > "$ci/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$ci/$name.status"
+}
+
+collect() {
+    local name=$1 target=${2:-} status="" seconds=""
+    read -r status seconds 2> /dev/null < "$ci/$name.status"
+    if ! [[ $status =~ ^[0-9]+$ && $seconds =~ ^[0-9]+$ ]]; then
+        echo "ci: $name left no exit status" >> "$ci/$name.log"
+        status=1
+        seconds=0
+    fi
+    record "$name" "$status" "$seconds" "$target"
+}
+
 # The bench, its coverage and its mutants in sign-off run beside the flow
-bench_start=$SECONDS
-signoff run "$config" --only lock,design,bench,coverage,mutants -j 4 --out "$ci/signoff_bench" > "$ci/signoff_bench.log" 2>&1 &
-bench=$!
+lane_step signoff_bench signoff run "$config" --only lock,design,bench,coverage,mutants -j 4 --out "$ci/signoff_bench" &
 
 # Flow to global placement, then the checks on it
 step synth "" make --no-print-directory synth
@@ -52,17 +70,41 @@ step equiv equiv make --no-print-directory equiv
 step signoff_early "" signoff run "$config" --early "$build/pnr/place.def" --out "$ci/signoff_early"
 step layout_checks check-layout make --no-print-directory check-layout
 
-wait $bench
-record signoff_bench $? $((SECONDS - bench_start))
-
-# ECO 1: its patched sources, and its bench in sign-off
+# Patched sources of ECO 1 and of the power level, which the lanes below read
 step eco1_source "" make --no-print-directory eco1-source
-step eco1_signoff_bench "" signoff run signoff/pbuf_eco1.toml --only lock,design,bench --out "$ci/signoff_eco1_bench"
+step lp_source "" make --no-print-directory 1g25-lp-source
 
-# The 1.25 GHz grade: its bench in sign-off, its flow to global placement, and sign-off's early check on it
-step g25_signoff_bench "" signoff run signoff/pbuf_1g25.toml --only lock,design,bench --out "$ci/signoff_1g25_bench"
-step g25_place "" make --no-print-directory 1g25-place
-step g25_signoff_early "" signoff run signoff/pbuf_1g25.toml --early "$build/1g25/pnr/place.def" --out "$ci/signoff_1g25_early"
+# Lanes side by side: the benches in sign-off, the 1.25 GHz grade, and the power level
+# Both levels' makes would rewrite the ECO 1 content stamp at the same moment, so each lane's make is told to leave
+# it alone (make -o). The copy was made just above.
+eco1_stamp=$build/eco1/src/applied.inputs
+
+(
+    lane_step eco1_signoff_bench signoff run signoff/pbuf_eco1.toml --only lock,design,bench --out "$ci/signoff_eco1_bench"
+    lane_step g25_signoff_bench signoff run signoff/pbuf_1g25.toml --only lock,design,bench --out "$ci/signoff_1g25_bench"
+    lane_step lp_signoff_bench signoff run signoff/pbuf_1g25_lp.toml --only lock,design,bench \
+        --out "$ci/signoff_1g25_lp_bench"
+) &
+
+(
+    lane_step g25_place make --no-print-directory -o "$eco1_stamp" 1g25-place
+    lane_step g25_signoff_early signoff run signoff/pbuf_1g25.toml --early "$build/1g25/pnr/place.def" \
+        --out "$ci/signoff_1g25_early"
+) &
+
+(
+    lane_step lp_place make --no-print-directory -o "$eco1_stamp" 1g25-lp-place
+    lane_step lp_signoff_early signoff run signoff/pbuf_1g25_lp.toml --early "$build/1g25_lp/pnr/place.def" \
+        --out "$ci/signoff_1g25_lp_early"
+    lane_step lp_equiv_cts make --no-print-directory -o "$eco1_stamp" 1g25-lp-equiv-cts
+) &
+
+wait
+
+for name in signoff_bench eco1_signoff_bench g25_signoff_bench g25_place g25_signoff_early \
+    lp_signoff_bench lp_place lp_signoff_early lp_equiv_cts; do
+    collect "$name"
+done
 
 echo "$passed passed, $failed failed" | tee "$ci/summary.txt"
 [ "$failed" -eq 0 ]
