@@ -3,7 +3,10 @@
 # and the plain buffers are barred while hold is repaired, so that one delay cell stands where a chain of
 # buffers would.
 proc repair_hold {args} {
-  global hold_cells dont_use_cells
+  global hold_cells dont_use_cells hold_repair_options
+  if {[info exists hold_repair_options]} {
+    lappend args {*}$hold_repair_options
+  }
   if {![info exists hold_cells]} {
     repair_timing -hold {*}$args
     return

@@ -90,9 +90,8 @@ proc station_region {name x0 y0 x1 y1 members} {
 
 set halo [expr {round($macro_row_halo * $dbu)}]
 
-# The ingress stations and their launch registers drive hops of 110 to 185 um, so they take the strongest scan flop.
-# From the smallest one, repair stacked two buffers at the flop on some wires, over the hop's repeater allowance.
-set strong_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
+# The ingress stations and their launch registers drive hops of 110 to 185 um, so they take a stronger scan flop.
+set strong_flop [[ord::get_db] findMaster $station_flop]
 foreach group [dict keys $ingress_station_tile] {
   foreach inst [station_members [format $ingress_station_pattern $group]] {
     $inst swapMaster $strong_flop

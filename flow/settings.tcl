@@ -40,6 +40,9 @@ set ingress_station_pattern {u_ingress_station_g%d.*}
 set request_station_pattern {u_request_station.*}
 set egress_station_pattern {u_egress_station_l%d.*}
 set station_density 0.4
+# From the smallest scan flop, repair stacked two buffers at the flop on some station wires, over the hop's
+# repeater allowance.
+set station_flop SDFHx4_ASAP7_75t_L
 set place_density 0.60
 set place_padding 1
 set dont_use_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]
