@@ -94,7 +94,7 @@ include eco/eco1.mk
 include grade/1g25.mk
 include grade/1g25_lp.mk
 include scripts/power.mk
-include scripts/hold_buffers.mk
+include scripts/layout_reports.mk
 include model/model.mk
 
 $(eval $(call content_stamp,$(SYNTH_NETLIST),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\

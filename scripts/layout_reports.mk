@@ -1,4 +1,4 @@
-# Hold buffers of the final layout by path class, against a limit
+# Layout reports: hold buffers by path class against a limit, the clock tree, and the placed cells by kind
 
 HOLD_LAYOUT ?= $(FINAL_DIR)/final.def
 HOLD_DIR = $(OWN_DIR)/hold_buffers
@@ -44,3 +44,14 @@ clock-tree-report: $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF)
 	tail -1 $(OWN_DIR)/clock_tree_report.log | grep -q '^clock_tree_report: done$$' \
 	    || { tail -20 $(OWN_DIR)/clock_tree_report.log; exit 1; }
 	sed -n '/^Clock tree of /,$$p' $(OWN_DIR)/clock_tree_report.log
+
+# Placed standard cells by kind, their area and the core's utilization
+AREA_DEF ?= $(FINAL_DIR)/final.def
+
+.PHONY: area-report
+area-report: $(AREA_DEF)
+	mkdir -p $(OWN_DIR)
+	CHECK_DEF=$(AREA_DEF) $(PNR) scripts/area_report.tcl > $(OWN_DIR)/area_report.log 2>&1 \
+	    || { tail -20 $(OWN_DIR)/area_report.log; exit 1; }
+	tail -1 $(OWN_DIR)/area_report.log | grep -q '^area_report: done$$' || { tail -20 $(OWN_DIR)/area_report.log; exit 1; }
+	sed -n '/^Standard cells in /,/^core /p' $(OWN_DIR)/area_report.log
