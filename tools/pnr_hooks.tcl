@@ -4,3 +4,8 @@
 proc hold_net_layers {net layers} {
   set_net_routing -layers $layers [get_nets $net]
 }
+
+# Price the power of a test of the ports in placement and repair, for the rest of the session
+proc price_workload_power {vcd scope} {
+  set_power_test -input_vcd $vcd -scope $scope
+}
