@@ -68,7 +68,11 @@ EQUIV_NETLIST ?= $(PNR_DIR)/$(PNR_LAST_CI_STAGE).v
 # Layout settings that a speed grade reads after the flow's own; empty for releases 1.0 and 1.1
 FLOW_SETTINGS ?=
 
+# A test of the ports whose power placement and repair price; none for releases 1.0 to 1.2
+POWER_TEST_VCD ?=
+
 export TOP BUILD THREADS DEFER_DEPTH RTL_FILES SDC_FUNC SDC_SHIFT FLOW_SETTINGS PLATFORM_DIR LIBS_SLOW LIBS_TYPICAL LIBS_FAST
+export POWER_TEST_VCD
 export TECH_LEF CELL_LEFS MACRO_LEF DONT_USE SYNTH_DIR SYNTH_NETLIST SYNTH_LIBS PNR_DIR PNR_LAST_CI_STAGE FINAL_DIR
 
 .PHONY: all lint sim synth equiv model ci signoff FORCE
@@ -125,25 +129,30 @@ check-placed: $(PNR_DIR)/$(PNR_LAST_CI_STAGE).def
 ci:
 	scripts/ci_steps.sh
 
-# Sign-off of release 1.0, of ECO 1 and of the 1.25 GHz grade, from the sources to GDS, then the project's own
-# checks on the three layouts, each run to its end
+# Sign-off of release 1.0, of ECO 1, of the 1.25 GHz grade and of the grade laid out for power, from the sources to
+# GDS, then the project's own checks on the four layouts, each run to its end
 # Two sign-off runs go side by side, each with its own log in build/signoff: the grade and then release 1.0 in one
-# lane, ECO 1 in the other, which keeps the memory of three whole runs off the machine at once. A release run adds
-# SIGNOFF_FLAGS=--record, which writes each configuration's figures to runs/signoff.csv.
+# lane, ECO 1 and then the power level in the other, which keeps the memory of three whole runs off the machine at
+# once. A release run adds SIGNOFF_FLAGS=--record, which writes each configuration's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff
+signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff 1g25-lp 1g25-lp-handoff
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	{ signoff run $(G25_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_1g25.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/$(TOP)_1g25.status; \
 	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP).log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/$(TOP).status; } & lane=$$!; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_eco1.log 2>&1 & eco=$$!; \
+	{ signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_eco1.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$(TOP)_eco1.status; \
+	    signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_1g25_lp.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$(TOP)_1g25_lp.status; } & other=$$!; \
 	wait $$lane; \
-	wait $$eco || status=1; \
-	for run in $(TOP) $(TOP)_1g25; do test "$$(cat $(BUILD)/signoff/$$run.status)" = 0 || status=1; done; \
-	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco1.log $(BUILD)/signoff/$(TOP)_1g25.log; \
+	wait $$other; \
+	for run in $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_lp; do test "$$(cat $(BUILD)/signoff/$$run.status)" = 0 || status=1; done; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco1.log $(BUILD)/signoff/$(TOP)_1g25.log \
+	    $(BUILD)/signoff/$(TOP)_1g25_lp.log; \
 	$(MAKE) --no-print-directory -k check-layout check-layout-final own-checks || status=1; \
 	$(MAKE) --no-print-directory -k eco1-check-layout eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory -k 1g25-check-layout 1g25-own-checks 1g25-pin-match || status=1; \
+	$(MAKE) --no-print-directory -k 1g25-lp-check-layout 1g25-lp-own-checks 1g25-lp-pin-match 1g25-lp-compare || status=1; \
 	exit $$status

@@ -10,6 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
 
+# Power of the workload
+# A level that names a test of the ports has placement and repair price its power.
+if {[info exists ::env(POWER_TEST_VCD)] && $::env(POWER_TEST_VCD) ne ""} {
+  price_workload_power $::env(POWER_TEST_VCD) $power_test_scope
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
@@ -30,7 +36,10 @@ foreach inst [$block getInsts] {
 }
 
 # Register trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] tile_clocks.tcl]

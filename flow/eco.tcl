@@ -9,6 +9,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
+
+# Power of the workload
+# A level that names a test of the ports has placement and repair price its power.
+if {[info exists ::env(POWER_TEST_VCD)] && $::env(POWER_TEST_VCD) ne ""} {
+  price_workload_power $::env(POWER_TEST_VCD) $power_test_scope
+}
+
 foreach {layers adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -109,7 +116,9 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
     report_sram_leads "round $round"
   }
   puts [format "eco: round %d starts with %d slew and load misses, setup %.2f" $round $misses $setup]
-  if {$misses == 0 && $setup >= $eco_setup_target && ($lead_misses == 0 || $lead_moves == 0) && $round > 0} {
+  # A level that repairs hold to a margin here also goes on while any end misses hold.
+  set hold_met [expr {$eco_hold_margin <= 0.0 || [sta::worst_slack -min] >= 0.0}]
+  if {$misses == 0 && $setup >= $eco_setup_target && $hold_met && ($lead_misses == 0 || $lead_moves == 0) && $round > 0} {
     break
   }
   free_test_controls
@@ -130,8 +139,8 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   if {[sta::worst_slack -max] < $eco_setup_target} {
     repair_timing -setup -skip_pin_swap {*}$eco_setup_options
   }
-  if {[sta::worst_slack -min] < 0.0} {
-    repair_hold -hold_margin 0.0
+  if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_hold -hold_margin $eco_hold_margin
   }
   if {[info exists slvt_limit_pct]} {
     keep_slvt_budget $slvt_limit_pct

@@ -1,6 +1,6 @@
 # Layout stages, each from the previous stage's database
 
-PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl flow/vt.tcl $(PNR_HOOKS) $(FLOW_SETTINGS)
+PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl flow/vt.tcl $(PNR_HOOKS) $(FLOW_SETTINGS) $(POWER_TEST_VCD)
 
 # $(call pnr_stage,STAGE,INPUTS) runs flow/STAGE.tcl once its inputs change, into $(PNR_DIR)/STAGE.odb, .def and .v.
 define pnr_stage

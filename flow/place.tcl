@@ -8,6 +8,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
 
+# Power of the workload
+# A level that names a test of the ports has placement and repair price its power.
+if {[info exists ::env(POWER_TEST_VCD)] && $::env(POWER_TEST_VCD) ne ""} {
+  price_workload_power $::env(POWER_TEST_VCD) $power_test_scope
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -9,6 +9,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
+
+# Power of the workload
+# A level that names a test of the ports has placement and repair price its power.
+if {[info exists ::env(POWER_TEST_VCD)] && $::env(POWER_TEST_VCD) ne ""} {
+  price_workload_power $::env(POWER_TEST_VCD) $power_test_scope
+}
+
 set reports $::env(PNR_DIR)/reports
 
 # Global route
@@ -31,6 +38,7 @@ repair_hold -hold_margin $hold_margin
 # while the routes are still global.
 if {[info exists route_recover_power]} {
   repair_timing -recover_power $route_recover_power -setup_margin $route_recover_margin
+  repair_design -slew_margin $route_slew_margin
   repair_hold -hold_margin $hold_margin
 }
 if {[info exists slvt_limit_pct]} {

@@ -101,6 +101,7 @@ set route_slew_margin 20
 set test_control_ports {scan_en test_mode}
 set eco_slew_margin 20
 set eco_rounds 5
+set eco_hold_margin 0.0
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Finish

@@ -12,6 +12,15 @@ unset reset_bypass_instances reset_bypass_cell reset_bypass_expected
 # behind the smaller flop.
 set station_flop SDFHx2_ASAP7_75t_L
 
+# Clock tree
+# The tree builder spends skew on setup unless a limit bounds it. From two placements of the same netlist it built
+# trees of 862 buffers with 36.6 ps of skew (run lp_a3) and of 1,079 buffers with 115.4 ps (run lp_a4), and the
+# second took 0.3 mW more in its leaves and 1.2 mW more in the logic that repair added around them. The level's
+# tree is held to 40 ps, 5% of the period. Held to that alone it took 1,118 buffers (run lp_a5), since the builder
+# then fills small clusters. Leaf clusters of up to 32 sinks within 60 um gave 956 buffers and 0.4 mW less in the
+# tree on the same placement (run lp_a5).
+set clock_tree_options {-max_skew 40 -sink_clustering_size 32 -sink_clustering_max_diameter 60}
+
 # Hold repair
 # Release 1.2 padded hold with 4,606 buffers, RVT BUFx2 and BUFx4 in chains of up to five. One HB delay cell gives
 # the delay of several of them at less input capacitance.
@@ -24,8 +33,16 @@ foreach vt {L R} {
 # Repair pads only the ends that miss the margin. Left to keep slack in hand, it put 2,707 delay cells on the global
 # routes of run lp_a2 for 52 ends that missed.
 set hold_repair_options {-hold_missed_only}
+# The routed ECO then pads the ends under the flow's own hold margin, since with the padding above gone the last
+# round of run lp_a3 left FF hold at +0.29 ps.
+set eco_hold_margin $hold_margin
 
 # Power recovery on global routes
 # Setup above this margin goes back as smaller cells. The routed ECO then repairs up to eco_setup_target.
 set route_recover_power 100
 set route_recover_margin 20.0
+
+# Power of the workload
+# With LP_POWER_TEST set, placement and repair price the power of the ports' activity over 2,000 cycles of the
+# workload's measured window, written from this scope of the bench.
+set power_test_scope power_ports/pbuf_tb/dut

@@ -26,8 +26,21 @@ $(LP_SOURCE)/applied: $(LP_SOURCE)/applied.inputs
 
 $(LP_RTL_FILES): $(LP_SOURCE)/applied ;
 
+# Port activity of the workload's measured window, which placement and repair price when the level's settings
+# name a scope for it
+LP_POWER_TEST ?=
+LP_POWER_TEST_VCD := $(LP_DIR)/power_test/ports.vcd
+
+$(LP_POWER_TEST_VCD): $(LP_SOURCE)/applied $(LP_BENCH_FILES) grade/power_ports.sv
+	mkdir -p $(@D)
+	rm -f $@
+	timeout 600 $(SIM_RTL) power_ports $(LP_CELL_MODELS) $(LP_RTL_FILES) $(LP_BENCH_FILES) grade/power_ports.sv \
+	    +test=workload +seed=1 +period_ns=$(LP_PERIOD) +vcd=$@ > $(@D)/sim.log 2>&1 || { tail -20 $(@D)/sim.log; exit 1; }
+	test -s $@ || { tail -20 $(@D)/sim.log; echo "no port activity written"; exit 1; }
+
 # The base rules, pointed at the level's constraints, settings, sources and folders
 LP_VARS := SDC_DIR=$(LP_SDC_DIR) FLOW_SETTINGS=$(LP_SETTINGS) PIN_REFERENCE=views/pbuf.lef RTL_FILES="$(LP_RTL_FILES)" \
+    $(if $(LP_POWER_TEST),POWER_TEST_VCD=$(LP_POWER_TEST_VCD)) \
     CELL_MODELS="$(LP_CELL_MODELS)" \
     SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_DIR)/pnr FINAL_DIR=$(LP_DIR)/pnr \
     EQUIV_NETLIST=$(LP_DIR)/pnr/$(PNR_LAST_CI_STAGE).v EQUIV_DIR=$(LP_DIR)/equiv \
@@ -46,7 +59,7 @@ lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
 1g25-lp-lint: $(LP_SOURCE)/applied
 	$(call lp_make,lint)
 
-1g25-lp-synth: $(LP_SOURCE)/applied
+1g25-lp-synth: $(LP_SOURCE)/applied $(if $(LP_POWER_TEST),$(LP_POWER_TEST_VCD))
 	$(call lp_make,synth)
 
 1g25-lp-place: 1g25-lp-synth
@@ -78,8 +91,22 @@ lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
 1g25-lp-handoff-views: 1g25-lp
 	$(call lp_make,handoff-views)
 
+# The project's checks, with the level's own: hold buffers within release 1.1's count, power at the workload,
+# the clock tree and the placed cells
+LP_HOLD_BUFFER_LIMIT := 3210
+
 1g25-lp-own-checks: 1g25-lp
-	$(MAKE) --no-print-directory -k own-checks $(LP_VARS)
+	$(MAKE) --no-print-directory -k own-checks check-hold-buffers check-hold-buffers-must-fail clock-tree-report \
+	    area-report power-estimate power-estimate-must-fail $(LP_VARS) HOLD_BUFFER_LIMIT=$(LP_HOLD_BUFFER_LIMIT) \
+	    $(LP_POWER_VARS)
+
+# The same reports on releases 1.1 and 1.2, against which release 1.3 is judged, each in its own folder
+.PHONY: 1g25-lp-compare
+1g25-lp-compare: eco1 1g25
+	$(MAKE) --no-print-directory -k hold-buffers-report clock-tree-report area-report FINAL_DIR=$(ECO1_PNR_DIR) \
+	    OWN_DIR=$(BUILD)/compare/eco1
+	$(MAKE) --no-print-directory -k hold-buffers-report clock-tree-report area-report power-estimate $(G25_VARS) \
+	    OWN_DIR=$(BUILD)/compare/1g25 POWER_STAGE=final POWER_DIR=$(BUILD)/compare/1g25/power
 
 1g25-lp-check-layout: 1g25-lp
 	$(MAKE) --no-print-directory -k check-layout check-layout-final check-bus-plan-must-fail $(LP_VARS)

@@ -55,3 +55,15 @@ area-report: $(AREA_DEF)
 	    || { tail -20 $(OWN_DIR)/area_report.log; exit 1; }
 	tail -1 $(OWN_DIR)/area_report.log | grep -q '^area_report: done$$' || { tail -20 $(OWN_DIR)/area_report.log; exit 1; }
 	sed -n '/^Standard cells in /,/^core /p' $(OWN_DIR)/area_report.log
+
+# Hold buffers by class with no limit, for a release that has none: the check's run without a limit must end on
+# its own verdict for a missing limit, with the count before it
+.PHONY: hold-buffers-report
+hold-buffers-report: $(HOLD_LAYOUT)
+	mkdir -p $(HOLD_DIR)
+	if env -u HOLD_BUFFER_LIMIT CHECK_LAYOUT=$(HOLD_LAYOUT) $(PNR) scripts/check_hold_buffers.tcl \
+	    > $(HOLD_DIR)/report.log 2>&1; then echo "hold-buffers-report: passed without a limit"; exit 1; fi
+	tail -1 $(HOLD_DIR)/report.log | grep -q '^check_hold_buffers: FAIL, HOLD_BUFFER_LIMIT ' \
+	    || { tail -20 $(HOLD_DIR)/report.log; exit 1; }
+	grep -q '^hold buffers: [0-9][0-9]*, no limit$$' $(HOLD_DIR)/report.log || { tail -20 $(HOLD_DIR)/report.log; exit 1; }
+	sed -n '/^Hold buffers in /,/^hold buffers: /p' $(HOLD_DIR)/report.log
