@@ -97,6 +97,7 @@ include scripts/pin_match.mk
 include eco/eco1.mk
 include grade/1g25.mk
 include grade/1g25_lp.mk
+include scripts/tile_gate.mk
 include scripts/power.mk
 include scripts/layout_reports.mk
 include model/model.mk

@@ -31,12 +31,15 @@ $(LP_RTL_FILES): $(LP_SOURCE)/applied ;
 LP_POWER_TEST ?=
 LP_POWER_TEST_VCD := $(LP_DIR)/power_test/ports.vcd
 
+# The base rules' own runs, which name the level's sources on their command line, take the file as made.
+ifneq ($(origin RTL_FILES),command line)
 $(LP_POWER_TEST_VCD): $(LP_SOURCE)/applied $(LP_BENCH_FILES) grade/power_ports.sv
 	mkdir -p $(@D)
 	rm -f $@
-	timeout 600 $(SIM_RTL) power_ports $(LP_CELL_MODELS) $(LP_RTL_FILES) $(LP_BENCH_FILES) grade/power_ports.sv \
+	timeout 600 $(SIM) sim --top power_ports $(LP_CELL_MODELS) $(LP_RTL_FILES) $(LP_BENCH_FILES) grade/power_ports.sv \
 	    +test=workload +seed=1 +period_ns=$(LP_PERIOD) +vcd=$@ > $(@D)/sim.log 2>&1 || { tail -20 $(@D)/sim.log; exit 1; }
 	test -s $@ || { tail -20 $(@D)/sim.log; echo "no port activity written"; exit 1; }
+endif
 
 # The base rules, pointed at the level's constraints, settings, sources and folders
 LP_VARS := SDC_DIR=$(LP_SDC_DIR) FLOW_SETTINGS=$(LP_SETTINGS) PIN_REFERENCE=views/pbuf.lef RTL_FILES="$(LP_RTL_FILES)" \
@@ -99,6 +102,7 @@ LP_HOLD_BUFFER_LIMIT := 3210
 	$(MAKE) --no-print-directory -k own-checks check-hold-buffers check-hold-buffers-must-fail clock-tree-report \
 	    area-report power-estimate power-estimate-must-fail $(LP_VARS) HOLD_BUFFER_LIMIT=$(LP_HOLD_BUFFER_LIMIT) \
 	    $(LP_POWER_VARS)
+	$(MAKE) --no-print-directory -k check-tile-gate check-tile-gate-must-fail
 
 # The same reports on releases 1.1 and 1.2, against which release 1.3 is judged, each in its own folder
 .PHONY: 1g25-lp-compare

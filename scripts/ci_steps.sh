@@ -97,12 +97,13 @@ eco1_stamp=$build/eco1/src/applied.inputs
     lane_step lp_signoff_early signoff run signoff/pbuf_1g25_lp.toml --early "$build/1g25_lp/pnr/place.def" \
         --out "$ci/signoff_1g25_lp_early"
     lane_step lp_equiv_cts make --no-print-directory -o "$eco1_stamp" 1g25-lp-equiv-cts
+    lane_step lp_tile_gate make --no-print-directory -o "$eco1_stamp" check-tile-gate check-tile-gate-must-fail
 ) &
 
 wait
 
 for name in signoff_bench eco1_signoff_bench g25_signoff_bench g25_place g25_signoff_early \
-    lp_signoff_bench lp_place lp_signoff_early lp_equiv_cts; do
+    lp_signoff_bench lp_place lp_signoff_early lp_equiv_cts lp_tile_gate; do
     collect "$name"
 done
 
