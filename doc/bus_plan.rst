@@ -323,3 +323,36 @@ inverter through an inverter of its own, and the check then read a scan link onl
      - 340
 
 531 of the grade's nets cross the keep-out on M6, of its 1,278 tracks.
+
+Release 1.3, the grade laid out for power, keeps the stations, lane boxes, layers and bus budgets too. Its ingress
+station and launch flops are SDFHx2, not SDFHx4, and behind the weaker flop repair put four repeaters on one launch
+wire of group 2, 173 um long (run lp_p2), where the rule above allows three. Its ingress hops may therefore hold one
+repeater more than the rule gives (``station_hop_extra_repeaters`` in its settings), and every other rule and budget
+is the same. On its placement (``make 1g25-lp-check-layout``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Bus
+     - Repeaters, release 1.3
+     - 1.25 GHz grade
+     - Budget
+   * - ingress
+     - 667
+     - 604
+     - 1,400
+   * - egress
+     - 0
+     - 0
+     - 3,600
+   * - read requests
+     - 183
+     - 167
+     - 470
+   * - handles
+     - 168
+     - 168
+     - 340
+
+538 of its nets cross the keep-out on M6, of its 1,278 tracks.

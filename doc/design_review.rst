@@ -1,12 +1,13 @@
 Chuzhou-PBUF design review
 ==========================
 
-Each row is a fault shown by a concrete failing case, with its fix and the tests or runs that show the fix works.
-R1 to R10 were found in the first plan, C1 to C5 in the plan as revised for them, and L1 to L14 in the plan as
-changed for layout closure (lane boxes, tile 0's lanes in both strips, the SRAM clock wires, the scan re-stitch),
-E1 to E6 in the reset structure of release 1.1 (ECO 1), and G1 to G9 in release 1.2, the 1.25 GHz grade (see
-`Release 1.2, the 1.25 GHz grade`_). P1 to P3 are hazards of the write, read and deferral protocol for which the
-protocol model check fixed a rule. The fixes are part of Chuzhou-PBUF plan and Chuzhou-PBUF interface.
+Each row is a fault shown by a concrete failing case, with its fix and the tests or runs that show the fix works. R1
+to R10 were found in the first plan, C1 to C5 in the plan as revised for them, and L1 to L14 in the plan as changed
+for layout closure (lane boxes, tile 0's lanes in both strips, the SRAM clock wires, the scan re-stitch), E1 to E6
+in the reset structure of release 1.1 (ECO 1), G1 to G9 in release 1.2, the 1.25 GHz grade (see `Release 1.2, the
+1.25 GHz grade`_), and V1 to V12 in release 1.3, the grade laid out for power. P1 to P3 are hazards of the write,
+read and deferral protocol for which the protocol model check fixed a rule. The fixes are part of Chuzhou-PBUF plan
+and Chuzhou-PBUF interface.
 
 Bench runs are named as in the testbench (for example ``findings``), and the cases T1 to T7, M4, M6 and M7 that
 the ``findings`` run replays are those of Chuzhou-PBUF protocol model check (Cases for the testbench). Every bench
@@ -420,3 +421,110 @@ and signoff_rel5, and its release run in signoff_rel6.
        gives back the shared part as clock reconvergence pessimism. The plan says that the unshared part is
        outside the budgets and inside the layout's slack.
      - the grade's sign-off IR check at 2.23 mW a macro, 1.39% in run signoff_rel6.
+
+Release 1.3, the grade laid out for power
+-----------------------------------------
+
+V1 to V12 were found in the plan's section on release 1.3 (see `Release 1.3, the grade laid out for power`_),
+with its patch and layout settings, after the first attempt (run lp_a1) had been laid out. The power figures are
+the project's estimate with the workload's activity unless a row names sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - The lane gate's enable took ``|hit``, one of the four copies of each bank's select, while the lane mux reads
+       all four. After power-up or scan shift the copies can differ. A reset of one edge then loads a word built
+       from a copy that the enable did not see, and the next edge, with the selects cleared and ``own_loaded``
+       low, keeps it: the lane's output carries a stale word that release 1.2 clears.
+     - high
+     - The enable is the OR of all 16 select bits of the lane (``selected``), which is exactly the condition for a
+       non-zero word, and ``own_loaded`` registers the same OR. The assertion ``held_zero`` holds a lane whose gate
+       is shut at zero.
+     - ``make check-tile-gate``: release 1.3's tile against release 1.2's, 300,000 cycles with 1,900 resets (1,033
+       of one edge) and 1,145 deposits of disagreeing select copies, no difference. ``make
+       check-tile-gate-must-fail``: the first draft differs at cycle 401. Every run of the release 1.1 bench with
+       the assertion.
+   * - V2
+     - Nothing compared release 1.3's RTL with release 1.2's. The equivalence check compares the netlist with the
+       patched RTL, and the bench cannot reach disagreeing select copies.
+     - high
+     - The tile comparison of V1, in the level's own checks and in CI. A sequential proof of the tile with the
+       equivalence checker (reset of one edge, test_mode 0) ended without an answer after 370 to 500 s in every
+       form tried, and so did the same job on the first draft, so it is not a check of the project. The reset
+       synchronizer was proved equal to release 1.2's, register by register, in a run outside make (2.5 s).
+     - ``make check-tile-gate`` and its must-fail run. The tile proof is not claimed.
+   * - V3
+     - The four levers' estimates added up to 3.7 mW against the 3.84 mW that the goal needs, and run lp_a1, at
+       136.17 mW, was not reported.
+     - high
+     - The plan reports every attempt (runs lp_a1 to lp_a6 and lp_p1 to lp_p3) and adds the levers that they
+       showed were needed: hold repair of the missing ends only, a bounded clock tree and power-priced placement
+       and repair.
+     - the power check of sign-off on the released layout, run signoff_rel7.
+   * - V4
+     - The baseline came from sign-off's report and the attempts from the project's estimate, which reads 0.36 mW
+       lower on the same layout.
+     - medium
+     - The plan gives release 1.2 on both, and compares attempts with release 1.2's estimate (138.98 mW).
+     - ``make 1g25-lp-compare`` (release 1.2 by the estimate), run lp_baseline.
+   * - V5
+     - The lane gate's 1.3 mW was not derived. By the activity the gate opens in 43.5% of cycles, which gives about
+       0.9 mW at the flops.
+     - low
+     - The plan derives it from the duty and the flops' clock-pin power, and gives lp_a1's measured 1.28 mW at the
+       registers and 0.5 mW in the tree together.
+     - run lp_a1.
+   * - V6
+     - The station flop's 1.42 mW was attributed to run lp_a1, whose flops were still SDFHx4, and the repeaters it
+       costs were not given. The bus plan still named SDFHx4.
+     - medium
+     - The figure is stated as a session on lp_a1's layout with the flops swapped, and run lp_a2 gives the net
+       effect: 1.56 mW at the registers, 0.69 mW back in logic. The bus plan has release 1.3's station flop and
+       its placed repeater count.
+     - ``make 1g25-lp-check-layout`` (bus plan on the level's placement), run lp_a2.
+   * - V7
+     - lp_a1 had 3,036 hold cells, 112 of them plain buffers, and the delay cells lay on the tightest input paths
+       (``qm_free_row[23]`` at +13.66 ps, 92 ps of delay cells).
+     - medium
+     - The plain buffers come from the setup repair's own hold step and are counted with the rest. Hold repair
+       pads only the missing ends (run lp_a3: 1,035; the release, run lp_p2: 1,063), and the routed ECO pads to the
+       2 ps margin.
+     - ``make check-hold-buffers`` (limit 3,210) on the released layout; sign-off's slack check at every corner.
+   * - V8
+     - Power recovery on the global routes had no baseline and no slew repair after it.
+     - medium
+     - A slew repair after recovery was tried (runs lp_a4 to lp_a6 and lp_p1) and left out again in the released
+       flow, since it changed nothing that the routed ECO, which repairs slew and capacitance in every round, did
+       not (lp_p1 against lp_p2).
+     - the routed ECO's electrical report, sign-off's electrical check in run signoff_rel7.
+   * - V9
+     - The 16 ``own_loaded`` flops and 16 lane clock gates change the scan chains and the test patterns.
+     - medium
+     - The plan and the integration notes state it: 15,962 registers, new chain lengths, patterns to be generated
+       again. The chip's floorplan and clocks do not change.
+     - ``make scan-sim`` on the released netlist at its own chain lengths.
+   * - V10
+     - The AOI22 bypass gives X while ``test_mode`` is unknown, and without a consensus term could pulse if
+       ``test_mode`` changed while both legs are high.
+     - low
+     - ``test_mode`` is static, as for release 1.2's gate, which had lost the same term at layout. The plan says why
+       the bypass moved into the RTL.
+     - ``make xcheck`` and ``make xcheck-netlist``, sign-off's crossings check.
+   * - V11
+     - 299 BUFx12f were called leaves, of which 267 are; the clock gates were in no row; 135.5 mW is 8.2% of the
+       cells' power, not 8%.
+     - low
+     - Corrected in the plan.
+     - none
+   * - V12
+     - No area, timing, SLVT or SRAM lead figures of the attempts, and nothing on the views.
+     - low
+     - The plan's results table and the integration notes' section on release 1.3.
+     - ``make area-report``, ``make check-clock`` on the released layout.

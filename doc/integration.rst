@@ -453,6 +453,22 @@ The port budgets keep their values in ps (see `Port budgets`_). The chip's wires
 time than with release 1.1, and it is the block that gives up the 88 ps of the shorter cycle. The figures on the
 rest of this page are those of releases 1.0 and 1.1.
 
+Release 1.3, the grade laid out for power
+-----------------------------------------
+
+Release 1.3 (``pbuf_1g25_lp``) is release 1.2 laid out again for power and area, and the chip takes it in release
+1.2's place. Its outline, pins and their order, monitor keep-out, M8 and M9 straps, signal layers, clocks, port
+budgets and constraints are release 1.2's, and so are its function, latencies and reset contract. What the chip
+changes is this:
+
+* the views come from ``views/1g25_lp/``, whose LEF and pin order equal release 1.0's (``make 1g25-lp-pin-match``)
+  and whose timing models and SDCs are the new layout's own;
+* the block's scan chains hold 16 more registers, so the chip's test patterns are generated again from the new
+  netlist, and ``test_mode`` stays static as before.
+
+Nothing in the chip's floorplan, clocks or supply changes. The block's power at the workload is lower, so the
+chip's figures for release 1.2 stay on the safe side.
+
 What was not checked
 --------------------
 

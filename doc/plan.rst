@@ -950,3 +950,211 @@ budget`_), and static IR drop stays within 3%, with each SRAM counted at 2.23 mW
 (3.5 mA, 57 mA for the 16). The release 1.1 bench runs unchanged. Its throughput in Gb/s counts a 0.888 ns cycle, so
 the grade's figure is the bench's scaled by 0.888/0.8, and the 576.58 Gb/s each way of release 1.1 stands for
 640.0 Gb/s.
+
+Release 1.3, the grade laid out for power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (level ``pbuf_1g25_lp``) is release 1.2 laid out again for power and area, and a drop-in for it. It keeps
+release 1.2's function and cycle behaviour, clocks, constraints, pins, outline, keep-out and supply straps, so that the
+chip takes it in place of 1.2 with new views and nothing else changed. It is judged by the release 1.1 bench and by
+the grade's limits, with two goals of its own: at most 135.5 mW at the workload (SS), which is 8.2% less
+standard-cell power than release 1.2's at the same SRAM share, and at most 3,210 hold buffers, release 1.1's count.
+
+Where release 1.2's power goes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off put release 1.2 at 139.3 mW (run signoff_rel6). Its per-cell report, split by what each cell does, gives the
+first column below, and the project's own estimate (``make power-estimate``, the workload's activity from a
+gate-level run of the bench) gives the second on the same layout. Both count each SRAM at its view's own power plus
+the 2.23 mW that the limits add for its accesses. The attempts below are compared by the estimate, which reads
+0.26% under sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - Group (mW)
+     - Cells
+     - Sign-off
+     - Estimate
+     - Main part
+   * - SRAMs
+     - 16
+     - 92.5
+     - 92.2
+     - fixed by the workload
+   * - registers
+     - 15,945
+     - 19.5
+     - 19.7
+     - clock pins, about 1 uW a flop; the 1,108 SDFHx4 ingress station and launch flops take 5.1
+   * - combinational logic
+     - 36,625
+     - 20.8
+     - 20.4
+     - wires of the full-rate data paths; 5,645 repair buffers take 6.1
+   * - clock tree and its 64 clock gates
+     - 999
+     - 5.4
+     - 5.5
+     - 299 BUFx12f, 267 of them leaves, take 3.6
+   * - hold buffers
+     - 4,606
+     - 1.2
+     - 1.2
+     - RVT BUFx2 and BUFx4 in chains
+   * - total
+     -
+     - 139.3
+     - 139.0
+     -
+
+Leakage is inside these groups, 0.8 mW of it in the standard cells. The standard cells take 46.8 mW, so the goal
+leaves them 43.0 mW. Release 1.2 spends power as release 1.1 does, scaled by the clock: its registers, logic and
+clock tree are each within 5% of 1.1's figures times 0.888/0.8. What it adds are hold buffers (4,606 against 3,210)
+and repair buffers (5,645 against 4,582).
+
+The data path registers (ingress, arrival, egress) load a new word in nearly every cycle of the workload, so gating
+them saves nothing. Two register groups are clocked without loading:
+
+* the tiles' lane output registers (``own_data``, 2,048 flops, 3.6 mW), which load every cycle and hold a non-zero
+  word in about one cycle of four, since one tile at a time drives each lane;
+* about 1,000 control flops, among them the allocator's row FIFOs and the banks' read rows and lane selects, with
+  under 0.7 mW in all.
+
+Of release 1.2's hold buffers (``make hold-buffers-report``), 2,560 sit on input port paths, 83 at SRAM inputs, 71
+on scan paths and 1,892 between registers; release 1.1 has 2,113, 27, 62 and 1,008. 2,180 came in at the routing
+stage, on 430 endpoints. The tree of ``clk`` (``make clock-tree-report``) has 925 buffers on 8 levels and 38.6 mm of
+wire, and its register arrivals at SS span 307.9 to 403.7 ps around a mean of 343.2 ps (95.8 ps, 70.7 ps for the
+central 98%), where release 1.1's span 62.1 ps. The record of all this is run lp_baseline.
+
+Levers
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 46 28
+
+   * - Lever
+     - Change
+     - Estimate, and what the runs gave
+   * - lane register gate
+     - each lane's ``own_data`` register loads only while a select of one of the tile's banks names the lane, in the
+       cycle after, which clears it, and in reset (one clock gate a lane, 16 in all)
+     - the gate opens in 43.5% of cycles, so 2,048 x 0.78 uW x 0.565 = 0.9 mW at the flops, plus their leaves; run
+       lp_a1: 1.28 mW at the registers and 0.5 mW in the tree
+   * - hold with delay cells
+     - hold repair uses only the kit's HB delay cells (HB1xp67 to HB4xp67, LVT and RVT), with the plain buffers
+       barred while it runs, and pads only the ends that miss the margin
+     - lp_a1: 3,036 cells and 0.75 mW less; with the missing ends only (lp_a3), 1,035 cells
+   * - ingress station flops
+     - the 1,108 ingress station and launch flops are SDFHx2, not SDFHx4
+     - 1.42 mW by a session on lp_a1's layout with the flops swapped; lp_a2: 1.56 mW at the registers, 0.69 mW back
+       in repeaters and larger gates
+   * - power recovery on global routes
+     - repair gives setup slack above 20 ps back as smaller and slower cells before detailed routing
+     - part of every attempt, not measured alone
+   * - bounded clock tree
+     - the tree is held to 40 ps of skew, with leaf clusters of up to 32 sinks within 60 um
+     - unbounded, the builder put 36.6 ps and 862 buffers on one placement (lp_a3) and 115.4 ps and 1,079 buffers
+       on another (lp_a4), 1.7 mW apart; bounded, 956 buffers and 0.4 mW less in the tree on lp_a5's placement
+   * - power-priced placement and repair
+     - placement and every repair price the power of the workload's port activity over 2,000 cycles
+     - 134.41 to 134.50 mW in runs lp_p1 to lp_p3, against 135.07 to 135.66 mW in lp_a4 to lp_a6
+
+Two other levers were weighed and left out. A sub-tree of their own for the input port registers would take their
+hold paths further down, but with delay cells these need about 600 to 1,000 cells, and the clock tree stage's
+groups already give them their lead. Clock gates inferred by synthesis on the 651 registers with a load enable would
+save about 0.4 mW, for a change of the synthesis script and of the equivalence check's set-up. The SRAM clock leads
+stay designed at the clock tree stage, and the routed ECO keeps its mend: in runs lp_a1 and lp_p2 all 16 came out
+of routing inside the window and the ECO moved none.
+
+A lane register that holds is already zero, which is what it would load, so the gate changes no value. The enable
+takes all four copies of each bank's select, as the lane mux does: the copies are separate flops and can differ
+after power-up or scan shift, and a first draft that read one copy kept a stale word after a reset of one edge
+(review finding V1). A register of its own (``own_loaded``) records the same OR for the cycle after. The assertion
+``held_zero`` holds a lane whose gate is shut at zero, and ``make check-tile-gate`` runs release 1.3's tile beside
+release 1.2's with random traffic and resets of every length from deposited state, and sees the first draft fail.
+
+The reset synchronizers' test-mode bypass is an instantiated kit AOI22 for each output, with one inverter for
+``test_mode``, in ``pbuf_reset_sync``. Release 1.2 got the same gate from a layout step that rebuilt what synthesis
+made (run g25_reset_gate). Instantiated, the cell is kept through synthesis as the clock gates are, so the raw reset
+reaches the bypass only through the leg that ``test_mode`` opens, and release 1.3's floorplan edits no gate.
+``test_mode`` must be static, as for release 1.2's gate. The cells' simulation models are in ``grade/models/``.
+
+The 16 ``own_loaded`` flops and 16 clock gates join the scan chains and the clock tree: the block has 15,962
+registers, its chains are longer, and the chip's test patterns must be generated again. The ingress stations keep
+their places and the bus plan's budgets (``make 1g25-lp-check-layout``).
+
+Results
+^^^^^^^
+
+The released flow is that of run lp_p2. By the project's estimate on the final layouts, against release 1.2 on the
+same estimate (runs lp_baseline and lp_p2; sign-off's figures for the release are in the README):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - power at the workload, SS (mW)
+     - 138.98
+     - 134.42
+     - -4.56
+   * - SRAMs, with the limits' 2.23 mW each
+     - 92.21
+     - 92.20
+     - 0
+   * - registers
+     - 19.71
+     - 16.93
+     - -2.78
+   * - combinational logic, hold buffers apart
+     - 20.38
+     - 20.45
+     - +0.07
+   * - clock tree and clock gates
+     - 5.48
+     - 4.67
+     - -0.81
+   * - hold buffers
+     - 1.21
+     - 0.17
+     - -1.04
+   * - leakage, inside the above
+     - 2.87
+     - 2.89
+     - +0.02
+   * - hold buffers (cells)
+     - 4,606
+     - 1,063
+     - -3,543
+   * - placed standard cells
+     - 58,175
+     - 55,420
+     - -2,755
+   * - their area (um2)
+     - 9,863.7
+     - 9,525.3
+     - -3.4%
+   * - clock tree buffers, levels, wire
+     - 925, 8, 38.6 mm
+     - 996, 9, 38.2 mm
+     -
+   * - register insertion at SS, mean and span (ps)
+     - 343.2, 95.8
+     - 349.8, 66.1
+     -
+   * - SLVT share
+     - 6.9%
+     - 9.4%
+     -
+
+The standard cells take 42.2 mW, 0.8 mW under the goal's 43.0 mW, and 9.8% under release 1.2's 46.8 mW. The SRAM leads at SS are 36.3 to 47.0 ps. At FF the
+SS window scaled by the tree's FF/SS insertion ratio (210.2 / 349.8) is 24.0 +- 6.0 ps. Tile 1 bank 1 leads by 16.0
+ps there, as tile 1 bank 0 did in release 1.2 at 15.8 ps, and sign-off's hold check at FF covers every SRAM input, so
+the FF window is reported and not held. The SLVT share rose with power-priced repair (4.7% to 9.4% in runs lp_p1
+to lp_p3), within the limit of 28%.

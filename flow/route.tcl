@@ -38,7 +38,6 @@ repair_hold -hold_margin $hold_margin
 # while the routes are still global.
 if {[info exists route_recover_power]} {
   repair_timing -recover_power $route_recover_power -setup_margin $route_recover_margin
-  repair_design -slew_margin $route_slew_margin
   repair_hold -hold_margin $hold_margin
 }
 if {[info exists slvt_limit_pct]} {

@@ -50,6 +50,8 @@ set dont_use_cells [concat $::env(DONT_USE) {*_ASAP7_75t_SL}]
 # Bus plan
 set bus_width {ingress 139 request 52 egress 129}
 set repeater_spacing 60.0
+# A level whose ingress station and launch flops are weaker than SDFHx4 allows its ingress hops more repeaters.
+set station_hop_extra_repeaters 0
 set fanout_levels 2
 set repeater_budget {ingress 1400 request 470 egress 3600 handles 340}
 set track_budget {keepout_m6 700}

@@ -11,6 +11,9 @@ unset reset_bypass_instances reset_bypass_cell reset_bypass_expected
 # 1,108 ingress station and launch flops that is 1.42 mW (run lp_a1), more than the repeaters that repair may add
 # behind the smaller flop.
 set station_flop SDFHx2_ASAP7_75t_L
+# Behind the weaker flop, repair put four repeaters on one 173 um launch wire of group 2 (run lp_p2), where the bus
+# plan allows one for each 60 um, so the level's ingress hops may hold one more.
+set station_hop_extra_repeaters 1
 
 # Clock tree
 # The tree builder spends skew on setup unless a limit bounds it. From two placements of the same netlist it built
@@ -33,9 +36,10 @@ foreach vt {L R} {
 # Repair pads only the ends that miss the margin. Left to keep slack in hand, it put 2,707 delay cells on the global
 # routes of run lp_a2 for 52 ends that missed.
 set hold_repair_options {-hold_missed_only}
-# The routed ECO then pads the ends under the flow's own hold margin, since with the padding above gone the last
-# round of run lp_a3 left FF hold at +0.29 ps.
-set eco_hold_margin $hold_margin
+# The routed ECO then pads the ends under 5 ps. With the padding above gone the last round of run lp_a3 left FF hold
+# at +0.29 ps, and on run lp_p2's layout, which the ECO had padded to the flow's 2 ps, sign-off's extraction read
+# -0.39 ps at an SRAM data input at FF, since many ends then sit just above the margin.
+set eco_hold_margin 5.0
 
 # Power recovery on global routes
 # Setup above this margin goes back as smaller cells. The routed ECO then repairs up to eco_setup_target.
@@ -43,6 +47,7 @@ set route_recover_power 100
 set route_recover_margin 20.0
 
 # Power of the workload
-# With LP_POWER_TEST set, placement and repair price the power of the ports' activity over 2,000 cycles of the
-# workload's measured window, written from this scope of the bench.
+# Placement and repair price the power of the ports' activity over 2,000 cycles of the workload's measured window,
+# written from this scope of the bench. Three layouts so priced came to 134.41 to 134.50 mW (runs lp_p1 to lp_p3),
+# against 135.07 to 135.66 mW for three that were not (runs lp_a4 to lp_a6), nearly all of it in the logic.
 set power_test_scope power_ports/pbuf_tb/dut

@@ -26,9 +26,7 @@ $(LP_SOURCE)/applied: $(LP_SOURCE)/applied.inputs
 
 $(LP_RTL_FILES): $(LP_SOURCE)/applied ;
 
-# Port activity of the workload's measured window, which placement and repair price when the level's settings
-# name a scope for it
-LP_POWER_TEST ?=
+# Port activity of the workload's measured window, whose power placement and repair price
 LP_POWER_TEST_VCD := $(LP_DIR)/power_test/ports.vcd
 
 # The base rules' own runs, which name the level's sources on their command line, take the file as made.
@@ -43,7 +41,7 @@ endif
 
 # The base rules, pointed at the level's constraints, settings, sources and folders
 LP_VARS := SDC_DIR=$(LP_SDC_DIR) FLOW_SETTINGS=$(LP_SETTINGS) PIN_REFERENCE=views/pbuf.lef RTL_FILES="$(LP_RTL_FILES)" \
-    $(if $(LP_POWER_TEST),POWER_TEST_VCD=$(LP_POWER_TEST_VCD)) \
+    POWER_TEST_VCD=$(LP_POWER_TEST_VCD) \
     CELL_MODELS="$(LP_CELL_MODELS)" \
     SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_DIR)/pnr FINAL_DIR=$(LP_DIR)/pnr \
     EQUIV_NETLIST=$(LP_DIR)/pnr/$(PNR_LAST_CI_STAGE).v EQUIV_DIR=$(LP_DIR)/equiv \
@@ -62,7 +60,7 @@ lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
 1g25-lp-lint: $(LP_SOURCE)/applied
 	$(call lp_make,lint)
 
-1g25-lp-synth: $(LP_SOURCE)/applied $(if $(LP_POWER_TEST),$(LP_POWER_TEST_VCD))
+1g25-lp-synth: $(LP_SOURCE)/applied $(LP_POWER_TEST_VCD)
 	$(call lp_make,synth)
 
 1g25-lp-place: 1g25-lp-synth
@@ -99,18 +97,22 @@ lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
 LP_HOLD_BUFFER_LIMIT := 3210
 
 1g25-lp-own-checks: 1g25-lp
+	status=0; \
 	$(MAKE) --no-print-directory -k own-checks check-hold-buffers check-hold-buffers-must-fail clock-tree-report \
 	    area-report power-estimate power-estimate-must-fail $(LP_VARS) HOLD_BUFFER_LIMIT=$(LP_HOLD_BUFFER_LIMIT) \
-	    $(LP_POWER_VARS)
-	$(MAKE) --no-print-directory -k check-tile-gate check-tile-gate-must-fail
+	    $(LP_POWER_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k check-tile-gate check-tile-gate-must-fail || status=1; \
+	exit $$status
 
 # The same reports on releases 1.1 and 1.2, against which release 1.3 is judged, each in its own folder
 .PHONY: 1g25-lp-compare
 1g25-lp-compare: eco1 1g25
+	status=0; \
 	$(MAKE) --no-print-directory -k hold-buffers-report clock-tree-report area-report FINAL_DIR=$(ECO1_PNR_DIR) \
-	    OWN_DIR=$(BUILD)/compare/eco1
+	    OWN_DIR=$(BUILD)/compare/eco1 || status=1; \
 	$(MAKE) --no-print-directory -k hold-buffers-report clock-tree-report area-report power-estimate $(G25_VARS) \
-	    OWN_DIR=$(BUILD)/compare/1g25 POWER_STAGE=final POWER_DIR=$(BUILD)/compare/1g25/power
+	    OWN_DIR=$(BUILD)/compare/1g25 POWER_STAGE=final POWER_DIR=$(BUILD)/compare/1g25/power || status=1; \
+	exit $$status
 
 1g25-lp-check-layout: 1g25-lp
 	$(MAKE) --no-print-directory -k check-layout check-layout-final check-bus-plan-must-fail $(LP_VARS)

@@ -393,6 +393,86 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 58,175 cells, 6.9% SLVT (1.2)
      - `signoff_rel6 <signoff_rel6.rst>`_
+   * - lp_baseline
+     - 5578591 (release 1.2)
+     - release 1.2's final layout: power by group, hold buffers by class, clock tree
+     - +12.0 (signoff_rel6)
+     - 0
+     - +3.3 (FF)
+     - n/a
+     - 0
+     - 58,175 cells, 9,863.7 um2
+     - `lp_baseline <lp_baseline.rst>`_
+   * - lp_a1
+     - 2afd12e
+     - routed ECO; lane gate, delay cells, power recovery
+     - +10.30 (router's extraction)
+     - 0
+     - +6.17
+     - n/a
+     - 0
+     - 56,816 cells, 136.17 mW (estimate)
+     - `lp_a1 <lp_a1.rst>`_
+   * - lp_a2
+     - bc03ad6 without its hold option
+     - routed ECO; SDFHx2 station flops
+     - +4.34
+     - 0
+     - +3.28
+     - n/a
+     - 0
+     - 58,891 cells, 4,760 hold, 135.09 mW
+     - `lp_a2 <lp_a2.rst>`_
+   * - lp_a3
+     - bc03ad6
+     - routed ECO; hold repair of missing ends only
+     - +13.60
+     - 0
+     - +0.29
+     - n/a
+     - 0
+     - 54,548 cells, 1,035 hold, 133.99 mW (first-draft lane gate)
+     - `lp_a3 <lp_a3.rst>`_
+   * - lp_a4
+     - 14fe0ad
+     - routed ECO; corrected lane gate, ECO hold margin 2 ps
+     - +10.49
+     - 0
+     - +2.02
+     - n/a
+     - 0
+     - 55,430 cells, 135.66 mW, tree skew 115 ps
+     - `lp_a4 <lp_a4.rst>`_
+   * - lp_a5
+     - 5bd7d20 with the tree bound alone
+     - routed ECO; tree held to 40 ps
+     - +0.73
+     - 0
+     - +2.31
+     - n/a
+     - 0
+     - 135.07 mW
+     - `lp_a5 <lp_a5.rst>`_
+   * - lp_a6
+     - 5bd7d20
+     - routed ECO; tree held to 40 ps with clusters of 32
+     - +9.32
+     - 0
+     - +2.33
+     - n/a
+     - 0
+     - 135.38 mW
+     - `lp_a5 <lp_a5.rst>`_
+   * - lp_p1 to lp_p3
+     - 5bd7d20 and 4a6a7b6 with power pricing
+     - routed ECO; power-priced placement and repair
+     - +10.90 to +11.89
+     - 0
+     - +1.54 to +2.15
+     - n/a
+     - 0
+     - 134.41 to 134.50 mW; lp_p2 134.97 mW by sign-off, hold at FF -0.39 ps
+     - `lp_p1 <lp_p1.rst>`_
 
 Pictures
 --------

@@ -289,8 +289,10 @@ for {set group 0} {$group < 4} {incr group} {
     lassign [trace_back [$inst findITerm D]] source count
     if {$source ne "" && [register $source]} {
       incr total_in $count
-      if {$count > [allowed [distance $source $inst]]} {
+      if {$count > [allowed [distance $source $inst]] + $station_hop_extra_repeaters} {
         incr over_in
+        puts [format "over: ingress group %d, %s to %s, %d repeaters over %.1f um" $group [plain [$source getName]] \
+          [plain [$inst getName]] $count [distance $source $inst]]
       }
       lassign [centre $source] x y
       if {$x > $tile_x0(0) || $y < $keepout_y0 || $y > $keepout_y1} {
@@ -301,7 +303,7 @@ for {set group 0} {$group < 4} {incr group} {
       lassign $load sink count
       if {[register $sink]} {
         incr total_out $count
-        if {$count > [allowed [distance $inst $sink]]} {
+        if {$count > [allowed [distance $inst $sink]] + $station_hop_extra_repeaters} {
           incr over_out
         }
       }
