@@ -473,6 +473,16 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 134.41 to 134.50 mW; lp_p2 134.97 mW by sign-off, hold at FF -0.39 ps
      - `lp_p1 <lp_p1.rst>`_
+   * - lp_p4
+     - release commit of signoff_rel7
+     - routed ECO; hold padded to 5 ps in the ECO, the release's flow
+     - +10.8 (sign-off)
+     - 0
+     - +2.08 (sign-off, FF)
+     - n/a
+     - 0
+     - 55,469 logic cells, 1,112 hold, 134.42 mW (estimate)
+     - `lp_p4 <lp_p4.rst>`_
 
 Pictures
 --------

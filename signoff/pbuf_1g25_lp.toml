@@ -2,6 +2,11 @@ include = "signoff/pbuf_1g25_lp.limits.toml"
 design = "grade/pbuf_1g25_lp.json"
 patience = 2
 
+# The level's own goal: 8% less standard-cell power than release 1.2's 46.8 mW at the same SRAM share
+[[goal]]
+figure = "power_mw"
+max = 135.5
+
 [files]
 synth = "build/1g25_lp/synth/pbuf.v"
 def = "build/1g25_lp/pnr/final.def"
