@@ -9,6 +9,8 @@ SIM := poppy
 # Simulator command lines for the project's own checks: RTL with the shipped depth, and netlists without delays
 SIM_RTL = $(SIM) sim -G DEFER_DEPTH=$(DEFER_DEPTH) --top
 SIM_NETLIST = $(SIM) sim -nospecify --top
+# A bench whose top is a wrapper of the project's bench, which has no parameter of the design
+SIM_WRAPPER = $(SIM) sim --top
 SIM_DEFINE = -D
 SIM_FILE_LIST = -f
 EQUIV := eqcheck
