@@ -29,7 +29,7 @@ next to its pin, and every output comes straight from a register, with no gate b
      - in
      - 1
      -
-     - core clock, 1.125 GHz (period 0.888 ns), or 1.25 GHz (0.8 ns) in release 1.2
+     - core clock, 1.125 GHz (period 0.888 ns), or 1.25 GHz (0.8 ns) in releases 1.2 and 1.3
    * - ``rst_n``
      - in
      - 1
@@ -592,3 +592,10 @@ after scaling its own by 0.888/0.8, which is how the grade's sign-off takes it.
 The reset rules given in ns stay as they are. Only their terms counted in ``clk`` cycles get shorter, so every one
 is still sufficient. For example, 2 cycles of ``clk`` take 1.6 ns, less than the 1.78 ns that ``rst_n`` must be held
 low, and a simultaneous release needs 15 + 3 x 0.8 = 17.4 ns, less than the 17.7 ns required.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 laid out again for power, and everything on this page holds for it as for release 1.2, in
+every cycle. Its lane output registers are clock-gated, but a gated register holds zero, which is what it would load,
+so no port or register seen here changes. The block holds 16 more flip-flops on its scan chains.

@@ -39,7 +39,12 @@ foreach inst [$block getInsts] {
 if {![info exists clock_tree_options]} {
   set clock_tree_options {}
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+if {[info exists clock_tree_skew_limit]} {
+  build_clock_tree_within $clock_tree_skew_limit -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    {*}$clock_tree_options
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] tile_clocks.tcl]

@@ -22,7 +22,8 @@ set station_hop_extra_repeaters 1
 # tree is held to 40 ps, 5% of the period. Held to that alone it took 1,118 buffers (run lp_a5), since the builder
 # then fills small clusters. Leaf clusters of up to 32 sinks within 60 um gave 956 buffers and 0.4 mW less in the
 # tree on the same placement (run lp_a5).
-set clock_tree_options {-max_skew 40 -sink_clustering_size 32 -sink_clustering_max_diameter 60}
+set clock_tree_skew_limit 40
+set clock_tree_options {-sink_clustering_size 32 -sink_clustering_max_diameter 60}
 
 # Hold repair
 # Release 1.2 padded hold with 4,606 buffers, RVT BUFx2 and BUFx4 in chains of up to five. One HB delay cell gives
@@ -35,7 +36,7 @@ foreach vt {L R} {
 }
 # Repair pads only the ends that miss the margin. Left to keep slack in hand, it put 2,707 delay cells on the global
 # routes of run lp_a2 for 52 ends that missed.
-set hold_repair_options {-hold_missed_only}
+set hold_misses_only 1
 # The routed ECO then pads the ends under 5 ps. With the padding above gone the last round of run lp_a3 left FF hold
 # at +0.29 ps, and on run lp_p2's layout, which the ECO had padded to the flow's 2 ps, sign-off's extraction read
 # -0.39 ps at an SRAM data input at FF, since many ends then sit just above the margin.

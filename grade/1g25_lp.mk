@@ -34,7 +34,7 @@ ifneq ($(origin RTL_FILES),command line)
 $(LP_POWER_TEST_VCD): $(LP_SOURCE)/applied $(LP_BENCH_FILES) grade/power_ports.sv
 	mkdir -p $(@D)
 	rm -f $@
-	timeout 600 $(SIM) sim --top power_ports $(LP_CELL_MODELS) $(LP_RTL_FILES) $(LP_BENCH_FILES) grade/power_ports.sv \
+	timeout 600 $(SIM_WRAPPER) power_ports $(LP_CELL_MODELS) $(LP_RTL_FILES) $(LP_BENCH_FILES) grade/power_ports.sv \
 	    +test=workload +seed=1 +period_ns=$(LP_PERIOD) +vcd=$@ > $(@D)/sim.log 2>&1 || { tail -20 $(@D)/sim.log; exit 1; }
 	test -s $@ || { tail -20 $(@D)/sim.log; echo "no port activity written"; exit 1; }
 endif

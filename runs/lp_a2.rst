@@ -33,12 +33,8 @@ The station flops gave 1.56 mW at the registers, of which the repeaters and larg
 0.69 mW in logic (0.33 mW in repair buffers). The ECO's five rounds ended at +4.34 ps, under its 10 ps target, with
 more SLVT cells on the ingress paths.
 
-The hold count rose past release 1.1's 3,210. The routing stage's hold repair padded ends that met:
-
-.. code-block:: text
-
-   [INFO RSZ-0046] Found 52 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 2707 hold buffers.
-   [INFO RSZ-9495] 270 endpoints meet hold too narrowly for coupling and variation. They are padded ...
+The hold count rose past release 1.1's 3,210. The routing stage's hold repair padded ends that met: it found 52
+endpoints that missed hold and inserted 2,707 delay cells, and its own message says that it pads ends that meet hold
+narrowly too (``tools/log_excerpts.rst``, release 1.3).
 
 Fix for attempt 3: the level's hold repair pads only the ends that miss the margin (``hold_repair_options``).

@@ -31,12 +31,26 @@ lane gate whose enable reads all four copies of each select (review finding V1),
      - 55,430, 9,551.9
 
 The hold margin came back, but the power rose by 1.67 mW against lp_a3, and the cause was the clock tree, not the
-corrected gate. The tree builder's own report:
+corrected gate. By the tree builder's report at the clock tree stage:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   lp_a3  Created 862 clock buffers.   Latency 302.9 - 339.5 ps, skew 36.6 ps, wire 35329 um
-   lp_a4  Created 1079 clock buffers.  Latency 288.4 - 403.8 ps, skew 115.4 ps, wire 36802 um
+   * - Tree
+     - Buffers
+     - Latency (ps)
+     - Skew (ps)
+     - Wire (um)
+   * - lp_a3
+     - 862
+     - 302.9 to 339.5
+     - 36.6
+     - 35,329
+   * - lp_a4
+     - 1,079
+     - 288.4 to 403.8
+     - 115.4
+     - 36,802
 
 The builder spends skew on setup where no limit bounds it, and on this placement it spent 115 ps. That put 217 more
 leaf buffers in the tree (+0.24 mW), and setup repair then added 313 repair buffers and larger gates (+1.06 mW in
