@@ -1063,11 +1063,12 @@ Levers
      - 134.41 to 134.50 mW in runs lp_p1 to lp_p3, against 135.07 to 135.66 mW in lp_a4 to lp_a6
 
 Two other levers were weighed and left out. A sub-tree of their own for the input port registers would take their
-hold paths further down, but with delay cells these need about 600 to 1,000 cells, and the clock tree stage's
-groups already give them their lead. Clock gates inferred by synthesis on the 651 registers with a load enable would
-save about 0.4 mW, for a change of the synthesis script and of the equivalence check's set-up. The SRAM clock leads
-stay designed at the clock tree stage, and the routed ECO keeps its mend: in runs lp_a1 and lp_p2 all 16 came out
-of routing inside the window and the ECO moved none.
+hold paths further down, but with delay cells these need about 600 to 1,000 cells, and the clock tree stage's groups
+already give them their lead. Clock gates inferred by synthesis on the 651 registers with a load enable would save
+about 0.4 mW, for a change of the synthesis script and of the equivalence check's set-up. The SRAM clock leads stay
+designed at the clock tree stage, and the routed ECO keeps its mend. In run lp_a1 all 16 came out of routing inside
+the window and the ECO moved none. In run lp_p4, the release, tile 1 bank 1 came out at 49.5 ps, inside the window
+but past the ECO's margin of 9 ps, and the ECO hung its buffer on another tree net (37.8 ps).
 
 A lane register that holds is already zero, which is what it would load, so the gate changes no value. The enable
 takes all four copies of each bank's select, as the lane mux does: the copies are separate flops and can differ
@@ -1089,8 +1090,10 @@ their places and the bus plan's budgets (``make 1g25-lp-check-layout``).
 Results
 ^^^^^^^
 
-The released flow is that of run lp_p2. By the project's estimate on the final layouts, against release 1.2 on the
-same estimate (runs lp_baseline and lp_p2; sign-off's figures for the release are in the README):
+The released flow is that of run lp_p4, signed off in run signoff_rel7. By sign-off's power check, release 1.3
+takes 134.97 mW at the workload against release 1.2's 139.34 mW, of which the standard cells take 42.47 mW against
+46.82. By the project's estimate on the final layouts, against release 1.2 on the same estimate (runs lp_baseline
+and lp_p4):
 
 .. list-table::
    :header-rows: 1
@@ -1130,15 +1133,15 @@ same estimate (runs lp_baseline and lp_p2; sign-off's figures for the release ar
      - +0.02
    * - hold buffers (cells)
      - 4,606
-     - 1,063
-     - -3,543
+     - 1,112
+     - -3,494
    * - placed standard cells
      - 58,175
-     - 55,420
-     - -2,755
+     - 55,469
+     - -2,706
    * - their area (um2)
      - 9,863.7
-     - 9,525.3
+     - 9,528.1
      - -3.4%
    * - clock tree buffers, levels, wire
      - 925, 8, 38.6 mm
@@ -1153,8 +1156,8 @@ same estimate (runs lp_baseline and lp_p2; sign-off's figures for the release ar
      - 9.4%
      -
 
-The standard cells take 42.2 mW, 0.8 mW under the goal's 43.0 mW, and 9.8% under release 1.2's 46.8 mW. The SRAM leads at SS are 36.3 to 47.0 ps. At FF the
-SS window scaled by the tree's FF/SS insertion ratio (210.2 / 349.8) is 24.0 +- 6.0 ps. Tile 1 bank 1 leads by 16.0
-ps there, as tile 1 bank 0 did in release 1.2 at 15.8 ps, and sign-off's hold check at FF covers every SRAM input, so
-the FF window is reported and not held. The SLVT share rose with power-priced repair (4.7% to 9.4% in runs lp_p1
-to lp_p3), within the limit of 28%.
+By sign-off the standard cells take 42.47 mW, 0.53 mW under the goal's 43.0 mW and 9.3% under release 1.2's. The
+SRAM leads at SS are 36.3 to 47.0 ps. At FF the SS window scaled by the tree's FF/SS insertion ratio (210.2 / 349.8)
+is 24.0 +- 6.0 ps. Tile 1 bank 1 leads by 16.0 ps there, the SRAM whose buffer the ECO moved, as tile 1 bank 0 did
+in release 1.2 at 15.8 ps. Sign-off's hold check at FF covers every SRAM input, so the FF window is reported and not
+held. The SLVT share rose with power-priced repair (4.7% to 9.4% in runs lp_p1 to lp_p3), within the limit of 28%.

@@ -483,10 +483,24 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 55,469 logic cells, 1,112 hold, 134.42 mW (estimate)
      - `lp_p4 <lp_p4.rst>`_
+   * - signoff_rel7
+     - 288bb29, with ECO 1's and the power level's patches
+     - whole sign-off of the four configurations, clean checkout of 288bb29; SIGNOFF PASS for each and every own
+       check passed
+     - +10.8 (1.3), +12.0 (1.2), +29.8 (1.0, 1.1)
+     - 0
+     - +2.08 (1.3, FF), +3.3 (1.2, FF)
+     - n/a
+     - 0
+     - 55,469 cells, 9,528.1 um2, 134.97 mW (1.3)
+     - `signoff_rel7 <signoff_rel7.rst>`_
 
 Pictures
 --------
 
+``pbuf_routed_1g25_lp.png`` is release 1.3's routed block (the layout of run signoff_rel7, whose GDS the flow built
+again unchanged after its hook change) with its supply straps, drawn by ``flow/picture.tcl`` at 0.125 um a pixel and
+scaled to 1,916 pixels wide.
 ``pbuf_plan.png`` is the placed floorplan of run signoff_rel3, drawn by ``flow/picture_plan.py`` at 760 pixels
 wide for the README: SRAM macros grey, the monitor keep-out hatched, strips and channels sand, and each bus station
 and lane box with its registers in a colour of its own. ``pbuf_routed_rel3.png`` is the routed block of the same

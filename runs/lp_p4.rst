@@ -31,4 +31,5 @@ on while any end misses hold (``eco_hold_margin``).
    figures: period_ns=0.8 setup_slack_ns=0.010782 hold_slack_ns=0.002079
 
 49 more delay cells took the SRAM input that missed, and the others near it, to +2.08 ps by sign-off, for 3 uW. The
-release run signoff_rel7 is the whole sign-off of this layout.
+release run signoff_rel7 built the same layout again from the release commit (the same GDS, ``e6c9f3b7...``) and
+signed it off: SIGNOFF PASS, 134.97 mW, setup +10.8 ps at SS and hold +2.08 ps at FF.

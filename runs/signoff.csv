@@ -47,6 +47,31 @@ pbuf_1g25,synth_cells,44811
 pbuf_1g25,timed_endpoints,69816
 pbuf_1g25,wire_length_um,1.14777e+06
 pbuf_1g25,write_gbps_1g25,640.004
+pbuf_1g25_lp,bench_cycles,16000
+pbuf_1g25_lp,bench_handle_latency_max_cycles,2
+pbuf_1g25_lp,bench_handle_latency_min_cycles,2
+pbuf_1g25_lp,bench_read_gbps,576.58
+pbuf_1g25_lp,bench_read_latency_max_cycles,6
+pbuf_1g25_lp,bench_read_latency_min_cycles,6
+pbuf_1g25_lp,bench_stall_ppm,0
+pbuf_1g25_lp,bench_write_gbps,576.58
+pbuf_1g25_lp,cell_area_um2,9528.1
+pbuf_1g25_lp,core_area_um2,64368.1
+pbuf_1g25_lp,die_area_um2,66715.8
+pbuf_1g25_lp,excepted_endpoints,2682
+pbuf_1g25_lp,exceptions,20
+pbuf_1g25_lp,handle_latency_spread_cycles,0
+pbuf_1g25_lp,hold_slack_ns,0.002079
+pbuf_1g25_lp,max_delays_ns,0.8
+pbuf_1g25_lp,period_ns,0.8
+pbuf_1g25_lp,power_mw,134.974
+pbuf_1g25_lp,read_gbps_1g25,640.004
+pbuf_1g25_lp,read_latency_spread_cycles,0
+pbuf_1g25_lp,setup_slack_ns,0.010782
+pbuf_1g25_lp,synth_cells,44851
+pbuf_1g25_lp,timed_endpoints,69918
+pbuf_1g25_lp,wire_length_um,1.18479e+06
+pbuf_1g25_lp,write_gbps_1g25,640.004
 pbuf_eco1,bench_cycles,16000
 pbuf_eco1,bench_handle_latency_max_cycles,2
 pbuf_eco1,bench_handle_latency_min_cycles,2

@@ -10,11 +10,14 @@ four egress ports six cycles after a read request. It is one block `pbuf` of abo
 |---|---|---|---|---|
 | base | 1.0, and 1.1 (ECO 1 on its layout) | 1.125 GHz (0.888 ns) | 576 Gb/s | `pbuf`, `pbuf_eco1` |
 | 1.25 GHz | 1.2 | 1.25 GHz (0.8 ns) | 640 Gb/s | `pbuf_1g25` |
+| 1.25 GHz, laid out for power | 1.3 | 1.25 GHz (0.8 ns) | 640 Gb/s | `pbuf_1g25_lp` |
 
 A register ring at 200 MHz passes through both. Release 1.1 changes one connection of release 1.0's layout: the
 core's copy of the ring reset comes from the ring node's own synchronizer. Release 1.2 is release 1.1's function
 laid out again for 0.8 ns, with SLVT cells on the paths that need them, and a drop-in for it: the chip changes
-its clock and nothing in its floorplan.
+its clock and nothing in its floorplan. Release 1.3 is release 1.2 laid out again for power and area, with a clock
+gate on each tile lane's output register and the reset bypasses as kit cells in the RTL, and a drop-in for release
+1.2: the chip changes its views and nothing in its floorplan or clocks.
 
 ![Floorplan with the bus stations](runs/pbuf_plan.png)
 
@@ -22,59 +25,109 @@ The placed block of run signoff_rel3, whose placement releases 1.0 and 1.1 share
 are on the west edge, egress on the east, the queue manager on the north and the ring, clocks and scan on the
 south. The SRAMs stand in eight columns of two, and the hatched square is the keep-out of the chip's process and
 voltage monitor, which only M6 and M7 cross. The coloured boxes are the bus stations and the egress lanes'
-registers, each lane in its own quarter of the height. Release 1.2 keeps the same stations and boxes. The routed
-blocks are drawn in full in `runs/pbuf_routed_rel3.png` and `runs/pbuf_routed_1g25.png`.
+registers, each lane in its own quarter of the height. Releases 1.2 and 1.3 keep the same stations and boxes. The
+routed blocks are drawn in full in `runs/pbuf_routed_rel3.png`, `runs/pbuf_routed_1g25.png` and
+`runs/pbuf_routed_1g25_lp.png`.
 
 ## Targets and results
 
-The figures are from run signoff_rel6: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 5578591, which signed off release 1.0 (`pbuf`), ECO 1 (`pbuf_eco1`) and the 1.25 GHz grade (`pbuf_1g25`).
-Release 1.0's own figures are release 1.1's but where the column says otherwise. Bench figures are the workload
-run's. Figures that rest on the SRAM's typical-only Liberty view are estimates.
+The figures are from run signoff_rel7: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 288bb29, which signed off release 1.0 (`pbuf`), ECO 1 (`pbuf_eco1`), the 1.25 GHz grade (`pbuf_1g25`) and
+the grade laid out for power (`pbuf_1g25_lp`). Release 1.0's own figures are release 1.1's but where the column
+says otherwise. Bench figures are the workload run's. Figures that rest on the SRAM's typical-only Liberty view are
+estimates.
 
-| Target | Specification | Release 1.1 (1.125 GHz) | Release 1.2 (1.25 GHz) | Run |
+| Target | Specification | Release 1.1 (1.125 GHz) | Release 1.2 (1.25 GHz) | Release 1.3 (1.25 GHz, for power) | Run |
+|---|---|---|---|---|---|
+| Clock, functional mode | 0.888 ns, and 0.8 ns for the grade; SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | +29.8 ps at SS (+142 ps at TT, +201 ps at FF) | +12.0 ps at SS (+94.9 ps at TT, +138.4 ps at FF) | +10.8 ps at SS (+93.4 ps at TT, +137.8 ps at FF) | signoff_rel7 |
+| Hold | 8 ps uncertainty, at SS, TT and FF | +2.49 ps worst (FF), +22.7 ps at SS (1.0: +2.54 ps) | +3.3 ps worst (FF), +21.4 ps at SS | +2.08 ps worst (FF), +14.1 ps at SS | signoff_rel7 |
+| Hold buffers | (none set) | 3,210 | 4,606 | 1,112, at most 3,210 (release 1.1's) | signoff_rel7, g25_port_clocks, check-hold-buffers |
+| Scan shift mode | 100 MHz on both clocks | +210 ps at SS, hold +2.49 ps at FF | +153.4 ps at SS, hold +3.3 ps at FF | +173.5 ps at SS, hold +2.08 ps at FF | signoff_rel7 |
+| Port budgets | ingress and egress 355 ps, queue manager 485 ps, ring 2 ns, the same in both grades | in the SDC, held by sign-off's sdc and slack checks; port skew 19.4 ps | the same; port skew 31.9 ps | the same; port skew 30.1 ps | signoff_rel7 |
+| Slew, capacitance | 320 ps with the SDC's limits | no pin over, worst slew 246 ps | no pin over, worst slew 231 ps | no pin over, worst slew 235 ps | signoff_rel7 |
+| Static IR drop | 3% per rail; SRAMs at 2 mW, 2.23 mW for the grade | 1.49% (9.4 mV) (estimate) | 1.39% (8.8 mV) (estimate) | 1.40% (8.8 mV) (estimate) | signoff_rel7 |
+| Outline | 2:1, at most 66,800 um2, the same for the grade | 365.0 x 182.8 um, 66,716 um2 | the same outline, pins, pin order and M8/M9 straps | the same outline, pins, pin order and M8/M9 straps | signoff_rel7, check-pin-match |
+| Starting utilization | 46% | 46.3% in the fixed outline | 46.3% | 46.3% | make check-layout, 1g25-check-layout, 1g25-lp-check-layout |
+| SLVT share | at most 28% of cells | 0% | 6.9% | 9.4% | check-vt |
+| Size | about 50,000 cells, `DEFER_DEPTH` 1 to 3 | 44,462 at synthesis, 55,422 placed | 44,811 at synthesis, 58,175 placed | 44,851 at synthesis, 55,469 placed | signoff_rel7 |
+| Stall rate | below 1 in 1,000 cycles | 0 ppm (bench), 0 ppm (cycle model, 200,000 cycles) | 0 ppm | 0 ppm | workload, model |
+| Throughput | 576 Gb/s each way (limit 575.4), 640 Gb/s for the grade (limit 639.3) | 576.58 Gb/s write and read | 640.0 Gb/s write and read (the bench's 576.58 at 0.8 ns) | 640.0 Gb/s write and read | workload |
+| Read latency | fixed, at most 6 cycles | 6 (min and max) | 6 (min and max) | 6 (min and max) | workload |
+| Handle latency | fixed, at most 4 cycles | 2 (min and max) | 2 (min and max) | 2 (min and max) | workload |
+| Bank-choice loop | closes in one cycle | one register to register cycle, met in slack | the same | the same | signoff_rel7 |
+| Keep-out | a tenth of the outline at W/3, no cells, no routing below M6 | 10.03% of the die, clean on the placed and the routed layouts | the same | the same | check-layout, check-layout-final |
+| Bus plan | placed stations and layers match | all rules met | same stations and budgets, all rules met | same stations and budgets, one more repeater allowed on an ingress hop; all rules met | check-layout, 1g25-check-layout |
+| SRAM clock lead | 40 +- 10 ps ahead of its tile | 30.3 to 49.0 ps | 34.6 to 48.1 ps, mended at the routed ECO | 36.3 to 47.0 ps at SS, one mended at the routed ECO; at FF 16.0 to 29.4 ps against 24.0 +- 6.0 (reported) | check-clock, g25_sram_leads |
+| Power | at the workload, SS | 125.1 mW, 83.5 of it the SRAMs (estimate) | 139.3 mW, 92.5 of it the SRAMs (estimate) | 134.97 mW, 92.5 of it the SRAMs (estimate), goal at most 135.5 mW | signoff_rel7 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 beyond stock, router 0, LVS passed | the same | the same | signoff_rel7 |
+| ECO 1 | metal only, pins, outline and clock tree kept | 0 cells added, resized, moved or removed, 2 nets rerouted on M2 to M5 | (not an ECO) | (not an ECO) | signoff_rel7 (frozen) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bus plan match the signed-off layout | rebuilt 10 of 10 | rebuilt 10 of 10, models from the hand-off SPEF; the SDC gives sign-off's worst slacks within 0.41 ps | rebuilt 10 of 10, models from the hand-off SPEF | signoff_rel7, handoff_reference |
+
+## Release 1.3 against releases 1.1 and 1.2
+
+Release 1.3 is release 1.2's function laid out again for power. Its levers, each with the run that measured it,
+are in `doc/plan.rst` (Release 1.3, the grade laid out for power). Power is sign-off's per-cell report at the
+workload (SS), split by what each cell does, in run signoff_rel7, which gave release 1.2 the figures of signoff_rel6;
+the SRAMs count their view's own power plus the limits' 2.23 mW each.
+
+| Power (mW) | Release 1.2 | Release 1.3 | Change |
+|---|---|---|---|
+| SRAMs | 92.52 | 92.50 | -0.02 |
+| clock tree and clock gates | 5.37 | 4.57 | -0.80 |
+| registers | 19.51 | 16.72 | -2.79 |
+| combinational logic, hold buffers apart | 20.75 | 21.01 | +0.26 |
+| hold buffers | 1.19 | 0.17 | -1.02 |
+| total | 139.34 | 134.97 | -4.37 |
+| of it leakage | 2.88 | 2.90 | +0.02 |
+| standard cells (total less SRAMs) | 46.82 | 42.47 | -4.35 |
+
+The other figures come from the project's own reports on the final layouts, which `make 1g25-lp-own-checks` and
+`make 1g25-lp-compare` run in `make signoff` (run signoff_rel7).
+
+| Figure | Release 1.1 | Release 1.2 | Release 1.3 | Report |
 |---|---|---|---|---|
-| Clock, functional mode | 0.888 ns, and 0.8 ns for the grade; SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | +29.8 ps at SS (+142 ps at TT, +201 ps at FF) | +12.0 ps at SS (+94.9 ps at TT, +138.4 ps at FF) | signoff_rel6 |
-| Hold | 8 ps uncertainty, at SS, TT and FF | +2.49 ps worst (FF), +22.7 ps at SS (1.0: +2.54 ps) | +3.3 ps worst (FF), +21.4 ps at SS | signoff_rel6 |
-| Hold buffers | (none set) | 3,210 | 4,606 | signoff_rel6, g25_port_clocks |
-| Scan shift mode | 100 MHz on both clocks | +210 ps at SS, hold +2.49 ps at FF | +153.4 ps at SS, hold +3.3 ps at FF | signoff_rel6 |
-| Port budgets | ingress and egress 355 ps, queue manager 485 ps, ring 2 ns, the same in both grades | in the SDC, held by sign-off's sdc and slack checks; port skew 19.4 ps | the same; port skew 31.9 ps | signoff_rel6 |
-| Slew, capacitance | 320 ps with the SDC's limits | no pin over, worst slew 246 ps | no pin over, worst slew 231 ps | signoff_rel6 |
-| Static IR drop | 3% per rail; SRAMs at 2 mW, 2.23 mW for the grade | 1.49% (9.4 mV) (estimate) | 1.39% (8.8 mV) (estimate) | signoff_rel6 |
-| Outline | 2:1, at most 66,800 um2, the same for the grade | 365.0 x 182.8 um, 66,716 um2 | the same outline, pins, pin order and M8/M9 straps | signoff_rel6, check-pin-match |
-| Starting utilization | 46% | 46.3% in the fixed outline | 46.3% | make check-layout, 1g25-check-layout |
-| SLVT share | at most 28% of cells | 0% | 6.9% | check-vt |
-| Size | about 50,000 cells, `DEFER_DEPTH` 1 to 3 | 44,462 at synthesis, 55,422 placed | 44,811 at synthesis, 58,175 placed | signoff_rel6 |
-| Stall rate | below 1 in 1,000 cycles | 0 ppm (bench), 0 ppm (cycle model, 200,000 cycles) | 0 ppm | workload, model |
-| Throughput | 576 Gb/s each way (limit 575.4), 640 Gb/s for the grade (limit 639.3) | 576.58 Gb/s write and read | 640.0 Gb/s write and read (the bench's 576.58 at 0.8 ns) | workload |
-| Read latency | fixed, at most 6 cycles | 6 (min and max) | 6 (min and max) | workload |
-| Handle latency | fixed, at most 4 cycles | 2 (min and max) | 2 (min and max) | workload |
-| Bank-choice loop | closes in one cycle | one register to register cycle, met in slack | the same | signoff_rel6 |
-| Keep-out | a tenth of the outline at W/3, no cells, no routing below M6 | 10.03% of the die, clean on the placed and the routed layouts | the same | check-layout, check-layout-final |
-| Bus plan | placed stations and layers match | all rules met | same stations and budgets, all rules met | check-layout, 1g25-check-layout |
-| SRAM clock lead | 40 +- 10 ps ahead of its tile | 30.3 to 49.0 ps | 34.6 to 48.1 ps, mended at the routed ECO | check-clock, g25_sram_leads |
-| Power | at the workload, SS | 125.1 mW, 83.5 of it the SRAMs (estimate) | 139.3 mW, 92.5 of it the SRAMs (estimate) | signoff_rel6 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 beyond stock, router 0, LVS passed | the same | signoff_rel6 |
-| ECO 1 | metal only, pins, outline and clock tree kept | 0 cells added, resized, moved or removed, 2 nets rerouted on M2 to M5 | (not an ECO) | signoff_rel6 (frozen) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bus plan match the signed-off layout | rebuilt 10 of 10 | rebuilt 10 of 10, models from the hand-off SPEF; the SDC gives sign-off's worst slacks within 0.41 ps | signoff_rel6, handoff_reference |
+| hold buffers | 3,210 | 4,606 | 1,112 (goal at most 3,210) | `check-hold-buffers`, `hold-buffers-report` |
+| of them on input port paths, SRAM inputs, scan, between registers | 2,113, 27, 62, 1,008 | 2,560, 83, 71, 1,892 | 838, 3, 12, 259 | the same |
+| placed standard cells | 55,422 | 58,175 | 55,469 | `area-report` |
+| their area (um2) | 9,744.9 | 9,863.7 | 9,528.1 | `area-report` |
+| starting utilization in the fixed outline | 46.3% | 46.3% | 46.3% | the floorplan stage |
+| `clk` tree buffers, levels, wire | 859, 10, 38.8 mm | 925, 8, 38.6 mm | 996, 9, 38.2 mm | `clock-tree-report` |
+| insertion at SS, mean (min to max) (ps) | 343.2 (319.2 to 381.3) | 343.2 (307.9 to 403.7) | 349.8 (316.4 to 382.5) | `clock-tree-report` |
+| skew at SS, all registers and central 98% (ps) | 62.1, 41.7 | 95.8, 70.7 | 66.1, 50.9 | `clock-tree-report` |
+| insertion and skew at FF (ps) | 204.2, 36.3 | 210.3, 56.3 | 210.2, 46.4 | `clock-tree-report` |
+
+The skews count the input port registers, which the tree stage clocks about 20 ps ahead of the mean on purpose.
 
 ## Status
 
-All three configurations are signed off: the sign-off command passes each, and every own check passed on each
-layout. Run signoff_rel6 gave
+All four configurations are signed off: the sign-off command passes each, and every own check passed on each
+layout. Run signoff_rel7 gave
 
+    SIGNOFF PASS pbuf_1g25_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pbuf_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pbuf: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pbuf_eco1: 30 passed; not applicable: antenna, levels, faults, record
 
 and `make signoff` printed no error. `signoff/pending` is empty: nothing is open. The record is
-`runs/signoff_rel6.rst`, the figures are in `runs/signoff.csv`, and the grade's attempts are in `runs/g25_*.rst`.
-Release run signoff_rel5 (commit 751e712) had passed the sign-off command on the grade too, but missed three own
-checks on it; the fixes below closed them, and the grade's layout changed only at its routed ECO.
+`runs/signoff_rel7.rst`, the figures are in `runs/signoff.csv`, and release 1.3's attempts are in `runs/lp_*.rst`.
+Releases 1.0, 1.1 and 1.2 rebuilt to their GDS hashes in that run.
 
-CI (`make ci`) passed on a clean clone of commit 8c39aac, which holds this run's records, in 8 minutes (12 passed,
-0 failed), as it had on 751e712, d228bb8 and 92299ba, with the grade's lock, design and bench checks, its flow to
-placement and sign-off's early check on its placed DEF.
+CI (`make ci`) passed on a clean clone of the release commit 288bb29 in 12 minutes (18 passed, 0 failed), beside
+the release run, as it had on 2c30618, with the power level's lock, design and bench checks, its flow to placement
+with sign-off's early check, its clock tree netlist proved equal to the RTL and its tile comparison.
+
+Closed in release 1.3:
+
+| Item | Before (release 1.2) | After (release 1.3) | Record |
+|---|---|---|---|
+| power at the workload | 139.3 mW by sign-off, 46.8 mW of it the standard cells | 134.97 mW by sign-off, 42.47 mW of it the standard cells; goal at most 135.5 mW | `runs/lp_baseline.rst`, `runs/lp_p1.rst`, `runs/lp_p4.rst` |
+| hold buffers | 4,606, RVT buffers in chains | 1,112 delay cells and buffers, goal at most 3,210 (`make check-hold-buffers`) | `runs/lp_a1.rst`, `runs/lp_a3.rst` |
+| lane output registers | 2,048 flops loading zeros in most cycles | one clock gate a lane, equal to release 1.2's tile in every compared cycle (`make check-tile-gate`, with the first draft as must-fail) | `runs/lp_a1.rst`, review V1 and V2 |
+| reset bypass gate | rebuilt by a floorplan step from synthesis's gate (review finding 1 of release 1.2) | an instantiated kit AOI22 in `pbuf_reset_sync`, kept through synthesis; crossings pass and the floorplan edits no gate | `doc/plan.rst`, release 1.3 |
+| clock tree | unbounded; 95.8 ps of spread at the registers | held to 40 ps at the tree stage with clusters of 32 | `runs/lp_a5.rst` |
+| SRAM leads at FF | not measured | `make check-clock` states each at FF against the SS window scaled by the tree's FF/SS insertion ratio | `scripts/check_clock.tcl` |
+| CI's netlist | proved at placement only | the power level's clock tree netlist, with its second stitch, is proved too (`make 1g25-lp-equiv-cts`) | `scripts/ci_steps.sh` |
+| plan review of release 1.3 | none | V1 to V12 in `doc/design_review.rst`, each with its fix and covering run | `doc/design_review.rst` |
 
 Closed in release 1.2:
 
@@ -94,35 +147,45 @@ Closed in release 1.2:
 | plan review of the grade | none | G1 to G9 in `doc/design_review.rst`, each with its fix and covering run | `doc/design_review.rst` |
 
 Known weaknesses, not covered by a failing check:
-- The grade's worst setup at SS is +12.0 ps, on the queue manager's input `qm_free_row[4]`, whose register sits
-  behind hold buffers. Repair at the ECO stage aims at 10 ps by the router's extraction (+10.05 ps in run
-  g25_sram_leads), and sign-off's extraction has come within a few picoseconds of it.
-- The grade's worst hold at FF fell from +6.1 ps (signoff_rel5) to +3.3 ps, on an input of tile 1 bank 0's SRAM,
-  whose clock buffer the lead ECO moved. `make check-clock` measures the leads at SS only, so their values at FF are
-  not stated; sign-off's hold at FF holds every SRAM input.
-- The grade needs 4,606 hold buffers against release 1.1's 3,210. The input port registers reached
-  about 9 ps of lead at SS and 4 ps at FF instead of 20, because the tree's levels are about 20 ps apart. A
-  sub-tree of their own was not tried.
+- Release 1.3's power is 0.53 mW under its goal by sign-off. The project's estimate, by which the attempts were
+  judged, read 0.41% under sign-off on run lp_p2's layout, most of it in the SRAM pins' switching, which the
+  estimate counts only while their data is known.
+- The lane gate of release 1.3 is compared with release 1.2's tile by a random simulation with deposited state
+  (`make check-tile-gate`), in functional mode only. A sequential proof of the two tiles gave no answer, so
+  `test_mode` at 1, scan shift and the other groups' tiles are not compared. The whole netlist is proved equal to
+  release 1.3's RTL, and the reset synchronizer was proved equal to release 1.2's in a run outside make.
+- Release 1.3's core reset synchronizer keeps a late register and its AOI22 bypass, whose output only the RTL's
+  assertions read. Release 1.2's synthesis removed them; an instantiated kit cell is kept.
+- At FF the SRAM leads are stated, not held: against the SS window scaled by the tree's FF/SS insertion ratio,
+  tile 1 bank 0 of release 1.2 (15.8 ps, window 24.5 +- 6.1) and tile 1 bank 1 of release 1.3 (16.0 ps, window
+  24.0 +- 6.0) lead by less. In both the routed ECO had moved that SRAM's clock buffer to mend its lead at SS.
+  Sign-off's hold check at FF covers every SRAM input.
+- Release 1.3's ingress launch hops may hold one repeater more than the bus plan's rule gives, because of its SDFHx2
+  launch flops; one wire of 173 um uses four.
+- The grade's worst setup at SS is +12.0 ps (release 1.2) and +10.8 ps (release 1.3), on queue manager inputs whose
+  registers sit behind hold cells. The routed ECO aims at 10 ps by the router's extraction.
+- A sub-tree of their own for the input port registers was not tried. With delay cells their hold needs 838 of
+  release 1.3's 1,112 hold cells.
 - No metastability figure exists for the kit's flip-flops, so the synchronizers' MTBF at 0.8 ns is not computed
   (review G8).
-- The ring reset's bypass gate is rebuilt by a step of the grade's floorplan, which expects exactly one such gate.
-  A new synthesis that builds the bypass otherwise stops the stage rather than passing unseen.
+- Release 1.2's ring reset bypass gate is still rebuilt by a step of its floorplan, which expects exactly one such
+  gate. Release 1.3 has the gate in its RTL.
 - Release 1.1's models are still written from the router's extraction (4.9% more wire capacitance than sign-off's);
   only the grade's come from the hand-off SPEF.
 - Releases 1.0 and 1.1 keep the SDC writer's own reference register, so that their committed views stay as
   released, and their hand-off SDC check passes with 5 fs to spare under its 1 ps bound (functional setup at SS
-  30.77 against sign-off's 29.78 ps, run signoff_rel6). The grade's chosen register serves the worst paths of its
-  layout: a path within about 1.7 ps of the worst could read up to that much off a corner's own register, and the
-  check judges only the worst setup and hold of each mode and corner.
+  30.77 against sign-off's 29.78 ps). The grades' chosen registers serve the worst paths of their layouts: a path
+  within about 1.7 ps of the worst could read up to that much off a corner's own register, and the check judges only
+  the worst setup and hold of each mode and corner.
 - The bus-plan check reads the placed design and its global-route guides, so it was not run on ECO 1's routed
   layout. The ECO keeps release 1.0's placement, which the frozen check holds.
 - Release 1.0 power-up sequences that released `rst_n` within 15 ns of the fall of `ring_rst_n` leave the
-  packet-open bits unknown in releases 1.1 and 1.2 (review E3). No bench run drives the old sequence.
+  packet-open bits unknown in releases 1.1 to 1.3 (review E3). No bench run drives the old sequence.
 - On the hop from tile 0's strips into tile 1, lanes 1 and 2 cross tile 1's west column in bands that reach into
   the neighbouring quarters. The bus-plan check holds the lane boxes and tile 0's guides, not these bands.
-- CI ends at placement, so it never sees the chains stitched again after the clock tree. Sign-off's equivalence
-  check of the final netlist and `make scan-sim` cover them in `make signoff`; CI's own equivalence check of the
-  placed netlist missed the second-stitch fault of run g25_scan_restitch.
+- CI proves release 1.3's clock tree netlist, after its second scan stitch, but for releases 1.0 and 1.2 it still
+  ends at placement. Sign-off's equivalence check of every final netlist and `make scan-sim` cover them in `make
+  signoff`.
 - The RTL assertions on handle latency and queue occupancy fail in a simulation that starts from random state before
   the reset has acted. The bench does not drive that, and netlists carry no assertions.
 - The protocol models leave out the bank mask, lane conflicts, resets and the other three groups (see
@@ -131,25 +194,28 @@ Known weaknesses, not covered by a failing check:
 
 ## Releases
 
-| | Release 1.0 (base) | Release 1.1 (ECO 1) | Release 1.2 (1.25 GHz grade) |
-|---|---|---|---|
-| Commit | b136068 first; rebuilt exactly from 5578591 | 4b20b84; rebuilt exactly from 5578591 | 5578591 (first signed off in full) |
-| Sign-off configuration | `signoff/pbuf.toml` | `signoff/pbuf_eco1.toml`, frozen on 1.0's final DEF | `signoff/pbuf_1g25.toml` |
-| Built by | `make final handoff` | `make eco1 eco1-handoff`, from 1.0's final database | `make 1g25 1g25-handoff` |
-| RTL and bench | `rtl/`, `tb/` | the same with `eco/pbuf_eco1.patch`, applied to a copy in `build/eco1/src` | release 1.1's copy, with the grade's SDCs (`flow/constraints/1g25/`) and settings (`flow/settings_1g25.tcl`) |
-| Committed views | `views/` | `views/eco1/` | `views/1g25/` |
-| GDS SHA-256 | `9e63206798e6752a093056b7cdaa005e8b0a93687a79e301b19367dbdc68a9b7` | `7f7faa33edc4f89aab3a5ebdb7c889367919ae13bb464724fa2541b914c8b996` | `4e8402ce509e00803eaab3f54fb7d5533c2d6db089a8d1a8895306f0d127e9af` |
+| | Release 1.0 (base) | Release 1.1 (ECO 1) | Release 1.2 (1.25 GHz grade) | Release 1.3 (1.25 GHz, for power) |
+|---|---|---|---|---|
+| Commit | b136068 first; rebuilt exactly from 288bb29 | 4b20b84; rebuilt exactly from 288bb29 | 5578591; rebuilt exactly from 288bb29 | 288bb29 (first signed off in full) |
+| Sign-off configuration | `signoff/pbuf.toml` | `signoff/pbuf_eco1.toml`, frozen on 1.0's final DEF | `signoff/pbuf_1g25.toml` | `signoff/pbuf_1g25_lp.toml` |
+| Built by | `make final handoff` | `make eco1 eco1-handoff`, from 1.0's final database | `make 1g25 1g25-handoff` | `make 1g25-lp 1g25-lp-handoff` |
+| RTL and bench | `rtl/`, `tb/` | the same with `eco/pbuf_eco1.patch`, applied to a copy in `build/eco1/src` | release 1.1's copy, with the grade's SDCs (`flow/constraints/1g25/`) and settings (`flow/settings_1g25.tcl`) | release 1.2's copy with `grade/pbuf_1g25_lp.patch`, applied to a copy in `build/1g25_lp/src`, its SDCs (`flow/constraints/1g25_lp/`) and settings (`flow/settings_1g25_lp.tcl`) |
+| Committed views | `views/` | `views/eco1/` | `views/1g25/` | `views/1g25_lp/` |
+| GDS SHA-256 | `9e63206798e6752a093056b7cdaa005e8b0a93687a79e301b19367dbdc68a9b7` | `7f7faa33edc4f89aab3a5ebdb7c889367919ae13bb464724fa2541b914c8b996` | `4e8402ce509e00803eaab3f54fb7d5533c2d6db089a8d1a8895306f0d127e9af` | `e6c9f3b796c2192b9f9538e2db58c779d69423f363a3bc06458493bf125c8824` |
 
 Release 1.0 was first released as commit b136068, whose GDS, with the write time in its dates, had SHA-256
 `bba17d23b233fc7d3300c63c6716acc4591f50b596de076f3e70fd27406798d3`. That hash belongs to that one build. The GDS is
-now written with zero dates, and the same layout gives `9e632067...` in every build. Releases 1.0 and 1.1 rebuilt
-to their hashes in run signoff_rel6, after every flow change that the grade brought, because each change is either
-named only by the grade's settings or leaves their layouts' content as it was.
+now written with zero dates, and the same layout gives `9e632067...` in every build. Releases 1.0, 1.1 and 1.2
+rebuilt to their hashes in run signoff_rel7, after every flow change that releases 1.2 and 1.3 brought, because each
+change is either named only by a level's own settings or leaves the other layouts' content as it was. The flow was
+moved once more after that run, to put the router's own options behind hooks; built again from it, release 1.3
+gives the same GDS.
 
-The grade's LEF, pin order and supply straps equal release 1.0's (`make 1g25-pin-match`, which also fails on a
-copy with one pin moved). Its six timing models and its SDCs are its own, at 0.8 ns. What the chip must provide
-and may assume is in `doc/integration.rst`, whose last section gives what it changes for the grade: its clock,
-and nothing in the floorplan. `signoff/pending` is empty.
+The grades' LEFs, pin orders and supply straps equal release 1.0's (`make 1g25-pin-match` and `make
+1g25-lp-pin-match`, which also fail on a copy with one pin moved). Their timing models and SDCs are their own, at
+0.8 ns. What the chip must provide and may assume is in `doc/integration.rst`, whose last sections give what it
+changes for the grade, its clock and nothing in the floorplan, and for release 1.3, its views and test patterns
+and nothing in the floorplan or clocks. `signoff/pending` is empty.
 
 ## Using the repository
 
@@ -161,7 +227,9 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, synthesis an
 equivalence check of the placed netlist against the RTL, sign-off's early check on the placed DEF, the checks of
 the placed design against the floorplan, scan and bus-plan targets, sign-off's lock, design and bench checks of
 ECO 1's patched sources, and for the 1.25 GHz grade its lock, design and bench checks, its flow to placement and
-sign-off's early check on its placed DEF. It ends with a line `N passed, N failed`.
+sign-off's early check on its placed DEF. For release 1.3 it runs the same, then the clock tree stage with the
+second scan stitch and the equivalence check of that netlist, and the tile comparison with its must-fail run. The
+three levels' lanes run side by side after the base flow. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -181,15 +249,18 @@ Other targets:
 | `make 1g25`, `make 1g25-handoff` | the 1.25 GHz grade from release 1.1's patched sources to GDS into `build/1g25/pnr`, and its hand-off views in `build/1g25/handoff` (`make 1g25-handoff-views` copies them to `views/1g25/`) |
 | `make 1g25-sim`, `make 1g25-place`, `make 1g25-stage-STAGE`, `make 1g25-paths` | the grade's bench at 0.8 ns, its flow to placement or to one stage, and the worst setup path of each path class of a placed stage |
 | `make 1g25-own-checks`, `make 1g25-check-layout`, `make 1g25-pin-match` | the own checks below on the grade's layout, and its pins against release 1.0's |
-| `make signoff` | the three configurations from a clean checkout to GDS and the hand-off views, then the sign-off command on each and the own checks on each layout; a release adds `SIGNOFF_FLAGS=--record` |
+| `make 1g25-lp`, `make 1g25-lp-handoff`, `make 1g25-lp-sim` | release 1.3 from release 1.2's sources with its patch to GDS into `build/1g25_lp/pnr`, its hand-off views (`make 1g25-lp-handoff-views` copies them to `views/1g25_lp/`), and the release 1.1 bench on its RTL |
+| `make 1g25-lp-own-checks`, `make 1g25-lp-check-layout`, `make 1g25-lp-pin-match`, `make 1g25-lp-compare` | the own checks on release 1.3's layout with its own below, its pins against release 1.0's, and the same reports on releases 1.1 and 1.2 |
+| `make 1g25-lp-power LP_POWER_STAGE=STAGE` | the workload's power estimate of one stage of release 1.3 (place, cts, route, eco or final) |
+| `make signoff` | the four configurations from a clean checkout to GDS and the hand-off views, then the sign-off command on each and the own checks on each layout; a release adds `SIGNOFF_FLAGS=--record` |
 
 `build/` holds every product. Each stage is redone when the content of its inputs changes, and restarts from the
 database of the stage before it. Layout results repeat exactly at a given `THREADS`, which enters the stages'
 content stamps; the release runs with `THREADS=8`. The synthesis, layout, simulation and equivalence tools are named
 only in `tools/`, which has their versions, the step each one runs, the router hooks and log excerpts
 (`tools/README.rst`). The sign-off command is the machine's `signoff`, which the project needs. It is configured
-in `signoff/pbuf.toml`, `signoff/pbuf_eco1.toml` and `signoff/pbuf_1g25.toml` with the specification's limits in
-the matching `signoff/*.limits.toml`. Stages must be built and checked at the same `THREADS`: a target run at
+in `signoff/pbuf.toml`, `signoff/pbuf_eco1.toml`, `signoff/pbuf_1g25.toml` and `signoff/pbuf_1g25_lp.toml` with the
+specification's limits in the matching `signoff/*.limits.toml`. Stages must be built and checked at the same `THREADS`: a target run at
 another count builds its stages again.
 
 Own checks, beyond what sign-off judges:
@@ -199,7 +270,11 @@ Own checks, beyond what sign-off judges:
 | `make xcheck`, `make xcheck-netlist` | no control output unknown after reset, in a four-state simulation of the RTL and of the synthesized netlist (ECO 1 and the grade: their routed netlists, without `scan_out`) |
 | `make scan-sim` | a pattern shifts through each of the 16 chains of the final netlist at its own length |
 | `make check-vt` | SLVT cells at most 28% of the standard cells |
-| `make check-clock` | each SRAM's clock leads its tile's registers by 40 +- 10 ps on extracted wires |
+| `make check-clock` | each SRAM's clock leads its tile's registers by 40 +- 10 ps on extracted wires at SS, and states the leads at FF against that window scaled by the tree's FF/SS insertion ratio |
+| `make check-hold-buffers` | release 1.3's hold buffers at most release 1.1's 3,210, counted by path class (input port, SRAM input, scan, register to register), and `check-hold-buffers-must-fail` sees it fail at one below the count; `make hold-buffers-report` gives the classes of a release without a limit |
+| `make power-estimate` | the workload's power of a layout stage by group and unit, from a gate-level run of the bench; `power-estimate-must-fail` feeds it faulty tables |
+| `make clock-tree-report`, `make area-report` | insertion, skew, levels and wire of `clk` at SS and FF, and the placed standard cells by kind with their area and the core's utilization |
+| `make check-tile-gate` | release 1.3's bank tile against release 1.2's over random traffic and resets from deposited state, and `check-tile-gate-must-fail` sees the first draft of the lane gate fail |
 | `make check-layout` | floorplan targets (utilization, keep-out, pin sides, macro orientation, chains, layers) and the bus plan |
 | `make check-layout-final` | the floorplan targets on the routed final DEF, or on an ECO's with `FINAL_DIR`, with fill counted apart and every signal wire segment and via checked against the keep-out and M7 |
 | `make check-lef`, `make check-timing-model` | the abstract and pin order against the final DEF, and the timing models against flat timing of the final netlist |
