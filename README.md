@@ -112,9 +112,10 @@ and `make signoff` printed no error. `signoff/pending` is empty: nothing is open
 `runs/signoff_rel7.rst`, the figures are in `runs/signoff.csv`, and release 1.3's attempts are in `runs/lp_*.rst`.
 Releases 1.0, 1.1 and 1.2 rebuilt to their GDS hashes in that run.
 
-CI (`make ci`) passed on a clean clone of the release commit 288bb29 in 12 minutes (18 passed, 0 failed), beside
-the release run, as it had on 2c30618, with the power level's lock, design and bench checks, its flow to placement
-with sign-off's early check, its clock tree netlist proved equal to the RTL and its tile comparison.
+CI (`make ci`) passed on a clean clone of commit 52d3186, which holds this run's records, in 12 minutes (18
+passed, 0 failed), as it had on the release commit 288bb29 beside the release run, with the power level's lock,
+design and bench checks, its flow to placement with sign-off's early check, its clock tree netlist proved equal to
+the RTL and its tile comparison.
 
 Closed in release 1.3:
 
@@ -123,7 +124,7 @@ Closed in release 1.3:
 | power at the workload | 139.3 mW by sign-off, 46.8 mW of it the standard cells | 134.97 mW by sign-off, 42.47 mW of it the standard cells; goal at most 135.5 mW | `runs/lp_baseline.rst`, `runs/lp_p1.rst`, `runs/lp_p4.rst` |
 | hold buffers | 4,606, RVT buffers in chains | 1,112 delay cells and buffers, goal at most 3,210 (`make check-hold-buffers`) | `runs/lp_a1.rst`, `runs/lp_a3.rst` |
 | lane output registers | 2,048 flops loading zeros in most cycles | one clock gate a lane, equal to release 1.2's tile in every compared cycle (`make check-tile-gate`, with the first draft as must-fail) | `runs/lp_a1.rst`, review V1 and V2 |
-| reset bypass gate | rebuilt by a floorplan step from synthesis's gate (review finding 1 of release 1.2) | an instantiated kit AOI22 in `pbuf_reset_sync`, kept through synthesis; crossings pass and the floorplan edits no gate | `doc/plan.rst`, release 1.3 |
+| reset bypass gate | rebuilt by a floorplan step from synthesis's gate | an instantiated kit AOI22 in `pbuf_reset_sync`, kept through synthesis; crossings pass and the floorplan edits no gate | `doc/plan.rst`, release 1.3 |
 | clock tree | unbounded; 95.8 ps of spread at the registers | held to 40 ps at the tree stage with clusters of 32 | `runs/lp_a5.rst` |
 | SRAM leads at FF | not measured | `make check-clock` states each at FF against the SS window scaled by the tree's FF/SS insertion ratio | `scripts/check_clock.tcl` |
 | CI's netlist | proved at placement only | the power level's clock tree netlist, with its second stitch, is proved too (`make 1g25-lp-equiv-cts`) | `scripts/ci_steps.sh` |
