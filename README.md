@@ -112,8 +112,8 @@ and `make signoff` printed no error. `signoff/pending` is empty: nothing is open
 `runs/signoff_rel7.rst`, the figures are in `runs/signoff.csv`, and release 1.3's attempts are in `runs/lp_*.rst`.
 Releases 1.0, 1.1 and 1.2 rebuilt to their GDS hashes in that run.
 
-CI (`make ci`) passed on a clean clone of commit 52d3186, which holds this run's records, in 12 minutes (18
-passed, 0 failed), as it had on the release commit 288bb29 beside the release run, with the power level's lock,
+CI (`make ci`) passed on a clean clone of commit 52d3186, which holds this run's records, in 11 minutes (18
+passed, 0 failed), as it had on the release commit 288bb29 beside the release run (12 minutes), with the power level's lock,
 design and bench checks, its flow to placement with sign-off's early check, its clock tree netlist proved equal to
 the RTL and its tile comparison.
 
