@@ -239,6 +239,20 @@ foreach sram $srams {
   puts [format "cts: %s tile %s arrival %.1f ps, tile mean %.1f ps, lead %.1f ps" $name $tile \
     [arrival $name/clk] [dict get $means $tile] [expr {[dict get $means $tile] - [arrival $name/clk]}]]
 }
+
+# Leads at both corners
+# A level that holds the leads at FF as well mends every SRAM outside either window here, on placement estimates,
+# by the same choice of tree net and buffer size that the routed ECO makes on its extraction.
+if {[info exists sram_fast_lead]} {
+  source [file join [file dirname [info script]] sram_leads.tcl]
+  report_sram_leads "built" cts
+  for {set round 0} {$round < $sram_tap_rounds && [sram_lead_misses $cts_sram_lead_margin] > 0} {incr round} {
+    puts "cts: [retap_srams $cts_sram_lead_margin $eco_sram_tap_reach] SRAM clock buffers moved in round $round"
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  report_sram_leads "both windows" cts
+}
 set_dont_touch [dict values $sram_buffer]
 
 # Input port registers ahead of the mean

@@ -2,12 +2,16 @@
 
 PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl flow/vt.tcl $(PNR_HOOKS) $(FLOW_SETTINGS) $(POWER_TEST_VCD)
 
-# $(call pnr_stage,STAGE,INPUTS) runs flow/STAGE.tcl once its inputs change, into $(PNR_DIR)/STAGE.odb, .def and .v.
+# A level whose floorplan differs lays out some stages by scripts of its own, named by PNR_SCRIPT_<stage>.
+pnr_script = $(or $(PNR_SCRIPT_$(1)),flow/$(1).tcl)
+
+# $(call pnr_stage,STAGE,INPUTS) runs the stage's script once its inputs change, into $(PNR_DIR)/STAGE.odb, .def
+# and .v.
 define pnr_stage
-$(eval $(call content_stamp,$(PNR_DIR)/$(1).odb,$(2) $(PNR_STAGE_FILES) flow/$(1).tcl,THREADS=$(THREADS)))
+$(eval $(call content_stamp,$(PNR_DIR)/$(1).odb,$(2) $(PNR_STAGE_FILES) $(call pnr_script,$(1)),THREADS=$(THREADS)))
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).odb.inputs
 	mkdir -p $(PNR_DIR)/reports
-	$(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
+	$(PNR) $(call pnr_script,$(1)) > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
 
 .PHONY: $(1)
 $(1): $(PNR_DIR)/$(1).odb
@@ -20,7 +24,7 @@ $(eval $(call pnr_stage,pdn,$(PNR_DIR)/floorplan.odb))
 $(eval $(call pnr_stage,scan,$(PNR_DIR)/pdn.odb))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan.odb $(SDC_FUNC) flow/scan_stitch.tcl))
 $(eval $(call pnr_stage,cts,$(PNR_DIR)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/hold.tcl flow/tile_clocks.tcl \
-    flow/port_clocks.tcl flow/scan_stitch.tcl))
+    flow/sram_leads.tcl flow/port_clocks.tcl flow/scan_stitch.tcl))
 $(eval $(call pnr_stage,route,$(PNR_DIR)/cts.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/hold.tcl))
 $(eval $(call pnr_stage,eco,$(PNR_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/scenes.tcl flow/hold.tcl \
     flow/sram_leads.tcl flow/tile_clocks.tcl))
@@ -37,15 +41,17 @@ $(PNR_DIR)/final.gds $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
 .PHONY: final
 final: $(PNR_DIR)/final.odb
 
-# Layout checks on the placed design
+# Layout checks on the placed design, by the floorplan's own check scripts
+CHECK_FLOORPLAN_TCL ?= scripts/check_floorplan.tcl
+CHECK_BUS_PLAN_TCL ?= scripts/check_bus_plan.tcl
 .PHONY: check-layout
 check-layout: $(PNR_DIR)/place.odb
 	for stage in floorplan place; do \
-	    CHECK_STAGE=$$stage $(PNR) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_$$stage.log 2>&1 \
+	    CHECK_STAGE=$$stage $(PNR) $(CHECK_FLOORPLAN_TCL) > $(PNR_DIR)/check_floorplan_$$stage.log 2>&1 \
 	        || { tail -30 $(PNR_DIR)/check_floorplan_$$stage.log; exit 1; }; \
 	    tail -1 $(PNR_DIR)/check_floorplan_$$stage.log; \
 	done
-	$(PNR) scripts/check_bus_plan.tcl > $(PNR_DIR)/check_bus_plan.log 2>&1 \
+	$(PNR) $(CHECK_BUS_PLAN_TCL) > $(PNR_DIR)/check_bus_plan.log 2>&1 \
 	    || { tail -30 $(PNR_DIR)/check_bus_plan.log; exit 1; }
 	tail -3 $(PNR_DIR)/check_bus_plan.log
 
@@ -79,7 +85,7 @@ check-bus-plan-must-fail: $(PNR_DIR)/place.odb
 # Floorplan checks on a routed database, the flow's own final stage or an ECO's
 .PHONY: check-layout-final
 check-layout-final: $(FINAL_DIR)/final.def
-	CHECK_STAGE=final PNR_DIR=$(FINAL_DIR) $(PNR) scripts/check_floorplan.tcl \
+	CHECK_STAGE=final PNR_DIR=$(FINAL_DIR) $(PNR) $(CHECK_FLOORPLAN_TCL) \
 	    > $(FINAL_DIR)/check_floorplan_final.log 2>&1 || { tail -30 $(FINAL_DIR)/check_floorplan_final.log; exit 1; }
 	tail -1 $(FINAL_DIR)/check_floorplan_final.log
 

@@ -9,9 +9,28 @@
 
 source [file join [file dirname [info script]] tile_clocks.tcl]
 
-# {name {buffer lead}} for every SRAM, from the current parasitics
+# Leads at the fast corner
+# A level that holds the leads at FF as well sets sram_fast_lead and sram_fast_lead_window. A pin's property gives
+# its latest arrival over all scenes, which is the slow corner's, so the fast scene's late arrival is read from
+# the arrival report, as the clock check reads it.
+set hold_fast_leads [info exists sram_fast_lead]
+
+proc fast_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene func_fast -digits 3 [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> value]} {
+    error "sram_leads: no rising arrival of clk at $pin at the fast corner"
+  }
+  return $value
+}
+
+# {name {buffer lead fast_lead}} for every SRAM, from the current parasitics; fast_lead is empty where not held
 proc sram_leads {} {
   set means [tile_means]
+  if {$::hold_fast_leads} {
+    set fast_means [tile_means fast_arrival]
+  }
   set leads [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -23,28 +42,50 @@ proc sram_leads {} {
     if {$driver eq "NULL" || ![string match sram_clock_buffer_* [[$driver getInst] getName]]} {
       error "sram_leads: SRAM $name is not clocked through its own buffer"
     }
-    dict set leads $name [list [$driver getInst] [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}]]
+    set fast_lead ""
+    if {$::hold_fast_leads} {
+      set fast_lead [expr {[dict get $fast_means [tile_of $name]] - [fast_arrival $name/clk]}]
+    }
+    dict set leads $name [list [$driver getInst] [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}] \
+      $fast_lead]
   }
   return $leads
 }
 
-proc report_sram_leads {label} {
+proc report_sram_leads {label {stage eco}} {
   dict for {name state} [sram_leads] {
-    lassign $state buffer lead
-    puts [format "eco: %s, SRAM %s lead %.1f ps, buffer %s on %s" $label $name $lead [$buffer getName] \
+    lassign $state buffer lead fast_lead
+    set fast [expr {$fast_lead eq "" ? "" : [format ", %.1f ps at FF" $fast_lead]}]
+    puts [format "%s: %s, SRAM %s lead %.1f ps%s, buffer %s on %s" $stage $label $name $lead $fast [$buffer getName] \
       [[[$buffer findITerm A] getNet] getName]]
   }
+}
+
+# Whether a lead lies outside its window less the margin, at SS and, where held, at FF
+proc lead_misses {lead fast_lead margin} {
+  if {abs($lead - $::sram_clock_lead) > $::sram_lead_window - $margin} {
+    return 1
+  }
+  return [expr {$fast_lead ne "" && abs($fast_lead - $::sram_fast_lead) > $::sram_fast_lead_window - $margin}]
 }
 
 # How many SRAMs miss by more than the window less the margin
 proc sram_lead_misses {margin} {
   set misses 0
   dict for {name state} [sram_leads] {
-    if {abs([lindex $state 1] - $::sram_clock_lead) > $::sram_lead_window - $margin} {
-      incr misses
-    }
+    lassign $state buffer lead fast_lead
+    incr misses [lead_misses $lead $fast_lead $margin]
   }
   return $misses
+}
+
+# How far a choice lies from the window's centre at SS, in ps. Where the leads at FF are held, the miss at FF counts
+# in the same share of its own window, and the worse of the two is taken.
+proc lead_error {miss fast_miss} {
+  if {$fast_miss eq ""} {
+    return $miss
+  }
+  return [expr {max($miss, $fast_miss * $::sram_lead_window / $::sram_fast_lead_window)}]
 }
 
 # Nearest input pin of a net to a place, other than the SRAM buffers': {distance pin}, or empty
@@ -72,30 +113,42 @@ proc nearest_sink {net x y} {
 # again; returns how many buffers changed. The delay from the buffer's input to the SRAM's pin is measured for each
 # size of sram_clock_buffer_sizes on the buffer's present wires. The arrival at the buffer's input on another net is
 # taken as that at the net's nearest pin to the buffer, plus a wire term for the distance, so only nets that pass
-# within reach of the buffer count, and a longer new wire costs sram_tap_length_cost a um.
+# within reach of the buffer count, and a longer new wire costs sram_tap_length_cost a um. Where the leads at FF are
+# held too, a choice is judged by the worse of its two leads, each against its own window.
 proc retap_srams {margin reach} {
   set block [ord::get_db_block]
   set taps [tree_taps [[$block findBTerm clk] getNet]]
   set means [tile_means]
-  set limit [expr {$::sram_lead_window - $margin}]
+  if {$::hold_fast_leads} {
+    set fast_means [tile_means fast_arrival]
+  }
   set moved 0
   dict for {name state} [sram_leads] {
-    lassign $state buffer lead
-    if {abs($lead - $::sram_clock_lead) <= $limit} {
+    lassign $state buffer lead fast_lead
+    if {![lead_misses $lead $fast_lead $margin]} {
       continue
     }
     set current [[$buffer findITerm A] getNet]
     set master [$buffer getMaster]
     lassign [[$buffer findITerm A] getAvgXY] found x y
-    set target [expr {[dict get $means [tile_of $name]] - $::sram_clock_lead}]
+    set mean [dict get $means [tile_of $name]]
+    set fast_mean [expr {$::hold_fast_leads ? [dict get $fast_means [tile_of $name]] : 0.0}]
     set through [dict create]
     $buffer setDoNotTouch 0
     foreach size $::sram_clock_buffer_sizes {
       $buffer swapMaster [[ord::get_db] findMaster $size]
-      dict set through $size [expr {[arrival $name/clk] - [arrival [$buffer getName]/A]}]
+      set fast_through 0.0
+      if {$::hold_fast_leads} {
+        set fast_through [expr {[fast_arrival $name/clk] - [fast_arrival [$buffer getName]/A]}]
+      }
+      dict set through $size [list [expr {[arrival $name/clk] - [arrival [$buffer getName]/A]}] $fast_through]
     }
     $buffer swapMaster $master
-    set sources [list [list $current [arrival [$buffer getName]/A] 0.0 [$buffer getName]/A]]
+    set fast_at 0.0
+    if {$::hold_fast_leads} {
+      set fast_at [fast_arrival [$buffer getName]/A]
+    }
+    set sources [list [list $current [arrival [$buffer getName]/A] $fast_at 0.0 [$buffer getName]/A]]
     foreach tap $taps {
       set net [lindex $tap 0]
       if {$net eq $current} {
@@ -104,18 +157,33 @@ proc retap_srams {margin reach} {
       set sink [nearest_sink $net $x $y]
       if {$sink ne "" && [lindex $sink 0] <= $reach} {
         lassign $sink distance pin
-        lappend sources [list $net [expr {[arrival $pin] + $::sram_wire_delay * $distance * $distance}] $distance $pin]
+        set wire [expr {$::sram_wire_delay * $distance * $distance}]
+        set fast_at 0.0
+        if {$::hold_fast_leads} {
+          set fast_at [expr {[fast_arrival $pin] + $wire * $fast_mean / $mean}]
+        }
+        lappend sources [list $net [expr {[arrival $pin] + $wire}] $fast_at $distance $pin]
       }
     }
+    set target [expr {$mean - $::sram_clock_lead}]
+    set fast_miss ""
+    if {$::hold_fast_leads} {
+      set fast_target [expr {$fast_mean - $::sram_fast_lead}]
+      set fast_miss [expr {abs($fast_lead - $::sram_fast_lead)}]
+    }
     set choice ""
-    set error [expr {abs([arrival $name/clk] - $target) - 1.0}]
+    set error [expr {[lead_error [expr {abs([arrival $name/clk] - $target)}] $fast_miss] - 1.0}]
     foreach source $sources {
-      lassign $source net at distance pin
-      dict for {size delay} $through {
-        set miss [expr {abs($at + $delay - $target) + $::sram_tap_length_cost * $distance}]
+      lassign $source net at fast_at distance pin
+      dict for {size delays} $through {
+        lassign $delays delay fast_delay
+        if {$::hold_fast_leads} {
+          set fast_miss [expr {abs($fast_at + $fast_delay - $fast_target)}]
+        }
+        set miss [expr {[lead_error [expr {abs($at + $delay - $target)}] $fast_miss] + $::sram_tap_length_cost * $distance}]
         if {$miss < $error} {
           set error $miss
-          set choice [list $net $size [expr {$at + $delay}] $pin]
+          set choice [list $net $size [expr {$at + $delay}] [expr {$fast_at + $fast_delay}] $pin]
         }
       }
     }
@@ -124,7 +192,7 @@ proc retap_srams {margin reach} {
       puts [format "eco: SRAM %s leads by %.1f ps, and no tree net within %.0f um or size comes nearer" $name $lead $reach]
       continue
     }
-    lassign $choice net size predicted pin
+    lassign $choice net size predicted fast_predicted pin
     if {$net ne $current} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $net
@@ -133,8 +201,9 @@ proc retap_srams {margin reach} {
       $buffer swapMaster [[ord::get_db] findMaster $size]
     }
     $buffer setDoNotTouch 1
-    puts [format "eco: SRAM %s leads by %.1f ps; its buffer, now %s, hangs on %s near %s, for a lead of %.1f ps" \
-      $name $lead $size [$net getName] $pin [expr {[dict get $means [tile_of $name]] - $predicted}]]
+    set fast [expr {$::hold_fast_leads ? [format " (%.1f ps at FF)" [expr {$fast_mean - $fast_predicted}]] : ""}]
+    puts [format "eco: SRAM %s leads by %.1f ps; its buffer, now %s, hangs on %s near %s, for a lead of %.1f ps%s" \
+      $name $lead $size [$net getName] $pin [expr {$mean - $predicted}] $fast]
     incr moved
   }
   return $moved

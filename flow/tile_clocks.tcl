@@ -11,7 +11,7 @@ proc tile_of {name} {
   return ""
 }
 
-proc tile_means {} {
+proc tile_means {{timer arrival}} {
   set sums [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -20,7 +20,7 @@ proc tile_means {} {
     }
     set tile [tile_of [get_full_name $cell]]
     if {$tile ne ""} {
-      dict lappend sums $tile [arrival $pin]
+      dict lappend sums $tile [$timer $pin]
     }
   }
   set means [dict create]

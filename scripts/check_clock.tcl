@@ -267,15 +267,24 @@ foreach sram [lsort -index 1 $srams] {
 }
 
 # SRAM lead at the fast corner
-# The fast corner's leads are reported and not held. Releases 1.0 to 1.2 each have an SRAM of tile 1 that leads
-# by 15.8 ps at FF, below the derived window, and set to 1 this fails them.
-set fast_lead_held 0
+# The fast corner's leads are reported and not held, unless the level's layout settings give them a window of
+# their own. Releases 1.0 to 1.3 each have an SRAM that leads by about 16 ps at FF, below the scaled window.
+namespace eval level {
+  source [file join [file dirname [info script]] .. flow settings.tcl]
+}
+set fast_lead_held [info exists level::sram_fast_lead]
 set fast_failures {}
 puts ""
 puts [format "SRAM lead at the fast corner, from the mean register insertion delay %.1f ps at FF and %.1f ps at SS" \
     $fast_mean $slow_mean]
-puts [format "Window (%.0f +- %.0f ps) x %.1f / %.1f = %.1f +- %.1f ps, %s" $sram_lead_ps $sram_lead_tolerance_ps \
-    $fast_mean $slow_mean $fast_lead_ps $fast_tolerance_ps [expr {$fast_lead_held ? "held" : "reported only"}]]
+if {$fast_lead_held} {
+  set fast_lead_ps $level::sram_fast_lead
+  set fast_tolerance_ps $level::sram_fast_lead_window
+  puts [format "Window of the level's own, %.1f +- %.1f ps, held" $fast_lead_ps $fast_tolerance_ps]
+} else {
+  puts [format "Window (%.0f +- %.0f ps) x %.1f / %.1f = %.1f +- %.1f ps, reported only" $sram_lead_ps \
+      $sram_lead_tolerance_ps $fast_mean $slow_mean $fast_lead_ps $fast_tolerance_ps]
+}
 puts [format "%-4s %-40s %8s %9s %8s" tile sram arrival "tile mean" lead]
 foreach sram [lsort -index 1 $srams] {
   lassign $sram tile name
