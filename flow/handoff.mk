@@ -159,15 +159,20 @@ $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(FINAL_DIR)/final.odb $(HANDOFF_MODEL_SPEF) 
 # Bus plan, and the placed design against it
 # The check fails while the layout misses the plan, which the table shows, so only a log without its verdict
 # stops the build.
-$(HANDOFF_DIR)/bus_plan.rst: doc/bus_plan.rst
+BUS_PLAN_DOC ?= doc/bus_plan.rst
+$(HANDOFF_DIR)/bus_plan.rst: $(BUS_PLAN_DOC)
 	mkdir -p $(HANDOFF_WORK)
 	cp $< $@
 
-$(HANDOFF_WORK)/check_bus_plan.log: $(PNR_DIR)/place.def scripts/check_bus_plan.tcl flow/settings.tcl
+# The bus plan's figures: the flow's settings, or a floorplan's own plan file
+BUS_PLAN_FIGURES ?= flow/settings.tcl
+BUS_PLAN_TITLE ?= Chuzhou-PBUF bus plan
+
+$(HANDOFF_WORK)/check_bus_plan.log: $(PNR_DIR)/place.def $(CHECK_BUS_PLAN_TCL) $(BUS_PLAN_FIGURES)
 	mkdir -p $(HANDOFF_WORK)
-	$(PNR) scripts/check_bus_plan.tcl > $@.new 2>&1 || true
+	$(PNR) $(CHECK_BUS_PLAN_TCL) > $@.new 2>&1 || true
 	tail -1 $@.new | grep -q '^check_bus_plan: \(PASS\|FAIL\)' || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
-$(HANDOFF_DIR)/bus_plan_placed.txt: $(HANDOFF_WORK)/check_bus_plan.log flow/settings.tcl flow/handoff_bus_plan.py
-	python3 flow/handoff_bus_plan.py --settings flow/settings.tcl --log $< --out $@
+$(HANDOFF_DIR)/bus_plan_placed.txt: $(HANDOFF_WORK)/check_bus_plan.log $(BUS_PLAN_FIGURES) flow/handoff_bus_plan.py
+	python3 flow/handoff_bus_plan.py --settings $(BUS_PLAN_FIGURES) --plan '$(BUS_PLAN_TITLE)' --log $< --out $@
