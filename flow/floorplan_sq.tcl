@@ -104,9 +104,9 @@ set row_y(north) [snap_down [expr {$core_y1 - $macro_height}] 0.0 $pin_pitch]
 set band_y0 [expr {$row_y(south) + $macro_height}]
 set band_y1 $row_y(north)
 puts [format "middle band: y %.3f to %.3f (%.2f um)" $band_y0 $band_y1 [expr {$band_y1 - $band_y0}]]
-if {$keepout_y0 < $band_y0 || $keepout_y1 > $band_y1} {
-  error [format "floorplan: the keep-out (y %.2f to %.2f) overlaps a macro row (band %.2f to %.2f)" \
-    $keepout_y0 $keepout_y1 $band_y0 $band_y1]
+if {$keepout_y0 < $band_y0 + $keepout_clearance || $keepout_y1 > $band_y1 - $keepout_clearance} {
+  error [format "floorplan: the keep-out (y %.2f to %.2f) comes within %.1f um of a macro row (band %.2f to %.2f)" \
+    $keepout_y0 $keepout_y1 $keepout_clearance $band_y0 $band_y1]
 }
 puts [format "keep-out: %.2f um above the south row, %.2f um below the north row" \
   [expr {$keepout_y0 - $band_y0}] [expr {$band_y1 - $keepout_y1}]]

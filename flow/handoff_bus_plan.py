@@ -50,7 +50,7 @@ def read_log(path, plan):
             (r'(.+) has (\d+) late reset registers, the plan has 1$', 'reset_count'),
             (r'(\w+), (.+): (\d+) repeaters on the paths of (\d+) wires$', 'hop'),
             (r'(\w+), (.+): (\d+) wires hold more repeaters than their length allows$', 'hop_over'),
-            (r'(\w+) bus holds (\d+) repeaters (?:of a budget of|, its budget is) (\d+)$', 'bus'),
+            (r'(\w+) bus holds (\d+) repeaters(?: of a budget of|, its budget is) (\d+)$', 'bus'),
             (r'(\d+) nets cross the keep-out on M6, (?:of|the plan allows \d+ of) (\d+) tracks$', 'keepout'),
             (r'(\d+) guides cross the keep-out below M6$', 'low_layers'),
             (r"(\d+) nets run over the (\w+) row's macros on M6 at macro \d+, \d+ nets over any of them, "

@@ -16,8 +16,7 @@ set die_outline {258.3 258.3}
 set floorplan_candidate north_first
 set tile_places {0 {north west} 1 {south west} 2 {south east} 3 {north east}}
 # A channel's width comes from its tile's cell area at the placement density over the macro height, after a
-# macro halo on each side, rounded up to whole sites. A narrower one fails the floorplan stage.
-set channel_min_rows 1
+# macro halo on each side, rounded up to whole sites, and never less than a row of min_row_length between the halos.
 # The gap between a row's two tiles holds the queue manager's pins and registers in the north row and the ring,
 # clocks, resets and scan in the south row.
 set row_gap_min 14.0

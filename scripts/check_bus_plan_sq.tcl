@@ -1,4 +1,4 @@
-# Placed square floorplan against its bus plan: station boxes, repeaters on each hop, and M6 use in the global route
+# Placed square floorplan against its bus plan: station and lane boxes, repeaters by hop, M6 use in the global route
 
 source [file join [file dirname [info script]] .. flow kit.tcl]
 if {![info exists ::env(FLOW_SETTINGS)] || $::env(FLOW_SETTINGS) eq ""} {
@@ -180,9 +180,9 @@ proc fan_in {iterm} {
   return $registers
 }
 
-# Paths from a lane register to its station register: a list of {repeaters cells}, the cells being the logic
-# other than repeaters met on the way
-proc lane_paths {net target buffers inverters cells} {
+# Paths from a lane register to its station register: a list of {repeaters cells route}, the cells being the
+# logic other than repeaters met on the way and the route every cell in order
+proc lane_paths {net target buffers inverters cells route} {
   set paths {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -191,7 +191,7 @@ proc lane_paths {net target buffers inverters cells} {
     set inst [$iterm getInst]
     if {[register $inst]} {
       if {$inst eq $target && [[$iterm getMTerm] getName] ne "SI"} {
-        lappend paths [list [repeaters $buffers $inverters] $cells]
+        lappend paths [list [repeaters $buffers $inverters] $cells $route]
       }
       continue
     }
@@ -207,11 +207,50 @@ proc lane_paths {net target buffers inverters cells} {
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend paths {*}[lane_paths [$output getNet] $target $path_buffers $path_inverters $path_cells]
+        lappend paths {*}[lane_paths [$output getNet] $target $path_buffers $path_inverters $path_cells \
+          [concat $route [list $inst]]]
       }
     }
   }
   return $paths
+}
+
+# Paths back from a pin to the registers and macros that feed it through any logic: a list of {source route},
+# the route being every cell met on the way, the source's end first. A macro ends a path because its outputs
+# are launched by its clock.
+proc paths_back {iterm {route {}}} {
+  set paths {}
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach candidate [$net getITerms] {
+    if {![$candidate isOutputSignal]} {
+      continue
+    }
+    set driver [$candidate getInst]
+    if {[register $driver] || [[$driver getMaster] isBlock]} {
+      lappend paths [list $driver $route]
+      continue
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        lappend paths {*}[paths_back $input [concat [list $driver] $route]]
+      }
+    }
+  }
+  return $paths
+}
+
+# Length of a path summed from cell to cell
+proc path_length {source route target} {
+  set length 0.0
+  set previous $source
+  foreach inst [concat $route [list $target]] {
+    set length [expr {$length + [distance $previous $inst]}]
+    set previous $inst
+  }
+  return $length
 }
 
 # Floorplan from the layout
@@ -452,7 +491,15 @@ proc allowed {length} {
 set bus_repeaters [dict create]
 
 proc hop_start {} {
-  set ::hop [dict create over 0 total 0 shortest {} longest 0]
+  set ::hop [dict create over 0 total 0 shortest {} longest 0 along {}]
+}
+
+# Longest path of a hop summed from cell to cell, reported beside its register to register lengths
+proc hop_along {length} {
+  set along [dict get $::hop along]
+  if {$along eq {} || $length > $along} {
+    dict set ::hop along $length
+  }
 }
 
 proc hop_wire {count length extra label {tally 1}} {
@@ -478,7 +525,11 @@ proc hop_report {bus hop wires} {
   set over [dict get $::hop over]
   set total [dict get $::hop total]
   if {[dict get $::hop shortest] ne {}} {
-    set hop [format "%s (%.0f to %.0f um)" $hop [dict get $::hop shortest] [dict get $::hop longest]]
+    set range [format "%.0f to %.0f um" [dict get $::hop shortest] [dict get $::hop longest]]
+    if {[dict get $::hop along] ne {}} {
+      append range [format ", longest path %.0f um cell to cell" [dict get $::hop along]]
+    }
+    set hop "$hop ($range)"
   }
   if {$over > 0} {
     fail "$bus, $hop: $over wires hold more repeaters than their length allows"
@@ -547,13 +598,117 @@ foreach inst $request {
 }
 hop_report request "station to tiles" [llength $request]
 
-# Egress: lane registers of the four tiles, merge gates in tiles 1 to 3, station, output register
+# Egress: read words from the banks, lane registers and merge gates of all four tiles east of the keep-out,
+# station, output register
+# The lane registers and merge gates stand in the middle band east of the gaps' west edges, which is the east band
+# with the strips beside the keep-out's east end, or in the mouths of the two gaps between each row's tiles. A
+# failure names the cell farthest from the band.
+set north_gap [list $tile_x1($tile_at(north.west)) $band_y1 $tile_x0($tile_at(north.east)) [$core yMax]]
+set south_gap [list $tile_x1($tile_at(south.west)) [$core yMin] $tile_x0($tile_at(south.east)) $band_y0]
+set lane_box [list [expr {min([lindex $north_gap 0], [lindex $south_gap 0])}] $band_y0 $egress_x0 $band_y1]
+set lane_area_text "the east band [box_text $lane_box] or the gaps [box_text $north_gap] [box_text $south_gap]"
+
+proc in_lane_area {inst} {
+  return [expr {[in_box $inst $::lane_box] || [in_box $inst $::north_gap] || [in_box $inst $::south_gap]}]
+}
+
+proc box_distance {inst box} {
+  lassign [centre $inst] x y
+  lassign $box x0 y0 x1 y1
+  return [expr {max([um $x0] - $x, 0, $x - [um $x1]) + max([um $y0] - $y, 0, $y - [um $y1])}]
+}
+
+proc farthest {insts box} {
+  set far {}
+  foreach inst $insts {
+    lappend far [list [box_distance $inst $box] $inst]
+  }
+  set far [lsort -real -decreasing -index 0 $far]
+  foreach entry [lrange $far 0 4] {
+    set inst [lindex $entry 1]
+    puts [format "outside: %s at (%.2f %.2f)" [plain [$inst getName]] {*}[centre $inst]]
+  }
+  set inst [lindex $far 0 1]
+  return [format "farthest %s at (%.2f %.2f)" [plain [$inst getName]] {*}[centre $inst]]
+}
+
+# Lane registers
+foreach tile {0 1 2 3} {
+  set members [concat [station_registers u_tile_${tile}.own_data*] [station_registers u_tile_${tile}.own_valid*]]
+  set outside {}
+  foreach inst $members {
+    if {![in_lane_area $inst]} {
+      lappend outside $inst
+    }
+  }
+  if {$members eq {}} {
+    fail "tile $tile: no lane registers in the netlist"
+  } elseif {$outside ne {}} {
+    fail [format "tile %d: %d of %d lane registers stand outside %s, %d inside, %s" $tile [llength $outside] \
+      [llength $members] $lane_area_text [expr {[llength $members] - [llength $outside]}] \
+      [farthest $outside $lane_box]]
+  } else {
+    puts "ok: tile $tile: [llength $members] lane registers in $lane_area_text"
+  }
+}
+
+# Read stage: read words and lane selects, from the banks to each tile's lane registers
+# The hops run from every register or macro behind a lane register's data pin. A macro or a register that feeds
+# at most one lane register of each lane carries a read word, one that feeds more is a lane select. The read stage
+# is a timing path of the SRAM's read, which sign-off's slack check holds, and not a hop of the bus, so its lengths
+# and repeaters are reported here and counted in no budget. The select trees fan out to 32 to 128 registers, for
+# which the bus's rule of one repeater every 60 um does not speak.
+foreach tile {0 1 2 3} {
+  set members [station_registers u_tile_${tile}.own_data*]
+  set paths {}
+  set fed [dict create]
+  foreach inst $members {
+    foreach path [paths_back [$inst findITerm D]] {
+      lassign $path source route
+      lappend paths [list $source $inst $route]
+      dict set fed $source $inst 1
+    }
+  }
+  set shared [dict create]
+  foreach {kind name} {word "read words" select "lane selects"} {
+    hop_start
+    set counted [dict size $shared]
+    foreach path $paths {
+      lassign $path source inst route
+      set word [expr {[[$source getMaster] isBlock] || [dict size [dict get $fed $source]] <= 4}]
+      if {$word != ($kind eq "word")} {
+        continue
+      }
+      set buffers 0
+      set inverters 0
+      foreach cell $route {
+        if {[inverter $cell]} {
+          incr inverters
+          dict set shared $cell 1
+        } elseif {[repeater $cell]} {
+          incr buffers
+          dict set shared $cell 1
+        }
+      }
+      hop_wire [repeaters $buffers $inverters] [distance $source $inst] 1000 \
+        "egress tile $tile, [plain [$source getName]] to [plain [$inst getName]]" 0
+      hop_along [path_length $source $route $inst]
+    }
+    puts [format "read stage: tile %d, %s to lane registers, %.0f to %.0f um, longest path %.0f um cell to cell,\
+      %d repeaters on the paths of %d lane registers" $tile $name [dict get $hop shortest] [dict get $hop longest] \
+      [dict get $hop along] [expr {[dict size $shared] - $counted}] [llength $members]]
+  }
+}
+
+# Lanes: lane registers of the four tiles, merge gates in tiles 1 to 3, station
 # Every station register must be fed from lane registers of all four tiles, and along each path the merge gates
-# must follow the chain's order from tile 0 to tile 3.
+# must follow the chain's order from tile 0 to tile 3. The hop's repeaters are held to its register to register
+# length, and its longest path from cell to cell is only reported.
 for {set lane 0} {$lane < 4} {incr lane} {
   hop_start
   set sources 0
   set misplaced 0
+  set strays [dict create]
   foreach inst $egress($lane) {
     set tiles {}
     foreach source [fan_in [$inst findITerm D]] {
@@ -562,21 +717,28 @@ for {set lane 0} {$lane < 4} {incr lane} {
       }
       incr sources
       lappend tiles $tile
+      if {![in_lane_area $source]} {
+        dict set strays $source 1
+      }
       set paths {}
       foreach output [$source getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend paths {*}[lane_paths [$output getNet] $inst 0 0 {}]
+          lappend paths {*}[lane_paths [$output getNet] $inst 0 0 {} {}]
         }
       }
       if {$paths eq {}} {
         fail "egress lane $lane: no path from [plain [$source getName]] to [plain [$inst getName]]"
       }
       foreach path $paths {
-        lassign $path count cells
+        lassign $path count cells route
         hop_wire $count [distance $source $inst] 0 \
           "egress lane $lane, [plain [$source getName]] to [plain [$inst getName]]"
+        hop_along [path_length $source $route $inst]
         set previous $tile
         foreach cell $cells {
+          if {![in_lane_area $cell]} {
+            dict set strays $cell 1
+          }
           if {[regexp {^u_tile_(\d+)\.} [plain [$cell getName]] -> merge_tile]} {
             if {$merge_tile < $previous} {
               incr misplaced
@@ -593,9 +755,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
       }
     }
   }
+  if {[dict size $strays] > 0} {
+    fail "egress lane $lane: [dict size $strays] lane registers or merge gates stand outside the east band and\
+      its gaps, [farthest [dict keys $strays] $lane_box]"
+  }
   if {$misplaced > 0} {
     fail "egress lane $lane: $misplaced lane registers or merge gates stand outside the chain from tile 0 to tile 3"
-  } else {
+  }
+  if {[dict size $strays] == 0 && $misplaced == 0} {
     puts "ok: egress lane $lane: $sources lane registers and their merge gates in place"
   }
   hop_report egress "lane $lane, tiles to station" [llength $egress($lane)]
