@@ -5,7 +5,8 @@ Each row is a fault shown by a concrete failing case, with its fix and the tests
 to R10 were found in the first plan, C1 to C5 in the plan as revised for them, and L1 to L14 in the plan as changed
 for layout closure (lane boxes, tile 0's lanes in both strips, the SRAM clock wires, the scan re-stitch), E1 to E6
 in the reset structure of release 1.1 (ECO 1), G1 to G9 in release 1.2, the 1.25 GHz grade (see `Release 1.2, the
-1.25 GHz grade`_), and V1 to V12 in release 1.3, the grade laid out for power. P1 to P3 are hazards of the write,
+1.25 GHz grade`_), V1 to V12 in release 1.3, the grade laid out for power, and F1 to F3, S1 to S4 and W1 to W12 in
+release 1.4, the square derivative. P1 to P3 are hazards of the write,
 read and deferral protocol for which the protocol model check fixed a rule. The fixes are part of Chuzhou-PBUF plan
 and Chuzhou-PBUF interface.
 
@@ -528,3 +529,161 @@ the project's estimate with the workload's activity unless a row names sign-off.
      - low
      - The plan's results table and the integration notes' section on release 1.3.
      - ``make area-report``, ``make check-clock`` on the released layout.
+
+Release 1.4, the square derivative
+----------------------------------
+
+F1 to F3 are findings on release 1.3 that release 1.4 fixes. S1 to S4 were found in the plan's section on the square
+derivative before the level was built, and W1 to W12 in that section as written for layout, with the floorplan
+candidates laid out (runs sq_candidate_a and sq_candidate_b). Figures are those of the released layout unless a row
+names a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - In every release the worst hold at FF is at an SRAM input, and release 1.3's leads at FF are stated, not
+       held: tile 1 bank 1 leads by 16.0 ps against the scaled window of 24.0 +- 6.0 ps.
+     - medium
+     - See S4.
+     - See S4.
+   * - F2
+     - Release 1.3's lane gate is compared with the ungated tile by random simulation only, because the equivalence
+       checker's sequential proof gave no answer.
+     - medium
+     - The gated tile is proved equal to release 1.2's ungated tile by induction: first that a lane whose gate is
+       shut holds zero, on the gated tile alone, then that both tiles keep every shared register, their lane
+       outputs, occupancy and SRAM inputs equal under that property, with the SRAM's read data a free input shared
+       by both sides and the kit's clock gate as its model.
+     - ``make sq-check-tile-gate-proof``: the held-zero property for tiles 0 to 3 (k-induction, depth 4) and the
+       tiles' equality for group 0 (depth 2, 210 s); ``make sq-check-tile-gate-proof-must-fail``: the first draft
+       breaks the held-zero step at its first step and differs at its lane outputs at the second rising edge
+       (run tile_gate_proof).
+   * - F3
+     - Release 1.3's core reset synchronizer keeps a late register and its AOI22, whose output only the RTL's
+       assertions read.
+     - low
+     - ``pbuf_reset_sync`` builds its late output only where ``LATE_OUTPUT`` is set; the ring's synchronizer keeps
+       it. The assertions read the units' late reset as ``reset_synced`` one edge back, or the early reset in test
+       mode.
+     - the release 1.1 bench, all twelve runs with the assertions (``make sq-sim``); 15,961 registers against
+       15,962; sign-off's equivalence and crossings checks.
+   * - S1
+     - Tile channels of 18 um lose every row: less a 2 um halo on each side, 14.0 um remain, and the longest row of
+       whole sites (13.986 um) falls under the 14 um minimum. A channel boxed in by macros, the keep-out and the die
+       edge cannot spill.
+     - high
+     - Each channel's width comes from its tile's cell area, counted with scan flops, at the placement density of
+       0.56 after the halos: 20.628 and 21.114 um, rows of 16.6 to 17.1 um filled to 56.1%. A narrower width is
+       raised to a row of 14 um.
+     - the floorplan stage's channel report, which fails on a channel without rows; ``make sq-check-floorplan``
+       and its must-fail copy with a channel's rows removed; the placed density in runs sq_candidate_a and
+       sq_candidate_b (boxed channels 38% and 44% full at the end).
+   * - S2
+     - The east tiles' ingress groups and the west tiles' egress lanes were sent over the keep-out on M6 and M7, but
+       M7 runs north and south. About 1,480 nets would cross the keep-out on M6, 116% of its tracks.
+     - high
+     - The keep-out's M6 carries the east tiles' ingress groups and the control wires. The bus plan gives the
+       keep-out 700 nets and each macro crossing 680 nets on M6.
+     - global route of both candidates without overflow; ``make sq-check-bus-plan``: 455 nets over the keep-out,
+       527 and 535 over the busiest macro of each row (candidate B at placement); its must-fail copy with one
+       more net over the south row at its budget.
+   * - S3
+     - Turned (R90) macros put all 267 signal pins on one M4 track, 0.288 um apart, and their rails along the M5
+       straps.
+     - medium
+     - The macros stay upright; the candidates vary the tile order.
+     - ``make sq-check-floorplan`` fails on a macro other than R0, MY, MX or R180, and on its must-fail copy with a
+       macro turned R90.
+   * - S4
+     - No FF window was given for the SRAM leads. The SS window at FF is impossible (FF/SS insertion ratio 0.6),
+       and release 1.3 fails the scaled window after its routed ECO mended the SS lead.
+     - medium
+     - The FF window is 24 +- 6 ps, derived from the SRAM's input hold at FF. The clock tree stage and the routed
+       ECO measure both leads and move an SRAM's buffer to the tree net and size that come nearest both windows.
+     - ``make check-clock`` holds both windows for the level, and ``make sq-check-clock-must-fail`` fails on a copy
+       with an SRAM clocked through a delay cell; sign-off's hold at FF on every SRAM input.
+   * - W1
+     - The plan had each tile's lane registers in its channels and the lane chain merging tile by tile, but the
+       placed design puts the lane registers and merge gates of all four tiles in the east band beside the keep-out,
+       and the long wire is the read stage from each tile's SRAMs (143 um for tile 0 bank 0).
+     - high
+     - The plan and the bus plan describe the arrangement as built and budget it: the read words cross the keep-out
+       and the macro rows on M6 within the track budgets, and the read stage has 129 ps of slack at SS or more.
+     - ``make sq-check-bus-plan``: lane registers and merge gates in the east band, the read-word hop by tile with
+       its repeaters, and its must-fail copy with a lane register moved into its tile's channel.
+   * - W2
+     - The egress check measured straight distances and compared merge gates by name only.
+     - medium
+     - The check places the merge gates too and reports each path's length cell to cell.
+     - as W1.
+   * - W3
+     - The flow's final report read -0.06 ps of hold at FF on ``qm_rd_row[31]``, where the routed ECO had read
+       +4.69 ps.
+     - high
+     - The two readings use different extractions. Sign-off's slack check reads +2.89 ps of hold at FF on the
+       released layout, which is what counts.
+     - sign-off's slack check in the release run.
+   * - W4
+     - The FF window's derivation assumed register-to-pin paths of 15 to 25 ps at FF, where the scan flops' clock to
+       output alone is 28.8 ps, and claimed that 18 ps would exceed the hold-buffer cap.
+     - medium
+     - Derived again from the layout: no SRAM input needs a hold cell at leads of 19.8 to 28.5 ps, and the first
+       would need one below 8.9 ps, so the lower edge of 18 ps keeps 9 ps above it.
+     - ``make check-hold-buffers``: no hold cell at an SRAM input; the SRAM inputs' hold slack at FF.
+   * - W5
+     - No power budget: the SRAMs take about 83 mW at the workload, leaving about 42 mW of the 125.1 mW goal to the
+       standard cells, and the longer wires were not estimated.
+     - medium
+     - The plan gives the split and the estimate of the released layout.
+     - ``make power-estimate`` on the final layout and sign-off's power check.
+   * - W6
+     - Nothing said how the chip must space the square slices: the die (258.282 um) is not a multiple of the 21.6 um
+       strap pitch.
+     - medium
+     - The integration notes give a slice pitch of 259.2 um or another multiple of 21.6 um, and the strap table.
+     - the abstract's strap check (``make check-lef``) and the floorplan check's strap rule.
+   * - W7
+     - The plan's gap widths were candidate A's, and it placed north pins over the macros where the chosen
+       floorplan's 36.7 um north gap holds all 380.
+     - low
+     - Corrected.
+     - ``make sq-check-pin-plan`` on the abstract.
+   * - W8
+     - The request fan-out's repeater allowance is marginal: candidate A failed it with four repeaters on four
+       paths of 28 to 33 um, and a second placement of B could too.
+     - medium
+     - The allowance stays at two levels, as in the 2:1 plan, and the released layout meets it. A layout that
+       misses it fails the check.
+     - ``make sq-check-bus-plan`` on the released layout.
+   * - W9
+     - Hop lengths in the bus plan's text did not match the placed design (read input registers, handle hop,
+       groups 0 and 1).
+     - low
+     - The text gives the measured ranges.
+     - ``make sq-check-bus-plan``'s hop lines.
+   * - W10
+     - The floorplan did not hold the keep-out's clearance from the macro rows, and a setting was never read.
+     - low
+     - The floorplan stage fails on a keep-out within 1 um of a row (1.84 and 1.86 um now), and the setting is
+       gone.
+     - the floorplan stage's log.
+   * - W11
+     - The plan called the tree held to 40 ps of skew, where its arrivals span 61 ps. The worst setup path runs from
+       ``qm_free_valid[2]`` through a hold delay cell into an allocator register clocked about 60 ps early.
+     - low
+     - The plan gives 40 ps as the builder's limit and the measured span. The early register takes a free row as
+       well as its valid, so the clock tree stage moved it with the rows. Its path is the block's worst and meets
+       setup; it is left as it is and listed.
+     - ``make clock-tree-report``; sign-off's slack check.
+   * - W12
+     - The plan cited run records that did not exist, and gave release 1.0's area as 66,718 um2.
+     - low
+     - Run records sq_candidate_a and sq_candidate_b; the area as built is 66,716 um2.
+     - none

@@ -1161,3 +1161,208 @@ SRAM leads at SS are 36.3 to 47.0 ps. At FF the SS window scaled by the tree's F
 is 24.0 +- 6.0 ps. Tile 1 bank 1 leads by 16.0 ps there, the SRAM whose buffer the ECO moved, as tile 1 bank 0 did
 in release 1.2 at 15.8 ps. Sign-off's hold check at FF covers every SRAM input, so the FF window is reported and not
 held. The SLVT share rose with power-priced repair (4.7% to 9.4% in runs lp_p1 to lp_p3), within the limit of 28%.
+
+Release 1.4, the square derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 (level ``pbuf_sq``) is a derivative for a chip that tiles its slices in a square array. It takes release
+1.3's RTL, with the lane clock gates and the kit-cell reset bypasses, and runs it at the base grade's clock
+(0.888 ns) in a square outline of release 1.0's area. The chip takes a new footprint, new pin positions and new
+views, and keeps every pin name, direction and layer, the clocks, the modes and the port budgets. The limits are
+release 1.0's (``signoff/pbuf_sq.limits.toml``), with two goals of the level's own: at most 125.1 mW at the workload
+(SS), release 1.1's figure at the same clock, and at most 3,210 hold buffers.
+
+Like the grades, the level stands apart from the base flow: its patch ``grade/pbuf_sq.patch`` on a copy of release
+1.3's sources, its constraints in ``flow/constraints/sq/`` (release 1.0's, with the same uncertainties and
+budgets), its layout settings ``flow/settings_sq.tcl``, which read release 1.3's first, its own floorplan and
+placement scripts (``flow/floorplan_sq.tcl``, ``flow/place_sq.tcl``), its build folders under ``build/sq/`` and its
+views in ``views/sq/``. The flow otherwise is release 1.3's, except that repair keeps to LVT cells as releases 1.0
+and 1.1 did at this clock.
+
+The patch removes one register. Release 1.3's core reset synchronizer had a late register and its AOI22 bypass
+whose output only the RTL's assertions read. ``pbuf_reset_sync`` now builds its late output only where
+``LATE_OUTPUT`` is set, which the ring's synchronizer keeps, since the ring node runs on it. The handle latency and
+occupancy assertions read the units' late reset as ``reset_synced`` one edge back, or in test mode the early reset
+from the pin, which is what each unit's own late register gives them. The release 1.1 bench passes all twelve runs
+on the patched sources (``make sq-sim``).
+
+Outline
+^^^^^^^
+
+The die keeps release 1.0's area, 364.986 x 182.790 = 66,716 um\ :sup:`2` as built, as a square of 258.3 um. On the site and
+row grid inside the 2.16 um margin that gives a die of 258.282 x 258.120 um (66,668 um\ :sup:`2`, square within one
+row of 0.27 um) around a core of 253.962 x 253.800 um. Synthesis at 0.888 ns gives 7,330 um\ :sup:`2` of cells, so
+the core starts at (7,330 + 22,472) / 64,456 = 46.2%.
+
+The keep-out follows the specification's rule on the new outline: a square of a tenth of the die, 81.7 um a side,
+centred at x = W/3 = 86.1 um and y = H/2 = 129.1 um. Snapped outward to the grid it spans x = 45.252 to 126.954 um
+and y = 88.020 to 170.100 um, with the same blockages as before (no cells, and no routing on M1 to M5).
+
+Floorplan
+^^^^^^^^^
+
+Release 1.0's stack does not fit. West of the keep-out only 43.1 um remain, where the ingress strip and tile 0
+(22 + 55.4 um) would need 77.4. Three upright macros (3 x 84 um) do not fit in the core's 253.8 um height with a
+channel, and the SRAMs stay upright (R0, MY, MX or R180): turned, all of a macro's pins would sit on one M4 track
+along an 84 um edge, 0.288 um apart, and its supply rails along the M5 straps. The macros block M1 to M4, and in
+this kit M4 and M6 run east and west, M5 and M7 north and south, so over the keep-out and over the macros M6 is the
+only east-west layer.
+
+The floorplan is two rows of eight SRAMs, flush with the south and north core edges, with a middle band of 85.8 um
+between them (y = 86.160 to 171.936 um) that holds the keep-out. Each row holds two tiles, one flush with the west
+core edge and one with the east core edge. A tile is four SRAMs whose pin edges face two channels, west to east MY,
+channel, R0, MY, channel, R0, and each channel holds the logic of the two banks that face it. The middle band holds
+the ingress unit and its launch registers west of the keep-out, and the allocator, handle unit, read request unit,
+status, egress unit and stations east of it. The gap between a row's two tiles holds the queue manager's pins and
+registers in the north row and the ring, clocks, resets and scan in the south row.
+
+A channel's width comes from its tile's cell area, counted with the scan flops that the scan stage makes of the
+flops, at the placement density of 0.56 over the macro height, plus a 2 um row halo on each side:
+
+.. math::
+
+   w = \frac{A_{tile} / 2}{84 \cdot 0.56} + 2 \cdot 2
+
+rounded up to whole sites. Tile 0 has 1,563 um\ :sup:`2` and tiles 1 to 3 have 1,608 to 1,610 um\ :sup:`2` (tile 0
+has no lane merge), so the channels are 20.628 and 21.114 um and the tiles 108.1 and 109.1 um wide. Tile 0 stands
+in the north row, so the north gap is 36.7 um and the south gap 35.7 um. A channel's rows are 16.6 to 17.1 um long, above the 14 um minimum, and half a tile
+fills them to 56.1%. Two channels stand over and under the keep-out (one of each west tile, between x = 73 and
+95 um), boxed in by macros, the keep-out and the die edge, so their size counts their own banks' logic alone; the
+other six open onto the middle band. The floorplan stage prints each channel's row area and fill and fails on a
+channel without rows.
+
+The lane chain runs from tile 0 to tile 3, each tile ORing its lane registers onto those of the tile before, and
+tile 3 feeds the egress stations at the east edge. The tiles follow the chain round the keep-out. We laid out two
+candidates to global route, which differ in the order of the tiles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Placed design, global route, SS
+     - A: tile 0 south-west, 1 north-west, 2 north-east, 3 south-east
+     - B: tile 0 north-west, 1 south-west, 2 south-east, 3 north-east
+   * - worst setup slack, and its class
+     - +69.5 ps, SRAM input
+     - +72.7 ps, bank-choice loop
+   * - global route overflow, tightest area
+     - none, 119%
+     - none, 119%
+   * - wire length
+     - 1,043,525 um
+     - 1,041,923 um
+   * - nets over the keep-out on M6
+     - 447
+     - 455
+   * - nets over the busiest macro on M6, south and north row
+     - 513, 528
+     - 527, 535
+   * - bus plan
+     - 4 request wires over their repeater allowance (4 repeaters on 28 to 33 um)
+     - met
+
+The two candidates are mirror images of each other about the middle of the band, and the figures differ little.
+The worst paths have 70 ps of slack in both, every class above 69 ps, with scan flops, clock gates, the
+constraints' derates and 27 ps of setup uncertainty in. A was also taken through routing, where sign-off's slack
+check read +36.4 ps of setup and +2.9 ps of hold (run sq_candidate_a). We chose B because it met the bus plan where
+A did not: in A the request fan-out tree put four repeaters on four short paths to tile 3. B also has the better
+worst slack and the shorter wire, and A the slightly lighter crossings, all within what a second placement of either
+would change.
+
+Pins
+^^^^
+
+Every pin keeps release 1.0's name, direction and layer (ingress and egress on M4, the rest on M5, supplies on M8
+and M9). The rows are flush with the west and east edges, so the ingress and egress port registers can stand next
+to their pins only in the middle band, and the pins are placed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 30 38
+
+   * - Interface
+     - Edge
+     - Span
+     - Order
+   * - ingress, 4 x 131 pins
+     - west
+     - y = 88.2 to 169.9 um, a quarter each
+     - port 0 at the top; within a port ``ing_valid``, ``ing_last``, ``ing_ready``, then ``ing_data`` from bit 0,
+       top down
+   * - egress, 4 x 129 pins
+     - east
+     - the same
+     - lane 0 at the top; within a lane ``egr_valid``, then ``egr_data`` from bit 0, top down
+   * - queue manager, 380 pins
+     - north
+     - 36.5 um about the middle of the north gap
+     - bus by bus from the west: free valid, ready and rows, read valid, banks and rows, handle valid, last, bank,
+       row, packet, cell and output port, each from bit 0 westmost
+   * - ring, resets, clocks, scan, 136 pins
+     - south
+     - about the middle of the south gap, ``clk`` at its middle
+     - west of ``clk``: ring input, ``ring_clk``, ``ring_rst_n``, ``rst_n``; east of it: ``test_mode``,
+       ``scan_en``, scan inputs and outputs, ring output; each bus from bit 0 westmost
+
+Each pin takes two tracks of its layer (0.096 um). The 380 north pins span 36.5 um, just inside the 36.7 um
+north gap; a larger bus could run on over the north macros, where M5 is free. ``make sq-check-pin-plan`` checks the plan on the hand-off
+abstract, and fails on a copy with one pin on the wrong edge.
+
+Buses
+^^^^^
+
+The bus plan is written again for this floorplan in Chuzhou-PBUF square derivative bus plan
+(``doc/bus_plan_sq.rst``). The read latency of six cycles, the handle latency of two and the one station each way
+stay, so every hop must close in one cycle at SS. The east tiles' ingress groups and about 170 control wires cross
+the keep-out on M6, about 450 nets of its 1,282 tracks.
+
+The egress lanes are not merged tile by tile along the tiles, as in the 2:1 block. The lane output registers and
+merge gates of all four tiles stand in the east band just east of the keep-out, the point nearest the four tiles'
+SRAMs, and each tile's read words (the four banks' read data and lane selects) travel there in the read stage, from
+the SRAM's output through the lane mux into the lane register. Placement found this arrangement unasked in both
+candidates, and the read stage then closes at SS with over 120 ps to spare. The other arrangement, lane registers in
+their tiles' channels, would put the whole chain round the keep-out (about 420 um from tile 0 to the stations) in
+one cycle. The read words of the west tiles cross the keep-out or the macro rows on M6, which the track budgets
+count.
+
+Clocks
+^^^^^^
+
+The tree of ``clk`` is built as in release 1.3, with the builder's skew limit of 40 ps (the registers' arrivals
+at SS span 61 ps on the final layout, as in release 1.3, whose span was 66 ps). The input port registers are hung
+ahead of the mean, within sign-off's 30 ps window. Each SRAM's clock pin hangs on its own buffer, fed from the
+tile's branch, and its lead over the tile's registers is held in two windows: 40 +- 10 ps at SS, as in every
+release, and 24 +- 6 ps at FF.
+
+The FF window comes from the SRAM's input hold. At FF an SRAM input must see its data 58 ps after the SRAM's clock
+(50 ps of hold in its view and 8 ps of hold uncertainty). A tile register launches L ps after the SRAM's clock, so
+an input whose path from the register's clock pin takes d ps has a hold slack of L + d - 58 ps, and needs a delay
+cell once L falls below 58 - d. The kit's scan flops alone take 28.8 ps from clock to output at FF, and the paths
+into the SRAM pass the write mux or the address select as well. On the released layout no SRAM input needs a hold
+cell: with leads of 19.8 to 28.5 ps at FF, the worst SRAM input of each SRAM keeps 14.8 to 29.9 ps of hold slack, so
+the first of them would need a cell only below a lead of 8.9 ps (tile 1 bank 1). The lower edge of 18 ps keeps
+about 9 ps above that, more than the 6 ps by which extraction has moved a lead from the clock tree stage's estimate
+in earlier releases, so the SRAMs' 2,208 inputs take none of the 3,210 hold cells that the cap allows, and the cap is
+left to the input ports (657 cells on the released layout). The upper edge of 30 ps is the SS window's 50 ps at the
+tree's FF/SS insertion ratio of about 0.6: an SRAM branch that leads by more at FF will lead by more than 50 ps at
+SS, where its inputs' setup pays for it.
+
+A lead at FF does not follow from the one at SS: the SRAM's own buffer and wire scale differently from the tree's
+leaves, and release 1.3's tile 1 bank 1 led by 16.0 ps at FF while inside its SS window. So the clock tree stage
+measures both leads on placement estimates and moves any SRAM buffer outside either window to the tree net and size
+that come nearest both centres, judged by the worse of the two misses, each in its own window. The routed ECO does
+the same on its extraction, and ``make check-clock`` fails for this level on a lead outside either window. A copy of
+the final layout whose first SRAM is clocked through a delay cell makes it fail (``make sq-check-clock-must-fail``).
+
+Verification
+^^^^^^^^^^^^
+
+The release 1.1 bench judges the function, all twelve runs at 0.888 ns. The lane gate is proved equal to release
+1.2's ungated tile by ``make sq-check-tile-gate-proof``, by induction in two steps: on the gated tile alone, a
+lane whose gate is shut holds zero, and under that property the two tiles keep their shared registers, lane
+outputs, occupancy and SRAM inputs equal in every cycle. The SRAMs are cut, their read data a free input shared by
+both tiles, and ``test_mode`` and ``scan_en`` are free. The tiles' equality is proved for group 0 in make, since the
+group only changes a constant that both tiles compare in the same way; groups 1 to 3 were proved once outside make
+(run tile_gate_proof). The first draft of the gate (Chuzhou-PBUF design review, finding V1) fails both steps. The layout checks are the floorplan check at each stage (``make sq-check-floorplan``), the
+pin plan, the bus plan on the placed design, the clock check and the project's checks of every release, each with
+an input that must fail.
