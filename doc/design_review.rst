@@ -675,7 +675,7 @@ names a run.
        gone.
      - the floorplan stage's log.
    * - W11
-     - The plan called the tree held to 40 ps of skew, where its arrivals span 61 ps. The worst setup path runs from
+     - The plan called the tree held to 40 ps of skew, where all its sinks span 61 ps. The worst setup path runs from
        ``qm_free_valid[2]`` through a hold delay cell into an allocator register clocked about 60 ps early.
      - low
      - The plan gives 40 ps as the builder's limit and the measured span. The early register takes a free row as

@@ -469,6 +469,60 @@ changes is this:
 Nothing in the chip's floorplan, clocks or supply changes. The block's power at the workload is lower, so the
 chip's figures for release 1.2 stay on the safe side.
 
+Release 1.4, the square derivative
+----------------------------------
+
+Release 1.4 (``pbuf_sq``) is release 1.3's RTL at release 1.1's clock in a square outline, for a chip that tiles
+its slices in a square array. It is not a drop-in for any earlier release. Its pin names, directions and layers,
+its clocks, modes, port budgets, function, latencies and reset contract are release 1.1's, and so are its SDCs but
+for their first line. What the chip changes is this:
+
+* the footprint: the block is 258.282 x 258.120 um (66,668 um\ :sup:`2`), against 364.986 x 182.790 um;
+* the pin positions, from ``views/sq/pbuf_pins.txt``:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 12 10 10 26 42
+
+     * - Edge
+       - Pins
+       - Layer
+       - Span along the edge
+       - Pins
+     * - west
+       - 524
+       - M4
+       - y = 96.1 to 162.1 um
+       - ingress, port 0 at the top, each port's valid, last and ready, then its data from bit 0, top down
+     * - north
+       - 380
+       - M5
+       - x = 110.4 to 146.8 um
+       - queue-manager links, bus by bus from the west, each from bit 0
+     * - east
+       - 516
+       - M4
+       - y = 96.3 to 161.9 um
+       - egress, lane 0 at the top, each lane's valid, then its data from bit 0, top down
+     * - south
+       - 136
+       - M5
+       - x = 123.2 to 138.1 um
+       - ring input, ``ring_clk``, ``ring_rst_n``, ``rst_n``, ``clk`` at x = 129.1 um, ``test_mode``, ``scan_en``,
+         scan, ring output
+
+* the views, from ``views/sq/``, with the layout's own timing models and SDCs;
+* the monitor's place in the slice: the keep-out is x = 45.252 to 126.954 um and y = 88.020 to 170.100 um, the
+  same rule as before (a tenth of the die, centred a third of the way in from the west edge and at half the height),
+  with no cells and no routing below M6; the block's M6 and M7 wires cross it (455 nets on M6 at placement);
+* the slice pitch: the block's M8 and M9 straps keep the chip grid's 21.6 um pitch and offsets from the block's
+  origin (``VSS`` at 7.56 + 21.6 n um and ``VDD`` at 10.76 + 21.6 n um, 12 of each on each layer), so the chip's
+  straps continue over every slice only where slices are pitched at a multiple of 21.6 um, 259.2 um or more
+  (12 x 21.6 um, 0.92 um more than the block in x and 1.08 um in y).
+
+Nothing in the chip's clocks or budgets changes. The block's scan chains hold release 1.3's registers less the core
+reset synchronizer's late register (15,961 registers), so the chip's test patterns come from the new netlist.
+
 What was not checked
 --------------------
 

@@ -1328,8 +1328,9 @@ count.
 Clocks
 ^^^^^^
 
-The tree of ``clk`` is built as in release 1.3, with the builder's skew limit of 40 ps (the registers' arrivals
-at SS span 61 ps on the final layout, as in release 1.3, whose span was 66 ps). The input port registers are hung
+The tree of ``clk`` is built as in release 1.3, with the builder's skew limit of 40 ps. On the final layout the
+registers' arrivals at SS span 43.6 ps (``make clock-tree-report``; release 1.3: 66.1 ps), and with the SRAMs' early
+clocks all sinks span 61 ps. The input port registers are hung
 ahead of the mean, within sign-off's 30 ps window. Each SRAM's clock pin hangs on its own buffer, fed from the
 tile's branch, and its lead over the tile's registers is held in two windows: 40 +- 10 ps at SS, as in every
 release, and 24 +- 6 ps at FF.

@@ -229,8 +229,11 @@ equivalence check of the placed netlist against the RTL, sign-off's early check 
 the placed design against the floorplan, scan and bus-plan targets, sign-off's lock, design and bench checks of
 ECO 1's patched sources, and for the 1.25 GHz grade its lock, design and bench checks, its flow to placement and
 sign-off's early check on its placed DEF. For release 1.3 it runs the same, then the clock tree stage with the
-second scan stitch and the equivalence check of that netlist, and the tile comparison with its must-fail run. The
-three levels' lanes run side by side after the base flow. It ends with a line `N passed, N failed`.
+second scan stitch and the equivalence check of that netlist, and the tile comparison with its must-fail run. For
+release 1.4 it runs its lock, design and bench checks, the lane gate's proof with its must-fail run, its flow to
+placement with sign-off's early check, its floorplan and bus-plan checks with their must-fail inputs, and the
+clock tree stage with the equivalence check of that netlist. The four levels' lanes run side by side after the base
+flow. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -253,14 +256,17 @@ Other targets:
 | `make 1g25-lp`, `make 1g25-lp-handoff`, `make 1g25-lp-sim` | release 1.3 from release 1.2's sources with its patch to GDS into `build/1g25_lp/pnr`, its hand-off views (`make 1g25-lp-handoff-views` copies them to `views/1g25_lp/`), and the release 1.1 bench on its RTL |
 | `make 1g25-lp-own-checks`, `make 1g25-lp-check-layout`, `make 1g25-lp-pin-match`, `make 1g25-lp-compare` | the own checks on release 1.3's layout with its own below, its pins against release 1.0's, and the same reports on releases 1.1 and 1.2 |
 | `make 1g25-lp-power LP_POWER_STAGE=STAGE` | the workload's power estimate of one stage of release 1.3 (place, cts, route, eco or final) |
-| `make signoff` | the four configurations from a clean checkout to GDS and the hand-off views, then the sign-off command on each and the own checks on each layout; a release adds `SIGNOFF_FLAGS=--record` |
+| `make sq`, `make sq-handoff`, `make sq-sim` | release 1.4 from release 1.3's sources with its patch to GDS into `build/sq/pnr`, its hand-off views (`make sq-handoff-views` copies them to `views/sq/`), and the release 1.1 bench on its RTL |
+| `make sq-own-checks`, `make sq-check-layout`, `make sq-compare` | the own checks on release 1.4's layout with its own below, its floorplan, pin plan and bus plan checks, and the same reports on releases 1.1 and 1.3 |
+| `make sq-place`, `make sq-stage-STAGE`, `make sq-paths`, `make sq-power SQ_POWER_STAGE=STAGE` | release 1.4's flow to placement or to one stage, the worst setup path of each path class of a placed stage, and the workload's power estimate of a stage |
+| `make signoff` | the five configurations from a clean checkout to GDS and the hand-off views, then the sign-off command on each and the own checks on each layout; a release adds `SIGNOFF_FLAGS=--record` |
 
 `build/` holds every product. Each stage is redone when the content of its inputs changes, and restarts from the
 database of the stage before it. Layout results repeat exactly at a given `THREADS`, which enters the stages'
 content stamps; the release runs with `THREADS=8`. The synthesis, layout, simulation and equivalence tools are named
 only in `tools/`, which has their versions, the step each one runs, the router hooks and log excerpts
 (`tools/README.rst`). The sign-off command is the machine's `signoff`, which the project needs. It is configured
-in `signoff/pbuf.toml`, `signoff/pbuf_eco1.toml`, `signoff/pbuf_1g25.toml` and `signoff/pbuf_1g25_lp.toml` with the
+in `signoff/pbuf.toml`, `signoff/pbuf_eco1.toml`, `signoff/pbuf_1g25.toml`, `signoff/pbuf_1g25_lp.toml` and `signoff/pbuf_sq.toml` with the
 specification's limits in the matching `signoff/*.limits.toml`. Stages must be built and checked at the same `THREADS`: a target run at
 another count builds its stages again.
 
@@ -271,7 +277,11 @@ Own checks, beyond what sign-off judges:
 | `make xcheck`, `make xcheck-netlist` | no control output unknown after reset, in a four-state simulation of the RTL and of the synthesized netlist (ECO 1 and the grade: their routed netlists, without `scan_out`) |
 | `make scan-sim` | a pattern shifts through each of the 16 chains of the final netlist at its own length |
 | `make check-vt` | SLVT cells at most 28% of the standard cells |
-| `make check-clock` | each SRAM's clock leads its tile's registers by 40 +- 10 ps on extracted wires at SS, and states the leads at FF against that window scaled by the tree's FF/SS insertion ratio |
+| `make check-clock` | each SRAM's clock leads its tile's registers by 40 +- 10 ps on extracted wires at SS, and states the leads at FF against that window scaled by the tree's FF/SS insertion ratio; for release 1.4 it holds them at FF to 24 +- 6 ps as well, and `make sq-check-clock-must-fail` sees it fail on a copy with an SRAM clocked through a delay cell |
+| `make sq-check-floorplan`, `make sq-check-floorplan-final` | release 1.4's floorplan at each stage: the square outline, the keep-out's rule, upright macros in two rows, every tile channel with rows and its fill, the pins on their edges in bit order, the M8 and M9 straps on the chip grid; `sq-check-floorplan-must-fail` sees it fail on a macro turned R90 and on a channel without rows |
+| `make sq-check-pin-plan` | release 1.4's pin plan on its abstract, and `sq-check-pin-plan-must-fail` sees it fail on a copy with one pin on the wrong edge |
+| `make sq-check-bus-plan` | release 1.4's stations, hops, repeaters, lane registers and the M6 track budgets over the keep-out and each macro crossing, and `sq-check-bus-plan-must-fail` sees it fail on a moved station register, a lane register moved into its channel and one net too many over a macro row |
+| `make sq-check-tile-gate-proof` | the proof that release 1.4's gated tile equals release 1.2's ungated tile, and `sq-check-tile-gate-proof-must-fail` sees the first draft of the gate fail it |
 | `make check-hold-buffers` | release 1.3's hold buffers at most release 1.1's 3,210, counted by path class (input port, SRAM input, scan, register to register), and `check-hold-buffers-must-fail` sees it fail at one below the count; `make hold-buffers-report` gives the classes of a release without a limit |
 | `make power-estimate` | the workload's power of a layout stage by group and unit, from a gate-level run of the bench; `power-estimate-must-fail` feeds it faulty tables |
 | `make clock-tree-report`, `make area-report` | insertion, skew, levels and wire of `clk` at SS and FF, and the placed standard cells by kind with their area and the core's utilization |
@@ -291,6 +301,7 @@ Own checks, beyond what sign-off judges:
 | `doc/plan.rst` | the specification: data flow, pipelines, bank choice, clocks, resets, test, floorplan, budgets |
 | `doc/interface.rst` | ports, registers and every outcome seen at them, for verification |
 | `doc/bus_plan.rst` | layers, stations and repeater budgets of the four long buses |
+| `doc/bus_plan_sq.rst` | the same for release 1.4's square floorplan |
 | `doc/design_review.rst` | the plan's failing cases, their fixes and the runs that cover them |
 | `doc/model_check.rst` | the protocol model check and the cycle model's stall figures |
 | `doc/integration.rst` | what the chip must provide and may assume, and the hand-off views |
