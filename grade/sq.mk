@@ -123,17 +123,20 @@ SQ_HOLD_BUFFER_LIMIT := 3210
 
 sq-own-checks: sq
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks sq-check-clock-must-fail check-hold-buffers check-hold-buffers-must-fail \
+	$(MAKE) --no-print-directory -k own-checks check-hold-buffers check-hold-buffers-must-fail \
 	    clock-tree-report area-report power-estimate power-estimate-must-fail $(SQ_VARS) \
 	    HOLD_BUFFER_LIMIT=$(SQ_HOLD_BUFFER_LIMIT) $(SQ_POWER_VARS) || status=1; \
-	$(MAKE) --no-print-directory -k sq-check-tile-gate-proof sq-check-tile-gate-proof-must-fail || status=1; \
+	$(MAKE) --no-print-directory -k sq-check-clock-must-fail sq-check-tile-gate-proof \
+	    sq-check-tile-gate-proof-must-fail || status=1; \
 	exit $$status
 
 # The clock check on a copy of the final layout whose first SRAM is clocked through a delay cell in place of its
-# own buffer, which moves its lead out of both windows. It must end on the check's own FAIL.
+# own buffer, which moves its lead out of both windows. It must end on the check's own FAIL, with that SRAM a miss
+# at SS and at FF.
 SQ_CLOCK_FAULT_DIR = $(SQ_DIR)/own/clock_fault
 
-sq-check-clock-must-fail: sq
+sq-check-clock-must-fail:
+	test -s $(SQ_DIR)/pnr/final.def && test -s $(SQ_DIR)/pnr/final.spef
 	rm -rf $(SQ_CLOCK_FAULT_DIR)
 	mkdir -p $(SQ_CLOCK_FAULT_DIR)
 	sed -E 's/^( *- sram_clock_buffer_0 )BUF[A-Za-z0-9]*_ASAP7_75t_([A-Z]+) /\1HB4xp67_ASAP7_75t_\2 /' \
@@ -145,8 +148,12 @@ sq-check-clock-must-fail: sq
 	test $$status = 1 || { tail -20 $(SQ_CLOCK_FAULT_DIR)/check_clock.log; echo "exit status $$status, not 1"; exit 1; }
 	tail -1 $(SQ_CLOCK_FAULT_DIR)/check_clock.log | grep -q '^check_clock: FAIL, ' \
 	    || { tail -20 $(SQ_CLOCK_FAULT_DIR)/check_clock.log; exit 1; }
-	grep 'g_bank\[0\].u_bank.u_sram.macro' $(SQ_CLOCK_FAULT_DIR)/check_clock.log | grep -q miss \
-	    || { echo "sq-check-clock-must-fail: tile 0 bank 0 is not named as a miss"; exit 1; }
+	sed -n '/^SRAM lead over the mean/,/^SRAM lead at the fast corner/p' $(SQ_CLOCK_FAULT_DIR)/check_clock.log \
+	    | grep 'u_tile_0.g_bank\[0\].u_bank.u_sram.macro' | grep -q miss \
+	    || { echo "sq-check-clock-must-fail: tile 0 bank 0 is not a miss at SS"; exit 1; }
+	sed -n '/^SRAM lead at the fast corner/,$$p' $(SQ_CLOCK_FAULT_DIR)/check_clock.log \
+	    | grep 'u_tile_0.g_bank\[0\].u_bank.u_sram.macro' | grep -q miss \
+	    || { echo "sq-check-clock-must-fail: tile 0 bank 0 is not a miss at FF"; exit 1; }
 	tail -1 $(SQ_CLOCK_FAULT_DIR)/check_clock.log
 
 # Layout checks: the floorplan and pin plan at each stage, the bus plan on the placed design, each with its
