@@ -1189,10 +1189,10 @@ on the patched sources (``make sq-sim``).
 Outline
 ^^^^^^^
 
-The die keeps release 1.0's area, 364.986 x 182.790 = 66,716 um\ :sup:`2` as built, as a square of 258.3 um. On the site and
-row grid inside the 2.16 um margin that gives a die of 258.282 x 258.120 um (66,668 um\ :sup:`2`, square within one
-row of 0.27 um) around a core of 253.962 x 253.800 um. Synthesis at 0.888 ns gives 7,330 um\ :sup:`2` of cells, so
-the core starts at (7,330 + 22,472) / 64,456 = 46.2%.
+The die keeps release 1.0's area, 364.986 x 182.790 = 66,716 um\ :sup:`2` as built, as a square of 258.3 um. On the
+site and row grid inside the 2.16 um margin that gives a die of 258.282 x 258.120 um (66,668 um\ :sup:`2`, square
+within one row of 0.27 um) around a core of 253.962 x 253.800 um. Synthesis at 0.888 ns gives 7,330 um\ :sup:`2` of
+cells, so the core starts at (7,330 + 22,472) / 64,456 = 46.2%.
 
 The keep-out follows the specification's rule on the new outline: a square of a tenth of the die, 81.7 um a side,
 centred at x = W/3 = 86.1 um and y = H/2 = 129.1 um. Snapped outward to the grid it spans x = 45.252 to 126.954 um
@@ -1224,12 +1224,12 @@ flops, at the placement density of 0.56 over the macro height, plus a 2 um row h
    w = \frac{A_{tile} / 2}{84 \cdot 0.56} + 2 \cdot 2
 
 rounded up to whole sites. Tile 0 has 1,563 um\ :sup:`2` and tiles 1 to 3 have 1,608 to 1,610 um\ :sup:`2` (tile 0
-has no lane merge), so the channels are 20.628 and 21.114 um and the tiles 108.1 and 109.1 um wide. Tile 0 stands
-in the north row, so the north gap is 36.7 um and the south gap 35.7 um. A channel's rows are 16.6 to 17.1 um long, above the 14 um minimum, and half a tile
-fills them to 56.1%. Two channels stand over and under the keep-out (one of each west tile, between x = 73 and
-95 um), boxed in by macros, the keep-out and the die edge, so their size counts their own banks' logic alone; the
-other six open onto the middle band. The floorplan stage prints each channel's row area and fill and fails on a
-channel without rows.
+has no lane merge), so the channels are 20.628 and 21.114 um and the tiles 108.1 and 109.1 um wide. Tile 0 stands in
+the north row, so the north gap is 36.7 um and the south gap 35.7 um. A channel's rows are 16.6 to 17.1 um long,
+above the 14 um minimum, and half a tile fills them to 56.1%. Two channels stand over and under the keep-out (one of
+each west tile, between x = 73 and 95 um), boxed in by macros, the keep-out and the die edge, so their size counts
+their own banks' logic alone; the other six open onto the middle band. The floorplan stage prints each channel's row
+area and fill and fails on a channel without rows.
 
 The lane chain runs from tile 0 to tile 3, each tile ORing its lane registers onto those of the tile before, and
 tile 3 feeds the egress stations at the east edge. The tiles follow the chain round the keep-out. We laid out two
@@ -1261,13 +1261,13 @@ candidates to global route, which differ in the order of the tiles:
      - 4 request wires over their repeater allowance (4 repeaters on 28 to 33 um)
      - met
 
-The two candidates are mirror images of each other about the middle of the band, and the figures differ little.
-The worst paths have 70 ps of slack in both, every class above 69 ps, with scan flops, clock gates, the
-constraints' derates and 27 ps of setup uncertainty in. A was also taken through routing, where sign-off's slack
-check read +36.4 ps of setup and +2.9 ps of hold (run sq_candidate_a). We chose B because it met the bus plan where
-A did not: in A the request fan-out tree put four repeaters on four short paths to tile 3. B also has the better
-worst slack and the shorter wire, and A the slightly lighter crossings, all within what a second placement of either
-would change.
+The two candidates are mirror images of each other about the middle of the band, and the figures differ little. The
+worst paths have 70 ps of slack in both, every class above 69 ps, with scan flops, clock gates, the constraints'
+derates and 27 ps of setup uncertainty in. A was also taken through routing, where sign-off's slack check read +36.4
+ps of setup and +2.9 ps of hold (run sq_candidate_a). We chose B because it met the bus plan where A did not: in A
+the request fan-out tree put four repeaters on four short paths to the east tiles. B also has the better worst slack
+and the shorter wire, and A the slightly lighter crossings, all within what a second placement of either would
+change.
 
 Pins
 ^^^^
@@ -1286,12 +1286,12 @@ to their pins only in the middle band, and the pins are placed there.
      - Order
    * - ingress, 4 x 131 pins
      - west
-     - y = 88.2 to 169.9 um, a quarter each
+     - a quarter each of y = 88.2 to 169.9 um (the pins stand at 96.1 to 162.1 um)
      - port 0 at the top; within a port ``ing_valid``, ``ing_last``, ``ing_ready``, then ``ing_data`` from bit 0,
        top down
    * - egress, 4 x 129 pins
      - east
-     - the same
+     - the same quarters (96.3 to 161.9 um)
      - lane 0 at the top; within a lane ``egr_valid``, then ``egr_data`` from bit 0, top down
    * - queue manager, 380 pins
      - north
@@ -1304,9 +1304,9 @@ to their pins only in the middle band, and the pins are placed there.
      - west of ``clk``: ring input, ``ring_clk``, ``ring_rst_n``, ``rst_n``; east of it: ``test_mode``,
        ``scan_en``, scan inputs and outputs, ring output; each bus from bit 0 westmost
 
-Each pin takes two tracks of its layer (0.096 um). The 380 north pins span 36.5 um, just inside the 36.7 um
-north gap; a larger bus could run on over the north macros, where M5 is free. ``make sq-check-pin-plan`` checks the plan on the hand-off
-abstract, and fails on a copy with one pin on the wrong edge.
+Each pin takes two tracks of its layer (0.096 um). The 380 north pins span 36.5 um, just inside the 36.7 um north
+gap; a larger bus could run on over the north macros, where M5 is free. ``make sq-check-pin-plan`` checks the plan
+on the hand-off abstract, and fails on a copy with one pin on the wrong edge.
 
 Buses
 ^^^^^
@@ -1359,11 +1359,11 @@ Verification
 ^^^^^^^^^^^^
 
 The release 1.1 bench judges the function, all twelve runs at 0.888 ns. The lane gate is proved equal to release
-1.2's ungated tile by ``make sq-check-tile-gate-proof``, by induction in two steps: on the gated tile alone, a
-lane whose gate is shut holds zero, and under that property the two tiles keep their shared registers, lane
-outputs, occupancy and SRAM inputs equal in every cycle. The SRAMs are cut, their read data a free input shared by
-both tiles, and ``test_mode`` and ``scan_en`` are free. The tiles' equality is proved for group 0 in make, since the
+1.2's ungated tile by ``make sq-check-tile-gate-proof``, by induction in two steps: on the gated tile alone, a lane
+whose gate is shut holds zero, and under that property the two tiles keep their shared registers, lane outputs,
+occupancy and SRAM inputs equal in every cycle. The SRAMs are cut, their read data a free input shared by both
+tiles, and ``test_mode`` and ``scan_en`` are free. The tiles' equality is proved for group 0 in make, since the
 group only changes a constant that both tiles compare in the same way; groups 1 to 3 were proved once outside make
-(run tile_gate_proof). The first draft of the gate (Chuzhou-PBUF design review, finding V1) fails both steps. The layout checks are the floorplan check at each stage (``make sq-check-floorplan``), the
-pin plan, the bus plan on the placed design, the clock check and the project's checks of every release, each with
-an input that must fail.
+(run tile_gate_proof). The first draft of the gate (Chuzhou-PBUF design review, finding V1) fails both steps. The
+layout checks are the floorplan check at each stage (``make sq-check-floorplan``), the pin plan, the bus plan on the
+placed design, the clock check and the project's checks of every release, each with an input that must fail.

@@ -495,8 +495,54 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 55,469 cells, 9,528.1 um2, 134.97 mW (1.3)
      - `signoff_rel7 <signoff_rel7.rst>`_
 
+   * - sq_candidate_a
+     - 62152d6, with the power level's and the derivative's patches
+     - placement and global route of release 1.4's floorplan candidate A (tile 0 in the south row)
+     - +69.5
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 31,875 (placed)
+     - `sq_candidate_a <sq_candidate_a.rst>`_
+   * - sq_candidate_b
+     - 62152d6, with the power level's and the derivative's patches
+     - release 1.4's chosen floorplan (tile 0 in the north row) to GDS; sign-off's slack check
+     - +72.7 (placed), +17.2 (sign-off)
+     - 0
+     - +2.89 (sign-off, FF)
+     - 0
+     - 0
+     - 53,919 cells, 9,394.1 um2, 115.11 mW (estimate)
+     - `sq_candidate_b <sq_candidate_b.rst>`_
+   * - tile_gate_proof
+     - a87ba96
+     - the lane gate proved equal to the ungated tile by induction; the first draft fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `tile_gate_proof <tile_gate_proof.rst>`_
+   * - signoff_rel8
+     - 00a6114, with ECO 1's, the power level's and the derivative's patches
+     - whole sign-off of the five configurations, clean checkout of 00a6114
+     - +17.2 (1.4), +10.8 (1.3), +12.0 (1.2), +29.8 (1.0, 1.1)
+     - 0
+     - +2.89 (1.4, FF), +2.08 (1.3, FF)
+     - n/a
+     - 0
+     - 53,919 cells, 9,394.1 um2, 115.82 mW (1.4)
+     - `signoff_rel8 <signoff_rel8.rst>`_
+
 Pictures
 --------
+
+``pbuf_routed_sq.png`` is release 1.4's routed block (the layout of run sq_candidate_b, which run signoff_rel8 built
+again) with its supply straps, drawn by ``flow/picture.tcl`` at 0.125 um a pixel and scaled to 1,400 pixels wide.
+``pbuf_sq_candidate_a.png`` and ``pbuf_sq_candidate_b.png`` are the two floorplan candidates placed, drawn by
+``flow/picture.tcl`` at 0.25 um a pixel.
 
 ``pbuf_routed_1g25_lp.png`` is release 1.3's routed block (the layout of run signoff_rel7, whose GDS the flow built
 again unchanged after its hook change) with its supply straps, drawn by ``flow/picture.tcl`` at 0.125 um a pixel and

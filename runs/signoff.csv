@@ -95,3 +95,26 @@ pbuf_eco1,setup_slack_ns,0.029777
 pbuf_eco1,synth_cells,44763
 pbuf_eco1,timed_endpoints,69817
 pbuf_eco1,wire_length_um,1.16474e+06
+pbuf_sq,bench_cycles,16000
+pbuf_sq,bench_handle_latency_max_cycles,2
+pbuf_sq,bench_handle_latency_min_cycles,2
+pbuf_sq,bench_read_gbps,576.58
+pbuf_sq,bench_read_latency_max_cycles,6
+pbuf_sq,bench_read_latency_min_cycles,6
+pbuf_sq,bench_stall_ppm,0
+pbuf_sq,bench_write_gbps,576.58
+pbuf_sq,cell_area_um2,9394.13
+pbuf_sq,core_area_um2,64455.6
+pbuf_sq,die_area_um2,66667.7
+pbuf_sq,excepted_endpoints,2674
+pbuf_sq,exceptions,20
+pbuf_sq,handle_latency_spread_cycles,0
+pbuf_sq,hold_slack_ns,0.002888
+pbuf_sq,max_delays_ns,0.888
+pbuf_sq,period_ns,0.888
+pbuf_sq,power_mw,115.825
+pbuf_sq,read_latency_spread_cycles,0
+pbuf_sq,setup_slack_ns,0.01724
+pbuf_sq,synth_cells,44967
+pbuf_sq,timed_endpoints,69912
+pbuf_sq,wire_length_um,913873

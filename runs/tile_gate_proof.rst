@@ -1,7 +1,7 @@
 Release 1.4: proof of the lane gate
 ===================================
 
-Run tile_gate_proof (commit of this record's first version, sources of ``make sq-source``) proves release 1.3's
+Run tile_gate_proof (commit a87ba96, the sources of ``make sq-source``) proves release 1.3's
 gated bank tile, which the square derivative takes, equal to release 1.2's ungated tile. The equivalence checker's
 sequential proof had given no answer on it in release 1.3 (Chuzhou-PBUF design review, V2), so the proof runs on the
 open formal tools with a miter of our own (``tb/unit/pbuf_tile_gate_miter.sv``, ``scripts/tile_gate_proof.sby``).

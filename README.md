@@ -4,20 +4,25 @@ Chuzhou-PBUF is one slice of the shared packet buffer of a 6.4 Tb/s cut-through 
 from four ingress ports, stores each in one of 16 single-port SRAM banks (256 x 128, `fakeram_256x128`), returns
 the cell's handle (bank and row) to the queue manager two cycles after it was accepted, and reads cells back to
 four egress ports six cycles after a read request. It is one block `pbuf` of about 44,800 cells with
-`DEFER_DEPTH` = 3 in the ASAP7 kit, in two speed grades with the same outline, pins and cycle behaviour:
+`DEFER_DEPTH` = 3 in the ASAP7 kit, in two speed grades with the same outline, pins and cycle behaviour, and a
+square derivative of the base grade:
 
 | Grade | Release | `clk` | Throughput each way | Sign-off level |
 |---|---|---|---|---|
 | base | 1.0, and 1.1 (ECO 1 on its layout) | 1.125 GHz (0.888 ns) | 576 Gb/s | `pbuf`, `pbuf_eco1` |
 | 1.25 GHz | 1.2 | 1.25 GHz (0.8 ns) | 640 Gb/s | `pbuf_1g25` |
 | 1.25 GHz, laid out for power | 1.3 | 1.25 GHz (0.8 ns) | 640 Gb/s | `pbuf_1g25_lp` |
+| square derivative | 1.4 | 1.125 GHz (0.888 ns) | 576 Gb/s | `pbuf_sq` |
 
 A register ring at 200 MHz passes through both. Release 1.1 changes one connection of release 1.0's layout: the
 core's copy of the ring reset comes from the ring node's own synchronizer. Release 1.2 is release 1.1's function
 laid out again for 0.8 ns, with SLVT cells on the paths that need them, and a drop-in for it: the chip changes
 its clock and nothing in its floorplan. Release 1.3 is release 1.2 laid out again for power and area, with a clock
 gate on each tile lane's output register and the reset bypasses as kit cells in the RTL, and a drop-in for release
-1.2: the chip changes its views and nothing in its floorplan or clocks.
+1.2: the chip changes its views and nothing in its floorplan or clocks. Release 1.4 takes release 1.3's RTL, less
+a dead register of the core reset synchronizer, at the base grade's clock into a square outline of the same area
+(258.3 x 258.1 um) for a chip that tiles its slices in a square array: a new footprint, pin positions and views, with
+the same pin names, clocks, modes and port budgets.
 
 ![Floorplan with the bus stations](runs/pbuf_plan.png)
 
@@ -27,41 +32,43 @@ south. The SRAMs stand in eight columns of two, and the hatched square is the ke
 voltage monitor, which only M6 and M7 cross. The coloured boxes are the bus stations and the egress lanes'
 registers, each lane in its own quarter of the height. Releases 1.2 and 1.3 keep the same stations and boxes. The
 routed blocks are drawn in full in `runs/pbuf_routed_rel3.png`, `runs/pbuf_routed_1g25.png` and
-`runs/pbuf_routed_1g25_lp.png`.
+`runs/pbuf_routed_1g25_lp.png`, and release 1.4's square block in `runs/pbuf_routed_sq.png`, with its floorplan
+candidates placed in `runs/pbuf_sq_candidate_a.png` and `runs/pbuf_sq_candidate_b.png`.
 
 ## Targets and results
 
-The figures are from run signoff_rel7: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 288bb29, which signed off release 1.0 (`pbuf`), ECO 1 (`pbuf_eco1`), the 1.25 GHz grade (`pbuf_1g25`) and
-the grade laid out for power (`pbuf_1g25_lp`). Release 1.0's own figures are release 1.1's but where the column
+The figures are from run signoff_rel8: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 00a6114, which signed off release 1.0 (`pbuf`), ECO 1 (`pbuf_eco1`), the 1.25 GHz grade (`pbuf_1g25`),
+the grade laid out for power (`pbuf_1g25_lp`) and the square derivative (`pbuf_sq`). Releases 1.0 to 1.3 rebuilt
+in it to the layouts of run signoff_rel7, whose figures they repeat. Release 1.0's own figures are release 1.1's but where the column
 says otherwise. Bench figures are the workload run's. Figures that rest on the SRAM's typical-only Liberty view are
 estimates.
 
-| Target | Specification | Release 1.1 (1.125 GHz) | Release 1.2 (1.25 GHz) | Release 1.3 (1.25 GHz, for power) | Run |
-|---|---|---|---|---|---|
-| Clock, functional mode | 0.888 ns, and 0.8 ns for the grade; SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | +29.8 ps at SS (+142 ps at TT, +201 ps at FF) | +12.0 ps at SS (+94.9 ps at TT, +138.4 ps at FF) | +10.8 ps at SS (+93.4 ps at TT, +137.8 ps at FF) | signoff_rel7 |
-| Hold | 8 ps uncertainty, at SS, TT and FF | +2.49 ps worst (FF), +22.7 ps at SS (1.0: +2.54 ps) | +3.3 ps worst (FF), +21.4 ps at SS | +2.08 ps worst (FF), +14.1 ps at SS | signoff_rel7 |
-| Hold buffers | (none set) | 3,210 | 4,606 | 1,112, at most 3,210 (release 1.1's) | signoff_rel7, g25_port_clocks, check-hold-buffers |
-| Scan shift mode | 100 MHz on both clocks | +210 ps at SS, hold +2.49 ps at FF | +153.4 ps at SS, hold +3.3 ps at FF | +173.5 ps at SS, hold +2.08 ps at FF | signoff_rel7 |
-| Port budgets | ingress and egress 355 ps, queue manager 485 ps, ring 2 ns, the same in both grades | in the SDC, held by sign-off's sdc and slack checks; port skew 19.4 ps | the same; port skew 31.9 ps | the same; port skew 30.1 ps | signoff_rel7 |
-| Slew, capacitance | 320 ps with the SDC's limits | no pin over, worst slew 246 ps | no pin over, worst slew 231 ps | no pin over, worst slew 235 ps | signoff_rel7 |
-| Static IR drop | 3% per rail; SRAMs at 2 mW, 2.23 mW for the grade | 1.49% (9.4 mV) (estimate) | 1.39% (8.8 mV) (estimate) | 1.40% (8.8 mV) (estimate) | signoff_rel7 |
-| Outline | 2:1, at most 66,800 um2, the same for the grade | 365.0 x 182.8 um, 66,716 um2 | the same outline, pins, pin order and M8/M9 straps | the same outline, pins, pin order and M8/M9 straps | signoff_rel7, check-pin-match |
-| Starting utilization | 46% | 46.3% in the fixed outline | 46.3% | 46.3% | make check-layout, 1g25-check-layout, 1g25-lp-check-layout |
-| SLVT share | at most 28% of cells | 0% | 6.9% | 9.4% | check-vt |
-| Size | about 50,000 cells, `DEFER_DEPTH` 1 to 3 | 44,462 at synthesis, 55,422 placed | 44,811 at synthesis, 58,175 placed | 44,851 at synthesis, 55,469 placed | signoff_rel7 |
-| Stall rate | below 1 in 1,000 cycles | 0 ppm (bench), 0 ppm (cycle model, 200,000 cycles) | 0 ppm | 0 ppm | workload, model |
-| Throughput | 576 Gb/s each way (limit 575.4), 640 Gb/s for the grade (limit 639.3) | 576.58 Gb/s write and read | 640.0 Gb/s write and read (the bench's 576.58 at 0.8 ns) | 640.0 Gb/s write and read | workload |
-| Read latency | fixed, at most 6 cycles | 6 (min and max) | 6 (min and max) | 6 (min and max) | workload |
-| Handle latency | fixed, at most 4 cycles | 2 (min and max) | 2 (min and max) | 2 (min and max) | workload |
-| Bank-choice loop | closes in one cycle | one register to register cycle, met in slack | the same | the same | signoff_rel7 |
-| Keep-out | a tenth of the outline at W/3, no cells, no routing below M6 | 10.03% of the die, clean on the placed and the routed layouts | the same | the same | check-layout, check-layout-final |
-| Bus plan | placed stations and layers match | all rules met | same stations and budgets, all rules met | same stations and budgets, one more repeater allowed on an ingress hop; all rules met | check-layout, 1g25-check-layout |
-| SRAM clock lead | 40 +- 10 ps ahead of its tile | 30.3 to 49.0 ps | 34.6 to 48.1 ps, mended at the routed ECO | 36.3 to 47.0 ps at SS, one mended at the routed ECO; at FF 16.0 to 29.4 ps against 24.0 +- 6.0 (reported) | check-clock, g25_sram_leads |
-| Power | at the workload, SS | 125.1 mW, 83.5 of it the SRAMs (estimate) | 139.3 mW, 92.5 of it the SRAMs (estimate) | 134.97 mW, 92.5 of it the SRAMs (estimate), goal at most 135.5 mW | signoff_rel7 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 beyond stock, router 0, LVS passed | the same | the same | signoff_rel7 |
-| ECO 1 | metal only, pins, outline and clock tree kept | 0 cells added, resized, moved or removed, 2 nets rerouted on M2 to M5 | (not an ECO) | (not an ECO) | signoff_rel7 (frozen) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bus plan match the signed-off layout | rebuilt 10 of 10 | rebuilt 10 of 10, models from the hand-off SPEF; the SDC gives sign-off's worst slacks within 0.41 ps | rebuilt 10 of 10, models from the hand-off SPEF | signoff_rel7, handoff_reference |
+| Target | Specification | Release 1.1 (1.125 GHz) | Release 1.2 (1.25 GHz) | Release 1.3 (1.25 GHz, for power) | Release 1.4 (square, 1.125 GHz) | Run |
+|---|---|---|---|---|---|---|
+| Clock, functional mode | 0.888 ns, and 0.8 ns for the grade; SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | +29.8 ps at SS (+142 ps at TT, +201 ps at FF) | +12.0 ps at SS (+94.9 ps at TT, +138.4 ps at FF) | +10.8 ps at SS (+93.4 ps at TT, +137.8 ps at FF) | +17.2 ps at SS (+133.6 ps at TT, +194.9 ps at FF) | signoff_rel7, signoff_rel8 |
+| Hold | 8 ps uncertainty, at SS, TT and FF | +2.49 ps worst (FF), +22.7 ps at SS (1.0: +2.54 ps) | +3.3 ps worst (FF), +21.4 ps at SS | +2.08 ps worst (FF), +14.1 ps at SS | +2.89 ps worst (FF), +11.5 ps at SS | signoff_rel7, signoff_rel8 |
+| Hold buffers | (none set) | 3,210 | 4,606 | 1,112, at most 3,210 (release 1.1's) | 740, none at an SRAM input, at most 3,210 | signoff_rel7, g25_port_clocks, check-hold-buffers |
+| Scan shift mode | 100 MHz on both clocks | +210 ps at SS, hold +2.49 ps at FF | +153.4 ps at SS, hold +3.3 ps at FF | +173.5 ps at SS, hold +2.08 ps at FF | +259.4 ps at SS, hold +2.89 ps at FF | signoff_rel7, signoff_rel8 |
+| Port budgets | ingress and egress 355 ps, queue manager 485 ps, ring 2 ns, the same in both grades | in the SDC, held by sign-off's sdc and slack checks; port skew 19.4 ps | the same; port skew 31.9 ps | the same; port skew 30.1 ps | the same; port skew 23.6 ps | signoff_rel7, signoff_rel8 |
+| Slew, capacitance | 320 ps with the SDC's limits | no pin over, worst slew 246 ps | no pin over, worst slew 231 ps | no pin over, worst slew 235 ps | no pin over | signoff_rel7, signoff_rel8 |
+| Static IR drop | 3% per rail; SRAMs at 2 mW, 2.23 mW for the grade | 1.49% (9.4 mV) (estimate) | 1.39% (8.8 mV) (estimate) | 1.40% (8.8 mV) (estimate) | 0.94% (5.9 mV) (estimate) | signoff_rel7, signoff_rel8 |
+| Outline | 2:1, at most 66,800 um2, the same for the grade | 365.0 x 182.8 um, 66,716 um2 | the same outline, pins, pin order and M8/M9 straps | the same outline, pins, pin order and M8/M9 straps | 258.282 x 258.120 um, 66,668 um2, square within one row; new pins and views | signoff_rel7, signoff_rel8, check-pin-match, sq-check-pin-plan |
+| Starting utilization | 46% | 46.3% in the fixed outline | 46.3% | 46.3% | 46.2% in the fixed outline | make check-layout, 1g25-check-layout, 1g25-lp-check-layout, sq-check-floorplan |
+| SLVT share | at most 28% of cells | 0% | 6.9% | 9.4% | 0% | check-vt |
+| Size | about 50,000 cells, `DEFER_DEPTH` 1 to 3 | 44,462 at synthesis, 55,422 placed | 44,811 at synthesis, 58,175 placed | 44,851 at synthesis, 55,469 placed | 44,967 at synthesis, 53,919 placed | signoff_rel7, signoff_rel8 |
+| Stall rate | below 1 in 1,000 cycles | 0 ppm (bench), 0 ppm (cycle model, 200,000 cycles) | 0 ppm | 0 ppm | 0 ppm | workload, model |
+| Throughput | 576 Gb/s each way (limit 575.4), 640 Gb/s for the grade (limit 639.3) | 576.58 Gb/s write and read | 640.0 Gb/s write and read (the bench's 576.58 at 0.8 ns) | 640.0 Gb/s write and read | 576.58 Gb/s write and read | workload |
+| Read latency | fixed, at most 6 cycles | 6 (min and max) | 6 (min and max) | 6 (min and max) | 6 (min and max) | workload |
+| Handle latency | fixed, at most 4 cycles | 2 (min and max) | 2 (min and max) | 2 (min and max) | 2 (min and max) | workload |
+| Bank-choice loop | closes in one cycle | one register to register cycle, met in slack | the same | the same | the same | signoff_rel7, signoff_rel8 |
+| Keep-out | a tenth of the outline at W/3, no cells, no routing below M6 | 10.03% of the die, clean on the placed and the routed layouts | the same | the same | the same rule on the square: 10.06% of the die, clean on the placed and routed layouts | check-layout, check-layout-final, sq-check-floorplan |
+| Bus plan | placed stations and layers match | all rules met | same stations and budgets, all rules met | same stations and budgets, one more repeater allowed on an ingress hop; all rules met | planned again for the square floorplan; all rules met, 455 of 700 nets over the keep-out, 535 of 680 over the busiest macro | check-layout, 1g25-check-layout, sq-check-layout |
+| SRAM clock lead | 40 +- 10 ps ahead of its tile | 30.3 to 49.0 ps | 34.6 to 48.1 ps, mended at the routed ECO | 36.3 to 47.0 ps at SS, one mended at the routed ECO; at FF 16.0 to 29.4 ps against 24.0 +- 6.0 (reported) | 32.9 to 48.0 ps at SS and 19.8 to 28.5 ps at FF, held in both windows (FF 24 +- 6 ps); one mended at the routed ECO | check-clock, g25_sram_leads, sq-check-clock-must-fail |
+| Power | at the workload, SS | 125.1 mW, 83.5 of it the SRAMs (estimate) | 139.3 mW, 92.5 of it the SRAMs (estimate) | 134.97 mW, 92.5 of it the SRAMs (estimate), goal at most 135.5 mW | 115.82 mW, 83.4 of it the SRAMs (estimate), goal at most 125.1 mW | signoff_rel7, signoff_rel8 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 beyond stock, router 0, LVS passed | the same | the same | the same | signoff_rel7, signoff_rel8 |
+| ECO 1 | metal only, pins, outline and clock tree kept | 0 cells added, resized, moved or removed, 2 nets rerouted on M2 to M5 | (not an ECO) | (not an ECO) | (not an ECO) | signoff_rel7, signoff_rel8 (frozen) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bus plan match the signed-off layout | rebuilt 10 of 10 | rebuilt 10 of 10, models from the hand-off SPEF; the SDC gives sign-off's worst slacks within 0.41 ps | rebuilt 10 of 10, models from the hand-off SPEF | rebuilt 10 of 10, models from the hand-off SPEF | signoff_rel7, signoff_rel8, handoff_reference |
 
 ## Release 1.3 against releases 1.1 and 1.2
 
@@ -98,24 +105,82 @@ The other figures come from the project's own reports on the final layouts, whic
 
 The skews count the input port registers, which the tree stage clocks about 20 ps ahead of the mean on purpose.
 
+## Release 1.4 against releases 1.1 and 1.3
+
+Release 1.4 is release 1.3's RTL at release 1.1's clock in the square outline. Its floorplan study, pin plan, bus
+plan and clock plan are in `doc/plan.rst` (Release 1.4, the square derivative) and `doc/bus_plan_sq.rst`, and its
+two floorplan candidates in `runs/sq_candidate_a.rst` and `runs/sq_candidate_b.rst`. Power is sign-off's per-cell
+report at the workload (SS) by its own groups, in runs signoff_rel7 (releases 1.1 and 1.3) and signoff_rel8
+(release 1.4); the SRAMs count their view's own power plus the limits' 2 mW each (2.23 mW at 1.25 GHz). Release 1.3
+runs at 0.8 ns, so its figures are not at the same clock.
+
+| Power (mW) | Release 1.1 | Release 1.3 | Release 1.4 |
+|---|---|---|---|
+| SRAMs | 83.46 | 92.51 | 83.37 |
+| clock tree and clock gates | 4.58 | 4.57 | 4.42 |
+| registers | 17.63 | 16.72 | 14.26 |
+| combinational logic with the hold buffers | 19.46 | 21.18 | 13.78 |
+| total (goal for release 1.4: at most 125.1) | 125.12 | 134.97 | 115.82 |
+| of it leakage | 2.67 | 2.90 | 2.61 |
+| standard cells (total less SRAMs) | 41.66 | 42.47 | 32.46 |
+
+The other figures come from the project's own reports on the final layouts and from sign-off's report, which `make
+sq-own-checks` and `make sq-compare` run in `make signoff`.
+
+| Figure | Release 1.1 | Release 1.3 | Release 1.4 | Report |
+|---|---|---|---|---|
+| hold buffers | 3,210 | 1,112 | 740 (goal at most 3,210) | `check-hold-buffers` |
+| of them on input port paths, SRAM inputs, scan, between registers | 2,113, 27, 62, 1,008 | 838, 3, 12, 259 | 657, 0, 12, 71 | the same |
+| placed standard cells | 55,422 | 55,469 | 53,919 | `area-report` |
+| their area (um2) | 9,744.9 | 9,528.1 | 9,394.1 | `area-report` |
+| wire length (signal) | 1,164,741 um | 1,184,787 um | 913,873 um | sign-off's report |
+| `clk` tree buffers, levels, wire | 859, 10, 38.8 mm | 996, 9, 38.2 mm | 982, 10, 35.7 mm | `clock-tree-report` |
+| insertion at SS, mean (min to max) (ps) | 343.2 (319.2 to 381.3) | 349.8 (316.4 to 382.5) | 341.8 (313.9 to 357.4) | `clock-tree-report` |
+| skew at SS, all registers and central 98% (ps) | 62.1, 41.7 | 66.1, 50.9 | 43.6, 35.2 | `clock-tree-report` |
+| insertion and skew at FF (ps) | 204.2, 36.3 | 210.2, 46.4 | 211.0, 33.4 | `clock-tree-report` |
+| worst setup at SS, TT, FF (ps) | +29.8, +142.4, +201.4 | +10.8, +93.4, +137.8 | +17.2, +133.6, +194.9 | sign-off's slack check |
+| worst hold at SS, TT, FF (ps) | +22.7, +10.1, +2.49 | +14.1, +10.0, +2.08 | +11.5, +7.35, +2.89 | sign-off's slack check |
+
+Most of release 1.4's saving against release 1.1 is in the logic (5.7 mW), where its wire is 22% shorter: the square
+puts the tiles nearer the middle, and the lane registers of all four tiles meet east of the keep-out, nearest their
+SRAMs. Repair prices the workload's power, as in release 1.3, and keeps to LVT cells. The lane gates and SDFHx2
+station flops of release 1.3 take the registers 3.4 mW under release 1.1's. The shares of each cause were not
+measured apart.
+
 ## Status
 
-All four configurations are signed off: the sign-off command passes each, and every own check passed on each
-layout. Run signoff_rel7 gave
+All five configurations are signed off: the sign-off command passes each, and every own check passed on each
+layout. Run signoff_rel8 gave
 
+    SIGNOFF PASS pbuf_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pbuf_1g25_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pbuf_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pbuf: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS pbuf_eco1: 30 passed; not applicable: antenna, levels, faults, record
 
 and `make signoff` printed no error. `signoff/pending` is empty: nothing is open. The record is
-`runs/signoff_rel7.rst`, the figures are in `runs/signoff.csv`, and release 1.3's attempts are in `runs/lp_*.rst`.
-Releases 1.0, 1.1 and 1.2 rebuilt to their GDS hashes in that run.
+`runs/signoff_rel8.rst`, the figures are in `runs/signoff.csv`, and release 1.4's floorplan study is in
+`runs/sq_candidate_a.rst` and `runs/sq_candidate_b.rst`. Releases 1.0 to 1.3 rebuilt to their GDS hashes in that run.
 
-CI (`make ci`) passed on a clean clone of commit 52d3186, which holds this run's records, in 11 minutes (18
-passed, 0 failed), as it had on the release commit 288bb29 beside the release run (12 minutes), with the power level's lock,
-design and bench checks, its flow to placement with sign-off's early check, its clock tree netlist proved equal to
-the RTL and its tile comparison.
+CI (`make ci`) passed on a clean clone of commit 6a802b0 in 11 minutes (25 passed, 0 failed), with release 1.4's
+lock, design and bench checks, the lane gate's proof and its must-fail run, its flow to placement with sign-off's
+early check, its floorplan and bus-plan checks with their must-fail inputs and its clock tree netlist proved equal
+to the RTL.
+
+Closed in release 1.4:
+
+| Item | Before (release 1.3) | After (release 1.4) | Record |
+|---|---|---|---|
+| square derivative | none | `pbuf_sq` passes the sign-off command and every own check in a 258.3 x 258.1 um outline | `runs/signoff_rel8.rst` |
+| floorplan | one stack of strips and tiles, fitted to the 2:1 outline | two macro rows with a middle band, channels sized from each tile's cell area and checked for rows and fill; two candidates laid out, the one that met the bus plan chosen | `runs/sq_candidate_a.rst`, `runs/sq_candidate_b.rst` |
+| pin plan | release 1.0's pins | each interface on its edge in bit order, checked on the abstract (`make sq-check-pin-plan`, with a pin on the wrong edge as must-fail) | `doc/plan.rst`, release 1.4 |
+| bus plan | the 2:1 plan | planned again: stations, hops, repeaters, lane registers east of the keep-out, M6 budgets over the keep-out and each macro crossing, with three must-fail faults | `doc/bus_plan_sq.rst` |
+| SRAM leads at FF | stated against a scaled window; tile 1 bank 1 at 16.0 ps | held at 24 +- 6 ps at FF and 40 +- 10 ps at SS by the clock tree stage and the routed ECO together, and by `make check-clock` with a must-fail copy: 19.8 to 28.5 ps at FF | review F1, S4 |
+| lane gate | compared with release 1.2's tile by random simulation | proved equal by induction (held zero on the gated tile, then the miter of both tiles), the first draft failing it (`make sq-check-tile-gate-proof`) | `runs/tile_gate_proof.rst`, review F2 |
+| core reset synchronizer | a late register and its AOI22 read only by assertions | gone; the assertions read `reset_synced` one edge back; 15,961 registers | review F3 |
+| power | release 1.1: 125.12 mW at 0.888 ns | 115.82 mW by sign-off, goal at most 125.1 mW | `runs/signoff_rel8.rst` |
+| hold buffers | release 1.3: 1,112 | 740, none at an SRAM input, goal at most 3,210 | `make check-hold-buffers` |
+| plan review | none | F1 to F3, S1 to S4 and W1 to W12 in `doc/design_review.rst` | `doc/design_review.rst` |
 
 Closed in release 1.3:
 
@@ -151,16 +216,24 @@ Known weaknesses, not covered by a failing check:
 - Release 1.3's power is 0.53 mW under its goal by sign-off. The project's estimate, by which the attempts were
   judged, read 0.41% under sign-off on run lp_p2's layout, most of it in the SRAM pins' switching, which the
   estimate counts only while their data is known.
-- The lane gate of release 1.3 is compared with release 1.2's tile by a random simulation with deposited state
-  (`make check-tile-gate`), in functional mode only. A sequential proof of the two tiles gave no answer, so
-  `test_mode` at 1, scan shift and the other groups' tiles are not compared. The whole netlist is proved equal to
-  release 1.3's RTL, and the reset synchronizer was proved equal to release 1.2's in a run outside make.
+- The lane gate's proof (`make sq-check-tile-gate-proof`) proves the tiles' equality for group 0 in make, and
+  groups 1 to 3 only in one run outside make, on the argument that the group changes one constant that both tiles
+  compare alike. The SRAMs are cut to a shared free read word, and scan shift through stitched chains, the netlist
+  and the clock gate's enable timing are outside the proof. Release 1.3 is still judged by the random tile
+  comparison (`make check-tile-gate`); the proof's tile sources are the same.
 - Release 1.3's core reset synchronizer keeps a late register and its AOI22 bypass, whose output only the RTL's
-  assertions read. Release 1.2's synthesis removed them; an instantiated kit cell is kept.
-- At FF the SRAM leads are stated, not held: against the SS window scaled by the tree's FF/SS insertion ratio,
-  tile 1 bank 0 of release 1.2 (15.8 ps, window 24.5 +- 6.1) and tile 1 bank 1 of release 1.3 (16.0 ps, window
-  24.0 +- 6.0) lead by less. In both the routed ECO had moved that SRAM's clock buffer to mend its lead at SS.
-  Sign-off's hold check at FF covers every SRAM input.
+  assertions read. Release 1.4 removes them; release 1.3 stays as released.
+- At FF the SRAM leads of releases 1.2 and 1.3 are stated, not held: tile 1 bank 0 of release 1.2 (15.8 ps) and tile 1
+  bank 1 of release 1.3 (16.0 ps) lead by less than the scaled window. Release 1.4 holds its leads at FF; its window
+  of 24 +- 6 ps rests on its own layout's hold slacks at the SRAM inputs (the first would need a cell below 8.9 ps).
+- Release 1.4's lane registers and merge gates stand where placement put them, east of the keep-out, and no region
+  holds them there; the bus-plan check fails a layout that moves them out. The read stage into them, up to 242 um
+  with up to 11 repeaters on a lane select's tree, is held by sign-off's timing alone (129 ps of slack or more), not
+  by the bus plan's repeater rule.
+- Release 1.4's request fan-out met the bus plan's repeater allowance in the chosen floorplan and missed it by one
+  repeater on four short paths in the other candidate, so a new placement can miss it.
+- The flow's own final report of release 1.4 reads -0.06 ps of hold at FF on one queue-manager input, where
+  sign-off's extraction reads +2.89 ps for the block.
 - Release 1.3's ingress launch hops may hold one repeater more than the bus plan's rule gives, because of its SDFHx2
   launch flops; one wire of 173 um uses four.
 - The grade's worst setup at SS is +12.0 ps (release 1.2) and +10.8 ps (release 1.3), on queue manager inputs whose
@@ -184,8 +257,8 @@ Known weaknesses, not covered by a failing check:
   packet-open bits unknown in releases 1.1 to 1.3 (review E3). No bench run drives the old sequence.
 - On the hop from tile 0's strips into tile 1, lanes 1 and 2 cross tile 1's west column in bands that reach into
   the neighbouring quarters. The bus-plan check holds the lane boxes and tile 0's guides, not these bands.
-- CI proves release 1.3's clock tree netlist, after its second scan stitch, but for releases 1.0 and 1.2 it still
-  ends at placement. Sign-off's equivalence check of every final netlist and `make scan-sim` cover them in `make
+- CI proves the clock tree netlists of releases 1.3 and 1.4, after their second scan stitch, but for releases 1.0
+  and 1.2 it still ends at placement. Sign-off's equivalence check of every final netlist and `make scan-sim` cover them in `make
   signoff`.
 - The RTL assertions on handle latency and queue occupancy fail in a simulation that starts from random state before
   the reset has acted. The bench does not drive that, and netlists carry no assertions.
@@ -195,28 +268,30 @@ Known weaknesses, not covered by a failing check:
 
 ## Releases
 
-| | Release 1.0 (base) | Release 1.1 (ECO 1) | Release 1.2 (1.25 GHz grade) | Release 1.3 (1.25 GHz, for power) |
-|---|---|---|---|---|
-| Commit | b136068 first; rebuilt exactly from 288bb29 | 4b20b84; rebuilt exactly from 288bb29 | 5578591; rebuilt exactly from 288bb29 | 288bb29 (first signed off in full) |
-| Sign-off configuration | `signoff/pbuf.toml` | `signoff/pbuf_eco1.toml`, frozen on 1.0's final DEF | `signoff/pbuf_1g25.toml` | `signoff/pbuf_1g25_lp.toml` |
-| Built by | `make final handoff` | `make eco1 eco1-handoff`, from 1.0's final database | `make 1g25 1g25-handoff` | `make 1g25-lp 1g25-lp-handoff` |
-| RTL and bench | `rtl/`, `tb/` | the same with `eco/pbuf_eco1.patch`, applied to a copy in `build/eco1/src` | release 1.1's copy, with the grade's SDCs (`flow/constraints/1g25/`) and settings (`flow/settings_1g25.tcl`) | release 1.2's copy with `grade/pbuf_1g25_lp.patch`, applied to a copy in `build/1g25_lp/src`, its SDCs (`flow/constraints/1g25_lp/`) and settings (`flow/settings_1g25_lp.tcl`) |
-| Committed views | `views/` | `views/eco1/` | `views/1g25/` | `views/1g25_lp/` |
-| GDS SHA-256 | `9e63206798e6752a093056b7cdaa005e8b0a93687a79e301b19367dbdc68a9b7` | `7f7faa33edc4f89aab3a5ebdb7c889367919ae13bb464724fa2541b914c8b996` | `4e8402ce509e00803eaab3f54fb7d5533c2d6db089a8d1a8895306f0d127e9af` | `e6c9f3b796c2192b9f9538e2db58c779d69423f363a3bc06458493bf125c8824` |
+| | Release 1.0 (base) | Release 1.1 (ECO 1) | Release 1.2 (1.25 GHz grade) | Release 1.3 (1.25 GHz, for power) | Release 1.4 (square derivative) |
+|---|---|---|---|---|---|
+| Commit | b136068 first; rebuilt exactly from 288bb29 and 00a6114 | 4b20b84; rebuilt exactly from 288bb29 and 00a6114 | 5578591; rebuilt exactly from 288bb29 and 00a6114 | 288bb29 (first signed off in full); rebuilt exactly from 00a6114 | 00a6114 (first signed off in full) |
+| Sign-off configuration | `signoff/pbuf.toml` | `signoff/pbuf_eco1.toml`, frozen on 1.0's final DEF | `signoff/pbuf_1g25.toml` | `signoff/pbuf_1g25_lp.toml` | `signoff/pbuf_sq.toml` |
+| Built by | `make final handoff` | `make eco1 eco1-handoff`, from 1.0's final database | `make 1g25 1g25-handoff` | `make 1g25-lp 1g25-lp-handoff` | `make sq sq-handoff` |
+| RTL and bench | `rtl/`, `tb/` | the same with `eco/pbuf_eco1.patch`, applied to a copy in `build/eco1/src` | release 1.1's copy, with the grade's SDCs (`flow/constraints/1g25/`) and settings (`flow/settings_1g25.tcl`) | release 1.2's copy with `grade/pbuf_1g25_lp.patch`, applied to a copy in `build/1g25_lp/src`, its SDCs (`flow/constraints/1g25_lp/`) and settings (`flow/settings_1g25_lp.tcl`) | release 1.3's copy with `grade/pbuf_sq.patch`, applied to a copy in `build/sq/src`, its SDCs (`flow/constraints/sq/`), settings (`flow/settings_sq.tcl`) and floorplan and placement scripts (`flow/floorplan_sq.tcl`, `flow/place_sq.tcl`) |
+| Committed views | `views/` | `views/eco1/` | `views/1g25/` | `views/1g25_lp/` | `views/sq/` |
+| GDS SHA-256 | `9e63206798e6752a093056b7cdaa005e8b0a93687a79e301b19367dbdc68a9b7` | `7f7faa33edc4f89aab3a5ebdb7c889367919ae13bb464724fa2541b914c8b996` | `4e8402ce509e00803eaab3f54fb7d5533c2d6db089a8d1a8895306f0d127e9af` | `e6c9f3b796c2192b9f9538e2db58c779d69423f363a3bc06458493bf125c8824` | `d1140bfa5c9ac162fa4f9e6239c8fd7f7a3bc881e95125327515f066ff47b971` |
 
 Release 1.0 was first released as commit b136068, whose GDS, with the write time in its dates, had SHA-256
 `bba17d23b233fc7d3300c63c6716acc4591f50b596de076f3e70fd27406798d3`. That hash belongs to that one build. The GDS is
 now written with zero dates, and the same layout gives `9e632067...` in every build. Releases 1.0, 1.1 and 1.2
-rebuilt to their hashes in run signoff_rel7, after every flow change that releases 1.2 and 1.3 brought, because each
-change is either named only by a level's own settings or leaves the other layouts' content as it was. The flow was
-moved once more after that run, to put the router's own options behind hooks; built again from it, release 1.3
-gives the same GDS.
+rebuilt to their hashes in run signoff_rel7, and releases 1.0 to 1.3 in run signoff_rel8, after every flow change
+that releases 1.2 to 1.4 brought, because each change is either named only by a level's own settings or leaves the
+other layouts' content as it was.
 
 The grades' LEFs, pin orders and supply straps equal release 1.0's (`make 1g25-pin-match` and `make
 1g25-lp-pin-match`, which also fail on a copy with one pin moved). Their timing models and SDCs are their own, at
 0.8 ns. What the chip must provide and may assume is in `doc/integration.rst`, whose last sections give what it
-changes for the grade, its clock and nothing in the floorplan, and for release 1.3, its views and test patterns
-and nothing in the floorplan or clocks. `signoff/pending` is empty.
+changes for the grade, its clock and nothing in the floorplan, for release 1.3, its views and test patterns and
+nothing in the floorplan or clocks, and for release 1.4, the footprint, pin positions, views, the monitor's place in
+the slice and a slice pitch of 259.2 um or another multiple of 21.6 um that keeps the chip's M8 and M9 straps
+continuous, and nothing in its clocks or budgets. Release 1.4's pins keep release 1.0's names, directions and
+layers and are checked on its abstract by `make sq-check-pin-plan`. `signoff/pending` is empty.
 
 ## Using the repository
 
