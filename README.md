@@ -162,7 +162,8 @@ and `make signoff` printed no error. `signoff/pending` is empty: nothing is open
 `runs/signoff_rel8.rst`, the figures are in `runs/signoff.csv`, and release 1.4's floorplan study is in
 `runs/sq_candidate_a.rst` and `runs/sq_candidate_b.rst`. Releases 1.0 to 1.3 rebuilt to their GDS hashes in that run.
 
-CI (`make ci`) passed on a clean clone of commit 6a802b0 in 11 minutes (25 passed, 0 failed), with release 1.4's
+CI (`make ci`) passed on a clean clone of commit 3d0a159, which holds this run's records, in 9 minutes (25 passed,
+0 failed), as it had on commit 6a802b0 before the release run (11 minutes), with release 1.4's
 lock, design and bench checks, the lane gate's proof and its must-fail run, its flow to placement with sign-off's
 early check, its floorplan and bus-plan checks with their must-fail inputs and its clock tree netlist proved equal
 to the RTL.
