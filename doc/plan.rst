@@ -1362,8 +1362,177 @@ The release 1.1 bench judges the function, all twelve runs at 0.888 ns. The lane
 1.2's ungated tile by ``make sq-check-tile-gate-proof``, by induction in two steps: on the gated tile alone, a lane
 whose gate is shut holds zero, and under that property the two tiles keep their shared registers, lane outputs,
 occupancy and SRAM inputs equal in every cycle. The SRAMs are cut, their read data a free input shared by both
-tiles, and ``test_mode`` and ``scan_en`` are free. The tiles' equality is proved for group 0 in make, since the
-group only changes a constant that both tiles compare in the same way; groups 1 to 3 were proved once outside make
-(run tile_gate_proof). The first draft of the gate (Chuzhou-PBUF design review, finding V1) fails both steps. The
+tiles, and ``test_mode`` and ``scan_en`` are free. The tiles' equality is proved for each of the four groups in
+make (``make sq-check-tile-gate-proof-all``, about 195 s a group), and CI proves group 0 alone, since the group only
+changes a constant that both tiles compare in the same way. The first draft of the gate (Chuzhou-PBUF design review, finding V1) fails both steps. The
 layout checks are the floorplan check at each stage (``make sq-check-floorplan``), the pin plan, the bus plan on the
 placed design, the clock check and the project's checks of every release, each with an input that must fail.
+
+Release 1.5, the half-width memory derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 (level ``pbuf_m64``) is a derivative for a chip whose memory supply offers the bank memory only as
+64-bit-wide instances. Each bank is built from two ``fakeram_256x64`` halves (16.72 x 42 um, 139 signal pins on one
+long edge on M4, the same timing view as the full-width macro): half 0 holds bits 0 to 63 and half 1 bits 64 to 127,
+and both take the same address, chip enable and write enable on the same edge. The block keeps release 1.1's
+outline, pins, pin order, pin layers, keep-out and supply straps, so the chip swaps the views and changes nothing in
+its floorplan, clocks or budgets. It is not a drop-in at power: the half's timing and power views equal the
+full-width macro's apart from its name and area (1.345 pJ a clock edge, 0.129 mW of leakage), so 32 halves take twice
+the SRAM power of 16 macros, and with the limits' 2 mW a half on top the slice comes to about
+32 x 5.16 + 41.66 = 207 mW at the workload against release 1.1's 125.1 mW. The limits (``signoff/pbuf_m64.limits.toml``) are
+release 1.0's, with each half taken at 2 mW for the IR check, since each is a bank macro accessed on every access to
+its bank. The level's own goals are release 1.1's: at most 41.66 mW in the standard cells at the workload (SS) and
+at most 3,210 hold buffers.
+
+The level takes release 1.4's sources (release 1.3's lane gates and kit-cell reset bypasses, without the dead core
+reset register) with a patch of its own, ``grade/pbuf_m64.patch``, that builds ``pbuf_sram`` from the two halves
+``half_0`` and ``half_1``; its constraints in ``flow/constraints/m64/`` are release 1.0's at 0.888 ns, with the
+macro derates naming the half; its settings ``flow/settings_m64.tcl`` read release 1.4's levers (release 1.3's for
+power and hold, LVT only, the SRAM leads held at SS and FF); its build folders are under ``build/m64/`` and its views
+in ``views/m64/``. The floorplan, placement and layout checks are release 1.1's scripts, generalized to the halves.
+
+Floorplan
+^^^^^^^^^
+
+Release 1.1's floorplan stands: the die is 364.986 x 182.790 um around a core of 360.666 x 178.470 um, the keep-out
+spans x = 80.784 to 162.540 um and y = 50.490 to 132.300 um, the ingress strip is 22 um, the four tiles stand at
+x = 24.14, 163.73, 219.17 and 274.61 um, each two macro columns of 16.72 um about a 22 um channel, and the egress
+strip is 32.8 um. The pins are taken from release 1.1's abstract, and the M8 and M9 straps keep the chip grid's
+21.6 um pitch from the die origin.
+
+A column holds four halves and three gaps of 0.48 um, 4 x 42 + 3 x 0.48 = 169.44 um, stacked from the south core
+edge. Halves never abut: a half's lowest pin (``rd_out[0]``) lies 0.048 um above its edge and its lowest supply bar
+(VSS, 0 to 0.096 um) on it, so abutted the pin and the bars of two halves would stand 0.048 um apart, under the
+0.072 um M4 spacing. They stand 0.48 um apart, as release 1.1's stacked macros do.
+The halves stand at y = 2.160, 44.640, 87.120 and 129.600 um, all on the 0.048 um M4 pitch so that every pin is on
+track; the gaps (44.160 to 44.640, 86.640 to 87.120 and 129.120 to 129.600 um) lie inside the 2 um row halo and keep
+no rows. Above each column 9.03 um remain (171.60 to 180.63 um), of which the halo leaves 7.02 um, 26 rows that run
+on across the tile and the strips. A channel keeps its whole height of rows, 18 um long between the halos. Rows under
+14 um get no tap and are removed, as in release 1.1 (the 1.2 um strips between tiles 0 and 1 and the keep-out), and
+the floorplan stage reports the rows that each column and channel keeps and fails on a channel without rows or on a
+row without a tap.
+
+Two candidates differ in how a bank's two halves stand in the tile, and each is laid out to global route:
+
+- A, stacked: each full-width macro's place takes its bank's two halves, half 0 below half 1, with their pin edges
+  facing the same channel. Banks 0 and 1 stand in the west column and 2 and 3 in the east, as in release 1.1, so a
+  bank's 128 bits arrive at one side of the channel at two heights, and the bus plan does not change.
+- B, split by bits: the tile's west column holds the low halves of its four banks and its east column their high
+  halves, bank 0 at the south, every pin edge facing the channel. Bits 0 to 63 of every bank's write and read words
+  stay on the west side of the channel and bits 64 to 127 on the east, so the deferral queues and write multiplexers
+  can split along it, and each bank's address and enables reach both sides.
+
+Each is judged by the congestion of its global route, the worst paths at SS with scan flops, clock gates, the
+constraints' derates and uncertainty in, the wire length and the bus hops, with a record and a picture of each. In A
+a bank's two clock pins stand one above the other, 42.48 um apart, and in B across the channel, about 22 um apart,
+so a buffer between them drives about 21 um of wire to each pin in A and 11 um in B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Placed design, SS
+     - A, stacked
+     - B, split by bits
+   * - worst setup slack at global route, and its class
+     - +49.0 ps, SRAM input
+     - +39.4 ps, SRAM input
+   * - global route: edges over capacity, tightest area
+     - 45, 124%
+     - 25, 124%
+   * - wire length at global route
+     - 1,271,553 um
+     - 1,259,288 um
+   * - nets over the keep-out on M6 (of 1,278 tracks)
+     - 539
+     - 522
+   * - bus plan (``check-layout``)
+     - met
+     - request hop missed: 4 wires of 114 um with 5 repeaters, where 4 are allowed
+   * - clock tree: skew of the register tree, setup and hold after its repair
+     - 45.6 ps, +3.1 ps, +2.5 ps
+     - 55.6 ps, +2.0 ps, +2.6 ps
+   * - hold buffers at the clock tree stage
+     - 862
+     - 1,005
+   * - SRAM leads at the clock tree stage (SS; FF), placement estimates
+     - 31.1 to 40.9 ps; 20.0 to 27.7 ps, all in both windows
+     - 31.3 to 46.9 ps; 16.7 to 31.0 ps, three banks outside the FF window
+   * - lead between a bank's two halves
+     - within 0.2 ps
+     - within 0.4 ps
+
+We chose A. It met the bus plan where B did not: in B the request station's word reached tiles 2 and 3 through gates
+that placement set above tile 2's channel, five repeaters deep. A also had 10 ps more slack at global route, a tree
+with 10 ps less skew, 143 fewer hold buffers and every SRAM lead inside both windows at the clock tree stage. B has
+1% less wire and less congestion, with the same tightest area. The records are runs m64_candidate_a and
+m64_candidate_b.
+
+Grid
+^^^^
+
+The core grid is release 1.1's. Each half's supply pins are M4 bars across it, every 0.768 um, and the macro grid
+draws its own M5 straps over each half (2.7 um pitch), joined to the bars by V4 and to the core's M6 straps above,
+so every half reaches the grid as a full-width macro did: the macro straps at 2.0 + 2.7k um cross all 55 VDD and
+55 VSS bars of a half, clear of its pins, and nothing lands in the gaps. The IR check takes each half at its view's
+own power (about 3.2 mW at the workload) plus the limits' 2 mW, about 20.8 mW a column of four halves against
+10.4 mW for two full-width macros. The grid is linear, so with the logic's current unchanged the drop can at most
+double if release 1.1's worst node owes it all to the SRAMs: 2 x 1.49% = 2.98%, at the limit. Release 1.1's worst
+node is not split by source, so the level has no derived margin; sign-off's IR figure by rail on the layout decides
+it, and the lever held in reserve is a denser macro strap (1.35 um pitch over the halves). The IR figures by rail are
+reported beside releases 1.1 and 1.4.
+
+Buses
+^^^^^
+
+Release 1.1's bus plan (``doc/bus_plan.rst``) stands: buses, stations, layers, repeater budgets and track budgets.
+In the chosen candidate A no bank's read or write word leaves its column: bank 0 keeps the south half of the west
+column, bank 1 its north half, banks 2 and 3 the east column, so nothing in the plan changes. The bus plan's north
+strip above the columns shrinks from 170.6 to 180.6 um to 171.6 to 180.6 um (188 M4 tracks against 208); the
+request station and its gates stand there as before. In candidate B banks would have moved by up to 85 um within
+their tile (bank 1 from the north half of the west column to its second place, bank 2 from the south of the east
+column to its third), and about a dozen nets of each bank (address, enables, clock, the write-mux and drain selects)
+would have crossed the channel. The placed design is held to the plan by ``make m64-check-layout``, with its
+must-fail run.
+
+Clocks
+^^^^^^
+
+The tree of ``clk`` is built as in release 1.4. The 32 SRAM clock pins hang off the register tree by bank: each bank
+gets one buffer of its own, placed between its two halves' clock pins and driving both, so both halves of a bank sit
+on the same branch and their leads differ only by the buffer's two wires, about 21 um each. Where the clock tree stage
+moves a buffer toward its tree net to trim the lead, a shared buffer moves only along the line halfway between its
+two pins, so the wires stay equal. The wires after the buffer do not scale with the corner as the tree does: with
+about 11 ps of such delay w, the FF lead is about 0.6 x (SS lead + w) - w, so the two windows hold together only for
+SS leads of about 37 to 50 ps; the stage judges each choice against both windows, so it aims there. Every pin's lead over its tile's
+registers is held in release 1.4's windows, 40 +- 10 ps at SS and 24 +- 6 ps at FF, designed in at the clock tree
+stage and mended by the routed ECO against both windows on its own extraction, a bank's buffer judged by the worse of
+its two halves. ``make check-clock`` fails for this level on any of the 32 pins outside either window, with a
+must-fail copy whose first bank buffer is a delay cell.
+
+Each bank's address and enables now drive two SRAM inputs, so a bank has 148 SRAM inputs against 138, 2,368 in all
+against 2,208, and every one of them needs 58 ps of hold at FF (50 ps in the view and 8 ps of uncertainty). Release 1.4 needed no
+hold cell at an SRAM input, but in this floorplan release 1.1 needed 27 (its leads were held at SS only). With the
+leads inside the FF window as well, the SRAM inputs should need few, and the count at SRAM inputs is reported by
+``make check-hold-buffers``.
+
+Hold and the flow's last report
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4's flow read -0.06 ps of hold at FF on ``qm_rd_row[31]`` at its last report where sign-off read +2.89 ps,
+and its routed ECO +4.69 ps. The kit's extraction rules hold one model, so one SPEF serves every corner in the flow
+as in sign-off, and the cause is not the parasitics. The port budgets count from a reference register whose clock
+arrival lies nearest the mean, chosen when the constraints are read: the routed ECO reads them again after each
+extraction, but the final stage read them before its extraction, so it timed the ports against another register.
+The final stage now reads the constraints again on its extracted wires, as sign-off does. The routed ECO pads
+hold to a margin of 5 ps on its own extraction at both corners (release 1.3's setting), and ends only when no end
+misses. The release record gives both readings on the worst endpoints of each corner.
+
+Verification
+^^^^^^^^^^^^
+
+The release 1.1 bench judges the function, all twelve runs at 0.888 ns, with the project's own model of the half.
+The lane gate is release 1.4's and its proof stands; ``make signoff`` runs it for all four groups. The layout checks
+are release 1.1's floorplan and bus plan checks, generalized to the halves and run on the new level (the earlier
+levels' verdicts and figures unchanged), the pin check against release 1.1's abstract, the clock check at both
+corners and the project's checks of every release, each with an input that must fail.
