@@ -32,6 +32,8 @@ SDC_SHIFT := $(SDC_DIR)/pbuf_shift.sdc
 SIGNOFF_CONFIG := signoff/pbuf.toml
 
 # Kit views by corner and threshold voltage, with the SRAM's only view last
+# The bank SRAM is the full-width macro, or the half of the half-width derivative.
+SRAM_MASTER ?= fakeram_256x128
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
@@ -41,14 +43,14 @@ kit_libs = $(foreach vt,$(2),\
     $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
     $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
     $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
-    $(KIT_LIB)/fakeram_256x128.lib
+    $(KIT_LIB)/$(SRAM_MASTER).lib
 VT_FLAVOURS := LVT RVT SLVT
 LIBS_SLOW := $(call kit_libs,SS,$(VT_FLAVOURS))
 LIBS_TYPICAL := $(call kit_libs,TT,$(VT_FLAVOURS))
 LIBS_FAST := $(call kit_libs,FF,$(VT_FLAVOURS))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LEF := $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 
 # The kit's own list, and the flip-flops and latches that have no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
@@ -73,7 +75,7 @@ POWER_TEST_VCD ?=
 
 export TOP BUILD THREADS DEFER_DEPTH RTL_FILES SDC_FUNC SDC_SHIFT FLOW_SETTINGS PLATFORM_DIR LIBS_SLOW LIBS_TYPICAL LIBS_FAST
 export POWER_TEST_VCD
-export TECH_LEF CELL_LEFS MACRO_LEF DONT_USE SYNTH_DIR SYNTH_NETLIST SYNTH_LIBS PNR_DIR PNR_LAST_CI_STAGE FINAL_DIR
+export SRAM_MASTER TECH_LEF CELL_LEFS MACRO_LEF DONT_USE SYNTH_DIR SYNTH_NETLIST SYNTH_LIBS PNR_DIR PNR_LAST_CI_STAGE FINAL_DIR
 
 .PHONY: all lint sim synth equiv model ci signoff FORCE
 all: synth
@@ -98,6 +100,7 @@ include eco/eco1.mk
 include grade/1g25.mk
 include grade/1g25_lp.mk
 include grade/sq.mk
+include grade/m64.mk
 include scripts/tile_gate.mk
 include scripts/tile_gate_proof.mk
 include scripts/floorplan_sq.mk

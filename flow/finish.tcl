@@ -27,6 +27,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
+# The port budgets count from a register whose clock arrival lies nearest the mean, chosen when the constraints
+# are read, so they are read again on the extracted wires, as sign-off reads them. Chosen before extraction, that
+# register put the flow's hold at FF 2.9 ps under sign-off's on release 1.4's layout.
+read_constraints
 foreach scene [get_scenes] {
   set name [$scene name]
   report_checks -path_delay max -scenes $name -group_path_count 10 -fields {slew cap fanout} > $reports/final_setup_$name.txt

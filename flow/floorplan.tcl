@@ -105,20 +105,30 @@ puts [format "stack: ingress %.2f, tile 0 at %.2f, clearance %.2f / %.2f, tile 1
   $tile_x(1) $egress_strip]
 
 # The pins of the macro sit 0.06 um above its origin, so a y on the 0.048 um M4 pitch puts them on track.
+# A level whose banks are two halves (sram_halves) stacks four macros a column, in one of two arrangements.
 set pin_pitch 0.048
-set column_gap [expr {$core_height - 2.0 * $macro_height}]
+set column_macros [expr {[info exists sram_halves] ? 4 : 2}]
+set column_gap [expr {$core_height - $column_macros * $macro_height}]
 set south_y $core_y0
 if {$column_gap < $min_row_length} {
   # The north macro's lowest pin sits 0.048 um above its edge, where an abutting macro's M4 obstruction leaves
   # the router no legal way into it. The stacked macros stand macro_stack_gap apart instead, with no rows between.
-  set north_y [snap_up [expr {$south_y + $macro_height + $macro_stack_gap}] 0.0 $pin_pitch]
+  set slot_y(0) $south_y
+  for {set slot 1} {$slot < $column_macros} {incr slot} {
+    set slot_y($slot) [snap_up [expr {$slot_y([expr {$slot - 1}]) + $macro_height + $macro_stack_gap}] 0.0 $pin_pitch]
+  }
+  set north_y $slot_y([expr {$column_macros - 1}])
   puts [format "macros: column gap %.2f um is under %.1f, so the stacked macros stand %.3f um apart" $column_gap \
-    $min_row_length [expr {$north_y - $south_y - $macro_height}]]
+    $min_row_length [expr {$slot_y(1) - $south_y - $macro_height}]]
 } else {
   set north_y [snap_down [expr {$core_y1 - $macro_height}] 0.0 $pin_pitch]
+  set slot_y(0) $south_y
+  set slot_y(1) $north_y
 }
 
 # Bank j of a tile: west column for banks 0 and 1, east column for 2 and 3, south before north.
+# Halves: stacked, half 0 below half 1 in the bank's place; or split by bits, the low halves of the tile's four
+# banks in its west column and the high halves in its east column, bank 0 at the south.
 set placed {}
 foreach inst $macros {
   set name [string map {\\ {}} [$inst getName]]
@@ -126,22 +136,38 @@ foreach inst $macros {
     error "floorplan: cannot tell the tile and bank of macro $name"
   }
   set bank [expr {$bank % 4}]
-  if {[lsearch $placed "$tile.$bank"] >= 0 || $tile > 3} {
+  set half 0
+  if {[info exists sram_halves] && ![regexp {half_(\d+)$} $name -> half]} {
+    error "floorplan: cannot tell the half of macro $name"
+  }
+  if {[lsearch $placed "$tile.$bank.$half"] >= 0 || $tile > 3 || $half > 1} {
     error "floorplan: macro $name repeats or lies outside tiles 0 to 3"
   }
-  lappend placed "$tile.$bank"
-  if {$bank < 2} {
+  lappend placed "$tile.$bank.$half"
+  if {![info exists sram_halves]} {
+    set west [expr {$bank < 2}]
+    set y [expr {$bank % 2 == 0 ? $south_y : $north_y}]
+  } elseif {$sram_halves eq "stacked"} {
+    set west [expr {$bank < 2}]
+    set y $slot_y([expr {2 * ($bank % 2) + $half}])
+  } elseif {$sram_halves eq "split"} {
+    set west [expr {$half == 0}]
+    set y $slot_y($bank)
+  } else {
+    error "floorplan: sram_halves is $sram_halves, not stacked or split"
+  }
+  if {$west} {
     set x $tile_x($tile)
     set orientation MY
   } else {
     set x [expr {$tile_x($tile) + $macro_width + $tile_channel}]
     set orientation R0
   }
-  set y [expr {$bank % 2 == 0 ? $south_y : $north_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
-if {[llength $placed] != 16} {
-  error "floorplan: [llength $placed] bank macros found, 16 expected"
+set expected [expr {[info exists sram_halves] ? 32 : 16}]
+if {[llength $placed] != $expected} {
+  error "floorplan: [llength $placed] bank macros found, $expected expected"
 }
 
 # Keep-out blockages
@@ -187,6 +213,59 @@ foreach row [$block getRows] {
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# Rows by column and channel, and a tap in every row
+# Each tile's west column, channel and east column span the tile's width; a row counts where it overlaps one.
+set tap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    dict lappend tap_rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set untapped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set tapped 0
+  if {[dict exists $tap_rows [$box yMin]]} {
+    foreach span [dict get $tap_rows [$box yMin]] {
+      if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    puts [format "floorplan: row %s (%.3f to %.3f um at y %.3f) has no tap" [$row getName] \
+      [um [$box xMin]] [um [$box xMax]] [um [$box yMin]]]
+    incr untapped
+  }
+}
+set channel_without_rows 0
+for {set tile 0} {$tile < 4} {incr tile} {
+  set spans [list "west column" $tile_x($tile) [expr {$tile_x($tile) + $macro_width}] \
+    channel [expr {$tile_x($tile) + $macro_width}] [expr {$tile_x($tile) + $macro_width + $tile_channel}] \
+    "east column" [expr {$tile_x($tile) + $macro_width + $tile_channel}] [expr {$tile_x($tile) + $tile_width}]]
+  foreach {part x0 x1} $spans {
+    set count 0
+    set area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set overlap [expr {min([um [$box xMax]], $x1) - max([um [$box xMin]], $x0)}]
+      if {$overlap > 0.0} {
+        incr count
+        set area [expr {$area + $overlap * $row_height}]
+      }
+    }
+    puts [format "floorplan: tile %d %s keeps %d rows, %.1f um2" $tile $part $count $area]
+    if {$part eq "channel" && $count == 0} {
+      incr channel_without_rows
+    }
+  }
+}
+if {$channel_without_rows > 0 || $untapped > 0} {
+  error "floorplan: $channel_without_rows channels without rows, $untapped rows without a tap"
+}
 
 # Pins
 # A speed grade takes release 1.0's pins as they are: each signal pin gets the layer and rectangle that the

@@ -32,7 +32,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Bank macros
 # Their supply pins are M4 bars across the whole macro. The macro grid draws its own M5 straps, clear of the
 # signal pins on one edge, and the core's straps stop at its halo.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

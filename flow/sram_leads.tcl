@@ -122,11 +122,24 @@ proc retap_srams {margin reach} {
   if {$::hold_fast_leads} {
     set fast_means [tile_means fast_arrival]
   }
-  set moved 0
+  # The SRAMs on one buffer (both halves of a bank) move together, judged by the worse of them.
+  set groups [dict create]
   dict for {name state} [sram_leads] {
-    lassign $state buffer lead fast_lead
-    if {![lead_misses $lead $fast_lead $margin]} {
+    dict lappend groups [[lindex $state 0] getName] [list $name {*}$state]
+  }
+  set moved 0
+  dict for {buffer_name members} $groups {
+    set missing 0
+    foreach member $members {
+      lassign $member name buffer lead fast_lead
+      incr missing [lead_misses $lead $fast_lead $margin]
+    }
+    if {!$missing} {
       continue
+    }
+    set names {}
+    foreach member $members {
+      lappend names [lindex $member 0]
     }
     set current [[$buffer findITerm A] getNet]
     set master [$buffer getMaster]
@@ -137,11 +150,15 @@ proc retap_srams {margin reach} {
     $buffer setDoNotTouch 0
     foreach size $::sram_clock_buffer_sizes {
       $buffer swapMaster [[ord::get_db] findMaster $size]
-      set fast_through 0.0
-      if {$::hold_fast_leads} {
-        set fast_through [expr {[fast_arrival $name/clk] - [fast_arrival [$buffer getName]/A]}]
+      set delays {}
+      foreach name $names {
+        set fast_through 0.0
+        if {$::hold_fast_leads} {
+          set fast_through [expr {[fast_arrival $name/clk] - [fast_arrival [$buffer getName]/A]}]
+        }
+        lappend delays [expr {[arrival $name/clk] - [arrival [$buffer getName]/A]}] $fast_through
       }
-      dict set through $size [list [expr {[arrival $name/clk] - [arrival [$buffer getName]/A]}] $fast_through]
+      dict set through $size $delays
     }
     $buffer swapMaster $master
     set fast_at 0.0
@@ -166,33 +183,48 @@ proc retap_srams {margin reach} {
       }
     }
     set target [expr {$mean - $::sram_clock_lead}]
-    set fast_miss ""
     if {$::hold_fast_leads} {
       set fast_target [expr {$fast_mean - $::sram_fast_lead}]
-      set fast_miss [expr {abs($fast_lead - $::sram_fast_lead)}]
+    }
+    set error -1e9
+    foreach member $members {
+      lassign $member name buffer lead fast_lead
+      set fast_miss ""
+      if {$::hold_fast_leads} {
+        set fast_miss [expr {abs($fast_lead - $::sram_fast_lead)}]
+      }
+      set error [expr {max($error, [lead_error [expr {abs([arrival $name/clk] - $target)}] $fast_miss] - 1.0)}]
     }
     set choice ""
-    set error [expr {[lead_error [expr {abs([arrival $name/clk] - $target)}] $fast_miss] - 1.0}]
     foreach source $sources {
       lassign $source net at fast_at distance pin
       dict for {size delays} $through {
-        lassign $delays delay fast_delay
-        if {$::hold_fast_leads} {
-          set fast_miss [expr {abs($fast_at + $fast_delay - $fast_target)}]
+        set miss -1e9
+        set predicted {}
+        foreach {delay fast_delay} $delays {
+          set fast_miss ""
+          if {$::hold_fast_leads} {
+            set fast_miss [expr {abs($fast_at + $fast_delay - $fast_target)}]
+          }
+          set miss [expr {max($miss, [lead_error [expr {abs($at + $delay - $target)}] $fast_miss])}]
+          lappend predicted [expr {$at + $delay}] [expr {$fast_at + $fast_delay}]
         }
-        set miss [expr {[lead_error [expr {abs($at + $delay - $target)}] $fast_miss] + $::sram_tap_length_cost * $distance}]
+        set miss [expr {$miss + $::sram_tap_length_cost * $distance}]
         if {$miss < $error} {
           set error $miss
-          set choice [list $net $size [expr {$at + $delay}] [expr {$fast_at + $fast_delay}] $pin]
+          set choice [list $net $size $predicted $pin]
         }
       }
     }
     if {$choice eq ""} {
       $buffer setDoNotTouch 1
-      puts [format "eco: SRAM %s leads by %.1f ps, and no tree net within %.0f um or size comes nearer" $name $lead $reach]
+      foreach member $members {
+        lassign $member name buffer lead fast_lead
+        puts [format "eco: SRAM %s leads by %.1f ps, and no tree net within %.0f um or size comes nearer" $name $lead $reach]
+      }
       continue
     }
-    lassign $choice net size predicted fast_predicted pin
+    lassign $choice net size predicted pin
     if {$net ne $current} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $net
@@ -201,9 +233,12 @@ proc retap_srams {margin reach} {
       $buffer swapMaster [[ord::get_db] findMaster $size]
     }
     $buffer setDoNotTouch 1
-    set fast [expr {$::hold_fast_leads ? [format " (%.1f ps at FF)" [expr {$fast_mean - $fast_predicted}]] : ""}]
-    puts [format "eco: SRAM %s leads by %.1f ps; its buffer, now %s, hangs on %s near %s, for a lead of %.1f ps%s" \
-      $name $lead $size [$net getName] $pin [expr {$mean - $predicted}] $fast]
+    foreach member $members {predicted_lead fast_predicted} $predicted {
+      lassign $member name buffer lead fast_lead
+      set fast [expr {$::hold_fast_leads ? [format " (%.1f ps at FF)" [expr {$fast_mean - $fast_predicted}]] : ""}]
+      puts [format "eco: SRAM %s leads by %.1f ps; its buffer, now %s, hangs on %s near %s, for a lead of %.1f ps%s" \
+        $name $lead $size [$net getName] $pin [expr {$mean - $predicted_lead}] $fast]
+    }
     incr moved
   }
   return $moved

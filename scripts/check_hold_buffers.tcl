@@ -26,7 +26,7 @@ if {$block eq "NULL"} {
   fail "no design in $layout"
 }
 
-set sram_master fakeram_256x128
+set sram_master $::env(SRAM_MASTER)
 set scan_ports {scan_in* scan_out* scan_en test_mode}
 set classes {input sram scan register}
 set class_label {input "input port" sram "SRAM input" scan scan register "register to register"}

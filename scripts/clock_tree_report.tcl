@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock clk
-set sram_master fakeram_256x128
+set sram_master $::env(SRAM_MASTER)
 
 # Tree cells by level, from the port down
 # Buffers and inverters count as tree cells, clock gates are passed through and counted apart.

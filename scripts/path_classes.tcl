@@ -15,8 +15,8 @@ estimate_parasitics -placement
 # Classes by the names at the ends of a path, first match wins
 set classes {
   {clock gating}        {*}           {*u_icg.gate/* *_icg.gate/*}
-  {SRAM read}           {*u_sram.macro/*} {*}
-  {SRAM input}          {*}           {*u_sram.macro/*}
+  {SRAM read}           {*u_sram.macro/* *u_sram.half_?/*} {*}
+  {SRAM input}          {*}           {*u_sram.macro/* *u_sram.half_?/*}
   {queue-manager input} {qm_*}        {*}
   {ingress input}       {ing_*}       {*}
   {ring input}          {ring_*}      {*}

@@ -79,7 +79,7 @@ $(POWER_DIR)/cells.tsv: $(POWER_DIR)/activity.saif $(POWER_ODB) $(POWER_SPEF) $(
 	    || { tail -30 $(POWER_DIR)/power.log; exit 1; }
 	grep '^power_report:' $(POWER_DIR)/power.log
 
-power_groups = python3 scripts/power_groups.py --limits $(POWER_LIMITS) --min-annotated $(POWER_MIN_ANNOTATED) \
+power_groups = python3 scripts/power_groups.py --limits $(POWER_LIMITS) --macro-cell $(SRAM_MASTER) --min-annotated $(POWER_MIN_ANNOTATED) \
     --clock clk=$$(python3 -c 'print(2 / ($(POWER_PERIOD_NS) * 1e-9))')
 
 power-estimate: $(POWER_DIR)/cells.tsv
@@ -96,7 +96,7 @@ power-estimate-must-fail:
 	{ printf '# stage place\n# pins 100\n# annotated 96\n# window_ns 12800.000\n# clock clk %s\n' \
 	      $$(python3 -c 'print(2 / ($(POWER_PERIOD_NS) * 1e-9))'); \
 	  printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tgroup\tunit\n'; \
-	  printf 'u_tile_0.macro\tfakeram_256x128\t3e-3\t1e-5\t1e-4\t3.11e-3\tsram\tu_tile_0\n'; \
+	  printf 'u_tile_0.macro\t$(SRAM_MASTER)\t3e-3\t1e-5\t1e-4\t3.11e-3\tsram\tu_tile_0\n'; \
 	  printf 'u_tile_0.register\tDFFHQNx1_ASAP7_75t_L\t1e-6\t2e-7\t3e-8\t1.23e-6\tregisters\tu_tile_0\n'; \
 	  printf 'clkbuf_0_clk\tBUFx16f_ASAP7_75t_L\t3e-7\t1e-7\t5e-8\t4.5e-7\tclock\ttop\n'; } > $(POWER_FAULT_DIR)/good.tsv
 	$(power_groups) $(POWER_FAULT_DIR)/good.tsv > $(POWER_FAULT_DIR)/good.log 2>&1 || { cat $(POWER_FAULT_DIR)/good.log; exit 1; }
