@@ -179,19 +179,62 @@ foreach blockage [$block getBlockages] {
     lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] keepout_x0 keepout_y0 keepout_x1 keepout_y1
   }
 }
+
+# Tiles from their macros, a full-width macro or two halves (sram_halves) for each bank: a tile spans its macros, and
+# its channel runs from the west column's east edge to the east column's west edge.
+set halves [info exists sram_halves]
+set macro_count 0
+set tile_banks [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  regexp $bank_name_pattern [plain [$inst getName]] -> tile bank
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
-    set channel_x0($tile) [um [$box xMax]]
-    set tile_x0($tile) [um [$box xMin]]
-  } else {
-    set channel_x1($tile) [um [$box xMin]]
-    set tile_x1($tile) [um [$box xMax]]
+  incr macro_count
+  set name [plain [$inst getName]]
+  set half 0
+  if {![regexp $bank_name_pattern $name -> tile bank] || ($halves && ![regexp {half_(\d+)$} $name -> half])} {
+    fail "macro $name is not a bank SRAM"
+    continue
   }
+  dict lappend tile_banks "$tile [expr {$bank % 4}]" $half
+  set box [$inst getBBox]
+  lappend tile_macros($tile) [list [um [$box xMin]] [um [$box xMax]]]
+}
+foreach tile [array names tile_macros] {
+  set tile_x0($tile) [tcl::mathfunc::min {*}[lmap span $tile_macros($tile) {lindex $span 0}]]
+  set tile_x1($tile) [tcl::mathfunc::max {*}[lmap span $tile_macros($tile) {lindex $span 1}]]
+  set middle [expr {($tile_x0($tile) + $tile_x1($tile)) / 2.0}]
+  set west {}
+  set east {}
+  foreach span $tile_macros($tile) {
+    if {[lindex $span 1] < $middle} {
+      lappend west [lindex $span 1]
+    } elseif {[lindex $span 0] > $middle} {
+      lappend east [lindex $span 0]
+    }
+  }
+  if {$west ne {} && $east ne {}} {
+    set channel_x0($tile) [tcl::mathfunc::max {*}$west]
+    set channel_x1($tile) [tcl::mathfunc::min {*}$east]
+  }
+}
+set expected_macros [expr {$halves ? 32 : 16}]
+set whole_banks 0
+dict for {key parts} $tile_banks {
+  if {[lsort $parts] eq ($halves ? {0 1} : {0})} {
+    incr whole_banks
+  }
+}
+set channels [llength [array names channel_x0]]
+if {$macro_count != $expected_macros || $whole_banks != 16 || $channels != 4
+    || [lsort [array names channel_x0]] ne {0 1 2 3}} {
+  fail "$macro_count macros make $whole_banks whole banks and $channels tile channels, $expected_macros macros, 16 banks and 4 channels expected"
+  puts "check_bus_plan: FAIL ([llength $failures])"
+  exit 1
+}
+if {$halves} {
+  puts [format "ok: %d halves of 16 banks, %s, channels %s um" $macro_count $sram_halves \
+    [join [lmap tile {0 1 2 3} {format "%.3f to %.3f" $channel_x0($tile) $channel_x1($tile)}] ", "]]
 }
 
 # Stations

@@ -13,7 +13,7 @@ read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
 set clocks {clk ring_clk}
-set sram_master fakeram_256x128
+set sram_master $::env(SRAM_MASTER)
 set sram_lead_ps 40.0
 set sram_lead_tolerance_ps 10.0
 set port_window_ps 30.0
@@ -242,9 +242,34 @@ dict for {name value} $arrival(clk) {
     dict lappend tile_registers $tile $value
   }
 }
-if {[llength $srams] != 16} {
-  puts "check_clock: FAIL, [llength $srams] SRAM clock pins on clk, where the design has 16"
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    incr sram_count
+  }
+}
+if {[llength $srams] != $sram_count} {
+  puts "check_clock: FAIL, [llength $srams] SRAM clock pins on clk, where the design has $sram_count"
   exit 1
+}
+
+# Both halves of a bank on one clock net
+set bank_nets [dict create]
+foreach sram $srams {
+  set name [lindex $sram 1]
+  if {[regexp {^(.*)\.half_\d+$} $name -> bank]} {
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    dict lappend bank_nets $bank [$net getName]
+  }
+}
+dict for {bank nets} $bank_nets {
+  if {[llength [lsort -unique $nets]] != 1} {
+    lappend failures [format "the halves of %s are clocked by %s" $bank [join [lsort -unique $nets] " and "]]
+  }
+}
+if {[dict size $bank_nets] > 0} {
+  puts [format "SRAM halves: %d banks, %d with both halves on one clock net" [dict size $bank_nets] \
+      [expr {[dict size $bank_nets] - [llength $failures]}]]
 }
 puts ""
 puts [format "SRAM lead over the mean of its tile's registers, held to %.0f +- %.0f ps" $sram_lead_ps \

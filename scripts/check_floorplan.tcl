@@ -355,27 +355,88 @@ if {$routed_nets > 0 && $faulty_nets == 0} {
 }
 
 # Bank macros
+# A level whose banks are two halves (sram_halves) stands four halves a column: stacked, half 0 below half 1 in the
+# bank's place, or split, the low halves of the tile's four banks in its west column and the high halves in its east
+# column, bank 0 at the south. Every macro stands upright with its pins on the channel side and on the M4 tracks.
+set halves [info exists sram_halves]
+set arrangement [expr {$halves ? $sram_halves : "full-width"}]
+set macro_failures [llength $failures]
+if {$halves && $sram_halves ni {stacked split}} {
+  fail "setting sram_halves is $sram_halves, not stacked or split"
+}
+set column_macros [expr {$halves ? 4 : 2}]
+set expected_macros [expr {$halves ? 32 : 16}]
+set m4_tracks [dict create]
+foreach y [[$block findTrackGrid [$tech findLayer M4]] getGridY] {
+  dict set m4_tracks $y 1
+}
 set columns [dict create]
+set banks [dict create]
+set tile_x [dict create]
 foreach inst $macros {
   set name [plain [$inst getName]]
-  if {[[$inst getMaster] getName] ne "fakeram_256x128" || ![regexp $bank_name_pattern $name -> tile bank]} {
+  set half 0
+  if {[[$inst getMaster] getName] ne $sram_master || ![regexp $bank_name_pattern $name -> tile bank]
+      || ($halves && ![regexp {half_(\d+)$} $name -> half])} {
     fail "macro $name is not a bank SRAM"
     continue
   }
   set bank [expr {$bank % 4}]
-  set box [$inst getBBox]
-  set side [expr {$bank < 2 ? "west" : "east"}]
-  set expected [expr {$side eq "west" ? "MY" : "R0"}]
-  if {[$inst getOrient] ne $expected} {
-    fail "macro $name is [$inst getOrient], its $side column must be $expected to face the channel"
+  if {[dict exists $banks "$tile $bank $half"] || $tile > 3 || $half > 1} {
+    fail "macro $name repeats a bank or lies outside tiles 0 to 3"
+    continue
   }
-  dict lappend columns "$tile $side" [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  dict set banks "$tile $bank $half" $name
+  if {$arrangement eq "split"} {
+    set side [expr {$half == 0 ? "west" : "east"}]
+    set slot $bank
+  } else {
+    set side [expr {$bank < 2 ? "west" : "east"}]
+    set slot [expr {$column_macros / 2 * ($bank % 2) + $half}]
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY MX R180}} {
+    fail "macro $name is $orient, not upright"
+  }
+  set astray 0
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {$side eq "west" ? [$pin xMax] != [$box xMax] : [$pin xMin] != [$box xMin]} {
+      incr astray
+    }
+    set doubled [expr {[$pin yMin] + [$pin yMax]}]
+    if {$doubled % 2 != 0 || ![dict exists $m4_tracks [expr {$doubled / 2}]]} {
+      incr off_track
+    }
+  }
+  if {$astray > 0} {
+    fail "macro $name is $orient, so $astray of its pins do not face the channel from its $side column"
+  }
+  if {$off_track > 0} {
+    fail "macro $name has $off_track pins off the M4 tracks"
+  }
+  dict lappend columns "$tile $side" [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+    $name $slot $bank $half]
+  dict lappend tile_x $tile [um [$box xMin]]
   if {[meets [corners $box] $keepout 1]} {
     fail "macro $name touches the keep-out"
   }
 }
-if {[llength $macros] != 16} {
-  fail "[llength $macros] macros, 16 expected"
+if {[llength $macros] != $expected_macros} {
+  fail "[llength $macros] macros, $expected_macros expected"
+}
+set macro_boxes [lmap inst $macros {corners [$inst getBBox]}]
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    if {[meets [lindex $macro_boxes $first] [lindex $macro_boxes $second]]} {
+      fail "macros [plain [[lindex $macros $first] getName]] and [plain [[lindex $macros $second] getName]] overlap"
+    }
+  }
 }
 set core_y0 [um [$core yMin]]
 set core_y1 [um [$core yMax]]
@@ -384,29 +445,100 @@ for {set tile 0} {$tile < 4} {incr tile} {
     fail "tile $tile lacks a column"
     continue
   }
+  set column_count 0
   foreach side {west east} {
     set stack [lsort -real -index 1 [dict get $columns "$tile $side"]]
+    if {[llength $stack] != $column_macros} {
+      fail "tile $tile $side column holds [llength $stack] macros, $column_macros expected"
+      continue
+    }
+    incr column_count
+    set failed [llength $failures]
     lassign [lindex $stack 0] x0 south_y0 x1 south_y1
-    lassign [lindex $stack 1] north_x0 north_y0 north_x1 north_y1
-    if {abs($x0 - $north_x0) > 0.001} {
+    set one_column 1
+    foreach entry $stack {
+      if {abs([lindex $entry 0] - $x0) > 0.001} {
+        set one_column 0
+      }
+    }
+    if {!$one_column} {
       fail "tile $tile $side column is not one column"
     }
     if {abs($south_y0 - $core_y0) > 0.05} {
       fail "tile $tile $side column is not flush with the south core edge"
     }
-    set gap [expr {$north_y0 - $south_y1}]
-    set stacked [expr {$gap < $min_row_length}]
-    if {$stacked ? $gap < $macro_stack_gap - 0.001 || $gap > $macro_stack_gap + 0.05 : abs($north_y1 - $core_y1) > 0.05} {
-      fail [format "tile %d %s column: gap %.2f um breaks the stacking rule or the north edge" $tile $side $gap]
+
+    # Places by the arrangement, counted from the south
+    set tile_edge [expr {$side eq "west" ? [tcl::mathfunc::min {*}[dict get $tile_x $tile]] \
+      : [tcl::mathfunc::max {*}[dict get $tile_x $tile]]}]
+    set places {}
+    set heights {}
+    set gaps {}
+    set previous_y1 0.0
+    set index 0
+    foreach entry $stack {
+      lassign $entry macro_x0 macro_y0 macro_x1 macro_y1 name slot bank half
+      if {abs($macro_x0 - $tile_edge) > 0.001} {
+        fail "macro $name stands off its tile's $side column, where the $arrangement arrangement puts it"
+      }
+      if {$slot != $index} {
+        fail "macro $name is at place $index of the tile $tile $side column from the south, the $arrangement arrangement gives it place $slot"
+      }
+      if {$index > 0} {
+        set gap [expr {$macro_y0 - $previous_y1}]
+        set stacked [expr {$gap < $min_row_length}]
+        if {$stacked ? $gap < $macro_stack_gap - 0.001 || $gap > $macro_stack_gap + 0.05
+            : abs([lindex $stack end 3] - $core_y1) > 0.05} {
+          fail [format "tile %d %s column: gap %.2f um breaks the stacking rule or the north edge" $tile $side $gap]
+        }
+        lappend gaps [format %.3f $gap]
+      }
+      lappend places "bank $bank half $half"
+      lappend heights [format %.3f $macro_y0]
+      set previous_y1 $macro_y1
+      incr index
+    }
+    if {$halves} {
+      set report [format "tile %d %s column at x %.3f to %.3f: %s at y %s um, gaps %s um" $tile $side $x0 $x1 \
+        [join $places ", "] [join $heights ", "] [join $gaps ", "]]
+      if {[llength $failures] == $failed} {
+        pass $report
+      } else {
+        puts "column: $report"
+      }
     }
     set column_x($tile,$side) [list $x0 $x1]
+  }
+  if {$column_count < 2} {
+    continue
   }
   set channel [expr {[lindex $column_x($tile,east) 0] - [lindex $column_x($tile,west) 1]}]
   if {abs($channel - $tile_channel) > 0.1} {
     fail [format "tile %d channel is %.2f um, planned %.1f" $tile $channel $tile_channel]
   }
 }
-if {[info exists column_x(3,east)]} {
+if {$halves} {
+  set paired 0
+  for {set tile 0} {$tile < 4} {incr tile} {
+    for {set bank 0} {$bank < 4} {incr bank} {
+      if {[dict exists $banks "$tile $bank 0"] && [dict exists $banks "$tile $bank 1"]} {
+        incr paired
+      } else {
+        fail "tile $tile bank $bank lacks a half"
+      }
+    }
+  }
+  if {[llength $failures] == $macro_failures} {
+    pass "$paired banks of two halves, $arrangement, [llength $macros] halves upright on the M4 tracks, none overlapping"
+  }
+}
+set tiled 1
+for {set tile 0} {$tile < 4} {incr tile} {
+  if {![info exists column_x($tile,west)] || ![info exists column_x($tile,east)]} {
+    set tiled 0
+  }
+}
+if {$tiled} {
   set ingress [expr {[lindex $column_x(0,west) 0] - [um [$core xMin]]}]
   set egress [expr {[um [$core xMax]] - [lindex $column_x(3,east) 1]}]
   if {$ingress > $ingress_strip + 0.1 || $ingress < $min_row_length || $egress < $egress_strip_min} {
@@ -424,9 +556,62 @@ if {[info exists column_x(3,east)]} {
 }
 
 # Rows
+# A row keeps out of every macro's halo, so none runs between stacked macros, and holds a tap. Every channel keeps
+# rows.
+set tap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    dict lappend tap_rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set halo [expr {round($macro_row_halo * $dbu)}]
+set halo_boxes [lmap box $macro_boxes {
+  lassign $box x0 y0 x1 y1
+  list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+}]
+set untapped 0
 foreach row [$block getRows] {
-  if {[um [[$row getBBox] dx]] < $min_row_length - 0.001} {
-    fail "row [$row getName] is [um [[$row getBBox] dx]] um long"
+  set box [$row getBBox]
+  if {[um [$box dx]] < $min_row_length - 0.001} {
+    fail "row [$row getName] is [um [$box dx]] um long"
+  }
+  foreach halo_box $halo_boxes inst $macros {
+    if {[meets [corners $box] $halo_box]} {
+      fail "row [$row getName] enters the halo of macro [plain [$inst getName]]"
+    }
+  }
+  set tapped 0
+  if {[dict exists $tap_rows [$box yMin]]} {
+    foreach span [dict get $tap_rows [$box yMin]] {
+      if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    incr untapped
+  }
+}
+if {$untapped > 0} {
+  fail "$untapped rows have no tap"
+}
+for {set tile 0} {$tile < 4} {incr tile} {
+  if {![info exists column_x($tile,west)] || ![info exists column_x($tile,east)]} {
+    continue
+  }
+  set channel_x0 [expr {round([lindex $column_x($tile,west) 1] * $dbu)}]
+  set channel_x1 [expr {round([lindex $column_x($tile,east) 0] * $dbu)}]
+  set channel_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $channel_x1 && $channel_x0 < [$box xMax]} {
+      incr channel_rows
+    }
+  }
+  if {$channel_rows == 0} {
+    fail "tile $tile channel keeps no rows"
   }
 }
 pass "rows"
