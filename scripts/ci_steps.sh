@@ -70,17 +70,19 @@ step equiv equiv make --no-print-directory equiv
 step signoff_early "" signoff run "$config" --early "$build/pnr/place.def" --out "$ci/signoff_early"
 step layout_checks check-layout make --no-print-directory check-layout
 
-# Patched sources of ECO 1, of the power level and of the square derivative, which the lanes below read
+# Patched sources of ECO 1, of the power level and of the two derivatives, which the lanes below read
 step eco1_source "" make --no-print-directory eco1-source
 step lp_source "" make --no-print-directory 1g25-lp-source
 step sq_source "" make --no-print-directory sq-source
+step m64_source "" make --no-print-directory m64-source
 
-# Lanes side by side: the benches in sign-off, the 1.25 GHz grade, the power level and the square derivative
+# Lanes side by side: the benches in sign-off, the 1.25 GHz grade, the power level and the two derivatives
 # The levels' makes would rewrite the content stamps of the sources they share at the same moment, so each lane's
 # make is told to leave them alone (make -o). The copies were made just above.
 eco1_stamp=$build/eco1/src/applied.inputs
 lp_stamp=$build/1g25_lp/src/applied.inputs
 sq_stamp=$build/sq/src/applied.inputs
+m64_stamp=$build/m64/src/applied.inputs
 
 (
     lane_step eco1_signoff_bench signoff run signoff/pbuf_eco1.toml --only lock,design,bench --out "$ci/signoff_eco1_bench"
@@ -88,6 +90,7 @@ sq_stamp=$build/sq/src/applied.inputs
     lane_step lp_signoff_bench signoff run signoff/pbuf_1g25_lp.toml --only lock,design,bench \
         --out "$ci/signoff_1g25_lp_bench"
     lane_step sq_signoff_bench signoff run signoff/pbuf_sq.toml --only lock,design,bench --out "$ci/signoff_sq_bench"
+    lane_step m64_signoff_bench signoff run signoff/pbuf_m64.toml --only lock,design,bench --out "$ci/signoff_m64_bench"
     lane_step sq_tile_gate_proof make --no-print-directory -o "$eco1_stamp" -o "$lp_stamp" -o "$sq_stamp" sq-check-tile-gate-proof \
         sq-check-tile-gate-proof-must-fail
 ) &
@@ -115,11 +118,22 @@ sq_stamp=$build/sq/src/applied.inputs
     lane_step sq_equiv_cts make --no-print-directory -o "$eco1_stamp" -o "$lp_stamp" -o "$sq_stamp" sq-equiv-cts
 ) &
 
+(
+    lane_step m64_place make --no-print-directory -o "$eco1_stamp" -o "$lp_stamp" -o "$sq_stamp" -o "$m64_stamp" m64-place
+    lane_step m64_signoff_early signoff run signoff/pbuf_m64.toml --early "$build/m64/pnr/place.def" \
+        --out "$ci/signoff_m64_early"
+    lane_step m64_layout_checks make --no-print-directory -o "$eco1_stamp" -o "$lp_stamp" -o "$sq_stamp" -o "$m64_stamp" \
+        m64-check-placed-layout
+    lane_step m64_equiv_cts make --no-print-directory -o "$eco1_stamp" -o "$lp_stamp" -o "$sq_stamp" -o "$m64_stamp" \
+        m64-equiv-cts
+) &
+
 wait
 
 for name in signoff_bench eco1_signoff_bench g25_signoff_bench g25_place g25_signoff_early \
     lp_signoff_bench lp_place lp_signoff_early lp_equiv_cts lp_tile_gate \
-    sq_signoff_bench sq_tile_gate_proof sq_place sq_signoff_early sq_layout_checks sq_equiv_cts; do
+    sq_signoff_bench sq_tile_gate_proof sq_place sq_signoff_early sq_layout_checks sq_equiv_cts \
+    m64_signoff_bench m64_place m64_signoff_early m64_layout_checks m64_equiv_cts; do
     collect "$name"
 done
 
