@@ -562,7 +562,8 @@ names a run.
        outputs, occupancy and SRAM inputs equal under that property, with the SRAM's read data a free input shared
        by both sides and the kit's clock gate as its model.
      - ``make sq-check-tile-gate-proof``: the held-zero property for tiles 0 to 3 (k-induction, depth 4) and the
-       tiles' equality for group 0 (depth 2, 210 s); ``make sq-check-tile-gate-proof-must-fail``: the first draft
+       tiles' equality for group 0 (depth 2, 210 s), and ``make sq-check-tile-gate-proof-all`` for each of the
+       four groups (about 195 s a group), as ``make signoff`` runs it; ``make sq-check-tile-gate-proof-must-fail``: the first draft
        breaks the held-zero step at its first step and differs at its lane outputs at the second rising edge
        (run tile_gate_proof).
    * - F3

@@ -116,7 +116,8 @@ sq-power: sq-synth
 	$(call sq_make,power-estimate) $(SQ_POWER_VARS)
 
 # The project's checks on the level's layout, with its own: hold buffers within release 1.1's count, power at the
-# workload, the clock tree with the SRAM leads held at both corners, the placed cells, and the lane gate's proof
+# workload, the clock tree with the SRAM leads held at both corners, the placed cells, and the lane gate's proof for
+# each of the four groups
 SQ_HOLD_BUFFER_LIMIT := 3210
 
 .PHONY: sq-own-checks sq-check-layout sq-check-clock-must-fail sq-compare sq-pin-plan
@@ -126,8 +127,8 @@ sq-own-checks: sq
 	$(MAKE) --no-print-directory -k own-checks check-hold-buffers check-hold-buffers-must-fail \
 	    clock-tree-report area-report power-estimate power-estimate-must-fail $(SQ_VARS) \
 	    HOLD_BUFFER_LIMIT=$(SQ_HOLD_BUFFER_LIMIT) $(SQ_POWER_VARS) || status=1; \
-	$(MAKE) --no-print-directory -k sq-check-clock-must-fail sq-check-tile-gate-proof \
-	    sq-check-tile-gate-proof-must-fail || status=1; \
+	$(MAKE) --no-print-directory -k sq-check-clock-must-fail sq-check-tile-gate-proof-must-fail || status=1; \
+	$(MAKE) --no-print-directory -k -j4 sq-check-tile-gate-proof-all || status=1; \
 	exit $$status
 
 # The clock check on a copy of the final layout whose first SRAM is clocked through a delay cell in place of its

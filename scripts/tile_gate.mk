@@ -5,7 +5,7 @@ TILE_GATE_BENCH := tb/unit/pbuf_tile_gate_tb.sv
 TILE_GATE_SEED ?= 1
 TILE_GATE_CYCLES ?= 300000
 TILE_GATE_TIMEOUT := 600
-TILE_GATE_FAULT_PATCH := grade/pbuf_1g25_lp_fault.patch
+TILE_GATE_FAULT_PATCH := tests/cases/lane_gate_first_draft.patch
 tile_gate_files = $(foreach module,pbuf_icg pbuf_sram pbuf_bank pbuf_tile,$(1)/$(module).sv)
 
 # Release 1.2's tile, with its modules renamed so that both tiles elaborate side by side

@@ -7,7 +7,7 @@ TILE_GATE_PROOF_TIMEOUT := 1500
 TILE_GATE_PROOF_SBY ?= sby
 
 # GROUP only sets the bank numbers that the request decode compares, the same in both tiles, so the miter's
-# induction for group 0 stands for all four. match_1 to match_3 can be added to repeat it.
+# induction for group 0 stands for all four. sq-check-tile-gate-proof-all repeats it for every group.
 TILE_GATE_PROOF_TASKS ?= held_zero_0 held_zero_1 held_zero_2 held_zero_3 match_0
 TILE_GATE_PROOF_FAULT_TASKS := held_zero_0 bounded
 
@@ -69,6 +69,24 @@ sq-check-tile-gate-proof: $(SQ_SOURCE)/applied $(TILE_GATE_PROOF_REFERENCE) $(TI
 	        || { echo "tile gate proof: $$task is not proven"; exit 1; }; \
 	done
 	echo "sq-check-tile-gate-proof: the gated tile matches release 1.2's tile"
+
+# Every group in a folder of its own, the held-zero step and then the miter of both tiles
+TILE_GATE_PROOF_GROUPS := 0 1 2 3
+TILE_GATE_PROOF_GROUP_TARGETS := $(foreach group,$(TILE_GATE_PROOF_GROUPS),sq-check-tile-gate-proof-group-$(group))
+
+.PHONY: sq-check-tile-gate-proof-all $(TILE_GATE_PROOF_GROUP_TARGETS)
+
+$(TILE_GATE_PROOF_GROUP_TARGETS): sq-check-tile-gate-proof-group-%: $(SQ_SOURCE)/applied $(TILE_GATE_PROOF_REFERENCE) \
+        $(TILE_GATE_PROOF_SCRIPT) $(TILE_GATE_PROOF_FILES)
+	$(call tile_gate_proof_run,$(SQ_SOURCE)/rtl,$(TILE_GATE_PROOF_DIR)/group_$*,held_zero_$* match_$*)
+	for task in held_zero_$* match_$*; do \
+	    test "$(call tile_gate_proof_status,$(TILE_GATE_PROOF_DIR)/group_$*,$$task)" = PASS \
+	        || { echo "tile gate proof: $$task is not proven"; exit 1; }; \
+	done
+	echo "$@: group $*'s gated tile matches release 1.2's tile"
+
+sq-check-tile-gate-proof-all: $(TILE_GATE_PROOF_GROUP_TARGETS)
+	echo "sq-check-tile-gate-proof-all: every group's gated tile matches release 1.2's tile"
 
 # The first draft must break the held-zero induction and give a port counterexample in the bounded run
 sq-check-tile-gate-proof-must-fail: $(TILE_GATE_PROOF_FAULT_SOURCE)/applied $(TILE_GATE_PROOF_REFERENCE) \
