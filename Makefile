@@ -137,14 +137,14 @@ check-placed: $(PNR_DIR)/$(PNR_LAST_CI_STAGE).def
 ci:
 	scripts/ci_steps.sh
 
-# Sign-off of release 1.0, of ECO 1, of the 1.25 GHz grade, of the grade laid out for power and of the square
-# derivative, from the sources to GDS, then the project's own checks on the five layouts, each run to its end
-# Two sign-off runs go side by side, each with its own log in build/signoff: the grade, release 1.0 and then the
-# square derivative in one lane, ECO 1 and then the power level in the other, which keeps the memory of three whole
-# runs off the machine at once. A release run adds SIGNOFF_FLAGS=--record, which writes each configuration's
+# Sign-off of release 1.0, of ECO 1, of the 1.25 GHz grade, of the grade laid out for power and of the square and
+# half-width derivatives, from the sources to GDS, then the project's own checks on the six layouts, each run to its
+# end. Two sign-off runs go side by side, each with its own log in build/signoff: the grade, release 1.0 and then the
+# square derivative in one lane, ECO 1, the power level and then the half-width derivative in the other, which keeps
+# the memory of three whole runs off the machine at once. A release run adds SIGNOFF_FLAGS=--record, which writes each configuration's
 # figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff 1g25-lp 1g25-lp-handoff sq sq-handoff
+signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff 1g25-lp 1g25-lp-handoff sq sq-handoff m64 m64-handoff
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	{ signoff run $(G25_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_1g25.log 2>&1; \
@@ -156,17 +156,20 @@ signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff 1g25-lp 1g25-lp-hando
 	{ signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_eco1.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/$(TOP)_eco1.status; \
 	    signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_1g25_lp.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff/$(TOP)_1g25_lp.status; } & other=$$!; \
+	    echo $$? > $(BUILD)/signoff/$(TOP)_1g25_lp.status; \
+	    signoff run $(M64_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_m64.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$(TOP)_m64.status; } & other=$$!; \
 	wait $$lane; \
 	wait $$other; \
-	for run in $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_lp $(TOP)_sq; do \
+	for run in $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_lp $(TOP)_sq $(TOP)_m64; do \
 	    test "$$(cat $(BUILD)/signoff/$$run.status)" = 0 || status=1; \
 	done; \
 	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco1.log $(BUILD)/signoff/$(TOP)_1g25.log \
-	    $(BUILD)/signoff/$(TOP)_1g25_lp.log $(BUILD)/signoff/$(TOP)_sq.log; \
+	    $(BUILD)/signoff/$(TOP)_1g25_lp.log $(BUILD)/signoff/$(TOP)_sq.log $(BUILD)/signoff/$(TOP)_m64.log; \
 	$(MAKE) --no-print-directory -k check-layout check-layout-final own-checks || status=1; \
 	$(MAKE) --no-print-directory -k eco1-check-layout eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory -k 1g25-check-layout 1g25-own-checks 1g25-pin-match || status=1; \
 	$(MAKE) --no-print-directory -k 1g25-lp-check-layout 1g25-lp-own-checks 1g25-lp-pin-match 1g25-lp-compare || status=1; \
 	$(MAKE) --no-print-directory -k sq-check-layout sq-own-checks sq-compare || status=1; \
+	$(MAKE) --no-print-directory -k m64-check-layout m64-own-checks m64-compare || status=1; \
 	exit $$status
