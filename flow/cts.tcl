@@ -60,53 +60,26 @@ proc distance {tap x y} {
 }
 
 set taps [tree_taps $clock_net]
-
-# Both halves of a bank share one buffer, placed between their clock pins, and count as one SRAM below: its
-# arrival is the mean of theirs. A full-width macro is a group of one.
-set sram_groups [dict create]
+set srams_by_name [dict create]
 foreach sram $srams {
-  dict lappend sram_groups [regsub {\.half_\d+$} [$sram getName] {}] $sram
+  dict set srams_by_name [$sram getName] $sram
 }
-
-proc group_arrival {name} {
-  set sum 0.0
-  set members [dict get $::sram_groups $name]
-  foreach sram $members {
-    set sum [expr {$sum + [arrival [$sram getName]/clk]}]
-  }
-  return [expr {$sum / [llength $members]}]
-}
-
-proc group_pin {name} {
-  set sum_x 0
-  set sum_y 0
-  set members [dict get $::sram_groups $name]
-  foreach sram $members {
-    lassign [[$sram findITerm clk] getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list 1 [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-}
-
 set sram_buffer [dict create]
 set own_delay [dict create]
 set wire_delay $sram_wire_delay
 set best [dict create]
-dict for {name members} $sram_groups {
+foreach sram $srams {
   set index [dict size $sram_buffer]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   [$buffer findITerm Y] connect $net
-  foreach sram $members {
-    [$sram findITerm clk] connect $net
-  }
+  [$sram findITerm clk] connect $net
   hold_net_layers sram_clock_$index $sram_clock_layers
-  lassign [group_pin $name] found x y
+  lassign [[$sram findITerm clk] getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  dict set sram_buffer $name $buffer
-  dict set own_delay $name $sram_buffer_delay
+  dict set sram_buffer [$sram getName] $buffer
+  dict set own_delay [$sram getName] $sram_buffer_delay
 }
 
 proc hang {buffer net} {
@@ -120,32 +93,48 @@ proc hang {buffer net} {
   $input connect $net
 }
 
+# The two halves of a bank hang their buffers on one tree net, chosen for the worse of them. A full-width macro is
+# a group of one.
+set sram_groups [dict create]
+foreach sram $srams {
+  dict lappend sram_groups [regsub {\.half_\d+$} [$sram getName] {}] [$sram getName]
+}
+
 set means [tile_means]
 for {set round 0} {$round <= $sram_tap_rounds} {incr round} {
-  dict for {name members} $sram_groups {
-    set target [expr {[dict get $means [tile_of $name]] - $sram_clock_lead}]
-    lassign [group_pin $name] found pin_x pin_y
+  dict for {group names} $sram_groups {
     set choice ""
     set error 1e9
     foreach tap $taps {
-      set length [distance $tap $pin_x $pin_y]
-      if {$length > $sram_tap_reach} {
-        continue
+      set miss ""
+      foreach name $names {
+        set target [expr {[dict get $means [tile_of $name]] - $sram_clock_lead}]
+        lassign [[[dict get $srams_by_name $name] findITerm clk] getAvgXY] found pin_x pin_y
+        set length [distance $tap $pin_x $pin_y]
+        if {$length > $sram_tap_reach} {
+          set miss ""
+          break
+        }
+        set predicted [expr {[arrival [lindex $tap 1]] + [dict get $own_delay $name] + $wire_delay * $length * $length}]
+        set this_miss [expr {abs($predicted - $target) + $sram_tap_length_cost * $length}]
+        if {$miss eq "" || $this_miss > $miss} {
+          set miss $this_miss
+        }
       }
-      set predicted [expr {[arrival [lindex $tap 1]] + [dict get $own_delay $name] + $wire_delay * $length * $length}]
-      set miss [expr {abs($predicted - $target) + $sram_tap_length_cost * $length}]
-      if {$miss < $error} {
+      if {$miss ne "" && $miss < $error} {
         set error $miss
         set choice $tap
       }
     }
     if {$choice eq ""} {
-      error "cts: no tree net within $sram_tap_reach um of SRAM $name"
+      error "cts: no tree net within $sram_tap_reach um of SRAM $group"
     }
     if {$round == $sram_tap_rounds} {
-      set choice [lindex [dict get $best $name] 1]
+      set choice [lindex [dict get $best $group] 1]
     }
-    hang [dict get $sram_buffer $name] [lindex $choice 0]
+    foreach name $names {
+      hang [dict get $sram_buffer $name] [lindex $choice 0]
+    }
   }
   detailed_placement
   estimate_parasitics -placement
@@ -153,16 +142,26 @@ for {set round 0} {$round <= $sram_tap_rounds} {incr round} {
 
   # Fit of the delay from the tap's driver to the SRAM, over all SRAMs: delay = own + wire * length^2
   set samples {}
-  dict for {name members} $sram_groups {
+  foreach sram $srams {
+    set name [$sram getName]
     set tap_net [[[dict get $sram_buffer $name] findITerm A] getNet]
     set tap [lsearch -exact -inline -index 0 $taps $tap_net]
-    lassign [group_pin $name] found pin_x pin_y
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
     set length [distance $tap $pin_x $pin_y]
-    set measured [expr {[group_arrival $name] - [arrival [lindex $tap 1]]}]
+    set measured [expr {[arrival $name/clk] - [arrival [lindex $tap 1]]}]
     lappend samples [list $name [expr {$length * $length}] $measured]
-    set lead [expr {[dict get $means [tile_of $name]] - [group_arrival $name]}]
-    if {![dict exists $best $name] || abs($lead - $sram_clock_lead) < [lindex [dict get $best $name] 0]} {
-      dict set best $name [list [expr {abs($lead - $sram_clock_lead)}] $tap]
+    dict set round_tap $name $tap
+  }
+  dict for {group names} $sram_groups {
+    set miss ""
+    foreach name $names {
+      set lead [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}]
+      if {$miss eq "" || abs($lead - $sram_clock_lead) > $miss} {
+        set miss [expr {abs($lead - $sram_clock_lead)}]
+      }
+    }
+    if {![dict exists $best $group] || $miss < [lindex [dict get $best $group] 0]} {
+      dict set best $group [list $miss [dict get $round_tap [lindex $names 0]]]
     }
   }
   set count [llength $samples]
@@ -200,7 +199,7 @@ foreach size $sram_clock_buffer_sizes {
   estimate_parasitics -placement
   set means [tile_means]
   dict for {name buffer} $sram_buffer {
-    dict lappend leads $name [list [expr {abs([dict get $means [tile_of $name]] - [group_arrival $name] - $sram_clock_lead)}] $master]
+    dict lappend leads $name [list [expr {abs([dict get $means [tile_of $name]] - [arrival $name/clk] - $sram_clock_lead)}] $master]
   }
 }
 dict for {name buffer} $sram_buffer {
@@ -215,23 +214,11 @@ set means [tile_means]
 # drives a longer wire into the pin's 25 fF. The place is halved in sram_trim_steps steps, and the best is kept.
 set trim [dict create]
 dict for {name buffer} $sram_buffer {
-  set lead [expr {[dict get $means [tile_of $name]] - [group_arrival $name]}]
+  set lead [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}]
   if {$lead > $sram_clock_lead + 1.0} {
-    lassign [group_pin $name] found pin_x pin_y
+    lassign [[[dict get $srams_by_name $name] findITerm clk] getAvgXY] found pin_x pin_y
     set tap [lsearch -exact -inline -index 0 $taps [[$buffer findITerm A] getNet]]
-    lassign [lrange $tap 2 3] tap_x tap_y
-    # A shared buffer moves only along the line halfway between its two pins, so that both wires stay equal.
-    set members [dict get $sram_groups $name]
-    if {[llength $members] == 2} {
-      lassign [[[lindex $members 0] findITerm clk] getAvgXY] found x0 y0
-      lassign [[[lindex $members 1] findITerm clk] getAvgXY] found x1 y1
-      if {abs($y1 - $y0) > abs($x1 - $x0)} {
-        set tap_y $pin_y
-      } else {
-        set tap_x $pin_x
-      }
-    }
-    dict set trim $name [list 0.0 1.0 $pin_x $pin_y $tap_x $tap_y [expr {abs($lead - $sram_clock_lead)}] 0.0]
+    dict set trim $name [list 0.0 1.0 $pin_x $pin_y [lindex $tap 2] [lindex $tap 3] [expr {abs($lead - $sram_clock_lead)}] 0.0]
   }
 }
 for {set step 0} {$step < $sram_trim_steps && [dict size $trim] > 0} {incr step} {
@@ -247,7 +234,7 @@ for {set step 0} {$step < $sram_trim_steps && [dict size $trim] > 0} {incr step}
   dict for {name state} $trim {
     lassign $state low high pin_x pin_y tap_x tap_y best_miss best_share
     set share [expr {($low + $high) / 2.0}]
-    set lead [expr {[dict get $means [tile_of $name]] - [group_arrival $name]}]
+    set lead [expr {[dict get $means [tile_of $name]] - [arrival $name/clk]}]
     if {abs($lead - $sram_clock_lead) < $best_miss} {
       set best_miss [expr {abs($lead - $sram_clock_lead)}]
       set best_share $share

@@ -138,8 +138,9 @@ for name, (master, orient, box) in components.items():
         macros[name] = box
         tile = columns.setdefault(int(match.group(1)), {"west": db.Box(), "east": db.Box()})
         tile["west" if orient == "FN" else "east"] += box
-if len(macros) != 16 or sorted(columns) != [0, 1, 2, 3]:
-    raise RuntimeError(f"picture: {len(macros)} bank macros in tiles {sorted(columns)}, 16 in tiles 0 to 3 expected")
+# 16 full-width bank macros, or 32 halves
+if len(macros) not in (16, 32) or sorted(columns) != [0, 1, 2, 3]:
+    raise RuntimeError(f"picture: {len(macros)} bank macros in tiles {sorted(columns)}, 16 or 32 in tiles 0 to 3 expected")
 
 strips = {
     "ingress": db.Box(core.left, core.bottom, columns[0]["west"].left, core.top),

@@ -122,13 +122,14 @@ proc retap_srams {margin reach} {
   if {$::hold_fast_leads} {
     set fast_means [tile_means fast_arrival]
   }
-  # The SRAMs on one buffer (both halves of a bank) move together, judged by the worse of them.
+  # The two halves of a bank keep their buffers on one tree net, so they move together, judged by the worse of
+  # them. A full-width macro is a group of one.
   set groups [dict create]
   dict for {name state} [sram_leads] {
-    dict lappend groups [[lindex $state 0] getName] [list $name {*}$state]
+    dict lappend groups [regsub {\.half_\d+$} $name {}] [list $name {*}$state]
   }
   set moved 0
-  dict for {buffer_name members} $groups {
+  dict for {group members} $groups {
     set missing 0
     foreach member $members {
       lassign $member name buffer lead fast_lead
@@ -137,21 +138,29 @@ proc retap_srams {margin reach} {
     if {!$missing} {
       continue
     }
-    set names {}
+    set buffers {}
     foreach member $members {
-      lappend names [lindex $member 0]
+      lappend buffers [lindex $member 1]
     }
-    set current [[$buffer findITerm A] getNet]
-    set master [$buffer getMaster]
-    lassign [[$buffer findITerm A] getAvgXY] found x y
+    set current [[[lindex $buffers 0] findITerm A] getNet]
+    set masters [dict create]
+    foreach buffer $buffers {
+      dict set masters [$buffer getName] [$buffer getMaster]
+    }
     set mean [dict get $means [tile_of $name]]
     set fast_mean [expr {$::hold_fast_leads ? [dict get $fast_means [tile_of $name]] : 0.0}]
+    # Delay from each buffer's input to its SRAM's pin, by size
     set through [dict create]
-    $buffer setDoNotTouch 0
+    foreach buffer $buffers {
+      $buffer setDoNotTouch 0
+    }
     foreach size $::sram_clock_buffer_sizes {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
+      foreach buffer $buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+      }
       set delays {}
-      foreach name $names {
+      foreach member $members {
+        lassign $member name buffer
         set fast_through 0.0
         if {$::hold_fast_leads} {
           set fast_through [expr {[fast_arrival $name/clk] - [fast_arrival [$buffer getName]/A]}]
@@ -160,26 +169,48 @@ proc retap_srams {margin reach} {
       }
       dict set through $size $delays
     }
-    $buffer swapMaster $master
-    set fast_at 0.0
-    if {$::hold_fast_leads} {
-      set fast_at [fast_arrival [$buffer getName]/A]
+    foreach buffer $buffers {
+      $buffer swapMaster [dict get $masters [$buffer getName]]
     }
-    set sources [list [list $current [arrival [$buffer getName]/A] $fast_at 0.0 [$buffer getName]/A]]
+    # Arrival at each buffer's input on the present net and on every tree net within reach of all of them
+    set at_current {}
+    foreach buffer $buffers {
+      set fast_at 0.0
+      if {$::hold_fast_leads} {
+        set fast_at [fast_arrival [$buffer getName]/A]
+      }
+      lappend at_current [arrival [$buffer getName]/A] $fast_at
+    }
+    set sources [list [list $current $at_current 0.0 [[lindex $buffers 0] getName]/A]]
     foreach tap $taps {
       set net [lindex $tap 0]
       if {$net eq $current} {
         continue
       }
-      set sink [nearest_sink $net $x $y]
-      if {$sink ne "" && [lindex $sink 0] <= $reach} {
+      set at_net {}
+      set farthest 0.0
+      set near ""
+      foreach buffer $buffers {
+        lassign [[$buffer findITerm A] getAvgXY] found x y
+        set sink [nearest_sink $net $x $y]
+        if {$sink eq "" || [lindex $sink 0] > $reach} {
+          set at_net ""
+          break
+        }
         lassign $sink distance pin
         set wire [expr {$::sram_wire_delay * $distance * $distance}]
         set fast_at 0.0
         if {$::hold_fast_leads} {
           set fast_at [expr {[fast_arrival $pin] + $wire * $fast_mean / $mean}]
         }
-        lappend sources [list $net [expr {[arrival $pin] + $wire}] $fast_at $distance $pin]
+        lappend at_net [expr {[arrival $pin] + $wire}] $fast_at
+        set farthest [expr {max($farthest, $distance)}]
+        if {$near eq ""} {
+          set near $pin
+        }
+      }
+      if {$at_net ne ""} {
+        lappend sources [list $net $at_net $farthest $near]
       }
     }
     set target [expr {$mean - $::sram_clock_lead}]
@@ -195,46 +226,58 @@ proc retap_srams {margin reach} {
       }
       set error [expr {max($error, [lead_error [expr {abs([arrival $name/clk] - $target)}] $fast_miss] - 1.0)}]
     }
+    # On each net, each half takes the size that brings it nearest, and the net is judged by the worse half.
     set choice ""
     foreach source $sources {
-      lassign $source net at fast_at distance pin
-      dict for {size delays} $through {
-        set miss -1e9
-        set predicted {}
-        foreach {delay fast_delay} $delays {
+      lassign $source net ats distance pin
+      set miss -1e9
+      set sizes {}
+      set predicted {}
+      set index 0
+      foreach {at fast_at} $ats {
+        set member_miss ""
+        dict for {size delays} $through {
+          lassign [lrange $delays [expr {2 * $index}] [expr {2 * $index + 1}]] delay fast_delay
           set fast_miss ""
           if {$::hold_fast_leads} {
             set fast_miss [expr {abs($fast_at + $fast_delay - $fast_target)}]
           }
-          set miss [expr {max($miss, [lead_error [expr {abs($at + $delay - $target)}] $fast_miss])}]
-          lappend predicted [expr {$at + $delay}] [expr {$fast_at + $fast_delay}]
+          set this_miss [expr {[lead_error [expr {abs($at + $delay - $target)}] $fast_miss] + $::sram_tap_length_cost * $distance}]
+          if {$member_miss eq "" || $this_miss < $member_miss} {
+            set member_miss $this_miss
+            set member_size $size
+            set member_predicted [list [expr {$at + $delay}] [expr {$fast_at + $fast_delay}]]
+          }
         }
-        set miss [expr {$miss + $::sram_tap_length_cost * $distance}]
-        if {$miss < $error} {
-          set error $miss
-          set choice [list $net $size $predicted $pin]
-        }
+        set miss [expr {max($miss, $member_miss)}]
+        lappend sizes $member_size
+        lappend predicted {*}$member_predicted
+        incr index
+      }
+      if {$miss < $error} {
+        set error $miss
+        set choice [list $net $sizes $predicted $pin]
       }
     }
     if {$choice eq ""} {
-      $buffer setDoNotTouch 1
       foreach member $members {
         lassign $member name buffer lead fast_lead
+        $buffer setDoNotTouch 1
         puts [format "eco: SRAM %s leads by %.1f ps, and no tree net within %.0f um or size comes nearer" $name $lead $reach]
       }
       continue
     }
-    lassign $choice net size predicted pin
-    if {$net ne $current} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
-    }
-    if {$size ne [$master getName]} {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
-    }
-    $buffer setDoNotTouch 1
-    foreach member $members {predicted_lead fast_predicted} $predicted {
+    lassign $choice net sizes predicted pin
+    foreach member $members size $sizes {predicted_lead fast_predicted} $predicted {
       lassign $member name buffer lead fast_lead
+      if {$net ne $current} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+      }
+      if {$size ne [[dict get $masters [$buffer getName]] getName]} {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+      }
+      $buffer setDoNotTouch 1
       set fast [expr {$::hold_fast_leads ? [format " (%.1f ps at FF)" [expr {$fast_mean - $fast_predicted}]] : ""}]
       puts [format "eco: SRAM %s leads by %.1f ps; its buffer, now %s, hangs on %s near %s, for a lead of %.1f ps%s" \
         $name $lead $size [$net getName] $pin [expr {$mean - $predicted_lead}] $fast]

@@ -8,7 +8,7 @@ SCAN_NETLIST ?= $(FINAL_DIR)/final.v
 VT_DEF ?= $(FINAL_DIR)/final.def
 CLOCK_DEF ?= $(FINAL_DIR)/final.def
 CLOCK_SPEF ?= $(wildcard $(CLOCK_DEF:.def=.spef))
-SRAM_MODEL := tb/models/fakeram_256x128.v
+SRAM_MODEL := tb/models/$(SRAM_MASTER).v
 
 .PHONY: own-checks xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model check-gds-dates check-handoff-sdc
 own-checks: xcheck xcheck-netlist scan-sim check-vt check-clock check-lef check-timing-model check-gds-dates check-handoff-sdc
