@@ -114,7 +114,7 @@ m64-power: m64-synth
 	$(call m64_make,power-estimate) $(M64_POWER_VARS)
 
 # The project's checks on the level's layout, with its own: hold buffers within release 1.1's count, power at the
-# workload, and the clock tree with all 32 SRAM leads held at both corners
+# workload, and the clock tree with all 32 SRAM leads held at both corners and both halves of a bank on one branch
 M64_HOLD_BUFFER_LIMIT := 3210
 
 m64-own-checks: m64
@@ -125,8 +125,8 @@ m64-own-checks: m64
 	$(MAKE) --no-print-directory -k m64-check-clock-must-fail || status=1; \
 	exit $$status
 
-# The clock check on a copy of the final layout whose first bank buffer is a delay cell, which moves both of that
-# bank's halves out of both windows. It must end on the check's own FAIL, with both halves a miss at SS and at FF.
+# The clock check on a copy of the final layout whose first SRAM buffer is a delay cell, which moves the lead of the
+# half that it clocks out of both windows. It must end on the check's own FAIL, with that half a miss at SS and at FF.
 M64_CLOCK_FAULT_DIR = $(M64_DIR)/own/clock_fault
 
 m64-check-clock-must-fail:
@@ -137,19 +137,22 @@ m64-check-clock-must-fail:
 	    $(M64_DIR)/pnr/final.def > $(M64_CLOCK_FAULT_DIR)/final.def
 	grep -q '^ *- sram_clock_buffer_0 HB4xp67_ASAP7_75t_' $(M64_CLOCK_FAULT_DIR)/final.def \
 	    || { echo "m64-check-clock-must-fail: no sram_clock_buffer_0 to swap"; exit 1; }
+	sed -nE 's/^ *- sram_clock_0 \( sram_clock_buffer_0 Y \) \( (u_tile_[^ ]*half_[01]) clk \).*/\1/p' \
+	    $(M64_CLOCK_FAULT_DIR)/final.def | sed 's/\\//g' > $(M64_CLOCK_FAULT_DIR)/half.txt
+	test -s $(M64_CLOCK_FAULT_DIR)/half.txt || { echo "m64-check-clock-must-fail: sram_clock_buffer_0 clocks no half"; exit 1; }
 	status=0; CHECK_DEF=$(M64_CLOCK_FAULT_DIR)/final.def CHECK_SPEF=$(M64_DIR)/pnr/final.spef $(M64_VARS) \
 	    $(PNR) scripts/check_clock.tcl > $(M64_CLOCK_FAULT_DIR)/check_clock.log 2>&1 || status=$$?; \
 	test $$status = 1 || { tail -20 $(M64_CLOCK_FAULT_DIR)/check_clock.log; echo "exit status $$status, not 1"; exit 1; }
 	tail -1 $(M64_CLOCK_FAULT_DIR)/check_clock.log | grep -q '^check_clock: FAIL, ' \
 	    || { tail -20 $(M64_CLOCK_FAULT_DIR)/check_clock.log; exit 1; }
-	for half in 0 1; do \
-	    sed -n '/^SRAM lead over the mean/,/^SRAM lead at the fast corner/p' $(M64_CLOCK_FAULT_DIR)/check_clock.log \
-	        | grep "u_tile_0.g_bank\[0\].u_bank.u_sram.half_$$half" | grep -q miss \
-	        || { echo "m64-check-clock-must-fail: tile 0 bank 0 half $$half is not a miss at SS"; exit 1; }; \
-	    sed -n '/^SRAM lead at the fast corner/,$$p' $(M64_CLOCK_FAULT_DIR)/check_clock.log \
-	        | grep "u_tile_0.g_bank\[0\].u_bank.u_sram.half_$$half" | grep -q miss \
-	        || { echo "m64-check-clock-must-fail: tile 0 bank 0 half $$half is not a miss at FF"; exit 1; }; \
-	done
+	half=$$(cat $(M64_CLOCK_FAULT_DIR)/half.txt); \
+	sed -n '/^SRAM lead over the mean/,/^SRAM lead at the fast corner/p' $(M64_CLOCK_FAULT_DIR)/check_clock.log \
+	    | sed 's/\\//g' | grep -F "$$half " | grep -q miss \
+	    || { echo "m64-check-clock-must-fail: $$half is not a miss at SS"; exit 1; }; \
+	sed -n '/^SRAM lead at the fast corner/,$$p' $(M64_CLOCK_FAULT_DIR)/check_clock.log \
+	    | sed 's/\\//g' | grep -F "$$half " | grep -q miss \
+	    || { echo "m64-check-clock-must-fail: $$half is not a miss at FF"; exit 1; }; \
+	echo "m64-check-clock-must-fail: $$half a miss at SS and FF"
 	tail -1 $(M64_CLOCK_FAULT_DIR)/check_clock.log
 
 # Layout checks: release 1.1's floorplan check at each stage and its bus plan check on the placed design, with the

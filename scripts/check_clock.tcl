@@ -253,23 +253,31 @@ if {[llength $srams] != $sram_count} {
   exit 1
 }
 
-# Both halves of a bank on one clock net
+# Both halves of a bank on one branch: each half's clock comes through its own buffer, and both buffers hang on
+# the same net of the tree
 set bank_nets [dict create]
 foreach sram $srams {
   set name [lindex $sram 1]
   if {[regexp {^(.*)\.half_\d+$} $name -> bank]} {
-    set net [[[$block findInst $name] findITerm clk] getNet]
-    dict lappend bank_nets $bank [$net getName]
+    set driver [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+    set tree_net "none"
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"
+        && [[[$driver getInst] findITerm A] getNet] ne "NULL"} {
+      set tree_net [[[[$driver getInst] findITerm A] getNet] getName]
+    }
+    dict lappend bank_nets $bank $tree_net
   }
 }
+set split_banks 0
 dict for {bank nets} $bank_nets {
-  if {[llength [lsort -unique $nets]] != 1} {
-    lappend failures [format "the halves of %s are clocked by %s" $bank [join [lsort -unique $nets] " and "]]
+  if {[llength [lsort -unique $nets]] != 1 || "none" in $nets} {
+    lappend failures [format "the halves of %s hang on %s" $bank [join [lsort -unique $nets] " and "]]
+    incr split_banks
   }
 }
 if {[dict size $bank_nets] > 0} {
-  puts [format "SRAM halves: %d banks, %d with both halves on one clock net" [dict size $bank_nets] \
-      [expr {[dict size $bank_nets] - [llength $failures]}]]
+  puts [format "SRAM halves: %d banks, %d with both halves' buffers on one tree net" [dict size $bank_nets] \
+      [expr {[dict size $bank_nets] - $split_banks}]]
 }
 puts ""
 puts [format "SRAM lead over the mean of its tile's registers, held to %.0f +- %.0f ps" $sram_lead_ps \
