@@ -688,3 +688,128 @@ names a run.
      - low
      - Run records sq_candidate_a and sq_candidate_b; the area as built is 66,716 um2.
      - none
+
+Release 1.5, the half-width memory derivative
+---------------------------------------------
+
+M1 to M4 were found in the plan's section on the half-width derivative and in the first draft of its limits before
+the section was filed. N1 to N6 were found in the section as written for layout, before the candidates were laid
+out, and E1 to E5 are findings on the project that release 1.5 fixes. Figures are those of the released layout
+unless a row names a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - Candidate A abutted a bank's two halves: the upper half's ``rd_out[0]`` and its lowest supply bar then stand
+       0.048 um from the lower half's M4 obstruction and top bar, under the 0.072 um spacing, so 16 read bits could
+       not be reached.
+     - high
+     - Halves never abut; they stand 0.48 um apart, as release 1.1's stacked macros do.
+     - ``make check-layout`` (the floorplan check's gap rule: every gap 0.48 um, no overlap), on the floorplan and
+       placed designs, and its must-fail copies with a half moved or overlapping (run m64_candidate_a); the router's
+       count of violations on the routed layout.
+   * - M2
+     - The first draft of the limits took each half at 1 mW, half the bank's 2 mW, where each half is a bank macro
+       accessed on every access and its view gives it a full-width macro's power: the IR check would have seen 16.8
+       mW a column where the requirement gives 20.8 mW.
+     - medium
+     - ``macro_mw.fakeram_256x64 = 2.0`` in the locked limits, and the plan says why.
+     - sign-off's IR check with each half at 2 mW (the release run); ``make power-estimate`` counts 32 halves at the
+       limits' 2 mW.
+   * - M3
+     - The plan called the derivative a drop-in, while 16 more macros raise the slice's power by about two thirds and
+       the top's drop over each slice with it.
+     - medium
+     - A drop-in at the footprint, pins and timing only. The integration notes state the slice's power and supply
+       current, and that the chip must check its grid at that current.
+     - the integration notes' table, from sign-off's power figure of the release run.
+   * - M4
+     - The plan gave the core height as 182.8 um, the die's: four halves then seemed to leave 14.8 um, where the
+       178.47 um core leaves about 9 um.
+     - low
+     - Corrected: four halves and three gaps take 169.44 um from the south core edge, 9.03 um of rows above.
+     - the floorplan stage's report of the rows that each column and channel keeps.
+   * - N1
+     - In candidate A a shared buffer between two pins 42.48 um apart drives about 21 um to each; the clock tree
+       stage's trim moved it toward its tree net, along the pin axis in the channel, and judged the mean of the two
+       halves, so a 15 um move would have split their leads by about 16 ps, one of them under the FF window.
+     - high
+     - First, the trim moved a shared buffer only along the line halfway between its pins. On the routed layout the
+       halves still split by up to 6.8 ps, where the router took one wire through the data pins' access vias, and two
+       halves fell out of the SS window (run m64_shared_clock). Each half now has its own buffer at its pin, both
+       buffers of a bank on one tree net, chosen and moved together for the worse half.
+     - ``make check-clock`` on all 32 pins at SS and FF, with the rule that a bank's two buffers hang on one tree
+       net; ``make m64-check-clock-must-fail``.
+   * - N2
+     - The wire after the SRAM's buffer does not scale with the corner as the tree does, so the SS and FF windows
+       hold together only for SS leads of about 37 to 50 ps in A.
+     - medium
+     - The plan states the joint range; the clock tree stage and the routed ECO judge each choice against both
+       windows.
+     - ``make check-clock`` at both corners.
+   * - N3
+     - The plan expected under 3% of IR drop without deriving it: doubling the SRAM current can at most double
+       release 1.1's 1.49%, to 2.98%, if its worst node owes it all to the SRAMs.
+     - medium
+     - The plan gives the bound and names a denser macro strap as the lever held in reserve; sign-off's figure by
+       rail decides.
+     - sign-off's IR check in the release run.
+   * - N4
+     - The plan's bus claim for candidate B said the halves move 22 um across their channel, where banks move up to
+       85 um within their tile and about a dozen nets of each bank cross the channel.
+     - low
+     - Corrected, with the north strip's new height (171.6 to 180.6 um, 188 M4 tracks).
+     - ``make check-layout`` on both candidates (run m64_candidate_b misses the request hop).
+   * - N5
+     - The plan blamed the flow's final hold figure on one SPEF for all corners, where the kit's rules hold one
+       extraction model.
+     - low
+     - The cause is the port budgets' reference register, chosen before extraction in the final stage; it now reads
+       the constraints again on its extracted wires.
+     - the release record's two readings of hold on the worst endpoints of each corner.
+   * - N6
+     - The plan said the half's views give it 99% of a full-width macro's power (they are equal apart from name and
+       area), that a half's lowest supply bar lies 0.048 um above its edge (it lies on it), and that no SRAM input
+       needs a hold cell as in release 1.4 (release 1.1 needed 27 in this floorplan).
+     - low
+     - Corrected.
+     - ``make check-hold-buffers``: hold cells at SRAM inputs on the released layout.
+   * - E1
+     - The README had grown to 40,381 characters, the comparisons between releases and their narrative among them.
+     - low
+     - The README keeps the design, a picture, the targets by release, what is closed and open, building and testing,
+       the releases and a pointer to ``tools/``; the rest is in Release history and comparisons.
+     - the README's length.
+   * - E2
+     - Release 1.4's flow read -0.06 ps of hold at FF on ``qm_rd_row[31]`` in its final report, where its routed
+       ECO read +4.69 ps and sign-off +2.89 ps.
+     - medium
+     - See N5.
+     - See N5.
+   * - E3
+     - The floorplan and bus plan checks were copied for the square derivative (1,109 lines beside 663, and 1,019
+       beside 633).
+     - low
+     - The new level shares release 1.1's outline and reuses release 1.1's checks, generalized to the halves, with no
+       copy; the earlier levels' check logs are unchanged byte for byte.
+     - ``make check-layout`` and ``check-layout-final`` on releases 1.0 to 1.3 before and after the change; the
+       same on the new level.
+   * - E4
+     - The lane gate's proof of the tiles' equality ran for group 0 in make; groups 1 to 3 had run once outside it.
+     - low
+     - ``make sq-check-tile-gate-proof-all`` proves each of the four groups, and ``make signoff`` runs it; CI keeps
+       group 0.
+     - ``make sq-check-tile-gate-proof-all``: four proofs by k-induction, about 195 s each.
+   * - E5
+     - The project's own hand-written test input (the lane gate's first draft) stood among the level's sources.
+     - low
+     - It stands in ``tests/cases/`` with the make rules that read it, listed in the folder's README.
+     - ``make check-tile-gate-must-fail`` and ``make sq-check-tile-gate-proof-must-fail`` read it and fail as they
+       should.

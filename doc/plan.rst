@@ -1425,7 +1425,8 @@ Two candidates differ in how a bank's two halves stand in the tile, and each is 
 Each is judged by the congestion of its global route, the worst paths at SS with scan flops, clock gates, the
 constraints' derates and uncertainty in, the wire length and the bus hops, with a record and a picture of each. In A
 a bank's two clock pins stand one above the other, 42.48 um apart, and in B across the channel, about 22 um apart,
-so a buffer between them drives about 21 um of wire to each pin in A and 11 um in B.
+so a buffer between them drives about 21 um of wire to each pin in A and 11 um in B (see Clocks below for why the
+released layout gives each half a buffer of its own).
 
 .. list-table::
    :header-rows: 1
@@ -1458,7 +1459,7 @@ so a buffer between them drives about 21 um of wire to each pin in A and 11 um i
    * - SRAM leads at the clock tree stage (SS; FF), placement estimates
      - 31.1 to 40.9 ps; 20.0 to 27.7 ps, all in both windows
      - 31.3 to 46.9 ps; 16.7 to 31.0 ps, three banks outside the FF window
-   * - lead between a bank's two halves
+   * - lead between a bank's two halves, with one buffer a bank as the candidates were laid out
      - within 0.2 ps
      - within 0.4 ps
 
@@ -1498,17 +1499,23 @@ must-fail run.
 Clocks
 ^^^^^^
 
-The tree of ``clk`` is built as in release 1.4. The 32 SRAM clock pins hang off the register tree by bank: each bank
-gets one buffer of its own, placed between its two halves' clock pins and driving both, so both halves of a bank sit
-on the same branch and their leads differ only by the buffer's two wires, about 21 um each. Where the clock tree stage
-moves a buffer toward its tree net to trim the lead, a shared buffer moves only along the line halfway between its
-two pins, so the wires stay equal. The wires after the buffer do not scale with the corner as the tree does: with
-about 11 ps of such delay w, the FF lead is about 0.6 x (SS lead + w) - w, so the two windows hold together only for
-SS leads of about 37 to 50 ps; the stage judges each choice against both windows, so it aims there. Every pin's lead over its tile's
-registers is held in release 1.4's windows, 40 +- 10 ps at SS and 24 +- 6 ps at FF, designed in at the clock tree
-stage and mended by the routed ECO against both windows on its own extraction, a bank's buffer judged by the worse of
-its two halves. ``make check-clock`` fails for this level on any of the 32 pins outside either window, with a
-must-fail copy whose first bank buffer is a delay cell.
+The tree of ``clk`` is built as in release 1.4. The 32 SRAM clock pins hang off the register tree by bank: each
+half has its own buffer at its clock pin, and both buffers of a bank hang on the same net of the tree, chosen at the
+clock tree stage for the worse of the two halves, so both halves of a bank sit on the same branch. The routed ECO
+moves a bank's two buffers together, to one tree net and one size, judged by the worse half. Every pin's lead over
+its tile's registers is held in release 1.4's windows, 40 +- 10 ps at SS and 24 +- 6 ps at FF, designed in at the
+clock tree stage and mended by the routed ECO against both windows on its own extraction. ``make check-clock`` fails
+for this level on any of the 32 pins outside either window and on a bank whose halves' buffers hang on different
+nets, with a must-fail copy whose first SRAM buffer is a delay cell.
+
+The first layout of candidate A drove both halves of a bank from one buffer placed halfway between their clock pins,
+42.48 um apart. At the clock tree stage, on placement estimates, the two halves' leads differed by 0.2 ps at most,
+but the router took the wire to one of them along the column's edge through the pin-access vias of its data pins,
+with a dozen jogs and vias: on the extracted wires the halves of four banks differed by 4.4 to 6.8 ps, and two halves
+fell out of the SS window (24.3 and 29.5 ps) where the routed ECO could not move the shared buffer to mend one half
+without the other (run m64_shared_clock). A buffer at each pin drives a wire of a micron or two, so the halves'
+leads follow their own buffer, and a wire after the buffer that does not scale with the corner as the tree does no
+longer pulls the SS and FF leads apart.
 
 Each bank's address and enables now drive two SRAM inputs, so a bank has 148 SRAM inputs against 138, 2,368 in all
 against 2,208, and every one of them needs 58 ps of hold at FF (50 ps in the view and 8 ps of uncertainty). Release 1.4 needed no
