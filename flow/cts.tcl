@@ -271,7 +271,8 @@ if {[info exists sram_fast_lead]} {
   source [file join [file dirname [info script]] sram_leads.tcl]
   report_sram_leads "built" cts
   for {set round 0} {$round < $sram_tap_rounds && [sram_lead_misses $cts_sram_lead_margin] > 0} {incr round} {
-    puts "cts: [retap_srams $cts_sram_lead_margin $eco_sram_tap_reach] SRAM clock buffers moved in round $round"
+    set reach [expr {[info exists cts_sram_tap_reach] ? $cts_sram_tap_reach : $eco_sram_tap_reach}]
+    puts "cts: [retap_srams $cts_sram_lead_margin $reach] SRAM clock buffers moved in round $round"
     detailed_placement
     estimate_parasitics -placement
   }

@@ -100,7 +100,10 @@ if {![info exists eco_setup_target]} {
 if {[info exists eco_sram_lead_margin]} {
   source [file join [file dirname [info script]] sram_leads.tcl]
 }
+# A level that sets eco_sram_lead_retry gives misses that rerouting brought a retap of their own, even after a round
+# whose retap moved nothing.
 set lead_moves 1
+set last_missing {}
 for {set round 0} {$round <= $eco_rounds} {incr round} {
   extract eco_round_$round
   free_test_controls
@@ -114,6 +117,13 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   if {[info exists eco_sram_lead_margin]} {
     set lead_misses [sram_lead_misses $eco_sram_lead_margin]
     report_sram_leads "round $round"
+    if {[info exists eco_sram_lead_retry] && $eco_sram_lead_retry} {
+      set missing [sram_lead_missing $eco_sram_lead_margin]
+      if {$lead_moves == 0 && $missing ne $last_missing} {
+        set lead_moves 1
+      }
+      set last_missing $missing
+    }
   }
   puts [format "eco: round %d starts with %d slew and load misses, setup %.2f" $round $misses $setup]
   # A level that repairs hold to a margin here also goes on while any end misses hold.

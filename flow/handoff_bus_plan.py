@@ -65,6 +65,7 @@ def read_log(path, plan):
             (r'handle port (\S+) is not driven by a register through repeaters$', 'place'),
             (r'(.+ registers?) (?:in|stand outside) (.+)$', 'place'),
             (r'no global route guides in (.+)$', 'no_guides'),
+            (r'(\d+) halves of (\d+) banks, (\w+), channels (.+)$', 'halves'),
         ]
         for pattern, kind in patterns:
             found = re.match(pattern, text)

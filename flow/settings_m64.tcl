@@ -24,4 +24,20 @@ unset slvt_limit_pct
 # Release 1.4's window, 24 +- 6 ps over the tile's registers, from the SRAM's hold at FF
 set sram_fast_lead 24.0
 set sram_fast_lead_window 6.0
-set cts_sram_lead_margin 1.0
+# The clock tree stage mends leads within 2 ps of either window's edge, since on the routed wires two halves fell
+# just outside a window that the estimates had them inside (run m64_half_buffers), and the routed ECO tries again on
+# misses that its own rerouting brings.
+set cts_sram_lead_margin 2.0
+set eco_sram_lead_retry 1
+# On routed wires the ECO's estimate of another tree net's arrival missed by up to 38 ps where the new wire came out
+# long, and banks swung between nets (run m64_lead_memory). The routed ECO therefore keeps each bank on the tree net
+# that the clock tree stage chose, and mends a half only by the size of its own buffer, whose delay it measures on the
+# routed wires, from a wider range of sizes.
+set cts_sram_tap_reach $eco_sram_tap_reach
+set eco_sram_tap_reach 0.0
+set sram_clock_buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Hung 120 um from its tree net, a half's buffer took up to 96 ps (tile 2 bank 3) behind the slow edge at the end of
+# the new wire, where the sizes moved its lead in steps of up to 24 ps and none fell in the window (run m64_size_only).
+# Within 60 um the clock tree stage put all 32 leads inside both windows.
+set sram_tap_reach 60.0

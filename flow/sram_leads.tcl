@@ -79,6 +79,18 @@ proc sram_lead_misses {margin} {
   return $misses
 }
 
+# The SRAMs that miss by more than the window less the margin, by name
+proc sram_lead_missing {margin} {
+  set missing {}
+  dict for {name state} [sram_leads] {
+    lassign $state buffer lead fast_lead
+    if {[lead_misses $lead $fast_lead $margin]} {
+      lappend missing $name
+    }
+  }
+  return [lsort $missing]
+}
+
 # How far a choice lies from the window's centre at SS, in ps. Where the leads at FF are held, the miss at FF counts
 # in the same share of its own window, and the worse of the two is taken.
 proc lead_error {miss fast_miss} {
@@ -128,12 +140,44 @@ proc retap_srams {margin reach} {
   dict for {name state} [sram_leads] {
     dict lappend groups [regsub {\.half_\d+$} $name {}] [list $name {*}$state]
   }
+  # A level that sets eco_sram_lead_retry keeps, from round to round, each bank's best measured state and the tree
+  # nets whose move came out more than 3 ps worse than predicted. Those nets are not tried again for the bank, and a
+  # bank that no net can bring nearer goes back to its best state.
+  set memory [expr {[info exists ::eco_sram_lead_retry] && $::eco_sram_lead_retry}]
+  foreach store {retap_best retap_bad retap_last} {
+    if {![info exists ::$store]} {
+      set ::$store [dict create]
+    }
+  }
   set moved 0
   dict for {group members} $groups {
     set missing 0
     foreach member $members {
       lassign $member name buffer lead fast_lead
       incr missing [lead_misses $lead $fast_lead $margin]
+    }
+    if {$memory} {
+      set now -1e9
+      set now_sizes {}
+      foreach member $members {
+        lassign $member name buffer lead fast_lead
+        set fast_miss [expr {$::hold_fast_leads ? abs($fast_lead - $::sram_fast_lead) : ""}]
+        set now [expr {max($now, [lead_error [expr {abs($lead - $::sram_clock_lead)}] $fast_miss])}]
+        lappend now_sizes [[$buffer getMaster] getName]
+      }
+      set now_net [[[lindex $members 0 1] findITerm A] getNet]
+      if {![dict exists $::retap_best $group] || $now < [lindex [dict get $::retap_best $group] 0]} {
+        dict set ::retap_best $group [list $now $now_net $now_sizes]
+      }
+      if {[dict exists $::retap_last $group]} {
+        lassign [dict get $::retap_last $group] last_net last_error
+        if {$last_net eq $now_net && $now > $last_error + 3.0} {
+          dict lappend ::retap_bad $group [$now_net getName]
+          puts [format "eco: bank %s came out %.1f ps from its windows on %s, where %.1f was predicted" $group $now \
+            [$now_net getName] $last_error]
+        }
+        dict unset ::retap_last $group
+      }
     }
     if {!$missing} {
       continue
@@ -187,6 +231,9 @@ proc retap_srams {margin reach} {
       if {$net eq $current} {
         continue
       }
+      if {$memory && [dict exists $::retap_bad $group] && [$net getName] in [dict get $::retap_bad $group]} {
+        continue
+      }
       set at_net {}
       set farthest 0.0
       set near ""
@@ -218,14 +265,19 @@ proc retap_srams {margin reach} {
       set fast_target [expr {$fast_mean - $::sram_fast_lead}]
     }
     set error -1e9
+    set outside 0
     foreach member $members {
       lassign $member name buffer lead fast_lead
       set fast_miss ""
       if {$::hold_fast_leads} {
         set fast_miss [expr {abs($fast_lead - $::sram_fast_lead)}]
       }
-      set error [expr {max($error, [lead_error [expr {abs([arrival $name/clk] - $target)}] $fast_miss] - 1.0)}]
+      set member_error [lead_error [expr {abs([arrival $name/clk] - $target)}] $fast_miss]
+      set error [expr {max($error, $member_error - 1.0)}]
+      incr outside [expr {$member_error > $::sram_lead_window}]
     }
+    # With the memory above, a choice that brings more halves inside both windows wins over one that only lowers the
+    # worse half's error.
     # On each net, each half takes the size that brings it nearest, and the net is judged by the worse half.
     set choice ""
     foreach source $sources {
@@ -234,6 +286,7 @@ proc retap_srams {margin reach} {
       set sizes {}
       set predicted {}
       set index 0
+      set source_outside 0
       foreach {at fast_at} $ats {
         set member_miss ""
         dict for {size delays} $through {
@@ -247,16 +300,38 @@ proc retap_srams {margin reach} {
             set member_miss $this_miss
             set member_size $size
             set member_predicted [list [expr {$at + $delay}] [expr {$fast_at + $fast_delay}]]
+            set member_outside [expr {[lead_error [expr {abs($at + $delay - $target)}] $fast_miss] > $::sram_lead_window}]
           }
         }
+        incr source_outside $member_outside
         set miss [expr {max($miss, $member_miss)}]
         lappend sizes $member_size
         lappend predicted {*}$member_predicted
         incr index
       }
-      if {$miss < $error} {
+      if {$memory ? ($source_outside < $outside || ($source_outside == $outside && $miss < $error)) : $miss < $error} {
         set error $miss
+        set outside $source_outside
         set choice [list $net $sizes $predicted $pin]
+      }
+    }
+    if {$choice eq "" && $memory} {
+      lassign [dict get $::retap_best $group] best_error best_net best_sizes
+      if {$best_error < $now && ($best_net ne $now_net || $best_sizes ne $now_sizes)} {
+        foreach member $members best_size $best_sizes {
+          lassign $member name buffer lead fast_lead
+          if {$best_net ne $current} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $best_net
+          }
+          $buffer swapMaster [[ord::get_db] findMaster $best_size]
+          $buffer setDoNotTouch 1
+          puts [format "eco: SRAM %s leads by %.1f ps; its buffer goes back to %s on %s, where it measured %.1f ps off" \
+            $name $lead $best_size [$best_net getName] $best_error]
+        }
+        dict set ::retap_last $group [list $best_net $best_error]
+        incr moved
+        continue
       }
     }
     if {$choice eq ""} {
@@ -268,6 +343,9 @@ proc retap_srams {margin reach} {
       continue
     }
     lassign $choice net sizes predicted pin
+    if {$memory} {
+      dict set ::retap_last $group [list $net $error]
+    }
     foreach member $members size $sizes {predicted_lead fast_predicted} $predicted {
       lassign $member name buffer lead fast_lead
       if {$net ne $current} {
