@@ -183,3 +183,20 @@ m64-compare: eco1 sq
 	$(MAKE) --no-print-directory -k hold-buffers-report clock-tree-report area-report power-estimate $(SQ_VARS) \
 	    OWN_DIR=$(BUILD)/compare/sq $(SQ_POWER_VARS) POWER_DIR=$(BUILD)/compare/sq/power || status=1; \
 	exit $$status
+
+# Hold on named endpoints, as the flow's final stage reads it on its database and extraction, beside sign-off's
+# reports (runs/m64_hold_readings.rst)
+M64_HOLD_ENDPOINTS ?= u_tile_2.g_bank\[0\].u_bank.g_entry\[2\].stored_row\[5\]$$_DFF_P_ \
+    u_tile_1.g_bank\[2\].u_bank.forward_data\[51\]$$_DFF_P_ u_tile_1.g_bank\[2\].u_bank.forward_data\[28\]$$_DFF_P_ \
+    u_tile_3.g_bank\[2\].u_bank.g_entry\[1\].stored_data\[38\]$$_DFF_P_ u_handle.qm_hdl_bank\[10\]$$_DFF_P_ \
+    u_ingress.packet_count\[3\]\[1\]$$_DFFE_PP_ u_tile_3.g_bank\[3\].u_bank.g_entry\[1\].stored_row\[7\]$$_DFF_P_
+
+.PHONY: m64-hold-readings hold-readings
+m64-hold-readings:
+	test -s $(M64_DIR)/pnr/final.odb && test -s $(M64_DIR)/pnr/final.spef
+	$(call m64_make,hold-readings)
+
+hold-readings:
+	HOLD_ENDPOINTS='$(M64_HOLD_ENDPOINTS)' $(PNR) scripts/hold_readings.tcl > $(PNR_DIR)/hold_readings.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/hold_readings.log; exit 1; }
+	grep '^hold_readings:' $(PNR_DIR)/hold_readings.log
