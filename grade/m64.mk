@@ -122,7 +122,7 @@ m64-own-checks: m64
 	$(MAKE) --no-print-directory -k own-checks check-hold-buffers check-hold-buffers-must-fail \
 	    clock-tree-report area-report power-estimate power-estimate-must-fail $(M64_VARS) \
 	    HOLD_BUFFER_LIMIT=$(M64_HOLD_BUFFER_LIMIT) $(M64_POWER_VARS) || status=1; \
-	$(MAKE) --no-print-directory -k m64-check-clock-must-fail || status=1; \
+	$(MAKE) --no-print-directory -k m64-check-clock-must-fail m64-check-clock-branch-must-fail || status=1; \
 	exit $$status
 
 # The clock check on a copy of the final layout whose first SRAM buffer is a delay cell, which moves the lead of the
@@ -140,9 +140,10 @@ m64-check-clock-must-fail:
 	sed -nE 's/^ *- sram_clock_0 \( sram_clock_buffer_0 Y \) \( (u_tile_[^ ]*half_[01]) clk \).*/\1/p' \
 	    $(M64_CLOCK_FAULT_DIR)/final.def | sed 's/\\//g' > $(M64_CLOCK_FAULT_DIR)/half.txt
 	test -s $(M64_CLOCK_FAULT_DIR)/half.txt || { echo "m64-check-clock-must-fail: sram_clock_buffer_0 clocks no half"; exit 1; }
-	status=0; CHECK_DEF=$(M64_CLOCK_FAULT_DIR)/final.def CHECK_SPEF=$(M64_DIR)/pnr/final.spef $(M64_VARS) \
-	    $(PNR) scripts/check_clock.tcl > $(M64_CLOCK_FAULT_DIR)/check_clock.log 2>&1 || status=$$?; \
-	test $$status = 1 || { tail -20 $(M64_CLOCK_FAULT_DIR)/check_clock.log; echo "exit status $$status, not 1"; exit 1; }
+	$(call m64_make,clock-check-on) CHECK_DEF=$(M64_CLOCK_FAULT_DIR)/final.def CHECK_SPEF=$(M64_DIR)/pnr/final.spef \
+	    CLOCK_CHECK_LOG=$(M64_CLOCK_FAULT_DIR)/check_clock.log
+	test "$$(cat $(M64_CLOCK_FAULT_DIR)/check_clock.log.status)" = 1 \
+	    || { tail -20 $(M64_CLOCK_FAULT_DIR)/check_clock.log; echo "exit status not 1"; exit 1; }
 	tail -1 $(M64_CLOCK_FAULT_DIR)/check_clock.log | grep -q '^check_clock: FAIL, ' \
 	    || { tail -20 $(M64_CLOCK_FAULT_DIR)/check_clock.log; exit 1; }
 	half=$$(cat $(M64_CLOCK_FAULT_DIR)/half.txt); \
@@ -154,6 +155,39 @@ m64-check-clock-must-fail:
 	    || { echo "m64-check-clock-must-fail: $$half is not a miss at FF"; exit 1; }; \
 	echo "m64-check-clock-must-fail: $$half a miss at SS and FF"
 	tail -1 $(M64_CLOCK_FAULT_DIR)/check_clock.log
+
+# The clock check on a copy of the final layout whose second SRAM buffer (the other half of the first bank) hangs on
+# another tree net than its partner. It must end on the check's own FAIL, naming that bank's halves.
+M64_BRANCH_FAULT_DIR = $(M64_DIR)/own/branch_fault
+
+m64-check-clock-branch-must-fail:
+	test -s $(M64_DIR)/pnr/final.def && test -s $(M64_DIR)/pnr/final.spef
+	rm -rf $(M64_BRANCH_FAULT_DIR)
+	mkdir -p $(M64_BRANCH_FAULT_DIR)
+	awk 'index($$0, "( sram_clock_buffer_1 A )") && !moved { sub(/ \( sram_clock_buffer_1 A \)/, ""); moved = 1 } \
+	    moved == 1 && !added && /^ *- clknet_/ && !index($$0, "( sram_clock_buffer_0 A )") && !index($$0, "( sram_clock_buffer_1 A )") \
+	        { sub(/ \+ USE CLOCK/, " ( sram_clock_buffer_1 A ) + USE CLOCK"); added = index($$0, "( sram_clock_buffer_1 A )") > 0 } \
+	    { print } END { if (!moved || !added) exit 1 }' $(M64_DIR)/pnr/final.def > $(M64_BRANCH_FAULT_DIR)/final.def \
+	    || { echo "m64-check-clock-branch-must-fail: could not move sram_clock_buffer_1 to another tree net"; exit 1; }
+	sed -nE 's/^ *- sram_clock_1 \( sram_clock_buffer_1 Y \) \( (u_tile_[^ ]*)\.half_[01] clk \).*/\1/p' \
+	    $(M64_BRANCH_FAULT_DIR)/final.def | sed 's/\\//g' > $(M64_BRANCH_FAULT_DIR)/bank.txt
+	test -s $(M64_BRANCH_FAULT_DIR)/bank.txt || { echo "m64-check-clock-branch-must-fail: sram_clock_buffer_1 clocks no half"; exit 1; }
+	$(call m64_make,clock-check-on) CHECK_DEF=$(M64_BRANCH_FAULT_DIR)/final.def CHECK_SPEF=$(M64_DIR)/pnr/final.spef \
+	    CLOCK_CHECK_LOG=$(M64_BRANCH_FAULT_DIR)/check_clock.log
+	test "$$(cat $(M64_BRANCH_FAULT_DIR)/check_clock.log.status)" = 1 \
+	    || { tail -20 $(M64_BRANCH_FAULT_DIR)/check_clock.log; echo "exit status not 1"; exit 1; }
+	tail -1 $(M64_BRANCH_FAULT_DIR)/check_clock.log | grep -q '^check_clock: FAIL, ' \
+	    || { tail -20 $(M64_BRANCH_FAULT_DIR)/check_clock.log; exit 1; }
+	bank=$$(cat $(M64_BRANCH_FAULT_DIR)/bank.txt); \
+	sed 's/\\//g' $(M64_BRANCH_FAULT_DIR)/check_clock.log | grep -F "the halves of $$bank hang on" \
+	    || { tail -20 $(M64_BRANCH_FAULT_DIR)/check_clock.log; echo "m64-check-clock-branch-must-fail: $$bank not named"; exit 1; }
+	grep '^SRAM halves:' $(M64_BRANCH_FAULT_DIR)/check_clock.log
+
+# The clock check on a given layout and its parasitics, with the level's views, keeping its exit status beside its log
+.PHONY: clock-check-on
+clock-check-on:
+	status=0; CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) $(PNR) scripts/check_clock.tcl > $(CLOCK_CHECK_LOG) 2>&1 \
+	    || status=$$?; echo $$status > $(CLOCK_CHECK_LOG).status
 
 # Layout checks: release 1.1's floorplan check at each stage and its bus plan check on the placed design, with the
 # must-fail input, and the pins and straps against release 1.1's abstract
