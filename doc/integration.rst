@@ -523,6 +523,65 @@ for their first line. What the chip changes is this:
 Nothing in the chip's clocks or budgets changes. The block's scan chains hold release 1.3's registers less the core
 reset synchronizer's late register (15,961 registers), so the chip's test patterns come from the new netlist.
 
+Release 1.5, the half-width memory derivative
+---------------------------------------------
+
+Release 1.5 (``pbuf_m64``) builds each bank from two ``fakeram_256x64`` halves, for a chip whose memory supply offers
+the bank memory only as 64-bit-wide instances. It is a drop-in for release 1.1 at the footprint, pins and timing:
+its outline (364.986 x 182.790 um), its pins with their names, directions, layers, shapes and order, the monitor
+keep-out and the M8 and M9 straps equal release 1.1's abstract (``make m64-pin-match``), and its clocks, modes, port
+budgets, function, latencies and reset contract are release 1.1's. What the chip changes is this:
+
+* the views, from ``views/m64/``: the abstract (the same pins and straps, with obstructions over the new macro
+  places), the timing models and SDCs of the new layout, and the netlist, whose 32 SRAM instances are
+  ``u_tile_T.g_bank[B].u_bank.u_sram.half_0`` (bits 0 to 63) and ``half_1`` (bits 64 to 127);
+* the memory supply's ``fakeram_256x64`` views at the chip's level, for the halves inside the block;
+* the block's scan chains, which hold release 1.4's registers (15,961), so the test patterns come from the new
+  netlist.
+
+It is not a drop-in at power. The half's views give it a full-width macro's clock energy and leakage, and each half
+is accessed on every access to its bank, so 32 halves take twice the SRAM power of 16 macros. These figures are
+sign-off's, run signoff_rel9, at SS (0.63 V):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - At the workload
+     - Release 1.1
+     - Release 1.5
+     - Supply current, 1.5
+   * - power, each SRAM at its view's power plus the specified 2 mW
+     - 125.1 mW
+     - 204.2 mW
+     - 324 mA
+   * - of it the SRAMs (16 macros, or 32 halves)
+     - 83.5 mW
+     - 166.0 mW
+     - 264 mA
+   * - of it the specified 2 mW for each SRAM
+     - 32 mW
+     - 64 mW
+     - 102 mA
+   * - standard cells
+     - 41.7 mW
+     - 38.1 mW
+     - 61 mA
+   * - static IR drop inside the block, VDD and VSS
+     - 1.49%, 1.47%
+     - 1.93% (12.1 mV), 1.62%
+     -
+
+The chip must check its grid at the new current before it takes release 1.5: 324 mA a slice at the workload, 79 mW
+and 125 mA more than release 1.1, with the drop inside the block at 12.1 mV of the 18.9 mV that 3% allows. If the
+chip holds 3% at the cells, its own grid down to the block's M9 pins may drop at most 6.8 mV (1.07%) over a
+release 1.5 slice, against 9.5 mV over release 1.1's. Both figures count each half at the specified 2 mW on top of its
+typical-only view, so they are estimates.
+
+Nothing in the chip's floorplan, clocks or budgets changes. The SRAM clock pins now number 32, each on its own
+buffer inside the block and held 40 +- 10 ps ahead of its tile's registers at SS and 24 +- 6 ps at FF, which the
+block's own clock tree keeps and the chip does not see.
+
 What was not checked
 --------------------
 

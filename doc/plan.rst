@@ -1379,7 +1379,8 @@ outline, pins, pin order, pin layers, keep-out and supply straps, so the chip sw
 its floorplan, clocks or budgets. It is not a drop-in at power: the half's timing and power views equal the
 full-width macro's apart from its name and area (1.345 pJ a clock edge, 0.129 mW of leakage), so 32 halves take twice
 the SRAM power of 16 macros, and with the limits' 2 mW a half on top the slice comes to about
-32 x 5.16 + 41.66 = 207 mW at the workload against release 1.1's 125.1 mW. The limits (``signoff/pbuf_m64.limits.toml``) are
+32 x 5.16 + 41.66 = 207 mW at the workload against release 1.1's 125.1 mW. The limits
+(``signoff/pbuf_m64.limits.toml``) are
 release 1.0's, with each half taken at 2 mW for the IR check, since each is a bank macro accessed on every access to
 its bank. The level's own goals are release 1.1's: at most 41.66 mW in the standard cells at the workload (SS) and
 at most 3,210 hold buffers.
@@ -1501,10 +1502,12 @@ Clocks
 
 The tree of ``clk`` is built as in release 1.4. The 32 SRAM clock pins hang off the register tree by bank: each
 half has its own buffer at its clock pin, and both buffers of a bank hang on the same net of the tree, chosen at the
-clock tree stage for the worse of the two halves, so both halves of a bank sit on the same branch. The routed ECO
-moves a bank's two buffers together, to one tree net and one size, judged by the worse half. Every pin's lead over
-its tile's registers is held in release 1.4's windows, 40 +- 10 ps at SS and 24 +- 6 ps at FF, designed in at the
-clock tree stage and mended by the routed ECO against both windows on its own extraction. ``make check-clock`` fails
+clock tree stage for the worse of the two halves among the tree nets within 60 um, so both halves of a bank sit on
+the same branch. Every pin's lead over its tile's registers is held in release 1.4's windows, 40 +- 10 ps at SS and
+24 +- 6 ps at FF. The clock tree stage designs them in on placement estimates, mending every lead within 2 ps of
+either window's edge by moving a bank's two buffers together to another tree net, each half at its own buffer size.
+The routed ECO then mends on its own extraction, but only by the size of each half's own buffer (BUFx2 to BUFx12f),
+whose delay it measures on the routed wires, and keeps each bank on its tree net. ``make check-clock`` fails
 for this level on any of the 32 pins outside either window and on a bank whose halves' buffers hang on different
 nets, with a must-fail copy whose first SRAM buffer is a delay cell.
 
@@ -1515,10 +1518,16 @@ with a dozen jogs and vias: on the extracted wires the halves of four banks diff
 fell out of the SS window (24.3 and 29.5 ps) where the routed ECO could not move the shared buffer to mend one half
 without the other (run m64_shared_clock). A buffer at each pin drives a wire of a micron or two, so the halves'
 leads follow their own buffer, and a wire after the buffer that does not scale with the corner as the tree does no
-longer pulls the SS and FF leads apart.
+longer pulls the SS and FF leads apart. Three more layouts showed what else the leads need (runs m64_half_buffers,
+m64_lead_memory and m64_size_only): the routed ECO's estimate of another tree net's arrival missed by up to 38 ps
+where the new wire came out long, so that banks swung between nets, and a buffer hung 100 um along a new wire took
+up to 96 ps behind its slow edge, where no size gave a lead inside the window. Hence the 60 um reach at the clock
+tree stage and the ECO's mend by size alone. The released layout holds all 32 leads at 32.2 to 48.2 ps at SS and
+19.1 to 29.7 ps at FF.
 
 Each bank's address and enables now drive two SRAM inputs, so a bank has 148 SRAM inputs against 138, 2,368 in all
-against 2,208, and every one of them needs 58 ps of hold at FF (50 ps in the view and 8 ps of uncertainty). Release 1.4 needed no
+against 2,208, and every one of them needs 58 ps of hold at FF (50 ps in the view and 8 ps of uncertainty).
+Release 1.4 needed no
 hold cell at an SRAM input, but in this floorplan release 1.1 needed 27 (its leads were held at SS only). With the
 leads inside the FF window as well, the SRAM inputs should need few, and the count at SRAM inputs is reported by
 ``make check-hold-buffers``.
@@ -1532,8 +1541,8 @@ as in sign-off, and the cause is not the parasitics. The port budgets count from
 arrival lies nearest the mean, chosen when the constraints are read: the routed ECO reads them again after each
 extraction, but the final stage read them before its extraction, so it timed the ports against another register.
 The final stage now reads the constraints again on its extracted wires, as sign-off does. The routed ECO pads
-hold to a margin of 5 ps on its own extraction at both corners (release 1.3's setting), and ends only when no end
-misses. The release record gives both readings on the worst endpoints of each corner.
+hold to a margin of 5 ps on its own extraction at both corners (release 1.3's setting) and goes on, up to its last
+round, while an end misses. Both readings on the worst endpoints of each corner are in run m64_hold_readings.
 
 Verification
 ^^^^^^^^^^^^

@@ -44,7 +44,8 @@ reset bypasses as kit cells in the RTL, and a drop-in for release 1.2. The chip 
 its floorplan or clocks. Release 1.4 takes release 1.3's RTL, less a dead register of the core reset synchronizer,
 at the base grade's clock into a square outline of the same area (258.3 x 258.1 um) for a chip that tiles its
 slices in a square array. It has a new footprint, pin positions and views, with the same pin names, clocks, modes
-and port budgets. Release 1.5 (``pbuf_m64``), the half-width memory derivative, is open and being laid out.
+and port budgets. Release 1.5 (``pbuf_m64``) builds each bank of release 1.4's RTL from two 256 x 64 halves in
+release 1.1's outline, pins and straps, a drop-in for release 1.1 at its footprint, pins and timing.
 
 Sign-off status
 ---------------
@@ -519,8 +520,197 @@ were not measured apart.
 Release 1.5
 -----------
 
-Release 1.5 (``pbuf_m64``) is the half-width memory derivative, with each bank in two 256 x 64 halves. Its limits
-are locked in ``signoff/pbuf_m64.limits.toml``. It is being laid out, and it has no figures yet.
+Release 1.5 (``pbuf_m64``) is the half-width memory derivative: release 1.4's RTL with each bank built from two
+``fakeram_256x64`` halves, in release 1.1's outline, pins, pin order, pin layers, keep-out and supply straps, at
+0.888 ns. Its plan is in Chuzhou-PBUF plan (Release 1.5, the half-width memory derivative), its review rows M1 to
+M4, N1 to N6 and E1 to E5 in ``doc/design_review.rst``, its floorplan candidates in runs m64_candidate_a and
+m64_candidate_b, and the four clock layouts before the released one in runs m64_shared_clock, m64_half_buffers,
+m64_lead_memory and m64_size_only. The chip swaps the views and changes nothing in its floorplan, clocks or budgets;
+the slice's power rises (see Chuzhou-PBUF integration notes, Release 1.5).
+
+Closed in release 1.5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 27 38 25
+
+   * - Item
+     - Before
+     - After (release 1.5)
+     - Record
+   * - half-width derivative
+     - none
+     - ``pbuf_m64`` passes the sign-off command and every own check with 32 halves in release 1.1's outline
+     - ``runs/signoff_rel9.rst``
+   * - outline, pins, straps
+     - release 1.1's abstract
+     - equal to it: pin names, directions, layers, shapes, order and the M8 and M9 straps
+       (``make m64-pin-match``, with a moved pin as must-fail)
+     - ``runs/signoff_rel9.rst``
+   * - floorplan
+     - 16 full-width macros, two a column
+     - four halves a column, 0.48 um apart from the south core edge; two candidates to the clock tree, the stacked
+       one chosen; rows and taps reported by column and channel
+     - ``runs/m64_candidate_a.rst``, ``runs/m64_candidate_b.rst``
+   * - bus plan
+     - release 1.1's
+     - unchanged, held by release 1.1's check generalized to the halves
+     - ``make m64-check-layout``
+   * - SRAM clock leads
+     - 16 pins, release 1.4's windows
+     - 32 pins, each half on its own buffer and both buffers of a bank on one tree net, all inside both windows:
+       32.2 to 48.2 ps at SS, 19.1 to 29.7 ps at FF
+     - ``make check-clock``, ``make m64-check-clock-must-fail``
+   * - standard-cell power
+     - release 1.1: 41.66 mW
+     - 38.12 mW by sign-off (goal at most 41.66 mW)
+     - ``runs/signoff_rel9.rst``
+   * - hold buffers
+     - release 1.1: 3,210
+     - 1,187, 15 of them at SRAM inputs (goal at most 3,210)
+     - ``make check-hold-buffers``
+   * - flow and sign-off at hold
+     - release 1.4: the flow's final report -0.06 ps at FF, sign-off +2.89 ps
+     - the final stage reads the port budgets again on its extraction: +5.16 ps by the flow, +2.09 ps by sign-off
+     - ``runs/m64_hold_readings.rst``
+   * - duplicated checks
+     - square derivative's copies of the floorplan and bus plan checks
+     - the new level reuses release 1.1's checks, generalized; the earlier levels' logs unchanged
+     - review E3
+   * - lane gate proof
+     - group 0 in make
+     - all four groups in ``make signoff``
+     - review E4
+   * - test inputs
+     - among the sources
+     - ``tests/cases/``
+     - review E5
+
+Release 1.5 against releases 1.1 and 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is sign-off's report at the workload (SS), in runs signoff_rel8 (releases 1.1 and 1.4) and signoff_rel9
+(release 1.5). The SRAMs count their view's own power plus the limits' 2 mW each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 57 14 14 14
+
+   * - Power (mW)
+     - Release 1.1
+     - Release 1.4
+     - Release 1.5
+   * - SRAMs (16 macros, or 32 halves)
+     - 83.46
+     - 83.37
+     - 166.03
+   * - clock tree and clock gates
+     - 4.58
+     - 4.42
+     - 4.47
+   * - registers
+     - 17.63
+     - 14.26
+     - 14.84
+   * - combinational logic with the hold buffers
+     - 19.46
+     - 13.78
+     - 18.82
+   * - total
+     - 125.12
+     - 115.82
+     - 204.16
+   * - of it leakage
+     - 2.67
+     - 2.61
+     - 4.71
+   * - standard cells (total less SRAMs; goal for release 1.5: at most 41.66)
+     - 41.66
+     - 32.46
+     - 38.12
+
+The rise is the SRAMs'. A half's view gives it the same clock energy (1.345 pJ a clock edge) and leakage (0.129 mW)
+as a full-width macro, and each half is accessed on every access to its bank, so 32 halves take 5.19 mW each at
+the workload with the limits' 2 mW, as release 1.4's 16 macros took 5.21 mW each: 82.7 mW more in all. The standard cells take
+3.5 mW less than release 1.1's, with release 1.3's levers (lane clock gates, SDFHx2 station flops, repair priced at
+the workload); they take 5.7 mW more than release 1.4's, whose square outline cut the wire by a fifth, and most of
+the difference is in the combinational logic and hold buffers (5.0 mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 14 15 14
+
+   * - Figure
+     - Release 1.1
+     - Release 1.4
+     - Release 1.5
+     - Report
+   * - hold buffers
+     - 3,210
+     - 740
+     - 1,187 (goal at most 3,210)
+     - ``check-hold-buffers``
+   * - of them on input port paths, SRAM inputs, scan, between registers
+     - 2,113, 27, 62, 1,008
+     - 657, 0, 12, 71
+     - 804, 15, 21, 347
+     - the same
+   * - placed standard cells
+     - 55,422
+     - 53,919
+     - 54,702
+     - ``area-report``
+   * - their area (um2)
+     - 9,744.9
+     - 9,394.1
+     - 9,607.2
+     - ``area-report``
+   * - wire length (signal)
+     - 1,164,741 um
+     - 913,873 um
+     - 1,137,502 um
+     - sign-off's report
+   * - ``clk`` tree buffers, levels, wire
+     - 859, 10, 38.8 mm
+     - 982, 10, 35.7 mm
+     - 1,018, 8, 41.9 mm
+     - ``clock-tree-report``
+   * - insertion at SS, mean (min to max) (ps)
+     - 343.2 (319.2 to 381.3)
+     - 341.8 (313.9 to 357.4)
+     - 342.7 (310.7 to 391.1)
+     - ``clock-tree-report``
+   * - skew at SS, all registers and central 98% (ps)
+     - 62.1, 41.7
+     - 43.6, 35.2
+     - 80.4, 62.8
+     - ``clock-tree-report``
+   * - insertion and skew at FF (ps)
+     - 204.2, 36.3
+     - 211.0, 33.4
+     - 206.5, 54.4
+     - ``clock-tree-report``
+   * - worst setup at SS, TT, FF (ps)
+     - +29.8, +142.4, +201.4
+     - +17.2, +133.6, +194.9
+     - +15.5, +132.4, +193.7
+     - sign-off's slack check
+   * - worst hold at SS, TT, FF (ps)
+     - +22.7, +10.1, +2.49
+     - +11.5, +7.35, +2.89
+     - +20.9, +12.1, +2.09
+     - sign-off's slack check
+   * - static IR drop at SS, VDD and VSS
+     - 1.49%, 1.47%
+     - 0.93%, 0.94%
+     - 1.93%, 1.62% (12.1 mV on VDD)
+     - sign-off's IR check
+
+The drop on VDD rose from 1.49% to 1.93% against release 1.1's, well under the plan's bound of twice release 1.1's
+figure; release 1.1's drop was never split by source, so how much of either figure the SRAMs cause was not
+measured. Release 1.5's register tree has the widest spread of the three (80.4 ps at SS, against
+release 1.1's 62.1), from a few late registers (the central 98% span 62.8 ps); sign-off's clock and port checks pass
+on it.
 
 Known weaknesses
 ----------------
@@ -580,6 +770,15 @@ These are not covered by a failing check.
 - The protocol models leave out the bank mask, lane conflicts, resets and the other three groups (see
   Chuzhou-PBUF protocol model check).
 - Power and IR drop rest on the SRAM's typical-only view and the specified SRAM power.
+- Release 1.5's tightest SRAM lead at FF is 19.1 ps, 1.1 ps inside the window. The routed ECO mends the leads by
+  each half's buffer size alone and keeps each bank on the tree net that the clock tree stage chose on placement
+  estimates, so a layout whose clock tree stage leaves a lead far from the windows' centres could end outside them
+  (runs m64_lead_memory and m64_size_only each left two or three halves just outside).
+- Release 1.5's register tree spreads 80.4 ps at SS (central 98%: 62.8 ps), against release 1.1's 62.1 ps, from a
+  few late registers; the tree was built with release 1.3's skew limit and not tuned for the level.
+- Settings files that a level's own settings read in turn (release 1.3's, which releases 1.4 and 1.5 read) are not
+  in the layout stages' content stamps. A change to them alone does not redo those levels' layouts; a clean build
+  does.
 
 Sources and views of each release
 ---------------------------------

@@ -535,6 +535,66 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0
      - 53,919 cells, 9,394.1 um2, 115.82 mW (1.4)
      - `signoff_rel8 <signoff_rel8.rst>`_
+   * - m64_candidate_a
+     - fc39469, with the power level's, the square derivative's and the half-width derivative's patches
+     - placement, global route and clock tree of release 1.5's floorplan candidate A (halves stacked), chosen
+     - +49.0 (placed), +3.1 (clock tree)
+     - 0
+     - +2.5 (clock tree)
+     - 45 edges, all with free tracks
+     - n/a
+     - 31,967 with the SRAMs (placed)
+     - `m64_candidate_a <m64_candidate_a.rst>`_
+   * - m64_candidate_b
+     - fc39469, as m64_candidate_a
+     - placement, global route and clock tree of candidate B (halves split by bits); misses the request hop
+     - +39.4 (placed), +2.0 (clock tree)
+     - 0
+     - +2.6 (clock tree)
+     - 24 edges, all with free tracks
+     - n/a
+     - 32,000 with the SRAMs (placed)
+     - `m64_candidate_b <m64_candidate_b.rst>`_
+   * - m64_shared_clock
+     - ef146fc, with the level's files of f0b57e7
+     - candidate A to GDS with one clock buffer a bank; two halves outside a lead window
+     - +16.6 (flow)
+     - 0
+     - +5.2 (flow, FF)
+     - none
+     - 0 (router)
+     - n/a
+     - `m64_shared_clock <m64_shared_clock.rst>`_
+   * - m64_half_buffers
+     - 2b06176
+     - to GDS with a buffer for each half, both on one tree net; two halves outside a window
+     - +12.0 (flow)
+     - 0
+     - +5.1 (flow, FF)
+     - none
+     - 0 (router)
+     - n/a
+     - `m64_half_buffers <m64_half_buffers.rst>`_
+   * - m64_lead_memory
+     - 2b06176, with the ECO's memory of each bank's best state
+     - to GDS; three halves within 1.2 ps outside a window
+     - +10.0 (flow)
+     - 0
+     - +5.2 (flow, FF)
+     - none
+     - 0 (router)
+     - n/a
+     - `m64_lead_memory <m64_lead_memory.rst>`_
+   * - m64_size_only
+     - 2b06176, with the ECO mending by buffer size only
+     - to GDS; two halves outside a window, no size fitting tile 2 bank 3
+     - +10.6 (flow)
+     - 0
+     - +5.3 (flow, FF)
+     - none
+     - 0 (router)
+     - n/a
+     - `m64_size_only <m64_size_only.rst>`_
 
 Pictures
 --------

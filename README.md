@@ -18,36 +18,38 @@ the monitor's keep-out hatched.
 
 ## Targets and results
 
-The figures are from run signoff_rel8: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 00a6114. Releases 1.0 to 1.3 rebuilt in it to the layouts of run signoff_rel7, whose figures they repeat.
+Release 1.5's figures are from run signoff_rel9: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 4e2dc0b, in which releases 1.0 to 1.4 rebuilt to their GDS hashes. The other columns are from
+run signoff_rel8 (commit 00a6114), where releases 1.0 to 1.3 rebuilt to the layouts of run signoff_rel7, whose
+figures they repeat.
 Release 1.0's own figures are release 1.1's but where the column says otherwise. Bench figures are the workload
 run's. Figures that rest on the SRAM's typical-only Liberty view are estimates.
 
 | Target | Specification | 1.1 (1.125 GHz) | 1.2 (1.25 GHz) | 1.3 (1.25 GHz, for power) | 1.4 (square, 1.125 GHz) | 1.5 (pbuf_m64, half-width memory derivative) | Run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Clock, functional mode | 0.888 ns, and 0.8 ns for the grade; SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | +29.8 ps at SS (+142 ps at TT, +201 ps at FF) | +12.0 ps at SS (+94.9 ps at TT, +138.4 ps at FF) | +10.8 ps at SS (+93.4 ps at TT, +137.8 ps at FF) | +17.2 ps at SS (+133.6 ps at TT, +194.9 ps at FF) | open | signoff_rel7, signoff_rel8 |
-| Hold | 8 ps uncertainty, at SS, TT and FF | +2.49 ps worst (FF), +22.7 ps at SS (1.0: +2.54 ps) | +3.3 ps worst (FF), +21.4 ps at SS | +2.08 ps worst (FF), +14.1 ps at SS | +2.89 ps worst (FF), +11.5 ps at SS | open | signoff_rel7, signoff_rel8 |
-| Hold buffers | (none set) | 3,210 | 4,606 | 1,112, at most 3,210 (release 1.1's) | 740, none at an SRAM input, at most 3,210 | open | signoff_rel7, g25_port_clocks, check-hold-buffers |
-| Scan shift mode | 100 MHz on both clocks | +210 ps at SS, hold +2.49 ps at FF | +153.4 ps at SS, hold +3.3 ps at FF | +173.5 ps at SS, hold +2.08 ps at FF | +259.4 ps at SS, hold +2.89 ps at FF | open | signoff_rel7, signoff_rel8 |
-| Port budgets | ingress and egress 355 ps, queue manager 485 ps, ring 2 ns, the same in both grades | in the SDC, held by sign-off's sdc and slack checks; port skew 19.4 ps | the same; port skew 31.9 ps | the same; port skew 30.1 ps | the same; port skew 23.6 ps | open | signoff_rel7, signoff_rel8 |
-| Slew, capacitance | 320 ps with the SDC's limits | no pin over, worst slew 246 ps | no pin over, worst slew 231 ps | no pin over, worst slew 235 ps | no pin over | open | signoff_rel7, signoff_rel8 |
-| Static IR drop | 3% per rail; SRAMs at 2 mW, 2.23 mW for the grade | 1.49% (9.4 mV) (estimate) | 1.39% (8.8 mV) (estimate) | 1.40% (8.8 mV) (estimate) | 0.94% (5.9 mV) (estimate) | open | signoff_rel7, signoff_rel8 |
-| Outline | 2:1, at most 66,800 um2, the same for the grade | 365.0 x 182.8 um, 66,716 um2 | the same outline, pins, pin order and M8/M9 straps | the same outline, pins, pin order and M8/M9 straps | 258.282 x 258.120 um, 66,668 um2, square within one row; new pins and views | open | signoff_rel7, signoff_rel8, check-pin-match, sq-check-pin-plan |
-| Starting utilization | 46% | 46.3% in the fixed outline | 46.3% | 46.3% | 46.2% in the fixed outline | open | make check-layout, 1g25-check-layout, 1g25-lp-check-layout, sq-check-floorplan |
-| SLVT share | at most 28% of cells | 0% | 6.9% | 9.4% | 0% | open | check-vt |
-| Size | about 50,000 cells, `DEFER_DEPTH` 1 to 3 | 44,462 at synthesis, 55,422 placed | 44,811 at synthesis, 58,175 placed | 44,851 at synthesis, 55,469 placed | 44,967 at synthesis, 53,919 placed | open | signoff_rel7, signoff_rel8 |
-| Stall rate | below 1 in 1,000 cycles | 0 ppm (bench), 0 ppm (cycle model, 200,000 cycles) | 0 ppm | 0 ppm | 0 ppm | open | workload, model |
-| Throughput | 576 Gb/s each way (limit 575.4), 640 Gb/s for the grade (limit 639.3) | 576.58 Gb/s write and read | 640.0 Gb/s write and read (the bench's 576.58 at 0.8 ns) | 640.0 Gb/s write and read | 576.58 Gb/s write and read | open | workload |
-| Read latency | fixed, at most 6 cycles | 6 (min and max) | 6 (min and max) | 6 (min and max) | 6 (min and max) | open | workload |
-| Handle latency | fixed, at most 4 cycles | 2 (min and max) | 2 (min and max) | 2 (min and max) | 2 (min and max) | open | workload |
-| Bank-choice loop | closes in one cycle | one register to register cycle, met in slack | the same | the same | the same | open | signoff_rel7, signoff_rel8 |
-| Keep-out | a tenth of the outline at W/3, no cells, no routing below M6 | 10.03% of the die, clean on the placed and the routed layouts | the same | the same | the same rule on the square: 10.06% of the die, clean on the placed and routed layouts | open | check-layout, check-layout-final, sq-check-floorplan |
-| Bus plan | placed stations and layers match | all rules met | same stations and budgets, all rules met | same stations and budgets, one more repeater allowed on an ingress hop; all rules met | planned again for the square floorplan; all rules met, 455 of 700 nets over the keep-out, 535 of 680 over the busiest macro | open | check-layout, 1g25-check-layout, sq-check-layout |
-| SRAM clock lead | 40 +- 10 ps ahead of its tile | 30.3 to 49.0 ps | 34.6 to 48.1 ps, mended at the routed ECO | 36.3 to 47.0 ps at SS, one mended at the routed ECO; at FF 16.0 to 29.4 ps against 24.0 +- 6.0 (reported) | 32.9 to 48.0 ps at SS and 19.8 to 28.5 ps at FF, held in both windows (FF 24 +- 6 ps); one mended at the routed ECO | open | check-clock, g25_sram_leads, sq-check-clock-must-fail |
-| Power | at the workload, SS | 125.1 mW, 83.5 of it the SRAMs (estimate) | 139.3 mW, 92.5 of it the SRAMs (estimate) | 134.97 mW, 92.5 of it the SRAMs (estimate), goal at most 135.5 mW | 115.82 mW, 83.4 of it the SRAMs (estimate), goal at most 125.1 mW | open | signoff_rel7, signoff_rel8 |
-| DRC, LVS | no class beyond a stock block's | DRC 0 beyond stock, router 0, LVS passed | the same | the same | the same | open | signoff_rel7, signoff_rel8 |
-| ECO 1 | metal only, pins, outline and clock tree kept | 0 cells added, resized, moved or removed, 2 nets rerouted on M2 to M5 | (not an ECO) | (not an ECO) | (not an ECO) | open | signoff_rel7, signoff_rel8 (frozen) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bus plan match the signed-off layout | rebuilt 10 of 10 | rebuilt 10 of 10, models from the hand-off SPEF; the SDC gives sign-off's worst slacks within 0.41 ps | rebuilt 10 of 10, models from the hand-off SPEF | rebuilt 10 of 10, models from the hand-off SPEF | open | signoff_rel7, signoff_rel8, handoff_reference |
+| Clock, functional mode | 0.888 ns, and 0.8 ns for the grade; SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | +29.8 ps at SS (+142 ps at TT, +201 ps at FF) | +12.0 ps at SS (+94.9 ps at TT, +138.4 ps at FF) | +10.8 ps at SS (+93.4 ps at TT, +137.8 ps at FF) | +17.2 ps at SS (+133.6 ps at TT, +194.9 ps at FF) | +15.5 ps at SS (+132.4 ps at TT, +193.7 ps at FF) | signoff_rel7, signoff_rel8, signoff_rel9 |
+| Hold | 8 ps uncertainty, at SS, TT and FF | +2.49 ps worst (FF), +22.7 ps at SS (1.0: +2.54 ps) | +3.3 ps worst (FF), +21.4 ps at SS | +2.08 ps worst (FF), +14.1 ps at SS | +2.89 ps worst (FF), +11.5 ps at SS | +2.09 ps worst (FF), +20.9 ps at SS | signoff_rel7, signoff_rel8, signoff_rel9 |
+| Hold buffers | (none set) | 3,210 | 4,606 | 1,112, at most 3,210 (release 1.1's) | 740, none at an SRAM input, at most 3,210 | 1,187, 15 at SRAM inputs, at most 3,210 | signoff_rel7, g25_port_clocks, check-hold-buffers, signoff_rel9 |
+| Scan shift mode | 100 MHz on both clocks | +210 ps at SS, hold +2.49 ps at FF | +153.4 ps at SS, hold +3.3 ps at FF | +173.5 ps at SS, hold +2.08 ps at FF | +259.4 ps at SS, hold +2.89 ps at FF | +181.4 ps at SS, hold +2.09 ps at FF | signoff_rel7, signoff_rel8, signoff_rel9 |
+| Port budgets | ingress and egress 355 ps, queue manager 485 ps, ring 2 ns, the same in both grades | in the SDC, held by sign-off's sdc and slack checks; port skew 19.4 ps | the same; port skew 31.9 ps | the same; port skew 30.1 ps | the same; port skew 23.6 ps | the same; port skew 26.6 ps | signoff_rel7, signoff_rel8, signoff_rel9 |
+| Slew, capacitance | 320 ps with the SDC's limits | no pin over, worst slew 246 ps | no pin over, worst slew 231 ps | no pin over, worst slew 235 ps | no pin over | no pin over | signoff_rel7, signoff_rel8, signoff_rel9 |
+| Static IR drop | 3% per rail; SRAMs at 2 mW, 2.23 mW for the grade | 1.49% (9.4 mV) (estimate) | 1.39% (8.8 mV) (estimate) | 1.40% (8.8 mV) (estimate) | 0.94% (5.9 mV) (estimate) | 1.93% (12.1 mV) on VDD, 1.62% on VSS, each half at 2 mW (estimate) | signoff_rel7, signoff_rel8, signoff_rel9 |
+| Outline | 2:1, at most 66,800 um2, the same for the grade | 365.0 x 182.8 um, 66,716 um2 | the same outline, pins, pin order and M8/M9 straps | the same outline, pins, pin order and M8/M9 straps | 258.282 x 258.120 um, 66,668 um2, square within one row; new pins and views | release 1.1's: 365.0 x 182.8 um, its pins, pin order and M8/M9 straps (pin match) | signoff_rel7, signoff_rel8, signoff_rel9, check-pin-match, sq-check-pin-plan |
+| Starting utilization | 46% | 46.3% in the fixed outline | 46.3% | 46.3% | 46.2% in the fixed outline | 46.3% in the fixed outline | make check-layout, 1g25-check-layout, 1g25-lp-check-layout, sq-check-floorplan, signoff_rel9 |
+| SLVT share | at most 28% of cells | 0% | 6.9% | 9.4% | 0% | 0% | check-vt, signoff_rel9 |
+| Size | about 50,000 cells, `DEFER_DEPTH` 1 to 3 | 44,462 at synthesis, 55,422 placed | 44,811 at synthesis, 58,175 placed | 44,851 at synthesis, 55,469 placed | 44,967 at synthesis, 53,919 placed | 44,584 at synthesis, 54,702 placed | signoff_rel7, signoff_rel8, signoff_rel9 |
+| Stall rate | below 1 in 1,000 cycles | 0 ppm (bench), 0 ppm (cycle model, 200,000 cycles) | 0 ppm | 0 ppm | 0 ppm | 0 ppm | workload, model, signoff_rel9 |
+| Throughput | 576 Gb/s each way (limit 575.4), 640 Gb/s for the grade (limit 639.3) | 576.58 Gb/s write and read | 640.0 Gb/s write and read (the bench's 576.58 at 0.8 ns) | 640.0 Gb/s write and read | 576.58 Gb/s write and read | 576.58 Gb/s write and read | workload, signoff_rel9 |
+| Read latency | fixed, at most 6 cycles | 6 (min and max) | 6 (min and max) | 6 (min and max) | 6 (min and max) | 6 (min and max) | workload, signoff_rel9 |
+| Handle latency | fixed, at most 4 cycles | 2 (min and max) | 2 (min and max) | 2 (min and max) | 2 (min and max) | 2 (min and max) | workload, signoff_rel9 |
+| Bank-choice loop | closes in one cycle | one register to register cycle, met in slack | the same | the same | the same | the same | signoff_rel7, signoff_rel8, signoff_rel9 |
+| Keep-out | a tenth of the outline at W/3, no cells, no routing below M6 | 10.03% of the die, clean on the placed and the routed layouts | the same | the same | the same rule on the square: 10.06% of the die, clean on the placed and routed layouts | release 1.1's, clean on the placed and routed layouts | check-layout, check-layout-final, sq-check-floorplan, signoff_rel9 |
+| Bus plan | placed stations and layers match | all rules met | same stations and budgets, all rules met | same stations and budgets, one more repeater allowed on an ingress hop; all rules met | planned again for the square floorplan; all rules met, 455 of 700 nets over the keep-out, 535 of 680 over the busiest macro | release 1.1's plan unchanged, all rules met with 32 halves | check-layout, 1g25-check-layout, sq-check-layout, signoff_rel9 |
+| SRAM clock lead | 40 +- 10 ps ahead of its tile | 30.3 to 49.0 ps | 34.6 to 48.1 ps, mended at the routed ECO | 36.3 to 47.0 ps at SS, one mended at the routed ECO; at FF 16.0 to 29.4 ps against 24.0 +- 6.0 (reported) | 32.9 to 48.0 ps at SS and 19.8 to 28.5 ps at FF, held in both windows (FF 24 +- 6 ps); one mended at the routed ECO | all 32 halves in both windows: 32.2 to 48.2 ps at SS, 19.1 to 29.7 ps at FF; each half on its own buffer, a bank's two on one tree net | check-clock, g25_sram_leads, sq-check-clock-must-fail, signoff_rel9 |
+| Power | at the workload, SS | 125.1 mW, 83.5 of it the SRAMs (estimate) | 139.3 mW, 92.5 of it the SRAMs (estimate) | 134.97 mW, 92.5 of it the SRAMs (estimate), goal at most 135.5 mW | 115.82 mW, 83.4 of it the SRAMs (estimate), goal at most 125.1 mW | 204.16 mW, 166.0 of it the 32 halves (estimate); standard cells 38.12 mW, goal at most 41.66 mW | signoff_rel7, signoff_rel8, signoff_rel9 |
+| DRC, LVS | no class beyond a stock block's | DRC 0 beyond stock, router 0, LVS passed | the same | the same | the same | the same | signoff_rel7, signoff_rel8, signoff_rel9 |
+| ECO 1 | metal only, pins, outline and clock tree kept | 0 cells added, resized, moved or removed, 2 nets rerouted on M2 to M5 | (not an ECO) | (not an ECO) | (not an ECO) | (not an ECO) | signoff_rel7, signoff_rel8, signoff_rel9 (frozen) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bus plan match the signed-off layout | rebuilt 10 of 10 | rebuilt 10 of 10, models from the hand-off SPEF; the SDC gives sign-off's worst slacks within 0.41 ps | rebuilt 10 of 10, models from the hand-off SPEF | rebuilt 10 of 10, models from the hand-off SPEF | rebuilt 10 of 10, models from the hand-off SPEF | signoff_rel7, signoff_rel8, signoff_rel9, handoff_reference |
 
 ## Closed and open
 
@@ -82,6 +84,11 @@ Known weaknesses, not covered by a failing check:
 - The RTL assertions fail in a simulation that starts from random state before reset.
 - The protocol models leave out the bank mask, lane conflicts, resets and the other three groups.
 - Power and IR drop rest on the SRAM's typical-only view and the specified SRAM power.
+- Release 1.5's tightest SRAM lead at FF is 19.1 ps, 1.1 ps inside the window; the routed ECO mends leads by
+  buffer size alone, so a layout whose clock tree stage leaves a lead far off could miss.
+- Release 1.5's register tree spreads 80.4 ps at SS (release 1.1: 62.1 ps).
+- Settings files that a level's own settings read in turn (release 1.3's under releases 1.4 and 1.5) are not in the
+  layout stages' content stamps, so a change to them alone does not redo those levels' layouts.
 
 ## Building and testing
 
@@ -96,9 +103,9 @@ a line `N passed, N failed`.
 |---|---|
 | `make sim`, `make synth` | the bench runs, and synthesis |
 | `make place`, `make final`, `make handoff` | release 1.0 to placement or to GDS, and its hand-off views |
-| `make eco1`, `make 1g25`, `make 1g25-lp`, `make sq` | releases 1.1 to 1.4, each with a `-handoff` |
+| `make eco1`, `make 1g25`, `make 1g25-lp`, `make sq`, `make m64` | releases 1.1 to 1.5, each with a `-handoff` |
 | `make equiv`, `make own-checks` | equivalence with the RTL, and the project's own checks |
-| `make signoff` | the five configurations to GDS, the sign-off command and the own checks on each |
+| `make signoff` | the six configurations to GDS, the sign-off command and the own checks on each |
 
 The sign-off command is the machine's `signoff`, which the project needs. It reads `signoff/NAME.toml` for each
 configuration, with the specification's limits in `signoff/NAME.limits.toml`. The release history lists every
