@@ -1325,8 +1325,8 @@ their tiles' channels, would put the whole chain round the keep-out (about 420 u
 one cycle. The read words of the west tiles cross the keep-out or the macro rows on M6, which the track budgets
 count.
 
-Clocks
-^^^^^^
+Clocks of the square derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The tree of ``clk`` is built as in release 1.3, with the builder's skew limit of 40 ps. On the final layout the
 registers' arrivals at SS span 43.6 ps (``make clock-tree-report``; release 1.3: 66.1 ps), and with the SRAMs' early
@@ -1497,8 +1497,8 @@ column to its third), and about a dozen nets of each bank (address, enables, clo
 would have crossed the channel. The placed design is held to the plan by ``make m64-check-layout``, with its
 must-fail run.
 
-Clocks
-^^^^^^
+Clocks of the half-width derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The tree of ``clk`` is built as in release 1.4. The 32 SRAM clock pins hang off the register tree by bank: each
 half has its own buffer at its clock pin, and both buffers of a bank hang on the same net of the tree, chosen at the

@@ -2,7 +2,8 @@ Release history and comparisons
 ===============================
 
 Chuzhou-PBUF is released as one block ``pbuf`` in two speed grades with the same outline, pins and cycle
-behaviour, and a square derivative of the base grade. A register ring at 200 MHz passes through every level. This
+behaviour, a square derivative of the base grade, and a derivative that builds each bank from two half-width
+SRAMs. A register ring at 200 MHz passes through every level. This
 page follows the levels release by release, with the comparisons between them, what each one closed and the
 weaknesses that stay open. The targets and the signed-off figures of every release are in the README.
 
@@ -35,6 +36,11 @@ weaknesses that stay open. The targets and the signed-off figures of every relea
      - 1.125 GHz (0.888 ns)
      - 576 Gb/s
      - ``pbuf_sq``
+   * - half-width memory derivative
+     - 1.5
+     - 1.125 GHz (0.888 ns)
+     - 576 Gb/s
+     - ``pbuf_m64``
 
 Release 1.1 changes one connection of release 1.0's layout: the core's copy of the ring reset comes from the ring
 node's own synchronizer. Release 1.2 is release 1.1's function laid out again for 0.8 ns, with SLVT cells on the
@@ -50,28 +56,29 @@ release 1.1's outline, pins and straps, a drop-in for release 1.1 at its footpri
 Sign-off status
 ---------------
 
-The README's figures are from run signoff_rel8, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 00a6114. It signed off release 1.0 (``pbuf``), ECO 1 (``pbuf_eco1``), the 1.25 GHz grade
-(``pbuf_1g25``), the grade laid out for power (``pbuf_1g25_lp``) and the square derivative (``pbuf_sq``). The
-sign-off command passed each, and every own check passed on each layout. Run signoff_rel8 gave
+Release 1.5's figures are from run signoff_rel9, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit cbb4160. It signed off release 1.0 (``pbuf``), ECO 1 (``pbuf_eco1``), the 1.25 GHz grade
+(``pbuf_1g25``), the grade laid out for power (``pbuf_1g25_lp``), the square derivative (``pbuf_sq``) and the
+half-width derivative (``pbuf_m64``). The sign-off command passed each, and every own check passed on each layout.
+Run signoff_rel9 gave
 
 .. code-block:: text
 
+   SIGNOFF PASS pbuf_m64: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS pbuf_sq: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS pbuf_1g25_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS pbuf_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS pbuf: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS pbuf_eco1: 30 passed; not applicable: antenna, levels, faults, record
 
-and ``make signoff`` printed no error. ``signoff/pending`` is empty. The record is ``runs/signoff_rel8.rst`` and
-the figures are in ``runs/signoff.csv``. Releases 1.0 to 1.3 rebuilt in that run to their GDS hashes and to the
-layouts of run signoff_rel7, whose figures they repeat.
+``signoff/pending`` is empty. The record is ``runs/signoff_rel9.rst`` and the figures are in ``runs/signoff.csv``.
+Releases 1.0 to 1.4 rebuilt in that run to their GDS hashes, and so to the layouts of runs signoff_rel7 and
+signoff_rel8, whose figures they repeat; the README's other columns are from run signoff_rel8 (commit 00a6114).
 
-CI (``make ci``) passed on a clean clone of commit 3d0a159, which holds this run's records, in 9 minutes (25
-passed, 0 failed), as it had on commit 6a802b0 before the release run (11 minutes). It ran release 1.4's lock,
-design and bench checks, the lane gate's proof and its must-fail run, its flow to placement with sign-off's early
-check, its floorplan and bus-plan checks with their must-fail inputs, and proved its clock tree netlist equal to
-the RTL.
+CI (``make ci``) passed on a clean clone of commit cbb4160 in about 10 minutes (31 passed, 0 failed), as it had on
+commit 4e2dc0b (11 minutes). Besides the earlier levels' steps it ran release 1.5's lock, design and bench checks,
+its flow to placement with sign-off's early check, its floorplan and bus-plan checks with the must-fail input, and
+proved its clock tree netlist equal to the RTL.
 
 The README's picture is the placed block of run signoff_rel3, whose placement releases 1.0 and 1.1 share (365.0 x
 182.8 um). Ingress pins are on the west edge, egress on the east, the queue manager on the north and the ring,
@@ -81,7 +88,8 @@ the egress lanes' registers, each lane in its own quarter of the height. Release
 stations and boxes. The routed blocks are drawn in full in ``runs/pbuf_routed_rel3.png``,
 ``runs/pbuf_routed_1g25.png`` and ``runs/pbuf_routed_1g25_lp.png``, and release 1.4's square block in
 ``runs/pbuf_routed_sq.png``, with its floorplan candidates placed in ``runs/pbuf_sq_candidate_a.png`` and
-``runs/pbuf_sq_candidate_b.png``.
+``runs/pbuf_sq_candidate_b.png``, and release 1.5's block in ``runs/pbuf_routed_m64.png``, with its candidates in
+``runs/pbuf_m64_candidate_a.png`` and ``runs/pbuf_m64_candidate_b.png``.
 
 Releases 1.0 and 1.1
 --------------------
@@ -737,8 +745,6 @@ These are not covered by a failing check.
   not by the bus plan's repeater rule.
 - Release 1.4's request fan-out met the bus plan's repeater allowance in the chosen floorplan and missed it by one
   repeater on four short paths in the other candidate, so a new placement can miss it.
-- The flow's own final report of release 1.4 reads -0.06 ps of hold at FF on one queue-manager input, where
-  sign-off's extraction reads +2.89 ps for the block.
 - Release 1.3's ingress launch hops may hold one repeater more than the bus plan's rule gives, because of its
   SDFHx2 launch flops. One wire of 173 um uses four.
 - The grade's worst setup at SS is +12.0 ps (release 1.2) and +10.8 ps (release 1.3), on queue manager inputs whose

@@ -595,9 +595,34 @@ typical-only Liberty view are estimates. Each run has its record beside this pag
      - 0 (router)
      - n/a
      - `m64_size_only <m64_size_only.rst>`_
+   * - m64_tap_reach
+     - 154c559
+     - to GDS with tree nets within 60 um at the clock tree stage; all 32 halves in both windows; released
+     - +10.2 (flow), +15.5 (sign-off)
+     - 0
+     - +5.16 (flow, FF), +2.09 (sign-off, FF)
+     - none
+     - 0
+     - 54,702 cells, 9,607.2 um2, 204.16 mW
+     - `m64_size_only <m64_size_only.rst>`_, `signoff_rel9 <signoff_rel9.rst>`_
+   * - signoff_rel9
+     - cbb4160, with ECO 1's, the power level's and the two derivatives' patches
+     - whole sign-off of the six configurations, clean checkout of cbb4160
+     - +15.5 (1.5), +17.2 (1.4), +10.8 (1.3), +12.0 (1.2), +29.8 (1.0, 1.1)
+     - 0
+     - +2.09 (1.5, FF), +2.89 (1.4, FF)
+     - n/a
+     - 0
+     - 54,702 cells, 9,607.2 um2, 204.16 mW (1.5)
+     - `signoff_rel9 <signoff_rel9.rst>`_
 
 Pictures
 --------
+
+``pbuf_routed_m64.png`` is release 1.5's routed block (the layout of run m64_tap_reach, which run signoff_rel9 built
+again) with its supply straps, drawn by ``flow/picture.tcl`` at 0.125 um a pixel and scaled to 1,400 pixels wide.
+``pbuf_m64_candidate_a.png`` and ``pbuf_m64_candidate_b.png`` are release 1.5's two floorplan candidates placed,
+drawn by ``flow/picture.tcl`` at 0.25 um a pixel.
 
 ``pbuf_routed_sq.png`` is release 1.4's routed block (the layout of run sq_candidate_b, which run signoff_rel8 built
 again) with its supply straps, drawn by ``flow/picture.tcl`` at 0.125 um a pixel and scaled to 1,400 pixels wide.

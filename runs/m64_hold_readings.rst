@@ -7,7 +7,8 @@ the flow as in sign-off; the difference came from the port budgets. They count f
 arrival lies nearest the mean at every corner, chosen when the constraints are read. The routed ECO reads the
 constraints again after each extraction, but the final stage read them before its extraction, on unextracted wires,
 and so timed the ports against another register. The final stage now reads them again on its extracted wires
-(``flow/finish.tcl``), as sign-off reads them.
+(``flow/finish.tcl``), as sign-off reads them. On release 1.4's layout, which run signoff_rel9 built again to the
+same GDS, the flow's final report now reads +4.69 ps of hold at FF, its routed ECO's figure.
 
 On release 1.5's layout (the layout of run m64_tap_reach, which run signoff_rel9 built again), the flow's final
 report reads +5.16 ps of hold at FF and +22.35 ps at SS, the same as its routed ECO's last extraction, with no end

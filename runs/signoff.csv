@@ -95,6 +95,30 @@ pbuf_eco1,setup_slack_ns,0.029777
 pbuf_eco1,synth_cells,44763
 pbuf_eco1,timed_endpoints,69817
 pbuf_eco1,wire_length_um,1.16474e+06
+pbuf_m64,bench_cycles,16000
+pbuf_m64,bench_handle_latency_max_cycles,2
+pbuf_m64,bench_handle_latency_min_cycles,2
+pbuf_m64,bench_read_gbps,576.58
+pbuf_m64,bench_read_latency_max_cycles,6
+pbuf_m64,bench_read_latency_min_cycles,6
+pbuf_m64,bench_stall_ppm,0
+pbuf_m64,bench_write_gbps,576.58
+pbuf_m64,cell_area_um2,9607.24
+pbuf_m64,cell_power_mw,38.1231
+pbuf_m64,core_area_um2,64368.1
+pbuf_m64,die_area_um2,66715.8
+pbuf_m64,excepted_endpoints,2674
+pbuf_m64,exceptions,20
+pbuf_m64,handle_latency_spread_cycles,0
+pbuf_m64,hold_slack_ns,0.002088
+pbuf_m64,max_delays_ns,0.888
+pbuf_m64,period_ns,0.888
+pbuf_m64,power_mw,204.157
+pbuf_m64,read_latency_spread_cycles,0
+pbuf_m64,setup_slack_ns,0.015455
+pbuf_m64,synth_cells,44584
+pbuf_m64,timed_endpoints,70232
+pbuf_m64,wire_length_um,1.1375e+06
 pbuf_sq,bench_cycles,16000
 pbuf_sq,bench_handle_latency_max_cycles,2
 pbuf_sq,bench_handle_latency_min_cycles,2

@@ -54,12 +54,14 @@ run's. Figures that rest on the SRAM's typical-only Liberty view are estimates.
 ## Closed and open
 
 Closed:
-- Releases 1.0 to 1.4 are signed off. In run signoff_rel8 the sign-off command passed all five configurations,
-  and every own check passed on each layout.
-- CI passed on a clean clone of commit 3d0a159, which holds that run's records (25 passed, 0 failed).
+- Releases 1.0 to 1.5 are signed off. In run signoff_rel9 (commit cbb4160) the sign-off command passed all six
+  configurations, every own check passed on each layout, and releases 1.0 to 1.4 rebuilt to their GDS hashes.
+- Release 1.5 meets its own targets: standard cells 38.12 mW at the workload (goal 41.66 mW), 1,187 hold buffers
+  (goal 3,210), all 32 SRAM halves inside both lead windows, release 1.1's outline, pins and straps.
+- CI passed on a clean clone of commit cbb4160 (31 passed, 0 failed, in about 10 minutes).
 
 Open:
-- Release 1.5 (`pbuf_m64`) is being laid out. Its limits are locked in `signoff/pbuf_m64.limits.toml`.
+- Nothing is pending: `signoff/pending` is empty.
 
 Known weaknesses, not covered by a failing check:
 - Release 1.3's power is 0.53 mW under its goal by sign-off, and our estimate read 0.41% under sign-off.
@@ -68,7 +70,6 @@ Known weaknesses, not covered by a failing check:
 - At FF the SRAM leads of releases 1.2 (15.8 ps) and 1.3 (16.0 ps) are stated, not held.
 - No region holds release 1.4's lane registers, and its read stage into them is held by timing alone.
 - A new placement of release 1.4 can miss the request fan-out's repeater allowance.
-- The flow's final report of release 1.4 reads -0.06 ps of hold at FF on one input (sign-off +2.89 ps).
 - Release 1.3's ingress launch hops may hold one repeater more than the bus plan allows.
 - The grade's worst setup at SS is +12.0 ps (release 1.2) and +10.8 ps (release 1.3).
 - A clock sub-tree of their own for the input port registers was not tried.
@@ -124,9 +125,10 @@ release).
 | 1.2 (1.25 GHz grade) | 5578591 | `pbuf_1g25` | `4e8402ce509e00803eaab3f54fb7d5533c2d6db089a8d1a8895306f0d127e9af` |
 | 1.3 (1.25 GHz, for power) | 288bb29 | `pbuf_1g25_lp` | `e6c9f3b796c2192b9f9538e2db58c779d69423f363a3bc06458493bf125c8824` |
 | 1.4 (square derivative) | 00a6114 | `pbuf_sq` | `d1140bfa5c9ac162fa4f9e6239c8fd7f7a3bc881e95125327515f066ff47b971` |
-| 1.5 (`pbuf_m64`, half-width memory derivative) | open | open | open |
+| 1.5 (half-width memory derivative) | cbb4160 | `pbuf_m64` | `9320262286ae3d554acc62ceadd09ca58b838712acb3bc2d92e8042e6fb46765` |
 
-Releases 1.0 to 1.2 rebuilt exactly from commits 288bb29 and 00a6114, and release 1.3 from 00a6114. The GDS has
+Releases 1.0 to 1.2 rebuilt exactly from commits 288bb29, 00a6114 and cbb4160, release 1.3 from 00a6114 and
+cbb4160, and release 1.4 from cbb4160. The GDS has
 zero dates, and only release 1.0's first build at b136068, which kept its write time, had another hash.
 
 ## Tools
