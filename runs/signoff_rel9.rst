@@ -8,8 +8,10 @@ half-width derivative from their patched sources to GDS, built the hand-off view
 ``signoff run`` with ``--record`` in two lanes: the grade, release 1.0 and then the square derivative in one, ECO 1,
 the power level and then the half-width derivative in the other. It then ran the project's own checks on the six
 layouts, the lane gate's proof for each of the four groups and the comparison reports of releases 1.1 to 1.4.
-The layouts and views took about 48 minutes and the sign-off lanes about 70.
-OWNCHECKS
+The layouts and views took about 48 minutes, the sign-off lanes 70 and the own checks 24. make printed no error:
+every sign-off run and every own check passed, and each must-fail copy failed as it should, the half-width
+derivative's two new ones among them (a delay cell on its first SRAM buffer, and one half's buffer moved to another
+tree net).
 
 .. code-block:: text
 
