@@ -19,7 +19,7 @@ the monitor's keep-out hatched.
 ## Targets and results
 
 Release 1.5's figures are from run signoff_rel9: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 4e2dc0b, in which releases 1.0 to 1.4 rebuilt to their GDS hashes. The other columns are from
+checkout of commit cbb4160, in which releases 1.0 to 1.4 rebuilt to their GDS hashes. The other columns are from
 run signoff_rel8 (commit 00a6114), where releases 1.0 to 1.3 rebuilt to the layouts of run signoff_rel7, whose
 figures they repeat.
 Release 1.0's own figures are release 1.1's but where the column says otherwise. Bench figures are the workload
