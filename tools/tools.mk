@@ -14,6 +14,8 @@ SIM_WRAPPER = $(SIM) sim --top
 SIM_DEFINE = -D
 SIM_FILE_LIST = -f
 EQUIV := eqcheck
+# A satisfiability solver alone, on DIMACS input: exit 10 with a model printed, 20 with none
+SAT := $(EQUIV) sat
 
 # Versions, which enter the content stamps of what each tool makes
 SYNTH_VERSION := $(shell $(SYNTH) --version)
