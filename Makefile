@@ -91,6 +91,15 @@ $(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# Tcl scripts with every script they source from their own folder, and those in turn
+# A sourced file that is missing stops make at once. Left to the stage, it would fail only when the stage runs.
+tcl_sourced_names = $(shell sed -n 's/^ *source \[file join \[file dirname \[info script\]\] \([^] ]*\)\].*/\1/p' $(1))
+tcl_sources = $(foreach script,$(1),$(if $(wildcard $(script)),,$(error $(script) is sourced by the flow but missing))\
+    $(script) $(call tcl_sources,$(addprefix $(dir $(script)),$(call tcl_sourced_names,$(script)))))
+
+# A list with each word once, at its first place
+unique = $(strip $(if $(1),$(firstword $(1)) $(call unique,$(filter-out $(firstword $(1)),$(1)))))
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk

@@ -1,6 +1,8 @@
 # Layout stages, each from the previous stage's database
 
-PNR_STAGE_FILES := flow/kit.tcl flow/settings.tcl flow/vt.tcl $(PNR_HOOKS) $(FLOW_SETTINGS) $(POWER_TEST_VCD)
+# A level's settings enter with every settings file they read in turn.
+PNR_STAGE_FILES := $(call unique,flow/kit.tcl flow/settings.tcl flow/vt.tcl $(PNR_HOOKS) $(call tcl_sources,$(FLOW_SETTINGS)) \
+    $(POWER_TEST_VCD))
 
 # A level whose floorplan differs lays out some stages by scripts of its own, named by PNR_SCRIPT_<stage>.
 pnr_script = $(or $(PNR_SCRIPT_$(1)),flow/$(1).tcl)
@@ -8,7 +10,8 @@ pnr_script = $(or $(PNR_SCRIPT_$(1)),flow/$(1).tcl)
 # $(call pnr_stage,STAGE,INPUTS) runs the stage's script once its inputs change, into $(PNR_DIR)/STAGE.odb, .def
 # and .v.
 define pnr_stage
-$(eval $(call content_stamp,$(PNR_DIR)/$(1).odb,$(2) $(PNR_STAGE_FILES) $(call pnr_script,$(1)),THREADS=$(THREADS)))
+$(eval $(call content_stamp,$(PNR_DIR)/$(1).odb,$(call unique,$(2) $(PNR_STAGE_FILES) \
+    $(call tcl_sources,$(call pnr_script,$(1)))),THREADS=$(THREADS)))
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).odb.inputs
 	mkdir -p $(PNR_DIR)/reports
 	$(PNR) $(call pnr_script,$(1)) > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
@@ -30,8 +33,8 @@ $(eval $(call pnr_stage,eco,$(PNR_DIR)/route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/s
     flow/sram_leads.tcl flow/tile_clocks.tcl))
 
 # Fill, final views, parasitics and the GDS, from the routed database after its ECO
-$(eval $(call content_stamp,$(PNR_DIR)/final.odb,$(PNR_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(PNR_STAGE_FILES) \
-    flow/scenes.tcl flow/finish.tcl flow/gds_merge.py,THREADS=$(THREADS)))
+$(eval $(call content_stamp,$(PNR_DIR)/final.odb,$(call unique,$(PNR_DIR)/eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(PNR_STAGE_FILES) \
+    flow/scenes.tcl $(call tcl_sources,flow/finish.tcl) flow/gds_merge.py),THREADS=$(THREADS)))
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.odb.inputs
 	mkdir -p $(PNR_DIR)/reports
 	$(PNR) flow/finish.tcl > $(PNR_DIR)/finish.log 2>&1 || { tail -20 $(PNR_DIR)/finish.log; exit 1; }

@@ -88,8 +88,6 @@ Known weaknesses, not covered by a failing check:
 - Release 1.5's tightest SRAM lead at FF is 19.1 ps, 1.1 ps inside the window; the routed ECO mends leads by
   buffer size alone, so a layout whose clock tree stage leaves a lead far off could miss.
 - Release 1.5's register tree spreads 80.4 ps at SS (release 1.1: 62.1 ps).
-- Settings files that a level's own settings read in turn (release 1.3's under releases 1.4 and 1.5) are not in the
-  layout stages' content stamps, so a change to them alone does not redo those levels' layouts.
 
 ## Building and testing
 
