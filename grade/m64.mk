@@ -234,3 +234,33 @@ hold-readings:
 	HOLD_ENDPOINTS='$(M64_HOLD_ENDPOINTS)' $(PNR) scripts/hold_readings.tcl > $(PNR_DIR)/hold_readings.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/hold_readings.log; exit 1; }
 	grep '^hold_readings:' $(PNR_DIR)/hold_readings.log
+
+# The same endpoints split by extraction and by timer (runs/m64_hold_gap.rst): the flow's final stage and sign-off's
+# timer, each on the flow's SPEF and on sign-off's, at FF and SS. M64_HOLD_GAP_SIGNOFF is the folder of a sign-off
+# run of this layout, --only timing at least, whose parasitics, layout export and libraries the sessions read.
+M64_HOLD_GAP_SIGNOFF ?= $(BUILD)/signoff/pbuf_m64
+.PHONY: m64-hold-gap hold-gap
+m64-hold-gap:
+	test -s $(M64_DIR)/pnr/final.odb && test -s $(M64_DIR)/pnr/final.spef
+	$(call m64_make,hold-gap) HOLD_GAP_DIR=$(M64_DIR)/hold_gap SIGNOFF_OUT=$(M64_HOLD_GAP_SIGNOFF)
+
+hold-gap:
+	test -s $(SIGNOFF_OUT)/parasitics/FF.spef && test -s $(SIGNOFF_OUT)/layout/final.odb
+	mkdir -p $(HOLD_GAP_DIR)
+	HOLD_PATHS=1 $(MAKE) --no-print-directory hold-readings
+	cp $(PNR_DIR)/hold_readings.log $(HOLD_GAP_DIR)/flow_timer_flow_spef.log
+	HOLD_PATHS=1 HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef $(MAKE) --no-print-directory hold-readings
+	cp $(PNR_DIR)/hold_readings.log $(HOLD_GAP_DIR)/flow_timer_signoff_spef.log
+	$(foreach corner,FF SS,$(foreach spef,flow:$(PNR_DIR)/final.spef signoff:$(SIGNOFF_OUT)/parasitics/$(corner).spef,\
+	    HOLD_GAP_LIBS='$(call signoff_libs,$(corner))' HOLD_GAP_ODB=$(SIGNOFF_OUT)/layout/final.odb \
+	    HOLD_GAP_SPEF=$(lastword $(subst :, ,$(spef))) HOLD_ENDPOINTS='$(M64_HOLD_ENDPOINTS)' $(SIGNOFF_TIMER) \
+	    scripts/hold_gap.tcl > $(HOLD_GAP_DIR)/signoff_timer_$(corner)_$(firstword $(subst :, ,$(spef)))_spef.log 2>&1;))
+	$(foreach corner,FF:fast SS:slow,\
+	    python3 scripts/hold_gap.py --flow-spef $(PNR_DIR)/final.spef \
+	    --signoff-spef $(SIGNOFF_OUT)/parasitics/$(firstword $(subst :, ,$(corner))).spef \
+	    --reading "flow:func_$(lastword $(subst :, ,$(corner))):$(HOLD_GAP_DIR)/flow_timer_flow_spef.log" \
+	    --reading "sign-off::$(HOLD_GAP_DIR)/signoff_timer_$(firstword $(subst :, ,$(corner)))_signoff_spef.log" \
+	    --reading "flow timer, sign-off SPEF:func_$(lastword $(subst :, ,$(corner))):$(HOLD_GAP_DIR)/flow_timer_signoff_spef.log" \
+	    --reading "sign-off timer, flow SPEF::$(HOLD_GAP_DIR)/signoff_timer_$(firstword $(subst :, ,$(corner)))_flow_spef.log" \
+	    > $(HOLD_GAP_DIR)/hold_gap_$(firstword $(subst :, ,$(corner))).txt;)
+	head -9 $(HOLD_GAP_DIR)/hold_gap_FF.txt $(HOLD_GAP_DIR)/hold_gap_SS.txt

@@ -9,7 +9,12 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 read_db $::env(PNR_DIR)/final.odb
 set ::clock_tree_built 1
 read_constraints
-read_spef $::env(PNR_DIR)/final.spef
+# HOLD_SPEF names another extraction of the same layout, such as sign-off's, in place of the flow's.
+if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
+  read_spef $::env(HOLD_SPEF)
+} else {
+  read_spef $::env(PNR_DIR)/final.spef
+}
 read_constraints
 
 foreach endpoint $::env(HOLD_ENDPOINTS) {
@@ -23,5 +28,10 @@ foreach endpoint $::env(HOLD_ENDPOINTS) {
       error "hold_readings: no hold path to $endpoint in $scene"
     }
     puts [format "hold_readings: %s %s %.2f ps" $scene $endpoint [get_property $path slack]]
+    if {[info exists ::env(HOLD_PATHS)] && $::env(HOLD_PATHS)} {
+      puts "hold_readings: path to $endpoint in $scene"
+      report_checks -path_delay min -to $pins -scenes $scene -format full_clock_expanded -fields {cap slew input_pins nets} \
+          -digits 4
+    }
   }
 }
