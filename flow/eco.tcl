@@ -1,8 +1,13 @@
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] hold.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 read_db $::env(PNR_DIR)/route.odb
+# A level that sets signoff_vias extracts with the via resistances that sign-off uses.
+if {[info exists signoff_vias] && $signoff_vias} {
+  set_via_resistances
+}
 set ::clock_tree_built 1
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl

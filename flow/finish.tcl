@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 read_db $::env(PNR_DIR)/eco.odb
+if {[info exists signoff_vias] && $signoff_vias} {
+  set_via_resistances
+}
 set ::clock_tree_built 1
 read_constraints
 set_thread_count $::env(THREADS)
