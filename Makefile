@@ -106,6 +106,8 @@ include flow/handoff.mk
 include scripts/own_checks.mk
 include scripts/pin_match.mk
 include eco/eco1.mk
+include eco/eco2.mk
+include eco/deferrals_proof.mk
 include grade/1g25.mk
 include grade/1g25_lp.mk
 include grade/sq.mk
@@ -116,6 +118,7 @@ include scripts/floorplan_sq.mk
 include scripts/bus_plan_sq.mk
 include scripts/power.mk
 include scripts/layout_reports.mk
+include scripts/spares.mk
 include model/model.mk
 
 $(eval $(call content_stamp,$(SYNTH_NETLIST),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,\
@@ -146,14 +149,15 @@ check-placed: $(PNR_DIR)/$(PNR_LAST_CI_STAGE).def
 ci:
 	scripts/ci_steps.sh
 
-# Sign-off of release 1.0, of ECO 1, of the 1.25 GHz grade, of the grade laid out for power and of the square and
-# half-width derivatives, from the sources to GDS, then the project's own checks on the six layouts, each run to its
-# end. Two sign-off runs go side by side, each with its own log in build/signoff: the grade, release 1.0 and then the
-# square derivative in one lane, ECO 1, the power level and then the half-width derivative in the other, which keeps
-# the memory of three whole runs off the machine at once. A release run adds SIGNOFF_FLAGS=--record, which writes each configuration's
-# figures to runs/signoff.csv.
+# Sign-off of release 1.0, of ECO 1, of the 1.25 GHz grade, of the grade laid out for power, of the square and
+# half-width derivatives and of ECO 2, from the sources to GDS, then the project's own checks on the seven layouts,
+# each run to its end. Two sign-off runs go side by side, each with its own log in build/signoff: the grade, release
+# 1.0, the square derivative and ECO 2 in one lane, ECO 1, the power level and the half-width derivative in the
+# other, which keeps the memory of three whole runs off the machine at once. A release run adds
+# SIGNOFF_FLAGS=--record, which writes each configuration's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff 1g25-lp 1g25-lp-handoff sq sq-handoff m64 m64-handoff
+signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff 1g25-lp 1g25-lp-handoff sq sq-handoff m64 m64-handoff \
+    eco2 eco2-handoff
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	{ signoff run $(G25_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_1g25.log 2>&1; \
@@ -161,7 +165,9 @@ signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff 1g25-lp 1g25-lp-hando
 	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP).log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/$(TOP).status; \
 	    signoff run $(SQ_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_sq.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff/$(TOP)_sq.status; } & lane=$$!; \
+	    echo $$? > $(BUILD)/signoff/$(TOP)_sq.status; \
+	    signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_eco2.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/$(TOP)_eco2.status; } & lane=$$!; \
 	{ signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_eco1.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff/$(TOP)_eco1.status; \
 	    signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(TOP)_1g25_lp.log 2>&1; \
@@ -170,15 +176,18 @@ signoff: final handoff eco1 eco1-handoff 1g25 1g25-handoff 1g25-lp 1g25-lp-hando
 	    echo $$? > $(BUILD)/signoff/$(TOP)_m64.status; } & other=$$!; \
 	wait $$lane; \
 	wait $$other; \
-	for run in $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_lp $(TOP)_sq $(TOP)_m64; do \
+	for run in $(TOP) $(TOP)_eco1 $(TOP)_1g25 $(TOP)_1g25_lp $(TOP)_sq $(TOP)_m64 $(TOP)_eco2; do \
 	    test "$$(cat $(BUILD)/signoff/$$run.status)" = 0 || status=1; \
 	done; \
 	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_eco1.log $(BUILD)/signoff/$(TOP)_1g25.log \
-	    $(BUILD)/signoff/$(TOP)_1g25_lp.log $(BUILD)/signoff/$(TOP)_sq.log $(BUILD)/signoff/$(TOP)_m64.log; \
+	    $(BUILD)/signoff/$(TOP)_1g25_lp.log $(BUILD)/signoff/$(TOP)_sq.log $(BUILD)/signoff/$(TOP)_m64.log \
+	    $(BUILD)/signoff/$(TOP)_eco2.log; \
 	$(MAKE) --no-print-directory -k check-layout check-layout-final own-checks || status=1; \
 	$(MAKE) --no-print-directory -k eco1-check-layout eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory -k 1g25-check-layout 1g25-own-checks 1g25-pin-match || status=1; \
 	$(MAKE) --no-print-directory -k 1g25-lp-check-layout 1g25-lp-own-checks 1g25-lp-pin-match 1g25-lp-compare || status=1; \
 	$(MAKE) --no-print-directory -k sq-check-layout sq-own-checks sq-compare || status=1; \
 	$(MAKE) --no-print-directory -k m64-check-layout m64-own-checks m64-compare || status=1; \
+	$(MAKE) --no-print-directory -k eco2-check-layout eco2-own-checks eco2-check-deferrals-proof \
+	    eco2-check-deferrals-proof-must-fail eco2-equiv-patch || status=1; \
 	exit $$status

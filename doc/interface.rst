@@ -373,21 +373,27 @@ other word leaves unchanged except that a non-zero hop is one lower. Responses t
      - ro
      - 0
      - snapshot of the stalled port-cycles, 32 bits, saturating
+   * - 0x13
+     - DEFERRALS
+     - ro
+     - 0
+     - release 1.6 only: snapshot of the cells that joined a deferral queue, 32 bits, saturating (see
+       `Release 1.6`_). Releases 1.0 to 1.5 answer 0x13 as an unknown address.
 
 The live sticky bit and counters are kept in the core clock domain and are cleared by a core reset and by
-SNAPSHOT_CLEAR. Reads of 0x10 to 0x12 are answered at once from the last completed snapshot. A new BANK_MASK
-applies to cells accepted more than 8 core cycles after the ring edge at which the WRITE's response leaves. Cells
-accepted before may still go to a bank that has just been masked.
+SNAPSHOT_CLEAR. Reads of 0x10 to 0x12 (0x10 to 0x13 in release 1.6) are answered at once from the last completed
+snapshot. A new BANK_MASK applies to cells accepted more than 8 core cycles after the ring edge at which the WRITE's
+response leaves. Cells accepted before may still go to a bank that has just been masked.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
 
 SNAPSHOT and SNAPSHOT_CLEAR set busy. The core copies its live values at one core edge while busy is set, and the
-three snapshot registers are replaced together before busy clears. With the core out of reset, busy clears within
-10 ring cycles of the command. An event counted at an edge before the command is in the snapshot, and one after busy
-clears is not. SNAPSHOT_CLEAR clears the live values at the edge where they are copied, and an event at that edge
-counts towards the next snapshot, so no event is lost or counted twice. A command that finds busy set gets
-response E, and the snapshot in progress goes on unchanged.
+three snapshot registers (four in release 1.6) are replaced together before busy clears. With the core out of reset,
+busy clears within 10 ring cycles of the command. An event counted at an edge before the command is in the snapshot,
+and one after busy clears is not. SNAPSHOT_CLEAR clears the live values at the edge where they are copied, and an
+event at that edge counts towards the next snapshot, so no event is lost or counted twice. A command that finds busy
+set gets response E, and the snapshot in progress goes on unchanged.
 
 Resets
 ------
@@ -599,3 +605,25 @@ Release 1.3
 Release 1.3 is release 1.2 laid out again for power, and everything on this page holds for it as for release 1.2, in
 every cycle. Its lane output registers are clock-gated, but a gated register holds zero, which is what it would load,
 so no port or register seen here changes. The block holds 16 more flip-flops on its scan chains.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.1 with one more read-only register, DEFERRALS at 0x13. Everything else on this page holds
+for it as for release 1.1, and no port changes. Releases 1.0 to 1.5 answer a READ of 0x13 with F, as for any
+unknown address.
+
+DEFERRALS counts the cells that joined a deferral queue, which are the accepted cells that met a read or an earlier
+deferred cell at their bank (see `Writing cells`_ and `Requests that meet`_). Each such cell counts once. The live
+count is 32 bits wide and stays at 0xFFFF_FFFF once it gets there, until it is cleared. It is kept in the core
+domain with the other live values, so a core reset and SNAPSHOT_CLEAR clear it and a snapshot copies it at the same
+core edge as the others. A ring reset clears the snapshot register to 0, and a WRITE to 0x13 gets response F.
+
+A deferred cell accepted at edge a enters its bank's deferral queue at edge a+4 and is counted in the live value at
+edge a+6. The two edges from queue to count are the same for every cell, and the rules of `Status snapshot`_ apply
+to the edge at which the cell is counted. For example, when SNAPSHOT_CLEAR copies the live values at edge C, a
+deferred cell accepted at C-7 is counted at C-1 and is in that snapshot, while one accepted at C-6 is counted at C
+and goes to the next. No deferred cell is lost or counted twice.
+
+A core reset clears the live value at edge R+3, where the rest of the core is reset, together with every deferral
+still on its way to it. The count after a reset therefore holds only cells accepted after the reset.

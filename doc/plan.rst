@@ -1552,3 +1552,122 @@ The lane gate is release 1.4's and its proof stands; ``make signoff`` runs it fo
 are release 1.1's floorplan and bus plan checks, generalized to the halves and run on the new level (the earlier
 levels' verdicts and figures unchanged), the pin check against release 1.1's abstract, the clock check at both
 corners and the project's checks of every release, each with an input that must fail.
+
+Release 1.6, functional ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 (level ``pbuf_eco2``) adds the read-only ring register DEFERRALS at 0x13 to release 1.1, as a
+functional ECO on release 1.1's signed-off final layout, and places spare cells so that later fixes can be made in
+metal alone. DEFERRALS counts the cells that joined a bank's deferral queue, so the chip can see how often reads
+hold writes back before the queues fill and STALLS starts to count. Release 1.1's RTL, scripts and database stay as
+they are. The change is ``eco/pbuf_eco2.patch``, applied to a copy after ECO 1's patch, and the ECO is a script on
+release 1.1's final database (``eco/eco2.tcl``), whose outline, pins, pin order, straps, keep-out and clock tree it
+keeps. The limits (``signoff/pbuf_eco2.limits.toml``) are the block's. The level's own goals are at most 42.08 mW
+in the standard cells at the workload (release 1.1's 41.66 mW and 1%), at most 100 hold buffers added, none at an
+SRAM input, and all 16 SRAM leads in release 1.1's window (40 +- 10 ps at SS).
+
+Function
+^^^^^^^^
+
+Each bank already computes ``push``, the write that arrives while the bank serves a read or older deferred writes.
+A tile takes at most one cell a cycle, so each tile registers one flag, the OR of its four banks' pushes, and the
+four flags run straight to the status unit, 300 um at most and with no station, so the bus plan does not change and
+sign-off's slack check judges the wires. The status unit registers their sum (0 to 4) and adds it into a live
+counter built like STALLS, three registered low bits and carry segments of at most eight bits, saturating at
+2^32 - 1. A cell accepted at core edge a enters its queue at a + 4 (edge E), is in its tile's flag at E, in the sum
+at E + 1 and in the live counter from E + 2. The core copies its live values at least eight edges after a snapshot
+command, so the snapshot rule of the interface stays exact. The counter, the sum and the flags are cleared by the
+core reset, so no push from before a reset is counted after it. SNAPSHOT_CLEAR loads the counter with that edge's
+sum, as it does STALLS. The held word grows from 65 to 97 bits, and the ring node copies its top 32 bits into
+``snapshot_deferrals``, which a ring reset clears and a READ of 0x13 returns at once. A WRITE to 0x13 gets F.
+
+Synthesis of the changed RTL with release 1.1's settings gives 107 new registers: the four tile flags, the 3-bit
+sum, the 32-bit counter with its 4 segment flags and the 32 new held bits in the core (75), and the 32 snapshot
+bits in the ring domain. The ring node's 34 response bits that a READ of 0x13 changes (the 32 data bits and two
+bits of the response code) are the changed registers. No register is removed or renamed.
+
+Patch
+^^^^^
+
+``eco/cones.py`` compares the changed RTL's netlist with release 1.1's own, register by register. A register is
+new where its name (without the suffix that synthesis gives an inferred flop) is not in release 1.1, and changed
+where its next state differs, which random leaf values find for most and a miter of the two netlists' cones settles
+for the rest: it is handed to a satisfiability solver until no leaf values tell any other register apart, so every
+register left alone is proved unchanged. The fan-in cones of the new and changed registers, down to registers,
+SRAM outputs and ports, are copied into release 1.1's final database under new names (``eco2_cell_N`` and
+``eco2_net_N``), each new register as the block's scan flop of the same drive. The changed registers take their new
+cones, and the gates that drove them before and now drive nothing are swept. The result, with its clock leaves and
+scan hops, is written as ``patch.v``, the level's synthesized netlist, and proved equal to the changed RTL. The
+estimate of the cells the ECO touches, against which the [frozen] goals are set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cells
+     - Estimate
+     - From
+   * - added
+     - 1,600
+     - 614 cone cells and 107 flops, 620 spare cells, and up to 100 hold buffers and some 250 repair buffers
+   * - removed
+     - 150
+     - 99 gates that drove the changed response bits, and repair's own removals
+   * - resized
+     - 300
+     - repair of the new and changed nets and of the hold ends whose clock changed
+   * - moved
+     - 200
+     - the routed rounds' detailed placement, which makes room for their buffers
+
+Every cell of release 1.1 is locked while the new cells go to free sites within 40 x 20 um of the mean of the placed
+cells they connect to. None may stand in the keep-out. The nets rerouted are counted from a trial route of the ECO,
+since the router also moves neighbouring wires, and the goal is set from that count.
+
+Clock leaves and scan
+^^^^^^^^^^^^^^^^^^^^^
+
+A new flop hangs on the nearest ungated leaf net of its own clock's tree that clocks flops alone: no clock gate feeds
+it and no SRAM clock buffer hangs on it. Release 1.1 has 241 such leaves of ``clk`` and 7 of ``ring_clk``. A ``clk``
+leaf takes at most 4 new flops and a ``ring_clk`` leaf at most 8 (32 ring flops on 7 leaves at a 5 ns period), so no
+leaf's delay moves much and no tree level is added. The arrivals of all the tree's other sinks, the 16 SRAM clock
+pins among them, are reported before and after the ECO, and the routed rounds measure the SRAM leads on their own
+extraction each round and mend a lead that comes within 1 ps of the window's edge by its buffer's size alone.
+
+Release 1.1's 15 core chains hold 1,049 or 1,050 flops and the ring chain 184. A new flop goes into a shortest core
+chain (ring flops into chain 15) ahead of a member on its own leaf where there is one, else the nearest member, so
+the core chains still differ by one flop at most. The 75 new core flops and the 40 spare flops bring them to 1,056
+or 1,057, and the 32 ring flops bring chain 15 to 216. No new register is on a late reset, and the reset
+synchronizers stay off the chains as in release 1.1. The scan shift simulation runs through all 16 chains of the
+final netlist, so the chip's test patterns must be generated again for the new lengths.
+
+Spare cells
+^^^^^^^^^^^
+
+The base layers change here for the last time before tape-out. Twenty clusters of 29 kit cells and 2 tie cells, 620
+cells in all, 1.1% of release 1.1's 55,422 logic cells, stand three up each tile channel (at y = 31.9, 91.4 and
+150.9 um), two in the west strip and two in the east strip (at y = 46.8 and 136.0 um), and two each in the north
+and south strips over and under the keep-out (at x = 101.2 and 142.1 um), so that no logic cell lies more than
+about 60 um from one. A cluster holds 6 INVx1, 5 NAND2x1, 5 NOR2x1, 4 AOI22x1, 4 OAI22x1, 3 XOR2x1 and 2 SDFHx1,
+all LVT. Every input goes to one of the cluster's two TIELOx1 cells and every logic output is left open. A spare
+flop is a scan flop with D tied low, its scan enable on ``scan_en``, its scan input and output on a chain and its
+clock on an ungated leaf, so the block stays fully scanned and a metal fix needs no new base layer. The view
+``views/eco2/spares.txt`` lists each spare with its cell and place, and ``make check-spares`` checks the share,
+the regions, the reach, the ties, the open outputs and the flops' scan connections, with two inputs that must fail.
+
+Hold and sign-off's parasitics
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The routed rounds repair hold at every end that misses on the router's extraction at both corners, which covers
+every end whose launch or capture clock changed. How far that extraction and its timer read from sign-off's is
+measured on release 1.5 in run m64_hold_gap, and the rounds' hold margin is taken from it.
+
+Verification
+^^^^^^^^^^^^
+
+The patched bench adds its own model of the deferral queues and checks DEFERRALS after snapshots in every run,
+exactly at idle and within the edges a snapshot may copy at in mid-traffic, with a read-heavy test (``deferrals``)
+that takes SNAPSHOT_CLEAR in mid-traffic, core resets alone, ring resets alone and a write to 0x13. A formal proof
+shows that the live counter adds its registered sum and saturates at 2^32 - 1, and the equivalence of the layout's
+netlist with the RTL carries it to the netlist. The review's rows D1 to D5 are in ``doc/design_review.rst`` with
+the test or run that answers each.

@@ -117,6 +117,19 @@ $(PNR_DIR)/final_routed.png: $(PNR_DIR)/final.def flow/picture.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }
 
+# The final block without signal wires, with up to two lists of instances marked, such as an ECO's new cells
+# and its spares
+MARKED_PICTURE ?= $(FINAL_DIR)/final_marked.png
+PICTURE_MARKS ?=
+.PHONY: picture-marked
+picture-marked: $(FINAL_DIR)/final.def flow/picture.tcl $(PICTURE_MARKS)
+	test -n '$(PICTURE_MARKS)' || { echo "picture-marked: PICTURE_MARKS names no list"; exit 1; }
+	mkdir -p $(dir $(MARKED_PICTURE))
+	PICTURE_DEF=$< PICTURE_PNG=$(MARKED_PICTURE) PICTURE_RESOLUTION=0.125 PICTURE_SIGNALS=0 PICTURE_MARKS='$(PICTURE_MARKS)' \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(MARKED_PICTURE:.png=.log) 2>&1 \
+	    || { tail -20 $(MARKED_PICTURE:.png=.log); exit 1; }
+	grep '^picture: ' $(MARKED_PICTURE:.png=.log)
+
 # Worst setup paths of a placed stage by class
 PATHS_STAGE ?= cts
 PATHS_SLACK ?= 0

@@ -105,7 +105,7 @@ class Slice:
         cell = self.launch[bank // GROUP_BANKS]
         return 1 if cell is not None and cell[0] == bank else 0
 
-    def bank_edge(self, bank):
+    def bank_edge(self, bank, measuring):
         write = self.arrival[bank // GROUP_BANKS]
         if write is not None and write[0] != bank:
             write = None
@@ -122,13 +122,15 @@ class Slice:
                 raise ModelError(f"edge {self.edge}: bank {bank} row {row} read {data}, expected {cell}")
             if write is not None:
                 queue.append((write[1], write[2]))
-                self.deferred += 1
+                if measuring:
+                    self.deferred += 1
         elif queue:
             row, cell = queue.popleft()
             self.sram[bank][row] = cell
             if write is not None:
                 queue.append((write[1], write[2]))
-                self.deferred += 1
+                if measuring:
+                    self.deferred += 1
         elif write is not None:
             self.sram[bank][write[1]] = write[2]
         if len(queue) > self.depth:
@@ -195,7 +197,7 @@ class Slice:
 
         # SRAM edge
         for bank in range(BANKS):
-            self.bank_edge(bank)
+            self.bank_edge(bank, measuring)
 
         # reads captured at this edge, from handles returned before it
         reads = self.choose_reads()

@@ -75,14 +75,16 @@ step eco1_source "" make --no-print-directory eco1-source
 step lp_source "" make --no-print-directory 1g25-lp-source
 step sq_source "" make --no-print-directory sq-source
 step m64_source "" make --no-print-directory m64-source
+step eco2_source "" make --no-print-directory eco2-source
 
-# Lanes side by side: the benches in sign-off, the 1.25 GHz grade, the power level and the two derivatives
+# Lanes side by side: the benches in sign-off, the 1.25 GHz grade, the power level, the two derivatives and ECO 2
 # The levels' makes would rewrite the content stamps of the sources they share at the same moment, so each lane's
 # make is told to leave them alone (make -o). The copies were made just above.
 eco1_stamp=$build/eco1/src/applied.inputs
 lp_stamp=$build/1g25_lp/src/applied.inputs
 sq_stamp=$build/sq/src/applied.inputs
 m64_stamp=$build/m64/src/applied.inputs
+eco2_stamp=$build/eco2/src/applied.inputs
 
 (
     lane_step eco1_signoff_bench signoff run signoff/pbuf_eco1.toml --only lock,design,bench --out "$ci/signoff_eco1_bench"
@@ -128,12 +130,20 @@ m64_stamp=$build/m64/src/applied.inputs
         m64-equiv-cts
 ) &
 
+(
+    lane_step eco2_signoff_bench signoff run signoff/pbuf_eco2.toml --only lock,design,bench --out "$ci/signoff_eco2_bench"
+    lane_step eco2_equiv_synth make --no-print-directory -o "$eco1_stamp" -o "$eco2_stamp" eco2-equiv-synth
+    lane_step eco2_deferrals_proof make --no-print-directory -o "$eco1_stamp" -o "$eco2_stamp" \
+        eco2-check-deferrals-proof eco2-check-deferrals-proof-must-fail
+) &
+
 wait
 
 for name in signoff_bench eco1_signoff_bench g25_signoff_bench g25_place g25_signoff_early \
     lp_signoff_bench lp_place lp_signoff_early lp_equiv_cts lp_tile_gate \
     sq_signoff_bench sq_tile_gate_proof sq_place sq_signoff_early sq_layout_checks sq_equiv_cts \
-    m64_signoff_bench m64_place m64_signoff_early m64_layout_checks m64_equiv_cts; do
+    m64_signoff_bench m64_place m64_signoff_early m64_layout_checks m64_equiv_cts \
+    eco2_signoff_bench eco2_equiv_synth eco2_deferrals_proof; do
     collect "$name"
 done
 

@@ -67,3 +67,25 @@ hold-buffers-report: $(HOLD_LAYOUT)
 	    || { tail -20 $(HOLD_DIR)/report.log; exit 1; }
 	grep -q '^hold buffers: [0-9][0-9]*, no limit$$' $(HOLD_DIR)/report.log || { tail -20 $(HOLD_DIR)/report.log; exit 1; }
 	sed -n '/^Hold buffers in /,/^hold buffers: /p' $(HOLD_DIR)/report.log
+
+# Clock sink arrivals of two layouts at the slow corner, each from its database and SPEF, and their comparison:
+# common and new sinks, the change over the common ones and the SRAM leads before and after
+CLOCK_SINKS_FIRST ?= $(ECO1_PNR_DIR)/final.odb
+CLOCK_SINKS_SECOND ?= $(FINAL_DIR)/final.odb
+CLOCK_SINKS_FIRST_SPEF ?= $(CLOCK_SINKS_FIRST:.odb=.spef)
+CLOCK_SINKS_SECOND_SPEF ?= $(CLOCK_SINKS_SECOND:.odb=.spef)
+CLOCK_SINKS_DIR = $(OWN_DIR)/clock_sinks
+
+.PHONY: clock-sinks-compare
+clock-sinks-compare: $(CLOCK_SINKS_FIRST) $(CLOCK_SINKS_FIRST_SPEF) $(CLOCK_SINKS_SECOND) $(CLOCK_SINKS_SECOND_SPEF)
+	mkdir -p $(CLOCK_SINKS_DIR)
+	for side in first second; do \
+	    if [ $$side = first ]; then layout=$(CLOCK_SINKS_FIRST); spef=$(CLOCK_SINKS_FIRST_SPEF); \
+	    else layout=$(CLOCK_SINKS_SECOND); spef=$(CLOCK_SINKS_SECOND_SPEF); fi; \
+	    CHECK_LAYOUT=$$layout CHECK_SPEF=$$spef CLOCK_SINKS_OUT=$(CLOCK_SINKS_DIR)/$$side.txt \
+	        $(PNR) scripts/clock_sinks.tcl > $(CLOCK_SINKS_DIR)/$$side.log 2>&1 \
+	        || { tail -20 $(CLOCK_SINKS_DIR)/$$side.log; exit 1; }; \
+	    grep '^clock_sinks: [0-9]* sinks' $(CLOCK_SINKS_DIR)/$$side.log; \
+	done
+	python3 scripts/clock_sinks_compare.py --sram-master $(SRAM_MASTER) $(CLOCK_SINKS_DIR)/first.txt \
+	    $(CLOCK_SINKS_DIR)/second.txt | tee $(CLOCK_SINKS_DIR)/compare.txt
