@@ -195,7 +195,7 @@ class Miter:
         return literals[net]
 
 
-def differing(old, new, pairs, solver, work):
+def differing(old, new, pairs, solver, work, tag):
     """The pairs of nets that some leaf values tell apart, by rounds of a miter until it is unsatisfiable"""
     found = []
     remaining = list(pairs)
@@ -210,14 +210,14 @@ def differing(old, new, pairs, solver, work):
             b = miter.net(new, new_literals, new_net)
             differences.append(miter.gate("xor", a, b))
         miter.clauses.append(differences)
-        path = f"{work}/miter_{rounds}.cnf"
+        path = f"{work}/{tag}_{rounds}.cnf"
         with open(path, "w") as cnf:
             cnf.write(f"p cnf {miter.count} {len(miter.clauses)}\n")
             for clause in miter.clauses:
                 cnf.write(" ".join(map(str, clause)) + " 0\n")
-        result = subprocess.run(solver + [path, f"{work}/miter_{rounds}.proof"], capture_output=True, text=True)
+        result = subprocess.run(solver + [path, f"{work}/{tag}_{rounds}.proof"], capture_output=True, text=True)
         if result.returncode == 20:
-            print(f"cones: miter round {rounds}: {len(remaining)} register inputs proved unchanged")
+            print(f"cones: {tag} miter round {rounds}: {len(remaining)} inputs proved unchanged")
             return found
         if result.returncode != 10:
             raise SystemExit(f"cones: the solver gave no answer on {path} (exit {result.returncode})")
@@ -234,7 +234,7 @@ def differing(old, new, pairs, solver, work):
             raise SystemExit(f"cones: the solver's answer on {path} tells no register apart")
         found += [entry[0] for entry in split]
         remaining = [entry for entry in remaining if entry not in split]
-        print(f"cones: miter round {rounds}: {len(split)} more register inputs differ")
+        print(f"cones: {tag} miter round {rounds}: {len(split)} more inputs differ")
     return found
 
 
@@ -244,7 +244,7 @@ def unescape(name):
 
 
 class Netlist:
-    def __init__(self, path, outputs, functions, sequential, boundary):
+    def __init__(self, path, outputs, functions, sequential, boundary, leaf_cells):
         text = open(path).read()
         body = text[text.index(";") + 1:]
         self.ports = {}
@@ -277,6 +277,7 @@ class Netlist:
         self.outputs = outputs
         self.sequential = sequential
         self.boundary = boundary
+        self.leaf_cells = leaf_cells
         self.registers = {}
         for name, (master, _) in self.cells.items():
             if sequential.match(master):
@@ -289,7 +290,7 @@ class Netlist:
 
     def is_leaf_cell(self, name):
         master = self.cells[name][0]
-        return bool(self.sequential.match(master) or self.boundary.match(master))
+        return bool(self.sequential.match(master) or self.boundary.match(master) or self.leaf_cells.match(name))
 
     def leaf_of(self, net):
         if net in self.ports and net not in self.driver:
@@ -343,6 +344,8 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--sat", required=True, help="a DIMACS solver's command, given the CNF and a proof file")
     parser.add_argument("--work", required=True, help="a folder for the miters")
+    parser.add_argument("--leaf-cells", default=r"(?!)",
+                        help="names of gates whose outputs the cones take as they are, such as reset bypasses")
     parser.add_argument("--prefix", required=True, help="name prefix of the patch's cells and nets")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -352,8 +355,9 @@ def main():
     sequential = re.compile(r"^(DFF|SDF|ICG)")
     boundary = re.compile(r"^fakeram")
     functions = functions_of(args.lib)
-    old = Netlist(args.old, outputs, functions, sequential, boundary)
-    new = Netlist(args.new, outputs, functions, sequential, boundary)
+    leaf_cells = re.compile(args.leaf_cells)
+    old = Netlist(args.old, outputs, functions, sequential, boundary, leaf_cells)
+    new = Netlist(args.new, outputs, functions, sequential, boundary, leaf_cells)
     if set(old.ports) != set(new.ports):
         raise SystemExit("cones: the two netlists have different ports")
 
@@ -412,11 +416,31 @@ def main():
         old_inputs = old.data_inputs(old.registers[base])
         for pin, net in sorted(new.data_inputs(name).items()):
             pairs.append((base, old_inputs[pin], net))
-    for base in differing(old, new, pairs, shlex.split(args.sat), args.work):
+    for base in differing(old, new, pairs, shlex.split(args.sat), args.work, "registers"):
         if base not in changed:
             changed.append(base)
     changed.sort()
     removed = sorted(set(old.registers) - set(new.registers))
+    if removed:
+        raise SystemExit(f"cones: {len(removed)} registers are gone, {removed[0]} first, which this patch does not remove")
+
+    # The patch changes registers alone: every SRAM input and output port must read as before.
+    pairs = []
+    for name, (master, pins) in sorted(new.cells.items()):
+        if boundary.match(master):
+            if name not in old.cells:
+                raise SystemExit(f"cones: macro {name} is new")
+            old_pins = old.cells[name][1]
+            for pin, net in sorted(pins.items()):
+                if pin not in outputs.get(master, ()) and pin in old_pins:
+                    pairs.append((f"{name}/{pin}", old_pins[pin], net))
+    for port, direction in sorted(new.ports.items()):
+        if direction == "output" and port in new.driver and port in old.driver:
+            pairs.append((port, port, port))
+    outside = differing(old, new, pairs, shlex.split(args.sat), args.work, "outside")
+    if outside:
+        raise SystemExit(f"cones: {len(outside)} SRAM inputs or ports change, {outside[0]} first, which a register "
+                         "patch does not reach")
     for base in added:
         master = new.cells[new.registers[base]][0]
         if not SCAN_MASTER.match(master):

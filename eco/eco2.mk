@@ -22,7 +22,7 @@ ECO2_STAGE_FILES := $(call unique,flow/kit.tcl flow/settings.tcl flow/vt.tcl flo
 # Release 1.1's sources with the change
 $(eval $(call content_stamp,$(ECO2_SOURCE)/applied,$(ECO2_PATCH) $(ECO1_PATCH) $(RTL_FILES) $(BENCH_FILES),))
 $(ECO2_SOURCE)/applied: $(ECO2_SOURCE)/applied.inputs $(ECO1_SOURCE)/applied
-	rm -rf $(ECO2_SOURCE)
+	rm -rf $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb
 	mkdir -p $(ECO2_SOURCE)
 	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(ECO2_SOURCE)/
 	patch -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < $(ECO2_PATCH)
@@ -40,6 +40,9 @@ eco2-synth: $(ECO2_SOURCE)/applied
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)"
 
 # The patch: the fan-in cones of every new or changed register, against release 1.1's own synthesized netlist
+# The cones stop at the reset synchronizers' test-mode bypass gates and take their outputs, since a copy of such a
+# gate brings back the consensus term that lets a reset pin reach logic past its synchronizer.
+ECO2_LEAF_CELLS := ^u_(ring_reset|core_reset|ring_reset_core)\._
 ECO2_LEFS := $(CELL_LEFS) $(MACRO_LEF)
 ECO2_LIBS := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_TT_nldm_2*.lib*)
 $(eval $(call content_stamp,$(ECO2_PNR_DIR)/patch.tcl,$(ECO1_SYNTH_DIR)/$(TOP).v $(ECO2_SYNTH_DIR)/$(TOP).v \
@@ -47,7 +50,8 @@ $(eval $(call content_stamp,$(ECO2_PNR_DIR)/patch.tcl,$(ECO1_SYNTH_DIR)/$(TOP).v
 $(ECO2_PNR_DIR)/patch.tcl: $(ECO2_PNR_DIR)/patch.tcl.inputs
 	mkdir -p $(@D) $(ECO2_PNR_DIR)/miter
 	python3 eco/cones.py --old $(ECO1_SYNTH_DIR)/$(TOP).v --new $(ECO2_SYNTH_DIR)/$(TOP).v --lef $(ECO2_LEFS) \
-	    --lib $(ECO2_LIBS) --sat "$(SAT)" --work $(ECO2_PNR_DIR)/miter --prefix eco2 --tcl $@.new \
+	    --lib $(ECO2_LIBS) --sat "$(SAT)" --work $(ECO2_PNR_DIR)/miter --leaf-cells '$(ECO2_LEAF_CELLS)' \
+	    --prefix eco2 --tcl $@.new \
 	    --report $(ECO2_PNR_DIR)/patch.txt
 	mv $@.new $@
 
@@ -99,11 +103,13 @@ eco2-sim: $(ECO2_SOURCE)/applied
 # level's synthesized netlist
 eco2-equiv-synth: eco2-synth
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO2_SYNTH_DIR)/$(TOP).v EQUIV_DIR=$(ECO2_DIR)/equiv_synth \
-	    RTL_FILES="$(ECO2_RTL_FILES)"
+	    SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)"
 
+# The patched netlist is taken as it stands (make -o), since its rules lead back through release 1.1's layout to
+# release 1.0's, which the sub-make would otherwise redo from the changed RTL's synthesis folder.
 eco2-equiv-patch: eco2-route
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO2_PNR_DIR)/patch.v EQUIV_DIR=$(ECO2_DIR)/equiv_patch \
-	    RTL_FILES="$(ECO2_RTL_FILES)"
+	$(MAKE) --no-print-directory -o $(ECO2_PNR_DIR)/patch.v equiv EQUIV_NETLIST=$(ECO2_PNR_DIR)/patch.v \
+	    EQUIV_DIR=$(ECO2_DIR)/equiv_patch SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)"
 
 # Hand-off views and the project's checks on the ECO's final layout, with timing models from the hand-off SPEF
 ECO2_CHECKS := FINAL_DIR=$(ECO2_PNR_DIR) \
@@ -121,9 +127,11 @@ eco2-handoff-views: eco2
 eco2-check-layout: eco2
 	$(MAKE) --no-print-directory check-layout-final $(ECO2_CHECKS)
 
-# The project's checks on the ECO's layout, with its own: at most 100 hold buffers more than release 1.1's 3,210,
-# the spare cells, release 1.1's pins, and every clock sink's arrival against release 1.1's
+# The project's checks on the ECO's layout, with its own: at most 100 hold buffers more than release 1.1's 3,210 and
+# none more than its 27 at SRAM inputs, the spare cells, release 1.1's pins, and every clock sink's arrival against
+# release 1.1's
 ECO2_HOLD_BUFFER_LIMIT := 3310
+ECO2_HOLD_BUFFER_SRAM_LIMIT := 27
 ECO2_POWER_VARS := POWER_STAGE=final POWER_ODB=$(ECO2_PNR_DIR)/final.odb POWER_NETLIST=$(ECO2_PNR_DIR)/final.v \
     POWER_SPEF=$(ECO2_PNR_DIR)/final.spef POWER_DIR=$(ECO2_DIR)/power/final POWER_BENCH="$(ECO2_BENCH_FILES)" \
     POWER_PERIOD_NS=0.888 POWER_LIMITS=$(ECO2_CONFIG:.toml=.limits.toml)
@@ -132,8 +140,9 @@ ECO2_POWER_VARS := POWER_STAGE=final POWER_ODB=$(ECO2_PNR_DIR)/final.odb POWER_N
 
 eco2-own-checks: eco2
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks check-hold-buffers check-hold-buffers-must-fail clock-tree-report \
-	    area-report check-spares check-spares-must-fail $(ECO2_CHECKS) HOLD_BUFFER_LIMIT=$(ECO2_HOLD_BUFFER_LIMIT) \
+	$(MAKE) --no-print-directory -k own-checks check-hold-buffers check-hold-buffers-must-fail \
+	    check-hold-buffers-sram-must-fail clock-tree-report area-report check-spares check-spares-must-fail \
+	    $(ECO2_CHECKS) HOLD_BUFFER_LIMIT=$(ECO2_HOLD_BUFFER_LIMIT) HOLD_BUFFER_SRAM_LIMIT=$(ECO2_HOLD_BUFFER_SRAM_LIMIT) \
 	    || status=1; \
 	$(MAKE) --no-print-directory -k eco2-pin-match eco2-clock-sinks || status=1; \
 	exit $$status

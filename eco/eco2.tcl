@@ -355,8 +355,9 @@ foreach inst $new_cells {
 place_alone $new_cells
 
 # Clock leaves
-# A new or spare flop hangs on the nearest leaf net of its clock's tree that no clock gate feeds and that clocks
-# nothing but flops, so no SRAM clock buffer and no gated branch changes. Each leaf takes a few at most.
+# A new or spare flop hangs on the leaf net of its clock's tree whose buffer stands nearest, among those that no
+# clock gate feeds and that clock nothing but flops, so no SRAM clock buffer and no gated branch changes. Each leaf
+# takes a few at most, so that its slew stays under the limit.
 proc tree_leaves {net gated} {
   set leaves {}
   set flops 0
@@ -386,29 +387,33 @@ proc tree_leaves {net gated} {
   return $leaves
 }
 set leaf_load [dict create]
-set leaf_places [dict create]
+set spare_load [dict create]
+set leaf_sinks [dict create]
 foreach port {clk ring_clk} {
   set eligible($port) [tree_leaves [[$block findBTerm $port] getNet] 0]
   foreach net $eligible($port) {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set places {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lassign [inst_center [$iterm getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+        lappend places [inst_center [$iterm getInst]]
       }
     }
-    dict set leaf_places [$net getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    dict set leaf_sinks [$net getName] $places
     dict set leaf_load [$net getName] 0
+    dict set spare_load [$net getName] 0
   }
   puts "eco2: [llength $eligible($port)] ungated flop leaves of $port"
 }
+
+# The wire that a flop adds to a leaf runs from the leaf's nearest sink, so that distance chooses the leaf, and a
+# new flop farther than eco_leaf_reach from it moves beside that sink. In the first layouts, flops hung 90 um from
+# their leaves' buffers took the slew to 63.7 ps at TT, over the 60 ps limit. Spare flops stay in their clusters.
 set hung {}
-proc hang_flops {entries} {
-  global eligible leaf_load leaf_places hung dbu eco_leaf_new_sinks
+set moved_flops {}
+proc hang_flops {entries {move 0}} {
+  global eligible leaf_sinks hung dbu eco_leaf_new_sinks eco_leaf_reach moved_flops
+  # New and spare flops count against separate budgets of a leaf, so the spares find leaves near their clusters.
+  upvar #0 [expr {$move ? "leaf_load" : "spare_load"}] leaf_load
   foreach entry $entries {
     lassign $entry inst clock
     if {$clock ni {clk ring_clk}} {
@@ -418,14 +423,18 @@ proc hang_flops {entries} {
     set best ""
     set best_distance inf
     foreach net $eligible($clock) {
-      if {[dict get $leaf_load [$net getName]] >= [dict get $eco_leaf_new_sinks $clock]} {
+      set budget [expr {$move ? [dict get $eco_leaf_new_sinks $clock] : $::eco_leaf_spare_sinks}]
+      if {[dict get $leaf_load [$net getName]] >= $budget
+          || [llength [dict get $leaf_sinks [$net getName]]] >= $::eco_leaf_largest} {
         continue
       }
-      lassign [dict get $leaf_places [$net getName]] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      foreach place [dict get $leaf_sinks [$net getName]] {
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+          set best_place $place
+        }
       }
     }
     if {$best eq ""} {
@@ -433,6 +442,14 @@ proc hang_flops {entries} {
     }
     connect [$inst findITerm CLK] $best
     dict incr leaf_load [$best getName]
+    if {$move && $best_distance > $eco_leaf_reach * $dbu} {
+      lassign [outside_keepout {*}$best_place] px py
+      $inst setLocation [expr {round($px)}] [expr {round($py)}]
+      $inst setPlacementStatus PLACED
+      lappend moved_flops $inst
+      set best_distance 0
+    }
+    dict lappend leaf_sinks [$best getName] [inst_center $inst]
     lappend hung [list [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   }
 }
@@ -547,7 +564,7 @@ proc hang_and_stitch {entries label} {
   foreach entry $entries {
     lassign $entry inst clock
     set ::new_flop([$inst getId]) 1
-    hang_flops [list $entry]
+    hang_flops [list $entry] [expr {$label eq "new"}]
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
@@ -593,6 +610,10 @@ proc hang_and_stitch {entries label} {
 }
 
 hang_and_stitch $new_flops new
+if {$moved_flops ne {}} {
+  place_alone $moved_flops
+  puts "eco2: [llength $moved_flops] new flops moved beside their leaves' sinks"
+}
 
 # The level's synthesized netlist: the patch with its clocks and scan hops, before any spare takes part
 write_verilog -remove_cells $fill_cells $out/patch.v

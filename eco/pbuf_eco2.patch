@@ -1,8 +1,7 @@
-diff --git a/rtl/pbuf.sv b/rtl/pbuf.sv
-index 7a21447..f6b84c4 100644
+diff -ruN a/rtl/pbuf.sv b/rtl/pbuf.sv
 --- a/rtl/pbuf.sv
 +++ b/rtl/pbuf.sv
-@@ -95,7 +95,8 @@ module pbuf #(
+@@ -95,7 +95,8 @@
      logic        snapshot_request;
      logic        snapshot_clear;
      logic        snapshot_acknowledge;
@@ -12,7 +11,7 @@ index 7a21447..f6b84c4 100644
  
      pbuf_ring_node u_ring_node (
          .ring_clk             (ring_clk),
-@@ -119,6 +120,7 @@ module pbuf #(
+@@ -119,6 +120,7 @@
          .lane_conflict        (conflict_event),
          .drop_event           (drop_event),
          .stall_event          (stall_event),
@@ -20,7 +19,7 @@ index 7a21447..f6b84c4 100644
          .bank_mask_ring       (bank_mask_ring),
          .bank_mask            (bank_mask),
          .snapshot_request     (snapshot_request),
-@@ -337,7 +339,8 @@ module pbuf #(
+@@ -337,7 +339,8 @@
          .lane_in_data  (tile_lane_data[0*512 +: 512]),
          .lane_valid    (tile_lane_valid[1*4 +: 4]),
          .lane_data     (tile_lane_data[1*512 +: 512]),
@@ -30,7 +29,7 @@ index 7a21447..f6b84c4 100644
      );
  
      pbuf_tile #(
-@@ -357,7 +360,8 @@ module pbuf #(
+@@ -357,7 +360,8 @@
          .lane_in_data  (tile_lane_data[1*512 +: 512]),
          .lane_valid    (tile_lane_valid[2*4 +: 4]),
          .lane_data     (tile_lane_data[2*512 +: 512]),
@@ -40,7 +39,7 @@ index 7a21447..f6b84c4 100644
      );
  
      pbuf_tile #(
-@@ -377,7 +381,8 @@ module pbuf #(
+@@ -377,7 +381,8 @@
          .lane_in_data  (tile_lane_data[2*512 +: 512]),
          .lane_valid    (tile_lane_valid[3*4 +: 4]),
          .lane_data     (tile_lane_data[3*512 +: 512]),
@@ -50,7 +49,7 @@ index 7a21447..f6b84c4 100644
      );
  
      pbuf_tile #(
-@@ -397,7 +402,8 @@ module pbuf #(
+@@ -397,7 +402,8 @@
          .lane_in_data  (tile_lane_data[3*512 +: 512]),
          .lane_valid    (tile_lane_valid[4*4 +: 4]),
          .lane_data     (tile_lane_data[4*512 +: 512]),
@@ -60,11 +59,10 @@ index 7a21447..f6b84c4 100644
      );
  
      // Egress stations
-diff --git a/rtl/pbuf_bank.sv b/rtl/pbuf_bank.sv
-index 28fce39..65c25f1 100644
+diff -ruN a/rtl/pbuf_bank.sv b/rtl/pbuf_bank.sv
 --- a/rtl/pbuf_bank.sv
 +++ b/rtl/pbuf_bank.sv
-@@ -21,7 +21,8 @@ module pbuf_bank #(
+@@ -21,7 +21,8 @@
      output logic [15:0]  out_select,
      output logic [127:0] out_data,
  
@@ -74,7 +72,7 @@ index 28fce39..65c25f1 100644
  );
  
      localparam int POINTER_BITS = DEFER_DEPTH > 2 ? 2 : 1;
-@@ -58,6 +59,7 @@ module pbuf_bank #(
+@@ -58,6 +59,7 @@
      assign queued = |entry_valid;
      assign drain = !read_valid && queued;
      assign push = arrival_valid && (read_valid || queued);
@@ -82,11 +80,10 @@ index 28fce39..65c25f1 100644
  
      // Pending-write lookup, newest match
      logic [DEFER_DEPTH-1:0] match;
-diff --git a/rtl/pbuf_ring_node.sv b/rtl/pbuf_ring_node.sv
-index cca08dd..c37697b 100644
+diff -ruN a/rtl/pbuf_ring_node.sv b/rtl/pbuf_ring_node.sv
 --- a/rtl/pbuf_ring_node.sv
 +++ b/rtl/pbuf_ring_node.sv
-@@ -14,7 +14,7 @@ module pbuf_ring_node (
+@@ -14,7 +14,7 @@
    output logic        snapshot_request,
    output logic        snapshot_clear,
    input  logic        snapshot_acknowledge,
@@ -95,7 +92,7 @@ index cca08dd..c37697b 100644
  );
  
    // Command and response codes
-@@ -33,6 +33,7 @@ module pbuf_ring_node (
+@@ -33,6 +33,7 @@
    localparam logic [7:0] ADDRESS_STICKY = 8'h10;
    localparam logic [7:0] ADDRESS_DROPS = 8'h11;
    localparam logic [7:0] ADDRESS_STALLS = 8'h12;
@@ -103,7 +100,7 @@ index cca08dd..c37697b 100644
  
    localparam logic [31:0] ID_VALUE = 32'h5042_5546;
  
-@@ -93,6 +94,7 @@ module pbuf_ring_node (
+@@ -93,6 +94,7 @@
    logic        snapshot_sticky;
    logic [31:0] snapshot_drops;
    logic [31:0] snapshot_stalls;
@@ -111,7 +108,7 @@ index cca08dd..c37697b 100644
  
    // Register read
    logic        read_known;
-@@ -108,6 +110,7 @@ module pbuf_ring_node (
+@@ -108,6 +110,7 @@
        ADDRESS_STICKY: read_value = {31'd0, snapshot_sticky};
        ADDRESS_DROPS: read_value = snapshot_drops;
        ADDRESS_STALLS: read_value = snapshot_stalls;
@@ -119,7 +116,7 @@ index cca08dd..c37697b 100644
        default: read_known = 1'b0;
      endcase
    end
-@@ -203,7 +206,7 @@ module pbuf_ring_node (
+@@ -203,7 +206,7 @@
      end
    end
  
@@ -128,7 +125,7 @@ index cca08dd..c37697b 100644
    always_ff @(posedge ring_clk) begin
      if (reset) begin
        snapshot_sticky <= 1'b0;
-@@ -217,6 +220,15 @@ module pbuf_ring_node (
+@@ -217,6 +220,15 @@
      end
    end
  
@@ -144,8 +141,7 @@ index cca08dd..c37697b 100644
    always_ff @(posedge ring_clk) begin
      if (reset) begin
        snapshot_done <= 1'b0;
-diff --git a/rtl/pbuf_status.sv b/rtl/pbuf_status.sv
-index b8c0e8a..0545f78 100644
+diff -ruN a/rtl/pbuf_status.sv b/rtl/pbuf_status.sv
 --- a/rtl/pbuf_status.sv
 +++ b/rtl/pbuf_status.sv
 @@ -1,7 +1,7 @@
@@ -159,7 +155,7 @@ index b8c0e8a..0545f78 100644
  // from the ring domain is synchronized here for the core.
  module pbuf_status (
    input  logic        clk,
-@@ -11,12 +11,13 @@ module pbuf_status (
+@@ -11,12 +11,13 @@
    input  logic        lane_conflict,
    input  logic [3:0]  drop_event,
    input  logic [3:0]  stall_event,
@@ -174,7 +170,7 @@ index b8c0e8a..0545f78 100644
  );
  
    // Late reset
-@@ -39,14 +40,19 @@ module pbuf_status (
+@@ -39,14 +40,19 @@
    );
  
    // The events come from the far edges of the block, so we register them before they reach the counters. The
@@ -195,7 +191,7 @@ index b8c0e8a..0545f78 100644
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -61,10 +67,19 @@ module pbuf_status (
+@@ -61,10 +67,19 @@
      end
    end
  
@@ -217,7 +213,7 @@ index b8c0e8a..0545f78 100644
    logic request_synced;
    logic take;
    logic take_stalls;
-@@ -190,10 +205,58 @@ module pbuf_status (
+@@ -190,10 +205,58 @@
      end
    end
  
@@ -278,7 +274,7 @@ index b8c0e8a..0545f78 100644
      end
    end
  
-@@ -204,6 +267,12 @@ module pbuf_status (
+@@ -204,6 +267,12 @@
  
      segment_all_ones: assert property (@(posedge clk) disable iff (reset !== 1'b0)
        segment_ones[segment] == &stalls[LAST:FIRST]);
@@ -291,11 +287,10 @@ index b8c0e8a..0545f78 100644
 +    $past(reset) === 1'b0 && !$past(clear_stalls) |-> deferrals >= $past(deferrals));
 +
  endmodule
-diff --git a/rtl/pbuf_tile.sv b/rtl/pbuf_tile.sv
-index afbe33a..a52e100 100644
+diff -ruN a/rtl/pbuf_tile.sv b/rtl/pbuf_tile.sv
 --- a/rtl/pbuf_tile.sv
 +++ b/rtl/pbuf_tile.sv
-@@ -24,7 +24,8 @@ module pbuf_tile #(
+@@ -24,7 +24,8 @@
      output logic [3:0]     lane_valid,
      output logic [511:0]   lane_data,
  
@@ -305,7 +300,7 @@ index afbe33a..a52e100 100644
  );
  
      // Late reset
-@@ -58,6 +59,7 @@ module pbuf_tile #(
+@@ -58,6 +59,7 @@
      // Banks
      logic [15:0]  bank_select [4];
      logic [127:0] bank_data [4];
@@ -313,7 +308,7 @@ index afbe33a..a52e100 100644
  
      for (genvar bank = 0; bank < 4; bank++) begin : g_bank
          logic       request_here;
-@@ -90,10 +92,21 @@ module pbuf_tile #(
+@@ -90,10 +92,21 @@
              .request_lane  (request_lane),
              .out_select    (bank_select[bank]),
              .out_data      (bank_data[bank]),
@@ -336,19 +331,21 @@ index afbe33a..a52e100 100644
      // Lane output registers
      logic [3:0]   own_valid;
      logic [511:0] own_data;
+diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
 --- a/tb/pbuf_tb.sv
 +++ b/tb/pbuf_tb.sv
-@@ -11,6 +11,9 @@
+@@ -11,6 +11,10 @@
    localparam int NEVER = 32'h7fff_ffff;
    localparam int RING_IDS = 1024;
    localparam int HISTORY = 4;
 +  localparam int WRITE_SRAM_DELAY = 4;
 +  localparam int READ_SRAM_DELAY = 3;
 +  localparam int COUNT_DELAY = 2;
++  localparam int RELEASE_READ_EDGES = 5;
  
    // Throughput is referred to the specified core clock, so a run at another period gives the same figures.
    localparam real SPEC_PERIOD_NS = 0.888;
-@@ -29,6 +32,7 @@
+@@ -29,6 +33,7 @@
    localparam logic [7:0] REG_STICKY = 8'h10;
    localparam logic [7:0] REG_DROPS = 8'h11;
    localparam logic [7:0] REG_STALLS = 8'h12;
@@ -356,7 +353,7 @@ index afbe33a..a52e100 100644
    localparam logic [31:0] ID_VALUE = 32'h5042_5546;
  
    // row states seen by the queue manager
-@@ -157,6 +161,7 @@
+@@ -157,6 +162,7 @@
      logic [31:0] id;
      logic [31:0] capture_edge;
      logic        core_held;
@@ -364,7 +361,15 @@ index afbe33a..a52e100 100644
    } ring_slot_t;
  
    // run set-up
-@@ -326,6 +331,32 @@
+@@ -229,6 +235,7 @@
+   logic [BANKS-1:0] drop_next_bank;
+   int          conflict_lanes;
+   bit          junk_reads;
++  int          release_tile;
+   bit          expect_flow;
+ 
+   // ingress senders
+@@ -326,6 +333,33 @@
    bit           snapshot_in_core_reset;
    int           ring_words_total;
  
@@ -383,6 +388,7 @@ index afbe33a..a52e100 100644
 +  int           defer_base [];
 +  int           defer_pushes_total;
 +  int           defer_cut_pushes;
++  int           defer_first_pushes;
 +  int           defer_cut_from;
 +  int           defer_cut_to;
 +  int           defer_offsets [$];
@@ -397,7 +403,15 @@ index afbe33a..a52e100 100644
    // Random numbers
  
    // Each stream is advanced in place. An inout state argument passed on between functions was seen to be
-@@ -569,6 +600,32 @@
+@@ -471,6 +505,7 @@
+     drop_next_bank = '0;
+     conflict_lanes = 0;
+     junk_reads = 0;
++    release_tile = -1;
+     expect_flow = 0;
+     for (int p = 0; p < PORTS; p++) begin
+       forced_length[p] = 0;
+@@ -569,6 +604,33 @@
        "workload": watchdog_cycles = 30000;
        default: watchdog_cycles = 16000;
      endcase
@@ -417,6 +431,7 @@ index afbe33a..a52e100 100644
 +    defer_base = new[watchdog_cycles + 64];
 +    defer_pushes_total = 0;
 +    defer_cut_pushes = 0;
++    defer_first_pushes = 0;
 +    defer_offsets = '{0};
 +    defer_clear = 0;
 +    defer_from = 0;
@@ -430,7 +445,7 @@ index afbe33a..a52e100 100644
    endtask
  
    // $realtime goes through a real variable, because the sign-off simulator was seen to take it as whole ns inside a
-@@ -894,6 +951,8 @@
+@@ -894,6 +956,8 @@
          entry = handle_queue[p].pop_front();
          latency = cycle - int'(entry.edge_number);
          handles_total++;
@@ -439,7 +454,7 @@ index afbe33a..a52e100 100644
          if (latency < handle_latency_min)
            handle_latency_min = latency;
          if (latency > handle_latency_max)
-@@ -1052,6 +1111,196 @@
+@@ -1052,6 +1116,222 @@
          fail($sformatf("port %0d: %0d accepted cells had no handle before the core reset", p, handle_queue[p].size()));
      reset_queue_manager();
      reset_block_model(1'b0);
@@ -503,6 +518,8 @@ index afbe33a..a52e100 100644
 +    end
 +    defer_pending[(cycle + COUNT_DELAY) % 8] += pushes;
 +    defer_pushes_total += pushes;
++    if (release_edge > 0 && cycle == release_edge + core_reset_lag + 3 + WRITE_SRAM_DELAY)
++      defer_first_pushes += pushes;
 +    if (cycle < defer_raw.size()) begin
 +      defer_raw[cycle] = defer_raw_now;
 +      defer_base[cycle] = defer_base_now;
@@ -633,10 +650,54 @@ index afbe33a..a52e100 100644
 +    if (defer_values.size() != 1)
 +      fail($sformatf("bench: %s: the model leaves %0d counts open", what, defer_values.size()));
 +    expect_deferrals(what);
++  endtask
++
++  // A READ of DEFERRALS in the first word handled after a ring reset, taken at P+3. It is posted half a nanosecond
++  // after edge P+2, which keeps it clear of the edge count's own update.
++  task automatic expect_deferrals_at_first_word(input string what);
++    logic [47:0] answer;
++    int id;
++    bit answered;
++    int words_before;
++
++    while (ring_posedge_count < ring_release_edge + 2) begin
++      @(posedge ring_clk);
++      delay_from_ring_edge(0.5);
++    end
++    words_before = ring_words_at_first_edge;
++    defer_what = what;
++    ring_post({CMD_READ, 4'h0, REG_DEFERRALS, 32'h0}, id);
++    ring_collect(id, answer, answered);
++    defer_what = "DEFERRALS read";
++    if (ring_words_at_first_edge - words_before != 1)
++      ring_fail($sformatf("bench: %s: the READ was not taken at P+3", what));
++    else if (!answered || answer !== {CMD_READ | 4'h8, 4'h0, REG_DEFERRALS, 32'h0})
++      ring_fail($sformatf("%s: answered %h, expected %h", what, answer,
++                          {CMD_READ | 4'h8, 4'h0, REG_DEFERRALS, 32'h0}));
    endtask
  
    // Queue manager reads
-@@ -1239,6 +1488,7 @@
+@@ -1108,7 +1388,18 @@
+       lane_row[i] = '0;
+     end
+ 
+-    if (junk_reads && (core_in_reset || (release_edge > 0 && taken <= release_edge + core_reset_lag))) begin
++    if (release_tile >= 0
++        && (core_in_reset || (release_edge > 0 && taken <= release_edge + core_reset_lag + RELEASE_READ_EDGES))) begin
++      // Every bank of one tile is read at each edge through the release, so the first cell that the tile accepts
++      // meets a read at its SRAM edge. The rows are drawn at random, and their data is undefined.
++      for (int i = 0; i < PORTS; i++) begin
++        lane_on[i] = 1;
++        lane_bank[i] = 4 * release_tile + i;
++        lane_row[i] = 8'(core_draw());
++        lane_expect[i] = release_edge > 0 && taken >= release_edge + core_reset_lag;
++        lane_defined[i] = 0;
++      end
++    end else if (junk_reads && (core_in_reset || (release_edge > 0 && taken <= release_edge + core_reset_lag))) begin
+       // Reads of whatever a row holds: only those taken from S+3 on (S in test mode) are served, with undefined
+       // data.
+       for (int b = 0; b < BANKS; b++)
+@@ -1239,6 +1530,7 @@
        qm_rd_bank[4*i +: 4] = lane_on[i] ? lane_bank[i][3:0] : 4'h0;
        qm_rd_row[8*i +: 8] = lane_on[i] ? lane_row[i] : 8'h00;
        if (lane_on[i] && lane_expect[i]) begin
@@ -644,7 +705,7 @@ index afbe33a..a52e100 100644
          request.edge_number = taken;
          request.bank = lane_bank[i][3:0];
          request.row = lane_row[i];
-@@ -1309,6 +1559,7 @@
+@@ -1309,6 +1601,7 @@
          check_handles();
          check_egress();
        end
@@ -652,7 +713,7 @@ index afbe33a..a52e100 100644
        for (int b = 0; b < BANKS; b++)
          if (taken[b])
            take_offer(b);
-@@ -1398,8 +1649,10 @@
+@@ -1398,8 +1691,10 @@
          ring_fail($sformatf("%s: snapshot finished while the core was still in reset", what));
        if (status[1] !== (snapshot_abandoned ? snapshot_done : 1'b1))
          ring_fail($sformatf("%s: STATUS %h after the snapshot finished", what, status));
@@ -664,7 +725,7 @@ index afbe33a..a52e100 100644
        snapshot_pending = 0;
        snapshot_abandoned = 0;
      end
-@@ -1432,7 +1685,7 @@
+@@ -1432,7 +1727,7 @@
          case (address)
            REG_ID: expected = {CMD_READ | 4'h8, 4'h0, address, ID_VALUE};
            REG_BANK_MASK: expected = {CMD_READ | 4'h8, 4'h0, address, 16'h0, ring_mask_model};
@@ -673,7 +734,7 @@ index afbe33a..a52e100 100644
              expected = {CMD_READ | 4'h8, 4'h0, address, 32'h0};
              check_data = 0;
            end
-@@ -1458,8 +1711,12 @@
+@@ -1458,8 +1753,12 @@
            ring_fail($sformatf("answer %h to %h does not carry STATUS with busy set (snapshot done %b)",
                                got, slot.word, snapshot_done));
          if (got[47:44] == (command | 4'h8)) begin
@@ -687,7 +748,7 @@ index afbe33a..a52e100 100644
            snapshot_pending = 1;
            snapshot_abandoned = 0;
            snapshot_in_core_reset = slot.core_held;
-@@ -1477,6 +1734,8 @@
+@@ -1477,6 +1776,8 @@
  
      if (command == CMD_READ && address == REG_STATUS)
        check_status_word(got[31:0], slot, "READ STATUS");
@@ -696,7 +757,7 @@ index afbe33a..a52e100 100644
      if (command == CMD_READ && address == REG_STICKY && got[31:1] != '0)
        ring_fail($sformatf("STICKY snapshot %h has bits above bit 0", got[31:0]));
      if (command == CMD_WRITE && address == REG_BANK_MASK)
-@@ -1496,6 +1755,7 @@
+@@ -1496,6 +1797,7 @@
  
    // What a ring reset clears, as it acts at Q+3. A snapshot that it cuts no longer shows busy at P+3.
    task automatic apply_ring_reset();
@@ -704,7 +765,7 @@ index afbe33a..a52e100 100644
      ring_mask_model = '0;
      for (int b = 0; b < BANKS; b++)
        bank_forbid_edge[b] = NEVER;
-@@ -1544,6 +1804,7 @@
+@@ -1544,6 +1846,7 @@
          apply_ring_reset();
  
        ring_slot_old = ring_slot_new;
@@ -712,7 +773,7 @@ index afbe33a..a52e100 100644
        ring_slot_new = '0;
        if (ring_tx_word.size() > 0) begin
          ring_slot_new.valid = 1;
-@@ -1838,6 +2099,7 @@
+@@ -1838,6 +2141,7 @@
    endfunction
  
    task automatic finish_run();
@@ -720,7 +781,7 @@ index afbe33a..a52e100 100644
      $display("INFO test %s seed %0d: %0d cells accepted, %0d handles, %0d reads, %0d dropped after reset, %0d lost in reset, %0d dropped by the queue manager, %0d offered early, %0d lane conflicts, %0d ring words",
               test_name, seed, accepted_total, handles_total, reads_total, dropped_total, lost_total,
               qm_dropped_total, early_offers_total, conflicts_total, ring_words_total);
-@@ -1849,6 +2111,18 @@
+@@ -1849,6 +2153,18 @@
        $display("BENCH FAIL (%0d errors)", error_count);
    endtask
  
@@ -739,7 +800,7 @@ index afbe33a..a52e100 100644
    // Workload: full load both ways, figures over a window after warm-up
    task automatic test_workload();
      localparam int WARM_UP = 2000;
-@@ -2019,6 +2293,7 @@
+@@ -2019,6 +2335,7 @@
          wait_snapshot();
        snapshot(1'b0);
        expect_drops($sformatf("DROPS after reset %0d", trial));
@@ -747,7 +808,7 @@ index afbe33a..a52e100 100644
        wait_core(50);
      end
  
-@@ -2107,9 +2382,11 @@
+@@ -2107,9 +2424,11 @@
        ring_expect(REG_STICKY, 32'h0, "STICKY after ring reset");
        ring_expect(REG_DROPS, 32'h0, "DROPS after ring reset");
        ring_expect(REG_STALLS, 32'h0, "STALLS after ring reset");
@@ -759,7 +820,7 @@ index afbe33a..a52e100 100644
        ring_expect(REG_STICKY, 32'h0, "STICKY after ring reset and snapshot");
      end
      expect_flow = 0;
-@@ -2168,6 +2445,7 @@
+@@ -2168,6 +2487,7 @@
      wait_core(400);
      snapshot(1'b0);
      expect_drops("DROPS after core reset");
@@ -767,7 +828,7 @@ index afbe33a..a52e100 100644
      set_mask(16'h0);
      wait_bank_used(mask, 400, "mask cleared after core reset");
      expect_flow = 0;
-@@ -2193,6 +2471,7 @@
+@@ -2193,6 +2513,7 @@
      ring_expect(REG_STICKY, 32'h0, "STICKY at power-up");
      ring_expect(REG_DROPS, 32'h0, "DROPS at power-up");
      ring_expect(REG_STALLS, 32'h0, "STALLS at power-up");
@@ -775,7 +836,7 @@ index afbe33a..a52e100 100644
  
      // unknown addresses and commands, writes to read-only registers
      ring_command(CMD_READ, 4'h0, 8'h03, 32'h0, answer);
-@@ -2202,6 +2481,7 @@
+@@ -2202,6 +2523,7 @@
      ring_command(CMD_WRITE, 4'h0, REG_STICKY, 32'h1, answer);
      ring_command(CMD_WRITE, 4'h0, REG_DROPS, 32'h1, answer);
      ring_command(CMD_WRITE, 4'h0, REG_STALLS, 32'h1, answer);
@@ -783,7 +844,7 @@ index afbe33a..a52e100 100644
      ring_command(CMD_WRITE, 4'h0, 8'h40, 32'h1, answer);
      ring_command(4'h0, 4'h0, REG_ID, 32'h0, answer);
      ring_command(4'h5, 4'h0, REG_ID, 32'h0, answer);
-@@ -2314,6 +2594,7 @@
+@@ -2314,6 +2636,7 @@
      stalls_expected = stall_counter;
      snapshot(1'b0);
      ring_expect(REG_STALLS, stalls_expected, "STALLS");
@@ -791,7 +852,7 @@ index afbe33a..a52e100 100644
      ring_expect(REG_STICKY, 32'h0, "STICKY with no conflict");
      ring_expect(REG_DROPS, 32'h0, "DROPS with no reset");
      $display("INFO %0d stalled port-cycles counted", stalls_expected);
-@@ -2743,6 +3024,7 @@
+@@ -2743,6 +3066,7 @@
        end
        snapshot(1'b0);
        expect_drops($sformatf("DROPS after short core reset %0d", trial));
@@ -799,7 +860,7 @@ index afbe33a..a52e100 100644
        $display("INFO short core reset %0d at edge %0d: drops %0d %0d %0d %0d", trial, reset_edge,
                 model_drops[0], model_drops[1], model_drops[2], model_drops[3]);
      end
-@@ -2772,9 +3054,11 @@
+@@ -2772,9 +3096,11 @@
        ring_expect(REG_BANK_MASK, 32'h0, "BANK_MASK after short ring reset");
        ring_expect(REG_STATUS, 32'h0, "STATUS after short ring reset");
        ring_expect(REG_DROPS, 32'h0, "DROPS after short ring reset");
@@ -811,7 +872,7 @@ index afbe33a..a52e100 100644
      end
      $display("INFO short resets of %0d core and %0d ring cycles: %0d rows at S+4, %0d cells at S+6, %0d reads from S+3, %0d ring words at P+3",
               SHORT_RESET_CYCLES, SHORT_RING_RESET_CYCLES, rows_at_first_edge, cells_at_first_edge,
-@@ -2922,6 +3206,7 @@
+@@ -2922,6 +3248,7 @@
  
        snapshot(1'b0);
        expect_drops($sformatf("DROPS after glitch %0d", trial));
@@ -819,7 +880,7 @@ index afbe33a..a52e100 100644
        ring_expect(REG_BANK_MASK, {16'h0, mask}, $sformatf("BANK_MASK after glitch %0d", trial));
        wait_core(50);
      end
-@@ -3180,6 +3465,7 @@
+@@ -3180,6 +3507,7 @@
        ring_expect(REG_STICKY, 32'h0, $sformatf("STICKY after the ring reset of trial %0d", trial));
        ring_expect(REG_DROPS, 32'h0, $sformatf("DROPS after the ring reset of trial %0d", trial));
        ring_expect(REG_STALLS, 32'h0, $sformatf("STALLS after the ring reset of trial %0d", trial));
@@ -827,7 +888,7 @@ index afbe33a..a52e100 100644
        wait_bank_used(mask, 400, $sformatf("after the ring reset of trial %0d", trial));
  
        waited = 0;
-@@ -3198,6 +3484,7 @@
+@@ -3198,6 +3526,7 @@
  
        snapshot(1'b0);
        expect_drops($sformatf("DROPS after trial %0d", trial));
@@ -835,7 +896,7 @@ index afbe33a..a52e100 100644
        ring_expect(REG_STICKY, 32'h0, $sformatf("STICKY after the core reset of trial %0d", trial));
        $display("INFO resets %0d, %s%s: rst_n %0d ps in the window, ring edge %0d ps %s ring_rst_n %s, core reset at edge %0d, ring reset at ring edge %0d, ports %s cut, drops %0d %0d %0d %0d",
                 trial, order_text[order], exact ? " at the bound" : "",
-@@ -3210,6 +3497,113 @@
+@@ -3210,6 +3539,160 @@
      drain();
    endtask
  
@@ -844,7 +905,9 @@ index afbe33a..a52e100 100644
 +  task automatic test_deferrals();
 +    localparam int MIN_PUSHES = 2000;
 +    logic [47:0] answer;
++    logic [31:0] value;
 +    int waited;
++    int first_before;
 +
 +    ring_expect(REG_DEFERRALS, 32'h0, "DEFERRALS at power-up");
 +    ring_command(CMD_WRITE, 4'h0, REG_DEFERRALS, 32'hffff_ffff, answer);
@@ -919,14 +982,59 @@ index afbe33a..a52e100 100644
 +    if (defer_cut_pushes == 0)
 +      fail("bench: no push was on its way to the count at any core reset");
 +
++    // Core resets alone with the first cell deferred, the odd ones of a single edge. The tile read through the
++    // release pushes the cell it accepts at S+6 at S+10, and the count takes it at S+12. The packets are single
++    // cells, because a port marked to drop would write nothing at S+6.
++    length_max = 1;
++    for (int trial = 0; trial < 4; trial++) begin
++      set_traffic(100, READ_UNIFORM, 16);
++      wait_core(80 + test_below(80));
++      while (model_open[0] || model_open[1] || model_open[2] || model_open[3])
++        wait_core(1);
++      first_before = defer_first_pushes;
++      release_tile = test_below(4);
++      if (trial % 2 == 1) begin
++        core_reset_pulse(SHORT_RESET_CYCLES, period_ns * (0.005 + 0.01 * test_below(99)));
++      end else begin
++        core_reset_assert(0.01 + 0.01 * test_below(80), 1'b0);
++        wait_core(6 + test_below(10));
++        core_reset_release(0.01 + 0.01 * test_below(80));
++      end
++      wait_core(core_reset_lag + 3 + WRITE_SRAM_DELAY + 2);
++      if (defer_first_pushes == first_before)
++        fail($sformatf("bench: no cell accepted at S+6 was deferred after core reset %0d (tile %0d read)", trial,
++                       release_tile));
++      release_tile = -1;
++      waited = 0;
++      while ((model_drop[0] || model_drop[1] || model_drop[2] || model_drop[3]) && waited < 1000) begin
++        wait_core(1);
++        waited++;
++      end
++      wait_core(test_below(40));
++      wait_ingress_idle();
++      wait_core(WRITE_SRAM_DELAY + COUNT_DELAY + 4);
++      snapshot(1'b0);
++      expect_deferrals_exact($sformatf("DEFERRALS after core reset %0d with the first cell deferred", trial));
++      expect_drops($sformatf("DROPS after core reset %0d with the first cell deferred", trial));
++    end
++    $display("INFO deferrals: %0d cells accepted at S+6 were deferred", defer_first_pushes);
++    length_max = 8;
++
 +    // ring resets alone in mid-traffic, which clear the snapshot register but not the live count
 +    set_traffic(100, READ_UNIFORM, 16);
 +    wait_core(100);
 +    snapshot(1'b1);
 +    expect_deferrals("DEFERRALS after a clear before the ring resets");
-+    for (int trial = 0; trial < 2; trial++) begin
++    for (int trial = 0; trial < 3; trial++) begin
 +      wait_core(50 + test_below(50));
-+      ring_reset_pulse(3 + test_below(3), 0.2 + 0.1 * test_below(40));
++      snapshot(1'b0);
++      defer_what = $sformatf("DEFERRALS before ring reset %0d", trial);
++      ring_read(REG_DEFERRALS, value);
++      defer_what = "DEFERRALS read";
++      if (value == 0)
++        fail($sformatf("bench: DEFERRALS read 0 before ring reset %0d, so its clear would go unseen", trial));
++      ring_reset_pulse(trial == 2 ? SHORT_RING_RESET_CYCLES : 3 + test_below(3), 0.2 + 0.1 * test_below(40));
++      expect_deferrals_at_first_word($sformatf("DEFERRALS at P+3 after ring reset %0d", trial));
 +      while (ring_posedge_count < ring_release_edge + 3)
 +        wait_ring(1);
 +      wait_ring(2);
@@ -949,7 +1057,7 @@ index afbe33a..a52e100 100644
    // Absolute times in ps, for a pin timed from another pin's change
    task automatic delay_until(input longint at_ps);
      longint now;
-@@ -3273,6 +3667,7 @@
+@@ -3273,6 +3756,7 @@
          "short_reset": test_short_reset();
          "ring_glitch": test_ring_glitch();
          "ring_core_overlap": test_ring_core_overlap();

@@ -109,6 +109,32 @@ if {[info exists eco_sram_lead_margin]} {
 # whose retap moved nothing.
 set lead_moves 1
 set last_missing {}
+
+# A level that sets eco_lock_start keeps every cell of the round's start in place: around each detailed placement
+# the cells that still have their first size are locked, so only new and resized cells move.
+if {[info exists eco_lock_start] && $eco_lock_start} {
+  set start_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_masters [$inst getId] [$inst getMaster]
+  }
+}
+proc place_changes {} {
+  set locked {}
+  if {[info exists ::start_masters]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $::start_masters [$inst getId]] && [dict get $::start_masters [$inst getId]] eq [$inst getMaster]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 for {set round 0} {$round <= $eco_rounds} {incr round} {
   extract eco_round_$round
   free_test_controls
@@ -160,7 +186,7 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
   if {[info exists slvt_limit_pct]} {
     keep_slvt_budget $slvt_limit_pct
   }
-  detailed_placement
+  place_changes
   route_changes $round
 }
 check_antennas -report_file $reports/eco_antennas.txt

@@ -196,4 +196,16 @@ puts "hold buffers: $total, limit $limit"
 if {$total > $limit} {
   fail "$total hold buffers exceed the limit of $limit"
 }
+
+# A level may also bound the buffers at SRAM inputs, such as an ECO that may add none there
+if {[info exists ::env(HOLD_BUFFER_SRAM_LIMIT)] && $::env(HOLD_BUFFER_SRAM_LIMIT) ne ""} {
+  if {![string is digit -strict $::env(HOLD_BUFFER_SRAM_LIMIT)]} {
+    fail "HOLD_BUFFER_SRAM_LIMIT must be a count"
+  }
+  set sram_limit $::env(HOLD_BUFFER_SRAM_LIMIT)
+  puts "hold buffers at SRAM inputs: [dict get $count sram], limit $sram_limit"
+  if {[dict get $count sram] > $sram_limit} {
+    fail "[dict get $count sram] hold buffers at SRAM inputs exceed the limit of $sram_limit"
+  }
+}
 puts "check_hold_buffers: PASS"

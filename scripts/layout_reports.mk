@@ -5,10 +5,13 @@ HOLD_DIR = $(OWN_DIR)/hold_buffers
 
 .PHONY: check-hold-buffers check-hold-buffers-must-fail
 
-# HOLD_BUFFER_LIMIT has no default, and the check fails without one
+# HOLD_BUFFER_LIMIT has no default, and the check fails without one. HOLD_BUFFER_SRAM_LIMIT, where a level sets
+# it, bounds the buffers at SRAM inputs too.
+HOLD_BUFFER_SRAM_LIMIT ?=
 check-hold-buffers: $(HOLD_LAYOUT)
 	mkdir -p $(HOLD_DIR)
-	CHECK_LAYOUT=$(HOLD_LAYOUT) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(PNR) scripts/check_hold_buffers.tcl \
+	CHECK_LAYOUT=$(HOLD_LAYOUT) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) HOLD_BUFFER_SRAM_LIMIT=$(HOLD_BUFFER_SRAM_LIMIT) \
+	    $(PNR) scripts/check_hold_buffers.tcl \
 	    > $(HOLD_DIR)/check.log 2>&1 || { tail -20 $(HOLD_DIR)/check.log; exit 1; }
 	tail -1 $(HOLD_DIR)/check.log | grep -q '^check_hold_buffers: PASS$$' || { tail -20 $(HOLD_DIR)/check.log; exit 1; }
 	sed -n '/^Hold buffers in /,$$p' $(HOLD_DIR)/check.log
@@ -31,6 +34,23 @@ check-hold-buffers-must-fail: $(HOLD_LAYOUT)
 	    | grep -q "^check_hold_buffers: FAIL, $$total hold buffers exceed the limit of $$limit$$" \
 	    || { tail -20 $(HOLD_DIR)/must_fail.log; exit 1; }; \
 	echo "check-hold-buffers-must-fail: $$total hold buffers failed at a limit of $$limit, as expected"
+
+# The bound at SRAM inputs, one below the layout's own count there, must fail with the check's own verdict
+.PHONY: check-hold-buffers-sram-must-fail
+check-hold-buffers-sram-must-fail: $(HOLD_LAYOUT)
+	mkdir -p $(HOLD_DIR)
+	CHECK_LAYOUT=$(HOLD_LAYOUT) HOLD_BUFFER_LIMIT=1000000 HOLD_BUFFER_SRAM_LIMIT=1000000 \
+	    $(PNR) scripts/check_hold_buffers.tcl > $(HOLD_DIR)/sram_count.log 2>&1 || { tail -20 $(HOLD_DIR)/sram_count.log; exit 1; }
+	sram=$$(sed -n 's/^hold buffers at SRAM inputs: \([0-9][0-9]*\), limit .*/\1/p' $(HOLD_DIR)/sram_count.log); \
+	test -n "$$sram" && test "$$sram" -gt 0 || { echo "check-hold-buffers-sram-must-fail: no SRAM count above 0"; exit 1; }; \
+	limit=$$((sram - 1)); \
+	if CHECK_LAYOUT=$(HOLD_LAYOUT) HOLD_BUFFER_LIMIT=1000000 HOLD_BUFFER_SRAM_LIMIT=$$limit $(PNR) \
+	    scripts/check_hold_buffers.tcl > $(HOLD_DIR)/sram_must_fail.log 2>&1; then \
+	    echo "check-hold-buffers-sram-must-fail: passed at an SRAM limit of $$limit"; exit 1; fi; \
+	tail -1 $(HOLD_DIR)/sram_must_fail.log \
+	    | grep -q "^check_hold_buffers: FAIL, $$sram hold buffers at SRAM inputs exceed the limit of $$limit$$" \
+	    || { tail -20 $(HOLD_DIR)/sram_must_fail.log; exit 1; }; \
+	echo "check-hold-buffers-sram-must-fail: $$sram at SRAM inputs failed at a limit of $$limit, as expected"
 
 # Clock tree of clk on the final layout and its parasitics, at the slow and fast corners
 CLOCK_TREE_DEF ?= $(FINAL_DIR)/final.def
