@@ -813,3 +813,158 @@ unless a row names a run.
      - It stands in ``tests/cases/`` with the make rules that read it, listed in the folder's README.
      - ``make check-tile-gate-must-fail`` and ``make sq-check-tile-gate-proof-must-fail`` read it and fail as they
        should.
+
+Release 1.6, functional ECO 2
+-----------------------------
+
+D1 to D5 were found in the first draft of the plan for ECO 2 and fixed in it before any work. P1 to P12 were found
+by a fresh reviewer in the plan's section on release 1.6 (see `Release 1.6, functional ECO 2`_ in the plan) and in
+the first layout of the ECO, and H1 to H4 are findings on earlier releases that release 1.6 fixes or states.
+Figures are those of the released layout unless a row names a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Spare flops with tied inputs break full scan: a spare scan flop whose scan enable is tied fails the floorplan
+       check (a scan flop on no chain, an enable not from ``scan_en``), and a plain spare flop can never join a
+       chain.
+     - high
+     - Spare flops are SDFHx1 with D tied low, SE on the scan enable network and SI and QN on a chain, and are listed
+       under the [frozen] except with the new flops.
+     - ``make check-spares`` (flops' clock, enable and chain) and its must-fail copies; ``make eco2-check-layout``
+       (every scan flop on a chain, every enable from ``scan_en``); the scan shift simulation through all 16 chains;
+       sign-off's [frozen] check.
+   * - D2
+     - A new flop on the nearest tree net can load a net that feeds an SRAM clock buffer, whose lead lay 0.3 ps
+       inside the window, and a push flag on a gated leaf would miss pushes.
+     - high
+     - New and spare flops hang only on ungated leaves that clock flops alone, at most 3 on a ``clk`` leaf; the
+       routed rounds mend the SRAM leads by buffer size and repair hold at every end that misses.
+     - ``make eco2-clock-sinks`` (every sink's arrival before and after, the 16 SRAM leads among them);
+       ``make check-clock`` (all 16 leads in 40 +- 10 ps at SS); sign-off's slack and clocks checks.
+   * - D3
+     - Stitching new flops at the nearest hops puts the status unit's 71 flops on one or two chains.
+     - medium
+     - Each new flop goes into a shortest chain; the core chains end at 1,056 or 1,057 flops.
+     - ``eco2.log`` (chain lengths before and after); ``make eco2-check-layout``; the scan shift simulation.
+   * - D4
+     - The router moves neighbouring wires, so a nets-rerouted goal from an estimate would fail.
+     - medium
+     - The goal is set from the trial route of the ECO (1,932 nets), with 9% above it.
+     - sign-off's goals check on ``nets_rerouted``.
+   * - D5
+     - Stations for the push flags would need the bus plan's check, which reads guides that a routed database lacks.
+     - medium
+     - No stations: each tile's flag register runs straight to the status unit's sum register.
+     - sign-off's slack check on the flag wires; the bus plan is unchanged.
+   * - P1
+     - ECO 1's rule takes its start from ``PNR_DIR``, which the first draft of ECO 2's check variables set to ECO 2's
+       own folder: building ECO 2's views rebuilt ECO 1 from ECO 2's layout (seen once, and rebuilt).
+     - high
+     - ECO 2's check variables no longer name ``PNR_DIR`` or ``FLOW_SETTINGS``; its equivalence rules name their own
+       synthesis folder, since the first draft also resynthesized release 1.0's folder from the changed RTL.
+     - releases 1.0 and 1.1 rebuilt to their GDS hashes after ECO 2's checks (the release run).
+   * - P2
+     - The [frozen] table kept placement and the clock tree with no except list and no goals.
+     - high
+     - The except list names the new flops, the spares, the SRAM clock buffer that the rounds resize and the 99
+       swept gates; five goals from the plan's estimate and the trial route.
+     - sign-off's frozen and goals checks.
+   * - P3
+     - Stitching put new flops between a synchronizer's first and second stages (``acknowledge_sync`` and
+       ``bank_mask_sync.chain[10]``).
+     - high
+     - A member right after a first stage is never the place of an insertion.
+     - ``make eco2-check-layout`` (the floorplan check's synchronizer rule) on the final layout.
+   * - P4
+     - The first layout added 121 hold buffers, 82 on scan hops, since most new flops were stitched beside a flop
+       on another leaf.
+     - medium
+     - A new flop goes ahead of the chain member that costs its two hops least in hold, from the start's clock
+       arrivals, and hangs on a nearby leaf.
+     - ``make check-hold-buffers`` (at most 3,310, release 1.1's 3,210 and 100) and the count of new hold buffers
+       at SRAM inputs in the run record.
+   * - P5
+     - No hold margin was applied, while release 1.5 showed sign-off 1.7 to 4.3 ps under the flow at FF.
+     - medium
+     - The rounds extract with sign-off's via resistances, which leaves 0.07 ps at FF and 0.11 ps at SS between the
+       timers (run m64_hold_gap), and keep 0.2 ps of hold margin.
+     - sign-off's hold at every corner (the release run).
+   * - P6
+     - Tile 1 bank 3's lead reads 49.7 ps, 0.3 ps inside the window, which release 1.1 left at 49.0 ps and the mend
+       by size could not move.
+     - medium
+     - Stated; the lead is inside the window by sign-off's own extraction and the project's check.
+     - ``make check-clock``.
+   * - P7
+     - Repair resized 461 cells on unchanged SRAM data paths of tile 1, which read -28.7 ps at the first round: the
+       patch's cells stood at the mean of all their neighbours, and tile 3's flag cone was placed in tile 1's
+       channel on tile 1's nets.
+     - medium
+     - A new register starts at the centre of its own unit and a cone cell beside the start's cells that drive it,
+       so the wires added to the start's nets stay short.
+     - sign-off's cells_resized figure against the estimate of 300.
+   * - P8
+     - The power goal (0.42 mW over release 1.1) had no estimate.
+     - medium
+     - The plan gives one (about 0.3 mW for the new flops, the spares' leakage and the repair and hold buffers).
+     - sign-off's ``cell_power_mw`` goal (at most 42.08 mW).
+   * - P9
+     - The patch compared register inputs only, and ignored removed registers.
+     - low
+     - ``eco/cones.py`` also proves every SRAM input and output port unchanged by a miter, and stops on a removed
+       register.
+     - the patch stage's log (2,993 SRAM inputs and ports proved unchanged); ``make eco2-equiv-patch``.
+   * - P10
+     - CI had no ECO 2 step, and the plan's verification named no mutants or four-state run.
+     - medium
+     - CI runs the level's lock, design and bench checks, the equivalence of the changed RTL's netlist and the
+       counter's proof; the plan's verification names sign-off's mutants and the four-state netlist run.
+     - CI's summary; sign-off's mutants check; ``make xcheck-netlist`` on the level.
+   * - P11
+     - The bench read DEFERRALS no earlier than two ring cycles after a ring reset, and never deferred the first cell
+       accepted after a core reset.
+     - low
+     - The ``deferrals`` test reads 0x13 in the first word taken after a ring reset, and hammers a tile's banks
+       through a core reset's release so that the first cell accepted after it is deferred and counted exactly.
+     - ``make eco2-sim``; three RTL mutants that only these checks catch (the run record).
+   * - P12
+     - The tile flags were placed outside their tiles (tile 3's in tile 1's channel).
+     - low
+     - See P7: each flag starts at its tile's centre.
+     - the patch's placement report (``reports/eco2_new_cells.txt``).
+   * - H1
+     - Release 1.5's flow read 1.7 to 4.3 ps more hold at FF than sign-off on the same ends, put down to extraction
+       without numbers.
+     - medium
+     - Measured: each timer reads the other's figure on the other's SPEF, so the whole gap is the extraction, which
+       leaves the vias out in the flow. Release 1.6's rounds extract with the vias.
+     - run m64_hold_gap (``make m64-hold-gap``).
+   * - H2
+     - Settings files that a level's settings read in turn were not in the layout stages' stamps.
+     - medium
+     - Every file that a stage's script or a level's settings source is in its stamp, followed recursively; a
+       missing one stops make.
+     - a change to ``flow/settings_1g25.tcl`` alone redoes release 1.5's floorplan stage (shown once, with the
+       earlier behaviour); releases 1.0 to 1.5 rebuild to their GDS hashes.
+   * - H3
+     - The square derivative's floorplan and bus plan checks are copies (1,109 and 1,019 lines) beside the general
+       ones.
+     - low
+     - Kept, and the README says why: 552 and 676 of their lines have no match in the general checks, every
+       geometric section differs, and a fold must leave release 1.4's logs unchanged byte for byte.
+     - none; stated in the README.
+   * - H4
+     - Release 1.1's timing models came from the router's extraction, and its hand-off SDC check passed with 5 fs to
+       spare.
+     - low
+     - Release 1.6's models come from the hand-off SPEF, and its SDC's reference registers are picked by slack at
+       each corner, as releases 1.2 on do. The 5 fs is stated with its cause.
+     - ``make check-timing-model`` and ``check-handoff-sdc`` on release 1.6 (the release run).

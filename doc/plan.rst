@@ -1593,10 +1593,13 @@ Patch
 new where its name (without the suffix that synthesis gives an inferred flop) is not in release 1.1, and changed
 where its next state differs, which random leaf values find for most and a miter of the two netlists' cones settles
 for the rest: it is handed to a satisfiability solver until no leaf values tell any other register apart, so every
-register left alone is proved unchanged. The fan-in cones of the new and changed registers, down to registers,
-SRAM outputs and ports, are copied into release 1.1's final database under new names (``eco2_cell_N`` and
-``eco2_net_N``), each new register as the block's scan flop of the same drive. The changed registers take their new
-cones, and the gates that drove them before and now drive nothing are swept. The result, with its clock leaves and
+register left alone is proved unchanged. A second miter proves every SRAM input and output port unchanged, and a
+removed register stops the patch. The fan-in cones of the new and changed registers, down to registers, SRAM
+outputs, ports and the reset synchronizers' test-mode bypass gates, are copied into release 1.1's final database
+under new names (``eco2_cell_N`` and ``eco2_net_N``), each new register as the block's scan flop of the same drive.
+The bypass gates end the cones because a copy of one brings back the consensus term that release 1.0's layout took
+out, through which a reset pin reaches logic past its synchronizer. The changed registers take their new cones, and
+the gates that drove them before and now drive nothing are swept. The result, with its clock leaves and
 scan hops, is written as ``patch.v``, the level's synthesized netlist, and proved equal to the changed RTL. The
 estimate of the cells the ECO touches, against which the [frozen] goals are set:
 
@@ -1609,7 +1612,7 @@ estimate of the cells the ECO touches, against which the [frozen] goals are set:
      - From
    * - added
      - 1,600
-     - 614 cone cells and 107 flops, 620 spare cells, and up to 100 hold buffers and some 250 repair buffers
+     - about 610 cone cells and 107 flops, 620 spare cells, and up to 100 hold buffers and some 250 repair buffers
    * - removed
      - 150
      - 99 gates that drove the changed response bits, and repair's own removals
@@ -1620,23 +1623,28 @@ estimate of the cells the ECO touches, against which the [frozen] goals are set:
      - 200
      - the routed rounds' detailed placement, which makes room for their buffers
 
-Every cell of release 1.1 is locked while the new cells go to free sites within 40 x 20 um of the mean of the placed
-cells they connect to. None may stand in the keep-out. The nets rerouted are counted from a trial route of the ECO,
+A new register starts at the centre of release 1.1's cells of its own unit, so a tile's flag stands in its tile and
+the counter beside the status unit, and a cone cell starts at the mean of release 1.1's cells that drive its inputs,
+so that the wires it adds to release 1.1's nets stay short. Every cell of release 1.1 is locked while the new cells
+go to free sites within 40 x 20 um. None may stand in the keep-out. The nets rerouted are counted from a trial route of the ECO,
 since the router also moves neighbouring wires, and the goal is set from that count.
 
 Clock leaves and scan
 ^^^^^^^^^^^^^^^^^^^^^
 
-A new flop hangs on the nearest ungated leaf net of its own clock's tree that clocks flops alone: no clock gate feeds
-it and no SRAM clock buffer hangs on it. Release 1.1 has 241 such leaves of ``clk`` and 7 of ``ring_clk``. A ``clk``
-leaf takes at most 4 new flops and a ``ring_clk`` leaf at most 8 (32 ring flops on 7 leaves at a 5 ns period), so no
-leaf's delay moves much and no tree level is added. The arrivals of all the tree's other sinks, the 16 SRAM clock
+A new flop hangs on the ungated leaf net of its own clock's tree whose buffer stands nearest, among those that clock
+flops alone: no clock gate feeds it and no SRAM clock buffer hangs on it. Release 1.1 has 241 such leaves of ``clk``
+and 7 of ``ring_clk``. A ``clk`` leaf takes at most 3 new flops and a ``ring_clk`` leaf at most 8 (32 ring flops on
+7 leaves at a 5 ns period), so no leaf's delay or slew moves much and no tree level is added. In the first layout 4
+flops on a leaf 40 um from its buffer took its slew to 63.7 ps at TT, over the 60 ps limit. The arrivals of all the tree's other sinks, the 16 SRAM clock
 pins among them, are reported before and after the ECO, and the routed rounds measure the SRAM leads on their own
 extraction each round and mend a lead that comes within 1 ps of the window's edge by its buffer's size alone.
 
 Release 1.1's 15 core chains hold 1,049 or 1,050 flops and the ring chain 184. A new flop goes into a shortest core
-chain (ring flops into chain 15) ahead of a member on its own leaf where there is one, else the nearest member, so
-the core chains still differ by one flop at most. The 75 new core flops and the 40 spare flops bring them to 1,056
+chain (ring flops into chain 15), so the core chains still differ by one flop at most, ahead of the member that costs
+its two hops least in hold: the member's clock arriving after the new flop's leaf, and the leaf after the clock of
+the member's old predecessor, each add to the hold that a hop must make up. A member right after a synchronizer's
+first stage is never the place, so no chain splits a synchronizer. The 75 new core flops and the 40 spare flops bring them to 1,056
 or 1,057, and the 32 ring flops bring chain 15 to 216. No new register is on a late reset, and the reset
 synchronizers stay off the chains as in release 1.1. The scan shift simulation runs through all 16 chains of the
 final netlist, so the chip's test patterns must be generated again for the new lengths.
@@ -1658,16 +1666,25 @@ the regions, the reach, the ties, the open outputs and the flops' scan connectio
 Hold and sign-off's parasitics
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The routed rounds repair hold at every end that misses on the router's extraction at both corners, which covers
-every end whose launch or capture clock changed. How far that extraction and its timer read from sign-off's is
-measured on release 1.5 in run m64_hold_gap, and the rounds' hold margin is taken from it.
+The routed rounds repair hold at every end that misses at both corners, which covers every end whose launch or
+capture clock changed. On release 1.5 sign-off read 1.7 to 4.3 ps less hold at FF than the flow on the same ends,
+and run m64_hold_gap shows that the whole gap is the extraction: the router's own leaves the vias out, and each
+timer reads the other's figure on the other's parasitics, to within 0.07 ps at FF and 0.11 ps at SS. The rounds of
+release 1.6 therefore extract with sign-off's via resistances and keep a hold margin of 0.2 ps, which covers that
+timer difference. A margin of 1 ps padded three SRAM data inputs that sign-off had not seen miss.
+
+The power goal leaves 0.42 mW over release 1.1. The 147 new clock pins come to about 0.15 mW at release 1.1's rate of
+about 1 uW each, the 620 spares add leakage alone since their inputs are tied, and some 140 repair and hold buffers
+add about 0.15 mW, so the estimate is about 0.3 mW.
 
 Verification
 ^^^^^^^^^^^^
 
 The patched bench adds its own model of the deferral queues and checks DEFERRALS after snapshots in every run,
 exactly at idle and within the edges a snapshot may copy at in mid-traffic, with a read-heavy test (``deferrals``)
-that takes SNAPSHOT_CLEAR in mid-traffic, core resets alone, ring resets alone and a write to 0x13. A formal proof
+that takes SNAPSHOT_CLEAR in mid-traffic, core resets alone, ring resets alone, a read of 0x13 in the first word
+after a ring reset, a deferred first cell after a core reset and a write to 0x13. Sign-off's mutants on the new
+code, its gate-level runs and the project's four-state netlist run judge the bench and the netlist. A formal proof
 shows that the live counter adds its registered sum and saturates at 2^32 - 1, and the equivalence of the layout's
 netlist with the RTL carries it to the netlist. The review's rows D1 to D5 are in ``doc/design_review.rst`` with
 the test or run that answers each.
