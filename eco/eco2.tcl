@@ -408,47 +408,69 @@ foreach port {clk ring_clk} {
 # The wire that a flop adds to a leaf runs from the leaf's nearest sink, so that distance chooses the leaf, and a
 # new flop farther than eco_leaf_reach from it moves beside that sink. In the first layouts, flops hung 90 um from
 # their leaves' buffers took the slew to 63.7 ps at TT, over the 60 ps limit. Spare flops stay in their clusters.
+# A moved flop is legalized at once. Where no site is free near the sink, the legalizer can put it far away (one
+# went 188 um and added 17 ps to its leaf's 30 sinks), so a flop that lands beyond eco_leaf_reach of its leaf's
+# sinks leaves that leaf and hangs on the nearest leaf to where it stands, without moving again.
 set hung {}
 set moved_flops {}
+proc nearest_leaf {inst clock new} {
+  global eligible leaf_sinks leaf_load spare_load
+  lassign [inst_center $inst] x y
+  set best ""
+  set best_distance inf
+  set best_place {}
+  foreach net $eligible($clock) {
+    set name [$net getName]
+    set load [expr {$new ? [dict get $leaf_load $name] : [dict get $spare_load $name]}]
+    set budget [expr {$new ? [dict get $::eco_leaf_new_sinks $clock] : $::eco_leaf_spare_sinks}]
+    if {$load >= $budget || [llength [dict get $leaf_sinks $name]] >= $::eco_leaf_largest} {
+      continue
+    }
+    foreach place [dict get $leaf_sinks $name] {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set best_place $place
+      }
+    }
+  }
+  if {$best eq ""} {
+    eco_fail "no leaf of $clock left for [$inst getName]"
+  }
+  return [list $best $best_distance $best_place]
+}
+
 proc hang_flops {entries {move 0}} {
-  global eligible leaf_sinks hung dbu eco_leaf_new_sinks eco_leaf_reach moved_flops
+  global leaf_sinks hung dbu eco_leaf_reach moved_flops
   # New and spare flops count against separate budgets of a leaf, so the spares find leaves near their clusters.
-  upvar #0 [expr {$move ? "leaf_load" : "spare_load"}] leaf_load
+  upvar #0 [expr {$move ? "leaf_load" : "spare_load"}] load
   foreach entry $entries {
     lassign $entry inst clock
     if {$clock ni {clk ring_clk}} {
       eco_fail "flop [$inst getName] is clocked by $clock, not a clock port"
     }
-    lassign [inst_center $inst] x y
-    set best ""
-    set best_distance inf
-    foreach net $eligible($clock) {
-      set budget [expr {$move ? [dict get $eco_leaf_new_sinks $clock] : $::eco_leaf_spare_sinks}]
-      if {[dict get $leaf_load [$net getName]] >= $budget
-          || [llength [dict get $leaf_sinks [$net getName]]] >= $::eco_leaf_largest} {
-        continue
-      }
-      foreach place [dict get $leaf_sinks [$net getName]] {
-        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-          set best_place $place
-        }
-      }
-    }
-    if {$best eq ""} {
-      eco_fail "no leaf of $clock left for [$inst getName]"
-    }
-    connect [$inst findITerm CLK] $best
-    dict incr leaf_load [$best getName]
+    lassign [nearest_leaf $inst $clock $move] best best_distance best_place
     if {$move && $best_distance > $eco_leaf_reach * $dbu} {
       lassign [outside_keepout {*}$best_place] px py
       $inst setLocation [expr {round($px)}] [expr {round($py)}]
       $inst setPlacementStatus PLACED
+      place_alone [list $inst]
       lappend moved_flops $inst
-      set best_distance 0
+      lassign [inst_center $inst] x y
+      set best_distance inf
+      foreach place [dict get $leaf_sinks [$best getName]] {
+        set best_distance [expr {min($best_distance, abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y))}]
+      }
+      if {$best_distance > $eco_leaf_reach * $dbu} {
+        set landed [format "%.1f um" [expr {$best_distance / double($dbu)}]]
+        lassign [nearest_leaf $inst $clock $move] best best_distance best_place
+        puts [format "eco2: %s landed %s from the sinks of its leaf, hangs on %s at %.1f um" [$inst getName] \
+          $landed [$best getName] [expr {$best_distance / double($dbu)}]]
+      }
     }
+    connect [$inst findITerm CLK] $best
+    dict incr load [$best getName]
     dict lappend leaf_sinks [$best getName] [inst_center $inst]
     lappend hung [list [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   }
@@ -610,10 +632,7 @@ proc hang_and_stitch {entries label} {
 }
 
 hang_and_stitch $new_flops new
-if {$moved_flops ne {}} {
-  place_alone $moved_flops
-  puts "eco2: [llength $moved_flops] new flops moved beside their leaves' sinks"
-}
+puts "eco2: [llength $moved_flops] new flops moved beside their leaves' sinks"
 
 # The level's synthesized netlist: the patch with its clocks and scan hops, before any spare takes part
 write_verilog -remove_cells $fill_cells $out/patch.v

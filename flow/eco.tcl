@@ -111,23 +111,35 @@ set lead_moves 1
 set last_missing {}
 
 # A level that sets eco_lock_start keeps every cell of the round's start in place: around each detailed placement
-# the cells that still have their first size are locked, so only new and resized cells move.
+# the cells that still have their first size are locked, so only new and resized cells move. The repair places its
+# buffers itself and can push a neighbour aside by a site or two (one start flop moved 0.108 um so), so such a cell
+# goes back to its start place first, and the detailed placement then finds the new cell another site.
 if {[info exists eco_lock_start] && $eco_lock_start} {
   set start_masters [dict create]
+  set start_places [dict create]
   foreach inst [$block getInsts] {
     dict set start_masters [$inst getId] [$inst getMaster]
+    dict set start_places [$inst getId] [list {*}[$inst getLocation] [$inst getOrient]]
   }
 }
 proc place_changes {} {
   set locked {}
   if {[info exists ::start_masters]} {
+    set restored 0
     foreach inst [[ord::get_db_block] getInsts] {
       if {[dict exists $::start_masters [$inst getId]] && [dict get $::start_masters [$inst getId]] eq [$inst getMaster]
           && [$inst getPlacementStatus] eq "PLACED"} {
+        lassign [dict get $::start_places [$inst getId]] x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          incr restored
+        }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     }
+    puts "eco: $restored cells of the start moved by the repair and put back"
   }
   detailed_placement
   foreach inst $locked {
@@ -181,7 +193,29 @@ for {set round 0} {$round <= $eco_rounds} {incr round} {
     repair_timing -setup -skip_pin_swap {*}$eco_setup_options
   }
   if {[sta::worst_slack -min] < $eco_hold_margin} {
+    # A level that sets eco_hold_sram_nets_kept adds no hold cell on the nets into the SRAMs' data, address and
+    # control pins: the start's own hold cells there stay as they are, and a miss is mended further up the cone.
+    set kept {}
+    if {[info exists eco_hold_sram_nets_kept] && $eco_hold_sram_nets_kept} {
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "clk"} {
+            lappend kept [$net getName]
+          }
+        }
+      }
+      set kept [lsort -unique $kept]
+      set_dont_touch [get_nets $kept]
+    }
     repair_hold -hold_margin $eco_hold_margin
+    if {$kept ne {}} {
+      unset_dont_touch [get_nets $kept]
+      puts "eco: round $round repaired hold with [llength $kept] SRAM input nets kept"
+    }
   }
   if {[info exists slvt_limit_pct]} {
     keep_slvt_budget $slvt_limit_pct

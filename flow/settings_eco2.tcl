@@ -47,5 +47,8 @@ set eco_sram_tap_reach 40.0
 # margin of 1 ps padded three SRAM data inputs of tile 2 that sign-off had not seen miss.
 set signoff_vias 1
 set eco_hold_margin 0.2
+# Release 1.1's 27 hold cells at SRAM inputs stay the only ones: a layout at this margin added one on tile 2 bank 0's
+# data pin wd_in[92], whose path from the deferral queue's entries had less than the margin.
+set eco_hold_sram_nets_kept 1
 # The rounds' detailed placement moves only new and resized cells, so release 1.1's placement stands.
 set eco_lock_start 1
