@@ -819,7 +819,8 @@ Release 1.6, functional ECO 2
 
 D1 to D5 were found in the first draft of the plan for ECO 2 and fixed in it before any work. P1 to P12 were found
 by a fresh reviewer in the plan's section on release 1.6 (see `Release 1.6, functional ECO 2`_ in the plan) and in
-the first layout of the ECO, and H1 to H4 are findings on earlier releases that release 1.6 fixes or states.
+the first layout of the ECO, P13 to P15 by the pre-check sign-offs and the clock sink comparison of later layouts,
+and H1 to H4 are findings on earlier releases that release 1.6 fixes or states.
 Figures are those of the released layout unless a row names a run.
 
 .. list-table::
@@ -940,6 +941,27 @@ Figures are those of the released layout unless a row names a run.
      - low
      - See P7: each flag starts at its tile's centre.
      - the patch's placement report (``reports/eco2_new_cells.txt``).
+   * - P13
+     - The patch's moved flops were legalized together, and where no site was free beside the chosen leaf's sink the
+       legalizer put them up to 188 um away: ``u_status.snapshot_data[72]`` took 182.6 ps of clock slew at TT and
+       its leaf's 30 sinks came 17 ps later (a pre-check sign-off and ``make eco2-clock-sinks``).
+     - high
+     - A moved flop is legalized at once, and one that lands more than 10 um from its leaf's sinks hangs on the
+       nearest leaf to where it stands.
+     - sign-off's clocks check (slew at TT); ``make eco2-clock-sinks``; the patch's log names each flop hung again.
+   * - P14
+     - At a hold margin of 0.2 ps the rounds added one hold cell at an SRAM input (tile 2 bank 0, ``wd_in[92]``),
+       28 against release 1.1's 27.
+     - medium
+     - The rounds keep the nets into the SRAMs untouched while they repair hold.
+     - ``make check-hold-buffers`` with the SRAM limit of 27 and its must-fail copy.
+   * - P15
+     - A start flop moved 0.108 um although the rounds lock the start's cells: the repair places its buffers itself
+       and pushed it aside (sign-off's frozen check).
+     - medium
+     - A start cell of its first size that the repair moved goes back to its place before the locked detailed
+       placement.
+     - sign-off's frozen check (placement).
    * - H1
      - Release 1.5's flow read 1.7 to 4.3 ps more hold at FF than sign-off on the same ends, put down to extraction
        without numbers.

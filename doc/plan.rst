@@ -1635,7 +1635,10 @@ Clock leaves and scan
 A new flop hangs on the ungated leaf net of its own clock's tree whose buffer stands nearest, among those that clock
 flops alone: no clock gate feeds it and no SRAM clock buffer hangs on it. Release 1.1 has 241 such leaves of ``clk``
 and 7 of ``ring_clk``. A ``clk`` leaf takes at most 3 new flops and a ``ring_clk`` leaf at most 8 (32 ring flops on
-7 leaves at a 5 ns period), so no leaf's delay or slew moves much and no tree level is added. In the first layout 4
+7 leaves at a 5 ns period), so no leaf's delay or slew moves much and no tree level is added. A new flop more than
+10 um from its leaf's nearest sink moves beside that sink and is legalized at once; where no site is free nearby and
+the legalizer puts it farther than 10 um off, it hangs on the nearest leaf to where it stands instead. Legalized all
+together, one such flop went 188 um and slowed its leaf's 30 sinks by 17 ps. In the first layout 4
 flops on a leaf 40 um from its buffer took its slew to 63.7 ps at TT, over the 60 ps limit. The arrivals of all the tree's other sinks, the 16 SRAM clock
 pins among them, are reported before and after the ECO, and the routed rounds measure the SRAM leads on their own
 extraction each round and mend a lead that comes within 1 ps of the window's edge by its buffer's size alone.
@@ -1671,7 +1674,11 @@ capture clock changed. On release 1.5 sign-off read 1.7 to 4.3 ps less hold at F
 and run m64_hold_gap shows that the whole gap is the extraction: the router's own leaves the vias out, and each
 timer reads the other's figure on the other's parasitics, to within 0.07 ps at FF and 0.11 ps at SS. The rounds of
 release 1.6 therefore extract with sign-off's via resistances and keep a hold margin of 0.2 ps, which covers that
-timer difference. A margin of 1 ps padded three SRAM data inputs that sign-off had not seen miss.
+timer difference. A margin of 1 ps padded three SRAM data inputs that sign-off had not seen miss, and at 0.2 ps one
+path from tile 2 bank 0's deferral queue to its SRAM's ``wd_in[92]`` still took a hold cell at the SRAM pin, so the
+rounds keep the nets into the SRAMs untouched while they repair hold, and a miss there is mended further up its
+cone. Every cell of the start that keeps its size is locked around the rounds' detailed placement, and one that a
+repair pushed aside goes back to its place first.
 
 The power goal leaves 0.42 mW over release 1.1. The 147 new clock pins come to about 0.15 mW at release 1.1's rate of
 about 1 uW each, the 620 spares add leakage alone since their inputs are tied, and some 140 repair and hold buffers

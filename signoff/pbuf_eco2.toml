@@ -15,15 +15,14 @@ def = "build/eco2/pnr/final.def"
 gds = "build/eco2/pnr/final.gds"
 
 # ECO 2 keeps release 1.1's ports, pins, outline, placement and clock tree. Excepted are the new flops, the spare
-# clusters, the SRAM clock buffer that the routed ECO mends by size (sram_clock_buffer_4, BUFx4 to BUFx5, which the
-# placer then moves 0.5 um), and the 99 gates that drove the ring node's changed response bits before and that the
-# ECO swept.
+# clusters and the 99 gates that drove the ring node's changed response bits before and that the ECO swept. The
+# routed rounds may also mend an SRAM lead by its buffer's size; on the released layout none needed it.
 [frozen]
 start = "build/eco1/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO with spare cells on release 1.1's final layout"
 except = [
-  "spare_*", "sram_clock_buffer_4",
+  "spare_*",
   "u_tile_*.deferral_flag*", "u_status.deferral*", "u_ring_node.snapshot_deferrals*",
   "u_status.snapshot_data[65]$_DFFE_PP_", "u_status.snapshot_data[66]$_DFFE_PP_", "u_status.snapshot_data[67]$_DFFE_PP_",
   "u_status.snapshot_data[68]$_DFFE_PP_", "u_status.snapshot_data[69]$_DFFE_PP_", "u_status.snapshot_data[70]$_DFFE_PP_",
