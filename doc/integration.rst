@@ -582,6 +582,45 @@ Nothing in the chip's floorplan, clocks or budgets changes. The SRAM clock pins 
 buffer inside the block and held 40 +- 10 ps ahead of its tile's registers at SS and 24 +- 6 ps at FF, which the
 block's own clock tree keeps and the chip does not see.
 
+Release 1.6, functional ECO 2
+-----------------------------
+
+Release 1.6 (``pbuf_eco2``) is release 1.1 with one more read-only ring register and 620 spare cells, made as a
+functional ECO on release 1.1's final layout, and the chip takes it in release 1.1's place. Its figures are those of
+run signoff_rel10.
+
+- **Register map.** DEFERRALS at 0x13 reads the snapshot of a 32-bit count of the cells that joined a bank's
+  deferral queue, saturating at 2^32 - 1. It resets to 0, is cleared by a core reset and SNAPSHOT_CLEAR, is copied
+  at the same edge as STICKY, DROPS and STALLS, and is answered at once from the last completed snapshot. A ring
+  reset clears the snapshot register to 0, and a WRITE to 0x13 gets response F. Chuzhou-PBUF interface (Register
+  ring, Release 1.6) gives the fixed number of core edges from a push to its count. Releases 1.0 to 1.5 answer
+  0x13 as an unknown address, so the ring master's driver may read it only from release 1.6 slices.
+- **Views.** ``views/eco2`` holds the abstract, the pin order, the six timing models (from the hand-off SPEF, one
+  corner and one mode a session), the two SDCs and ``spares.txt``. ``make eco2-handoff`` builds the GDS, netlist
+  and SPEF beside them. The abstract's outline, pins, pin order, layers and M8/M9 straps are release 1.1's, which
+  ``make eco2-pin-match`` checks against ``views/eco1``.
+- **Scan.** The 75 new core flops and the 40 spare flops go into chains 0 to 14, and the 32 new ring flops into
+  chain 15. Chains 0, 6 and 11 now hold 1,056 flops, chains 1 to 5, 7 to 10 and 12 to 14 hold 1,057, and chain 15
+  holds 216 (release 1.1: 1,049 or 1,050, and 184). One load takes 10.57 us at 100 MHz. The flops sit at new
+  places in each chain and each adds an inversion, so the chip's test patterns must be generated again from
+  release 1.6's netlist. The scan shift simulation of the final netlist passes a 256-bit pattern through all 16
+  chains. The output polarity of each chain is not tabulated here: the pattern generator reads it from the netlist.
+- **Spare cells.** Twenty clusters stand three up each tile channel, two in each of the west and east strips and
+  two in each of the north and south strips, so that no logic lies more than about 60 um from one. Each holds 6
+  INVx1, 5 NAND2x1, 5 NOR2x1, 4 AOI22x1, 4 OAI22x1, 3 XOR2x1 and 2 SDFHx1 (RVT) and 2 TIELOx1, 620 cells in all,
+  1.1% of the placed cells. ``views/eco2/spares.txt`` lists each with its cell and place. A metal-only fix takes the
+  spares nearest the logic it changes: it cuts the chosen inputs from their tie cell, wires them and the spare's
+  output to the nets of the fix on M1 to M7, and leaves the base layers as they are. A spare flop has D tied low, its
+  scan enable on ``scan_en``, its clock on an ungated leaf and its scan input and output on a chain, so a fix that
+  gives it a D net keeps the chains whole and their lengths unchanged; its clock needs no new wire. Unused spares keep
+  their inputs tied and their outputs open. A fix so made needs a new ECO level with its own sign-off, and new test
+  patterns where it uses a spare flop.
+- **Power.** The block's standard cells take 0.2 to 0.3 mW more at the workload than release 1.1's (run
+  signoff_rel10), within the supply current that release 1.1's notes give.
+
+Nothing changes in the footprint, the pins and their order, the clocks, the port budgets, the monitor keep-out or
+the supply straps. The 16 SRAM leads stay in release 1.1's window of 40 +- 10 ps at SS.
+
 What was not checked
 --------------------
 

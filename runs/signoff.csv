@@ -95,6 +95,30 @@ pbuf_eco1,setup_slack_ns,0.029777
 pbuf_eco1,synth_cells,44763
 pbuf_eco1,timed_endpoints,69817
 pbuf_eco1,wire_length_um,1.16474e+06
+pbuf_eco2,bench_cycles,16000
+pbuf_eco2,bench_handle_latency_max_cycles,2
+pbuf_eco2,bench_handle_latency_min_cycles,2
+pbuf_eco2,bench_read_gbps,576.58
+pbuf_eco2,bench_read_latency_max_cycles,6
+pbuf_eco2,bench_read_latency_min_cycles,6
+pbuf_eco2,bench_stall_ppm,0
+pbuf_eco2,bench_write_gbps,576.58
+pbuf_eco2,cell_area_um2,9907.91
+pbuf_eco2,cell_power_mw,41.8709
+pbuf_eco2,core_area_um2,64368.1
+pbuf_eco2,die_area_um2,66715.8
+pbuf_eco2,excepted_endpoints,3066
+pbuf_eco2,exceptions,20
+pbuf_eco2,handle_latency_spread_cycles,0
+pbuf_eco2,hold_slack_ns,0.004282
+pbuf_eco2,max_delays_ns,0.888
+pbuf_eco2,period_ns,0.888
+pbuf_eco2,power_mw,125.332
+pbuf_eco2,read_latency_spread_cycles,0
+pbuf_eco2,setup_slack_ns,0.029576
+pbuf_eco2,synth_cells,56038
+pbuf_eco2,timed_endpoints,70325
+pbuf_eco2,wire_length_um,1.18857e+06
 pbuf_m64,bench_cycles,16000
 pbuf_m64,bench_handle_latency_max_cycles,2
 pbuf_m64,bench_handle_latency_min_cycles,2
