@@ -639,3 +639,8 @@ run, every signal layer at 0.2 um a pixel, drawn by ``flow/picture.tcl``. ``pbuf
 run signoff_rel1, scaled to 640 pixels wide, and ``pbuf_placed.png`` the placed design of run place_d3 at 760
 pixels, both drawn by ``flow/picture.tcl``, with the SRAM columns green and the monitor keep-out as the dark red
 square.
+
+``eco2_final.png`` is release 1.6's routed block (run signoff_rel10's layout), drawn by ``flow/picture.tcl`` at
+0.125 um a pixel with the ECO's 715 new cells marked on M2 and its 620 spare cells on M1, scaled to 1,400 pixels
+wide. The records of release 1.6 are ``eco2.rst`` (goals, estimates, layouts tried and figures against release 1.1)
+and ``signoff_rel10.rst``.

@@ -54,6 +54,13 @@ run's. Figures that rest on the SRAM's typical-only Liberty view are estimates.
 ## Closed and open
 
 Closed:
+- Release 1.6 (`pbuf_eco2`, ECO 2: DEFERRALS at 0x13 and 620 spare cells on release 1.1's layout) is signed off:
+  SIGNOFF PASS in run signoff_rel10 (layout of commit d4c6422, configuration and views of bb10872), with every own
+  check passing on its layout. Standard cells 41.87 mW (goal 42.08), 44 hold buffers added and none at an SRAM
+  input, SRAM leads 30.7 to 49.3 ps, 620 spares (1.1%), setup +29.6 ps at SS, hold +4.28 ps at FF. See
+  [the ECO's record](runs/eco2.rst) and the picture `runs/eco2_final.png`.
+- CI passed on a clean clone of commit b9a2110 (35 passed, 0 failed, 11 minutes), with the new level's lock,
+  design and bench checks, the changed RTL's netlist equivalence and the counter's proof.
 - Releases 1.0 to 1.5 are signed off. In run signoff_rel9 (commit cbb4160) the sign-off command passed all six
   configurations, every own check passed on each layout, and releases 1.0 to 1.4 rebuilt to their GDS hashes.
 - Release 1.5 meets its own targets: standard cells 38.12 mW at the workload (goal 41.66 mW), 1,187 hold buffers
@@ -62,6 +69,10 @@ Closed:
 
 Open:
 - Nothing is pending: `signoff/pending` is empty.
+- The full release run (`make signoff` on a clean checkout, all seven configurations) was not made for release 1.6;
+  releases 1.0 and 1.1 rebuilt to their hashes in the working build, releases 1.2 to 1.5 were not rebuilt with
+  release 1.6's scripts (flow/eco.tcl changed, behind a setting only release 1.6 sets).
+- The targets table below has no release 1.6 column yet; its figures are in runs/eco2.rst.
 
 Known weaknesses, not covered by a failing check:
 - Release 1.3's power is 0.53 mW under its goal by sign-off, and our estimate read 0.41% under sign-off.
@@ -75,8 +86,16 @@ Known weaknesses, not covered by a failing check:
 - A clock sub-tree of their own for the input port registers was not tried.
 - The synchronizers' MTBF at 0.8 ns is not computed (review G8).
 - Release 1.2's ring reset bypass gate is still rebuilt by a floorplan step.
-- Release 1.1's timing models come from the router's extraction.
-- Releases 1.0 and 1.1 pass the hand-off SDC check with 5 fs to spare.
+- Release 1.1's timing models come from the router's extraction (release 1.6's from the hand-off SPEF).
+- Releases 1.0 and 1.1 pass the hand-off SDC check with 5 fs to spare under its 1 ps bound, since they keep the
+  SDC writer's own reference register; release 1.6 passes with 0.94 ps to spare.
+- Release 1.6's SRAM leads at SS reach 49.3 ps (tile 1 bank 3) and 30.7 ps (tile 1 bank 0), inside the window
+  by 0.7 ps.
+- The square derivative's floorplan and bus plan checks (`scripts/check_floorplan_sq.tcl`, 1,109 lines, and
+  `scripts/check_bus_plan_sq.tcl`, 1,019) stay as copies: 552 and 676 of their lines have no match in the general
+  checks, and a fold must leave release 1.4's logs unchanged byte for byte, which was not attempted.
+- The bench's DEFERRALS check in mid-traffic accepts the values of the edges a snapshot may copy at, not one exact
+  value; a mutant that delays the tile flag by one more register passes the bench.
 - The bus-plan check was not run on ECO 1's routed layout.
 - A release 1.0 power-up that deasserts `rst_n` within 15 ns of the fall of `ring_rst_n` leaves packet-open bits
   unknown in releases 1.1 to 1.3 (review E3).
@@ -102,7 +121,7 @@ a line `N passed, N failed`.
 |---|---|
 | `make sim`, `make synth` | the bench runs, and synthesis |
 | `make place`, `make final`, `make handoff` | release 1.0 to placement or to GDS, and its hand-off views |
-| `make eco1`, `make 1g25`, `make 1g25-lp`, `make sq`, `make m64` | releases 1.1 to 1.5, each with a `-handoff` |
+| `make eco1`, `make 1g25`, `make 1g25-lp`, `make sq`, `make m64`, `make eco2` | releases 1.1 to 1.6, each with a `-handoff` |
 | `make equiv`, `make own-checks` | equivalence with the RTL, and the project's own checks |
 | `make signoff` | the six configurations to GDS, the sign-off command and the own checks on each |
 
@@ -124,6 +143,7 @@ release).
 | 1.3 (1.25 GHz, for power) | 288bb29 | `pbuf_1g25_lp` | `e6c9f3b796c2192b9f9538e2db58c779d69423f363a3bc06458493bf125c8824` |
 | 1.4 (square derivative) | 00a6114 | `pbuf_sq` | `d1140bfa5c9ac162fa4f9e6239c8fd7f7a3bc881e95125327515f066ff47b971` |
 | 1.5 (half-width memory derivative) | cbb4160 | `pbuf_m64` | `9320262286ae3d554acc62ceadd09ca58b838712acb3bc2d92e8042e6fb46765` |
+| 1.6 (ECO 2, DEFERRALS and spares) | bb10872 | `pbuf_eco2` | `70a75990e4fb769e93094a965992a46f7bd6d1070060c000806d34feaf0621cc` |
 
 Releases 1.0 to 1.2 rebuilt exactly from commits 288bb29, 00a6114 and cbb4160, release 1.3 from 00a6114 and
 cbb4160, and release 1.4 from cbb4160. The GDS has
