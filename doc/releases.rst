@@ -782,9 +782,8 @@ These are not covered by a failing check.
   (runs m64_lead_memory and m64_size_only each left two or three halves just outside).
 - Release 1.5's register tree spreads 80.4 ps at SS (central 98%: 62.8 ps), against release 1.1's 62.1 ps, from a
   few late registers; the tree was built with release 1.3's skew limit and not tuned for the level.
-- Settings files that a level's own settings read in turn (release 1.3's, which releases 1.4 and 1.5 read) are not
-  in the layout stages' content stamps. A change to them alone does not redo those levels' layouts; a clean build
-  does.
+- Release 1.6 (``pbuf_eco2``) is recorded in ``runs/eco2.rst`` and run signoff_rel10, not yet in this page's
+  tables. (The layout stages' content stamps now take every settings file that a level's settings read in turn.)
 
 Sources and views of each release
 ---------------------------------
