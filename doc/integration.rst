@@ -136,8 +136,10 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) enter on the south edge, are active low, and may be asserted and
 released at any time. The block synchronizes both assertion and release, so they need no timing relation to
-either clock, and the constraints bound each to one core cycle of 888 ps with no hold check. A reset must stay low
-for at least three cycles of its own clock to be seen, and ``ring_rst_n`` must be free of glitches. At power-up both
+either clock, and the constraints bound each to one core cycle of 888 ps with no hold check. One ``clk`` edge that
+samples ``rst_n`` low is a full core reset. The chip must hold ``rst_n`` low for at least 2 cycles of ``clk``
+(1.78 ns) and ``ring_rst_n`` for at least 3 cycles of ``ring_clk`` (15 ns), and ``ring_rst_n`` must be free of
+glitches (Chuzhou-PBUF interface, Pulse length). At power-up both
 are asserted with both clocks running, and ``rst_n`` stays low until at least 25 ns after ``ring_rst_n`` falls,
 because the block clears its packet-open bits only while it sees both and its copy of the ring reset lags the pin
 by up to 15 ns. A core reset meant to act alone begins at least 20 ns after a ring reset ends. Release 1.0 needed

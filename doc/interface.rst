@@ -49,7 +49,8 @@ next to its pin, and every output comes straight from a register, with no gate b
      - in
      - 1 each
      -
-     - both 0 in functional mode, both 1 in scan shift
+     - both 0 in functional mode, both 1 in scan shift. ``test_mode`` 1 with ``scan_en`` 0 is capture, in which
+       the `Test mode`_ rules of `Resets`_ apply.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16 each
@@ -218,7 +219,7 @@ Free-row offers
 
 Bank b has its own offer link. A row is taken at edge e when ``qm_free_valid[b]`` and ``qm_free_ready[b]`` are both
 sampled high, and it enters a FIFO of two rows. A grant in cycle c removes the row at the head of the FIFO at edge
-c+1.
+c+1. The grant of a cell accepted at edge a is in cycle a, so its row leaves the FIFO at edge a+1.
 
 ``qm_free_ready[b]`` is a register, so the value sampled at edge e is computed in cycle e-2 from what is known then.
 Take the number of rows in the FIFO after edge e-2, subtract one if the grant of cycle e-2 removes a row at edge
@@ -332,7 +333,7 @@ other word leaves unchanged except that a non-zero hop is one lower. Responses t
    * - other
      - unknown command, unknown address, or a write to a read-only register
      - F
-     - nothing changes, and data is 0
+     - nothing changes, and data is 0. SNAPSHOT and SNAPSHOT_CLEAR ignore the address.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -357,12 +358,13 @@ other word leaves unchanged except that a non-zero hop is one lower. Responses t
      - STATUS
      - ro
      - 0
-     - bit 0 busy, bit 1 a snapshot has completed since the ring reset
+     - bit 0 busy, bit 1 a snapshot has completed since the ring reset. Bit 1 is set when the snapshot registers
+       are replaced, up to two ring cycles before busy clears.
    * - 0x10
      - STICKY
      - ro
      - 0
-     - snapshot of the sticky bits, with LANE_CONFLICT in bit 0
+     - snapshot of the sticky bits, with LANE_CONFLICT in bit 0. Bits 31:1 read 0.
    * - 0x11
      - DROPS
      - ro
@@ -390,10 +392,17 @@ Status snapshot
 
 SNAPSHOT and SNAPSHOT_CLEAR set busy. The core copies its live values at one core edge while busy is set, and the
 three snapshot registers (four in release 1.6) are replaced together before busy clears. With the core out of reset,
-busy clears within 10 ring cycles of the command. An event counted at an edge before the command is in the snapshot,
-and one after busy clears is not. SNAPSHOT_CLEAR clears the live values at the edge where they are copied, and an
-event at that edge counts towards the next snapshot, so no event is lost or counted twice. A command that finds busy
-set gets response E, and the snapshot in progress goes on unchanged.
+busy clears within 10 ring cycles of the ring edge at which the command is taken. An event counted at an edge before
+the command is in the snapshot, and one after busy clears is not. The counting edges are:
+
+* a stalled port-cycle or a dropped cell sampled at edge e is counted at edge e+2;
+* a lane conflict among reads taken at edge t is counted at edge t+3;
+* a core reset clears every live value at edge R+3, together with the events still on their way to it, and stalls
+  are counted again from edge S+3.
+
+SNAPSHOT_CLEAR clears the live values at the edge where they are copied, and an event at that edge counts towards the
+next snapshot, so no event is lost or counted twice. A command that finds busy set gets response E, and the snapshot
+in progress goes on unchanged.
 
 Resets
 ------
@@ -483,8 +492,9 @@ core, and the ring node has seen it fall by P+3 only when P is Q+2 or later.
    * - ``ring_rst_n``
      - 2 cycles of ``ring_clk``
      - Seen at one ring edge, it is a ring reset for the whole block: BANK_MASK returns to 0, a snapshot in flight
-       is abandoned, and the packet-open bits are cleared if it meets a core reset. STATUS may still read busy at
-       P+3, and a snapshot command taken there is refused. Seen at no ring edge, it is missed by the whole block.
+       is abandoned, and the packet-open bits are cleared if ``rst_n`` is low from 20 ns before the pulse to 20 ns
+       after it, and otherwise as in `Both resets together`_. STATUS may still read busy at P+3, and a snapshot
+       command taken there is refused. Seen at no ring edge, it is missed by the whole block.
 
 A pulse one cycle longer than the shortest is sampled low at enough edges whatever its phase, even when one edge
 falls in the setup and hold window of the synchronizer's first flip-flop. The chip must therefore hold ``rst_n`` low
@@ -573,7 +583,8 @@ Requests that meet
      - Both happen at that edge. Ready never counts on a pop at the edge it is sampled, so the FIFO cannot
        overflow.
    * - Ring commands during a core reset
-     - Answered normally. A BANK_MASK written then applies from the first reservation after the reset.
+     - Answered normally. A BANK_MASK whose WRITE response leaves between core edges R and S+2 applies from the
+       first reservation after the reset.
    * - A snapshot during a core reset
      - It is accepted (response B) and stays busy until the core is out of reset and copies its values, which then
        count from the reset on. If the core had already copied its values when the reset began, the snapshot

@@ -142,8 +142,7 @@ them.
 4. ``qm_free_ready[b]`` sampled at edge e is high when the FIFO count after edge e-2, less one if cycle e-2's grant
    takes a row from it, plus one if ready was sampled high at edge e-1, is at most one. A row then never arrives at
    a full FIFO, even without a pop at the same edge, so the FIFO needs no push into a full FIFO. The stricter rule
-   that leaves out the grant, as Chuzhou-PBUF interface (section Free-row offers) words it, was checked as well
-   (175,560 and 773,292 states at depths 1 and 2) and is safe too, but the two documents must agree.
+   that leaves out the grant was checked as well (175,560 and 773,292 states at depths 1 and 2) and is safe too.
 5. A full deferral queue with no read and an arriving write drains its oldest entry and takes the arriving write at
    the same edge. The queue must allow push and pop together when full.
 6. The tile never writes an arriving cell to the SRAM while its deferral queue holds a cell, whatever the rows.

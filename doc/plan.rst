@@ -1660,7 +1660,7 @@ cells in all, 1.1% of release 1.1's 55,422 logic cells, stand three up each tile
 150.9 um), two in the west strip and two in the east strip (at y = 46.8 and 136.0 um), and two each in the north
 and south strips over and under the keep-out (at x = 101.2 and 142.1 um), so that no logic cell lies more than
 about 60 um from one. A cluster holds 6 INVx1, 5 NAND2x1, 5 NOR2x1, 4 AOI22x1, 4 OAI22x1, 3 XOR2x1 and 2 SDFHx1,
-all LVT. Every input goes to one of the cluster's two TIELOx1 cells and every logic output is left open. A spare
+all RVT. Every input goes to one of the cluster's two TIELOx1 cells and every logic output is left open. A spare
 flop is a scan flop with D tied low, its scan enable on ``scan_en``, its scan input and output on a chain and its
 clock on an ungated leaf, so the block stays fully scanned and a metal fix needs no new base layer. The view
 ``views/eco2/spares.txt`` lists each spare with its cell and place, and ``make check-spares`` checks the share,

@@ -765,7 +765,7 @@ These are not covered by a failing check.
 - The bus-plan check reads the placed design and its global-route guides, so it was not run on ECO 1's routed
   layout. The ECO keeps release 1.0's placement, which the frozen check holds.
 - Release 1.0 power-up sequences that released ``rst_n`` within 15 ns of the fall of ``ring_rst_n`` leave the
-  packet-open bits unknown in releases 1.1 to 1.3 (review E3). No bench run drives the old sequence.
+  packet-open bits unknown in every release after 1.0 (1.1 to 1.6; review E3). No bench run drives the old sequence.
 - On the hop from tile 0's strips into tile 1, lanes 1 and 2 cross tile 1's west column in bands that reach into
   the neighbouring quarters. The bus-plan check holds the lane boxes and tile 0's guides, not these bands.
 - CI proves the clock tree netlists of releases 1.3 and 1.4, after their second scan stitch, but for releases 1.0

@@ -98,7 +98,7 @@ Known weaknesses, not covered by a failing check:
   value; a mutant that delays the tile flag by one more register passes the bench.
 - The bus-plan check was not run on ECO 1's routed layout.
 - A release 1.0 power-up that deasserts `rst_n` within 15 ns of the fall of `ring_rst_n` leaves packet-open bits
-  unknown in releases 1.1 to 1.3 (review E3).
+  unknown in every release after 1.0 (1.1 to 1.6; review E3).
 - The bus-plan check does not hold where lanes 1 and 2 cross tile 1's west column.
 - CI proves the netlists of releases 1.0 and 1.2 at placement only.
 - The RTL assertions fail in a simulation that starts from random state before reset.
