@@ -17,7 +17,7 @@ set eco_leaf_reach 10.0
 # Spare cells
 # Three clusters up each tile channel, two in each strip, 20 in all. With 29 cells and 2 tie cells each they come to
 # 620 cells, 1.1% of release 1.1's 55,422 logic cells. They are RVT, which leaks less than LVT while they wait,
-# since the power goal leaves 0.42 mW over release 1.1; a fix that needs speed can swap one for its LVT twin in metal.
+# since the power goal leaves 0.42 mW over release 1.1. A change of threshold voltage is a base-layer change.
 set spare_channel_clusters 3
 set spare_cluster_cells {
   INVx1_ASAP7_75t_R 6
